@@ -27,19 +27,22 @@ The resets may be asserted in any order and at any time, alone or together.
 Reset                   Effect
 ======================= ===================================================================================
 ``rst_n`` alone         All ``clk`` logic, the tiles and the core end of every crossing return to their reset state.
-                        Weights return to nominal. After release the core takes the held ring configuration once,
-                        with the command bits masked, so no calibration or self-test starts by itself.
+                        Weights return to nominal. The core keeps no settings of its own (each start request carries
+                        ``SETTLE``, ``TEST_PAIRS`` and ``TIMEOUT``), so after release nothing starts by itself and
+                        the next run uses the ring registers as they stand.
                         While the synchronized ``rst_n`` is low, the ring node answers every write to a core
                         register (``0x01``, ``0x11``) with the error bit and does not act on it.
 ``ring_rst_n`` alone    The ring node and the ring end of every crossing return to their reset state, and the ring
-                        output is idle (``ring_out_frame`` low). The core takes the register defaults once. A running
+                        output is idle (``ring_out_frame`` low). The registers return to their defaults, and the core
+                        clears ``DROPS``, ``ALIGN_ERRORS``, the signature and the fetched weight. A running
                         calibration is abandoned with the weights as they stand (``cal_abort`` set), and a running
                         self-test finishes its current pair of drains and stops. Weights are not reset.
 both                    As for ``rst_n`` and ``ring_rst_n`` together.
 ======================= ===================================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
-``pix_valid`` is low, ``swap_ctl`` is zero and every tile refuses rows (without counting them) while ``rst_n`` or its synchronized copy is asserted.
+``pix_valid`` is low and every tile refuses rows (without counting them) while ``rst_n`` or its synchronized copy is asserted.
+``swap_ctl`` comes from the tiles and is zero from the fourth rising ``clk`` edge after ``rst_n`` falls.
 ``ring_out_frame`` is low while ``ring_rst_n`` or its synchronized copy is asserted, and ring input is ignored.
 A packet that was cut by a reset is lost; the host repeats it.
 
@@ -130,17 +133,17 @@ Port                   Dir   Width  Edge   Notes
 Tile commands
 ~~~~~~~~~~~~~
 
-====== =================== =======================================================================
-``ctl_op`` Name            Action
-====== =================== =======================================================================
-0      none
-1      ``acc_clear``       every accumulator is set to 0
-2      ``acc_add``         the next 32 captured rows with ``raw_valid`` add ``raw - 2048`` to each column's accumulator
-3      ``acc_sub``         as ``acc_add``, subtracting
-4      ``weight_update``   every column sets ``W(8+j)`` to ``255 + W8 + ... + W(7+j) + round(acc / 4)``, clamped to 0 to 0xFFFF (Q12.4)
-5      ``weight_write``    in a selected tile, ``W(8+j)`` of ``ctl_column`` takes ``ctl_wdata``
-6      ``weight_read``     in a selected tile, ``weight_rdata`` shows ``W(8+j)`` of ``ctl_column`` 2 cycles after the command reaches the pins, for one cycle
-====== =================== =======================================================================
+========== =================== =======================================================================
+``ctl_op`` Name                Action
+========== =================== =======================================================================
+0          none
+1          ``acc_clear``       every accumulator is set to 0
+2          ``acc_add``         the next 32 captured rows with ``raw_valid`` add ``raw - 2048`` to each column's accumulator
+3          ``acc_sub``         as ``acc_add``, subtracting
+4          ``weight_update``   every column sets ``W(8+j)`` to ``255 + W8 + ... + W(7+j) + round(acc / 4)``, clamped to 0 to 0xFFFF (Q12.4)
+5          ``weight_write``    in a selected tile, ``W(8+j)`` of ``ctl_column`` takes ``ctl_wdata``
+6          ``weight_read``     in a selected tile, ``weight_rdata`` shows ``W(8+j)`` of ``ctl_column`` 2 cycles after the command reaches the pins, for one cycle
+========== =================== =======================================================================
 
 ``status_busy`` rises in the cycle after an ``acc_add``, ``acc_sub`` or ``weight_update`` reaches the tile registers and falls when the block or the update is complete.
 A command that arrives while ``status_busy`` is high is ignored; the top never sends one.
@@ -165,10 +168,11 @@ Byte   Name         Contents
 
 Each block passes every byte to ``ring_out_data`` and ``ring_out_frame`` exactly one ``ring_clk`` cycle later.
 A request (control bit 7 low) with hop 0 is taken: the block performs it and sends a response in its place, with control bit 7 set, the same address, the read data (or the written data) and the status byte.
-A request with a nonzero hop passes with the hop decremented by one, and a response passes unchanged.
+A request with a nonzero hop passes with the hop decremented by one.
+The hop byte leaves before the control byte arrives, so a nonzero hop is decremented in a response too; the responses that blocks create carry hop 0 and therefore pass every block unchanged.
 So the host addresses the block at position ``n`` of the chain with hop ``n``, and eight identical blocks need no strap.
-A write takes effect when byte 4 has been received.
-A frame shorter than 6 bytes is passed on and has no effect; bytes after the sixth are passed unchanged.
+A write takes effect when byte 4 has been received, so a frame of 5 bytes writes.
+A frame shorter than 5 bytes is passed on and has no effect, and bytes after the sixth are passed unchanged.
 
 Registers
 ~~~~~~~~~
@@ -207,23 +211,24 @@ Requests                                        Outcome
 =============================================== ==============================================================================
 ``cal_start`` during a self-test                refused: ``refused`` set, the self-test goes on
 ``test_start`` during a calibration             refused: ``refused`` set, the calibration goes on
-``cal_start`` or ``test_start`` while busy       refused: ``refused`` set
-with the same mode
+``cal_start`` or ``test_start`` while busy,     refused: ``refused`` set
+or both in one write
 ``test_stop`` outside a self-test               ignored, no flag
 weight write (``WIN_DATA``) during a            refused: ``refused`` set and the ring error flag, no weight changes.
 calibration or self-test, or while its start    This covers the time from the start request until ``busy`` falls.
 is waiting
 weight fetch (``WIN_ADDR`` write) during a      the address is stored, no fetch is made, ``refused`` set and the ring error flag
-self-test or while its start is waiting
+self-test or while its start is waiting         (during a core reset the same, without ``refused``)
 weight fetch during a calibration               performed; the value is the weight as it stands
 mode change against a row in the tiles          on a start request every tile stops accepting rows at once (refused rows are
                                                 counted in ``DROPS``); the mode changes only when every tile reports
                                                 ``status_empty`` and the merge FIFO is empty, after the status round trip
 row while the serializer is still draining      dropped in every tile and counted in ``DROPS``
 (correction)
+row during a self-test                          refused by every tile (the pattern replaces it) and counted in ``DROPS``
 ``raw_valid`` differing between tiles           the merge suppresses the row, flushes every serializer and counts ``ALIGN_ERRORS``
 ring write against a reset of either domain     see the reset table; a write that lost its handshake is not performed
-``SETTLE``, ``TEST_PAIRS`` or ``TIMEOUT``      the new value is used from the next start; a running calibration or self-test
+``SETTLE``, ``TEST_PAIRS`` or ``TIMEOUT``       the new value is used from the next start; a running calibration or self-test
 written during a run                            keeps the values that it started with
 packets back to back                            a packet takes 7 ``ring_clk`` cycles with its gap, and a configuration transfer
                                                 to the core completes within 5, so every write reaches the core before the

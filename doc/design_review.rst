@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+Each row gives the failing case, its severity, the fix, and the test or run that covers it.
+A second reading of the plan added rows C1 to C5.
+The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top bench (``ccal_top_tb``), given by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Summing 64 conversions that alternate between the positive and negative half keeps 64 times the comparator offset and no mismatch. With m = 1.5 and o = 3 LSB, W8 came out 258.0 instead of 256.5, and the error reached 18 LSB by W11. Alternating on every conversion also left no settle time.
+     - blocker
+     - Two blocks per bit: positive half, settle, clear, add 32; negative half, settle, subtract 32. The sign convention of the analog die is fixed in the interface.
+     - top bench ``+test=calibrate``: nonzero offset, a different mismatch in every column, weights read back and compared with the model
+   * - R2
+     - With all weights at 0xFFFF and code 0xFFF the sum is 16,638.75 and wrapped in 18 bits. A column returning code 0 through calibration of bit 8 gives W8 = -1,793, which as unsigned clamped to 0xFFFF.
+     - serious
+     - A 20-bit two's complement sum in both adder stages, the calibration addend sign-extended, pixels clamped to 0 to 16383 and weights to 0 to 0xFFFF.
+     - tile bench ``+test=extremes``
+   * - R3
+     - A ring reset alone after an odd number of writes flipped the ring-side toggle, so the core took the defaults as a new transfer and stopped a self-test at an arbitrary cycle. A core reset alone replayed the last write and could start a calibration.
+     - serious
+     - Each reset is synchronized into the other domain and holds both ends of every handshake. After ``rst_n`` alone the core reloads the held configuration with commands masked. After ``ring_rst_n`` alone it takes the defaults once and ends a running operation safely. Core writes are refused while the core is in reset. Minimum reset lengths are given in the interface.
+     - top bench ``+test=resets``
+   * - R4
+     - A self-test of odd length left every weight complemented (1,001 cycles gave W8 = 0xEFFF, and raw 0x100 gave 15360 instead of 1024). A stop, a ring reset or a weight write during the run did the same.
+     - serious
+     - The run is counted in pairs of drains, every exit finishes the current pair, and weight writes and calibration are refused during a self-test.
+     - top bench ``+test=selftest_exits``: a stop on an odd cycle and a cut by ``ring_rst_n``, each followed by a read-back of every weight
+   * - R5
+     - A self-test started after 20 beats of a row suppressed the other 28, and the receiver, counting 48 beats a row, was out of step for every later row.
+     - serious
+     - Every mode change waits for a row boundary with the tile pipeline, the serializers and the merge FIFO empty, and shows ``busy`` meanwhile.
+     - top bench ``+test=mode_change``: a start at several beat positions and with ``pix_ready`` low across a row's end
+   * - R6
+     - Tile 3 receiving a row one cycle late drained one beat behind the others, so each beat paired its column k-1 with column k of the rest, and a count of rows per tile did not see it.
+     - serious
+     - Every pixel carries a row-start flag. The merge requires the valid and start flags of all tiles to agree on every beat, and on a mismatch suppresses the row, flushes the serializers and counts an alignment error.
+     - top bench ``+test=alignment``
+   * - R7
+     - The serializer visits a column every 48 cycles, an even number, so each column reached the signature from rows of one parity only, and half of those carried complemented weights.
+     - serious
+     - The code phase is the parity of column, row and drain count, and the holding register loads only rows computed with true weights.
+     - top bench ``+test=workload``: signature against the model and the model's list of (column, code, weight phase)
+   * - R8
+     - With the ring node at the west end, about 200 ring wires ran to the centre beside the pixel, command, read-back and scan wires, 310 to 380 long wires against about 330 usable tracks.
+     - serious
+     - The ring node sits at the centre and only the 18 ring wires run from the west pins. Weight read-back is one chained 16-bit bus.
+     - the top's global route, with the congestion at the cut west of the centre in its run record
+   * - R9
+     - A sheet model of M8 and M9 gave 1.7 to 3.5% from one-point bump feeds, against a top share of 0.8%.
+     - serious
+     - The split is 0.7% in a tile and 1.7% in the top at 1.0 times the self-test power. M8 and M9 carry 2 um straps, and each bump feeds M9 over its pad.
+     - static IR at both levels with the self-test workload, and the sum of both levels' drops at each tile
+   * - R10
+     - With the tiles flush against the north edge, 4,680 ports met a tile pin with no top cell between.
+     - serious
+     - A 3 um band of top rows along the north edge holds one buffer per port, inside the 350 and 400 ps budgets.
+     - the electrical check of ``ccal_top`` and its port budgets
+   * - R11
+     - 7,300 scan flops alone take 2,660 um2, so a tile is 5,500 to 6,500 um2 of cells rather than 4,400.
+     - minor
+     - The estimates were raised, and the outline is derived from the first netlist.
+     - the first synthesis and placement of the tile
+   * - C1
+     - Eight copies of one GDS share the ring and no block can know its own address, so a constant address lets the first block take every packet.
+     - serious
+     - Addressing by position: a block takes a request whose hop count is 0 and otherwise passes it with the count decremented.
+     - top bench ``+test=ring``: hop 1 leaves untaken with hop 0, hop 0 is answered, a response passes unchanged
+   * - C2
+     - With m defined as the plain mismatch, an ideal column calibrates to 255, 510, 1020 and 2040.
+     - serious
+     - m is capacitor k minus all lower capacitors without the terminating unit, so an ideal capacitor returns m = +1 and calibrates to 256, 512, 1024 and 2048. The interface states this convention for the analog die.
+     - top bench ``+test=calibrate``: an ideal column calibrates to the nominal weights
+   * - C3
+     - A mode request checked just after a row was captured found the holding registers, serializers and FIFO empty, so the row in compress or add drained in the new mode and was lost uncounted. With ``pix_ready`` high three cycles in four the serializers never emptied and the request waited for ever.
+     - serious
+     - On a request every tile stops accepting rows at once and counts the refused ones, and the mode changes only when every stage from capture to the FIFO is empty, after the status round trip.
+     - top bench ``+test=mode_change``
+   * - C4
+     - Port budgets counted from the block's own mean clock arrival treat the neighbours as if their clocks arrived as early as the block's. With the neighbours at 600 ps and the block at 520 ps, ``pix_ready`` loses 80 ps of setup that sign-off does not see.
+     - serious
+     - The core ports are also timed against a clock that reaches the neighbours at 600 ps at SS, with the block's propagated insertion.
+     - the project's neighbour timing script on the placed and routed tile and top
+   * - C5
+     - During a self-test a weight read returned the true or the complemented weight depending on the cycle, with no error. A host write to W8 while bit 9 was measured was accepted, and W9 to W11 were built on it.
+     - serious
+     - Weight fetches are refused during a self-test, and weight writes during a calibration or a self-test and while a start waits, each with the error flag.
+     - top bench ``+test=refusals``
