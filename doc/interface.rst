@@ -1,9 +1,9 @@
 Interface
 =========
 
-The block (``ccal_top``) corrects the raw codes of 384 column ADCs and streams the corrected pixels, eight to a beat.
-It contains eight identical hardened tiles (``ccal_tile``), each serving ``COLUMNS`` columns (48).
-Every figure below is written for 48 columns.
+The block (``ccal_top``) corrects the raw codes of 320 column ADCs and streams the corrected pixels, eight to a beat.
+It contains eight identical hardened tiles (``ccal_tile``), each serving ``COLUMNS`` columns.
+``COLUMNS`` is 40, chosen from the first synthesis within the accepted 40 to 56, and every figure below is written for it.
 This page gives what is seen at the ports and in the registers, with the outcome wherever two requests meet.
 The behaviour behind it is in the specification.
 
@@ -56,7 +56,7 @@ Port                   Dir   Width     Edge   Notes
 ====================== ===== ========= ====== ========================================================
 ``clk``                in    1         south  middle of the edge
 ``rst_n``              in    1         south
-``raw_code``           in    4608      north  ``raw_code[576t+12c+11 : 576t+12c]`` is column ``c`` of tile ``t``, above that column. 350 ps in
+``raw_code``           in    3840      north  ``raw_code[480t+12c+11 : 480t+12c]`` is column ``c`` of tile ``t``, above that column. 350 ps in
 ``raw_valid``          in    8         north  ``raw_valid[t]``, one per tile, above the tile's middle. 350 ps in
 ``swap_ctl``           out   64        north  ``swap_ctl[8t+7 : 8t]``, above tile ``t``. 400 ps out
 ``pix_data``           out   112       south  ``pix_data[14t+13 : 14t]`` is column ``k`` of tile ``t`` in beat ``k``. 500 ps out
@@ -87,8 +87,8 @@ Pixel stream
 
 A beat is transferred on a rising ``clk`` edge with ``pix_valid`` and ``pix_ready`` both high.
 ``pix_valid`` and ``pix_data`` do not change while ``pix_valid`` is high and ``pix_ready`` is low.
-A row leaves as exactly 48 beats, in column order, and rows never interleave.
-With ``pix_ready`` held high, the 48 beats of a row leave on 48 consecutive cycles.
+A row leaves as exactly 40 beats, in column order, and rows never interleave.
+With ``pix_ready`` held high, the 40 beats of a row leave on 40 consecutive cycles.
 The first beat of a row leaves 5 cycles after the row's ``raw_valid`` edge at the block pins (4 in the tile, 1 in the merge) when the stream is idle.
 The pixel is the corrected value rounded half up to Q12.2 and clamped to 0 to 16383.
 
@@ -102,7 +102,7 @@ Port                   Dir   Width  Edge   Notes
 ====================== ===== ====== ====== ========================================================
 ``clk``                in    1      south  middle of the edge
 ``reset``              in    1      south  synchronous, active high, from the top
-``raw_code``           in    576    north  ``raw_code[12c+11 : 12c]`` above column ``c``
+``raw_code``           in    480    north  ``raw_code[12c+11 : 12c]`` above column ``c``
 ``raw_valid``          in    1      north  middle of the edge
 ``swap_ctl``           out   8      north  ``ctl_swap`` registered
 ``ctl_mode``           in    2      south  0 correct, 1 calibrate, 2 self-test
@@ -183,7 +183,7 @@ A read of an unmapped address returns 0 with the error flag, and a write to one 
 ======= ================ ====== ========= ==================================================================
 Address Name             Access Reset     Fields
 ======= ================ ====== ========= ==================================================================
-0x00    ``ID``           R      0xCC30    ``[15:8]`` 0xCC, ``[7:0]`` columns per tile (0x30 = 48)
+0x00    ``ID``           R      0xCC28    ``[15:8]`` 0xCC, ``[7:0]`` columns per tile (0x28 = 40)
 0x01    ``CONTROL``      W      --        bit 0 ``cal_start``, bit 1 ``test_start``, bit 2 ``test_stop``, bit 3 ``clear``; reads 0
 0x02    ``SETTLE``       RW     0x0004    ``[7:0]`` rows skipped after each change of the swap word
 0x03    ``TEST_PAIRS``   RW     0x0010    self-test length in pairs of drains; 0 runs until ``test_stop``

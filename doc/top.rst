@@ -1,0 +1,471 @@
+Top level
+=========
+
+The top level (``ccal_top``) joins eight tiles into one block.
+It runs the register ring, calibrates the tiles, drives the row self-test and merges the eight tile pixel streams into one 112-bit stream.
+The tiles sit in a row along the north edge as ``g_tile[t].u_tile`` (t = 0 west to 7 east), and the top's own logic lies in a strip below them.
+Everything that decides something sits at the centre of the strip, beside the clock and pixel pins.
+Under each tile there is only a register stage for the commands and one stage of the weight read chain.
+This page describes the behaviour seen at the block ports and in the ring registers.
+The port, command and register contract is on the Interface page, and the tile's own timing is on the Tile page.
+
+=================== ==================== ============ ============================================================
+Unit                Module               Place        Job
+=================== ==================== ============ ============================================================
+ring node           ``ccal_ring_node``   centre       byte bus, hop count, responses
+register file       ``ccal_registers``   centre       settings, sticky flags, refusals, view of the core
+request crossing    ``ccal_config_sync`` centre       requests from ``ring_clk`` to ``clk``
+status crossing     ``ccal_status_sync`` centre       core status from ``clk`` to ``ring_clk``
+sequencer           ``ccal_sequencer``   centre       modes, calibration steps, command register
+self-test source    ``ccal_selftest``    centre       pair count, ``ctl_phase`` and ``ctl_toggle``
+weight window       ``ccal_window``      centre       weight fetch and write through the command bus
+merge               ``ccal_merge``       centre       alignment check, skid FIFO, output register, ``ctl_advance``
+skid FIFO           ``ccal_fifo``        centre       8 beats of 112 bits
+signature register  ``ccal_signature``   centre       112-bit MISR
+command stage       ``ccal_broadcast``   under a tile one register stage of the command bus
+read chain stage    ``ccal_read_chain``  under a tile one register of the 16-bit weight read bus
+reset synchronizers ``ccal_reset_sync``  centre       reset release in each clock domain
+reset crossings     ``ccal_sync``        centre       each reset in the other clock domain
+=================== ==================== ============ ============================================================
+
+Clock gates are the ``ccal_clock_gate`` wrapper, with ``scan_en`` as test enable.
+The top gates the FIFO entries, the output register, the signature, both ends of the status crossing and the core end of the request crossing, 13 gates in all.
+
+Clocks and resets
+-----------------
+
+The core logic runs on ``clk`` and the ring node, the register file and the ring end of both crossings run on ``ring_clk``.
+Each reset pin is brought into each domain by its own synchronizer.
+
+======================= =================== ============== ==========================================================
+Internal reset          Synchronizer        Clock          Use
+======================= =================== ============== ==========================================================
+core reset              ``ccal_reset_sync`` ``clk``        every ``clk`` register and, through the command bus, the tiles
+ring reset              ``ccal_reset_sync`` ``ring_clk``   ring node and register file
+core reset in ring      ``ccal_sync``       ``ring_clk``   ring end of both crossings, ``STATUS.core_reset``
+ring reset in core      ``ccal_sync``       ``clk``        core end of both crossings, end of a running operation
+======================= =================== ============== ==========================================================
+
+``ccal_reset_sync`` asserts at once when its pin falls and releases at the second rising edge after the pin rises.
+``test_mode`` high bypasses it, so the reset then follows the pin for scan.
+Its two flops are the only ones in the top with an asynchronous reset, because no ASAP7 scan flop has one.
+Every other register resets synchronously from one of the four signals above.
+``ccal_sync`` is a plain two-flop synchronizer, so the reset of the other domain asserts and releases two edges after the pin in either direction.
+The ring end of each crossing is reset by the ring reset or the core reset in ring, and the core end by the core reset or the ring reset in core.
+So both ends of every handshake are held while either reset is asserted.
+
+The tiles take their ``reset`` through the command bus, and it reaches the tile pins 2 ``clk`` cycles after the core reset.
+``pix_valid`` is the output register gated by the core reset, so it falls as soon as ``rst_n`` falls.
+``ring_out_frame`` is gated by the ring reset in the same way.
+``swap_ctl`` comes from the tiles, so it is zero from the fourth rising ``clk`` edge after ``rst_n`` falls.
+
+After ``rst_n`` rises, the core reset releases at the second rising ``clk`` edge, or the third when ``rst_n`` rises close to an edge.
+The tiles capture rows sampled from the third edge after that release.
+A row sampled earlier is not captured and not counted.
+After ``ring_rst_n`` rises, the ring reset releases at the second rising ``ring_clk`` edge, and the ring node takes a frame whose first byte is sampled at the next edge or later.
+A frame that is already running when the ring reset ends is neither forwarded nor acted on.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be low for at least 4 ``ring_clk`` periods (40 ns) with both clocks running.
+The synchronizer that carries ``rst_n`` into the ring domain must sample it low at least once, or the ring end keeps a transfer count that the core end has lost.
+A pulse of 4 periods is sampled low by at least two ``ring_clk`` edges even with one edge lost to metastability.
+The core end is then held for at least 40 ``clk`` cycles, well beyond the 4 cycles that the tiles need.
+
+Effect of each reset
+~~~~~~~~~~~~~~~~~~~~
+
+Both resets return every register of the ring to its reset value, except the settings after ``rst_n`` alone.
+
+=========================== ================================================================================
+Reset                       Effect at the top
+=========================== ================================================================================
+``rst_n`` alone             Every ``clk`` register and the core end of both crossings are reset, and the tiles
+                            return their weights to nominal. The ring end of both crossings is reset as well,
+                            so the sticky flags, ``DROPS``, ``ALIGN_ERRORS``, the signature, the fetched weight
+                            and ``WIN_STATUS.pending`` read 0. ``SETTLE``, ``TEST_PAIRS``, ``TIMEOUT`` and
+                            ``WIN_ADDR`` keep their values. While the core reset in ring is asserted, writes
+                            to ``CONTROL`` and ``WIN_DATA`` are refused with the error flag.
+``ring_rst_n`` alone        The ring node, the register file and both crossings are reset. The core also clears
+                            ``DROPS``, ``ALIGN_ERRORS``, the signature and the fetched weight. A calibration
+                            that has not finished its steps is abandoned and ends with ``cal_abort``. A self-test
+                            finishes its current pair of drains and ends with ``test_done``. Weights are not reset.
+both                        As ``rst_n``, with the settings at their reset values.
+=========================== ================================================================================
+
+The core keeps no settings between runs.
+A start request carries ``SETTLE``, ``TEST_PAIRS`` and ``TIMEOUT`` with it, and the sequencer keeps them for that run.
+After ``rst_n`` alone the core therefore holds nothing that could differ from the ring registers, and after ``ring_rst_n`` alone the next run uses the defaults.
+A request that was on its way to the core when a reset arrived is not performed.
+A write whose byte 4 falls within 3 ``ring_clk`` cycles after ``rst_n`` falls can be answered without the error flag and still be lost, because the core reset in ring takes that long to assert.
+
+The end of an operation that a ring reset cuts short is reported after the reset.
+The sequencer leaves an operation only while the ring reset in core is released, so ``cal_abort`` or ``test_done`` appears in ``STATUS`` once the ring reset ends.
+
+Tiles and the command bus
+-------------------------
+
+Commands
+~~~~~~~~
+
+The sequencer drives one command register at the centre.
+Its fields go to a command stage under each tile, and from there straight to the tile pins.
+Every tile therefore sees every field in the same cycle, one cycle after the command register, and the tiles stay in lockstep.
+We call the cycle in which a value is in the command register cycle c, so the tile pins show it in cycle c + 1.
+
+====================== ============================== ====================================================================
+Command register field Tile port                      Driven by
+====================== ============================== ====================================================================
+reset                  ``reset``                      core reset
+mode                   ``ctl_mode``                   sequencer state
+accept                 ``ctl_accept``                 sequencer state and the merge's alignment recovery
+op, bit                ``ctl_op``, ``ctl_bit``        sequencer, or the weight window in a cycle the sequencer leaves free
+tile                   ``ctl_select``                 weight window, decoded under each tile as ``tile == t``
+column, wdata          ``ctl_column``, ``ctl_wdata``  weight window
+swap                   ``ctl_swap``                   sequencer
+phase, toggle          ``ctl_phase``, ``ctl_toggle``  self-test source
+advance, flush         ``ctl_advance``, ``ctl_flush`` merge
+====================== ============================== ====================================================================
+
+A tile ignores a weight access to a column of 48 or more, so such a fetch returns 0 and such a write changes nothing.
+
+Tile status
+~~~~~~~~~~~
+
+The tile outputs run straight to the centre.
+There ``status_empty`` is combined over all tiles with AND, and ``status_busy``, ``status_row`` and ``status_drop`` with OR, and the four results are registered.
+The status register therefore shows in cycle c + 1 what the tile pins showed in cycle c.
+Pixels and their flags go straight into the merge, whose registers are the top's side of that boundary.
+
+Weight read chain
+~~~~~~~~~~~~~~~~~
+
+A read stage under each tile registers the OR of the tile's ``weight_rdata`` and the stage further from the centre.
+The west chain runs from tile 0 to tile 3 and the east chain from tile 7 to tile 4, and the weight window ORs the ends of both.
+Only the selected tile drives a nonzero value, so the OR delivers its weight 1 to 4 cycles later, depending on its place.
+
+North ports and scan
+~~~~~~~~~~~~~~~~~~~~
+
+``raw_code``, ``raw_valid`` and ``swap_ctl`` connect straight to the tiles in the RTL, and the flow adds the port buffers.
+``scan_in[i]`` for i = 0 to 7 runs through chain i of tiles 0, 1, 2 and 3 in turn to ``scan_out[i]``.
+``scan_in[i]`` for i = 8 to 15 runs through chain i - 8 of tiles 4 to 7.
+Chain 16 is for the ``ring_clk`` flops, and ``scan_out[16]`` is tied low until the top's own flops are stitched after placement.
+
+Readout merge
+-------------
+
+Beats
+~~~~~
+
+The merge looks at the eight tiles' ``pixel_valid``, ``pixel_start`` and ``pixel`` in every cycle.
+The flags agree when all eight ``pixel_valid`` are equal and all eight ``pixel_start`` are equal.
+A beat arrives when the flags agree and ``pixel_valid`` is high, and its data is ``pixel`` of tile t in bits 14t + 13 to 14t.
+A tile emits column k of its row as the k-th pixel, so beat k of a row holds block column 48t + k in lane t.
+
+In correction the merge stores each beat.
+When the FIFO is empty and the output register is empty or is being read in that cycle, the beat goes straight into the output register.
+Otherwise it goes into the FIFO, and the output register loads the FIFO's oldest beat whenever it is read.
+``pix_valid`` is high while the output register holds a beat, and it is read when ``pix_ready`` is high at the same edge.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A row sampled with ``raw_valid`` at edge n shows column 0 at the tile pins after edge n + 3, and the merge puts it on ``pix_data`` after edge n + 4.
+So the first beat leaves 5 cycles after the cycle in which ``raw_valid`` was high, when the stream is idle.
+With ``pix_ready`` high the 48 beats follow on consecutive cycles.
+For example, rows with ``raw_valid`` high in cycles 10 and 58 show ``pix_valid`` from cycle 15 to cycle 110 without a gap.
+
+Advance and the skid FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles emit a pixel only for a cycle of ``ctl_advance``, and an advance set in the command register in cycle c brings its beat to the merge in cycle c + 3.
+When ``pix_ready`` falls, the beats of the advances already sent still arrive, and the FIFO takes them.
+
+Let H(n) be the number of beats held in cycle n, in the FIFO and the output register together (0 to 9).
+The merge sets the advance in the command register for cycle n + 1 when H(n) plus the number of cycles n - 4 to n in which the command register held an advance is at most 8.
+This counts one more cycle than the round trip, so nothing is lost even if a tile takes one cycle longer than specified.
+With ``pix_ready`` high, H stays at 1 and the advance stays high, so the rule costs no throughput.
+With ``pix_ready`` low, H grows to at most 9 and then the advance stays low until ``pix_ready`` returns.
+When the merge holds nothing, as in calibration and self-test, the advance is always set.
+
+Alignment errors
+~~~~~~~~~~~~~~~~
+
+In correction, a cycle in which the flags disagree starts a recovery, unless one is already running.
+
+1. ``ALIGN_ERRORS`` counts one, saturating at 0xFFFF.
+2. The next cycle of the command register carries ``ctl_flush`` for one cycle and ``ctl_accept`` low.
+3. Every tile pixel that reaches the merge is discarded, from the cycle of the disagreement on.
+4. The recovery ends in the first cycle, at least 4 cycles after ``ctl_accept`` fell, in which the status register shows every tile empty.
+   ``ctl_accept`` rises again in the next command register cycle.
+
+Rows that arrive while ``ctl_accept`` is low are refused by the tiles and counted in ``DROPS``.
+A tile that receives its ``raw_valid`` one cycle early or late shows its row start alone, so the disagreement is seen at the first beat of the row and nothing of that row leaves the block.
+Beats of earlier rows that are already in the FIFO still leave normally.
+
+Mode changes
+------------
+
+The sequencer leaves correction only at a row boundary, with the tiles and the merge empty.
+
+1. The start request is taken and ``busy`` rises.
+   ``ctl_accept`` is low from the next command register cycle, so every tile refuses new rows, and each refused row counts in ``DROPS``.
+2. The tiles drain as far as ``pix_ready`` lets the merge take their beats.
+3. The sequencer waits for the first cycle, at least 4 cycles after ``ctl_accept`` fell in the command register, in which the status register shows every tile empty, the FIFO and the output register are empty, no alignment recovery runs and the weight window is idle.
+   The command register shows the new mode from the next cycle.
+
+The 4 cycles cover the command stage, the tile's pin register and the status register, so a row sampled in the last cycle of ``ctl_accept`` has already cleared ``status_empty`` when the status is first trusted.
+A tile reports empty one cycle after its last pixel has left, and the status register adds one more, so no pixel can still be on its way when the status register shows every tile empty.
+Correction resumes the same way, and ``ctl_accept`` rises in the same command register cycle as the mode returns to 0.
+``busy`` falls in that cycle, and the sticky flag of the operation is set at the same time.
+
+Calibration
+-----------
+
+The calibration runs in mode 1 with ``ctl_accept`` high, and it measures the bits 8 to 11 in turn.
+``ctl_bit`` carries j for the whole step of bit 8 + j, except in a cycle that carries a weight window access.
+
+===== ================================================================================================
+Step  For j = 0 to 3
+===== ================================================================================================
+1     Swap word ``1 << 2j``, the positive half of capacitor 8 + j. Wait for ``SETTLE`` rows.
+2     ``acc_clear``, and ``acc_add`` in the next cycle. Wait for the end of the block.
+3     Swap word ``1 << (2j + 1)``, the negative half. Wait for ``SETTLE`` rows.
+4     ``acc_sub``. Wait for the end of the block.
+5     ``weight_update``. Wait for its end.
+===== ================================================================================================
+
+After bit 11 the swap word returns to 0, the sequencer waits ``SETTLE`` rows once more so that the first corrected rows are settled, and it then returns to correction and sets ``cal_done``.
+
+A row counts towards ``SETTLE`` when its ``status_row`` reaches the status register at least 5 cycles after the swap word changed in the command register.
+These are exactly the rows sampled after ``swap_ctl`` changed at the pins.
+More rows can pass before the following command reaches the tiles, and they are not accumulated either.
+With ``SETTLE`` = 0 the step only waits those 5 cycles.
+
+A command goes out only when the tiles are idle.
+After ``acc_add``, ``acc_sub`` or ``weight_update`` is in the command register in cycle c, the sequencer ignores the busy status until cycle c + 4 and then waits until it shows no tile busy.
+The weight window uses the same rule, and the sequencer's command wins when both want the same cycle.
+
+Time-out and abort
+~~~~~~~~~~~~~~~~~~
+
+From the first swap word to the end of the last ``SETTLE`` wait, the sequencer counts ``clk`` cycles since the last row in the status register.
+When the count reaches 256 times ``TIMEOUT``, the calibration is abandoned.
+``TIMEOUT`` = 0 disables the count.
+A ring reset also abandons a calibration, from its start request until its last ``SETTLE`` wait has ended.
+An abandoned calibration sets the swap word to 0 at once, returns to correction through the mode change above and sets ``cal_abort`` instead of ``cal_done``.
+The weights keep the values they had, so bits that finished carry new weights and the others keep theirs.
+A tile can still be in an accumulation block then, and it ends that block with the next rows it captures in correction.
+
+Self-test
+---------
+
+A self-test compacts the tiles' output for a known input into a signature.
+During it every tile takes a pattern row in every cycle, and every weight register loads its own complement in every cycle.
+``pix_valid`` stays low for the whole run.
+
+Sequence
+~~~~~~~~
+
+After the mode change the run is counted at the tile pins from cycle 0, the first cycle in which ``ctl_mode`` shows 2.
+The run lasts N pairs of drains of 48 cycles each, so it always has an even number of cycles.
+
+================ ======== ========== ========== =================================== ============
+Tile pin cycle i ctl_mode ctl_accept ctl_toggle ctl_phase                           ctl_advance
+================ ======== ========== ========== =================================== ============
+before 0         0        0          0          0                                   by the merge
+0 to 96N - 1     2        0          1          (i mod 2) XOR (floor(i / 48) mod 2) 1
+96N until empty  0        0          0          0                                   1
+after            0        1          0          0                                   by the merge
+================ ======== ========== ========== =================================== ============
+
+The phase is the parity of the row (one row per cycle) XOR the parity of the drain.
+The tile loads a pattern row into its holding register only when it was computed with true weights, and drains take 48 cycles, so every drain holds rows of one row parity.
+The drain parity then flips the code of every column from one drain to the next, so each column reaches the signature with both 0x555 and 0xAAA.
+A toggle count of 96N leaves every weight uncomplemented.
+When ``ctl_mode`` returns to 0, the pattern rows that are still in the tiles drain, and the sequencer waits for them as in a mode change.
+
+N is ``TEST_PAIRS`` as it stood at the start request, with 0 meaning no limit.
+A ``test_stop`` and a ring reset are both acted on at the end of the pair during which the core receives them, so N is then the number of the pair in progress.
+A stop that arrives while the start is still waiting gives N = 1.
+The self-test has no time-out, because it waits for no row and its own counter ends it.
+``test_done`` is set when the top is back in correction.
+
+Signature
+~~~~~~~~~
+
+The signature register is a 112-bit MISR with the primitive polynomial
+
+    p(x) = x^112 + x^110 + x^69 + x^67 + 1
+
+It is cleared to 0 in the cycle in which the command register first shows mode 2.
+In every following cycle up to the return to correction, each beat that arrives at the merge updates it, and other cycles leave it alone.
+With S the signature and D the beat (``D[14t + b]`` is bit b of the pixel of tile t), the update is
+
+    S' = ({S[110:0], 0} XOR (S[111] ? P : 0)) XOR D,  where P = 2^110 + 2^69 + 2^67 + 1
+
+that is, S times x modulo p(x), plus D.
+The beats of the trailing rows after ``ctl_mode`` returns to 0 are included.
+``SIG0`` to ``SIG6`` show the signature until the next self-test or reset.
+
+Register ring node
+------------------
+
+Bytes
+~~~~~
+
+The node registers every byte and its frame bit and sends them on one ``ring_clk`` cycle later.
+Byte i of a frame is the i-th cycle with ``ring_in_frame`` high after a cycle with it low.
+A request is taken when its hop byte is 0 and bit 7 of its control byte is 0.
+
+====== ====================================== ==================================== =============================
+Byte   Passed on                              Taken read                           Taken write
+====== ====================================== ==================================== =============================
+0      hop - 1, or 0 if hop is 0              0                                    0
+1      control                                control with bit 7 set               control with bit 7 set
+2      address                                address                              address
+3      data high                              read data ``[15:8]``                 data high as received
+4      data low                               read data ``[7:0]``                  data low as received
+5      status                                 error flag in bit 0                  error flag in bit 0
+6 on   unchanged                              unchanged                            unchanged
+====== ====================================== ==================================== =============================
+
+The hop byte leaves before the control byte has arrived, so the node decrements every nonzero hop.
+A response leaves its block with hop 0 and therefore passes the other blocks unchanged.
+A read takes its data at the ``ring_clk`` edge that samples byte 3, and both data bytes come from that one value.
+A write acts at the edge that samples byte 4, so a frame that ends after byte 4 has written, and a shorter frame has no effect.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file holds ``SETTLE`` (8 bits), ``TEST_PAIRS``, ``TIMEOUT`` and ``WIN_ADDR`` (11 bits), the data of the last weight write, and the four sticky flags.
+Unused bits read 0 and writes to them are ignored without an error.
+A read of ``CONTROL`` returns 0 without an error.
+The other registers are copies of the core's state, taken by the status crossing.
+A copy is at most 8 ``ring_clk`` cycles old when a read samples it.
+
+The register file decides every refusal itself, at the edge of byte 4, from its view of the core.
+The first row of the table below that matches a write applies.
+The view is the status copy plus the starts that the ring has sent and the copy does not yet reflect.
+The core's ``busy`` can rise only through a start that the ring sent, so the view is never less busy than the core.
+A request made just after an operation ends can still be refused, but only while ``STATUS`` still shows ``busy`` too.
+
+=============================================== =========================== ======== ============
+Write                                           Condition                   Error    ``refused``
+=============================================== =========================== ======== ============
+``CONTROL`` or ``WIN_DATA``                     core reset in ring          1        no
+``WIN_ADDR`` or ``WIN_DATA`` (ignored)          ``pending``                 1        no
+``WIN_ADDR`` (address stored, no fetch)         core reset in ring          1        no
+``WIN_ADDR`` (address stored, no fetch)         ``testing``                 1        yes
+``WIN_DATA`` (no weight changes)                ``busy``                    1        yes
+``CONTROL.cal_start`` or ``test_start``         ``busy``                    0        yes
+``CONTROL`` with both start bits                always                      0        yes
+unmapped or read-only address                   always                      1        no
+=============================================== =========================== ======== ============
+
+A read of an unmapped address returns 0 with the error flag.
+In a ``CONTROL`` write, ``clear`` acts first, so a refusal in the same write leaves ``refused`` set.
+A ``test_stop`` is sent only while ``testing`` is shown, and otherwise it is ignored without a flag.
+A start and a stop in one write are both sent, and the core takes the start first, so that run makes one pair.
+
+``STATUS`` is formed as follows.
+
+==== =============== =====================================================================================
+Bit  Name            Value
+==== =============== =====================================================================================
+0    ``busy``        ``calibrating`` or ``testing``
+1    ``cal_done``    sticky, set when a calibration returns to correction
+2    ``test_done``   sticky, set when a self-test returns to correction
+3    ``cal_abort``   sticky, set when an abandoned calibration returns to correction
+4    ``refused``     sticky, set by the refusals above
+5    ``calibrating`` the core is in a calibration, from its start request until it is back in correction,
+                     or the ring has sent a ``cal_start`` that the copy does not yet reflect
+6    ``testing``     the same for a self-test
+7    ``core_reset``  core reset in ring
+==== =============== =====================================================================================
+
+``CONTROL.clear`` clears the four sticky flags at the edge of byte 4.
+``WIN_STATUS.pending`` is high from an accepted ``WIN_ADDR`` or ``WIN_DATA`` write until the copy shows that the core has finished it.
+A fetch in correction completes within 12 ``ring_clk`` cycles of its byte 4, and a fetch during calibration waits for the end of the block in progress.
+``WIN_DATA`` reads the fetched weight from the same copy, so it is valid once ``pending`` is low.
+A fetch clears it when the read goes out on the command bus, and the weight appears when the read chain delivers it.
+
+Crossings
+---------
+
+Request crossing
+~~~~~~~~~~~~~~~~
+
+A request crosses from ``ring_clk`` to ``clk`` as a held word and a toggle.
+The word holds the start, stop, fetch and write bits of the request, a 2-bit request number, and the ring's ``SETTLE``, ``TEST_PAIRS``, ``TIMEOUT``, ``WIN_ADDR`` and write data.
+The register file updates it and flips the toggle at the edge of byte 4.
+The core synchronizes the toggle in two flops and captures the whole word when it sees a change, at most 4 ``clk`` cycles after the edge.
+The word is then held for at least 7 ``ring_clk`` cycles, because a packet with its gap takes 7 cycles, so it is stable whenever the core captures it.
+No write waits for the previous one.
+
+The core returns the request number in its status, one cycle after it has acted on the request.
+That acknowledgement is what clears a start from the view.
+While the core end is in reset it follows the toggle without acting, so a toggle that changes during a reset is never taken as a request.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The core end takes a snapshot of its status and flips a toggle, and the ring end synchronizes the toggle, copies the snapshot and returns the toggle as acknowledgement.
+The core takes the next snapshot as soon as the acknowledgement arrives, so the copy is refreshed about every 3 ``ring_clk`` cycles.
+
+================================= ====== ===================================================================
+Field                             Bits   Meaning
+================================= ====== ===================================================================
+calibrating, testing              2      the core's operation, from the start request to the return
+done, test done, abort events     3      each flips at every such end, and the ring then sets the sticky flag
+request number                    2      the last request that the core has acted on
+window done                       1      flips at the end of every weight fetch or write
+fetched weight                    16     ``WIN_DATA``
+``DROPS``                         16     rows refused or dropped, one count for each cycle in which any tile
+                                         reports ``status_drop``, saturating
+``ALIGN_ERRORS``                  16     alignment recoveries, saturating
+signature                         112    ``SIG0`` to ``SIG6``
+================================= ====== ===================================================================
+
+While the ring end is in reset it follows the core's toggle without copying, so it takes the first snapshot at most 3 ``ring_clk`` cycles after its reset ends.
+That is before byte 4 of the first frame after the reset, so every refusal is decided from a valid copy.
+
+Size
+----
+
+Most of the top's flops hold beats, status or commands.
+
+================ ========= ==================================================================
+Group            Flops     Origin
+================ ========= ==================================================================
+skid FIFO        906       8 beats of 112 bits, pointers and count
+command stages   352       44 bits under each of 8 tiles
+status crossing  342       168-bit snapshot, 168-bit copy, toggles
+read chain       128       16 bits under each of 8 tiles
+output register  113       beat and ``pix_valid``
+signature        112       MISR
+request crossing 87        74-bit request word, toggle, number and echo
+rest             about 340 sequencer and command register, ring node, register file, counters
+================ ========= ==================================================================
+
+The command stages hold the same values under every tile, so ``ccal_broadcast`` marks its register ``keep`` to stop synthesis from merging them.
+A synthesis of the top alone, with the tiles as black boxes and the ASAP7 LVT cells at SS, gives about 5,300 cells, of which 2,390 are flops and 13 are clock gates.
+The flow adds the 4,680 north-edge port buffers, so the top comes to about 10,000 cells against the 15,000 planned.
+
+Readings of the interface
+-------------------------
+
+The Interface page leaves some cases open, and the top settles them as follows.
+
+- The hop byte is decremented whenever it is nonzero, responses included, because it leaves the node before the control byte arrives. Responses that the blocks create carry hop 0, so they pass unchanged.
+- A write takes effect at byte 4, so a frame of exactly five bytes writes. Frames that end before byte 4 have no effect.
+- A ``WIN_ADDR`` write while the core is in reset stores the address, makes no fetch and returns the error flag, as a fetch during a self-test does.
+- A fetch while a calibration start waits is performed. Only the self-test's waiting start refuses fetches.
+- A ``CONTROL`` write with both start bits refuses both starts.
+- The core holds no settings between runs. Each start carries the ring's settings, which is what a reload after ``rst_n`` would give, so no reload transfer is needed.
+- A ring reset clears ``DROPS``, ``ALIGN_ERRORS``, the signature and the fetched weight, so that every register reads its reset value after either reset apart from the live bits of ``STATUS``.
+- The self-test has no time-out. ``TIMEOUT`` applies to calibration only.
+- A mode change waits for the output register as well as the FIFO, so ``pix_valid`` is low for the whole of a self-test.
+- ``DROPS`` counts one for each cycle in which any tile reports a drop. Rows that arrive misaligned between tiles can therefore count twice.

@@ -1,0 +1,70 @@
+// Skid FIFO of the merge, with one clock gate for each entry
+module ccal_fifo #(
+  parameter int WIDTH = 112,
+  parameter int DEPTH = 8
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         scan_en,
+  input  logic                         push,
+  input  logic [WIDTH-1:0]             push_data,
+  input  logic                         pop,
+  output logic [WIDTH-1:0]             head,
+  output logic                         empty,
+  output logic [$clog2(DEPTH + 1)-1:0] count
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [WIDTH-1:0]        entries [DEPTH];
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_pointer <= '0;
+    else if (push)
+      write_pointer <= write_pointer + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_pointer <= '0;
+    else if (pop)
+      read_pointer <= read_pointer + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      count <= '0;
+    else if (push & ~pop)
+      count <= count + 1'b1;
+    else if (pop & ~push)
+      count <= count - 1'b1;
+  end
+
+  assign empty = count == '0;
+
+  // Entries
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    ccal_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push & (write_pointer == POINTER_BITS'(e))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
+    end
+
+    assign entries[e] = entry;
+  end
+
+  assign head = entries[read_pointer];
+
+endmodule

@@ -1,0 +1,180 @@
+// Readout merge. The eight tile pixels of a cycle form one beat when their valid and row-start flags
+// agree. In correction a disagreement flushes the tiles and discards their pixels until they are
+// empty again. A beat goes straight into the output register when the FIFO is empty and into the
+// skid FIFO otherwise. The merge also sets ctl_advance, allowing a pixel only while the beats held
+// and the advances still in flight fit into the FIFO and the output register.
+module ccal_merge
+  import ccal_tile_pkg::*;
+  import ccal_top_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 counter_reset,
+  input  logic                 scan_en,
+
+  input  logic [BEAT_BITS-1:0] pixel,
+  input  logic [TILES-1:0]     pixel_valid,
+  input  logic [TILES-1:0]     pixel_start,
+  input  logic                 tiles_empty,
+  input  logic                 stream,
+
+  output logic [BEAT_BITS-1:0] pix_data,
+  output logic                 pix_valid,
+  input  logic                 pix_ready,
+
+  output logic                 advance,
+  output logic                 flush,
+  output logic                 recovering,
+  output logic                 recovering_next,
+  output logic                 empty,
+  output logic                 beat_valid,
+  output logic [15:0]          align_errors
+);
+
+  localparam int HELD_BITS = $clog2(FIFO_DEPTH + 2);
+  localparam int OUTSTANDING_BITS = HELD_BITS + 1;
+
+  logic                          all_valid;
+  logic                          any_valid;
+  logic                          all_start;
+  logic                          no_start;
+  logic                          agree;
+
+  logic                          misaligned;
+  logic                          recovery_done;
+  logic [2:0]                    recovery_guard;
+
+  logic                          take;
+  logic                          output_valid;
+  logic                          output_read;
+  logic                          bypass;
+  logic                          push;
+  logic                          pop;
+  logic                          output_load;
+  logic                          output_clk;
+  logic [BEAT_BITS-1:0]          head;
+  logic                          fifo_empty;
+  logic [$clog2(FIFO_DEPTH + 1)-1:0] fifo_count;
+
+  logic [ADVANCE_WINDOW-2:0]     advance_history;
+  logic [HELD_BITS-1:0]          held;
+  logic [OUTSTANDING_BITS-1:0]  in_flight;
+  logic [OUTSTANDING_BITS-1:0]  outstanding;
+
+  // Flag check
+  assign all_valid = &pixel_valid;
+  assign any_valid = |pixel_valid;
+  assign all_start = &pixel_start;
+  assign no_start = ~|pixel_start;
+  assign agree = (all_valid | ~any_valid) & (all_start | no_start);
+  assign beat_valid = agree & all_valid;
+
+  // Alignment recovery
+  assign misaligned = stream & ~recovering & ~agree;
+
+  // The status register shows a tile empty only after its last pixel has passed, so no pixel can follow
+  assign recovery_done = recovering & (recovery_guard == '0) & tiles_empty;
+  assign recovering_next = misaligned | (recovering & ~recovery_done);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      recovering <= 1'b0;
+    else
+      recovering <= recovering_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      flush <= 1'b0;
+    else
+      flush <= misaligned;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      recovery_guard <= '0;
+    else if (misaligned)
+      recovery_guard <= 3'(ACCEPT_GUARD);
+    else if (recovery_guard != '0)
+      recovery_guard <= recovery_guard - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_reset)
+      align_errors <= '0;
+    else if (misaligned & ~&align_errors)
+      align_errors <= align_errors + 1'b1;
+  end
+
+  // Output register and FIFO
+  assign take = stream & ~recovering & beat_valid;
+  assign output_read = output_valid & pix_ready;
+  assign bypass = take & fifo_empty & (~output_valid | output_read);
+  assign push = take & ~bypass;
+  assign pop = output_read & ~fifo_empty;
+  assign output_load = bypass | pop;
+
+  ccal_fifo #(
+    .WIDTH(BEAT_BITS),
+    .DEPTH(FIFO_DEPTH)
+  ) u_fifo (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .push     (push),
+    .push_data(pixel),
+    .pop      (pop),
+    .head     (head),
+    .empty    (fifo_empty),
+    .count    (fifo_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      output_valid <= 1'b0;
+    else
+      output_valid <= output_load | (output_valid & ~output_read);
+  end
+
+  ccal_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_load),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    pix_data <= fifo_empty ? pixel : head;
+  end
+
+  // The synchronizer asserts the core reset with the pin, so pix_valid falls at once
+  assign pix_valid = output_valid & ~reset;
+
+  assign empty = fifo_empty & ~output_valid;
+
+  // Advance credit
+  assign held = HELD_BITS'(fifo_count) + HELD_BITS'(output_valid);
+
+  always_comb begin
+    in_flight = OUTSTANDING_BITS'(advance);
+    for (int i = 0; i < ADVANCE_WINDOW - 1; i++)
+      in_flight = in_flight + OUTSTANDING_BITS'(advance_history[i]);
+  end
+
+  assign outstanding = OUTSTANDING_BITS'(held) + in_flight;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      advance <= 1'b0;
+    else
+      advance <= outstanding <= OUTSTANDING_BITS'(FIFO_DEPTH);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      advance_history <= '0;
+    else
+      advance_history <= {advance_history[ADVANCE_WINDOW-3:0], advance};
+  end
+
+endmodule
