@@ -1,0 +1,63 @@
+Column calibration block
+========================
+
+The column calibration block (``ccal_top``) corrects the raw codes of a stacked image sensor's column SAR ADCs and calibrates their four mismatched MSB capacitors.
+A raw 12-bit code is corrected by adding the measured weights that its four MSBs select to its eight binary bits, with no multiplier.
+Calibration measures one MSB capacitor at a time by swapping it against the sub-DAC, and builds each weight from the bits below it.
+The block is made of eight identical hardened tiles (``ccal_tile``) in a row along the north edge and a top level in a strip along the south edge, and it runs at 1.0 GHz in ASAP7.
+
+This page is the plan: it gives the sizes and margins and how they were derived.
+The behaviour is specified in the pages below.
+
+The pages of the specification are: Interface (ports, commands, registers and what happens when requests meet), Tile, Top level, Constraints, Tile floorplan, Top floorplan, Project checks, Design review, and Integration notes.
+
+Size
+----
+
+Each tile serves ``COLUMNS`` columns, a localparam of ``ccal_tile_pkg``, which the top does not override.
+The plan was 48 columns and about 27,000 cells per tile, and the architects accept 40 to 56 columns.
+The first synthesis gave 48,465 cells (6,643 um2) per tile at 48 columns, about 1,000 cells a column, because every column carries its own six-addend carry-save stage, two prefix adders and 150 flops.
+No accepted value comes near 27,000, so ``COLUMNS`` is set to 40, the lowest, which gives 40,859 cells (5,560 um2 before scan).
+The block then serves 320 columns and drains a row in 40 cycles, well inside the 64-cycle row period of the fastest mode.
+Note that 3,072 sensor columns are not a whole number of 320-column blocks, which the chip's integration has to allow for.
+
+The planned sizes are corrected as follows.
+
+=============================== ================ =====================================
+Item                            Plan             Corrected (40 columns)
+=============================== ================ =====================================
+cells per tile                  27,000           40,900 synthesized
+flops per tile                  7,300            about 6,200
+top cells                       15,000           about 5,300 of logic and 3,912 port buffers
+placed instances in the block   231,000          about 340,000 before clock and repair buffers
+=============================== ================ =====================================
+
+Neither figure was reached by padding or by cutting function.
+The placed and routed figures are in the run records and the README.
+
+Timing budget
+-------------
+
+A tile takes a row every cycle and has four stages: capture, carry-save compression of six addends, a 20-bit prefix adder with rounding and clamping into the holding register, and the serializer's output register.
+The latency from the tile's input pins to the first pixel at its output pins is 4 cycles against the limit of 5, and the merge adds one register, so the block's first beat leaves 5 cycles after ``raw_valid``.
+The worst stage of the first placement is the weight-update write, with 160 ps of slack at SS including the 30 ps uncertainty and 5% derates.
+
+The skid FIFO in the merge holds 8 beats.
+An advance set in the command register in cycle c brings its beat to the merge in cycle c + 3, so at most 4 beats are in flight when ``pix_ready`` falls.
+The merge sets a new advance only while the beats that it holds plus the advances of the last 5 cycles are at most 8, one cycle more than the round trip, so 8 entries and the output register never overflow and a row still leaves in 40 consecutive cycles when ``pix_ready`` stays high.
+
+Clock
+-----
+
+The clock enters at the middle of the south edge.
+The top drives a balanced trunk along the strip to the eight tile clock pins, and each tile builds its own tree from its pin.
+The limit is 600 ps of insertion from the block pin to every flop and 100 ps of skew, because the capture strip and the output interface block are balanced to that figure.
+The plan gives the top about 300 ps and the tile about 220 ps at SS.
+
+Power
+-----
+
+The peak workload is the full-rate self-test, in which every tile takes a new row of alternating codes each cycle and every weight toggles.
+The static IR limit of 3% per rail at 1.25 times that power is split between the levels, because their drops add: 0.7% inside a tile and 1.7% in the top, both at 1.0 times the power, 2.4% in all, which is 3.0% at 1.25 times.
+The top owns the M8 and M9 mesh, which receives bumps at 50 um pitch in a VDD and VSS checkerboard, and the tiles land on it with their M7 supply pins.
+The bump count and the mesh are derived in the top floorplan.
