@@ -6,6 +6,72 @@ synth = "build/ccal_tile/1_synth.v"
 odb = "build/ccal_tile/6_final.odb"
 gds = "build/ccal_tile/6_final.gds"
 
+# Tile port budgets: the outside part of the cycle, derived in the constraints page
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "reset"
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "pixel*"
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "status_*"
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "weight_rdata*"
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+# The specification's raw-code and swap budgets hold in scan shift too
+[[timing.port]]
+name = "raw_*"
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+modes = ["scan_shift"]
+
+[[timing.port]]
+name = "swap_*"
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+modes = ["scan_shift"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ccal_tile_func.sdc"]

@@ -13,6 +13,80 @@ lef = "build/ccal_tile/views/ccal_tile.lef"
 gds = "build/ccal_tile/6_final.gds"
 lib = { slow = "build/ccal_tile/views/ccal_tile_slow.lib", typical = "build/ccal_tile/views/ccal_tile_typ.lib", fast = "build/ccal_tile/views/ccal_tile_fast.lib" }
 
+# Scan pins: the project's budgets, derived in the constraints page
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+# The specification's budgets hold in scan shift too
+[[timing.port]]
+name = "raw_*"
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+modes = ["scan_shift"]
+
+[[timing.port]]
+name = "swap_*"
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+modes = ["scan_shift"]
+
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+modes = ["scan_shift"]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+modes = ["scan_shift"]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+modes = ["scan_shift"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ccal_top_func.sdc"]

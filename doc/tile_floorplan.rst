@@ -1,0 +1,146 @@
+Tile floorplan
+==============
+
+A tile is a rectangle of about 2:1 that serves ``COLUMNS`` columns, 40 in the current package.
+Data flows from north to south: the raw codes of column ``c`` enter on the north edge above that column, and the placer builds a slice under them with the column's capture, weights, adder tree, accumulator and holding register.
+The serializer, the command registers and every other pin sit at the middle of the south edge, next to the clock.
+Eight tiles stand in one row along the north edge of the block, so a tile has no pins on its east or west edge.
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist, after every flop has been swapped for its scan twin, so that the 58% starting utilization of the specification holds for the cells that are placed.
+``flow/ccal_tile/floorplan.tcl`` measures the cell area and derives the core, and the figures below are from the current netlist.
+
+================================================ ===================
+Item                                             Value
+================================================ ===================
+Cells after synthesis                            40,859
+of which flops and clock gates                   6,136 and 320
+Cell area after synthesis                        5,560 um2
+Scan swap, 0.073 um2 a flop (DFFHQNx1 to SDFHx1) 447 um2
+Cell area at the start                           6,007 um2
+Core area at 58%                                 10,357 um2
+Core height, 2:1 in whole row pairs              71.82 um (266 rows)
+Core width, in whole sites                       144.234 um
+Margin on every side, four rows                  1.08 um
+Die                                              146.394 x 73.980 um
+================================================ ===================
+
+The height is a whole number of row pairs, so the first and the last row share the same rail, and the width is a whole number of 0.054 um sites.
+The margin of four rows holds the 0.24 um deep pins and the router's access to them clear of the rails and straps.
+With 4 um channels, eight tiles make a strip of 1,199 um, inside the first estimate of 1,130 to 1,230 um.
+The netlist has 40,900 cells against the 27,000 planned, because the adder trees map to many small cells, but their area is close to the estimate.
+
+Pins
+----
+
+Every signal pin is on M5, 24 nm wide and 0.24 um deep, on an M5 track (12 nm offset, 48 nm pitch).
+The north edge carries one pin for each raw-code bit and nine more, 489 pins at 40 columns, in one row across the core, spread evenly and each snapped to the nearest track.
+The bits of the western half of the columns come first, then ``raw_valid`` and ``swap_ctl[0]`` to ``swap_ctl[7]``, then the eastern half.
+Within a column the bits run from bit 0 in the west to bit 11 in the east.
+At 0.295 um a pin (six tracks), every bit lies within 2.9 um of the centre of its own column, which is 3.61 um wide.
+The offsets grow towards the middle, where the nine control pins take 2.7 um.
+For example, bit 11 of column 39 (``raw_code[479]``) sits 1.65 um east of its column's centre and bit 11 of column 20 (``raw_code[251]``) 2.92 um east of its own.
+
+The south edge has four groups around the clock, four tracks (0.192 um) a pin with 1 um between groups:
+
+============================================ ======== =================================
+Group                                        Pins     Place
+============================================ ======== =================================
+``reset``, ``ctl_*``                         44       west of ``clk``
+``clk``                                      1        middle of the edge
+``pixel``, ``pixel_*``, ``status_*``         20       east of ``clk``
+``weight_rdata``                             16       east of the pixels
+``scan_en``, ``scan_in``, ``scan_out``       17       east of the read data
+============================================ ======== =================================
+
+The commands take 9.3 um west of the clock and the outputs and scan 12.6 um east of it, so the 98 south pins span 21.9 um in the middle of the edge.
+The top's registers for the commands sit under the tile, and the pixel, status and read-data wires turn towards the centre of the strip from there.
+
+Power grid
+----------
+
+The tile carries VDD and VSS on M1, M2, M5, M6 and M7.
+Its supply pins are the M7 straps, which the top's M8 mesh crosses and lands on.
+Signals route on M2 to M6.
+
+====== ========== ======== ======== ======= ===========================================
+Layer  Direction  Width    Spacing  Pitch   Role
+====== ========== ======== ======== ======= ===========================================
+M1, M2 rows       0.018 um rails    0.54 um follow the cells' rails
+M5     vertical   0.120 um 0.072 um 5.4 um  first strap, reached from M2 by a via stack
+M6     horizontal 0.288 um 0.096 um 5.4 um  spreads current between the M7 pins
+M7     vertical   0.544 um 0.128 um 10.8 um supply pins, landing for the top's M8
+====== ========== ======== ======== ======= ===========================================
+
+The V6 cuts between M6 and M7 are pitched at 78 nm, because pdngen's default array leaves 34 nm between 32 nm cuts and the DRC deck wants 45 nm.
+The straps stay inside the core, and the rails and strap ends overhang it by less than 0.1 um.
+
+The pitches follow from the tile's share of the IR drop, 0.7% of 0.7 V (4.9 mV) at the self-test power.
+We take 40 mA per tile, which is 28 mW at 0.7 V and the top of the plan's self-test figure for a tile of 48 columns, so a tile of 40 has margin in it.
+Over the 10,357 um2 core that is 3.9 uA/um2, and we follow the current from a cell up the worst chain to an M7 pin:
+
+===================================================== ===========
+Step                                                  Drop (mV)
+===================================================== ===========
+M1 and M2 rails (27.9 ohm/um together) over 5.4 um    0.21
+Stack from M2 to M5 (V2, V3, V4, 20 ohm)               0.23
+M5 strap (3.9 ohm/um) over 5.4 um                     0.29
+V5 at an M5 and M6 crossing (2 cuts, 5.9 ohm)         0.66
+M6 strap (1.3 ohm/um) over 10.8 um                    0.40
+V6 at an M6 and M7 crossing (28 cuts, 0.3 ohm)        0.07
+Total                                                 1.87
+===================================================== ===========
+
+The wire drops use i r L^2 / 8 for a strap fed at both ends, where i is the current per micron that the strap collects.
+The total of 1.87 mV (0.27% of the supply) is 38% of the share, so a hot spot where clock buffers and toggling adders stack can draw 2.6 times the average current.
+The V5 crossings carry a third of the drop, so a wider M5 strap is the first change if the static analysis finds a spot over the limit.
+The straps take 6% of the M5 tracks and 12% of the M6 tracks.
+
+Stages
+------
+
+Each stage runs in OpenROAD, reads the database of the stage before and writes its own under ``build/ccal_tile/``, so make restarts from the stage whose script or input changed.
+
+================================ ============================= ======================================================
+Database                         Script                        Step
+================================ ============================= ======================================================
+``orfs/.../1_synth.odb``         ``flow/ccal_tile/config.mk``  ORFS synthesis at the slow corner, LVT first
+``2_1_scan.odb``                 ``flow/ccal_tile/scan.tcl``   every flop to the SDFH scan flop of the same drive
+``2_2_outline.odb``              ``floorplan.tcl``             outline, rows and tracks from the cell area
+``2_3_pins.odb``                 ``pins.tcl``                  the pin plan above
+``2_4_taps.odb``                 ``taps.tcl``                  well taps every 25 um and end caps
+``2_floorplan.odb``              ``pdn.tcl``                   power grid
+``3_1_global.odb``               ``global_place.tcl``          global placement, timing and routability driven
+``3_place.odb``                  ``detail_place.tcl``          port buffers, electrical and setup repair, legalization
+``views/``                       ``abstract.tcl``,             LEF abstract and one Liberty model a corner
+                                 ``timing_model.tcl``
+================================ ============================= ======================================================
+
+The scan swap keeps the flop's drive and Vt, connects ``SE`` to ``scan_en`` and leaves ``SI`` on the flop's own ``D`` net until the chains are stitched, so the flop behaves as before whatever ``SE`` does.
+``buffer_ports`` skips ``scan_en`` because case analysis holds it, so its port buffer is inserted by name.
+
+Checks
+------
+
+``make ci-flow`` runs the tile through global placement, audits it in both modes (``flow/common/audit.tcl``) and runs ``scripts/check_floorplan.tcl`` on it.
+The audit fails on a constraint that matches nothing, an unconstrained endpoint, a macro that is unplaced, outside the core, off the grid, turned or overlapping, and an unconnected supply pin or grid.
+The floorplan check holds the design to the figures of this page:
+
+- utilization at the start within one point of 58%, and a core of 2:1 within 10%;
+- no cell, and no supply shape below M7, more than 0.1 um beyond the core into the pin margin (global placement leaves cells up to a site over the edge, and rail ends overhang it by a via enclosure);
+- raw codes, ``raw_valid`` and ``swap_ctl`` alone on the north edge, each raw-code bit in order and within one column width of its column, and ``raw_valid`` and ``swap_ctl`` within 5% of the width from the middle;
+- ``clk`` within one track of the middle of the south edge, the other pins in the middle half of it, in the group order above;
+- signal pins on M6 or below and supply pins on M7;
+- no macro turned or mirrored about y (a tile has none);
+- a scan flop in place of every flop, with every ``SE`` and every clock gate's test enable on the ``scan_en`` port through buffers;
+- signals routed up to M6 in the tile's flow and up to M7 in the top's, the limits of each level.
+
+It fails on a bad input.
+With ``raw_code[5]`` moved to x = 20 um on the south edge of the placed tile (at 48 columns) it printed::
+
+    FAIL 99 pins on the south edge, none of them raw_code, raw_valid or swap_ctl {raw_code[5]}
+    FAIL raw_code of 48 columns in order, each within one column width (3.31 um) of its column {raw_code[5]} {raw_code[6]}
+    FAIL south pins within the middle half of the edge (73.1 um wide)
+    [ERROR FLW-0051] 3 floorplan checks failed

@@ -1,0 +1,34 @@
+# Tile stage: power grid
+
+read_db $::env(IN_DB)
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M7 straps are the tile's supply pins, where the top's M8 mesh lands.
+define_pdn_grid -name tile -voltage_domains CORE -pins M7
+
+# Rails
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
+
+# Vias
+# V6 cuts are pitched at 78 nm because pdngen's default array leaves 34 nm between cuts, under the deck's 45 nm.
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUT_DB)
