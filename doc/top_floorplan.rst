@@ -1,0 +1,231 @@
+Top floorplan
+=============
+
+The block is a long strip.
+The eight tiles stand in one row along the north edge, ``g_tile[0].u_tile`` in the west to ``g_tile[7].u_tile`` in the east, all in R0.
+Raw codes come in from the bond-landing strip across the north edge and go straight down into the tile under them, so the top only puts a buffer on each of those wires, in a thin band of rows above the tiles.
+Everything else leaves the tiles through the middle of their south edges and runs in a strip of top rows along the south edge of the block.
+Commands go out to a register stage under each tile, and pixels, flags, status and read data come in to the centre, where the merge, the sequencer, the self-test source, the signature register and the ring node sit beside the clock and pixel pins.
+
+The figures on this page come from the current netlist (40 columns a tile) and the tile's current views, and the flow writes them again on every run under ``build/ccal_top/reports/``.
+
+Outline
+-------
+
+========================================== ==========================
+Item                                       Value
+========================================== ==========================
+Tile abstract                              146.394 x 73.980 um
+Column grid for tile origins               0.576 um
+Tile pitch                                 150.912 um
+Channel between tiles                      4.518 um
+Strip length (die width)                   1,202.796 um
+South strip (52 rows)                      14.040 um
+Tile row (274 rows)                        73.980 um
+North band (13 rows)                       3.510 um
+Die                                        1,202.796 x 91.530 um
+========================================== ==========================
+
+A tile's origin lies on a grid of 0.576 um, the least common multiple of the M1 and M3 (0.036 um), M5 (0.048 um) and M7 (0.064 um) pitches, so every tile pin lands on a track of the top.
+The pitch is the first multiple of that grid at least 4 um wider than the tile, so a channel comes out between 4.0 and 4.6 um, well inside the 10 um limit.
+Tile 0 is flush with the west edge and tile 7 with the east edge, so the strip is 7 x 150.912 + 146.394 = 1,202.778 um, rounded up to a whole site.
+
+The channels hold no rows.
+A row piece 4.5 um long has no room for a tap, and nothing in the top needs a cell between two tiles.
+The macro stage removes every row piece under 14 um, and also the row next to the tiles above and below them, because pdngen cannot drop a via from a rail there onto an M5 strap without reaching into the tile.
+For the same reason the core stops one row short of the south edge and two rows short of the north edge, where the ports sit.
+That leaves 50 rows (13.5 um) in the south strip and 10 rows (2.7 um) in the north band.
+
+South strip
+-----------
+
+The strip is sized for the wires that run along it.
+Its busiest cut is west of the centre, where the pixels, flags and status of tiles 0 to 3, the commands of the west tiles, the west half of the read chain and the ring's byte bus pass.
+The placed design counts the signal nets with pins on both sides of each channel:
+
+====================== ===== ============= ============= =============
+Cut                    Nets  M2 guides     M4 guides     M6 guides
+====================== ===== ============= ============= =============
+tiles 0/1, 148.7 um    108   40 of 363     42 of 293     30 of 220
+tiles 1/2, 299.6 um    131   79 of 363     35 of 293     19 of 220
+tiles 2/3, 450.5 um    151   56 of 363     63 of 293     34 of 220
+====================== ===== ============= ============= =============
+
+The guide columns are the global router's wires across the cut on each horizontal layer, against the tracks below the tiles.
+At the busiest cut, 151 wires on M4 and M6 alone (20.8 and 15.6 tracks a micron) at no more than 60% of the tracks need 151 / (0.6 x 36.4) = 6.9 um.
+The strip is 14 um, twice that, because it also carries the clock trunk and the centre units.
+The top's cells under the tiles take 1,480 um2, and at the placement density of 0.6 over 13.5 um of rows the centre units fill the strip from 484 to 711 um, around the clock pin at 601 um.
+The global route has no overflow anywhere, with 17% of M4 and 13% of M6 in use over the block.
+
+North band
+----------
+
+Each of the 3,912 ``raw_code``, ``raw_valid`` and ``swap_ctl`` ports has one BUFx2 in the band, between the port and the tile pin that it serves.
+The buffers take 285 um2 of the 3,248 um2 of band rows (9%), so each one can sit right under its port.
+During placement the band is an exclusive region that holds exactly these buffers.
+The region is dissolved once detailed placement has legalized them, because ``check_placement`` crashes on a region with members over rows cut like these (a vector range error), and every later stage and sign-off runs it.
+The placement stage fails if a band buffer has left the band.
+
+Pins
+----
+
+=================================== ======= ======= ==============================================================
+Ports                               Edge    Layer   Place
+=================================== ======= ======= ==============================================================
+``raw_code``, ``raw_valid``,        north   M5      exactly above the tile pin that the port reaches through its
+``swap_ctl`` (3,912)                                buffer, found on the placed tile, with its layer and size
+``clk``                             south   M5      middle of the edge (601.404 um)
+``pix_valid``, ``pix_data[55:0]``   south   M5      west of ``clk`` from 8 tracks out, 4 tracks (0.192 um) a pin
+``pix_ready``, ``pix_data[111:56]`` south   M5      east of ``clk``, likewise
+``rst_n``, ``test_mode``            south   M5      west, after the stream
+``scan_en``                         south   M5      east, after the stream
+``scan_in``, ``scan_out`` 0 to 15   south   M5      under the tile pin that each one reaches (the chains enter
+                                                    tiles 0 and 4 and leave tiles 3 and 7)
+``scan_in[16]``, ``scan_out[16]``   south   M5      beside the stream, since the ring chain is stitched later
+``ring_*`` (20)                     west    M4      centred on the south strip, 8 tracks (0.384 um) a pin
+=================================== ======= ======= ==============================================================
+
+``pix_data[14t+13:14t]`` comes from tile ``t``, so the stream runs west to east in the order of the tiles.
+The pin stage fails on a port that it has not placed, and on a north port that reaches no single tile pin.
+
+Clock trunk
+-----------
+
+The clock enters at the middle of the south edge and reaches the eight tile clock pins, at the middle of each tile's south edge, through a balanced tree along the strip.
+The trunk runs at mid-height of the strip (7.02 um).
+From the port it goes to the middle, then 2 pitches either way to the quarter points, then 1 pitch either way to a point between two tiles, and half a pitch to each tile pin, so every tile gets 3.5 pitches of trunk:
+
+====== ================== ============== ==================
+Tiles  Clock pins (um)    Trunk (um)     Straight line (um)
+====== ================== ============== ==================
+0, 7   73.2, 1,129.6      542.2          542.2
+1, 6   224.1, 978.7       542.2          391.3
+2, 5   375.0, 827.8       542.2          240.4
+3, 4   525.9, 676.9       542.2          89.5
+====== ================== ============== ==================
+
+Each length is 3.5 x 150.912 = 528.2 um along the strip and 14.0 um up and down.
+The near tiles take the same length as the far ones, so the wire gives no skew, and the buffers are the same at every level.
+At about 0.5 ps a micron for a repeated M5 trunk at SS this is some 270 ps, about 300 ps with the root buffer, as planned.
+With the tile's own 220 ps that leaves 80 ps under the 600 ps limit.
+The top's own flops hang from the trunk at points whose delay matches the tile's internal insertion.
+The tree itself is built after placement.
+
+Power grid
+----------
+
+The top owns M8 and M9, and feeds the tiles' M7 supply pins and its own rows from them.
+
+======= ========== ======== ========= ========= ===========================================================
+Layer   Direction  Width    Spacing   Pitch     Role
+======= ========== ======== ========= ========= ===========================================================
+M1, M2  rows       0.018 um rails     0.54 um   the top's rows in the strip and the band
+M5      vertical   0.120 um 0.072 um  5.4 um    from the rails up to the mesh through a stack of V5 to V7
+M8      horizontal 2.0 um   1.0 um    6.0 um    the mesh, over the strip and the tiles, landing on the tiles' M7 pins
+M8      horizontal 0.8 um   0.5 um    one pair  over the band, which is too thin for the 2 um pair
+M9      vertical   2.0 um   1.0 um    6.0 um    the mesh, over the whole block, fed by the bumps
+======= ========== ======== ========= ========= ===========================================================
+
+M6 and M7 carry no supply in the top, so they are free for the long wires along the strip.
+pdngen trims each M5 strap back to its last via, which keeps it clear of the tiles' pins and of the ports.
+The stack from M5 to M8 has at most two rows of cuts, so that it blocks only a few M6 tracks.
+Cuts above M5 are pitched at 78 nm and V8 at 114 nm, because pdngen's default arrays break the cut spacing of the DRC deck there.
+The M9 straps are the block's supply pins.
+
+Bumps sit at a 50 um pitch over the whole block, centred on it, with VDD and VSS alternating in both directions.
+A 16 um pad fits 24 columns along the strip and 2 rows across it, so the block has 48 bumps, 24 on each net.
+Each bump feeds every M9 strap of its net under its pad (two or three straps) at four points 4 um apart, which spreads the source over the pad as the bump does.
+The power stage writes these 288 points for each net to ``build/ccal_top/power_sources.toml`` as a ``[power.sources]`` table for sign-off's configuration.
+
+IR split
+~~~~~~~~
+
+The requirement allows 3% of 0.7 V at 1.25 times the self-test power.
+The locked limits give the tile 0.7% and the top 1.7% at 1.0 times that power, 2.4% together and 3.0% at 1.25 times.
+We check the top's share from the bumps to the tile pins with the architecture's upper estimate of 28 mW a tile and 10 mW for the top's own cells:
+
+========================================================= ===============
+Step                                                      Value
+========================================================= ===============
+Self-test power, 8 x 28 mW + 10 mW                        234 mW
+Current at 0.7 V                                          334 mA
+Current per bump (24 a net)                               13.9 mA
+Current density over 110,100 um2 (J)                      3.0 uA/um2
+Area per bump, 110,100 / 24                               4,590 um2 (R = 38.2 um)
+Pad as a disc of the same area                            r0 = 9.0 um
+Sheet resistance per net, a third of M8 and of M9 (R_s)   1.04 ohm/sq
+Drop across the mesh to the edge of a bump's area         2.2 mV (0.32%)
+========================================================= ===============
+
+The mesh drop is the spreading resistance of a disc fed at its centre and loaded evenly, (R_s J / 2) (R^2 ln(R / r0) - (R^2 - r0^2) / 2), with M8 and M9 at 0.34 and 0.36 ohm a square (8.4 and 8.9 ohm a micron at 40 nm, the extraction rules' figures).
+OpenROAD's analyze_power_grid, run on the placed grid with bumps at the same pitch, each tile drawing 28 mW and the top's cells at 20% activity (5 mW), found 1.1 mV at the tile pins, under the hand figure.
+The worst drop in the top is 4.1 mV (0.59%) on VDD and 3.3 mV (0.47%) on VSS, in the centre units' own rows, where their current climbs through the rails and the M5 straps.
+In an earlier run with the straps every 10.8 um it was 6.9 mV (0.99%), which is why they are every 5.4 um now.
+So a tile cell sees about 0.32% + 0.7% = 1.0% and a top cell about 0.6%, both well inside the 1.7% and 2.4% at 1.0 times the power, and inside 3% at 1.25 times.
+Sign-off's own run, from the bumps above and with the self-test workload, replaces these estimates.
+
+Stages
+------
+
+Each stage runs in OpenROAD, reads the database of the stage before and writes its own under ``build/ccal_top/``, so make restarts from the stage whose script or input changed.
+``make synth-top``, ``make floorplan-top`` and ``make place-top`` stop after the stage named.
+
+================================ ============================= ============================================================
+Database                         Script                        Step
+================================ ============================= ============================================================
+``orfs/.../1_synth.odb``,        ``config.mk``                 ORFS synthesis at SS with the tiles as black boxes and every
+``1_synth.v``                                                  module kept, so the eight command stages stay eight
+``2_1_floorplan.odb``            ``floorplan.tcl``             scan swap, outline and rows from the tile abstract, tracks,
+                                                               port buffers, tie cells, the band region
+``2_2_macro_place.odb``          ``macro_place.tcl``           the tile row, rows cut under the tiles and in the channels
+``2_3_pins.odb``                 ``pins.tcl``                  the pin plan above
+``2_4_taps.odb``                 ``taps.tcl``                  taps every 25 um, staggered, and end caps
+``2_5_pdn.odb``                  ``pdn.tcl``                   the grid above and the bump feed points
+``3_place.odb``                  ``place.tcl``                 timing-driven global placement, electrical and setup repair,
+                                                               detailed placement, the reports and the picture
+================================ ============================= ============================================================
+
+Synthesis keeps the hierarchy because, flattened, it merges the eight tiles' identical command registers into one set of flops that drives all eight tiles along the strip.
+The tile is read from its Liberty view alone, because with its RTL as well slang lists the tile's inner parameters on the black box.
+The scan swap is the common one that the tile uses, and it leaves the four flops of the reset synchronizers as they are.
+``buffer_ports`` skips ``scan_en`` and ``test_mode`` because the SDC holds them by case analysis, so those two get their buffers by name, and the placement stage lets ``scan_en`` go while ``repair_design`` builds the tree for its 2,400 scan enables.
+``repair_tie_fanout`` gives every constant load its own tie cell, since synthesis leaves a single tie cell whose net ran from tile 0 to tile 7.
+
+The tile's views come from the tile flow under ``build/ccal_tile/views/`` (``TILE_VIEWS``), and the SDC is ``constraints/ccal_top_func.sdc`` (``TOP_SDC``).
+
+Placement
+---------
+
+The placed design is timed at SS with the SDC's 5% derates, early and late on cells and nets, the 30 ps setup uncertainty and ideal clocks.
+
+=============================================== =========================
+Figure                                          Value
+=============================================== =========================
+Worst setup slack                               +32.3 ps
+Total negative slack                            0
+Slew, capacitance and fanout violations         0
+Instances                                       14,763
+of which tiles                                  8
+of which taps and end caps                      1,656
+of which band port buffers                      3,912
+Global route overflow                           0
+=============================================== =========================
+
+The top has 14,755 cells against 15,000 planned.
+The tile's current placement has 41,161 instances, so the block has about 344,000 placed instances against the 231,000 planned, and the difference is all in the tiles.
+
+The critical paths run from the valid and start flags of tiles 0 and 7, across about 500 um of buffered wire (some 500 ps), into the merge's alignment check and FIFO count.
+After electrical repair alone they missed by 34 ps at 49 endpoints, and setup repair closed them by upsizing the merge's gates.
+No floorplan change shortens those wires, because the far tiles' pins are where the tiles are, so the clock tree must not clock the merge's flops early.
+A register for the flags at the centre, or a check split over two cycles, would free these paths, and both belong to the merge.
+
+Each stage fails on its own faults: a tile count other than eight, a row piece under 14 um, a port without a place or without a single tile pin, a bump without a strap under its pad, and a band buffer outside the band.
+An early sign-off run on the placed database passed the tap rule, the constraint check and the exceptions in both modes.
+Its SDC check fails on port entries that the limits do not give yet: the scan ports in the functional mode, every port in the scan-shift mode, and the driver of the clock and reset ports.
+
+Not done here
+-------------
+
+The clock tree, routing and hold repair follow in later stages, and the scan chains are stitched there too.
+No IR drop was computed with the workload's power.
+The tile views came from the tile's placement, not from its routed database, so the pin positions and the tile's timing will move once more.
