@@ -226,7 +226,9 @@ mode change against a row in the tiles          on a start request every tile st
 row while the serializer is still draining      dropped in every tile and counted in ``DROPS``
 (correction)
 row during a self-test                          refused by every tile (the pattern replaces it) and counted in ``DROPS``
-``raw_valid`` differing between tiles           the merge suppresses the row, flushes every serializer and counts ``ALIGN_ERRORS``
+``raw_valid`` differing between tiles           the merge suppresses the row, flushes every serializer and counts ``ALIGN_ERRORS``,
+                                                also when every tile refused the row; a correct row that was already held
+                                                in every tile still leaves whole before the flush
 ring write against a reset of either domain     see the reset table; a write that lost its handshake is not performed
 ``SETTLE``, ``TEST_PAIRS`` or ``TIMEOUT``       the new value is used from the next start; a running calibration or self-test
 written during a run                            keeps the values that it started with

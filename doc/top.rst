@@ -128,13 +128,24 @@ phase, toggle          ``ctl_phase``, ``ctl_toggle``  self-test source
 advance, flush         ``ctl_advance``, ``ctl_flush`` merge
 ====================== ============================== ====================================================================
 
-A tile ignores a weight access to a column of 48 or more, so such a fetch returns 0 and such a write changes nothing.
+A tile ignores a weight access to a column of 40 or more, so such a fetch returns 0 and such a write changes nothing.
 
 Tile status
 ~~~~~~~~~~~
 
-The tile outputs run straight to the centre.
-There ``status_empty`` is combined over all tiles with AND, and ``status_busy``, ``status_row`` and ``status_drop`` with OR, and the four results are registered.
+The tile outputs run straight to the centre, where the status register combines them over all tiles.
+
+================ ==================================================================================
+Flag             Set when, at the tile pins one cycle earlier
+================ ==================================================================================
+tiles empty      every tile shows ``status_empty``
+busy             any tile shows ``status_busy``
+row              any tile shows ``status_row``
+row in all       every tile shows ``status_row``
+drop             any tile shows ``status_drop``
+skew             some tiles but not all show ``status_row``, or some but not all show ``status_drop``
+================ ==================================================================================
+
 The status register therefore shows in cycle c + 1 what the tile pins showed in cycle c.
 Pixels and their flags go straight into the merge, whose registers are the top's side of that boundary.
 
@@ -162,7 +173,7 @@ Beats
 The merge looks at the eight tiles' ``pixel_valid``, ``pixel_start`` and ``pixel`` in every cycle.
 The flags agree when all eight ``pixel_valid`` are equal and all eight ``pixel_start`` are equal.
 A beat arrives when the flags agree and ``pixel_valid`` is high, and its data is ``pixel`` of tile t in bits 14t + 13 to 14t.
-A tile emits column k of its row as the k-th pixel, so beat k of a row holds block column 48t + k in lane t.
+A tile emits column k of its row as the k-th pixel, so beat k of a row holds block column 40t + k in lane t.
 
 In correction the merge stores each beat.
 When the FIFO is empty and the output register is empty or is being read in that cycle, the beat goes straight into the output register.
@@ -174,8 +185,8 @@ Latency and throughput
 
 A row sampled with ``raw_valid`` at edge n shows column 0 at the tile pins after edge n + 3, and the merge puts it on ``pix_data`` after edge n + 4.
 So the first beat leaves 5 cycles after the cycle in which ``raw_valid`` was high, when the stream is idle.
-With ``pix_ready`` high the 48 beats follow on consecutive cycles.
-For example, rows with ``raw_valid`` high in cycles 10 and 58 show ``pix_valid`` from cycle 15 to cycle 110 without a gap.
+With ``pix_ready`` high the 40 beats follow on consecutive cycles.
+For example, rows with ``raw_valid`` high in cycles 10 and 50 show ``pix_valid`` from cycle 15 to cycle 94 without a gap.
 
 Advance and the skid FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,17 +204,59 @@ When the merge holds nothing, as in calibration and self-test, the advance is al
 Alignment errors
 ~~~~~~~~~~~~~~~~
 
-In correction, a cycle in which the flags disagree starts a recovery, unless one is already running.
+The bond-landing strip presents a row to all eight tiles in the same cycle, and the merge checks that every tile took it in that cycle.
+While the sequencer is in correction or waits for a mode change, two checks run in every cycle:
 
-1. ``ALIGN_ERRORS`` counts one, saturating at 0xFFFF.
-2. The next cycle of the command register carries ``ctl_flush`` for one cycle and ``ctl_accept`` low.
-3. Every tile pixel that reaches the merge is discarded, from the cycle of the disagreement on.
-4. The recovery ends in the first cycle, at least 4 cycles after ``ctl_accept`` fell, in which the status register shows every tile empty.
+- the pixel flags at the merge inputs disagree (see Beats), or
+- the status register shows skew, that is, the tiles reported a captured or a refused row in different cycles.
+
+Either one starts a recovery, unless one is already running.
+
+The pixel check alone misses a skew while the stream is stalled.
+Take a row that seven tiles sample at edge n and tile 2 at edge n + 1 while ``pix_ready`` is low.
+Every tile loads it into its serializer before the advance resumes, so all eight emit it together and its flags agree.
+Had tile 2 sampled the codes of the next cycle instead, its lane would be wrong and nothing would show it.
+The status check sees the seven ``status_row`` pulses alone after edge n + 2, before any pixel of that row can reach the merge.
+
+A recovery must not cut a correct row that the tiles are already draining, because the receiver counts 40 beats a row.
+A skewed row can only load into a serializer behind the row before it, so the merge lets that row finish first.
+To know what it is owed, the merge counts the beats that are still to come of the last row that every tile loaded.
+A row counts as loaded when the status register shows ``status_row`` from every tile and, in the next cycle, no drop.
+This is the cycle in which the row's first beat can reach the merge at the earliest.
+The count is then set to 40, less one if that first beat arrives in the same cycle, and it falls by one with every beat taken.
+Rows that the status register reports while a recovery runs are not counted.
+
+A recovery runs in these steps.
+
+1. ``ALIGN_ERRORS`` counts one, saturating at 0xFFFF, and ``ctl_accept`` is low from the next command register cycle.
+2. If skew started the recovery and the count is not 0 at the end of that cycle, the merge goes on taking beats until the count reaches 0.
+   A disagreement of the pixel flags ends this wait at once.
+3. The command register then carries ``ctl_flush`` for one cycle, and every tile pixel that reaches the merge in a later cycle is discarded.
+4. The recovery ends in the first cycle, at least 4 cycles after ``ctl_accept`` fell, in which pixels are discarded and the status register shows every tile empty.
    ``ctl_accept`` rises again in the next command register cycle.
 
-Rows that arrive while ``ctl_accept`` is low are refused by the tiles and counted in ``DROPS``.
-A tile that receives its ``raw_valid`` one cycle early or late shows its row start alone, so the disagreement is seen at the first beat of the row and nothing of that row leaves the block.
-Beats of earlier rows that are already in the FIFO still leave normally.
+The rows around a recovery end as follows.
+
+=============================================================== ==============================================================
+Row                                                             Outcome
+=============================================================== ==============================================================
+a row whose beats have all reached the merge                    leaves normally from the FIFO and the output register
+the row that the count covers, whether it has started or not    leaves whole before the flush
+the skewed row                                                  nothing of it leaves. It is flushed, or dropped in the tiles
+                                                                where the serializer was busy and counted in ``DROPS``
+a row captured after the skewed row, before ``ctl_accept``      lost in the same way
+falls at the tile pins
+a row that arrives while ``ctl_accept`` is low                  refused by every tile and counted in ``DROPS``
+=============================================================== ==============================================================
+
+For example, with ``pix_ready`` low and the last beats of row A in the FIFO, row B is sampled at edge n by seven tiles and at edge n + 1 by tile 2.
+The status register shows skew after edge n + 2, and the count is 0 because every beat of A has reached the merge.
+``ctl_flush`` is in the command register after edge n + 3 and at the tile pins after edge n + 4, so the serializers, which loaded B at edges n + 2 and n + 3, are emptied at edge n + 6.
+A leaves whole once ``pix_ready`` returns, nothing of B leaves, and ``ALIGN_ERRORS`` counts one.
+Had A still had beats in the serializers, A would have left whole, the flush would have followed its last beat, and B would have been dropped or discarded.
+
+A skewed row that every tile refuses also counts an alignment error, because the tiles saw its ``raw_valid`` in different cycles.
+Nothing of it entered the tiles, so that recovery only flushes and waits.
 
 Mode changes
 ------------
@@ -270,28 +323,56 @@ Sequence
 ~~~~~~~~
 
 After the mode change the run is counted at the tile pins from cycle 0, the first cycle in which ``ctl_mode`` shows 2.
-The run lasts N pairs of drains of 48 cycles each, so it always has an even number of cycles.
+A drain takes C cycles, where C is ``COLUMNS`` (40), an even number.
+The run lasts N pairs of drains, so the tiles take 2CN pattern rows and the weights are complemented 2CN times.
 
-================ ======== ========== ========== =================================== ============
-Tile pin cycle i ctl_mode ctl_accept ctl_toggle ctl_phase                           ctl_advance
-================ ======== ========== ========== =================================== ============
-before 0         0        0          0          0                                   by the merge
-0 to 96N - 1     2        0          1          (i mod 2) XOR (floor(i / 48) mod 2) 1
-96N until empty  0        0          0          0                                   1
-after            0        1          0          0                                   by the merge
-================ ======== ========== ========== =================================== ============
+=================== ======== ========== ========== ================================== ============
+Tile pin cycle i    ctl_mode ctl_accept ctl_toggle ctl_phase                          ctl_advance
+=================== ======== ========== ========== ================================== ============
+before 0            0        0          0          0                                  by the merge
+0                   2        0          0          0                                  1
+1 to 2CN - 1        2        0          1          (i mod 2) XOR (floor(i / C) mod 2) 1
+2CN                 0        0          1          0                                  1
+2CN + 1 until empty 0        0          0          0                                  1
+after               0        1          0          0                                  by the merge
+=================== ======== ========== ========== ================================== ============
 
-The phase is the parity of the row (one row per cycle) XOR the parity of the drain.
-The tile loads a pattern row into its holding register only when it was computed with true weights, and drains take 48 cycles, so every drain holds rows of one row parity.
-The drain parity then flips the code of every column from one drain to the next, so each column reaches the signature with both 0x555 and 0xAAA.
-A toggle count of 96N leaves every weight uncomplemented.
-When ``ctl_mode`` returns to 0, the pattern rows that are still in the tiles drain, and the sequencer waits for them as in a mode change.
+``ctl_toggle`` starts one cycle after the first pattern row, so that every drain starts on a row of the same parity.
+We work the tile's rules (Tile page, Self-test) through, with row i the pattern row that the tiles sample at edge i, at the end of pin cycle i.
+
+- ``ctl_toggle`` sampled at edge t complements the weights at edge t + 2, so they are complemented at edges 3 to 2CN + 2 and end uncomplemented.
+- After edge i the weights are complemented exactly when i is odd and between 3 and 2CN + 1.
+  Rows 0, 1 and 2 and every even row are therefore computed with true weights, and the odd rows from row 3 on are not.
+- Row 0 finds the serializer empty and loads at edge 2, and its column C - 1 leaves at edge C + 2.
+  Row C is even and reaches the holding register at that same edge, so it loads with no gap, and so on for every drain.
+- Every other row is discarded, the odd ones for their weights and the even ones because the serializer is busy.
+- Row Cd has the phase (Cd mod 2) XOR (d mod 2) = d mod 2, so drain d shows 0xAAA in column c when c + d is odd.
+
+Drain d therefore loads row Cd at edge Cd + 2 and emits its column k at edge Cd + 3 + k, so beat k reaches the merge in cycle Cd + 4 + k.
+
+===== =========== ============== ========================= ==================
+Drain Pattern row Loads at edge  Beats at the merge, cycle Even columns show
+===== =========== ============== ========================= ==================
+0     0           2              4 to C + 3                0x555
+1     C           C + 2          C + 4 to 2C + 3           0xAAA
+d     Cd          Cd + 2         Cd + 4 to Cd + C + 3      0x555 for even d
+2N-1  2CN - C     2CN - C + 2    2CN - C + 4 to 2CN + 3    0xAAA
+===== =========== ============== ========================= ==================
+
+So every pair of drains shows each column once with 0x555 and once with 0xAAA, always with uncomplemented weights, and drains start exactly C cycles apart.
+For example, with N = 1 ``ctl_mode`` shows 2 in cycles 0 to 79 and ``ctl_toggle`` is high in cycles 1 to 80.
+The drains load rows 0 and 40 at edges 2 and 42, their beats reach the merge in cycles 4 to 43 and 44 to 83, and the weights are complemented at edges 3 to 82.
+Every other pattern row is discarded, and ``ctl_mode`` is back at 0 from cycle 80, before the second drain ends.
+The sequencer waits for that drain as in a mode change.
 
 N is ``TEST_PAIRS`` as it stood at the start request, with 0 meaning no limit.
 A ``test_stop`` and a ring reset are both acted on at the end of the pair during which the core receives them, so N is then the number of the pair in progress.
 A stop that arrives while the start is still waiting gives N = 1.
 The self-test has no time-out, because it waits for no row and its own counter ends it.
 ``test_done`` is set when the top is back in correction.
+
+The pattern replaces the raw codes in every tile, so a row that arrives at the block pins during a self-test is refused.
+The tiles report it with ``status_drop`` and it counts in ``DROPS`` like any other refused row.
 
 Signature
 ~~~~~~~~~
@@ -302,13 +383,39 @@ The signature register is a 112-bit MISR with the primitive polynomial
 
 It is cleared to 0 in the cycle in which the command register first shows mode 2.
 In every following cycle up to the return to correction, each beat that arrives at the merge updates it, and other cycles leave it alone.
-With S the signature and D the beat (``D[14t + b]`` is bit b of the pixel of tile t), the update is
+The beat enters with the bits of each pixel sorted by parity.
+With D the beat (``D[14t + b]`` is bit b of the pixel of tile t), the injected word E is
 
-    S' = ({S[110:0], 0} XOR (S[111] ? P : 0)) XOR D,  where P = 2^110 + 2^69 + 2^67 + 1
+    E[14t + j] = D[14t + 2j]  and  E[14t + 7 + j] = D[14t + 2j + 1],  for t = 0 to 7 and j = 0 to 6
 
-that is, S times x modulo p(x), plus D.
+and with S the signature the update is
+
+    S' = ({S[110:0], 0} XOR (S[111] ? P : 0)) XOR E,  where P = 2^110 + 2^69 + 2^67 + 1
+
+that is, S times x modulo p(x), plus E.
 The beats of the trailing rows after ``ctl_mode`` returns to 0 are included.
 ``SIG0`` to ``SIG6`` show the signature until the next self-test or reset.
+
+We sort the bits because of the pattern pixels.
+With nominal weights, as after a reset, 0x555 gives the pixel 5460 (0x1554) and 0xAAA gives 10920 (0x2AA8), which is the same pixel shifted by one bit, and the beats of a drain alternate between the two in every lane.
+Injected as they are, the 10920 beat is x D when D is the 5460 beat, so the two in that order give (S x + D) x + x D = S x^2.
+Every drain that starts with 5460 would then only shift the signature, whatever the datapath computes, as long as it doubles.
+Reversing the bit order of each lane would only move this cancellation to the drains that start with 10920.
+After the sort the two pixels enter as 0x007E and 0x3F00, which are not one shift apart in either order.
+Of all pixels P below 8192, only P = 8191 still cancels against 2P.
+
+For example, after a reset and a run of N = 1, the signature goes through these values.
+
+=================== ====================================
+After               Signature
+=================== ====================================
+beat 0 (5460)       0x01F8_07E0_1F80_7E01_F807_E01F_807E
+beat 1 (10920)      0xFFF3_FFCF_FF3F_FCFF_F3FF_CFFF_3FFC
+drain 0 (40 beats)  0xF99A_E66B_99B7_FF3F_FCF0_FC3C_0F0F
+the pair (80 beats) 0xDA40_A902_AB13_A3F1_702C_CF4C_C2CC
+=================== ====================================
+
+``SIG0`` then reads 0xC2CC and ``SIG6`` reads 0xDA40.
 
 Register ring node
 ------------------
@@ -469,3 +576,5 @@ The Interface page leaves some cases open, and the top settles them as follows.
 - The self-test has no time-out. ``TIMEOUT`` applies to calibration only.
 - A mode change waits for the output register as well as the FIFO, so ``pix_valid`` is low for the whole of a self-test.
 - ``DROPS`` counts one for each cycle in which any tile reports a drop. Rows that arrive misaligned between tiles can therefore count twice.
+- A row that arrives at the block pins during a self-test is refused by the tiles and counted in ``DROPS``.
+- ``raw_valid`` differing between tiles is checked for refused rows as well as captured ones. When it suppresses a row, a correct row that every tile has already loaded still leaves whole, and the serializers are flushed after its last beat.

@@ -1,8 +1,10 @@
 // Readout merge. The eight tile pixels of a cycle form one beat when their valid and row-start flags
-// agree. In correction a disagreement flushes the tiles and discards their pixels until they are
-// empty again. A beat goes straight into the output register when the FIFO is empty and into the
-// skid FIFO otherwise. The merge also sets ctl_advance, allowing a pixel only while the beats held
-// and the advances still in flight fit into the FIFO and the output register.
+// agree. In correction, tiles that disagree on their pixel flags or on a captured or refused row
+// start a recovery, which lets a correct row that every tile has loaded leave whole and then flushes
+// the tiles and discards their pixels until they are empty again. A beat goes straight into the
+// output register when the FIFO is empty and into the skid FIFO otherwise. The merge also sets
+// ctl_advance, allowing a pixel only while the beats held and the advances still in flight fit into
+// the FIFO and the output register.
 module ccal_merge
   import ccal_tile_pkg::*;
   import ccal_top_pkg::*;
@@ -16,6 +18,9 @@ module ccal_merge
   input  logic [TILES-1:0]     pixel_valid,
   input  logic [TILES-1:0]     pixel_start,
   input  logic                 tiles_empty,
+  input  logic                 row_all,
+  input  logic                 drop_seen,
+  input  logic                 skewed,
   input  logic                 stream,
 
   output logic [BEAT_BITS-1:0] pix_data,
@@ -40,7 +45,18 @@ module ccal_merge
   logic                          no_start;
   logic                          agree;
 
+  logic                          row_counted;
+  logic                          row_loaded;
+  logic [COLUMN_BITS-1:0]        owed;
+  logic [COLUMN_BITS-1:0]        owed_next;
+
   logic                          misaligned;
+  logic                          defer;
+  logic                          discard_start;
+  logic                          deferring;
+  logic                          deferring_next;
+  logic                          discarding;
+  logic                          discarding_next;
   logic                          recovery_done;
   logic [2:0]                    recovery_guard;
 
@@ -69,25 +85,55 @@ module ccal_merge
   assign agree = (all_valid | ~any_valid) & (all_start | no_start);
   assign beat_valid = agree & all_valid;
 
-  // Alignment recovery
-  assign misaligned = stream & ~recovering & ~agree;
+  // Beats still owed by the last row that every tile loaded. A row counts as loaded when all tiles
+  // captured it and none dropped it in the next cycle of the status register. Its first beat can
+  // reach the merge in that same cycle, so the count starts from the row length minus that beat.
+  always_ff @(posedge clk) begin
+    if (reset)
+      row_counted <= 1'b0;
+    else
+      row_counted <= stream & ~recovering & row_all;
+  end
 
-  // The status register shows a tile empty only after its last pixel has passed, so no pixel can follow
-  assign recovery_done = recovering & (recovery_guard == '0) & tiles_empty;
-  assign recovering_next = misaligned | (recovering & ~recovery_done);
+  assign row_loaded = row_counted & ~drop_seen;
+  assign owed_next = discarding ? '0 : (row_loaded ? COLUMN_BITS'(COLUMNS) : owed) - COLUMN_BITS'(take);
 
   always_ff @(posedge clk) begin
     if (reset)
-      recovering <= 1'b0;
+      owed <= '0;
     else
-      recovering <= recovering_next;
+      owed <= owed_next;
+  end
+
+  // Alignment recovery. Skew seen in the status register waits for the owed row to leave, because
+  // the skewed row can only load behind it. Disagreeing pixel flags are discarded at once.
+  assign misaligned = stream & ~recovering & (skewed | ~agree);
+  assign defer = misaligned & agree & (owed_next != '0);
+  assign discard_start = (misaligned & ~defer) | (deferring & (~agree | (owed_next == '0)));
+
+  // The status register shows a tile empty only after its last pixel has passed, so no pixel can follow
+  assign recovery_done = discarding & (recovery_guard == '0) & tiles_empty;
+
+  assign deferring_next = defer | (deferring & ~discard_start);
+  assign discarding_next = discard_start | (discarding & ~recovery_done);
+  assign recovering = deferring | discarding;
+  assign recovering_next = deferring_next | discarding_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      deferring <= 1'b0;
+      discarding <= 1'b0;
+    end else begin
+      deferring <= deferring_next;
+      discarding <= discarding_next;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       flush <= 1'b0;
     else
-      flush <= misaligned;
+      flush <= discard_start;
   end
 
   always_ff @(posedge clk) begin
@@ -107,7 +153,7 @@ module ccal_merge
   end
 
   // Output register and FIFO
-  assign take = stream & ~recovering & beat_valid;
+  assign take = stream & ~discarding & beat_valid;
   assign output_read = output_valid & pix_ready;
   assign bypass = take & fifo_empty & (~output_valid | output_read);
   assign push = take & ~bypass;

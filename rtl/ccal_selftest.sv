@@ -1,6 +1,6 @@
-// Self-test source. A run counts its cycles in pairs of drains and drives ctl_toggle and ctl_phase in
-// the command register. A stop or a ring reset ends the run at the end of the pair in progress, so
-// the weights always receive an even number of complements.
+// Self-test source. A run counts its cycles in pairs of drains and drives ctl_phase in the command
+// register, with ctl_toggle following one cycle behind the run. A stop or a ring reset ends the run
+// at the end of the pair in progress, so the weights always receive an even number of complements.
 module ccal_selftest
   import ccal_top_pkg::*;
 (
@@ -22,12 +22,13 @@ module ccal_selftest
   logic [POSITION_BITS-1:0] position;
   logic [POSITION_BITS-1:0] position_next;
   logic [15:0]              remaining;
+  logic                     running;
   logic                     stop_pending;
   logic                     pair_end;
   logic                     running_next;
 
   // Pair count
-  assign pair_end = toggle & (position == POSITION_BITS'(PAIR_CYCLES - 1));
+  assign pair_end = running & (position == POSITION_BITS'(PAIR_CYCLES - 1));
   assign last = pair_end & (stop_pending | stop | (remaining == 16'd1));
 
   always_ff @(posedge clk) begin
@@ -49,18 +50,27 @@ module ccal_selftest
 
   // Position within the pair, as shown in the command register
   assign position_next = (start | pair_end) ? '0 : position + 1'b1;
-  assign running_next = start | (toggle & ~last);
+  assign running_next = start | (running & ~last);
 
   always_ff @(posedge clk) begin
-    if (start | toggle)
+    if (start | running)
       position <= position_next;
   end
 
   always_ff @(posedge clk) begin
     if (reset)
+      running <= 1'b0;
+    else
+      running <= running_next;
+  end
+
+  // Toggling starts one cycle after the first pattern row. Every even row then has true weights, so
+  // each drain loads in the cycle in which the previous one ends.
+  always_ff @(posedge clk) begin
+    if (reset)
       toggle <= 1'b0;
     else
-      toggle <= running_next;
+      toggle <= running;
   end
 
   // Row parity XOR drain parity

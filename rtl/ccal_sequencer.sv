@@ -40,6 +40,9 @@ module ccal_sequencer
   output logic [SWAP_BITS-1:0]   command_swap,
 
   output logic                   tiles_empty,
+  output logic                   row_all,
+  output logic                   drop_seen,
+  output logic                   skewed,
   output logic                   stream,
   output logic                   signature_active,
   output logic                   test_load,
@@ -90,7 +93,6 @@ module ccal_sequencer
 
   logic        busy_seen;
   logic        row_seen;
-  logic        drop_seen;
 
   logic [2:0]  guard;
   logic        guard_load;
@@ -126,7 +128,9 @@ module ccal_sequencer
     tiles_empty <= &status_empty;
     busy_seen <= |status_busy;
     row_seen <= |status_row;
+    row_all <= &status_row;
     drop_seen <= |status_drop;
+    skewed <= (|status_row & ~&status_row) | (|status_drop & ~&status_drop);
   end
 
   // Guard against status that does not yet reflect the command register

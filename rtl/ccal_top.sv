@@ -64,6 +64,9 @@ module ccal_top
 
   command_t                       command;
   logic                           tiles_empty;
+  logic                           row_all;
+  logic                           drop_seen;
+  logic                           skewed;
   logic                           stream;
   logic                           signature_active;
   logic                           test_load;
@@ -253,6 +256,9 @@ module ccal_top
     .command_wdata   (command.wdata),
     .command_swap    (command.swap),
     .tiles_empty     (tiles_empty),
+    .row_all         (row_all),
+    .drop_seen       (drop_seen),
+    .skewed          (skewed),
     .stream          (stream),
     .signature_active(signature_active),
     .test_load       (test_load),
@@ -304,6 +310,9 @@ module ccal_top
     .pixel_valid    (tile_pixel_valid),
     .pixel_start    (tile_pixel_start),
     .tiles_empty    (tiles_empty),
+    .row_all        (row_all),
+    .drop_seen      (drop_seen),
+    .skewed         (skewed),
     .stream         (stream),
     .pix_data       (pix_data),
     .pix_valid      (pix_valid),
