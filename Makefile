@@ -110,3 +110,4 @@ check-neighbour-timing: $(TIMING_DB)
 	  IN_DB=$(TIMING_DB) LEVEL=$(TIMING_LEVEL) CORNER=$$corner REPORT_DIR=$(TILE_BUILD)/neighbour \
 	    $(OPENROAD_RUN) -log $(TILE_BUILD)/neighbour/$(TIMING_LEVEL)_$$corner.log scripts/check_neighbour_timing.tcl || status=1; \
 	done; exit $${status:-0}
+include ci.mk

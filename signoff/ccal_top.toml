@@ -2,6 +2,9 @@ include = "signoff/ccal_top.limits.toml"
 design = "designs/ccal_top.json"
 patience = 4
 
+[vars]
+tile_views = "build/ccal_tile/views"
+
 [files]
 synth = "build/ccal_top/1_synth.v"
 odb = "build/ccal_top/6_final.odb"
@@ -9,9 +12,9 @@ gds = "build/ccal_top/6_final.gds"
 
 [[macro]]
 name = "ccal_tile"
-lef = "build/ccal_tile/views/ccal_tile.lef"
+lef = "$tile_views/ccal_tile.lef"
 gds = "build/ccal_tile/6_final.gds"
-lib = { slow = "build/ccal_tile/views/ccal_tile_slow.lib", typical = "build/ccal_tile/views/ccal_tile_typ.lib", fast = "build/ccal_tile/views/ccal_tile_fast.lib" }
+lib = { slow = "$tile_views/ccal_tile_slow.lib", typical = "$tile_views/ccal_tile_typ.lib", fast = "$tile_views/ccal_tile_fast.lib" }
 
 # Scan pins: the project's budgets, derived in the constraints page
 [[timing.port]]
