@@ -63,6 +63,71 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_1_global.odb flow/ccal_tile/detail_pl
 floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
 place-tile: $(TILE_BUILD)/3_place.odb
 
+# Scan chains, clock tree, routing and the final database
+TILE_REPORTS = $(TILE_BUILD)/reports
+TILE_CLOCKED = flow/common/libraries.tcl flow/ccal_tile/clocked_setup.tcl constraints/ccal_tile_func.sdc
+TILE_ROUTE_STAGE = mkdir -p $(TILE_LOGS) $(TILE_REPORTS) && REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
+	$(OPENROAD_RUN) -log $(TILE_LOGS)/$(basename $(notdir $@)).log
+
+$(TILE_BUILD)/4_1_chains.odb: $(TILE_BUILD)/3_place.odb flow/ccal_tile/scan_stitch.tcl $(TILE_TIMING)
+	$(TILE_STAGE) flow/ccal_tile/scan_stitch.tcl
+
+$(TILE_BUILD)/4_2_tree.odb: $(TILE_BUILD)/4_1_chains.odb flow/ccal_tile/cts.tcl flow/common/libraries.tcl constraints/ccal_tile_func.sdc
+	$(TILE_STAGE) flow/ccal_tile/cts.tcl
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_2_tree.odb flow/ccal_tile/cts_repair.tcl $(TILE_CLOCKED)
+	$(TILE_STAGE) flow/ccal_tile/cts_repair.tcl
+
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/ccal_tile/global_route.tcl $(TILE_CLOCKED)
+	$(TILE_ROUTE_STAGE) flow/ccal_tile/global_route.tcl
+
+$(TILE_BUILD)/5_2_fill.odb: $(TILE_BUILD)/5_1_grt.odb flow/ccal_tile/fill.tcl flow/ccal_tile/fillers.tcl
+	$(TILE_STAGE) flow/ccal_tile/fill.tcl
+
+$(TILE_BUILD)/5_3_route.odb: $(TILE_BUILD)/5_2_fill.odb flow/ccal_tile/detail_route.tcl
+	$(TILE_ROUTE_STAGE) flow/ccal_tile/detail_route.tcl
+
+$(TILE_BUILD)/5_3_route.spef: $(TILE_BUILD)/5_3_route.odb flow/ccal_tile/extract.tcl
+	IN_DB=$< OUT_SPEF=$@ $(OPENROAD_RUN) -log $(TILE_LOGS)/5_3_extract.log flow/ccal_tile/extract.tcl
+
+# Timing ECO on the routed database, which passes unchanged when nothing fails
+$(TILE_BUILD)/6_1_eco.odb: $(TILE_BUILD)/5_3_route.odb $(TILE_BUILD)/5_3_route.spef flow/ccal_tile/eco.tcl flow/ccal_tile/fillers.tcl $(TILE_CLOCKED)
+	mkdir -p $(TILE_REPORTS) && SPEF=$(TILE_BUILD)/5_3_route.spef REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
+	  $(OPENROAD_RUN) -log $(TILE_LOGS)/6_1_eco.log flow/ccal_tile/eco.tcl
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/6_1_eco.odb flow/ccal_tile/final.tcl $(TILE_CLOCKED)
+	$(TILE_ROUTE_STAGE) flow/ccal_tile/final.tcl
+
+$(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/6_final.odb
+
+# GDS, streamed by KLayout with the platform's layer map and the cells kept as instances
+# The technology file names its LEFs relative to the DEF's folder, or the stream loses its vias.
+TILE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+TILE_KIT_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_KIT_GDS = $(foreach vt,L R SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_BUILD)/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TILE_KIT_LEFS) --reference-dir $(TILE_BUILD)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def $(TILE_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=ccal_tile -rd in_def=$< -rd in_files="$(TILE_KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/6_gds.log 2>&1 || (tail $(TILE_LOGS)/6_gds.log; rm -f $@; exit 1)
+
+# Layout picture for the run records
+$(TILE_BUILD)/6_final.png: $(TILE_BUILD)/6_final.gds flow/ccal_tile/layout_image.py
+	klayout -zz -r flow/ccal_tile/layout_image.py -rd gds=$< -rd out=$@
+
+.PHONY: cts-tile route-tile final-tile gds-tile tile
+cts-tile: $(TILE_BUILD)/4_cts.odb
+route-tile: $(TILE_BUILD)/5_3_route.odb
+final-tile: $(TILE_BUILD)/6_final.odb
+gds-tile: $(TILE_BUILD)/6_final.gds
+tile: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.gds views-tile
+
 # Tile views for the top, one corner a session
 TILE_VIEW_DIR = $(TILE_BUILD)/views
 TILE_VIEW_FILES = $(TILE_VIEW_DIR)/ccal_tile.lef $(TILE_VIEW_DIR)/ccal_tile_slow.lib $(TILE_VIEW_DIR)/ccal_tile_typ.lib $(TILE_VIEW_DIR)/ccal_tile_fast.lib
@@ -70,13 +135,14 @@ TILE_VIEW_FILES = $(TILE_VIEW_DIR)/ccal_tile.lef $(TILE_VIEW_DIR)/ccal_tile_slow
 .PHONY: views-tile
 views-tile: $(TILE_VIEW_FILES)
 
-$(TILE_VIEW_DIR)/ccal_tile.lef: $(TILE_BUILD)/3_place.odb flow/ccal_tile/abstract.tcl
+$(TILE_VIEW_DIR)/ccal_tile.lef: $(TILE_BUILD)/6_final.odb flow/ccal_tile/abstract.tcl
 	mkdir -p $(TILE_VIEW_DIR) $(TILE_LOGS)
 	IN_DB=$< OUT_LEF=$@ $(OPENROAD_RUN) -log $(TILE_LOGS)/views_lef.log flow/ccal_tile/abstract.tcl
 
-$(TILE_VIEW_DIR)/ccal_tile_%.lib: $(TILE_BUILD)/3_place.odb flow/ccal_tile/timing_model.tcl flow/common/libraries.tcl constraints/ccal_tile_func.sdc
+$(TILE_VIEW_DIR)/ccal_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/ccal_tile/timing_model.tcl flow/common/libraries.tcl constraints/ccal_tile_func.sdc
 	mkdir -p $(TILE_VIEW_DIR) $(TILE_LOGS)
-	IN_DB=$< OUT_LIB=$@ VIEW=$* $(OPENROAD_RUN) -log $(TILE_LOGS)/views_$*.log flow/ccal_tile/timing_model.tcl
+	IN_DB=$< SPEF=$(TILE_BUILD)/6_final.spef CLOCK_TREE_BUILT=1 OUT_LIB=$@ VIEW=$* \
+	  $(OPENROAD_RUN) -log $(TILE_LOGS)/views_$*.log flow/ccal_tile/timing_model.tcl
 
 # Flow audit in each mode and the floorplan check
 CHECK_PLACED ?= $(TILE_BUILD)/3_place.odb
@@ -111,3 +177,4 @@ check-neighbour-timing: $(TIMING_DB)
 	    $(OPENROAD_RUN) -log $(TILE_BUILD)/neighbour/$(TIMING_LEVEL)_$$corner.log scripts/check_neighbour_timing.tcl || status=1; \
 	done; exit $${status:-0}
 include ci.mk
+include scripts/checks.mk

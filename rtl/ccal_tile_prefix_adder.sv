@@ -10,36 +10,33 @@ module ccal_tile_prefix_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  logic [WIDTH-1:0]             half_sum;
-  logic [LEVELS:0][WIDTH-1:0]   group_generate;
-  logic [LEVELS-1:0][WIDTH-1:0] group_propagate;
+  logic [WIDTH-1:0] half_sum;
+  logic [WIDTH-1:0] group_generate [LEVELS+1];
+  logic [WIDTH-1:0] group_propagate [LEVELS+1];
 
-  // Bit 0 absorbs the carry in, so every group generate is the carry out of its top bit
-  assign half_sum = a ^ b;
-  assign group_generate[0] = (a & b) | {{(WIDTH - 1){1'b0}}, half_sum[0] & carry_in};
-  assign group_propagate[0] = half_sum;
+  // The prefix tree is one procedure over whole-level vectors, because Icarus elaborates
+  // a generate block of single-bit assigns per level far too slowly for the four-state check.
+  always_comb begin
+    half_sum = a ^ b;
 
-  // At each level the upper half of every block of 2 * SPAN bits takes the group of the lower half
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-      localparam int ROOT = ((i >> level) << level) - 1;
+    // Bit 0 absorbs the carry in, so every group generate is the carry out of its top bit
+    group_generate[0] = (a & b) | {{(WIDTH - 1){1'b0}}, half_sum[0] & carry_in};
+    group_propagate[0] = half_sum;
 
-      if ((i >> level) % 2 == 0) begin : g_keep
-        assign group_generate[level+1][i] = group_generate[level][i];
-      end else begin : g_merge
-        assign group_generate[level+1][i] = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][ROOT]);
-      end
-
-      if (level + 1 < LEVELS) begin : g_span
-        if ((i >> level) % 2 == 0) begin : g_keep
-          assign group_propagate[level+1][i] = group_propagate[level][i];
-        end else begin : g_merge
-          assign group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][ROOT];
+    // At each level the upper half of every block of 2 * span bits takes the group of the lower half
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        if ((i >> level) % 2 == 0) begin
+          group_generate[level+1][i] = group_generate[level][i];
+          group_propagate[level+1][i] = group_propagate[level][i];
+        end else begin
+          group_generate[level+1][i] = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][((i >> level) << level) - 1]);
+          group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][((i >> level) << level) - 1];
         end
       end
     end
-  end
 
-  assign sum = half_sum ^ {group_generate[LEVELS][WIDTH-2:0], carry_in};
+    sum = half_sum ^ {group_generate[LEVELS][WIDTH-2:0], carry_in};
+  end
 
 endmodule

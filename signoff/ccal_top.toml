@@ -1,4 +1,4 @@
-include = "signoff/ccal_top.limits.toml"
+include = ["signoff/ccal_top.limits.toml", "signoff/ccal_top_bumps.toml"]
 design = "designs/ccal_top.json"
 patience = 4
 
@@ -105,5 +105,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains are stitched after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain leaves a tile, for the next tile or the top's flops; they hold the shift data for half a cycle against the skew between the trees"
+
 [power]
 workload = "test=workload"
+
+# Faults for the project's own checks of the targets that signoff does not measure
+[[fault]]
+name = "xprop_unreset_row_flag"
+build = "python3 tests/faults/xprop_unreset_row_flag.py"
+command = "make check-xprop-tile"
+says = "unknown control outputs"
+
+[[fault]]
+name = "slvt_swap_to_slvt"
+build = "openroad -no_init -no_splash -threads 3 -exit tests/faults/slvt_swap_to_slvt.tcl"
+command = "make check-slvt"
+says = "SLVT share over 35"
+needs = ["build/ccal_tile/6_final.odb", "build/ccal_top/6_final.odb"]
+
+[[fault]]
+name = "instances_cut_database"
+build = "python3 tests/faults/instances_cut_database.py"
+command = "make check-instances"
+says = "does not read"
+needs = ["build/ccal_tile/6_final.odb", "build/ccal_top/6_final.odb"]
+
+[[fault]]
+name = "outline_wide_channel"
+build = "openroad -no_init -no_splash -threads 3 -exit tests/faults/outline_wide_channel.tcl"
+command = "make check-outline"
+says = "FAIL channels between tiles"
+needs = ["build/ccal_tile/2_floorplan.odb", "build/ccal_tile/6_final.odb", "build/ccal_top/6_final.odb"]

@@ -1,0 +1,191 @@
+Project checks
+==============
+
+Sign-off judges each level on its own, so the targets that span both levels, or that it does not measure at all, are covered by our own scripts in ``scripts/checks``.
+Every check is a make target, runs from the project root and writes only under ``build/checks``.
+A check that cannot run fails: a missing tool or input, an input that does not parse, a crash or a time-out never counts as a pass.
+Each script prints a ``PASS`` or ``FAIL`` line for every item it judges and exits non-zero when any item fails.
+
+================== ================================================ ========================================= =================================================
+Target             Measures                                         Limit                                     Input
+================== ================================================ ========================================= =================================================
+check-xprop        control outputs after reset from an unknown      none unknown                              RTL, benches in ``tests/xprop``
+                   start, tile alone and top with eight tiles
+check-slvt         share of SLVT cells in each level and the block  at most 35%                               final databases of both levels
+check-instances    placed instances of the block                    reported against the plan of 231,000      final databases of both levels
+check-outline      tile outline and starting utilization, tile row  2:1 core, 58% at the start, channels       tile floorplan database, final databases
+                   and channels in the top                          of at most 10 um
+check-ir-sum       top drop at each tile plus the tile's own drop   2.4% of 0.7 V (16.8 mV) on each rail      sign-off's IR voltage files of both levels
+check-clock-tree   clock arrival at every register, flat            600 ps insertion, 100 ps skew             sign-off's final netlists and parasitics
+check-flat-timing  setup at SS and hold at FF, flat                 no negative slack                         sign-off's final netlists and parasitics
+check-scan-shift   a pattern shifted through every chain            every chain delivers it after its length  sign-off's final netlists
+================== ================================================ ========================================= =================================================
+
+The layout checks read ``build/ccal_tile/6_final.odb`` and ``build/ccal_top/6_final.odb``.
+``CHECK_STAGE=3_place`` points them at the placed databases while the later stages are missing.
+The flat checks, the IR sum and the scan shift read the results that sign-off leaves for each level in ``build/signoff/ccal_tile`` and ``build/signoff/ccal_top``: ``layout/final.v``, ``parasitics/SS.spef`` (and ``TT``, ``FF``) and ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``.
+So they run after a full sign-off run of both levels, and ``CHECK_SIGNOFF`` points them at another set of results.
+Every tool runs on at most 3 threads.
+
+Four-state reset
+----------------
+
+``check-xprop`` simulates the RTL in Icarus with every input unknown at time zero.
+The kit's clock gate model is read in place, and since the kit ships RVT models only, ``tests/xprop/ICGx1_ASAP7_75t_L.v`` maps the LVT gate that the wrapper uses onto the RVT model.
+
+For the tile, ``reset`` is held for 2 rising edges, the minimum that the tile needs, with every command and row input still unknown.
+At release the top's idle commands are applied (``ctl_mode`` 0, ``ctl_op`` 0, ``ctl_accept`` and ``ctl_advance`` high, every other strobe low), while ``raw_code``, ``ctl_column``, ``ctl_bit``, ``ctl_wdata`` and ``ctl_phase`` stay unknown.
+For the top, both resets are held for 40 ns (4 ``ring_clk`` periods with both clocks running, the specification's minimum), and at release ``raw_valid`` and ``ring_in_frame`` go low and ``pix_ready`` high, while ``raw_code``, ``ring_in_data`` and ``scan_in`` stay unknown.
+``scan_en`` and ``test_mode`` are static test pins and are tied low together with the resets.
+
+The outputs are then sampled at every falling ``clk`` edge, 300 times for the tile and 400 times for the top:
+
+================ ===============================================================================================
+Level            Control outputs that must be 0 or 1
+================ ===============================================================================================
+``ccal_tile``    ``pixel_valid``, ``pixel_start``, ``status_empty``, ``status_busy``, ``status_row``, ``status_drop``,
+                 ``swap_ctl``, ``weight_rdata``
+``ccal_top``     ``pix_valid``, ``ring_out_frame``, ``swap_ctl``
+================ ===============================================================================================
+
+Note that Icarus takes the ``else`` branch of an ``if`` whose condition is unknown, so an unknown that reaches only a branch condition can be hidden.
+The check finds every unknown that reaches an output through assignments and operators.
+``check-xprop-tile`` and ``check-xprop-top`` run the two levels alone.
+
+SLVT share
+----------
+
+``check-slvt`` counts the standard cells of each database by threshold, from the master name (``_L``, ``_R``, ``_SL``).
+Fill, decap, taps and the tile macros are not counted, and a cell of no known threshold fails the check.
+The share is judged for the tile, for the top's own cells and for the block (eight tiles and the top), each against 35%.
+
+Placed instances
+----------------
+
+``check-instances`` adds the top's own instances to eight times the tile's.
+Fill and decap cells (LEF class ``CORE SPACER``) are left out, while taps, buffers, inverters and clock cells are counted, each in its own row of the table:
+
+=================== ==================================================================================
+Row                 Cells
+=================== ==================================================================================
+flops               sequential cells other than clock gates
+clock gates         ICG cells that carry a clock to a register
+clock tree          buffers and inverters found backwards from a register or clock gate clock pin
+buffers, inverters  every other buffer and inverter, port buffers and repair buffers included
+other logic         every other standard cell, tie cells included
+taps                well taps and end caps
+=================== ==================================================================================
+
+The plan is 27,000 instances a tile and 15,000 in the top, 231,000 in all.
+It is an estimate, so the check reports the count and its ratio to the plan, and fails only when a database is missing or does not read.
+
+Outline
+-------
+
+``check-outline`` holds the databases to the floorplan items of the specification.
+
+============================================ =========================================================== =====================
+Item                                         Measured as                                                 Pass
+============================================ =========================================================== =====================
+tile utilization at the start                cell area without taps over the core, floorplan database    58% +- 1
+tile core aspect                             core width over core height                                 2.0 +- 0.2
+tile die inside the top's footprint          tile die against the size of ``ccal_tile`` in the top       not larger
+one row of tiles along the north edge        equal y, unturned, inside the die, at most 5 um from the    all 8 tiles
+                                             north edge with the strip below them
+channels                                     gap between neighbours in index order                       0 to 10 um
+============================================ =========================================================== =====================
+
+The die size of the top and the tile's present utilization are printed with them.
+
+IR sum
+------
+
+The limit of 3% at 1.25 times the self-test power is 2.4% at the power that sign-off analyses, and the drops of the two levels add up.
+``check-ir-sum`` reads sign-off's voltage files of both levels.
+In the top's file, ``analyze_power_grid`` gives one voltage for each tile instance, on its ``VDD`` or ``VSS`` terminal, and we take that as the top's drop at the tile.
+In the tile's file we take the worst drop of any cell, from the tile's own pins.
+For each of the 8 tiles and each rail, the sum must stay within 16.8 mV (2.4% of 0.7 V, the typical corner).
+VDD drops are counted down from 0.7 V and VSS bounce up from 0 V.
+The report lists the sum for every tile and the five worst cells of each level.
+
+Flat clock tree
+---------------
+
+``check-clock-tree`` links the top's final netlist with the tile's in sta and reads the top's SPEF and the tile's SPEF once for each copy, with ``-path g_tile[t].u_tile``.
+It runs one session for each of SS, TT and FF in each mode, with the mode's top-level constraints and every clock propagated.
+The arrival at every register clock pin is taken midway between the early and the late arrival, so the 5% OCV derate of the constraints cancels out.
+Insertion delay is the latest arrival and skew the spread between the earliest and the latest register.
+For ``clk`` they must stay within 600 ps and 100 ps at every corner and in both modes.
+``ring_clk`` is reported without a limit, because the insertion limit is set by the neighbours on ``clk``.
+Each session writes the arrival of every register to ``build/checks/clock_tree/clock_arrival_CORNER_MODE.tsv`` and prints the spread of each tile copy and of the top.
+
+The kit's clock gate has a falling arc whose condition disables its default arc, so OpenSTA passes no rising edge through a gate whose ``SE`` is held at 1.
+In scan shift every gate is held open that way, so the sessions read the kit's SEQ Liberty from a copy without that condition in ``build/checks``.
+
+Flat timing
+-----------
+
+``check-flat-timing`` loads the same flat block and reports setup at SS and hold at FF in both modes, with WNS, TNS and the ten worst paths through a tile pin.
+Full path reports are written next to the logs.
+Any negative slack fails the check.
+
+Scan shift
+----------
+
+``check-scan-shift`` first traces the chains in the final netlist, from ``scan_in[i]`` through buffers, inverters and the ``SI`` pins of the scan flops to ``scan_out[i]``.
+The tile has 8 chains, and the top 17, of which 0 to 15 pass through the tiles' chains.
+A chain that ends, forks or leaves at another ``scan_out`` fails, and so does a scan flop that is on no chain.
+An unstitched netlist (``SI`` tied to ``D``) therefore fails at the first chain with the words "the chains are not stitched".
+
+The netlist is then simulated in Icarus with ``scan_en`` and ``test_mode`` high, both resets released and both clocks at 10 ns.
+Every chain takes 8 zeros and a 24-bit marker that holds every pair of values, and the marker must leave the chain exactly its length later, inverted where the chain has an odd number of inversions.
+The kit's models are RVT only, so the check writes a copy of them for each threshold in ``build/checks/scan``.
+The copies give the flops a 20 ps clock-to-output delay, because with zero delays a flop behind a deeper clock buffer would take its neighbour's new value in the same edge.
+
+Testing the checks
+------------------
+
+Each check has a fault in ``tests/faults`` that damages a copy of its input, and each was seen to fail on it and to pass without it.
+
+================================ ==================== =====================================================================
+Fault                            Check                Damage
+================================ ==================== =====================================================================
+``xprop_unreset_row_flag``       check-xprop-tile     the serializer's row flag loses its reset
+``slvt_swap_to_slvt``            check-slvt           every other cell of the tile swapped to SLVT
+``instances_cut_database``       check-instances      the top's database cut to half its length
+``outline_wide_channel``         check-outline        tile 3 moved 20 um east in the top
+``ir_sum_tile_drop``             check-ir-sum         the top's VDD at tile 3 lowered to 0.680 V
+``clock_tree_loaded_leaf``       check-clock-tree     100 times the capacitance on the tile's largest clock net
+``flat_timing_loaded_pixel``     check-flat-timing    2 pF on the tile's ``pixel[0]``
+``scan_shift_enable_tied``       check-scan-shift     ``SE`` of one scan flop tied low
+================================ ==================== =====================================================================
+
+Status
+------
+
+The routed levels and sign-off's results do not exist yet, so the checks were run as far as the design goes.
+
+================== =================================================================================================
+Target             Result
+================== =================================================================================================
+check-xprop-tile   pass, 8 outputs known at 300 samples (15 s)
+check-xprop-top    does not finish: Icarus elaborates the prefix adder's per-bit generate blocks in a time that
+                   grows faster than the square of their number, 14 s for one tile, 123 s for two and 479 s for
+                   three, and the top had not compiled after 42 minutes. With the adder written as loops in one
+                   ``always_comb`` block the top compiles in 8 s and passes, 3 outputs known at 400 samples.
+check-slvt         placed databases: tile 13.8%, top 0.0%, block 13.3%, pass
+check-instances    placed databases: tile 41,161, top 14,755, block 344,043, 1.49 times the plan
+check-outline      tile 58.0% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um, top die
+                   1,202.796 x 91.530 um, pass
+check-ir-sum       fails, no voltage files from sign-off yet. On voltages from ``analyze_power_grid`` on the
+                   placed databases, with an assumed power, it passes (VDD 6.3 mV, VSS 7.3 mV).
+check-clock-tree   fails, no final netlists yet. On the placed netlists with estimated parasitics there is no
+                   tree yet, and ``clk`` reaches its 51,189 registers at TT after 2.1 to 37.9 ns. A small
+                   synthetic block with balanced trees passes at 134.5 ps insertion and 7.5 ps skew.
+check-flat-timing  fails, no final netlists yet. On the placed netlists without a tree, WNS is -52.7 ns (setup,
+                   SS) and -43.7 ns (hold, FF) in the functional mode. It passes on the synthetic block.
+check-scan-shift   fails on sign-off's netlist of the placed tile with "the chains are not stitched". After the
+                   tile's stitch stage on the placed database it passes, 8 chains of 767 flops in 20 s. On the
+                   placed top, with its own flops put on chain 16 by location, it passes too: 16 chains of
+                   3,068 flops and one of 2,397 in 9 minutes (5 GB).
+================== =================================================================================================

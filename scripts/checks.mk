@@ -1,0 +1,90 @@
+# Project checks of the targets that signoff does not measure
+
+CHECK_DIR := build/checks
+CHECK_PYTHON ?= python3
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 3 -exit
+CHECK_STA := sta -no_init -no_splash -exit
+CHECK_KIT = $(FLOW_HOME)/platforms/asap7
+
+# Layout databases, the final ones unless a run names another stage
+CHECK_STAGE ?= 6_final
+CHECK_TILE_DB ?= build/ccal_tile/$(CHECK_STAGE).odb
+CHECK_TOP_DB ?= build/ccal_top/$(CHECK_STAGE).odb
+CHECK_TILE_FLOORPLAN_DB ?= build/ccal_tile/2_floorplan.odb
+
+# Sign-off results of each level: final netlist, parasitics by corner, IR voltages
+CHECK_SIGNOFF ?= build/signoff
+CHECK_TILE_RUN ?= $(CHECK_SIGNOFF)/ccal_tile
+CHECK_TOP_RUN ?= $(CHECK_SIGNOFF)/ccal_top
+
+.PHONY: check-xprop check-xprop-tile check-xprop-top check-slvt check-instances check-outline check-ir-sum \
+	check-clock-tree check-flat-timing check-scan-shift
+
+# Four-state reset of the tile alone and of the top with its eight tiles, in Icarus
+XPROP_TILE_RTL := rtl/ccal_tile_pkg.sv $(filter-out rtl/ccal_tile_pkg.sv,$(sort $(wildcard rtl/ccal_tile*.sv))) rtl/ccal_clock_gate.sv
+XPROP_TOP_RTL ?= rtl/ccal_tile_pkg.sv rtl/ccal_top_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XPROP_TIMEOUT ?= 180
+XPROP_RUN = $(CHECK_PYTHON) scripts/checks/xprop.py --work $(CHECK_DIR)/xprop --timeout $(XPROP_TIMEOUT) \
+	--library $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+check-xprop: check-xprop-tile check-xprop-top
+
+check-xprop-tile:
+	$(XPROP_RUN) --level ccal_tile --bench tests/xprop/ccal_tile_xprop_tb.sv $(XPROP_TILE_RTL) tests/xprop/ICGx1_ASAP7_75t_L.v
+
+check-xprop-top:
+	$(XPROP_RUN) --level ccal_top --bench tests/xprop/ccal_top_xprop_tb.sv $(XPROP_TOP_RTL) tests/xprop/ICGx1_ASAP7_75t_L.v
+
+# Layout counts and floorplan of both levels
+check-slvt:
+	mkdir -p $(CHECK_DIR)
+	TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) -log $(CHECK_DIR)/slvt.log scripts/checks/slvt.tcl
+
+check-instances:
+	mkdir -p $(CHECK_DIR)
+	TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) -log $(CHECK_DIR)/instances.log scripts/checks/instances.tcl
+
+check-outline:
+	mkdir -p $(CHECK_DIR)
+	TILE_FLOORPLAN_DB=$(CHECK_TILE_FLOORPLAN_DB) TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) \
+	  $(CHECK_OPENROAD) -log $(CHECK_DIR)/outline.log scripts/checks/outline.tcl
+
+# Static IR of both levels added up at every tile
+check-ir-sum:
+	$(CHECK_PYTHON) scripts/checks/ir_sum.py --tile $(CHECK_TILE_RUN)/ir --top $(CHECK_TOP_RUN)/ir
+
+# Flat block in sta, one session for each corner and mode
+FLAT_CORNERS ?= SS TT FF
+FLAT_MODES ?= func scan_shift
+FLAT_RUN = TILE_NETLIST=$(CHECK_TILE_RUN)/layout/final.v TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v \
+	TILE_SPEF=$(CHECK_TILE_RUN)/parasitics/$$corner.spef TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/$$corner.spef \
+	CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME)
+
+check-clock-tree:
+	mkdir -p $(CHECK_DIR)/clock_tree
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  echo "clock tree at $$corner in $$mode, log $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log"; \
+	  $(FLAT_RUN) WORK=$(CHECK_DIR)/clock_tree $(CHECK_STA) scripts/checks/clock_tree.tcl \
+	    > $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|note|  )' $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log || \
+	    { echo "FAIL $$corner $$mode gave no result; see $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log"; status=1; }; \
+	done; done; exit $$status
+
+# Setup at the slow corner and hold at the fast one
+check-flat-timing:
+	mkdir -p $(CHECK_DIR)/flat_timing
+	@status=0; for corner in SS FF; do for mode in $(FLAT_MODES); do \
+	  echo "flat timing at $$corner in $$mode, log $(CHECK_DIR)/flat_timing/$${corner}_$$mode.log"; \
+	  $(FLAT_RUN) WORK=$(CHECK_DIR)/flat_timing $(CHECK_STA) scripts/checks/flat_timing.tcl \
+	    > $(CHECK_DIR)/flat_timing/$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|setup|hold|  )' $(CHECK_DIR)/flat_timing/$${corner}_$$mode.log || \
+	    { echo "FAIL $$corner $$mode gave no result; see $(CHECK_DIR)/flat_timing/$${corner}_$$mode.log"; status=1; }; \
+	done; done; exit $$status
+
+# Scan shift through every chain of the final netlists
+SCAN_RUN = $(CHECK_PYTHON) scripts/checks/scan_shift.py --kit $(CHECK_KIT)/verilog/stdcell
+
+check-scan-shift:
+	$(SCAN_RUN) --level ccal_tile --chains 8 --netlist $(CHECK_TILE_RUN)/layout/final.v --work $(CHECK_DIR)/scan/ccal_tile
+	$(SCAN_RUN) --level ccal_top --chains 17 --netlist $(CHECK_TOP_RUN)/layout/final.v \
+	  --tile-netlist $(CHECK_TILE_RUN)/layout/final.v --work $(CHECK_DIR)/scan/ccal_top

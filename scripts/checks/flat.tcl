@@ -1,0 +1,90 @@
+# Flat block in sta at one corner and mode, each tile copy with the tile's own parasitics
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set work $::env(WORK)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $work
+sta::set_thread_count 3
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+proc input {name} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    fail "no file for $name at '[expr {[info exists ::env($name)] ? $::env($name) : ""}]'; a full sign-off run of each level writes it"
+  }
+  return $::env($name)
+}
+
+# Liberty of the corner, every Vt in use
+#
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, because the condition on its falling
+# arc disables the default one, so scan shift would lose every gated register. The SEQ files are read
+# from a copy without that condition.
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+    lassign [split $group _] kind release
+    set path $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$release
+    if {$kind eq "SEQ"} {
+      set stream [open $path]
+      set text [read $stream]
+      close $stream
+      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      if {!$count} {
+        fail "$path has no conditional falling arc on its clock gates; the copy is no longer needed or the file changed"
+      }
+      set path $work/[file tail $path]
+      set stream [open $path w]
+      puts -nonewline $stream $text
+      close $stream
+    }
+    read_liberty $path
+  }
+}
+
+# Netlists
+read_verilog [input TILE_NETLIST]
+read_verilog [input TOP_NETLIST]
+if {![link_design ccal_top]} {
+  fail "ccal_top does not link with the tile's netlist"
+}
+set tiles [get_cells -filter "ref_name == ccal_tile"]
+if {[llength $tiles] != 8} {
+  fail "the top holds [llength $tiles] ccal_tile instances, expected 8"
+}
+
+# Parasitics, each file with its own divider
+proc read_parasitics {path {instance ""}} {
+  set stream [open $path]
+  set divider /
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    if {[string match *D_NET* $line]} break
+  }
+  close $stream
+  sta::set_path_divider $divider
+  if {$instance eq ""} {
+    set ok [read_spef $path]
+  } else {
+    set ok [read_spef -path $instance $path]
+  }
+  sta::set_path_divider /
+  if {!$ok} {
+    fail "$path does not read"
+  }
+}
+read_parasitics [input TOP_SPEF]
+set tile_spef [input TILE_SPEF]
+foreach tile $tiles {
+  read_parasitics $tile_spef [get_full_name $tile]
+}
+puts "flat ccal_top at $corner in $mode: [llength [get_cells -hierarchical *]] instances, parasitics from [file tail $::env(TOP_SPEF)] and [file tail $tile_spef] x 8"
+
+# Constraints of the mode, with the clocks propagated through the trees
+set ::clock_tree_built 1
+read_sdc constraints/ccal_top_$mode.sdc
+set_propagated_clock [all_clocks]
