@@ -34,7 +34,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 1,
     "plusargs": [
       "+test=correction",
       "+test=calibrate",

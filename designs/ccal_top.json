@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 25,
     "plusargs": [
       "+test=correction",
       "+test=calibrate",

@@ -1,6 +1,20 @@
 """Reference model of the column calibration block (ccal_top and ccal_tile)."""
 
-COLUMNS = 48
+import re
+from pathlib import Path
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "ccal_tile_pkg.sv"
+
+
+def package_parameter(name):
+    """An integer localparam of the tile package, so that the model is sized like the RTL."""
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    if not match:
+        raise RuntimeError(f"no localparam {name} in {PACKAGE.name}")
+    return int(match[1])
+
+
+COLUMNS = package_parameter("COLUMNS")
 TILES = 8
 BLOCK_COLUMNS = COLUMNS * TILES
 
@@ -308,6 +322,7 @@ class TileModel:
             if inputs.mode == MODE_SELFTEST:
                 codes = [pattern_code(c, inputs.phase) for c in range(COLUMNS)]
                 self.capture = Row("pattern", codes, true_weights=not self.complemented)
+                self.capture_refused = bool(inputs.raw_valid)
             elif inputs.raw_valid and inputs.accept:
                 self.capture = Row("correct" if inputs.mode == MODE_CORRECT else "calibrate", list(inputs.codes))
                 if self.block_rows:
@@ -356,12 +371,27 @@ SIGNATURE_TAPS = (1 << 110) | (1 << 69) | (1 << 67) | 1
 BEAT_MASK = (1 << BEAT_BITS) - 1
 
 
+def injected(beat):
+    """The beat with the even bits of each pixel in its low seven bits and the odd bits in its high seven.
+
+    Nominal pattern pixels 5460 and 10920 are one shift apart, and injected as they are, a drain would cancel.
+    """
+    word = 0
+    for tile in range(TILES):
+        lane = beat >> (PIXEL_BITS * tile) & PIXEL_MAX
+        half = PIXEL_BITS // 2
+        for index in range(half):
+            word |= (lane >> (2 * index) & 1) << (PIXEL_BITS * tile + index)
+            word |= (lane >> (2 * index + 1) & 1) << (PIXEL_BITS * tile + half + index)
+    return word
+
+
 def misr_step(signature, beat):
-    """S times x modulo x^112 + x^110 + x^69 + x^67 + 1, plus the beat."""
+    """S times x modulo x^112 + x^110 + x^69 + x^67 + 1, plus the injected beat."""
     shifted = (signature << 1) & BEAT_MASK
     if signature >> (BEAT_BITS - 1):
         shifted ^= SIGNATURE_TAPS
-    return shifted ^ beat
+    return shifted ^ injected(beat)
 
 
 def beat_of(pixels):
@@ -373,10 +403,16 @@ def beat_of(pixels):
 
 
 def selftest_pin_inputs(pairs):
-    """Tile pin values for cycles 0 to 96 pairs - 1 of a self-test run."""
-    for cycle in range(2 * pairs * COLUMNS):
+    """Tile pin values from cycle 0 of a self-test run to the cycle that ends its toggling.
+
+    Toggling starts one cycle after the first pattern row and stops one cycle after the last, so every drain
+    starts on an even row and drains start exactly COLUMNS cycles apart.
+    """
+    cycles = 2 * pairs * COLUMNS
+    for cycle in range(cycles):
         phase = (cycle & 1) ^ ((cycle // COLUMNS) & 1)
-        yield TileInputs(mode=MODE_SELFTEST, accept=0, toggle=1, phase=phase, advance=1)
+        yield TileInputs(mode=MODE_SELFTEST, accept=0, toggle=int(cycle > 0), phase=phase, advance=1)
+    yield TileInputs(mode=MODE_CORRECT, accept=0, toggle=1, advance=1)
 
 
 def selftest(weights, pairs):
@@ -393,13 +429,18 @@ def selftest(weights, pairs):
     signature = 0
     beats = 0
     reached = []
+    edge = 0
+    drain_starts = []
 
     def run(inputs):
-        nonlocal signature, beats
+        nonlocal signature, beats, edge
         outs = [tile_model.edge(inputs) for tile_model in tiles]
         valid = {out.pixel_valid for out in outs}
         start = {out.pixel_start for out in outs}
         assert len(valid) == 1 and len(start) == 1, "tiles out of lockstep in self-test"
+        if outs[0].pixel_start:
+            drain_starts.append(edge)
+        edge += 1
         if outs[0].pixel_valid:
             signature = misr_step(signature, beat_of([out.pixel for out in outs]))
             beats += 1
@@ -416,4 +457,5 @@ def selftest(weights, pairs):
                for tile_model in tiles):
             break
     assert all(not tile_model.complemented for tile_model in tiles), "weights left complemented"
+    assert drain_starts == [COLUMNS * drain + 3 for drain in range(2 * pairs)], "drains not COLUMNS cycles apart"
     return signature, beats, reached

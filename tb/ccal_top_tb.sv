@@ -61,6 +61,7 @@ module ccal_top_tb;
   logic [BEAT_BITS-1:0] pix_data;
   logic pix_valid;
   logic pix_ready = 1'b1;
+  logic test_mode = 1'b0;
   logic [7:0] ring_in_data = '0;
   logic ring_in_frame = 1'b0;
   logic [7:0] ring_out_data;
@@ -83,7 +84,7 @@ module ccal_top_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        ('0),
     .scan_out       (scan_out)
   );
@@ -131,7 +132,7 @@ module ccal_top_tb;
   logic [15:0] weights [BLOCK_COLUMNS][4];
   logic [127:0] die_words [BLOCK_COLUMNS];
   logic [63:0] calibrated_words [BLOCK_COLUMNS];
-  logic [111:0] signatures [2];
+  logic [111:0] signatures [3];
   logic [95:0] pixel_vectors [600];
 
   function automatic logic [13:0] correct(input logic [11:0] code, input logic [15:0] w8, input logic [15:0] w9,
@@ -580,18 +581,32 @@ module ccal_top_tb;
     repeat (3) @(negedge ring_clk);
   endtask
 
+  // Swap words at the pins, each change once, while a calibration runs
+  bit swap_trace = 0;
+  logic [7:0] swap_words [$];
+
+  always @(negedge clk) begin
+    if (swap_trace && rst_n && (swap_words.size() == 0 || swap_words[$] !== swap_ctl[7:0])) swap_words.push_back(swap_ctl[7:0]);
+  end
+
   // Calibration with the die running at one row every few cycles
   task automatic calibrate(input int period = 3, input int limit_ns = 40000);
     logic [15:0] status;
+    logic [7:0] steps [$];
+    steps = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'h00};
     row_period = period;
     calibration_weights_due = 1;
+    swap_words.delete();
+    swap_trace = 1;
     traffic = 1;
     write_ok(CONTROL, CAL_START);
     wait_status(BUSY, 16'h0000, limit_ns, status);
     traffic = 0;
+    swap_trace = 0;
     row_period = 64;
     if ((status & (CAL_DONE | CAL_ABORT)) != CAL_DONE) fail($sformatf("calibration ended with STATUS %h", status));
     if (calibration_weights_due) fail("the swap word never left the negative half of capacitor 11");
+    if (swap_words != steps) fail($sformatf("the swap word went through %p, expected %p", swap_words, steps));
     wait_stream_idle(20);
     clear_scoreboard();
   endtask
@@ -608,6 +623,11 @@ module ccal_top_tb;
 
   task automatic run_selftest(input int pairs, output logic [15:0] status);
     write_ok(TEST_PAIRS, 16'(pairs));
+    start_selftest(pairs, status);
+  endtask
+
+  // Starts a self-test of the pairs that TEST_PAIRS holds and waits for its end
+  task automatic start_selftest(input int pairs, output logic [15:0] status);
     no_beats_allowed = 0;
     write_ok(CONTROL, TEST_START);
     // The block is idle, so the run starts a few cycles after the start write
@@ -700,10 +720,12 @@ module ccal_top_tb;
     begin_test("written_weights");
     write_weight(5, 0, 16'h1234);
     write_weight(COLUMNS + 7, 3, 16'hFFFF);
-    write_weight(7 * COLUMNS + 47, 2, 16'h0000);
+    write_weight(BLOCK_COLUMNS - 1, 2, 16'h0000);
     write_weight(3 * COLUMNS + 20, 1, 16'h0FF4);
+    // one write in every tile, none of them a nominal value, so a write that lands in a second column shows
+    for (int tile = 0; tile < TILES; tile++) write_weight(COLUMNS * tile + (7 * tile + 11) % COLUMNS, tile % 4, 16'h0ABC + 16'h1111 * tile);
     check_weight(5, 0, "written weight");
-    check_weight(7 * COLUMNS + 47, 2, "written weight");
+    check_weight(BLOCK_COLUMNS - 1, 2, "written weight");
     for (int index = 0; index < 6; index++) begin
       send_row();
       wait_cycles(64);
@@ -715,7 +737,7 @@ module ccal_top_tb;
 
   task automatic test_calibrate();
     logic [15:0] value;
-    int columns [] = '{1, 2, 100, 383};
+    int columns [] = '{1, 2, 2 * COLUMNS + 11, 100, 4 * COLUMNS + 17, BLOCK_COLUMNS - 1};
 
     begin_test("calibration_mismatch_and_offset");
     expect_register(SETTLE, 16'h0004, "SETTLE after reset");
@@ -756,6 +778,15 @@ module ccal_top_tb;
     logic [111:0] signature;
     logic [15:0] status;
 
+    // With the register defaults, 16 pairs on nominal weights
+    begin_test("selftest_after_reset");
+    start_selftest(16, status);
+    read_signature(signature);
+    if (signature === 112'd0) fail("a self-test on nominal weights compacted to 0");
+    if (signature !== signatures[2]) fail($sformatf("signature %h, the model gives %h", signature, signatures[2]));
+    write_ok(CONTROL, CLEAR);
+    end_test();
+
     begin_test("selftest_signature");
     calibrate();
     expect_register(TEST_PAIRS, 16'd16, "TEST_PAIRS after reset");
@@ -767,15 +798,18 @@ module ccal_top_tb;
     if (signature !== signatures[0]) fail($sformatf("signature %h, the model gives %h", signature, signatures[0]));
     end_test();
 
-    // Two weights that only the second code of their column selects
+    // One pair must show every column with both codes. Each written weight is selected by one code only,
+    // two of them in the first drain and two in the second.
     begin_test("every_column_reaches_signature");
     write_weight(0, 1, weights[0][1] ^ 16'h0123);
-    write_weight(6 * COLUMNS + 47, 0, weights[6 * COLUMNS + 47][0] ^ 16'h0040);
-    run_selftest(2, status);
+    write_weight(2 * COLUMNS + 4, 2, weights[2 * COLUMNS + 4][2] ^ 16'h0100);
+    write_weight(5 * COLUMNS + 9, 3, weights[5 * COLUMNS + 9][3] ^ 16'h0010);
+    write_weight(7 * COLUMNS - 1, 0, weights[7 * COLUMNS - 1][0] ^ 16'h0040);
+    run_selftest(1, status);
     read_signature(signature);
     if (signature !== signatures[1]) fail($sformatf("signature %h, the model gives %h", signature, signatures[1]));
     check_weight(0, 1, "weight after the self-test");
-    check_weight(6 * COLUMNS + 47, 0, "weight after the self-test");
+    check_weight(7 * COLUMNS - 1, 0, "weight after the self-test");
     check_all_weights_by_pixels();
     end_test();
   endtask
@@ -896,9 +930,39 @@ module ccal_top_tb;
     end_test();
   endtask
 
+  // Counters before a case, and the changes that the case must leave (a negative count is not checked)
+  int drops_mark;
+  int align_mark;
+  int out_mark;
+  int missing_mark;
+
+  task automatic mark_counters();
+    logic [15:0] data;
+    read_ok(DROPS, data);
+    drops_mark = data;
+    read_ok(ALIGN_ERRORS, data);
+    align_mark = data;
+    out_mark = rows_out;
+    missing_mark = rows_missing;
+  endtask
+
+  task automatic expect_counters(input int left, input int lost, input int drops, input int align_errors, input string what);
+    logic [15:0] data;
+    if (rows_out - out_mark != left || rows_missing - missing_mark != lost)
+      fail($sformatf("%s: %0d rows left and %0d were lost, expected %0d and %0d", what, rows_out - out_mark,
+                     rows_missing - missing_mark, left, lost));
+    read_ok(DROPS, data);
+    if (drops >= 0 && int'(data) - drops_mark != drops)
+      fail($sformatf("%s: DROPS rose by %0d, expected %0d", what, int'(data) - drops_mark, drops));
+    read_ok(ALIGN_ERRORS, data);
+    if (int'(data) - align_mark != align_errors)
+      fail($sformatf("%s: ALIGN_ERRORS rose by %0d, expected %0d", what, int'(data) - align_mark, align_errors));
+  endtask
+
   task automatic test_alignment();
     int rows_before;
     int missing_before;
+    logic [15:0] status;
 
     begin_test("raw_valid_skew");
     rows_before = rows_out;
@@ -926,12 +990,39 @@ module ccal_top_tb;
     end
     expect_register(DROPS, 16'd0, "DROPS after skewed rows with no row during recovery");
     end_test();
+
+    // A row captured two edges after a skewed row, before ctl_accept falls at the tiles, is lost with it
+    begin_test("row_behind_skewed_row");
+    mark_counters();
+    send_row(6, 1);
+    send_row_at(last_row_edge + 2);
+    wait_cycles(100);
+    send_row();
+    wait_stream_idle(20);
+    expect_counters(1, 2, -1, 1, "a row two edges behind a skewed row");
+    end_test();
+
+    // The skew check does not run during a self-test, where the tiles refuse every row
+    begin_test("skew_during_selftest");
+    write_ok(CONTROL, CLEAR);
+    write_ok(TEST_PAIRS, 16'd4);
+    mark_counters();
+    write_ok(CONTROL, TEST_START);
+    wait_cycles(100);
+    send_row(3, 1);
+    wait_status(TEST_DONE, TEST_DONE, 5000, status);
+    wait_stream_idle(20);
+    send_row();
+    wait_stream_idle(60);
+    expect_counters(1, 1, 2, 0, "a skewed row during a self-test");
+    end_test();
   endtask
 
   task automatic test_alignment_under_stall();
     int rows_before;
     int missing_before;
     longint skewed_edge;
+    logic [15:0] status;
 
     // Row A stalls with its last beats in the FIFO and the serializers empty; skewed row B then loads
     // and is suppressed once the stream moves again, while A still leaves whole.
@@ -939,7 +1030,7 @@ module ccal_top_tb;
     rows_before = rows_out;
     missing_before = rows_missing;
     send_row();
-    wait_cycles(4 + 40);
+    wait_cycles(4 + COLUMNS - 8);
     ready_kind = "low";
     wait_cycles(10);
     send_row(2, 1);
@@ -957,6 +1048,47 @@ module ccal_top_tb;
       fail($sformatf("the row sampled at edge %0d, and at edge %0d by tile 2, left the block from cycle %0d",
                      skewed_edge, skewed_edge + 1, watched_row_cycle));
     expect_register(ALIGN_ERRORS, 16'd1, "ALIGN_ERRORS after the skewed row");
+    expect_register(DROPS, 16'd0, "DROPS after a skewed row that every serializer took");
+    end_test();
+
+    // Skewed row B arrives while row A drains, so every tile drops B, in two cycles; A must leave whole
+    begin_test("skew_behind_draining_row");
+    for (int trial = 0; trial < 2; trial++) begin
+      mark_counters();
+      send_row();
+      wait_cycles(12);
+      send_row(trial == 0 ? 6 : 1, trial == 0 ? 1 : -1);
+      watched_edge = last_row_edge;
+      watched_row_cycle = -1;
+      wait_cycles(100);
+      send_row();
+      wait_stream_idle(20);
+      expect_counters(2, 1, 2, 1, $sformatf("a row %s one cycle behind a draining row", trial == 0 ? "late" : "early"));
+      if (watched_row_cycle >= 0) fail($sformatf("the skewed row left the block from cycle %0d", watched_row_cycle));
+    end
+    end_test();
+
+    // Skewed row B arrives while a self-test start waits for stalled row A, so every tile refuses it
+    begin_test("skew_of_refused_row");
+    write_ok(CONTROL, CLEAR);
+    write_ok(TEST_PAIRS, 16'd1);
+    mark_counters();
+    send_row();
+    wait_cycles(10);
+    ready_kind = "low";
+    write_ok(CONTROL, TEST_START);
+    wait_cycles(20);
+    send_row(4, 1);
+    watched_edge = last_row_edge;
+    watched_row_cycle = -1;
+    wait_cycles(30);
+    ready_kind = "high";
+    wait_status(TEST_DONE, TEST_DONE, 5000, status);
+    wait_stream_idle(20);
+    send_row();
+    wait_stream_idle(60);
+    expect_counters(2, 1, 2, 1, "a skewed row refused while a start waits");
+    if (watched_row_cycle >= 0) fail($sformatf("the skewed row left the block from cycle %0d", watched_row_cycle));
     end_test();
   endtask
 
@@ -1038,7 +1170,7 @@ module ccal_top_tb;
     check_all_weights_by_pixels();
     check_weight(9, 0, "weight after a stopped self-test");
     check_weight(200, 3, "weight after a stopped self-test");
-    check_weight(383, 2, "weight after a stopped self-test");
+    check_weight(BLOCK_COLUMNS - 1, 2, "weight after a stopped self-test");
     end_test();
 
     begin_test("selftest_cut_by_ring_reset");
@@ -1059,6 +1191,33 @@ module ccal_top_tb;
     check_all_weights_by_pixels();
     check_weight(9, 0, "weight after a self-test cut by ring_rst_n");
     check_weight(200, 3, "weight after a self-test cut by ring_rst_n");
+    end_test();
+
+    // A ring reset while a calibration start waits for a stalled row abandons it before any swap word
+    begin_test("calibration_start_cut_by_ring_reset");
+    write_ok(CONTROL, CLEAR);
+    out_mark = rows_out;
+    missing_mark = rows_missing;
+    send_row();
+    wait_cycles(10);
+    ready_kind = "low";
+    write_ok(CONTROL, CAL_START);
+    wait_cycles(20);
+    ring_reset();
+    repeat (3) @(negedge ring_clk);
+    write_ok(CONTROL, CAL_START);
+    wait_cycles(50);
+    if (swap_ctl !== '0) fail("a swap word left while the calibration start waited");
+    ready_kind = "high";
+    wait_status(BUSY, 16'h0000, 5000, status);
+    if ((status & (CAL_DONE | CAL_ABORT | REFUSED)) != (CAL_ABORT | REFUSED))
+      fail($sformatf("a calibration start cut by ring_rst_n, with a second start refused, ended with STATUS %h", status));
+    write_ok(CONTROL, CLEAR);
+    wait_stream_idle(20);
+    if (rows_out - out_mark != 1 || rows_missing != missing_mark) fail("the stalled row did not leave whole");
+    expect_register(ALIGN_ERRORS, 16'd0, "ALIGN_ERRORS after a calibration start cut by ring_rst_n");
+    expect_register(DROPS, 16'd0, "DROPS after a calibration start cut by ring_rst_n");
+    check_all_weights_by_pixels();
     end_test();
 
     // TIMEOUT 1 gives up after 256 clk cycles without a captured row
@@ -1098,7 +1257,7 @@ module ccal_top_tb;
     set_nominal();
     read_status(status);
     if (status != 16'h0000) fail($sformatf("STATUS %h after rst_n cut a calibration", status));
-    check_all_weights_by_pixels(48);
+    check_all_weights_by_pixels(COLUMNS);
     end_test();
 
     begin_test("calibration_cut_by_ring_reset");
@@ -1150,7 +1309,7 @@ module ccal_top_tb;
     int drops_before;
     int missing_before;
     int out_before;
-    int positions [] = '{0, 20, 46, 47};
+    int positions [] = '{0, 20, COLUMNS - 2, COLUMNS - 1};
     int offsets [] = '{0, 1, 2, 3, 4, 5};
 
     begin_test("selftest_start_at_beat_positions");
@@ -1210,16 +1369,24 @@ module ccal_top_tb;
     end
     end_test();
 
+    // Rows keep coming through the self-test, and every row that does not leave is counted in DROPS
     begin_test("selftest_grant_under_backpressure");
+    read_ok(DROPS, data);
+    drops_before = data;
+    missing_before = rows_missing;
+    write_ok(TEST_PAIRS, 16'd4);
     ready_kind = "three_in_four";
     row_period = 64;
     traffic = 1;
     wait_cycles(200);
     write_ok(CONTROL, TEST_START);
     wait_status(TEST_DONE, TEST_DONE, 20000, status);
+    wait_cycles(200);
     traffic = 0;
     ready_kind = "high";
     wait_stream_idle(20);
+    if (rows_missing - missing_before < 4) fail($sformatf("only %0d rows were lost to a self-test", rows_missing - missing_before));
+    expect_rows_accounted(drops_before, missing_before, "rows during a self-test");
     end_test();
   endtask
 
@@ -1333,6 +1500,7 @@ module ccal_top_tb;
 
   task automatic test_resets();
     real delays [] = '{1.1, 3.1, 11.1, 21.1, 31.1};
+    longint release_cycle;
     logic [15:0] status;
     logic [63:0] reply;
     int reply_length;
@@ -1344,6 +1512,27 @@ module ccal_top_tb;
     reset_case("ring", 0);
     reset_case("both", 1);
     reset_case("both", 0);
+
+    // With test_mode high the core reset follows rst_n, so the tiles take rows from the third edge after it rises
+    begin_test("reset_bypass_in_test_mode");
+    test_mode = 1'b1;
+    clear_scoreboard();
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(RESET_NS * 1ns);
+    set_nominal();
+    mark_counters();
+    @(negedge clk);
+    release_cycle = cycle;
+    rst_n = 1'b1;
+    send_row_at(release_cycle + 2);
+    send_row_at(release_cycle + 3);
+    wait_stream_idle(20);
+    test_mode = 1'b0;
+    if (rows_out - out_mark != 1 || rows_missing - missing_mark != 1)
+      fail($sformatf("rows sampled 2 and 3 edges after rst_n rose in test mode: %0d left, %0d lost; only the second may leave",
+                     rows_out - out_mark, rows_missing - missing_mark));
+    end_test();
 
     begin_test("core_writes_refused_in_core_reset");
     rst_n = 1'b0;
@@ -1413,7 +1602,7 @@ module ccal_top_tb;
           fail($sformatf("reset %0d at %0.1f ns after byte 4: the next self-test ended with STATUS %h", kind, delays[index], status));
       end
     set_nominal();
-    check_all_weights_by_pixels(48);
+    check_all_weights_by_pixels(COLUMNS);
     end_test();
   endtask
 
