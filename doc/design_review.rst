@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix, and the test or run that covers it.
-A second reading of the plan added rows C1 to C5.
+A second reading of the plan added rows C1 to C5, and the testbenches found B1 to B3.
 The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top bench (``ccal_top_tb``), given by their plusargs.
 
 .. list-table::
@@ -19,37 +19,37 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - Summing 64 conversions that alternate between the positive and negative half keeps 64 times the comparator offset and no mismatch. With m = 1.5 and o = 3 LSB, W8 came out 258.0 instead of 256.5, and the error reached 18 LSB by W11. Alternating on every conversion also left no settle time.
      - blocker
      - Two blocks per bit: positive half, settle, clear, add 32; negative half, settle, subtract 32. The sign convention of the analog die is fixed in the interface.
-     - top bench ``+test=calibrate``: nonzero offset, a different mismatch in every column, weights read back and compared with the model
+     - top bench ``+test=calibrate`` (``calibration_mismatch_and_offset``): nonzero offset, a different mismatch in every column, weights compared with the model through pixels and the weight window
    * - R2
      - With all weights at 0xFFFF and code 0xFFF the sum is 16,638.75 and wrapped in 18 bits. A column returning code 0 through calibration of bit 8 gives W8 = -1,793, which as unsigned clamped to 0xFFFF.
      - serious
      - A 20-bit two's complement sum in both adder stages, the calibration addend sign-extended, pixels clamped to 0 to 16383 and weights to 0 to 0xFFFF.
-     - tile bench ``+test=extremes``
+     - tile bench ``+test=extremes``: all weights 0xFFFF with code 0xFFF, and columns returning 0 in one half and 0xFFF in the other, which clamp W8 to 0 and to 0xFFFF (a column stuck at one code gives acc = 0 with two blocks)
    * - R3
      - A ring reset alone after an odd number of writes flipped the ring-side toggle, so the core took the defaults as a new transfer and stopped a self-test at an arbitrary cycle. A core reset alone replayed the last write and could start a calibration.
      - serious
      - Each reset is synchronized into the other domain and holds both ends of every handshake. After ``rst_n`` alone the core reloads the held configuration with commands masked. After ``ring_rst_n`` alone it takes the defaults once and ends a running operation safely. Core writes are refused while the core is in reset. Minimum reset lengths are given in the interface.
-     - top bench ``+test=resets``
+     - top bench ``+test=resets`` and ``+test=selftest_exits`` (``calibration_cut_by_core_reset``, ``calibration_cut_by_ring_reset``, ``core_writes_refused_in_core_reset``, ``reset_during_request_transfer``)
    * - R4
      - A self-test of odd length left every weight complemented (1,001 cycles gave W8 = 0xEFFF, and raw 0x100 gave 15360 instead of 1024). A stop, a ring reset or a weight write during the run did the same.
      - serious
      - The run is counted in pairs of drains, every exit finishes the current pair, and weight writes and calibration are refused during a self-test.
-     - top bench ``+test=selftest_exits``: a stop on an odd cycle and a cut by ``ring_rst_n``, each followed by a read-back of every weight
+     - top bench ``+test=selftest_exits`` (``selftest_stopped_on_odd_cycle``, ``selftest_cut_by_ring_reset``): each followed by a check of every weight through its pixels
    * - R5
      - A self-test started after 20 beats of a row suppressed the other 28, and the receiver, counting 48 beats a row, was out of step for every later row.
      - serious
      - Every mode change waits for a row boundary with the tile pipeline, the serializers and the merge FIFO empty, and shows ``busy`` meanwhile.
-     - top bench ``+test=mode_change``: a start at several beat positions and with ``pix_ready`` low across a row's end
+     - top bench ``+test=mode_change`` (``selftest_start_at_beat_positions``, ``selftest_start_with_stalled_row_end``)
    * - R6
      - Tile 3 receiving a row one cycle late drained one beat behind the others, so each beat paired its column k-1 with column k of the rest, and a count of rows per tile did not see it.
      - serious
      - Every pixel carries a row-start flag. The merge requires the valid and start flags of all tiles to agree on every beat, and on a mismatch suppresses the row, flushes the serializers and counts an alignment error.
-     - top bench ``+test=alignment``
+     - top bench ``+test=alignment`` and ``+test=alignment_under_stall`` (a late and an early tile, a skew behind a stalled or draining row, a skew of a refused row)
    * - R7
      - The serializer visits a column every 48 cycles, an even number, so each column reached the signature from rows of one parity only, and half of those carried complemented weights.
      - serious
      - The code phase is the parity of column, row and drain count, and the holding register loads only rows computed with true weights.
-     - top bench ``+test=workload``: signature against the model and the model's list of (column, code, weight phase)
+     - top bench ``+test=workload`` (``selftest_signature``, ``every_column_reaches_signature`` with one pair, ``selftest_after_reset`` with a nonzero signature on nominal weights)
    * - R8
      - With the ring node at the west end, about 200 ring wires ran to the centre beside the pixel, command, read-back and scan wires, 310 to 380 long wires against about 330 usable tracks.
      - serious
@@ -74,17 +74,17 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - Eight copies of one GDS share the ring and no block can know its own address, so a constant address lets the first block take every packet.
      - serious
      - Addressing by position: a block takes a request whose hop count is 0 and otherwise passes it with the count decremented.
-     - top bench ``+test=ring``: hop 1 leaves untaken with hop 0, hop 0 is answered, a response passes unchanged
+     - top bench ``+test=ring`` (``ring_hop_addressing``): hop 1 leaves untaken with hop 0, hop 0 is answered, a response with hop 0 passes unchanged
    * - C2
      - With m defined as the plain mismatch, an ideal column calibrates to 255, 510, 1020 and 2040.
      - serious
      - m is capacitor k minus all lower capacitors without the terminating unit, so an ideal capacitor returns m = +1 and calibrates to 256, 512, 1024 and 2048. The interface states this convention for the analog die.
-     - top bench ``+test=calibrate``: an ideal column calibrates to the nominal weights
+     - top bench ``+test=calibrate`` (``ideal_column_calibration``)
    * - C3
      - A mode request checked just after a row was captured found the holding registers, serializers and FIFO empty, so the row in compress or add drained in the new mode and was lost uncounted. With ``pix_ready`` high three cycles in four the serializers never emptied and the request waited for ever.
      - serious
      - On a request every tile stops accepting rows at once and counts the refused ones, and the mode changes only when every stage from capture to the FIFO is empty, after the status round trip.
-     - top bench ``+test=mode_change``
+     - top bench ``+test=mode_change`` (``selftest_request_at_row_capture``, ``selftest_grant_under_backpressure``)
    * - C4
      - Port budgets counted from the block's own mean clock arrival treat the neighbours as if their clocks arrived as early as the block's. With the neighbours at 600 ps and the block at 520 ps, ``pix_ready`` loses 80 ps of setup that sign-off does not see.
      - serious
@@ -94,4 +94,19 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - During a self-test a weight read returned the true or the complemented weight depending on the cycle, with no error. A host write to W8 while bit 9 was measured was accepted, and W9 to W11 were built on it.
      - serious
      - Weight fetches are refused during a self-test, and weight writes during a calibration or a self-test and while a start waits, each with the error flag.
-     - top bench ``+test=refusals``
+     - top bench ``+test=refusals`` (``refused_weight_access``)
+   * - B1
+     - A row skewed by one cycle in one tile left the block whole while ``pix_ready`` was low, because the merge compared the start flags only when pixels were emitted.
+     - serious
+     - The centre also compares the tiles' capture and drop pulses in every cycle, and a disagreement starts the alignment recovery once the last correct row has drained.
+     - top bench ``+test=alignment_under_stall`` (``skew_behind_stalled_rows``)
+   * - B2
+     - The first drain of a self-test started a cycle late, so drains 0 and 1 carried the same codes and a one-pair run showed no column with both codes.
+     - serious
+     - ``ctl_toggle`` rises one cycle after ``ctl_mode``, so drains are exactly ``COLUMNS`` cycles apart and alternate their codes.
+     - top bench ``+test=workload`` (``every_column_reaches_signature``)
+   * - B3
+     - With nominal weights the pattern pixels 5460 and 10920 differ by one shift, so with S' = S x + D every pair of beats cancelled and a self-test after reset compacted to 0.
+     - serious
+     - Each 14-bit lane enters the MISR with its bits sorted by parity.
+     - top bench ``+test=workload`` (``selftest_after_reset``)
