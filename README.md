@@ -9,20 +9,27 @@ The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a 
 ## Status
 
 The design is **not signed off**.
-Both levels are synthesized and placed at full size; the first pass through clock tree, routing and sign-off is in progress.
-The figures below come from the commit and run named in each row.
+Both levels are synthesized and placed at full size on their designed floorplans, the benches pass at both levels, and the first pass through scan stitching, clock tree and routing is under way; no whole sign-off run has been made yet.
+The figures below come from the commit and run named in each row (`runs/` holds the records).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, tile, placed | 1.0 ns, WNS >= 0 | WNS +162.6 ps (ideal clock) | tile placement, commit f719d58 |
-| Tile latency, input pins to first pixel | <= 5 cycles | 4 | tile bench `+test=correction` |
-| Row drain | <= 64 cycles, = columns | 40 | top bench |
-| Columns per tile | 40 to 56 | 40 | `rtl/ccal_tile_pkg.sv` |
-| SLVT share, tile | <= 35% | 13.8% | tile placement |
-| Tile utilization at start | 58% | 58.0% | tile floorplan |
-| Channels between tiles | <= 10 um | 4.0 to 4.6 um | top floorplan |
-| Insertion delay, skew | <= 600 ps, <= 100 ps | not measured yet | |
+| Core clock at SS, tile, placed | 1.0 ns, WNS >= 0 | WNS +162.6 ps (ideal clock, 5% OCV, 30 ps uncertainty) | tile placement at f719d58 |
+| Core clock at SS, top, placed | 1.0 ns, WNS >= 0 | WNS +32.3 ps (ideal clock) | top placement at 63c66d2 |
+| Tile latency, input pins to first pixel | <= 5 cycles | 4 | tile bench, `FIGURE tile_latency_cycles` |
+| Row drain | <= 64 cycles, = columns | 40 | top bench, `FIGURE row_drain_cycles` |
+| Block latency, `raw_valid` to first beat | (reported) | 5 cycles | top bench |
+| Columns per tile | 40 to 56 | 40 | `rtl/ccal_tile_pkg.sv`, read back through the ring `ID` |
+| SLVT share | <= 35% | 13.8% tile, 13.3% block | `make check-slvt` on the placed databases |
+| Tile utilization at start | 58% | 58.0%, core 144.2 x 71.8 um | tile floorplan |
+| Channels between tiles | <= 10 um | 4.5 um | `make check-outline` |
+| Placed instances | 231,000 (estimate) | 344,043 (1.49 times; taps and buffers counted) | `make check-instances` |
+| Coverage, lines and branches | >= 90% | tile 100/100%, top 99.7/98.7% | `signoff --only coverage` at 23904c3 |
+| Mutants caught, all and control | >= 85%, >= 70% | tile 96.7/95%, top 80/95% (pending) | landing check draw |
+| Insertion delay, skew | <= 600 ps, <= 100 ps | not measured yet (no tree) | |
 | Static IR drop, both rails | <= 3% at 1.25x self-test power | not measured yet | |
+
+The cell counts of the plan were estimates: at 48 columns a tile synthesized to 48,465 cells, so `COLUMNS` was set to 40, the lowest accepted value, and the planned sizes were corrected in the specification.
 
 ## Using it
 
