@@ -127,7 +127,9 @@ M9      vertical   2.0 um   1.0 um    6.0 um    the mesh, over the whole block, 
 ======= ========== ======== ========= ========= ===========================================================
 
 M6 and M7 carry no supply in the top, so they are free for the long wires along the strip.
-pdngen trims each M5 strap back to its last via, which keeps it clear of the tiles' pins and of the ports.
+pdngen trims each M5 strap back to its last via, which keeps it clear of the ports.
+The tiles' macro grid has a halo of two rows (0.54 um), so that the M5 straps also stop well short of the tiles' south pins.
+The tile's abstract blocks every layer up to M7 right to its edge, so the router can only reach those pins straight down on M5, and in the first routing a strap that ended 0.1 um below a pin column blocked it.
 The stack from M5 to M8 has at most two rows of cuts, so that it blocks only a few M6 tracks.
 Cuts above M5 are pitched at 78 nm and V8 at 114 nm, because pdngen's default arrays break the cut spacing of the DRC deck there.
 The M9 straps are the block's supply pins.
@@ -135,7 +137,7 @@ The M9 straps are the block's supply pins.
 Bumps sit at a 50 um pitch over the whole block, centred on it, with VDD and VSS alternating in both directions.
 A 16 um pad fits 24 columns along the strip and 2 rows across it, so the block has 48 bumps, 24 on each net.
 Each bump feeds every M9 strap of its net under its pad (two or three straps) at four points 4 um apart, which spreads the source over the pad as the bump does.
-The power stage writes these 288 points for each net to ``build/ccal_top/power_sources.toml`` as a ``[power.sources]`` table for sign-off's configuration.
+The power stage writes these 288 points for each net to ``signoff/ccal_top_bumps.toml`` as a ``[power.sources]`` table, which the sign-off configuration includes.
 
 IR split
 ~~~~~~~~
@@ -183,7 +185,20 @@ Database                         Script                        Step
 ``2_5_pdn.odb``                  ``pdn.tcl``                   the grid above and the bump feed points
 ``3_place.odb``                  ``place.tcl``                 timing-driven global placement, electrical and setup repair,
                                                                detailed placement, the reports and the picture
+``4_1_scan.odb``                 ``scan.tcl``                  the scan chains and their lock-up latches
+``4_2_tree.odb``                 ``tree.tcl``                  the clock trunk, the leaf trees and their balance
+``4_cts.odb``                    ``cts.tcl``                   electrical, setup and hold repair at SS and FF
+``5_1_grt.odb``                  ``grt.tcl``                   global route and the repairs on its parasitics
+``5_2_route.odb``                ``route.tcl``                 detailed route, which fails on any violation left
+``5_3_eco.odb``                  ``eco.tcl``                   extraction, and repair of the last misses on the routing
+``5_4_fill.odb``                 ``fill.tcl``                  filler cells in every free site
+``6_final.odb``, ``6_final.gds`` ``final.tcl``, ``stream.py``  DEF, netlist, SPEF, reports, picture, and the GDS with
+                                                               the tile's own GDS as the macro's cell
 ================================ ============================= ============================================================
+
+``make cts-top``, ``make route-top``, ``make final-top`` and ``make gds-top`` stop after the stage named, and ``make signoff-top`` runs the sign-off command on the result.
+The stages from the scan chains on share the helpers in ``timing.tcl``.
+The top never builds the tile: it reads the tile's views and GDS as the tile flow left them, and a newer view reruns every stage that reads it.
 
 Synthesis keeps the hierarchy because, flattened, it merges the eight tiles' identical command registers into one set of flops that drives all eight tiles along the strip.
 The tile is read from its Liberty view alone, because with its RTL as well slang lists the tile's inner parameters on the black box.
@@ -222,6 +237,68 @@ A register for the flags at the centre, or a check split over two cycles, would 
 Each stage fails on its own faults: a tile count other than eight, a row piece under 14 um, a port without a place or without a single tile pin, a bump without a strap under its pad, and a band buffer outside the band.
 An early sign-off run on the placed database passed the tap rule, the constraint check and the exceptions in both modes.
 Its SDC check fails on port entries that the limits do not give yet: the scan ports in the functional mode, every port in the scan-shift mode, and the driver of the clock and reset ports.
+
+Scan chains
+-----------
+
+The top's own registers are scan flops from the floorplan stage on, except the four flops of the two reset synchronizers, which have an asynchronous reset that no ASAP7 scan flop offers and which ``test_mode`` bypasses.
+That leaves 2,099 scan flops on ``clk`` and 298 on ``ring_clk``.
+The scan stage stitches them by placement into the block's chains:
+
+========== =================================================================================================
+Chains     Order
+========== =================================================================================================
+0 to 7     ``scan_in[i]``, chain i of tiles 0, 1, 2 and 3, a group of the top's ``clk`` flops, ``scan_out[i]``
+8 to 15    ``scan_in[i]``, a group of the top's ``clk`` flops, chain i - 8 of tiles 4, 5, 6 and 7, ``scan_out[i]``
+16         ``scan_in[16]``, the 298 ``ring_clk`` flops, ``scan_out[16]``
+========== =================================================================================================
+
+The ``clk`` flops are sorted along the strip and cut at the middle.
+The western half joins chains 0 to 7, which leave tile 3 right above ``scan_out[0]`` to ``scan_out[7]``, and the eastern half joins chains 8 to 15, which enter tile 4 right above ``scan_in[8]`` to ``scan_in[15]``.
+Each half is cut into eight groups of 131 or 132 flops along the strip, and each group is walked out from the tile pins along the upper half of the strip and back along the lower half, so that both of its ends lie near the pins.
+
+A lock-up latch (``DLLx1_ASAP7_75t_L``, open while its clock is low) sits wherever a chain leaves a tile, three on every chain between its tiles and a fourth where chains 0 to 7 pass from tile 3 to the top's flops, 56 in all (``scan_lockup_CHAIN_TILE``).
+A latch is clocked like the top's flops around it, so it holds the data that the tile shifted out until the falling edge, and the next tile or flop takes the old value whatever the skew between the two trees.
+Chains that pass from the top's flops into tile 4 need no latch, because those flops are balanced to the tile's own registers.
+
+A synchronizer's first stage must feed its second stage and nothing else, so the second stage follows the first on the chain.
+The stage finds the five synchronizers by their structure (a flop on a free clock that takes its data from a flop of the other clock, or from a reset pin, and feeds a single flop) and moves each second stage up behind its first.
+It fails if any scan flop is left off the chains.
+
+Clock tree
+----------
+
+The trunk is built by the tree stage as planned above, with ``BUFx12f_ASAP7_75t_L`` cells on the centre line of the strip.
+Each branch starts with a buffer at its node and has repeaters at most 100 um apart, so every tile pin sees the same eight buffers and the same 542 um of wire, and no segment is long enough to make more than 60 ps of slew at TT.
+The trunk nets have twice the default spacing on M4 to M7.
+The nets that end on a tile pin keep the default rule, because the tile's blockage reaches right up to the pin and doubled spacing cannot be kept there.
+
+The top's registers hang from the trunk at the nodes between two tiles, on branches of their own that run beside the tile-pin branches.
+Each sector of the strip (the part under one tile, halfway to its neighbours' clock pins) has one group for its free registers and latches and one for its clock gates.
+``clock_tree_synthesis`` builds the leaf trees of these groups, of every gated clock and of ``ring_clk``, each named in ``-clk_nets``, at SS and with a 60 ps slew target, so the trunk is not buffered again.
+A gated register sees its clock gate and the gate's own tree as well, which is why the gates get a group of their own instead of being balanced by the builder.
+
+The balance then holds every group of the top's registers a tile insertion later than the tile pins, because the tile's own tree takes that long to reach its registers.
+The tile insertion is the middle of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the tile's clock pin in its SS view.
+The target is the mean tile-pin arrival plus the tile insertion, or the latest group if that is later.
+Delay buffers (``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) go in at the root of every group that is 21 ps or more short, and ahead of the last trunk buffer of any tile pin that is, for a few rounds measured on the legalized placement.
+Finally each group's driver takes whichever of eight buffer sizes brings its registers' mean closest to the target.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the registers' real mean arrival, and the repairs run at SS and FF.
+``scan_en`` is let go during the repairs, so the shift paths between neighbouring flops get hold repair too, and the kit's ``HB`` hold buffers are allowed there.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the tree on M4 to M7, with every layer's capacity derated by 25% in the global route.
+The global route has its own electrical, setup and hold repair on its parasitics, each followed by an incremental route of what moved.
+Detailed routing fails on any violation left, and keeps that database under another name to look at.
+The ECO stage extracts the routed design with OpenRCX, repairs whatever setup or hold is still missed with ``scan_en`` free, legalizes only the new and changed cells, and routes again only the nets on them.
+Plain fillers go in last, since decaps placed beside routed wires can break their spacing.
+
+The GDS is written from the final DEF by ``stream.py`` in KLayout, with the platform's technology file and its layer map.
+Each cell that the DEF reader drew as an abstract is emptied and defined again from the GDS files, the tile from its own ``6_final.gds`` and the kit's cells from the kit, and a cell that is already defined is not drawn twice.
+The stream fails on a cell that no GDS defines.
 
 Not done here
 -------------

@@ -2,3 +2,5 @@ level,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 ccal_tile,01,0610d14,synthesis,,,,,,6643,48 columns: 48465 cells; decided COLUMNS = 40
 ccal_tile,02,f719d58,placement,162.6,0,7.8,0,,5952,40 columns; 58.0% at start; ideal clock; trial global route 0 overflow
 ccal_top,01,63c66d2,placement,32.3,0,,0,,,ideal clock; 151 nets at the busiest cut; 14763 instances with the 8 tiles
+ccal_top,02,6ceff28,detailed route,,,,0,129,1944,placed tile views; no repair; stopped at iteration 15; NDR width and M5 straps at the tile pins
+ccal_top,03,6ceff28,detailed route,,,,0,0,1944,placed tile views; no repair; grid halo of two rows and trunk NDR of spacing only

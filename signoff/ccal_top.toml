@@ -110,6 +110,31 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain leaves a tile, for the next tile or the top's flops; they hold the shift data for half a cycle against the skew between the trees"
 
+# Clock-domain crossings, each of the structure that the top-level specification gives
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each asserted at once and released through a reset synchronizer in its own clock and a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.number", "u_status_sync.request", "u_status_sync.seen"]
+to = ["u_config_sync.u_toggle_sync.first_stage", "u_status_sync.u_request_sync.first_stage", "u_status_sync.u_acknowledge_sync.first_stage"]
+reason = "toggles of the request and status handshakes, each taken by a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_bits", "u_config_sync.number", "u_registers.settle", "u_registers.test_pairs", "u_registers.timeout", "u_registers.window_address", "u_registers.window_data"]
+to = ["u_config_sync.request"]
+reason = "request word, held by the ring end for at least 7 ring_clk cycles and taken by the core end behind the clock gate that the synchronized request toggle opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.snapshot"]
+to = ["u_status_sync.copy"]
+reason = "status snapshot, held by the core end until the ring end acknowledges it, and copied by the ring end behind the clock gate that the synchronized status toggle opens"
+
 [power]
 workload = "test=workload"
 

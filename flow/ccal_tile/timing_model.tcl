@@ -7,6 +7,14 @@ set view $::env(VIEW)
 set corners [dict get {slow SS typ TT fast FF} $view]
 source flow/common/libraries.tcl
 
+# Routed parasitics where the stage wrote them, read before the constraints so that the
+# budgets' reference register is picked on the routed clock arrivals
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
 # Once the tile has a clock tree, the view carries its propagated insertion
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 
@@ -17,5 +25,4 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-estimate_parasitics -placement
 write_timing_model -library_name ccal_tile_$view -cell_name ccal_tile $::env(OUT_LIB)

@@ -1,4 +1,4 @@
-# Picture of the placed top from the instance boxes that the placement stage writes,
+# Picture of the top from the instance boxes that the placement and final stages write,
 # for klayout -zz -r with -rd boxes= and out=
 
 import klayout.db as db
@@ -13,6 +13,7 @@ kinds = {
     "buffer": (picture.layer(3, 0), 0x1971c2, True),
     "tap": (picture.layer(4, 0), 0xadb5bd, True),
     "cell": (picture.layer(5, 0), 0xe8590c, True),
+    "clock": (picture.layer(6, 0), 0x2f9e44, True),
 }
 with open(boxes) as stream:
     for line in stream:

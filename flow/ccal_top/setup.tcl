@@ -5,19 +5,32 @@ set build_dir $::env(TOP_BUILD)
 set tile_views $::env(TILE_VIEWS)
 set_thread_count 4
 
-# Slow corner only: placement is timed at SS, and the tile is timed by its own Liberty view
-proc read_libraries {} {
+# Standard cells and the tile's view for each corner
+# Placement is timed at SS alone. From the clock tree on, hold is repaired at FF as well.
+proc read_libraries {{corners SS}} {
   global tile_views
-  set corners SS
+  # The kit's FF Liberty has XOR and half-adder arcs that its SS Liberty lacks, and the timer
+  # reports each of them.
+  suppress_message STA 1111
   source flow/common/libraries.tcl
-  read_liberty -corner SS $tile_views/ccal_tile_slow.lib
+  set views [dict create SS slow TT typ FF fast]
+  foreach corner $corners {
+    read_liberty -corner $corner $tile_views/ccal_tile_[dict get $views $corner].lib
+  }
 }
 
-# Each stage after the floorplan starts from the previous database
-proc load_stage {name} {
+# Each stage after the floorplan starts from the previous database. Parasitics, where asked for,
+# come ahead of the constraints, so that the port budgets' reference register is picked on the
+# clock arrivals of the tree.
+proc load_stage {name {corners SS} {parasitics none}} {
   global build_dir
   read_db $build_dir/$name.odb
-  read_libraries
+  read_libraries $corners
+  switch $parasitics {
+    none {}
+    placement { estimate_parasitics -placement }
+    extracted { read_extracted $build_dir/$name.spef $corners }
+  }
   read_sdc $::env(TOP_SDC)
 }
 
@@ -41,4 +54,8 @@ proc tiles {} {
     error "expected 8 ccal_tile instances, found [llength $found]"
   }
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -1,0 +1,21 @@
+# Tile timing session once the tree is built: slow and fast Liberty, propagated clocks, port budgets against the tree
+
+set corners {SS FF}
+source flow/common/libraries.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+
+# The kit's hold buffers (HB1xp67 to HB4xp67) are freed for hold repair, since one of them replaces
+# two or three plain buffers on the short shift and port paths.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+
+# Parasitics before the constraints, so that the budgets' reference register is picked on real clock arrivals.
+# A stage that has routes estimates again from them.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/ccal_tile_func.sdc
+set_propagated_clock [all_clocks]
+
+# scan_en is left free in the flow, so the shift paths between neighbouring flops get hold repair too.
+# Sign-off holds it in each mode by the case analysis of that mode's SDC.
+unset_case_analysis [get_ports scan_en]

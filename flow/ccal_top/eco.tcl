@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] timing.tcl]
+
+# Timing ECO on the routed database
+# Parasitics are extracted from the routing, the last setup and hold misses are repaired, and only
+# the nets that the repair touched are routed again.
+set ::clock_tree_built 1
+load_stage 5_2_route {SS FF} extracted
+set_flow_dont_use
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc timing_summary {file} {
+  report_worst_slack -max > $file
+  report_tns -max >> $file
+  report_worst_slack -min >> $file
+  report_tns -min >> $file
+}
+
+# Cells and their places before the repair
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+timing_summary $report_dir/5_3_eco_before.rpt
+unset_case_analysis [get_ports scan_en]
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+utl::info FLW 95 [format "routed, with scan_en free: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set before [snapshot]
+  global_route -start_incremental
+  if {$setup_slack < 0} { repair_timing -setup -setup_margin 5 -repair_tns 100 }
+  if {$hold_slack < 0} { repair_timing -hold -hold_margin 5 -setup_margin 0 }
+
+  # Only new and changed cells move in legalization
+  set after [snapshot]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  # Nets on a changed cell lose their wires and are routed again
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+  utl::info FLW 96 "[llength $changed] cells changed, [dict size $nets] nets routed again"
+
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    write_db $build_dir/5_3_eco_failed.odb
+    utl::error FLW 97 "$violations routing violations after the ECO, see $report_dir/5_3_eco_drc.rpt"
+  }
+  read_extracted $build_dir/5_3_eco.spef {SS FF}
+}
+
+set_case_analysis 0 [get_ports scan_en]
+timing_summary $report_dir/5_3_eco_after.rpt
+
+global_connect
+write_db $build_dir/5_3_eco.odb

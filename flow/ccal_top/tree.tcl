@@ -1,0 +1,301 @@
+source [file join [file dirname [info script]] timing.tcl]
+
+# The tree is built at SS alone. With the FF Liberty loaded as well, the builder finds no layout for
+# its dummy-load inverter and stops (CTS-0118).
+load_stage 4_1_scan
+set_flow_dont_use
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report_dir $build_dir/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set tiles [tiles]
+set strip_top [[[lindex $tiles 0] getBBox] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y [expr {($strip_top / 2 / $row_height) * $row_height}]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set delay_cell BUFx4_ASAP7_75t_L
+
+# Tile insertion
+# The tile's view carries its own tree as the clock_tree_path arcs of its clk pin. The top's registers
+# are clocked later than the tile pins by the middle of that range at SS.
+set tile_insertion [expr {([tile_clock_tree_path SS min] + [tile_clock_tree_path SS max]) / 2.0}]
+utl::info FLW 80 [format "tile insertion at SS: %.1f to %.1f ps, aiming at %.1f ps" \
+  [tile_clock_tree_path SS min] [tile_clock_tree_path SS max] $tile_insertion]
+
+# Clock sinks by tile sector
+# Sector t runs from halfway to the clock pin of the tile to its west to halfway to the one to its
+# east. Its registers and latches form one group, its clock gates another, so that the gated
+# registers can be given less delay ahead of their gates.
+set clock_net [[$block findBTerm clk] getNet]
+set pins_x [lmap tile $tiles { lindex [center [[$tile findITerm clk] getBBox]] 0 }]
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc sector_of {x} {
+  global pins_x
+  set sector 0
+  for {set t 1} {$t < [llength $pins_x]} {incr t} {
+    if {$x >= ([lindex $pins_x $t-1] + [lindex $pins_x $t]) / 2} { set sector $t }
+  }
+  return $sector
+}
+
+set groups [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "ccal_tile"} continue
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gated" : "free"}]
+  dict lappend groups [list [sector_of [lindex [center [$inst getBBox]] 0]] $kind] $iterm
+}
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+
+# Registers that each group clocks, behind its gates too, for the balance below
+proc registers_of {iterms} {
+  set registers {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend registers "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+      }
+    } else {
+      lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $registers
+}
+dict for {key iterms} $groups {
+  dict set registers $key [registers_of $iterms]
+}
+
+# Trunk
+# A balanced tree along the middle of the strip: the middle, the quarter points, the points between
+# two tiles, then each tile pin. Every branch holds one trunk buffer at its start and repeaters at
+# most 100 um apart, so every tile pin sees the same buffers and the same wire, and no clock pin
+# sees more than 60 ps of slew at TT.
+proc add_buffer {name master x y input} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc branch {name from_x to_x input {y ""}} {
+  global trunk_master trunk_y
+  if {$y eq ""} { set y $trunk_y }
+  set segments [expr {max(1, int(ceil(abs($to_x - $from_x) / double([dbu 100]))))}]
+  set net [add_buffer $name $trunk_master $from_x $y $input]
+  for {set index 1} {$index < $segments} {incr index} {
+    set x [expr {$from_x + ($to_x - $from_x) * $index / $segments}]
+    set net [add_buffer ${name}_repeater$index $trunk_master $x $y $net]
+  }
+  return $net
+}
+
+set levels [list $pins_x]
+while {[llength [lindex $levels end]] > 1} {
+  lappend levels [lmap {west east} [lindex $levels end] { expr {($west + $east) / 2} }]
+}
+set middle [lindex $levels end 0]
+set node_nets [list [add_buffer clock_trunk_root $trunk_master $middle $trunk_y $clock_net]]
+
+set sector_nets {}
+for {set level [expr {[llength $levels] - 1}]} {$level > 0} {incr level -1} {
+  set child_nets {}
+  for {set node 0} {$node < [llength $node_nets]} {incr node} {
+    set node_x [lindex $levels $level $node]
+    foreach side {0 1} {
+      set child [expr {2 * $node + $side}]
+      set child_x [lindex $levels $level-1 $child]
+      lappend child_nets [branch clock_trunk_${level}_$child $node_x $child_x [lindex $node_nets $node]]
+      if {$level == 1} {
+        lappend sector_nets [branch clock_sector_$child $node_x $child_x [lindex $node_nets $node]]
+      }
+    }
+  }
+  set node_nets $child_nets
+}
+foreach tile $tiles net $node_nets {
+  [$tile findITerm clk] connect $net
+}
+
+# Sector groups, each behind its own driver at the tile pin
+set leaf_nets {}
+set group_drivers [dict create]
+dict for {key iterms} $groups {
+  lassign $key sector kind
+  set driver_net [add_buffer clock_${kind}_$sector [$db findMaster $delay_cell] \
+    [lindex $pins_x $sector] $trunk_y [lindex $sector_nets $sector]]
+  foreach iterm $iterms { $iterm connect $driver_net }
+  lappend leaf_nets [$driver_net getName]
+  dict set group_drivers $key $driver_net
+}
+
+# Ring clock
+# The ring's registers sit at the centre, some 600 um from their clock pin on the west edge, so the
+# clock runs there on a trunk of its own, two rows above the main one, before its leaf tree.
+set ring_port [$block findBTerm ring_clk]
+set ring_net [$ring_port getNet]
+set ring_loads [lmap iterm [$ring_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+set ring_x [expr {round([mean [lmap iterm $ring_loads { lindex [center [[$iterm getInst] getBBox]] 0 }]])}]
+foreach iterm $ring_loads { $iterm disconnect }
+set ring_leaf [branch clock_ring [lindex [center [$ring_port getBBox]] 0] $ring_x $ring_net \
+  [expr {$trunk_y + 2 * $row_height}]]
+foreach iterm $ring_loads { $iterm connect $ring_leaf }
+lappend leaf_nets [$ring_leaf getName]
+
+# Trunk cells are placed first, so that the leaf trees grow around them
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|sector|ring)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
+# Trunk wires at twice the spacing
+# The wires that end on a tile pin keep the default rule, since the tile's abstract blocks every
+# layer right up to the pin. Twice the width breaks the rectangle-only rule of M5 at the turns.
+create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
+foreach net [$block getNets] {
+  if {![regexp {^clock_(trunk|sector|ring)_} [$net getName]]} continue
+  set on_tile 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set on_tile 1 }
+  }
+  if {!$on_tile} { assign_ndr -ndr clock_trunk -net [$net getName] }
+}
+
+# Leaf trees
+# The gated nets are listed too, or they get no tree. The clock pin slew limit is 60 ps at TT,
+# so the builder is held to 60 ps at SS.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+configure_cts_characterization -max_slew 60
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -clk_nets [join $leaf_nets] \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -apply_ndr none \
+  -repair_clock_nets
+detailed_placement
+
+# Balance
+# Each tile pin is to see the clock a tile insertion ahead of the top's registers. Delay buffers go
+# in at the root of whichever group or tile pin is early, a few rounds, each measured afresh on the
+# legalized placement.
+set_propagated_clock [all_clocks]
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# The target is set once, from the tree as built: the tile pins' mean plus the tile insertion, or the
+# latest group if that is later. A BUFx4 stage adds about 30 ps at SS, and a stage goes in where a
+# group or pin is 21 ps or more short. A tile pin is delayed ahead of its last trunk buffer, which
+# keeps driving the long wire to the pin.
+set step 30.0
+set added 0
+proc measure {} {
+  global tiles registers pin_arrivals group_arrivals
+  set pin_arrivals [lmap tile $tiles { arrival "[$tile getName]/clk" }]
+  set group_arrivals [dict map {key pins} $registers { mean [lmap pin $pins { arrival $pin }] }]
+}
+estimate_parasitics -placement
+measure
+set target [expr {max([mean $pin_arrivals] + $tile_insertion, [tcl::mathfunc::max {*}[dict values $group_arrivals]])}]
+
+for {set round 1} {$round <= 5} {incr round} {
+  if {$round > 1} {
+    estimate_parasitics -placement
+    measure
+  }
+  set moves {}
+  dict for {key value} $group_arrivals {
+    lappend moves [list group $key [expr {$target - $value}]]
+  }
+  foreach tile $tiles value $pin_arrivals {
+    lappend moves [list tile $tile [expr {$target - $tile_insertion - $value}]]
+  }
+  set inserted 0
+  foreach move $moves {
+    lassign $move kind key short
+    set count [expr {int(floor($short / $step + 0.3))}]
+    if {$count <= 0} continue
+    if {$kind eq "group"} {
+      set driver [[[dict get $group_drivers $key] getFirstOutput] getInst]
+      set where [list -net [[dict get $group_drivers $key] getName]]
+    } else {
+      set driver [[[[$key findITerm clk] getNet] getFirstOutput] getInst]
+      set where [list -load_pins [list "[$driver getName]/A"]]
+    }
+    lassign [center [$driver getBBox]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      incr added
+      insert_buffer {*}$where -buffer_cell $delay_cell -location [list [um $x] [um $y]] \
+        -buffer_name clock_delay_$added -net_name clock_delay_${added}_clk
+    }
+    incr inserted $count
+  }
+  utl::info FLW 81 [format "balance round %d: target %.1f ps, %d delay buffers added" $round $target $inserted]
+  if {!$inserted} break
+  detailed_placement
+}
+
+# Fine balance
+# What is left is under half a delay stage. Each group's driver takes the size that brings its
+# registers closest to the target, judged on at most 50 of them.
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+estimate_parasitics -placement
+dict for {key net} $group_drivers {
+  set pins [dict get $registers $key]
+  set stride [expr {max(1, [llength $pins] / 50)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $stride} { lappend sample [lindex $pins $index] }
+  set driver [[$net getFirstOutput] getInst]
+  set best {}
+  foreach size $sizes {
+    replace_cell [$driver getName] $size
+    set error [expr {abs([mean [lmap pin $sample { arrival $pin }]] - $target)}]
+    if {![llength $best] || $error < [lindex $best 1]} { set best [list $size $error] }
+  }
+  replace_cell [$driver getName] [lindex $best 0]
+}
+detailed_placement
+estimate_parasitics -placement
+measure
+utl::info FLW 82 [format "balanced: target %.1f ps, tile pins %.1f to %.1f ps, groups %.1f to %.1f ps, %d delay buffers" \
+  $target [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] \
+  [tcl::mathfunc::min {*}[dict values $group_arrivals]] [tcl::mathfunc::max {*}[dict values $group_arrivals]] $added]
+
+# Insertion and skew as built, at SS with placement parasitics
+estimate_parasitics -placement
+set stream [open $report_dir/4_2_tree_latency.rpt w]
+puts $stream [format "tile insertion from the view: %.1f ps" $tile_insertion]
+foreach tile $tiles {
+  puts $stream [format "%-22s clock pin %7.1f ps" [$tile getName] [arrival "[$tile getName]/clk"]]
+}
+dict for {key pins} $registers {
+  set values [lmap pin $pins { arrival $pin }]
+  puts $stream [format "sector %d %-6s %5d registers %7.1f to %7.1f ps, mean %7.1f ps" [lindex $key 0] [lindex $key 1] \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+}
+close $stream
+report_clock_skew -setup
+report_cts
+
+global_connect
+write_db $build_dir/4_2_tree.odb
