@@ -9,7 +9,9 @@ The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a 
 ## Status
 
 The design is **not signed off**.
-Both levels are synthesized and placed at full size on their designed floorplans, the benches pass at both levels, and the first pass through scan stitching, clock tree and routing is under way; no whole sign-off run has been made yet.
+Both levels are synthesized and placed at full size on their designed floorplans, and the benches pass at both levels.
+The first back-end pass is under way: the tile's scan chains and clock tree are built and its first detailed route had not finished; the top's scan chains and clock trunk are built and it routed to 0 violations with the placed tile's views and no timing repair (run 03).
+No GDS has been written and no whole sign-off run has been made, so every layout, timing and decks check is still open; `signoff/pending` lists the items that are known to fail.
 The figures below come from the commit and run named in each row (`runs/` holds the records).
 
 | Target | Limit | Measured | Source |
