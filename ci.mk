@@ -7,7 +7,16 @@ CI_PLACED = $(TILE_BUILD)/3_1_global.odb
 
 .PHONY: ci ci-function ci-tile-function ci-top-function ci-early ci-views
 
-ci: ci-function ci-flow ci-early
+CI_STEPS = ci-tile-function ci-top-function ci-flow ci-early
+
+# Every step runs, so one failure does not hide the next, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-function: ci-tile-function ci-top-function
 
