@@ -98,10 +98,60 @@ The total of 1.87 mV (0.27% of the supply) is 38% of the share, so a hot spot wh
 The V5 crossings carry a third of the drop, so a wider M5 strap is the first change if the static analysis finds a spot over the limit.
 The straps take 6% of the M5 tracks and 12% of the M6 tracks.
 
+Scan chains
+-----------
+
+``flow/ccal_tile/scan_stitch.tcl`` stitches the 6,136 scan flops into eight chains of 767 once they are placed.
+The flops are sorted by x and cut into eight strips of equal count, with chain 0 in the west.
+A chain runs north through the western half of its strip and back south through the eastern half, in bands of two rows that alternate direction, so both of its ends lie near the scan pins in the middle of the south edge.
+The hops between neighbouring flops add up to 1,560 to 1,990 um a chain, and the runs to the pins add at most about 70 um at each end.
+
+``scan_in[i]`` drives the first flop of chain ``i`` through a ``BUFx4`` placed at the pin, and the last flop drives ``scan_out[i]`` through the output buffer that held the pin low before stitching.
+The tie cell behind those buffers is removed.
+``SE`` of every flop and every clock gate's test enable stay on ``scan_en``, which the repair after the tree buffers as a tree.
+The tile has no synchronizer, so no chain can end on one.
+
+Note for the shift simulation: ``SDFH`` has only ``QN``, and each flop's ``QN`` drives the next flop's ``SI``, so a chain inverts at every flop.
+A bit sampled from ``scan_in[i]`` at edge n is held true by the odd flops of the chain and complemented by the even ones, and because 767 is odd it appears complemented on ``scan_out[i]`` after edge n + 766.
+The hold buffers that the flow adds on shift paths do not invert.
+
+Clock tree
+----------
+
+``flow/ccal_tile/cts.tcl`` builds the tree from ``clk`` at the middle of the south edge with OpenROAD's tree builder.
+The root buffer is a ``BUFx16f``, the tree uses ``BUFx4``, ``BUFx8`` and ``BUFx12f`` (all LVT), and sinks are clustered 20 at most within 30 um.
+The 320 clock gates are sinks of the root tree, and each drives its own group of 12 to 37 flops, with a leaf buffer where the group needs one.
+The builder counts the latency behind each gate, and it puts four ``BUFx16f`` delay buffers ahead of the 296 free-running flops, so gated and free flops come out balanced by the same tree.
+Clock wires are estimated on M5 (19 ohm/um, set in ``flow/common/libraries.tcl``) instead of the platform's 51 ohm/um, and they are routed on M4 to M6.
+
+The tree is built with only the slow library loaded, because with the fast one as well the builder finds no layout for its dummy-load inverter and stops (CTS-0118).
+Every later stage reads the constraints again with ``::clock_tree_built`` set, so the port budgets count from the mean arrival of the built tree, and repairs at SS and FF together.
+``scan_en`` is left free in those sessions, so the shift paths between neighbouring flops get hold repair as well.
+
+The planned insertion of the tile is 220 ps at SS, ahead of which the top's trunk takes about 300 ps, against the specification's 600 ps.
+The routed figures are in Results below.
+The fast corner's insertion is 0.59 of the slow one's, a little under the 0.64 that the neighbour timing check assumes before the tree.
+
+Routing
+-------
+
+Global routing uses M2 to M6 for signals and M4 to M6 for the clock, because M7 carries the supply pins.
+M2 is held back by half, M3 by 0.3 and M4 to M6 by a quarter.
+The cells' pins are reached through M2, and in the first detailed route most conflicts were end-of-line rules on M2 while M5 was a fifth used.
+Repair on the global-route parasitics keeps 25 ps of setup margin and 20% of slew margin, which cover the change to extracted wires.
+Broadcast nets are held to 64 loads in the flow, because on the first routed tile a 103-load net reached 393 ps of slew after routing against an estimate of 189 ps.
+
+Decap and filler fill every gap of every row before detailed routing, so that the router keeps its wires clear of the decaps' M1 shapes.
+The taps stay where the floorplan put them.
+The ECO stage (``flow/ccal_tile/eco.tcl``) reads the extracted parasitics of the routed database and passes it on unchanged when setup, hold, slew and capacitance are all met.
+Otherwise it removes the fill, repairs, refills, strips the wires of every net that the repair touched and routes again.
+The final stage writes the database and the DEF before extraction, which drops the router's patches, and the GDS is streamed by KLayout with the platform's layer map, the cells kept as instances.
+
 Stages
 ------
 
 Each stage runs in OpenROAD, reads the database of the stage before and writes its own under ``build/ccal_tile/``, so make restarts from the stage whose script or input changed.
+``make tile`` runs them all and writes the views, and ``make route-tile``, ``final-tile`` and ``gds-tile`` stop on the way.
 
 ================================ ============================= ======================================================
 Database                         Script                        Step
@@ -114,8 +164,18 @@ Database                         Script                        Step
 ``2_floorplan.odb``              ``pdn.tcl``                   power grid
 ``3_1_global.odb``               ``global_place.tcl``          global placement, timing and routability driven
 ``3_place.odb``                  ``detail_place.tcl``          port buffers, electrical and setup repair, legalization
-``views/``                       ``abstract.tcl``,             LEF abstract and one Liberty model a corner
-                                 ``timing_model.tcl``
+``4_1_chains.odb``               ``scan_stitch.tcl``           eight scan chains by location
+``4_2_tree.odb``                 ``cts.tcl``                   clock tree at the slow corner
+``4_cts.odb``                    ``cts_repair.tcl``            electrical, setup and hold repair on the built tree
+``5_1_grt.odb``                  ``global_route.tcl``          global route and repair on its parasitics
+``5_2_fill.odb``                 ``fill.tcl``                  decap and filler in every gap
+``5_3_route.odb``                ``detail_route.tcl``          detailed route
+``6_1_eco.odb``                  ``eco.tcl``                   timing and electrical ECO on the extracted routes
+``6_final.odb``                  ``final.tcl``                 final database, DEF, netlist and parasitics, and the
+                                                               closing figures
+``6_final.gds``                  KLayout ``def2stream.py``     GDS with the kit's cells as instances
+``views/``                       ``abstract.tcl``,             LEF abstract and one Liberty model a corner, from the
+                                 ``timing_model.tcl``          final database and its parasitics
 ================================ ============================= ======================================================
 
 The scan swap keeps the flop's drive and Vt, connects ``SE`` to ``scan_en`` and leaves ``SI`` on the flop's own ``D`` net until the chains are stitched, so the flop behaves as before whatever ``SE`` does.

@@ -269,20 +269,30 @@ Clock tree
 ----------
 
 The trunk is built by the tree stage as planned above, with ``BUFx12f_ASAP7_75t_L`` cells on the centre line of the strip.
-Each branch starts with a buffer at its node and has repeaters at most 100 um apart, so every tile pin sees the same eight buffers and the same 542 um of wire, and no segment is long enough to make more than 60 ps of slew at TT.
+Each branch starts with a buffer at its node and has repeaters at most 155 um apart, and a last buffer sits right under each tile pin.
+So every tile pin sees the same six buffers and the same 542 um of wire, and the pin's slew stays well inside the 60 ps that a clock pin is allowed at TT.
 The trunk nets have twice the default spacing on M4 to M7.
 The nets that end on a tile pin keep the default rule, because the tile's blockage reaches right up to the pin and doubled spacing cannot be kept there.
+Clock nets route on M5 to M7, so the long runs along the strip take M6 (11.9 ohm a micron against 20.3 on M4), and the stages estimate clock wires with M6's figures.
 
 The top's registers hang from the trunk at the nodes between two tiles, on branches of their own that run beside the tile-pin branches.
-Each sector of the strip (the part under one tile, halfway to its neighbours' clock pins) has one group for its free registers and latches and one for its clock gates.
-``clock_tree_synthesis`` builds the leaf trees of these groups, of every gated clock and of ``ring_clk``, each named in ``-clk_nets``, at SS and with a 60 ps slew target, so the trunk is not buffered again.
-A gated register sees its clock gate and the gate's own tree as well, which is why the gates get a group of their own instead of being balanced by the builder.
+Each sector of the strip (the part under one tile, halfway to its neighbours' clock pins) has one group for its free registers and latches and one for its clock gates, each behind a driver in the middle of the group.
+``clock_tree_synthesis`` builds the leaf trees of the free groups, of every gated clock and of ``ring_clk``, each named in ``-clk_nets``, at SS with a 60 ps slew target, so the trunk is not buffered again.
+The few clock gates of a sector are driven straight from a ``BUFx16f``.
+With a tree of their own as well, the gated registers came 20 ps later than all others, and the whole block had to wait for them.
+
+Note that a clock gate sees the clock some 140 ps ahead of its registers, the depth of the tree behind it, and its enable has that much less of the cycle.
+This binds the merge's FIFO and output gates, whose enables come from the tile flags 500 um away.
+Cloning each gate until every copy drove 16 registers straight, or putting one buffer behind a gate for every 24 registers, moved as much delay onto the enable net or made the gated registers 120 ps apart, so the builder's trees stay.
+
+``ring_clk`` enters on the west edge, about 600 um from the ring node at the centre.
+It runs there on a trunk of its own, two rows above the main one and built the same way, and the builder makes the leaf tree at its end.
 
 The balance then holds every group of the top's registers a tile insertion later than the tile pins, because the tile's own tree takes that long to reach its registers.
 The tile insertion is the middle of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the tile's clock pin in its SS view.
 The target is the mean tile-pin arrival plus the tile insertion, or the latest group if that is later.
-Delay buffers (``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) go in at the root of every group that is 21 ps or more short, and ahead of the last trunk buffer of any tile pin that is, for a few rounds measured on the legalized placement.
-Finally each group's driver takes whichever of eight buffer sizes brings its registers' mean closest to the target.
+Delay buffers (``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) go in ahead of the driver of every group that is 21 ps or more short, and ahead of the last trunk buffer of any tile pin that is, for a few rounds measured on the legalized placement.
+Finally each free group's driver takes whichever of eight buffer sizes brings its registers' mean closest to the target.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the registers' real mean arrival, and the repairs run at SS and FF.
 ``scan_en`` is let go during the repairs, so the shift paths between neighbouring flops get hold repair too, and the kit's ``HB`` hold buffers are allowed there.
@@ -290,7 +300,9 @@ After the tree the SDC is read again with ``::clock_tree_built`` set, so the por
 Routing
 -------
 
-Signals route on M2 to M7 and the tree on M4 to M7, with every layer's capacity derated by 25% in the global route.
+Signals route on M2 to M7 and the tree on M5 to M7, with every layer's capacity derated by 25% in the global route.
+The global route takes the most critical tenth of the nets first and keeps them on the upper, less resistive layers (``-resistance_aware``).
+Without that it ran the tile flags to the merge on M2 to M4, and the 500 um took 180 ps more.
 The global route has its own electrical, setup and hold repair on its parasitics, each followed by an incremental route of what moved.
 Detailed routing fails on any violation left, and keeps that database under another name to look at.
 The ECO stage extracts the routed design with OpenRCX, repairs whatever setup or hold is still missed with ``scan_en`` free, legalizes only the new and changed cells, and routes again only the nets on them.

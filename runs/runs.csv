@@ -4,3 +4,6 @@ ccal_tile,02,f719d58,placement,162.6,0,7.8,0,,5952,40 columns; 58.0% at start; i
 ccal_top,01,63c66d2,placement,32.3,0,,0,,,ideal clock; 151 nets at the busiest cut; 14763 instances with the 8 tiles
 ccal_top,02,6ceff28,detailed route,,,,0,129,1944,placed tile views; no repair; stopped at iteration 15; NDR width and M5 straps at the tile pins
 ccal_top,03,6ceff28,detailed route,,,,0,0,1944,placed tile views; no repair; grid halo of two rows and trunk NDR of spacing only
+ccal_top,04,e164eb8,global route,-241.8,-6712,10.4,0,,,tile views from its post-tree database; tile pins at 381 ps; flags routed on M2 to M4
+ccal_top,05,e164eb8,clock tree,-186.5,,,,,,clock gates cloned to 16 registers each; dropped
+ccal_top,06,e164eb8,global route,-4.7,-10.6,10.2,0,,,six-buffer trunk; gates on one BUFx16f; resistance-aware global route; stopped for the routed tile views

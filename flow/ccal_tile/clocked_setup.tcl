@@ -10,11 +10,21 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
 # Parasitics before the constraints, so that the budgets' reference register is picked on real clock arrivals.
-# A stage that has routes estimates again from them.
-estimate_parasitics -placement
+# A routed stage names its extracted parasitics in spef. The resizer then works on those alone, since a
+# placement estimate under them leaves it in a mixed state that it refuses (EST-0104).
+if {[info exists spef]} {
+  read_spef -corner SS $spef
+  read_spef -corner FF $spef
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc constraints/ccal_tile_func.sdc
 set_propagated_clock [all_clocks]
+
+# Broadcast nets are held to 64 loads in the flow alone. On wider nets the router's detours left the
+# far-end slew up to twice the global-route estimate (393 ps against the kit's 320 ps).
+set_max_fanout 64 [current_design]
 
 # scan_en is left free in the flow, so the shift paths between neighbouring flops get hold repair too.
 # Sign-off holds it in each mode by the case analysis of that mode's SDC.

@@ -1,14 +1,17 @@
 # Tile stage: timing ECO on the routed database, with its extracted parasitics
 
 read_db $::env(IN_DB)
+set spef $::env(SPEF)
 source flow/ccal_tile/clocked_setup.tcl
-read_spef -corner SS $::env(SPEF)
-read_spef -corner FF $::env(SPEF)
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 70 [format "routed slack %.1f ps setup, %.1f ps hold" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+# The fanout count is left out because it crashes this OpenSTA (CheckFanouts::check), and neither
+# the kit nor the constraints set a fanout limit.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 70 [format "routed slack %.1f ps setup, %.1f ps hold, %d slew and capacitance violations" \
+  $setup_slack $hold_slack $electrical]
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical} {
   utl::info FLW 71 "nothing to repair, the routed database passes unchanged"
   write_db $::env(OUT_DB)
   return
@@ -33,6 +36,7 @@ set before [net_shapes $block]
 # The fillers make room for new cells and come back before routing, as in the main flow.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -53,6 +57,21 @@ dict for {name pins} [net_shapes $block] {
 utl::info FLW 72 "$rerouted nets rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+
+# The router can stop on a pin that the old wires of an untouched net leave without access (DRT-1231).
+# That net loses its wires too and the route starts again, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1} message]
+  set route_log [utl::redirectStringEnd]
+  puts -nonewline $route_log
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    error $message
+  }
+  set net [[[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name] getNet]
+  odb::dbWire_destroy [$net getWire]
+  utl::info FLW 73 "[$net getName] loses its wires for pin access at $inst_name/$pin_name"
+}
 
 write_db $::env(OUT_DB)

@@ -12,9 +12,8 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $stem.spef
 
 # Timing on the extracted parasitics
+set spef $stem.spef
 source flow/ccal_tile/clocked_setup.tcl
-read_spef -corner SS $stem.spef
-read_spef -corner FF $stem.spef
 
 report_worst_slack -max
 report_worst_slack -min

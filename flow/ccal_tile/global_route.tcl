@@ -3,8 +3,11 @@
 read_db $::env(IN_DB)
 source flow/ccal_tile/clocked_setup.tcl
 
-# A quarter of every layer is held back for the detailed router's vias and pin access, as in the platform.
-set_global_routing_layer_adjustment M2-M6 0.25
+# M2 is held back more than the platform's quarter, since the cells' pins are reached through it and
+# the detailed router spent most of its time on M2 end-of-line conflicts. The upper layers have room.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.25
 
 pin_access
 global_route \
@@ -14,8 +17,10 @@ global_route \
 
 # Repair on routed parasitics, then route again what legalization moved
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# The margins cover the change from global-route estimates to extracted wires, which cost the first
+# routed tile 13 ps of setup slack, and a 20% slew margin for the same reason.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 5
 
 global_route -start_incremental

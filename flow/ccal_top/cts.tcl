@@ -7,7 +7,7 @@ load_stage 4_2_tree {SS FF} placement
 set_flow_dont_use
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # scan_en is let go during the repairs, so that the shift paths between neighbouring flops get hold
 # repair too. Sign-off holds it in each mode by that mode's case analysis.

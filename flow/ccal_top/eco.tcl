@@ -8,7 +8,7 @@ load_stage 5_2_route {SS FF} extracted
 set_flow_dont_use
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 proc timing_summary {file} {
   report_worst_slack -max > $file
@@ -17,11 +17,12 @@ proc timing_summary {file} {
   report_tns -min >> $file
 }
 
-# Cells and their places before the repair
+# Cells, their places and their connections before the repair, so that swapped pins count too
 proc snapshot {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set nets [lmap iterm [$inst getITerms] { set net [$iterm getNet]; expr {$net eq "NULL" ? "" : [$net getId]} }]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
   }
   return $cells
 }
@@ -30,7 +31,8 @@ timing_summary $report_dir/5_3_eco_before.rpt
 unset_case_analysis [get_ports scan_en]
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-utl::info FLW 95 [format "routed, with scan_en free: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+utl::info FLW 95 [format "routed, with scan_en free: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
 
 if {$setup_slack < 0 || $hold_slack < 0} {
   set before [snapshot]
@@ -66,8 +68,24 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+  global_route -end_incremental -resistance_aware
+
+  # The router can stop on a pin of an untouched net that it finds no access to now (DRT-1231).
+  # That net loses its wires as well and the routing is run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {!$failed} break
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set net [[$block findITerm $pin] getNet]
+    utl::info FLW 98 "no access to $pin, so [$net getName] is routed again too"
+    dict set nets [$net getName] $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   utl::info FLW 96 "[llength $changed] cells changed, [dict size $nets] nets routed again"
 
   set violations [drt::detailed_route_num_drvs]
@@ -75,11 +93,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     write_db $build_dir/5_3_eco_failed.odb
     utl::error FLW 97 "$violations routing violations after the ECO, see $report_dir/5_3_eco_drc.rpt"
   }
-  read_extracted $build_dir/5_3_eco.spef {SS FF}
 }
 
+# The database is written ahead of the extraction for the report, which drops the router's patches
+write_db $build_dir/5_3_eco.odb
+if {[info exists changed]} {
+  read_extracted $build_dir/5_3_eco.spef {SS FF}
+}
 set_case_analysis 0 [get_ports scan_en]
 timing_summary $report_dir/5_3_eco_after.rpt
-
-global_connect
-write_db $build_dir/5_3_eco.odb

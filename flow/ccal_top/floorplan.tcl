@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(TOP_SYNTH_DB)
+
+# SLVT cells for the repairs of the later stages
+# Synthesis maps to LVT and RVT alone, and the repairs may take SLVT where a path needs it.
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
 read_libraries
 read_sdc $::env(TOP_SDC)
 

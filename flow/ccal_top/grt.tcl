@@ -9,25 +9,30 @@ set report_dir $build_dir/reports
 # scan_en is let go during the repairs, as in the clock tree stage
 unset_case_analysis [get_ports scan_en]
 
-# Signals on M2 to M7, the tree on M4 to M7. M8 and M9 carry the supply alone.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals on M2 to M7, the tree on M5 to M7, so that its long runs along the strip take M6.
+# M8 and M9 carry the supply alone.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# The router takes the most critical tenth of the nets first and keeps them on the upper, less
+# resistive layers. Without that the tile flags ran 500 um to the merge on M2 to M4 and lost 180 ps.
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose \
+  -resistance_aware -critical_nets_percentage 10
 
 # Repairs with global-route parasitics, each followed by an incremental route of what moved
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 5
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
 check_placement -verbose
 
 global_connect

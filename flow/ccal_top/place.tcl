@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 2_5_pdn
+set_flow_dont_use
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir

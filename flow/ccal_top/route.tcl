@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] timing.tcl]
 read_db $build_dir/5_1_grt.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 detailed_route \
   -output_drc $report_dir/5_2_route_drc.rpt \

@@ -13,6 +13,10 @@ proc read_libraries {{corners SS}} {
   # reports each of them.
   suppress_message STA 1111
   source flow/common/libraries.tcl
+
+  # The top's clock wires run along the strip, where the router takes them on M6
+  set_wire_rc -clock -layer M6
+
   set views [dict create SS slow TT typ FF fast]
   foreach corner $corners {
     read_liberty -corner $corner $tile_views/ccal_tile_[dict get $views $corner].lib
@@ -21,7 +25,7 @@ proc read_libraries {{corners SS}} {
 
 # Each stage after the floorplan starts from the previous database. Parasitics, where asked for,
 # come ahead of the constraints, so that the port budgets' reference register is picked on the
-# clock arrivals of the tree.
+# clock arrivals of the tree. Extracted ones are those that extract.tcl wrote beside the database.
 proc load_stage {name {corners SS} {parasitics none}} {
   global build_dir
   read_db $build_dir/$name.odb
@@ -29,9 +33,17 @@ proc load_stage {name {corners SS} {parasitics none}} {
   switch $parasitics {
     none {}
     placement { estimate_parasitics -placement }
-    extracted { read_extracted $build_dir/$name.spef $corners }
+    extracted { foreach corner $corners { read_spef -corner $corner $build_dir/$name.spef } }
   }
   read_sdc $::env(TOP_SDC)
+}
+
+# Cells that the repairs may not add, as in synthesis
+# The kit's hold buffers (HB1xp67 to HB4xp67) are let in, since one of them replaces two or three
+# plain buffers on a short shift path.
+proc set_flow_dont_use {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_SL}]
 }
 
 proc um {dbu} {

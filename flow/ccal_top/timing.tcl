@@ -2,16 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Cells that the repairs may not add, as in synthesis
-# The top's database holds the LVT and RVT cells that it was synthesized with, so SLVT is barred too.
-# The kit's hold buffers (HB1xp67 to HB4xp67) are let in, since one of them replaces two or three
-# plain buffers on a short shift path.
-proc set_flow_dont_use {} {
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}]
-  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-}
-
-# Parasitics extracted from the routing, written beside the database and read at every corner
+# Parasitics extracted from a routing that is already written, read at every corner
 proc read_extracted {spef corners} {
   if {![info exists ::process_corner_defined]} {
     define_process_corner -ext_model_index 0 X

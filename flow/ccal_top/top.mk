@@ -103,7 +103,13 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_TIMIN
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP_TIMING)
 	$(TOP_STAGE) $(TOP_FLOW)/route.tcl
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_TIMING) $(TOP_SDC) $(TOP_TILE_CORNERS)
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/extract.tcl $(TOP_SETUP)
+	mkdir -p $(TOP_LOGS) && STAGE=5_2_route FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) \
+	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	  -log $(TOP_LOGS)/5_2_route_extract.log $(TOP_FLOW)/extract.tcl
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_TIMING) \
+	$(TOP_SDC) $(TOP_TILE_CORNERS)
 	$(TOP_STAGE) $(TOP_FLOW)/eco.tcl
 
 $(TOP_BUILD)/5_4_fill.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_TIMING)
@@ -122,6 +128,7 @@ final-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.odb
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_STREAM_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(abspath $(TILE_VIEWS)/ccal_tile.lef)
 TOP_STREAM_GDS := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds

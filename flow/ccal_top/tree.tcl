@@ -7,7 +7,7 @@ set_flow_dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report_dir $build_dir/reports
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 set tiles [tiles]
 set strip_top [[[lindex $tiles 0] getBBox] yMin]
@@ -15,6 +15,10 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y [expr {($strip_top / 2 / $row_height) * $row_height}]
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set delay_cell BUFx4_ASAP7_75t_L
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
 
 # Tile insertion
 # The tile's view carries its own tree as the clock_tree_path arcs of its clk pin. The top's registers
@@ -29,10 +33,6 @@ utl::info FLW 80 [format "tile insertion at SS: %.1f to %.1f ps, aiming at %.1f 
 # registers can be given less delay ahead of their gates.
 set clock_net [[$block findBTerm clk] getNet]
 set pins_x [lmap tile $tiles { lindex [center [[$tile findITerm clk] getBBox]] 0 }]
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 proc sector_of {x} {
   global pins_x
   set sector 0
@@ -56,11 +56,14 @@ foreach iterm [$clock_net getITerms] {
 # Registers that each group clocks, behind its gates too, for the balance below
 proc registers_of {iterms} {
   set registers {}
-  foreach iterm $iterms {
+  while {[llength $iterms]} {
+    set iterms [lassign $iterms iterm]
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$load isInputSignal]} { lappend registers "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [regexp {^BUF} $master]} {
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      foreach load [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend iterms $load }
       }
     } else {
       lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -75,8 +78,8 @@ dict for {key iterms} $groups {
 # Trunk
 # A balanced tree along the middle of the strip: the middle, the quarter points, the points between
 # two tiles, then each tile pin. Every branch holds one trunk buffer at its start and repeaters at
-# most 100 um apart, so every tile pin sees the same buffers and the same wire, and no clock pin
-# sees more than 60 ps of slew at TT.
+# most 155 um apart, so every tile pin sees the same buffers and the same wire. A last buffer right
+# under each tile pin keeps the pin's slew within the 60 ps that clock pins are allowed at TT.
 proc add_buffer {name master x y input} {
   global block
   set inst [odb::dbInst_create $block $master $name]
@@ -92,7 +95,7 @@ proc add_buffer {name master x y input} {
 proc branch {name from_x to_x input {y ""}} {
   global trunk_master trunk_y
   if {$y eq ""} { set y $trunk_y }
-  set segments [expr {max(1, int(ceil(abs($to_x - $from_x) / double([dbu 100]))))}]
+  set segments [expr {max(1, int(ceil(abs($to_x - $from_x) / double([dbu 155]))))}]
   set net [add_buffer $name $trunk_master $from_x $y $input]
   for {set index 1} {$index < $segments} {incr index} {
     set x [expr {$from_x + ($to_x - $from_x) * $index / $segments}]
@@ -124,19 +127,25 @@ for {set level [expr {[llength $levels] - 1}]} {$level > 0} {incr level -1} {
   }
   set node_nets $child_nets
 }
-foreach tile $tiles net $node_nets {
-  [$tile findITerm clk] connect $net
+set pin_y [expr {$strip_top - 2 * $row_height}]
+for {set index 0} {$index < [llength $tiles]} {incr index} {
+  set pin_net [add_buffer clock_trunk_0_$index $trunk_master [lindex $pins_x $index] $pin_y [lindex $node_nets $index]]
+  [[lindex $tiles $index] findITerm clk] connect $pin_net
 }
 
-# Sector groups, each behind its own driver at the tile pin
+# Sector groups, each behind its own driver in the middle of the group
+# The free registers get a leaf tree from the builder. The few clock gates of a sector are driven
+# straight from a BUFx16f, since a tree for them as well made the gated registers 20 ps later than
+# all others, and the whole block had to wait for them.
 set leaf_nets {}
 set group_drivers [dict create]
 dict for {key iterms} $groups {
   lassign $key sector kind
-  set driver_net [add_buffer clock_${kind}_$sector [$db findMaster $delay_cell] \
-    [lindex $pins_x $sector] $trunk_y [lindex $sector_nets $sector]]
+  set driver [$db findMaster [expr {$kind eq "gated" ? "BUFx16f_ASAP7_75t_L" : $delay_cell}]]
+  set x [expr {round([mean [lmap iterm $iterms { lindex [center [[$iterm getInst] getBBox]] 0 }]])}]
+  set driver_net [add_buffer clock_${kind}_$sector $driver $x $trunk_y [lindex $sector_nets $sector]]
   foreach iterm $iterms { $iterm connect $driver_net }
-  lappend leaf_nets [$driver_net getName]
+  if {$kind eq "free"} { lappend leaf_nets [$driver_net getName] }
   dict set group_drivers $key $driver_net
 }
 
@@ -187,8 +196,8 @@ clock_tree_synthesis \
   -clk_nets [join $leaf_nets] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 \
   -apply_ndr none \
   -repair_clock_nets
 detailed_placement
@@ -204,8 +213,8 @@ proc arrival {pin} {
 
 # The target is set once, from the tree as built: the tile pins' mean plus the tile insertion, or the
 # latest group if that is later. A BUFx4 stage adds about 30 ps at SS, and a stage goes in where a
-# group or pin is 21 ps or more short. A tile pin is delayed ahead of its last trunk buffer, which
-# keeps driving the long wire to the pin.
+# group or pin is 21 ps or more short. It goes in ahead of the group's driver or the pin's last trunk
+# buffer, which keeps driving the wire beyond.
 set step 30.0
 set added 0
 proc measure {} {
@@ -236,11 +245,10 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$count <= 0} continue
     if {$kind eq "group"} {
       set driver [[[dict get $group_drivers $key] getFirstOutput] getInst]
-      set where [list -net [[dict get $group_drivers $key] getName]]
     } else {
       set driver [[[[$key findITerm clk] getNet] getFirstOutput] getInst]
-      set where [list -load_pins [list "[$driver getName]/A"]]
     }
+    set where [list -load_pins [list "[$driver getName]/A"]]
     lassign [center [$driver getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
       incr added
@@ -255,12 +263,14 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 
 # Fine balance
-# What is left is under half a delay stage. Each group's driver takes the size that brings its
-# registers closest to the target, judged on at most 50 of them.
+# What is left is under a delay stage. The driver of each free group takes the size that brings its
+# registers closest to the target, judged on at most 50 of them. The drivers of the clock gates
+# keep their size, for the slew at the gates.
 set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 estimate_parasitics -placement
 dict for {key net} $group_drivers {
+  if {[lindex $key 1] ne "free"} continue
   set pins [dict get $registers $key]
   set stride [expr {max(1, [llength $pins] / 50)}]
   set sample {}
@@ -288,6 +298,13 @@ puts $stream [format "tile insertion from the view: %.1f ps" $tile_insertion]
 foreach tile $tiles {
   puts $stream [format "%-22s clock pin %7.1f ps" [$tile getName] [arrival "[$tile getName]/clk"]]
 }
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin "[$inst getName]/CLK"
+    lappend gate_slews [get_property [get_pins $pin] slew_max_rise]
+  }
+}
+puts $stream [format "clock gate pins, worst slew %.1f ps" [tcl::mathfunc::max {*}$gate_slews]]
 dict for {key pins} $registers {
   set values [lmap pin $pins { arrival $pin }]
   puts $stream [format "sector %d %-6s %5d registers %7.1f to %7.1f ps, mean %7.1f ps" [lindex $key 0] [lindex $key 1] \
