@@ -9,7 +9,7 @@ The block is made of eight identical hardened tiles (``ccal_tile``) in a row alo
 This page is the plan: it gives the sizes and margins and how they were derived.
 The behaviour is specified in the pages below.
 
-The pages of the specification are: Interface (ports, commands, registers and what happens when requests meet), Tile, Top level, Constraints, Tile floorplan, Top floorplan, Project checks, Design review, and Integration notes.
+The pages of the specification are: Interface (ports, commands, registers and what happens when requests meet), Tile, Top level, Constraints, Tile floorplan, Top floorplan, Verification, Project checks, Design review, and Integration notes.
 
 Size
 ----

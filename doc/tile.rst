@@ -230,7 +230,7 @@ Implementation
 
 A column slice contains the capture register (12 flops), four weights (64), the compress register (40), the accumulator (19) with its block direction (1) and the holding register (14), in all 150 flops or 6,000 for the tile at 40 columns.
 Control, the command decode, the serializer and the port registers add about 285.
-Synthesis removes three compress flops per column, because carry bits 1 and 19 are always 0 and sum bit 19 always equals bit 18, so the tile has about 7,340 flops and 384 clock gates.
+Synthesis removes three compress flops per column, because carry bits 1 and 19 are always 0 and sum bit 19 always equals bit 18, so the synthesized tile has 6,136 flops and 320 clock gates.
 
 Each weight register has its own clock gate, 160 in all, with its test enable tied to ``scan_en``.
 A command is registered at the pins, with ``ctl_column`` and ``ctl_bit`` decoded to one-hot on the way in, and its decode is registered once more into an enable for each group of 8 columns.
@@ -263,7 +263,7 @@ Input                                            Loads in its first cycle
 ================================================ =========================================================================
 ``raw_code``                                     one 2-to-1 multiplexer in front of each capture flop
 ``raw_valid``                                    the 40 capture clock gates and two row flags
-``ctl_mode``, ``ctl_phase``                      the 576 capture multiplexers, and (``ctl_mode``) the capture clock gates
+``ctl_mode``, ``ctl_phase``                      the 480 capture multiplexers, and (``ctl_mode``) the capture clock gates
 ``ctl_accept``                                   two row flags
 ``ctl_column``                                   a 6-to-40 decoder in front of the column register
 ``ctl_bit``, ``ctl_op``                          a 2-to-4 decoder, qualified by the weight commands

@@ -87,6 +87,11 @@ class Accumulator:
         self.value = wrap(self.value - difference if subtract else self.value + difference, ACC_BITS)
 
 
+# Signs of the die's noise by conversion index mod 32. Sixteen ones, so the noise cancels over any 32
+# consecutive conversions.
+NOISE_SIGNS = 0x6A3C9B51
+
+
 def dithered(sum32, index):
     """Conversion index (mod 32) of a column whose 32 consecutive conversions add up to sum32 LSB."""
     base, extra = divmod(sum32, ACC_ROWS)
@@ -98,12 +103,15 @@ class ColumnDie:
 
     positive[k] and negative[k] are the sums of 32 consecutive differences (raw - 2048) that the column returns
     with the positive or the negative half of capacitor 8+k swapped, so 64 m = positive - negative and
-    64 o = positive + negative. Conversions are spread as evenly as integers allow over every 32 rows.
+    64 o = positive + negative. Conversions are spread as evenly as integers allow over every 32 rows, and
+    noise of plus or minus wobble, which cancels over any 32 of them, moves every conversion off that mean
+    so that the accumulator sees both signs and irregular carries.
     """
 
-    def __init__(self, positive, negative):
+    def __init__(self, positive, negative, wobble=0):
         self.positive = list(positive)
         self.negative = list(negative)
+        self.wobble = wobble
 
     @classmethod
     def from_mismatch(cls, mismatch, offset):
@@ -115,7 +123,8 @@ class ColumnDie:
     def code(self, bit, half, index):
         """Raw code of the conversion with swap half (+1 or -1) of capacitor 8+bit, clamped to the ADC range."""
         sum32 = self.positive[bit] if half > 0 else self.negative[bit]
-        return min(max(CODE_MIDDLE + dithered(sum32, index), 0), (1 << CODE_BITS) - 1)
+        noise = self.wobble if NOISE_SIGNS >> (index % ACC_ROWS) & 1 else -self.wobble
+        return min(max(CODE_MIDDLE + dithered(sum32, index) + noise, 0), (1 << CODE_BITS) - 1)
 
 
 def calibrate_column(codes_of, weights=NOMINAL):

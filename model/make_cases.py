@@ -204,7 +204,7 @@ def tile_calibrate():
         clean = model.ColumnDie.from_mismatch(mismatch, offset)
         noise = lambda: scenario.random.randrange(-3, 4)  # noqa: E731
         dies.append(model.ColumnDie([value + noise() for value in clean.positive],
-                                    [value + noise() for value in clean.negative]))
+                                    [value + noise() for value in clean.negative], scenario.random.randrange(17)))
 
     def codes_of(bit, half, index):
         return [dies[column].code(bit, half, index) for column in range(COLUMNS)]
@@ -609,7 +609,8 @@ CLAMPED_COLUMNS = {2 * COLUMNS + 11: (-32768, 32736), 4 * COLUMNS + 17: (32736, 
 
 def top_dies():
     """Analog die of every block column: ideal columns at column 0 of each tile, the worked example at
-    block column 1, two clamped columns, and random mismatch, offset and noise elsewhere."""
+    block column 1, two clamped columns, and random mismatch, offset and noise elsewhere. Every column
+    has its own wobble from 16 to 48 LSB."""
     pick = random.Random(31)
     dies = []
     for block_column in range(model.BLOCK_COLUMNS):
@@ -626,6 +627,7 @@ def top_dies():
             clean = model.ColumnDie.from_mismatch(mismatch, pick.randrange(-480, 480) / 32)
             die = model.ColumnDie([value + pick.randrange(-3, 4) for value in clean.positive],
                                   [value + pick.randrange(-3, 4) for value in clean.negative])
+        die.wobble = 16 + 7 * block_column % 33
         dies.append(die)
     return dies
 
@@ -665,7 +667,7 @@ def top_cases():
     dies = top_dies()
     die_words = []
     for die in dies:
-        value = 0
+        value = die.wobble
         for bit in reversed(range(4)):
             value = value << 32 | (die.negative[bit] & 0xFFFF) << 16 | (die.positive[bit] & 0xFFFF)
         die_words.append(value)
@@ -675,7 +677,7 @@ def top_cases():
     assert calibrated[1][0] == 4104
     low, high = CLAMPED_COLUMNS
     assert calibrated[low] == [0] * 4 and calibrated[high][2:] == [0xFFFF] * 2
-    files = {"top_die.hex": hex_lines(die_words, 32, [f"block column {index}" for index in range(len(dies))]),
+    files = {"top_die.hex": hex_lines(die_words, 34, [f"block column {index}" for index in range(len(dies))]),
              "top_calibrated.hex": hex_lines([pack_weights(weights) for weights in calibrated], 16,
                                              [f"block column {index}" for index in range(len(dies))])}
 

@@ -130,7 +130,7 @@ module ccal_top_tb;
 
   // Weights as the bench expects them in the block, and the pixel they give
   logic [15:0] weights [BLOCK_COLUMNS][4];
-  logic [127:0] die_words [BLOCK_COLUMNS];
+  logic [135:0] die_words [BLOCK_COLUMNS];
   logic [63:0] calibrated_words [BLOCK_COLUMNS];
   logic [111:0] signatures [3];
   logic [95:0] pixel_vectors [600];
@@ -165,8 +165,10 @@ module ccal_top_tb;
   endfunction
 
   // Analog die. A swap word selects one capacitor half; each block column then returns the codes whose
-  // 32 consecutive conversions add up to its sum from the model. The first rows after a swap change are
-  // transitional and wrong, so a calibration that accumulates one of them gets a wrong weight.
+  // 32 consecutive conversions add up to its sum from the model, with its wobble added or taken away by
+  // the model's noise signs. The first rows after a swap change are transitional and wrong, so a
+  // calibration that accumulates one of them gets a wrong weight.
+  localparam logic [31:0] NOISE_SIGNS = 32'h6A3C9B51;
   int die_index = 0;
   int die_settle = 0;
   bit calibration_weights_due = 0;
@@ -179,12 +181,14 @@ module ccal_top_tb;
     logic signed [15:0] sum;
     logic signed [15:0] base;
     int extra;
+    int wobble;
     bit_index = -1;
     for (int position = 0; position < 8; position++) if (swap[position]) bit_index = position;
     sum = die_words[block_column][16*bit_index +: 16];
     base = sum >>> 5;
     extra = int'(sum & 16'sd31);
-    return 12'(2048 + int'(base) + ((index % 32) < extra ? 1 : 0));
+    wobble = int'(die_words[block_column][135:128]);
+    return 12'(2048 + int'(base) + ((index % 32) < extra ? 1 : 0) + (NOISE_SIGNS[index % 32] ? wobble : -wobble));
   endfunction
 
   function automatic void new_scene();
@@ -590,9 +594,12 @@ module ccal_top_tb;
   end
 
   // Calibration with the die running at one row every few cycles
-  task automatic calibrate(input int period = 3, input int limit_ns = 40000);
+  task automatic calibrate(input int period = 3, input int limit_ns = 40000, input bit fetches = 0);
     logic [15:0] status;
+    logic [15:0] value;
     logic [7:0] steps [$];
+    int column;
+    int bit_index;
     steps = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'h00};
     row_period = period;
     calibration_weights_due = 1;
@@ -600,6 +607,26 @@ module ccal_top_tb;
     swap_trace = 1;
     traffic = 1;
     write_ok(CONTROL, CAL_START);
+
+    // Fetches from the far end of the read chain, each waiting for the block in progress, return the
+    // weight as it stands: nominal, or already calibrated. Each reads another bit than the one being
+    // measured, so that a read which picked up the update behind it would show.
+    status = BUSY;
+    for (int index = 0; fetches && (status & BUSY); index++) begin
+      column = 7 * COLUMNS + (5 * index + 3) % COLUMNS;
+      bit_index = (index + 2) % 4;
+      write_ok(WIN_ADDR, window_address(column, bit_index));
+      if (verbose) $display("fetch of W%0d of block column %0d with the swap word %h", 8 + bit_index, column, swap_ctl[7:0]);
+      wait_window(40);
+      read_ok(WIN_DATA, value);
+      if (value !== NOMINAL[bit_index] && value !== calibrated_words[column][16*bit_index +: 16])
+        fail($sformatf("a fetch during calibration read W%0d of block column %0d as %h, neither %h nor %h", 8 + bit_index,
+                       column, value, NOMINAL[bit_index], calibrated_words[column][16*bit_index +: 16]));
+      read_status(status);
+      if (!(status & BUSY)) $display("%0d weight fetches during the calibration", index + 1);
+      // move the next fetch into the other half of the bit
+      if (index % 2 == 0) wait_cycles(120);
+    end
     wait_status(BUSY, 16'h0000, limit_ns, status);
     traffic = 0;
     swap_trace = 0;
@@ -741,15 +768,16 @@ module ccal_top_tb;
 
     begin_test("calibration_mismatch_and_offset");
     expect_register(SETTLE, 16'h0004, "SETTLE after reset");
-    calibrate();
+    calibrate(6, 40000, 1);
     check_all_weights_by_pixels();
     foreach (columns[index])
       for (int bit_index = 0; bit_index < 4; bit_index++) check_weight(columns[index], bit_index, "calibrated weight");
-    for (int index = 0; index < 8; index++) begin
-      send_row();
-      wait_cycles(64);
-    end
+
+    // random codes on the calibrated weights, at the full row rate
+    send_row();
+    for (int index = 1; index < 32; index++) send_row_at(last_row_edge + COLUMNS);
     wait_stream_idle(20);
+    if (rows_missing != 0) fail($sformatf("%0d rows at the full row rate were dropped", rows_missing));
     end_test();
 
     // Tiles 0 and 7 are read exactly through the window, and all eight through their pixels below
@@ -973,18 +1001,20 @@ module ccal_top_tb;
     if (rows_out - rows_before != 2) fail("aligned rows did not leave");
     expect_register(ALIGN_ERRORS, 16'd0, "ALIGN_ERRORS with aligned rows");
 
-    // tile 3 one cycle late, tile 5 one cycle early
+    // Tile 3 one cycle late, tile 5 one cycle early. The recovery ends about 10 cycles after the skewed row,
+    // so a row 16 cycles after it must leave.
     for (int trial = 0; trial < 2; trial++) begin
       rows_before = rows_out;
       missing_before = rows_missing;
       send_row(trial == 0 ? 3 : 5, trial == 0 ? 1 : -1);
+      send_row_at(last_row_edge + 16);
       wait_cycles(64);
       send_row();
       wait_cycles(64);
       send_row();
       wait_stream_idle(20);
-      if (rows_out - rows_before != 2 || rows_missing - missing_before != 1)
-        fail($sformatf("with tile %0d %s, %0d rows left and %0d were lost, expected 2 and the skewed one",
+      if (rows_out - rows_before != 3 || rows_missing - missing_before != 1)
+        fail($sformatf("with tile %0d %s, %0d rows left and %0d were lost, expected 3 and the skewed one",
                        trial == 0 ? 3 : 5, trial == 0 ? "late" : "early", rows_out - rows_before, rows_missing - missing_before));
       expect_register(ALIGN_ERRORS, 16'(trial + 1), "ALIGN_ERRORS after a skewed row");
     end
