@@ -66,8 +66,10 @@ place-tile: $(TILE_BUILD)/3_place.odb
 # Scan chains, clock tree, routing and the final database
 TILE_REPORTS = $(TILE_BUILD)/reports
 TILE_CLOCKED = flow/common/libraries.tcl flow/ccal_tile/clocked_setup.tcl constraints/ccal_tile_func.sdc
+# Detailed routing takes most of the tile's time, so it gets more threads, a fixed number so that it repeats
+TILE_ROUTE_THREADS ?= 10
 TILE_ROUTE_STAGE = mkdir -p $(TILE_LOGS) $(TILE_REPORTS) && REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
-	$(OPENROAD_RUN) -log $(TILE_LOGS)/$(basename $(notdir $@)).log
+	openroad -no_init -no_splash -threads $(TILE_ROUTE_THREADS) -exit -log $(TILE_LOGS)/$(basename $(notdir $@)).log
 
 $(TILE_BUILD)/4_1_chains.odb: $(TILE_BUILD)/3_place.odb flow/ccal_tile/scan_stitch.tcl $(TILE_TIMING)
 	$(TILE_STAGE) flow/ccal_tile/scan_stitch.tcl
@@ -178,3 +180,25 @@ check-neighbour-timing: $(TIMING_DB)
 	done; exit $${status:-0}
 include ci.mk
 include scripts/checks.mk
+
+# Sign-off of the whole block: every level from its RTL to GDS, the signoff command on each level
+# and the project's own checks. Every step runs, so one failure hides no other, and the last line
+# counts them. The build itself must succeed for anything to be judged.
+SIGNOFF_CHECKS = check-xprop check-slvt check-instances check-outline check-ir-sum check-clock-tree \
+	check-flat-timing check-scan-shift
+
+.PHONY: signoff signoff-tile build-all
+build-all:
+	$(MAKE) --no-print-directory tile
+	$(MAKE) --no-print-directory gds-top final-top
+
+signoff-tile: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
+	signoff run signoff/ccal_tile.toml
+
+signoff: build-all
+	@passed=0; failed=0; \
+	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -7,3 +7,4 @@ ccal_top,03,6ceff28,detailed route,,,,0,0,1944,placed tile views; no repair; gri
 ccal_top,04,e164eb8,global route,-241.8,-6712,10.4,0,,,tile views from its post-tree database; tile pins at 381 ps; flags routed on M2 to M4
 ccal_top,05,e164eb8,clock tree,-186.5,,,,,,clock gates cloned to 16 registers each; dropped
 ccal_top,06,e164eb8,global route,-4.7,-10.6,10.2,0,,,six-buffer trunk; gates on one BUFx16f; resistance-aware global route; stopped for the routed tile views
+ccal_tile,04,e164eb8,sign-off,9.2,0,3.4,0,0,6586,first routed tile; whole signoff run: electrical (slew at 59 pins up to 374 ps) failed; IR 0.65%
