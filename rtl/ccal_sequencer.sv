@@ -79,9 +79,10 @@ module ccal_sequencer
     BLOCK_UPDATE
   } block_t;
 
-  state_t      state;
+  // Synthesis keeps the declared encodings, so the final netlist's state registers match the RTL's
+  (* fsm_encoding = "none" *) state_t state;
   state_t      state_next;
-  block_t      block;
+  (* fsm_encoding = "none" *) block_t block;
   block_t      block_next;
   logic [1:0]  bit_index;
   logic [1:0]  bit_next;
