@@ -32,9 +32,9 @@ Tile 0 is flush with the west edge and tile 7 with the east edge, so the strip i
 
 The channels hold no rows.
 A row piece 4.5 um long has no room for a tap, and nothing in the top needs a cell between two tiles.
-The macro stage removes every row piece under 14 um, and also the row next to the tiles above and below them, because pdngen cannot drop a via from a rail there onto an M5 strap without reaching into the tile.
+The macro stage removes every row piece under 14 um, and also three rows next to the tiles above and below them, because the tiles' macro grid has a halo of two rows in which pdngen drops no via from a rail onto an M5 strap. With only the nearest row removed, the two rows under the halo were fed along their rails from the channels alone, and the first sign-off run found 47 mV of drop there.
 For the same reason the core stops one row short of the south edge and two rows short of the north edge, where the ports sit.
-That leaves 50 rows (13.5 um) in the south strip and 10 rows (2.7 um) in the north band.
+That leaves 48 rows (12.96 um) in the south strip and 8 rows (2.16 um) in the north band.
 
 South strip
 -----------

@@ -4,16 +4,18 @@ patience = 4
 
 [vars]
 tile_views = "build/ccal_tile/views"
+tile_build = "build/ccal_tile"
+top_build = "build/ccal_top"
 
 [files]
-synth = "build/ccal_top/1_synth.v"
-odb = "build/ccal_top/6_final.odb"
-gds = "build/ccal_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[macro]]
 name = "ccal_tile"
 lef = "$tile_views/ccal_tile.lef"
-gds = "build/ccal_tile/6_final.gds"
+gds = "$tile_build/6_final.gds"
 lib = { slow = "$tile_views/ccal_tile_slow.lib", typical = "$tile_views/ccal_tile_typ.lib", fast = "$tile_views/ccal_tile_fast.lib" }
 
 # Scan pins: the project's budgets, derived in the constraints page
@@ -100,10 +102,10 @@ sdc = ["constraints/ccal_top_scan_shift.sdc"]
 
 # Scan flops and the top's own chains are put in by the flow after synthesis.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "ccal_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains are stitched after placement"
+reason = "scan flops are swapped in and chains are stitched after placement, with lock-up latches ahead of the tiles' scan inputs, which a tile reads only with scan_en high"
 
 [[allow]]
 what = "latch"

@@ -66,12 +66,33 @@ for {set attempt 1} {1} {incr attempt} {
   set route_log [utl::redirectStringEnd]
   puts -nonewline $route_log
   if {!$failed} break
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
     error $message
   }
-  set net [[[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name] getNet]
-  odb::dbWire_destroy [$net getWire]
-  utl::info FLW 73 "[$net getName] loses its wires for pin access at $inst_name/$pin_name"
+  set net [[$block findITerm $pin] getNet]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  utl::info FLW 73 "[$net getName] loses its wires for pin access at $pin"
+}
+
+# A violation between a new wire and an old one can stay through every iteration, since the router
+# keeps the old net's wires. Both nets of each violation lose their wires and are routed again.
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  set report [open $::env(REPORT_DIR)/eco_drc.rpt]
+  set offenders [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  foreach name $offenders {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL"} { utl::error FLW 75 "no net [string range $name 4 end] in the database" }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 74 "$violations violations, so their [llength $offenders] nets are routed again"
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
+if {$violations} {
+  write_db [file rootname $::env(OUT_DB)]_failed.odb
+  utl::error FLW 76 "$violations routing violations after the ECO, see $::env(REPORT_DIR)/eco_drc.rpt"
 }
 
 write_db $::env(OUT_DB)

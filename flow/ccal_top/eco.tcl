@@ -31,14 +31,19 @@ timing_summary $report_dir/5_3_eco_before.rpt
 unset_case_analysis [get_ports scan_en]
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-utl::info FLW 95 [format "routed, with scan_en free: setup %.1f ps, hold %.1f ps" \
-  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 95 [format "routed, with scan_en free: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $electrical]
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# The repair keeps margins, because sign-off's extraction of the rerouted nets can take back a few ps
+set setup_margin [sta::time_ui_sta 10]
+set hold_margin [sta::time_ui_sta 5]
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   set before [snapshot]
   global_route -start_incremental
-  if {$setup_slack < 0} { repair_timing -setup -setup_margin 5 -repair_tns 100 }
-  if {$hold_slack < 0} { repair_timing -hold -hold_margin 5 -setup_margin 0 }
+  if {$electrical} { repair_design -slew_margin 10 -cap_margin 10 }
+  if {$setup_slack < $setup_margin} { repair_timing -setup -setup_margin 10 -repair_tns 100 }
+  if {$hold_slack < $hold_margin} { repair_timing -hold -hold_margin 5 -setup_margin 0 }
 
   # Only new and changed cells move in legalization
   set after [snapshot]
@@ -88,7 +93,31 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   utl::info FLW 96 "[llength $changed] cells changed, [dict size $nets] nets routed again"
 
+  # A violation between a new wire and an old one can stay through every iteration, since the router
+  # keeps the old net's wires. Both nets of each violation lose their wires and are routed again, and
+  # if that is not enough every signal and clock net is routed again on its guides.
   set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    set report [open $report_dir/5_3_eco_drc.rpt]
+    set offenders [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+    close $report
+    foreach name $offenders {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} { utl::error FLW 100 "no net [string range $name 4 end] in the database" }
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::info FLW 99 "$violations violations, so their [llength $offenders] nets are routed again"
+    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+  }
+  if {$violations} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::info FLW 101 "$violations violations are left, so every net is routed again"
+    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+  }
   if {$violations} {
     write_db $build_dir/5_3_eco_failed.odb
     utl::error FLW 97 "$violations routing violations after the ECO, see $report_dir/5_3_eco_drc.rpt"

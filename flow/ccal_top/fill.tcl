@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] timing.tcl]
 
 read_db $build_dir/5_3_eco.odb
 
-# Plain fillers only, since decaps next to routed wires can break their spacing
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decaps next to routed wires can break their spacing. Every Vt is offered,
+# because the placer fills a gap only with the Vt of the cells beside it (DPL-0050).
+filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement -verbose
 

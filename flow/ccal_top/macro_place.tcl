@@ -23,10 +23,12 @@ foreach inst $tiles {
   incr index
 }
 
-# Rows under the tiles go, with one row above and below them whose rail would have no via
-# to the straps. The row pieces left in the channels are too short to hold a tap and go too.
+# Rows under the tiles go, with three rows above and below them. The tiles' macro grid has a halo
+# of two rows in which pdngen drops no via from a rail to the straps, so a row with a rail there is
+# fed only along its rails from the channels: with one row cut, the top rows of the strip dropped
+# 47 mV at sign-off. The row pieces left in the channels are too short to hold a tap and go too.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-cut_rows -halo_width_x 0 -halo_width_y [um $row_height] -row_min_width 14
+cut_rows -halo_width_x 0 -halo_width_y [um [expr {3 * $row_height}]] -row_min_width 14
 
 set short_rows 0
 foreach row [$block getRows] {

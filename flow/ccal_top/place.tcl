@@ -10,6 +10,31 @@ file mkdir $report_dir
 # The tiles' Liberty views are loaded, so paths into and out of them steer the top's cells.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
+# A buffer right under each tile output
+# A tile's outputs are sized for its 10 fF budget, and with the first repeater far from the pin the
+# end tiles' flags took 390 ps from clock to pin at SS (168 ps of slew into 34 fF of wire).
+# Scan outputs are left to the scan stage, and swap controls have their band buffers.
+set tile_output_buffers 0
+foreach tile [tiles] {
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [string match scan_out* $pin] || [string match swap* $pin]} continue
+    if {[llength [$net getBTerms]]} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} { lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+    }
+    if {![llength $loads]} continue
+    lassign [center [$iterm getBBox]] x y
+    set y [expr {$y < [[$tile getBBox] yMin] + [dbu 1] ? [[$tile getBBox] yMin] - [dbu 0.6] : $y}]
+    incr tile_output_buffers
+    insert_buffer -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L -location [list [um $x] [um $y]] \
+      -buffer_name tile_output_$tile_output_buffers
+  }
+}
+utl::info FLW 110 "$tile_output_buffers buffers at tile outputs"
+
 # Long broadcast and pixel wires get their repeaters before legalization
 # The SDC holds scan_en low by case analysis, which keeps repair_design off its 2,400 scan enables,
 # so the net is let go for the repair and held again for the timing reports.

@@ -182,15 +182,16 @@ foreach net [$block getNets] {
 }
 
 # Leaf trees
-# The gated nets are listed too, or they get no tree. The clock pin slew limit is 60 ps at TT,
-# so the builder is held to 60 ps at SS.
+# The gated nets are listed too, or they get no tree. The clock pin slew limit is 60 ps at TT.
+# Held to 60 ps at SS, four leaf pins still reached 63 ps at TT on the routed wires, so the builder
+# is held to 50 ps.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
-configure_cts_characterization -max_slew 60
+configure_cts_characterization -max_slew 50
 estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets [join $leaf_nets] \
