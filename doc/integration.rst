@@ -7,7 +7,7 @@ The Makefile builds all of them from a clean checkout with the installed tools (
 Placement
 ---------
 
-The block is a strip of about 1,300 x 99 um at 40 columns a tile.
+The block is a strip of 1,202.796 x 91.530 um (110,092 um2) at 40 columns a tile, fixed at RTL freeze.
 The raw-code, valid and swap-control pins lie on the north edge, each directly above the tile column that it serves, so the bond-landing strip should abut the north edge.
 The clock, reset, pixel stream and scan pins lie at the middle of the south edge, and the register ring pins on the west edge.
 The block uses M1 to M7 for signals and owns M8 and M9 for its supply mesh, so the chip must not route over it on those layers.

@@ -61,3 +61,26 @@ The peak workload is the full-rate self-test, in which every tile takes a new ro
 The static IR limit of 3% per rail at 1.25 times that power is split between the levels, because their drops add: 0.7% inside a tile and 1.7% in the top, both at 1.0 times the power, 2.4% in all, which is 3.0% at 1.25 times.
 The top owns the M8 and M9 mesh, which receives bumps at 50 um pitch in a VDD and VSS checkerboard, and the tiles land on it with their M7 supply pins.
 The bump count and the mesh are derived in the top floorplan.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit that introduced this section.
+From here on an RTL change needs a reason from a report, a review item or a failing test, named in its commit message, and the line and branch coverage of both levels is part of ``make ci``.
+
+The outline follows from the placed design at the specification's 58% starting utilization.
+The tile's cell area at the start, after the scan swap, is 6,007 um2, so its core is 10,357 um2, and the tile floorplan page derives the rest.
+
+=============================== ========================== ===============
+Item                            Size                       Area
+=============================== ========================== ===============
+tile core                       144.234 x 71.820 um        10,359 um2
+tile (abstract)                 146.394 x 73.980 um        10,830 um2
+tile pitch and channel          150.912 um, 4.518 um
+south strip (52 rows)           1,202.796 x 14.040 um      16,887 um2
+tile row (274 rows)             1,202.796 x 73.980 um
+north band (13 rows)            1,202.796 x 3.510 um       4,222 um2
+die                             1,202.796 x 91.530 um      110,092 um2
+=============================== ========================== ===============
+
+The tile is 1.98 to 1, against the specification's 2 to 1.
