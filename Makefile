@@ -114,8 +114,9 @@ $(TILE_BUILD)/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TILE_KIT_LEFS) --reference-dir $(TILE_BUILD)
 
-$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def $(TILE_BUILD)/klayout.lyt
-	klayout -zz -rd design_name=ccal_tile -rd in_def=$< -rd in_files="$(TILE_KIT_GDS)" -rd seal_file= \
+# The DEF is written by the final stage, so the GDS follows the final database.
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=ccal_tile -rd in_def=$(TILE_BUILD)/6_final.def -rd in_files="$(TILE_KIT_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/6_gds.log 2>&1 || (tail $(TILE_LOGS)/6_gds.log; rm -f $@; exit 1)
 
