@@ -97,8 +97,15 @@ $(TILE_BUILD)/6_1_eco.odb: $(TILE_BUILD)/5_3_route.odb $(TILE_BUILD)/5_3_route.s
 	mkdir -p $(TILE_REPORTS) && SPEF=$(TILE_BUILD)/5_3_route.spef REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
 	  $(OPENROAD_RUN) -log $(TILE_LOGS)/6_1_eco.log flow/ccal_tile/eco.tcl
 
+# Faster Vt for the drivers of the slowest edges, with no change to the wires
+$(TILE_BUILD)/6_1_eco.spef: $(TILE_BUILD)/6_1_eco.odb flow/ccal_tile/extract.tcl
+	IN_DB=$< OUT_SPEF=$@ $(OPENROAD_RUN) -log $(TILE_LOGS)/6_1_extract.log flow/ccal_tile/extract.tcl
+
+$(TILE_BUILD)/6_2_vt.odb: $(TILE_BUILD)/6_1_eco.odb $(TILE_BUILD)/6_1_eco.spef flow/ccal_tile/eco_vt.tcl $(TILE_CLOCKED)
+	export SPEF=$(TILE_BUILD)/6_1_eco.spef && $(TILE_STAGE) flow/ccal_tile/eco_vt.tcl
+
 # The database and DEF are written ahead of extraction, which drops the router's patches.
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/6_1_eco.odb flow/ccal_tile/final.tcl $(TILE_CLOCKED)
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/6_2_vt.odb flow/ccal_tile/final.tcl $(TILE_CLOCKED)
 	$(TILE_ROUTE_STAGE) flow/ccal_tile/final.tcl
 
 $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/6_final.odb

@@ -145,6 +145,8 @@ Decap and filler fill every gap of every row before detailed routing, so that th
 The taps stay where the floorplan put them.
 The ECO stage (``flow/ccal_tile/eco.tcl``) reads the extracted parasitics of the routed database and passes it on unchanged when setup, hold, slew and capacitance are all met.
 Otherwise it removes the fill, repairs, refills, strips the wires of every net that the repair touched and routes again.
+Its slew repair works on global-route estimates of the rerouted nets, and on the first routed tile three far ends came out at up to 327 ps once extracted, over the kit's 320 ps.
+So the next stage (``eco_vt.tcl``) extracts the routes again and gives every net within 10% of the limit a driver of the same footprint in SLVT, which changes no wire.
 The final stage writes the database and the DEF before extraction, which drops the router's patches, and the GDS is streamed by KLayout with the platform's layer map, the cells kept as instances.
 
 Stages
@@ -171,6 +173,7 @@ Database                         Script                        Step
 ``5_2_fill.odb``                 ``fill.tcl``                  decap and filler in every gap
 ``5_3_route.odb``                ``detail_route.tcl``          detailed route
 ``6_1_eco.odb``                  ``eco.tcl``                   timing and electrical ECO on the extracted routes
+``6_2_vt.odb``                   ``eco_vt.tcl``                SLVT drivers for nets within 10% of the slew limit
 ``6_final.odb``                  ``final.tcl``                 final database, DEF, netlist and parasitics, and the
                                                                closing figures
 ``6_final.gds``                  KLayout ``def2stream.py``     GDS with the kit's cells as instances

@@ -9,3 +9,4 @@ ccal_top,05,e164eb8,clock tree,-186.5,,,,,,clock gates cloned to 16 registers ea
 ccal_top,06,e164eb8,global route,-4.7,-10.6,10.2,0,,,six-buffer trunk; gates on one BUFx16f; resistance-aware global route; stopped for the routed tile views
 ccal_tile,04,e164eb8,sign-off,9.2,0,3.4,0,0,6586,first routed tile; whole signoff run: electrical (slew at 59 pins up to 374 ps) failed; IR 0.65%
 ccal_top,07,e164eb8,sign-off,-16.4,-97.6,4.75,0,0,,tile views of run 04; ECO rerouted every net after 5 stuck violations; whole signoff: ir 6.74%, slack, electrical, clocks, equiv, rtl failed; trial
+ccal_tile,05,1613b0d,sign-off,12.3,0,5.3,0,0,6641,routed again; ECO (4 slew and 4 hold buffers) and SLVT drivers on 4 nets; SIGNOFF PASS
