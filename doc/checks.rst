@@ -145,7 +145,7 @@ The copies give the flops a 20 ps clock-to-output delay, because with zero delay
 Testing the checks
 ------------------
 
-Each check has a fault in ``tests/faults`` that damages a copy of its input, and each was seen to fail on it and to pass without it.
+Each check has a fault in ``tests/faults`` that damages a copy of its input, and the status below says on which inputs each was seen to fail.
 
 ================================ ==================== =====================================================================
 Fault                            Check                Damage
@@ -163,29 +163,30 @@ Fault                            Check                Damage
 Status
 ------
 
-The routed levels and sign-off's results do not exist yet, so the checks were run as far as the design goes.
+The figures below are from the sign-off results of tile run 05 and top run 08, with ``make check-...`` on the final databases.
 
 ================== =================================================================================================
 Target             Result
 ================== =================================================================================================
-check-xprop-tile   pass, 8 outputs known at 300 samples (15 s)
-check-xprop-top    does not finish: Icarus elaborates the prefix adder's per-bit generate blocks in a time that
-                   grows faster than the square of their number, 14 s for one tile, 123 s for two and 479 s for
-                   three, and the top had not compiled after 42 minutes. With the adder written as loops in one
-                   ``always_comb`` block the top compiles in 8 s and passes, 3 outputs known at 400 samples.
-check-slvt         placed databases: tile 13.8%, top 0.0%, block 13.3%, pass
-check-instances    placed databases: tile 41,161, top 14,755, block 344,043, 1.49 times the plan
-check-outline      tile 58.0% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um, top die
-                   1,202.796 x 91.530 um, pass
-check-ir-sum       fails, no voltage files from sign-off yet. On voltages from ``analyze_power_grid`` on the
-                   placed databases, with an assumed power, it passes (VDD 6.3 mV, VSS 7.3 mV).
-check-clock-tree   fails, no final netlists yet. On the placed netlists with estimated parasitics there is no
-                   tree yet, and ``clk`` reaches its 51,189 registers at TT after 2.1 to 37.9 ns. A small
-                   synthetic block with balanced trees passes at 134.5 ps insertion and 7.5 ps skew.
-check-flat-timing  fails, no final netlists yet. On the placed netlists without a tree, WNS is -52.7 ns (setup,
-                   SS) and -43.7 ns (hold, FF) in the functional mode. It passes on the synthetic block.
-check-scan-shift   fails on sign-off's netlist of the placed tile with "the chains are not stitched". After the
-                   tile's stitch stage on the placed database it passes, 8 chains of 767 flops in 20 s. On the
-                   placed top, with its own flops put on chain 16 by location, it passes too: 16 chains of
-                   3,068 flops and one of 2,397 in 9 minutes (5 GB).
+check-xprop        pass: the tile's 8 control outputs known at 300 samples, the top's 3 at 400 samples after reset
+check-slvt         pass: tile 12.8%, top 1.7%, block 12.3% of cells in SLVT (limit 35%)
+check-instances    377,884 placed instances in the block, 1.64 times the plan of 231,000 (fill not counted)
+check-outline      pass: tile 58.0% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um
+check-ir-sum       pass: worst tile 4.64 mV on VDD (the top's 0.05 mV at its pins and the tile's own 4.59 mV)
+                   and 4.58 mV on VSS, against 16.8 mV. Worst spots: the tile's north-west rows, and the top's
+                   merge and clock trunk at the middle of the strip (2.6 to 2.8 mV)
+check-clock-tree   @CLOCKTREE@
+check-flat-timing  fails, and its figures are not valid: it reports setup -26.9 ps at SS and hold -46.4 ps at FF,
+                   but 12,899 of the top SPEF's 20,414 nets, those inside the top's kept modules, are not found in
+                   the linked netlist (STA-1650) and carry no parasitics. The script must fail on that and read
+                   those nets by their hierarchical names.
+check-scan-shift   the tile's 8 chains of 767 flops pass on its final netlist. On the top's final netlist the
+                   script stops after tile chain 0 at ``tile_scan_in[8]`` with "the chains are not stitched",
+                   so the block's chains are not shifted yet, and whether the stitching or the trace is at fault
+                   has not been found.
 ================== =================================================================================================
+
+The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and run 08 saw each of them caught.
+The fault of ``check-scan-shift`` fails on a copy of the first routed tile's netlist (chain 4 of 8 shifts wrongly).
+The fault of ``check-ir-sum`` fails on a copy of run 08's voltages (tile 3 sums to 24.59 mV).
+The faults of ``check-clock-tree`` and ``check-flat-timing`` have not yet been run on sign-off's real results.

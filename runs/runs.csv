@@ -10,3 +10,5 @@ ccal_top,06,e164eb8,global route,-4.7,-10.6,10.2,0,,,six-buffer trunk; gates on 
 ccal_tile,04,e164eb8,sign-off,9.2,0,3.4,0,0,6586,first routed tile; whole signoff run: electrical (slew at 59 pins up to 374 ps) failed; IR 0.65%
 ccal_top,07,e164eb8,sign-off,-16.4,-97.6,4.75,0,0,,tile views of run 04; ECO rerouted every net after 5 stuck violations; whole signoff: ir 6.74%, slack, electrical, clocks, equiv, rtl failed; trial
 ccal_tile,05,1613b0d,sign-off,12.3,0,5.3,0,0,6641,routed again; ECO (4 slew and 4 hold buffers) and SLVT drivers on 4 nets; SIGNOFF PASS
+ccal_top,08,1613b0d,sign-off,-40.1,-371.7,4.3,0,0,2159,first full pass to GDS; views of the tile before its ECO; whole signoff: slack electrical clocks levels failed; IR 0.40%
+ccal_top,09,1613b0d,eco,1.9,0,-4.1,0,0,,60 ps setup margin at global route (routed +16.4 ps); ECO left hold -4.1 ps; Vt stage left 4 slew pins; stopped before fill

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] timing.tcl]
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_3_vt.odb
 
 # Plain fillers only, since decaps next to routed wires can break their spacing. Every Vt is offered,
 # because the placer fills a gap only with the Vt of the cells beside it (DPL-0050).

@@ -112,7 +112,17 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 	$(TOP_SDC) $(TOP_TILE_CORNERS)
 	$(TOP_STAGE) $(TOP_FLOW)/eco.tcl
 
-$(TOP_BUILD)/5_4_fill.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_TIMING)
+# Parasitics of the repaired routing: the ECO writes them when it changed anything
+$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/extract.tcl $(TOP_SETUP)
+	mkdir -p $(TOP_LOGS) && STAGE=5_3_eco FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) \
+	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	  -log $(TOP_LOGS)/5_3_eco_extract.log $(TOP_FLOW)/extract.tcl
+
+$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco_vt.tcl $(TOP_TIMING) \
+	$(TOP_SDC) $(TOP_TILE_CORNERS)
+	$(TOP_STAGE) $(TOP_FLOW)/eco_vt.tcl
+
+$(TOP_BUILD)/5_4_fill.odb: $(TOP_BUILD)/5_3_vt.odb $(TOP_FLOW)/fill.tcl $(TOP_TIMING)
 	$(TOP_STAGE) $(TOP_FLOW)/fill.tcl
 
 route-top: $(TOP_BUILD)/5_4_fill.odb

@@ -30,10 +30,17 @@ proc arrival {pin edge} {
 set table [open $work/clock_arrival_${corner}_$mode.tsv w]
 puts $table "pin\tclock\tarrival_ps"
 set unclocked {}
+set latches 0
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [$pin instance] ref_name]
   if {[string match ICG* $cell]} continue
+
+  # Lock-up latches sit only on the scan paths between tiles and are not flops
+  if {[regexp {^D[HL]Lx} $cell]} {
+    incr latches
+    continue
+  }
   if {![regexp {^S?DFF?(?:ASR)?([HL])} $cell -> polarity]} {
     fail "register [get_full_name [$pin instance]] of $cell has no known active edge"
   }
@@ -50,6 +57,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 close $table
+puts "note: $latches lock-up latches left out"
 if {[llength $unclocked]} {
   fail "[llength $unclocked] register clock pins see no propagated clock, for example [lrange $unclocked 0 2]"
 }
