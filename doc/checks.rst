@@ -175,7 +175,10 @@ check-outline      pass: tile 58.0% at the start, core 144.234 x 71.820 um (2.01
 check-ir-sum       pass: worst tile 4.64 mV on VDD (the top's 0.05 mV at its pins and the tile's own 4.59 mV)
                    and 4.58 mV on VSS, against 16.8 mV. Worst spots: the tile's north-west rows, and the top's
                    merge and clock trunk at the middle of the strip (2.6 to 2.8 mV)
-check-clock-tree   @CLOCKTREE@
+check-clock-tree   fails at SS: all 51,177 flops of the flat block, insertion 514.7 ps (limit 600), skew 117.1 ps
+                   (limit 100), from u_config_sync/request[10] at 397.5 ps to tile 4 at 514.7 ps. TT: 411.1 and
+                   97.1 ps, FF: 352.9 and 86.3 ps, both pass. The 56 lock-up latches are left out. The unannotated
+                   nets of check-flat-timing affect these figures too, so they are estimates.
 check-flat-timing  fails, and its figures are not valid: it reports setup -26.9 ps at SS and hold -46.4 ps at FF,
                    but 12,899 of the top SPEF's 20,414 nets, those inside the top's kept modules, are not found in
                    the linked netlist (STA-1650) and carry no parasitics. The script must fail on that and read
