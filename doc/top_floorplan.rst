@@ -211,6 +211,9 @@ The tile's views come from the tile flow under ``build/ccal_tile/views/`` (``TIL
 Placement
 ---------
 
+After global placement a ``BUFx6f`` goes right under each tile output except the scan and swap outputs, 288 in all.
+A tile's outputs are sized for its 10 fF budget, and in run 07 tile 7's ``pixel_start`` drove 34 fF of strip wire straight from the pin, with 168 ps of slew.
+
 The placed design is timed at SS with the SDC's 5% derates, early and late on cells and nets, the 30 ps setup uncertainty and ideal clocks.
 
 =============================================== =========================
@@ -304,17 +307,20 @@ Signals route on M2 to M7 and the tree on M5 to M7, with every layer's capacity 
 The global route takes the most critical tenth of the nets first and keeps them on the upper, less resistive layers (``-resistance_aware``).
 Without that it ran the tile flags to the merge on M2 to M4, and the 500 um took 180 ps more.
 The global route has its own electrical, setup and hold repair on its parasitics, each followed by an incremental route of what moved.
+Its setup repair keeps a margin of 60 ps, because detailed routing took 56 ps from the flag paths in run 08, and with the margin the routed setup slack went from -37.4 to +16.4 ps (run 09).
 Detailed routing fails on any violation left, and keeps that database under another name to look at.
-The ECO stage extracts the routed design with OpenRCX, repairs whatever setup or hold is still missed with ``scan_en`` free, legalizes only the new and changed cells, and routes again only the nets on them.
-Plain fillers go in last, since decaps placed beside routed wires can break their spacing.
+The ECO stage extracts the routed design with OpenRCX, repairs slew, capacitance and whatever setup (within 10 ps) or hold (within 5 ps) is still missed with ``scan_en`` free, legalizes only the new and changed cells, and routes again only the nets on them.
+Where violations stay after their own nets are routed again, every net loses its wires and is routed again on its guides.
+The Vt stage (``eco_vt.tcl``) then gives the drivers of data nets within 10% of 320 ps, and of clock nets near 60 ps at TT, the SLVT cell of the same footprint, which changes no wire.
+Plain fillers of every Vt go in last, since decaps placed beside routed wires can break their spacing.
 
 The GDS is written from the final DEF by ``stream.py`` in KLayout, with the platform's technology file and its layer map.
 Each cell that the DEF reader drew as an abstract is emptied and defined again from the GDS files, the tile from its own ``6_final.gds`` and the kit's cells from the kit, and a cell that is already defined is not drawn twice.
 The stream fails on a cell that no GDS defines.
 
-Not done here
--------------
+Results
+-------
 
-The clock tree, routing and hold repair follow in later stages, and the scan chains are stitched there too.
-No IR drop was computed with the workload's power.
+The first full pass (run 08) met IR (0.40% in the top), DRC and LVS, and missed setup by 40.1 ps on the flag paths, slew on 5 data pins and on 28 gated clock pins.
+The run records give the figures and the pending list the open items.
 The tile views came from the tile's placement, not from its routed database, so the pin positions and the tile's timing will move once more.
