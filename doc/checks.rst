@@ -175,14 +175,17 @@ check-outline      pass: tile 58.0% at the start, core 144.234 x 71.820 um (2.01
 check-ir-sum       pass: worst tile 4.64 mV on VDD (the top's 0.05 mV at its pins and the tile's own 4.59 mV)
                    and 4.58 mV on VSS, against 16.8 mV. Worst spots: the tile's north-west rows, and the top's
                    merge and clock trunk at the middle of the strip (2.6 to 2.8 mV)
-check-clock-tree   fails at SS: all 51,177 flops of the flat block, insertion 514.7 ps (limit 600), skew 117.1 ps
-                   (limit 100), from u_config_sync/request[10] at 397.5 ps to tile 4 at 514.7 ps. TT: 411.1 and
-                   97.1 ps, FF: 352.9 and 86.3 ps, both pass. The 56 lock-up latches are left out. The unannotated
-                   nets of check-flat-timing affect these figures too, so they are estimates.
-check-flat-timing  fails, and its figures are not valid: it reports setup -26.9 ps at SS and hold -46.4 ps at FF,
-                   but 12,899 of the top SPEF's 20,414 nets, those inside the top's kept modules, are not found in
-                   the linked netlist (STA-1650) and carry no parasitics. The script must fail on that and read
-                   those nets by their hierarchical names.
+check-clock-tree   passes in func: all 51,177 flops of the flat block, insertion 514.7 ps and skew 97.4 ps at
+                   SS, 411.1 and 83.4 ps at TT, 352.9 and 75.9 ps at FF (limits 600 and 100 ps). The 56 lock-up
+                   latches are left out. The first run, with the top's parasitics misread as in
+                   check-flat-timing, gave 117.1 ps of skew at SS. scan_shift was not run again.
+check-flat-timing  fails in func: setup -29.0 ps at SS (TNS -246.9 ps) and hold -1.2 ps at FF. The worst setup
+                   paths run from lock-up latches to the first scan input of a tile chain (-29.0 and -25.3 ps),
+                   which func mode times although scan_en is held low, and then the
+                   merge flag path (-20.9 ps). The worst hold is ``raw_valid[5]`` into tile 5. The first run read
+                   the top's SPEF with its slashes as path dividers, so 12,899 of its 20,414 nets (those inside
+                   the kept modules) were not found and carried no wire; the script now reads a copy with the
+                   slashes escaped, and fails on any net that the netlist lacks. scan_shift was not run again.
 check-scan-shift   the tile's 8 chains of 767 flops pass on its final netlist. On the top's final netlist the
                    script stops after tile chain 0 at ``tile_scan_in[8]`` with "the chains are not stitched",
                    so the block's chains are not shifted yet, and whether the stitching or the trace is at fault

@@ -28,6 +28,14 @@ Excerpts of their output::
    PASS ccal_tile: a 24-bit marker leaves every one of 8 chains after its length
    FAIL ccal_top chain 0 after 767 flops, at tile_scan_in[8]: the chain ends here and reaches no scan flop or scan_out; the chains are not stitched
 
-The flat timing figures are not valid, because 12,899 of the top SPEF's 20,414 nets, those inside the top's kept modules, were not found in the linked netlist (STA-1650) and carried no parasitics; the clock tree figures share that caveat.
+These flat timing and clock tree figures are not valid, because 12,899 of the top SPEF's 20,414 nets, those inside the top's kept modules, were not found in the linked netlist (STA-1650) and carried no parasitics.
+With the script reading a copy of the SPEF with those names' slashes escaped (no net missing), in func::
+
+   setup SS in func: WNS -29.0 ps, TNS -246.9 ps
+   hold FF in func: WNS -1.2 ps, TNS -1.2 ps
+   PASS clk at SS in func: 51177 registers, insertion 514.7 ps, skew 97.4 ps (earliest 417.2 ps), limits 600.0 and 100.0 ps
+   PASS clk at TT in func: 51177 registers, insertion 411.1 ps, skew 83.4 ps (earliest 327.8 ps), limits 600.0 and 100.0 ps
+   PASS clk at FF in func: 51177 registers, insertion 352.9 ps, skew 75.9 ps (earliest 277.0 ps), limits 600.0 and 100.0 ps
+
+scan_shift was not run again.
 The scan shift of the top stops after tile chain 0 at ``tile_scan_in[8]``, and its cause has not been found.
-The scan_shift sessions of the clock tree check had not finished when this record was written, so only func is reported.

@@ -57,7 +57,8 @@ if {[llength $tiles] != 8} {
   fail "the top holds [llength $tiles] ccal_tile instances, expected 8"
 }
 
-# Parasitics, each file with its own divider
+# Parasitics, each file with its own divider. A net that the netlist lacks fails the check, since
+# it would be timed with no wire at all.
 proc read_parasitics {path {instance ""}} {
   set stream [open $path]
   set divider /
@@ -67,17 +68,47 @@ proc read_parasitics {path {instance ""}} {
   }
   close $stream
   sta::set_path_divider $divider
+  sta::redirect_string_begin
   if {$instance eq ""} {
     set ok [read_spef $path]
   } else {
     set ok [read_spef -path $instance $path]
   }
+  set messages [sta::redirect_string_end]
   sta::set_path_divider /
   if {!$ok} {
     fail "$path does not read"
   }
+  set missing [regexp -all {Warning 1650} $messages]
+  if {$missing} {
+    fail "$path names $missing nets or pins that the netlist lacks, for example [lindex [regexp -inline {Warning 1650[^\n]*} $messages] 0]"
+  }
 }
-read_parasitics [input TOP_SPEF]
+
+# The top's netlist is flat, so a slash in its SPEF's names belongs to the name, not to a path.
+# The copy escapes every slash in the name map and divides with a slash, as the netlist does.
+proc flat_copy {path} {
+  global work
+  set copy $work/[file rootname [file tail $path]]_flat.spef
+  set in [open $path]
+  set out [open $copy w]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)(.*)$} $line -> key name rest]} {
+      set line "$key [string map {/ \\/} $name]$rest"
+    } elseif {$section eq "map" && [string trim $line] ne ""} {
+      set section ""
+    }
+    if {[regexp {^\*DIVIDER\s} $line]} { set line "*DIVIDER /" }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $copy
+}
+read_parasitics [flat_copy [input TOP_SPEF]]
 set tile_spef [input TILE_SPEF]
 foreach tile $tiles {
   read_parasitics $tile_spef [get_full_name $tile]

@@ -13,7 +13,7 @@ Both levels have been taken from RTL to GDS and through whole sign-off runs.
 The tile is signed off: `signoff run signoff/ccal_tile.toml` gives **SIGNOFF PASS** (tile run 05, commit b0a697d).
 The top is not: its first full pass (top run 08, flow of commit 1613b0d) gives SIGNOFF FAIL on setup (-40.1 ps on the tile flags into the merge), slew on 5 data pins and on 28 gated clock pins, and the levels check, and every failing item stands in `signoff/pending` with its figure.
 A later build with a 60 ps setup margin at global route (top run 09, not signed off) came out of its ECO at setup +1.9 ps and hold -4.1 ps.
-Of the project's own checks, four-state reset, SLVT share, instance count, outline and the IR sum pass; flat timing and the top's scan shift fail as listed below, and the flat insertion and skew are over the limit at SS (117.1 ps of skew against 100 ps).
+Of the project's own checks, four-state reset, SLVT share, instance count, outline and the IR sum pass; flat timing (setup -29.0 ps, hold -1.2 ps) and the top's scan shift fail as listed below, and the flat insertion and skew are met in func (514.7 ps and 97.4 ps at SS).
 
 The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um.
 From here on an RTL change needs a reason from a report, a review item or a failing test, and coverage is part of `make ci`.
@@ -26,7 +26,7 @@ The figures below come from the commit and run named in each row (`runs/` holds 
 | Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup -40.1 ps (SS), hold +4.3 ps (FF) (pending) | top run 08, sign-off |
 | Slew, capacitance | kit's limits (320 ps) | tile met; top 5 pins at up to 530 ps (pending) | runs 05 and 08, sign-off |
 | Clock pin slew | 60 ps at TT | tile 38.8 ps; top 67.9 ps on 28 pins (pending) | runs 05 and 08, sign-off |
-| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | tile alone 234 ps mean, 38.6 ps skew; top's registers 468 ps mean at SS, 108 ps spread; flat, all 51,177 flops: insertion 514.7 ps and skew 117.1 ps at SS (pending), 97.1 ps at TT, 86.3 ps at FF, with the caveat under open items | runs 05 and 08; `make check-clock-tree` |
+| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | tile alone 234 ps mean, 38.6 ps skew; top's registers 468 ps mean at SS, 108 ps spread; flat, all 51,177 flops in func: insertion 514.7 ps and skew 97.4 ps at SS, 411.1 and 83.4 ps at TT, 352.9 and 75.9 ps at FF | runs 05 and 08; `make check-clock-tree` (commit after 1075a6e) |
 | Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | tile 0.66%, top 0.40%, sum at the worst tile 4.64 mV (0.66%) | runs 05 and 08; `make check-ir-sum` |
 | Self-test power | (reported) | 41.5 mW a tile, 3.8 mW the top's own cells, 336 mW the block | workload runs of runs 05 and 08 |
 | DRC, LVS | no error beyond a stock block's | both levels pass | runs 05 and 08, sign-off |
@@ -49,8 +49,8 @@ The cell counts of the plan were estimates: at 48 columns a tile synthesized to 
 - Top slew: the ECO repairs slew on global-route estimates of the nets that it reroutes, and 5 data pins came out at up to 530 ps; the Vt stage of run 09 left 4.
 - Top clock pin slew: 28 gated registers of the merge FIFO see 67.9 ps at TT behind one `ICGx1` each.
 - Top levels: the top's GDS must be streamed again with the signed-off tile GDS, and the top run again.
-- Flat insertion and skew (`make check-clock-tree`): 117.1 ps of skew at SS, from the top's earliest registers (397.5 ps) to tile 4's latest (514.7 ps). The same unannotated nets as in flat timing make these figures estimates.
-- Flat timing (`make check-flat-timing`): its figures are not valid, because the top's nets inside kept modules get no parasitics (STA-1650 on 12,899 nets). The script must fail on that and be fixed.
+- Flat insertion and skew (`make check-clock-tree`): met in func with 2.6 ps to spare on skew at SS (97.4 ps); scan_shift was not run again after the parasitics fix.
+- Flat timing (`make check-flat-timing`): setup -29.0 ps at SS in func, on lock-up latch to tile scan-input paths that func mode times although scan_en is held low (-29.0, -25.3 ps), then the merge flag path (-20.9 ps); hold -1.2 ps at FF on `raw_valid[5]` into tile 5. The first run had left 12,899 of the top's nets without parasitics; the script now reads them and fails on any net that it cannot find.
 - Top scan shift (`make check-scan-shift`): the trace stops after tile chain 0 at `tile_scan_in[8]`; the tile's own chains pass.
 - Neighbour timing: met on the routed tile; the routed top is not timed against the neighbours' clock yet.
 - The tile's ECO spends 111 minutes in detailed routing for 16 nets, as long as a full route, so `make signoff` takes about six hours.
