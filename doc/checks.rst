@@ -195,4 +195,5 @@ check-scan-shift   the tile's 8 chains of 767 flops pass on its final netlist. O
 The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and run 08 saw each of them caught.
 The fault of ``check-scan-shift`` fails on a copy of the first routed tile's netlist (chain 4 of 8 shifts wrongly).
 The fault of ``check-ir-sum`` fails on a copy of run 08's voltages (tile 3 sums to 24.59 mV).
-The faults of ``check-clock-tree`` and ``check-flat-timing`` have not yet been run on sign-off's real results.
+A copy of run 08's SS parasitics with one net renamed makes ``check-flat-timing`` fail on the missing net (27 references).
+The faults of ``check-clock-tree`` and ``check-flat-timing`` in ``tests/faults`` have not yet been run on sign-off's real results.
