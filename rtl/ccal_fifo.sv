@@ -6,6 +6,7 @@ module ccal_fifo #(
   input  logic                         clk,
   input  logic                         reset,
   input  logic                         scan_en,
+  input  logic                         push_window,
   input  logic                         push,
   input  logic [WIDTH-1:0]             push_data,
   input  logic                         pop,
@@ -47,19 +48,27 @@ module ccal_fifo #(
   assign empty = count == '0;
 
   // Entries
+  // The gate opens the entry under the write pointer for the whole push window, and push selects
+  // the new data at the D pins of every entry, of which only that one is clocked. Push comes late
+  // from the tiles' flags, and a gate's enable must be settled before its early clock, which comes
+  // ahead of the registers' own.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic             entry_clk;
+    logic             selected;
     logic [WIDTH-1:0] entry;
+
+    assign selected = write_pointer == POINTER_BITS'(e);
 
     ccal_clock_gate u_gate (
       .clk        (clk),
-      .enable     (push & (write_pointer == POINTER_BITS'(e))),
+      .enable     (push_window & selected),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= push_data;
+      if (push)
+        entry <= push_data;
     end
 
     assign entries[e] = entry;

@@ -60,6 +60,7 @@ module ccal_merge
   logic                          recovery_done;
   logic [2:0]                    recovery_guard;
 
+  logic                          take_window;
   logic                          take;
   logic                          output_valid;
   logic                          output_read;
@@ -67,6 +68,7 @@ module ccal_merge
   logic                          push;
   logic                          pop;
   logic                          output_load;
+  logic                          output_window;
   logic                          output_clk;
   logic [BEAT_BITS-1:0]          head;
   logic                          fifo_empty;
@@ -153,7 +155,8 @@ module ccal_merge
   end
 
   // Output register and FIFO
-  assign take = stream & ~discarding & beat_valid;
+  assign take_window = stream & ~discarding;
+  assign take = take_window & beat_valid;
   assign output_read = output_valid & pix_ready;
   assign bypass = take & fifo_empty & (~output_valid | output_read);
   assign push = take & ~bypass;
@@ -164,15 +167,16 @@ module ccal_merge
     .WIDTH(BEAT_BITS),
     .DEPTH(FIFO_DEPTH)
   ) u_fifo (
-    .clk      (clk),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .push     (push),
-    .push_data(pixel),
-    .pop      (pop),
-    .head     (head),
-    .empty    (fifo_empty),
-    .count    (fifo_count)
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .push_window(take_window),
+    .push       (push),
+    .push_data  (pixel),
+    .pop        (pop),
+    .head       (head),
+    .empty      (fifo_empty),
+    .count      (fifo_count)
   );
 
   always_ff @(posedge clk) begin
@@ -182,15 +186,19 @@ module ccal_merge
       output_valid <= output_load | (output_valid & ~output_read);
   end
 
+  // As in the FIFO, the gate's enable leaves out the tiles' flags, and output_load picks the data
+  assign output_window = take_window | pop;
+
   ccal_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (output_load),
+    .enable     (output_window),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    pix_data <= fifo_empty ? pixel : head;
+    if (output_load)
+      pix_data <= fifo_empty ? pixel : head;
   end
 
   // The synchronizer asserts the core reset with the pin, so pix_valid falls at once

@@ -31,12 +31,14 @@ module ccal_signature
   // S times x modulo p(x), plus the reordered beat
   assign shifted = {signature[BEAT_BITS-2:0], 1'b0} ^ (signature[BEAT_BITS-1] ? SIGNATURE_TAPS : '0);
 
+  // The gate leaves out beat_valid, which comes late from the tiles' flags, and update picks the
+  // next value at the registers' D pins
   assign update = active & beat_valid;
-  assign signature_next = (reset | clear) ? '0 : shifted ^ injected;
+  assign signature_next = (reset | clear) ? '0 : update ? shifted ^ injected : signature;
 
   ccal_clock_gate u_gate (
     .clk        (clk),
-    .enable     (reset | clear | update),
+    .enable     (reset | clear | active),
     .test_enable(scan_en),
     .gated_clk  (signature_clk)
   );
