@@ -142,7 +142,7 @@ def write_models(kit, work):
 
 
 class Tracer:
-    """Follows scan data from a net through buffers, inverters and assigns to the next scan element."""
+    """Follows scan data from a net through buffers, inverters and assigns to the next scan element or lock-up latch."""
 
     def __init__(self, module, outputs, level_chains):
         self.module = module
@@ -182,25 +182,30 @@ class Tracer:
                 found.append(("tile", name, bit, parity))
             elif re.match(r"SDF[HL]", cell) and pin == "SI":
                 found.append(("flop", name, None, parity))
+            elif re.match(r"DL[LH]", cell) and pin == "D":
+                found.append(("latch", name, None, parity))
             elif re.match(r"(BUF|HB|INV|CKINV)", cell) and self.output(name, "Y"):
                 found += self.next(self.output(name, "Y"), parity ^ ("INV" in cell), depth + 1)
         return found
 
 
 def trace_chains(module, outputs, level_chains, count):
-    """Each chain of a module from scan_in[i] to scan_out[i]: (flops, parity, tiles passed)."""
+    """Each chain of a module from scan_in[i] to scan_out[i]: (flops, parity, tiles passed, lock-up latches)."""
     tracer = Tracer(module, outputs, level_chains)
     flops = {name for cell, name, pins in module.instances if re.match(r"SDF[HL]", cell)}
     falling = {name for cell, name, pins in module.instances if re.match(r"SDFL", cell)}
     placed = {}
     chains = []
     for chain in range(count):
-        net, parity, length, passed = f"scan_in[{chain}]", 0, 0, []
+        net, parity, length, passed, latches = f"scan_in[{chain}]", 0, 0, [], 0
         while True:
             found = tracer.next(net, parity)
             where = f"{module.name} chain {chain} after {length} flops, at {net}"
             if not found:
-                raise CheckError(f"{where}: the chain ends here and reaches no scan flop or scan_out; the chains are not stitched")
+                loads = [f"{cell} {name}.{pin}" for cell, name, pin, _ in tracer.loads.get(net, [])]
+                reached = f" (it drives {', '.join(loads[:3])})" if loads else ""
+                raise CheckError(f"{where}: the chain ends here and reaches no scan flop, lock-up latch or scan_out{reached}; "
+                                 "the chains are not stitched")
             if len(found) > 1:
                 raise CheckError(f"{where}: the chain forks to {[entry[:3] for entry in found[:4]]}")
             kind, name, bit, parity = found[0]
@@ -217,6 +222,16 @@ def trace_chains(module, outputs, level_chains, count):
                 length += 1
                 parity ^= 1
                 net = tracer.output(name, "QN")
+            elif kind == "latch":
+                # A latch open while the clock is low adds no shift cycle. One open while it is high would
+                # pass the new value on in the same edge.
+                if name in placed:
+                    raise CheckError(f"{where}: latch {name} is already on chain {placed[name]}")
+                if not tracer.instances[name][0].startswith("DLL"):
+                    raise CheckError(f"{where}: lock-up latch {name} is open while the clock is high")
+                placed[name] = chain
+                latches += 1
+                net = tracer.output(name, "Q")
             else:
                 tile_length, tile_parity = level_chains[tracer.instances[name][0]][bit]
                 length += tile_length
@@ -225,7 +240,7 @@ def trace_chains(module, outputs, level_chains, count):
                 net = tracer.output(name, "scan_out", bit)
             if net is None:
                 raise CheckError(f"{where}: the output of {name} is not connected")
-        chains.append((length, parity, passed))
+        chains.append((length, parity, passed, latches))
     loose = sorted(flops - placed.keys())
     if loose:
         raise CheckError(f"{module.name}: {len(loose)} scan flops are on no chain, for example {loose[:3]}")
@@ -234,7 +249,7 @@ def trace_chains(module, outputs, level_chains, count):
 
 def write_bench(path, module, chains):
     window = LEAD_IN + len(MARKER) + TRAIL
-    cycles = max(length for length, _, _ in chains) + window
+    cycles = max(chain[0] for chain in chains) + window
     declarations, connections = [], []
     for name, (direction, width) in module.ports.items():
         kind = "logic" if direction == "input" else "wire"
@@ -272,7 +287,7 @@ module scan_shift_tb;
 {chr(10).join(drives)}
     {"; ".join(f"{clock} = 1'b0" for clock in clocks)};
     scan_in = '0;
-{chr(10).join(f"    length[{index}] = {length};{chr(10)}    parity[{index}] = 1'b{parity};" for index, (length, parity, _) in enumerate(chains))}
+{chr(10).join(f"    length[{index}] = {length};{chr(10)}    parity[{index}] = 1'b{parity};" for index, (length, parity, *_) in enumerate(chains))}
     for (int chain = 0; chain < CHAINS; chain++)
       errors[chain] = 0;
     forever begin
@@ -350,7 +365,7 @@ def main():
             raise CheckError(f"{args.tile_netlist} holds no ccal_tile")
         tile_chains = trace_chains(tile, outputs, {}, args.tile_chains)
         outputs["ccal_tile"] = {name for name, (direction, _) in tile.ports.items() if direction == "output"}
-        level_chains["ccal_tile"] = [(length, parity) for length, parity, _ in tile_chains]
+        level_chains["ccal_tile"] = [(length, parity) for length, parity, *_ in tile_chains]
         print(f"ccal_tile: {args.tile_chains} chains of {min(level_chains['ccal_tile'])[0]} to {max(level_chains['ccal_tile'])[0]} flops")
     modules = parse_netlist(args.netlist)
     if args.level not in modules:
@@ -362,8 +377,9 @@ def main():
     if module.ports["scan_in"][1] != args.chains or module.ports["scan_out"][1] != args.chains:
         raise CheckError(f"{args.level} has {module.ports['scan_in'][1]} scan inputs and {module.ports['scan_out'][1]} outputs, expected {args.chains}")
     chains = trace_chains(module, outputs, level_chains, args.chains)
-    for index, (length, parity, passed) in enumerate(chains):
-        print(f"{args.level} chain {index}: {length} flops{', inverted' if parity else ''}{', through ' + ' '.join(passed) if passed else ''}")
+    for index, (length, parity, passed, latches) in enumerate(chains):
+        print(f"{args.level} chain {index}: {length} flops{', inverted' if parity else ''}"
+              f"{f', {latches} lock-up latches' if latches else ''}{', through ' + ' '.join(passed) if passed else ''}")
 
     bench = args.work / "scan_shift_tb.sv"
     write_bench(bench, module, chains)
