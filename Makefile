@@ -176,15 +176,20 @@ ci-flow:
 	$(MAKE) --no-print-directory audit-tile check-floorplan CHECK_PLACED=$(TILE_BUILD)/3_1_global.odb
 
 # Port timing against the neighbours' 600 ps clock, at SS and then FF
+# The database is built only when missing, so that a changed source does not start a rebuild of the
+# level. The FF session scales the neighbours by the SS session's insertion, so a stale SS figure is
+# removed first.
 TIMING_DB ?= $(TILE_BUILD)/3_place.odb
 TIMING_LEVEL ?= ccal_tile
+NEIGHBOUR_DIR = $(if $(filter ccal_top,$(TIMING_LEVEL)),$(TOP_BUILD),$(TILE_BUILD))/neighbour
 
 .PHONY: check-neighbour-timing
-check-neighbour-timing: $(TIMING_DB)
-	mkdir -p $(TILE_BUILD)/neighbour
+check-neighbour-timing: $(if $(wildcard $(TIMING_DB)),,$(TIMING_DB))
+	mkdir -p $(NEIGHBOUR_DIR)
+	rm -f $(NEIGHBOUR_DIR)/$(TIMING_LEVEL)_mean_SS.txt
 	for corner in SS FF; do \
-	  IN_DB=$(TIMING_DB) LEVEL=$(TIMING_LEVEL) CORNER=$$corner REPORT_DIR=$(TILE_BUILD)/neighbour \
-	    $(OPENROAD_RUN) -log $(TILE_BUILD)/neighbour/$(TIMING_LEVEL)_$$corner.log scripts/check_neighbour_timing.tcl || status=1; \
+	  IN_DB=$(TIMING_DB) LEVEL=$(TIMING_LEVEL) CORNER=$$corner REPORT_DIR=$(NEIGHBOUR_DIR) TILE_VIEWS=$(TILE_VIEWS) \
+	    $(OPENROAD_RUN) -log $(NEIGHBOUR_DIR)/$(TIMING_LEVEL)_$$corner.log scripts/check_neighbour_timing.tcl || status=1; \
 	done; exit $${status:-0}
 include ci.mk
 include scripts/checks.mk

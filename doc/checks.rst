@@ -129,18 +129,41 @@ Flat timing
 Full path reports are written next to the logs.
 Any negative slack fails the check.
 
+In func the ``SI`` pins of the scan flops are false paths, the one exception that the check adds to the mode's constraints.
+The kit's ``SDFHx1`` checks setup and hold on ``SI`` whatever the level of ``SE``, so without it func times every scan hop at 1 GHz.
+The lock-up latches ahead of the tile chains open in the low half of the clock, and their paths to the first ``SI`` of a tile chain were the worst in func (-29.0 and -25.3 ps at SS), although a flop takes ``D`` while ``scan_en`` is low.
+Since this is a false path inside one clock, the script first reads the ``SE`` pin of every scan flop from OpenSTA's constant propagation under the case analysis of ``ccal_top_func.sdc``.
+Only flops whose ``SE`` is at constant 0 get the exception.
+Any other scan flop keeps its ``SI`` timed and fails the check, with its name and the value found, so the exception never covers a flop whose enable does not come from ``scan_en``.
+Scan shift has no exception and times the same hops at 10 ns.
+
 Scan shift
 ----------
 
-``check-scan-shift`` first traces the chains in the final netlist, from ``scan_in[i]`` through buffers, inverters and the ``SI`` pins of the scan flops to ``scan_out[i]``.
+``check-scan-shift`` first traces the chains in the final netlist, from ``scan_in[i]`` through buffers, inverters, lock-up latches and the ``SI`` pins of the scan flops to ``scan_out[i]``.
 The tile has 8 chains, and the top 17, of which 0 to 15 pass through the tiles' chains.
-A chain that ends, forks or leaves at another ``scan_out`` fails, and so does a scan flop that is on no chain.
+A lock-up latch must be open while the clock is low (``DLL``), so it adds no shift cycle, and a latch open while the clock is high fails the trace.
+A chain that ends, forks or leaves at another ``scan_out`` fails, and so does a scan flop or latch that is met twice or a scan flop that is on no chain.
 An unstitched netlist (``SI`` tied to ``D``) therefore fails at the first chain with the words "the chains are not stitched".
 
 The netlist is then simulated in Icarus with ``scan_en`` and ``test_mode`` high, both resets released and both clocks at 10 ns.
 Every chain takes 8 zeros and a 24-bit marker that holds every pair of values, and the marker must leave the chain exactly its length later, inverted where the chain has an odd number of inversions.
 The kit's models are RVT only, so the check writes a copy of them for each threshold in ``build/checks/scan``.
 The copies give the flops a 20 ps clock-to-output delay, because with zero delays a flop behind a deeper clock buffer would take its neighbour's new value in the same edge.
+
+Neighbour timing at the top
+---------------------------
+
+``make check-neighbour-timing`` times the ports that face the capture strip and the output interface block against their clock at 600 ps, as the constraints page describes in its section "Neighbour timing".
+It is not part of ``make signoff``, and it writes its reports to ``build/ccal_tile/neighbour`` or ``build/ccal_top/neighbour``.
+The routed top is timed with::
+
+   make check-neighbour-timing TIMING_LEVEL=ccal_top TIMING_DB=build/ccal_top/6_final.odb SPEF=build/ccal_top/6_final.spef
+
+At the top the script reads the tile's view of the session's corner from ``TILE_VIEWS`` (``build/ccal_tile/views`` unless a run names another), ``ccal_tile_slow.lib`` at SS and ``ccal_tile_fast.lib`` at FF, one corner a session.
+Without the view the tiles were black boxes, and the raw codes and swap controls, which pass the top through one buffer on their way into and out of the tiles, were not timed, with no message.
+The block's mean insertion, to which the neighbours' latency at FF is scaled, is that of the top's own registers, because ``mean_clock_arrival`` leaves macros out, the tiles included.
+The target builds the database only when it is missing, because the top's rules would otherwise start a rebuild for any changed source.
 
 Testing the checks
 ------------------
@@ -156,7 +179,8 @@ Fault                            Check                Damage
 ``outline_wide_channel``         check-outline        tile 3 moved 20 um east in the top
 ``ir_sum_tile_drop``             check-ir-sum         the top's VDD at tile 3 lowered to 0.680 V
 ``clock_tree_loaded_leaf``       check-clock-tree     100 times the capacitance on the tile's largest clock net
-``flat_timing_loaded_pixel``     check-flat-timing    2 pF on the tile's ``pixel[0]``
+``flat_timing_loaded_pixel``     check-flat-timing    5 pF on the tile's ``pixel[0]``
+``flat_timing_enable_free``      check-flat-timing    ``SE`` of the top's first scan flop moved onto the flop's own output
 ``scan_shift_enable_tied``       check-scan-shift     ``SE`` of one scan flop tied low
 ================================ ==================== =====================================================================
 
@@ -165,35 +189,50 @@ Status
 
 The figures below are from the sign-off results of tile run 05 and top run 08, with ``make check-...`` on the final databases.
 
-================== =================================================================================================
-Target             Result
-================== =================================================================================================
-check-xprop        pass: the tile's 8 control outputs known at 300 samples, the top's 3 at 400 samples after reset
-check-slvt         pass: tile 12.8%, top 1.7%, block 12.3% of cells in SLVT (limit 35%)
-check-instances    377,884 placed instances in the block, 1.64 times the plan of 231,000 (fill not counted)
-check-outline      pass: tile 58.0% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um
-check-ir-sum       pass: worst tile 4.64 mV on VDD (the top's 0.05 mV at its pins and the tile's own 4.59 mV)
-                   and 4.58 mV on VSS, against 16.8 mV. Worst spots: the tile's north-west rows, and the top's
-                   merge and clock trunk at the middle of the strip (2.6 to 2.8 mV)
-check-clock-tree   passes in func: all 51,177 flops of the flat block, insertion 514.7 ps and skew 97.4 ps at
-                   SS, 411.1 and 83.4 ps at TT, 352.9 and 75.9 ps at FF (limits 600 and 100 ps). The 56 lock-up
-                   latches are left out. The first run, with the top's parasitics misread as in
-                   check-flat-timing, gave 117.1 ps of skew at SS. scan_shift was not run again.
-check-flat-timing  fails in func: setup -29.0 ps at SS (TNS -246.9 ps) and hold -1.2 ps at FF. The worst setup
-                   paths run from lock-up latches to the first scan input of a tile chain (-29.0 and -25.3 ps),
-                   which func mode times although scan_en is held low, and then the
-                   merge flag path (-20.9 ps). The worst hold is ``raw_valid[5]`` into tile 5. The first run read
-                   the top's SPEF with its slashes as path dividers, so 12,899 of its 20,414 nets (those inside
-                   the kept modules) were not found and carried no wire; the script now reads a copy with the
-                   slashes escaped, and fails on any net that the netlist lacks. scan_shift was not run again.
-check-scan-shift   the tile's 8 chains of 767 flops pass on its final netlist. On the top's final netlist the
-                   script stops after tile chain 0 at ``tile_scan_in[8]`` with "the chains are not stitched",
-                   so the block's chains are not shifted yet, and whether the stitching or the trace is at fault
-                   has not been found.
-================== =================================================================================================
+====================== =================================================================================================
+Target                 Result
+====================== =================================================================================================
+check-xprop            pass: the tile's 8 control outputs known at 300 samples, the top's 3 at 400 samples after reset
+check-slvt             pass: tile 12.8%, top 1.7%, block 12.3% of cells in SLVT (limit 35%)
+check-instances        377,884 placed instances in the block, 1.64 times the plan of 231,000 (fill not counted)
+check-outline          pass: tile 58.0% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um
+check-ir-sum           pass: worst tile 4.64 mV on VDD (the top's 0.05 mV at its pins and the tile's own 4.59 mV)
+                       and 4.58 mV on VSS, against 16.8 mV. Worst spots: the tile's north-west rows, and the top's
+                       merge and clock trunk at the middle of the strip (2.6 to 2.8 mV)
+check-clock-tree       pass in both modes: all 51,177 flops of the flat block, insertion 514.7 ps and skew 97.4 ps
+                       at SS, 411.1 and 83.4 ps at TT, 352.9 and 75.9 ps at FF (limits 600 and 100 ps), the same
+                       in scan_shift as in func. The 56 lock-up latches are left out. ``ring_clk`` has no limit
+                       and reaches its 300 registers at 308.0 to 403.8 ps at SS. The first run, with the top's
+                       parasitics misread as in check-flat-timing, gave 117.1 ps of skew at SS.
+check-flat-timing      fails in func: setup -20.9 ps at SS (TNS -160.9 ps), on the flag path from tile 7's
+                       ``pixel_start`` to the clock-gate enables of the merge FIFO, and hold -1.2 ps at FF, on
+                       ``raw_valid[5]`` into tile 5. The ``SE`` of all 51,473 scan flops is at 0 in func, so
+                       their ``SI`` pins are excepted. Before the exception the lock-up latch paths into the tile
+                       chains were the worst (-29.0 and -25.3 ps, TNS -246.9 ps). In scan_shift setup passes with
+                       792.0 ps on the crossings from ``ring_clk``, and hold fails with the same -1.2 ps on
+                       ``raw_valid[5]``, whose port budget is the same in both modes. The first run read the top's
+                       SPEF with its slashes as path dividers, so 12,899 of its 20,414 nets (those inside the kept
+                       modules) were not found and carried no wire. The script now reads a copy with the slashes
+                       escaped, and fails on any net or pin that the netlist lacks.
+check-neighbour-timing the tile passes on its final database and SPEF, with 153.6 ps of input setup, 141.8 ps of
+                       input hold, 288.3 ps of output setup and 128.1 ps of output hold at SS, and 375.1, 59.8,
+                       391.9 and 71.1 ps at FF. The routed top fails. Its registers' mean insertion is 468.2 ps
+                       at SS against the neighbours' 600 ps, so ``pix_ready`` misses the merge FIFO's gate
+                       enables by 67.7 ps and ``pix_data[8]`` misses hold by 66.3 ps. At FF (315.0 ps against
+                       403.7 ps) the inputs keep 149.4 ps of setup, and ``pix_valid`` misses hold by 59.0 ps.
+check-scan-shift       pass: the tile's 8 chains of 767 flops, and on the top's final netlist its 16 block chains
+                       of 3,198 or 3,199 flops through four tiles and 4 or 3 lock-up latches, and the ring chain
+                       of 298 flops. The top takes about 14 minutes and 5.3 GB in Icarus. The first run on the top
+                       stopped at ``tile_scan_in[8]``, which feeds only a lock-up latch, because the trace did not
+                       yet follow latches.
+====================== =================================================================================================
 
 The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and run 08 saw each of them caught.
 The fault of ``check-scan-shift`` fails on a copy of the first routed tile's netlist (chain 4 of 8 shifts wrongly).
+On copies of top run 08's netlist, a lock-up latch's input moved onto a loose net fails the trace at chain 9, and the same latch with its clock tied high fails the simulation of chain 9. These two are not in ``tests/faults``.
 The fault of ``check-ir-sum`` fails on a copy of run 08's voltages (tile 3 sums to 24.59 mV).
 A copy of run 08's SS parasitics with one net renamed makes ``check-flat-timing`` fail on the missing net (27 references).
-The faults of ``check-clock-tree`` and ``check-flat-timing`` in ``tests/faults`` have not yet been run on sign-off's real results.
+On copies of the results of tile run 05 and top run 08, ``clock_tree_loaded_leaf`` makes ``check-clock-tree`` fail at SS in func (insertion 1450.7 ps, skew 1033.5 ps).
+``flat_timing_loaded_pixel`` makes setup at SS in scan_shift, the one item of ``check-flat-timing`` that passes today, fail by 6248.7 ps on ``pixel[0]`` of tile 0.
+With 2 pF it had left 3.0 ns of slack there, so it was raised to 5 pF.
+``flat_timing_enable_free`` makes the ``SE`` item of ``check-flat-timing`` fail in func on the one flop whose enable it moved.

@@ -6,6 +6,19 @@ set report_dir $::env(REPORT_DIR)
 set corners $corner
 read_db $::env(IN_DB)
 source flow/common/libraries.tcl
+
+# Tile view of this corner at the top, which would otherwise leave every tile untimed
+if {[[ord::get_db] findMaster ccal_tile] ne "NULL"} {
+  set view $::env(TILE_VIEWS)/ccal_tile_[dict get {SS slow TT typ FF fast} $corner].lib
+  if {![file isfile $view]} {
+    utl::error FLW 64 "$level holds tiles, and their view $view is missing"
+  }
+  read_liberty -corner $corner $view
+  if {![llength [get_lib_cells -quiet */ccal_tile]]} {
+    utl::error FLW 65 "$view has no cell ccal_tile"
+  }
+}
+
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {

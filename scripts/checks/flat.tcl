@@ -79,9 +79,9 @@ proc read_parasitics {path {instance ""}} {
   if {!$ok} {
     fail "$path does not read"
   }
-  set missing [regexp -all {Warning 1650} $messages]
+  set missing [regexp -all {Warning 16(48|50)} $messages]
   if {$missing} {
-    fail "$path names $missing nets or pins that the netlist lacks, for example [lindex [regexp -inline {Warning 1650[^\n]*} $messages] 0]"
+    fail "$path names $missing nets or pins that the netlist lacks, for example [lindex [regexp -inline {Warning 16(?:48|50)[^\n]*} $messages] 0]"
   }
 }
 

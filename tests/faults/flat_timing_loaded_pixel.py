@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# deliberate test bug: the tile's pixel[0] output net gets 2 pF at every corner, so the path to the
-# top's merge misses setup in every copy
+# deliberate test bug: the tile's pixel[0] output net gets 5 pF at every corner, so the path to the
+# top's merge misses setup in every copy, at 10 ns in scan shift as well
 import os
 import re
 from pathlib import Path
@@ -17,6 +17,6 @@ for path in sorted(folder.glob("*.spef")):
     cap = re.search(r"(?m)^\*CAP\n", text[match.end():])
     start = match.end() + cap.end()
     scale, unit = re.search(r"(?m)^\*C_UNIT (\S+) (\S+)$", text).groups()
-    value = 2.0 / float(scale) * {"PF": 1, "FF": 1e3}[unit.upper()]
+    value = 5.0 / float(scale) * {"PF": 1, "FF": 1e3}[unit.upper()]
     text = text[:start] + f"999999 {target} {value:g}\n" + text[start:]
     path.write_text(text)
