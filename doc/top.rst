@@ -30,9 +30,9 @@ reset crossings     ``ccal_sync``        centre       each reset in the other cl
 
 Clock gates are the ``ccal_clock_gate`` wrapper, with ``scan_en`` as test enable.
 The top gates the FIFO entries, the output register, the signature, both ends of the status crossing and the core end of the request crossing, 13 gates in all.
-A gate sees the clock ahead of its registers, by the depth of the tree behind it, so no gate's enable depends on the tile flags.
-The FIFO entry under the write pointer and the output register are clocked while a beat can come (``stream`` with no discard in progress) or the FIFO is read, and the signature throughout a self-test.
-The flags then select new data or the old value at their D pins.
+A gate sees the clock ahead of its registers, by the depth of the tree behind it, so no gate's enable depends on the tile flags or on ``pix_ready``.
+The FIFO entry under the write pointer and the output register are clocked while a beat can come (``stream`` with no discard in progress) or the FIFO can be read, and the signature throughout a self-test.
+The flags and ``pix_ready`` then select new data or the old value at their D pins.
 Their registers therefore hold the same values in every cycle as with the flags in the enables.
 
 Clocks and resets

@@ -186,8 +186,9 @@ module ccal_merge
       output_valid <= output_load | (output_valid & ~output_read);
   end
 
-  // As in the FIFO, the gate's enable leaves out the tiles' flags, and output_load picks the data
-  assign output_window = take_window | pop;
+  // As in the FIFO, the gate's enable leaves out the tiles' flags and pix_ready, which comes from the
+  // output interface block late in the cycle, and output_load picks the data
+  assign output_window = take_window | (output_valid & ~fifo_empty);
 
   ccal_clock_gate u_output_gate (
     .clk        (clk),
