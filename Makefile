@@ -198,7 +198,13 @@ include scripts/checks.mk
 # and the project's own checks. Every step runs, so one failure hides no other, and the last line
 # counts them. The build itself must succeed for anything to be judged.
 SIGNOFF_CHECKS = check-xprop check-slvt check-instances check-outline check-ir-sum check-clock-tree \
-	check-flat-timing check-scan-shift
+	check-flat-timing check-scan-shift check-neighbour-top
+
+# The routed top against the neighbours' clock, with its extracted parasitics
+.PHONY: check-neighbour-top
+check-neighbour-top:
+	$(MAKE) --no-print-directory check-neighbour-timing TIMING_LEVEL=ccal_top TIMING_DB=$(TOP_BUILD)/6_final.odb \
+	  SPEF=$(TOP_BUILD)/6_final.spef
 
 .PHONY: signoff signoff-tile build-all
 build-all:

@@ -158,7 +158,12 @@ Level         Ports timed against the neighbours           Budgets
 ============= ============================================ ==================
 
 ``make check-neighbour-timing`` runs it at SS and then at FF on the placed tile (``TIMING_DB`` and ``TIMING_LEVEL`` choose another database or level, and ``SPEF`` an extracted one).
+At the top it reads the tile's view of each corner, so the tile pins are timed too.
 It fails on negative slack.
+
+The sign-off budgets count from the block's own mean arrival, so they cannot see that the output interface block samples ``pix_data`` and ``pix_valid`` some 100 ps after our registers.
+The top's flow therefore adds a virtual clock for the neighbours before each hold repair, from the tree stage on, with a minimum output delay of 0 on those ports.
+Since a repair session holds SS and FF at once, its latency is the FF one (600 ps scaled by our registers' FF to SS ratio), and at SS the same delay cells bring more than is needed.
 The ring ports are not covered, since they are on ``ring_clk``.
 
 On the placed tile at 40 columns, before the tree, with the planned insertion (worst port of each kind, ps):

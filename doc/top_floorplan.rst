@@ -280,13 +280,20 @@ Clock nets route on M5 to M7, so the long runs along the strip take M6 (11.9 ohm
 
 The top's registers hang from the trunk at the nodes between two tiles, on branches of their own that run beside the tile-pin branches.
 Each sector of the strip (the part under one tile, halfway to its neighbours' clock pins) has one group for its free registers and latches and one for its clock gates, each behind a driver in the middle of the group.
-``clock_tree_synthesis`` builds the leaf trees of the free groups, of every gated clock and of ``ring_clk``, each named in ``-clk_nets``, at SS with a 60 ps slew target, so the trunk is not buffered again.
+``clock_tree_synthesis`` builds the leaf trees of the free groups, of every gated clock and of ``ring_clk``, each named in ``-clk_nets``, at SS with a 50 ps slew target, so the trunk is not buffered again.
+Its wire repair (``-repair_clock_nets``) is left out, because the wires that it repairs run from the clock pin to each leaf root, which here is the trunk.
 The few clock gates of a sector are driven straight from a ``BUFx16f``.
 With a tree of their own as well, the gated registers came 20 ps later than all others, and the whole block had to wait for them.
 
-Note that a clock gate sees the clock some 140 ps ahead of its registers, the depth of the tree behind it, and its enable has that much less of the cycle.
-This binds the merge's FIFO and output gates, whose enables come from the tile flags 500 um away.
-Cloning each gate until every copy drove 16 registers straight, or putting one buffer behind a gate for every 24 registers, moved as much delay onto the enable net or made the gated registers 120 ps apart, so the builder's trees stay.
+Note that a clock gate sees the clock some 190 ps ahead of its registers, the depth of the tree behind it, and its enable has that much less of the cycle.
+In run 08 this bound the merge's FIFO, output and signature gates, whose enables came from the tile flags 500 um away (-40.1 ps).
+Cloning each gate until every copy drove 16 registers straight, or putting one buffer behind a gate for every 24 registers, moved as much delay onto the enable net or made the gated registers 120 ps apart.
+The RTL now keeps the flags out of every enable and selects the data at the registers' D pins instead (see the top's page).
+
+The builder's leaves are short where the registers sit together, but a FIFO entry's 112 registers lie bit by bit beside their data over some 190 um.
+Its leaves held up to 19 registers over 40 to 75 um, and in run 08 their clock pins reached 73 ps at SS and 68 ps at TT, against 60 ps at TT.
+So every tree that has a register clock pin over 50 ps at SS after the builder gets each of its leaves cut into runs at most 20 um wide, each behind a ``BUFx6f``, and the whole tree gains one stage.
+On the placement of the first build with this step, 129 such buffers went into 7 trees.
 
 ``ring_clk`` enters on the west edge, about 600 um from the ring node at the centre.
 It runs there on a trunk of its own, two rows above the main one and built the same way, and the builder makes the leaf tree at its end.
@@ -294,11 +301,13 @@ It runs there on a trunk of its own, two rows above the main one and built the s
 The balance then holds every group of the top's registers a tile insertion later than the tile pins, because the tile's own tree takes that long to reach its registers.
 The tile insertion is the middle of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the tile's clock pin in its SS view.
 The target is the mean tile-pin arrival plus the tile insertion, or the latest group if that is later.
-Delay buffers (``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) go in ahead of the driver of every group that is 21 ps or more short, and ahead of the last trunk buffer of any tile pin that is, for a few rounds measured on the legalized placement.
+Delay buffers (``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) go in ahead of the driver of every free group that is 21 ps or more short, ahead of every clock gate whose registers are, and ahead of the last trunk buffer of any tile pin that is, for a few rounds measured on the legalized placement.
+Each gate is balanced on its own, because the trees behind the gates of one sector differ by up to 100 ps, and the flags now reach the D pins of the gated registers late in the cycle.
 Finally each free group's driver takes whichever of eight buffer sizes brings its registers' mean closest to the target.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the registers' real mean arrival, and the repairs run at SS and FF.
-``scan_en`` is let go during the repairs, so the shift paths between neighbouring flops get hold repair too, and the kit's ``HB`` hold buffers are allowed there.
+``scan_en`` is let go during the repairs, so the shift paths between neighbouring flops get hold repair too.
+The kit's ``HB`` hold buffers are allowed in hold repair alone, since the slew repair took an ``HB1xp67`` as a repeater in run 08 and it drove 105 um of wire at 530 ps.
 
 Routing
 -------
@@ -309,7 +318,9 @@ Without that it ran the tile flags to the merge on M2 to M4, and the 500 um took
 The global route has its own electrical, setup and hold repair on its parasitics, each followed by an incremental route of what moved.
 Its setup repair keeps a margin of 60 ps, because detailed routing took 56 ps from the flag paths in run 08, and with the margin the routed setup slack went from -37.4 to +16.4 ps (run 09).
 Detailed routing fails on any violation left, and keeps that database under another name to look at.
-The ECO stage extracts the routed design with OpenRCX, repairs slew, capacitance and whatever setup (within 10 ps) or hold (within 5 ps) is still missed with ``scan_en`` free, legalizes only the new and changed cells, and routes again only the nets on them.
+The ECO stage extracts the routed design with OpenRCX, repairs slew, capacitance and whatever setup (within 10 ps) or hold (within 10 ps) is still missed with ``scan_en`` free, legalizes only the new and changed cells, and routes again only the nets on them.
+It runs twice, the second time on the first one's extracted routing, because the repair judges the nets that it reroutes on global-route estimates.
+The hold margin covers flat timing, which reads hold into a tile pin up to 6 ps worse than the tile's view.
 Where violations stay after their own nets are routed again, every net loses its wires and is routed again on its guides.
 The Vt stage (``eco_vt.tcl``) then gives the drivers of data nets within 10% of 320 ps, and of clock nets near 60 ps at TT, the SLVT cell of the same footprint, which changes no wire.
 Plain fillers of every Vt go in last, since decaps placed beside routed wires can break their spacing.

@@ -19,7 +19,8 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup, then hold at both corners
 # The hold margin covers the 4 to 6 ps by which flat timing reads hold inside a tile worse than its view.
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 15 -setup_margin 10
+constrain_neighbour_hold
+repair_hold -hold_margin 15 -setup_margin 10
 
 detailed_placement
 optimize_mirroring

@@ -2,9 +2,13 @@ source [file join [file dirname [info script]] timing.tcl]
 
 # Timing ECO on the routed database
 # Parasitics are extracted from the routing, the last setup and hold misses are repaired, and only
-# the nets that the repair touched are routed again.
+# the nets that the repair touched are routed again. The repair judges the nets that it reroutes on
+# global-route estimates, so a second round runs on the first one's extracted routing (ECO_INPUT and
+# ECO_OUTPUT name the stages).
 set ::clock_tree_built 1
-load_stage 5_2_route {SS FF} extracted
+set input_stage $::env(ECO_INPUT)
+set output_stage $::env(ECO_OUTPUT)
+load_stage $input_stage {SS FF} extracted
 set_flow_dont_use
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -27,23 +31,25 @@ proc snapshot {} {
   return $cells
 }
 
-timing_summary $report_dir/5_3_eco_before.rpt
+timing_summary $report_dir/${output_stage}_before.rpt
 unset_case_analysis [get_ports scan_en]
+constrain_neighbour_hold
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 95 [format "routed, with scan_en free: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
   [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $electrical]
 
-# The repair keeps margins, because sign-off's extraction of the rerouted nets can take back a few ps
+# The repair keeps margins, because sign-off's extraction of the rerouted nets can take back a few ps,
+# and flat timing reads hold into a tile pin up to 6 ps worse than the tile's view
 set setup_margin [sta::time_ui_sta 10]
-set hold_margin [sta::time_ui_sta 5]
+set hold_margin [sta::time_ui_sta 10]
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   set before [snapshot]
   global_route -start_incremental
   if {$electrical} { repair_design -slew_margin 10 -cap_margin 10 }
   if {$setup_slack < $setup_margin} { repair_timing -setup -setup_margin 10 -repair_tns 100 }
-  if {$hold_slack < $hold_margin} { repair_timing -hold -hold_margin 5 -setup_margin 0 }
+  if {$hold_slack < $hold_margin} { repair_hold -hold_margin 10 -setup_margin 0 }
 
   # Only new and changed cells move in legalization
   set after [snapshot]
@@ -79,7 +85,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   # That net loses its wires as well and the routing is run again.
   for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -verbose 1} message]
     set output [utl::redirectStringEnd]
     puts -nonewline $output
     if {!$failed} break
@@ -98,7 +104,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   # if that is not enough every signal and clock net is routed again on its guides.
   set violations [drt::detailed_route_num_drvs]
   if {$violations} {
-    set report [open $report_dir/5_3_eco_drc.rpt]
+    set report [open $report_dir/${output_stage}_drc.rpt]
     set offenders [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
     close $report
     foreach name $offenders {
@@ -107,7 +113,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     utl::info FLW 99 "$violations violations, so their [llength $offenders] nets are routed again"
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
   }
   if {$violations} {
@@ -115,19 +121,19 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     utl::info FLW 101 "$violations violations are left, so every net is routed again"
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
   }
   if {$violations} {
-    write_db $build_dir/5_3_eco_failed.odb
-    utl::error FLW 97 "$violations routing violations after the ECO, see $report_dir/5_3_eco_drc.rpt"
+    write_db $build_dir/${output_stage}_failed.odb
+    utl::error FLW 97 "$violations routing violations after the ECO, see $report_dir/${output_stage}_drc.rpt"
   }
 }
 
 # The database is written ahead of the extraction for the report, which drops the router's patches
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$output_stage.odb
 if {[info exists changed]} {
-  read_extracted $build_dir/5_3_eco.spef {SS FF}
+  read_extracted $build_dir/$output_stage.spef {SS FF}
 }
 set_case_analysis 0 [get_ports scan_en]
-timing_summary $report_dir/5_3_eco_after.rpt
+timing_summary $report_dir/${output_stage}_after.rpt

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] timing.tcl]
 # within 10% of 60 ps times the SS to TT ratio of 1.3, take the SLVT twin of the same footprint,
 # which changes no wire.
 set ::clock_tree_built 1
-load_stage 5_3_eco {SS FF} extracted
+load_stage 5_3_eco2 {SS FF} extracted
 set block [ord::get_db_block]
 
 proc slow_pins {} {

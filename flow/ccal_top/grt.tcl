@@ -31,7 +31,8 @@ global_route -end_incremental -resistance_aware -congestion_report_file $report_
 # first block routed with a 10 ps margin the worst path went from +18.5 ps here to -37.4 ps routed.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 60 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 5
+constrain_neighbour_hold
+repair_hold -hold_margin 10 -setup_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt

@@ -39,11 +39,19 @@ proc load_stage {name {corners SS} {parasitics none}} {
 }
 
 # Cells that the repairs may not add, as in synthesis
-# The kit's hold buffers (HB1xp67 to HB4xp67) are let in, since one of them replaces two or three
-# plain buffers on a short shift path.
 proc set_flow_dont_use {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
-  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_SL}]
+}
+
+# Hold repair
+# The kit's hold buffers (HB1xp67 to HB4xp67) are let in for hold alone, since one of them replaces two
+# or three plain buffers on a short shift path. Let in for every repair, they became the slew repair's
+# repeaters too, and one HB1xp67 drove 105 um of routed wire at 530 ps (top run 08).
+proc repair_hold {args} {
+  set hold_buffers [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_SL}]
+  unset_dont_use $hold_buffers
+  repair_timing -hold {*}$args
+  set_dont_use $hold_buffers
 }
 
 proc um {dbu} {

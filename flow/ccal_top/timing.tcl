@@ -96,3 +96,23 @@ proc report_insertion {file corners} {
   }
   close $stream
 }
+
+# Hold of the pixel outputs against the output interface block
+# Its registers see the clock 600 ps after the block pin at SS, later than ours, so our pixel outputs
+# must not change before then. A repair session holds SS and FF at once, so the block is given the FF
+# latency alone, 600 ps scaled by our own registers' FF to SS ratio, and SS then needs less delay than
+# FF brings. The inputs and setup are judged by the neighbour timing check.
+proc constrain_neighbour_hold {} {
+  set pins [lmap pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "ccal_tile"} continue
+    get_full_name $pin
+  }]
+  set ss [tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin SS max }]]
+  set ff [tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin FF max }]]
+  set latency [expr {600.0 * $ff / $ss}]
+  create_clock -name neighbour -period [get_property [get_clocks clk] period]
+  set_clock_latency $latency [get_clocks neighbour]
+  set_clock_uncertainty -hold 10 [get_clocks neighbour]
+  set_output_delay 0 -clock neighbour -min -add_delay [get_ports {pix_data[*] pix_valid}]
+  utl::info FLW 114 [format "pixel outputs held against the output interface block at %.1f ps (FF)" $latency]
+}

@@ -108,17 +108,22 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/extract.tcl 
 	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
 	  -log $(TOP_LOGS)/5_2_route_extract.log $(TOP_FLOW)/extract.tcl
 
+# Two ECO rounds, the second on the first one's extracted routing
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_TIMING) \
 	$(TOP_SDC) $(TOP_TILE_CORNERS)
-	$(TOP_STAGE) $(TOP_FLOW)/eco.tcl
+	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(TOP_STAGE) $(TOP_FLOW)/eco.tcl
+
+$(TOP_BUILD)/5_3_eco2.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco.tcl $(TOP_TIMING) \
+	$(TOP_SDC) $(TOP_TILE_CORNERS)
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(TOP_STAGE) $(TOP_FLOW)/eco.tcl
 
 # Parasitics of the repaired routing: the ECO writes them when it changed anything
-$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/extract.tcl $(TOP_SETUP)
-	mkdir -p $(TOP_LOGS) && STAGE=5_3_eco FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) \
+$(TOP_BUILD)/5_3_eco.spef $(TOP_BUILD)/5_3_eco2.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_FLOW)/extract.tcl $(TOP_SETUP)
+	mkdir -p $(TOP_LOGS) && STAGE=$* FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) \
 	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
-	  -log $(TOP_LOGS)/5_3_eco_extract.log $(TOP_FLOW)/extract.tcl
+	  -log $(TOP_LOGS)/$*_extract.log $(TOP_FLOW)/extract.tcl
 
-$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco_vt.tcl $(TOP_TIMING) \
+$(TOP_BUILD)/5_3_vt.odb: $(TOP_BUILD)/5_3_eco2.odb $(TOP_BUILD)/5_3_eco2.spef $(TOP_FLOW)/eco_vt.tcl $(TOP_TIMING) \
 	$(TOP_SDC) $(TOP_TILE_CORNERS)
 	$(TOP_STAGE) $(TOP_FLOW)/eco_vt.tcl
 

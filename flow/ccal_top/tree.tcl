@@ -73,6 +73,9 @@ proc registers_of {iterms} {
 }
 dict for {key iterms} $groups {
   dict set registers $key [registers_of $iterms]
+  if {[lindex $key 1] eq "gated"} {
+    foreach iterm $iterms { dict set gate_registers [[$iterm getInst] getName] [registers_of [list $iterm]] }
+  }
 }
 
 # Trunk
@@ -191,6 +194,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The builder's wire repair (-repair_clock_nets) is left out, because it buffers the wires from the
+# clock pin to each leaf root, which here are the trunk's, and once the hold buffers were barred from
+# repairs it put ten SLVT buffers into the trunk and moved the east tile pins 10 ps.
 configure_cts_characterization -max_slew 50
 estimate_parasitics -placement
 clock_tree_synthesis \
@@ -199,8 +205,82 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 \
-  -apply_ndr none \
-  -repair_clock_nets
+  -apply_ndr none
+detailed_placement
+
+# Sparse leaves
+# The FIFO entries are placed bit by bit beside their data, so the 112 registers of an entry spread
+# over 190 um, and the builder's leaves held up to 19 of them over 40 to 75 um. On the routed top
+# their clock pins reached 73 ps at SS and 68 ps at TT (limit 60 ps at TT), and the builder's own
+# slew target does not shorten them. In every tree with a leaf over 50 ps at SS here, each leaf is cut
+# into runs at most 20 um wide, each behind its own buffer, so that the whole tree gains one stage.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [register_clock_pins $net]]} { lappend leaves $net }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^BUF} $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $leaves
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set leaf_buffers 0
+foreach root $leaf_nets {
+  set leaves [tree_leaves [$block findNet $root]]
+  set worst 0
+  foreach leaf $leaves {
+    foreach iterm [register_clock_pins $leaf] {
+      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max_rise])}]
+    }
+  }
+  if {$worst <= 50} continue
+  foreach leaf $leaves {
+    set sinks [lsort -integer -index 1 [lmap iterm [register_clock_pins $leaf] {
+      list $iterm [lindex [center [[$iterm getInst] getBBox]] 0]
+    }]]
+    set runs {}
+    set run {}
+    foreach sink $sinks {
+      if {[llength $run] && [lindex $sink 1] - [lindex $run 0 1] > [dbu 20]} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $sink
+    }
+    lappend runs $run
+    foreach run $runs {
+      set x [expr {round([mean [lmap sink $run { lindex $sink 1 }]])}]
+      set y [expr {round([mean [lmap sink $run { lindex [center [[[lindex $sink 0] getInst] getBBox]] 1 }]])}]
+      incr leaf_buffers
+      insert_buffer -load_pins [lmap sink $run { pin_name [lindex $sink 0] }] -buffer_cell BUFx6f_ASAP7_75t_L \
+        -location [list [um $x] [um $y]] -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_${leaf_buffers}_clk
+    }
+  }
+  utl::info FLW 83 [format "%s: leaves up to %.1f ps, cut into runs of at most 20 um" $root $worst]
+}
+utl::info FLW 84 "$leaf_buffers leaf buffers"
 detailed_placement
 
 # Balance
@@ -218,14 +298,18 @@ proc arrival {pin} {
 # buffer, which keeps driving the wire beyond.
 set step 30.0
 set added 0
+# Each clock gate is balanced on its own, since the trees behind the gates of one sector differ by up
+# to 100 ps, and the flags reach the D pins of the gated registers late in the cycle.
 proc measure {} {
-  global tiles registers pin_arrivals group_arrivals
+  global tiles registers gate_registers pin_arrivals group_arrivals gate_arrivals
   set pin_arrivals [lmap tile $tiles { arrival "[$tile getName]/clk" }]
   set group_arrivals [dict map {key pins} $registers { mean [lmap pin $pins { arrival $pin }] }]
+  set gate_arrivals [dict map {gate pins} $gate_registers { mean [lmap pin $pins { arrival $pin }] }]
 }
 estimate_parasitics -placement
 measure
-set target [expr {max([mean $pin_arrivals] + $tile_insertion, [tcl::mathfunc::max {*}[dict values $group_arrivals]])}]
+set target [expr {max([mean $pin_arrivals] + $tile_insertion, [tcl::mathfunc::max {*}[dict values $group_arrivals]],
+  [tcl::mathfunc::max {*}[dict values $gate_arrivals]])}]
 
 for {set round 1} {$round <= 5} {incr round} {
   if {$round > 1} {
@@ -234,7 +318,10 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   set moves {}
   dict for {key value} $group_arrivals {
-    lappend moves [list group $key [expr {$target - $value}]]
+    if {[lindex $key 1] eq "free"} { lappend moves [list group $key [expr {$target - $value}]] }
+  }
+  dict for {gate value} $gate_arrivals {
+    lappend moves [list gate $gate [expr {$target - $value}]]
   }
   foreach tile $tiles value $pin_arrivals {
     lappend moves [list tile $tile [expr {$target - $tile_insertion - $value}]]
@@ -246,10 +333,14 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$count <= 0} continue
     if {$kind eq "group"} {
       set driver [[[dict get $group_drivers $key] getFirstOutput] getInst]
+      set where [list -load_pins [list "[$driver getName]/A"]]
+    } elseif {$kind eq "gate"} {
+      set driver [$block findInst $key]
+      set where [list -load_pins [list "$key/CLK"]]
     } else {
       set driver [[[[$key findITerm clk] getNet] getFirstOutput] getInst]
+      set where [list -load_pins [list "[$driver getName]/A"]]
     }
-    set where [list -load_pins [list "[$driver getName]/A"]]
     lassign [center [$driver getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
       incr added
@@ -309,6 +400,11 @@ puts $stream [format "clock gate pins, worst slew %.1f ps" [tcl::mathfunc::max {
 dict for {key pins} $registers {
   set values [lmap pin $pins { arrival $pin }]
   puts $stream [format "sector %d %-6s %5d registers %7.1f to %7.1f ps, mean %7.1f ps" [lindex $key 0] [lindex $key 1] \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+}
+dict for {gate pins} $gate_registers {
+  set values [lmap pin $pins { arrival $pin }]
+  puts $stream [format "gate %-40s %5d registers %7.1f to %7.1f ps, mean %7.1f ps" $gate \
     [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
 }
 close $stream
