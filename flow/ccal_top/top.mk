@@ -111,11 +111,11 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/extract.tcl 
 # Two ECO rounds, the second on the first one's extracted routing
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_TIMING) \
 	$(TOP_SDC) $(TOP_TILE_CORNERS)
-	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(TOP_STAGE) $(TOP_FLOW)/eco.tcl
+	export ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco && $(TOP_STAGE) $(TOP_FLOW)/eco.tcl
 
 $(TOP_BUILD)/5_3_eco2.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco.tcl $(TOP_TIMING) \
 	$(TOP_SDC) $(TOP_TILE_CORNERS)
-	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(TOP_STAGE) $(TOP_FLOW)/eco.tcl
+	export ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 && $(TOP_STAGE) $(TOP_FLOW)/eco.tcl
 
 # Parasitics of the repaired routing: the ECO writes them when it changed anything
 $(TOP_BUILD)/5_3_eco.spef $(TOP_BUILD)/5_3_eco2.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_FLOW)/extract.tcl $(TOP_SETUP)
