@@ -318,9 +318,12 @@ Without that it ran the tile flags to the merge on M2 to M4, and the 500 um took
 The global route has its own electrical, setup and hold repair on its parasitics, each followed by an incremental route of what moved.
 Its setup repair keeps a margin of 60 ps, because detailed routing took 56 ps from the flag paths in run 08, and with the margin the routed setup slack went from -37.4 to +16.4 ps (run 09).
 Detailed routing fails on any violation left, and keeps that database under another name to look at.
-The ECO stage extracts the routed design with OpenRCX, repairs slew, capacitance and whatever setup (within 10 ps) or hold (within 10 ps) is still missed with ``scan_en`` free, legalizes only the new and changed cells, and routes again only the nets on them.
+The ECO stage extracts the routed design with OpenRCX and repairs what is still missed with ``scan_en`` free, then legalizes only the new and changed cells and routes again only the nets on them.
 It runs twice, the second time on the first one's extracted routing, because the repair judges the nets that it reroutes on global-route estimates.
-The hold margin covers flat timing, which reads hold into a tile pin up to 6 ps worse than the tile's view.
+It repairs no setup: in runs 08, 10 and 11 the setup repair counted positive slack on its estimates, and once its nets were routed and extracted setup was worse than before it (-17.7 to -30.3 ps in run 10, -14.7 to -35.1 ps in run 11).
+For slew and capacitance it cuts every net of more than 32 pins whose pins reach 240 ps into runs of at most 16 pins within 30 um, each behind a ``BUFx12f``, and then gives the driver of any net still over a limit the next drive strength of its own cell.
+The one BUFx24 net of 78 pins that the setup repair had built for the FIFO's push select reached 325 ps at its far pins, and a NAND2 there took 151 ps.
+Hold is repaired within 10 ps, which covers flat timing's reading of hold into a tile pin, up to 6 ps worse than the tile's view, and the hold repair keeps 30 ps of setup, since buffers that left 0 ps on the estimates took ``pix_data`` to -50.5 ps once routed (run 10).
 Where violations stay after their own nets are routed again, every net loses its wires and is routed again on its guides.
 The Vt stage (``eco_vt.tcl``) then gives the drivers of data nets within 10% of 320 ps, and of clock nets near 60 ps at TT, the SLVT cell of the same footprint, which changes no wire.
 Plain fillers of every Vt go in last, since decaps placed beside routed wires can break their spacing.

@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] timing.tcl]
 
 # Timing ECO on the routed database
-# Parasitics are extracted from the routing, the last setup and hold misses are repaired, and only
-# the nets that the repair touched are routed again. The repair judges the nets that it reroutes on
-# global-route estimates, so a second round runs on the first one's extracted routing (ECO_INPUT and
-# ECO_OUTPUT name the stages).
+# Parasitics are extracted from the routing, the last hold and electrical misses are repaired, and
+# only the nets that the repair touched are routed again. The repair judges the nets that it reroutes
+# on global-route estimates, so a second round runs on the first one's extracted routing (ECO_INPUT
+# and ECO_OUTPUT name the stages).
 set ::clock_tree_built 1
 set input_stage $::env(ECO_INPUT)
 set output_stage $::env(ECO_OUTPUT)
@@ -40,16 +40,107 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 utl::info FLW 95 [format "routed, with scan_en free: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
   [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $electrical]
 
-# The repair keeps margins, because sign-off's extraction of the rerouted nets can take back a few ps,
-# and flat timing reads hold into a tile pin up to 6 ps worse than the tile's view
-set setup_margin [sta::time_ui_sta 10]
+# Drivers of the nets over the slew or capacitance limit
+# Each takes the next drive strength of its own cell and Vt, which keeps the net as it is routed.
+# The slew repair buffered the push fanout of the merge FIFO in run 11 (a BUFx24 driving 71 pins
+# over 92 fF), and the extracted routing then read 143 ps through one NAND2 behind it.
+proc drive_of {name} {
+  regsub {f$} $name {} name
+  regsub {^p} $name {0.} name
+  return [string map {p .} $name]
+}
+
+proc upsize_drivers {} {
+  set db [ord::get_db]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  set report [utl::redirectStringEnd]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach one $pin { dict set drivers [sta::sta_to_db_inst [$one instance]] 1 }
+  }
+  set sized 0
+  foreach inst [dict keys $drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+?)x(p?\d+(?:p\d+)?f?)_(ASAP7_75t_\w+)$} $master -> family drive suffix]} continue
+    set best ""
+    foreach lib [$db getLibs] {
+      foreach other [$lib getMasters] {
+        set name [$other getName]
+        if {![regexp "^${family}x(\\d+f?)_${suffix}\$" $name -> size]} continue
+        if {[drive_of $size] <= [drive_of $drive]} continue
+        if {$best eq "" || [drive_of $size] < [drive_of [lindex $best 1]]} { set best [list $name $size] }
+      }
+    }
+    if {$best eq ""} continue
+    replace_cell [$inst getName] [lindex $best 0]
+    incr sized
+  }
+  utl::info FLW 115 "[dict size $drivers] drivers of nets over the slew or capacitance limit, $sized sized up"
+}
+
+# Wide fanout nets
+# Setup repair built the push fanout of the merge FIFO as one BUFx24 net of 78 pins over 190 um, whose
+# far pins saw 325 ps, and one NAND2 there took 151 ps (run 11, the worst path at -14.7 ps). Each net
+# of more than 32 pins whose pins reach 240 ps at SS is cut into runs of at most 16 pins within 30 um,
+# each behind its own BUFx12f.
+proc split_wide_nets {} {
+  global block
+  set cut 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] <= 32} continue
+    set names [lmap iterm $loads { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    set worst [tcl::mathfunc::max {*}[lmap name $names { get_property [get_pins $name] slew_max_rise }]]
+    if {$worst < 240} continue
+    set sinks [lsort -integer -index 1 [lmap iterm $loads name $names {
+      list $name [lindex [center [[$iterm getInst] getBBox]] 0] [lindex [center [[$iterm getInst] getBBox]] 1]
+    }]]
+    set runs {}
+    set run {}
+    foreach sink $sinks {
+      if {[llength $run] == 16 || ([llength $run] && [lindex $sink 1] - [lindex $run 0 1] > [dbu 30])} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $sink
+    }
+    lappend runs $run
+    foreach run $runs {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / double([llength $run]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $run { lindex $sink 2 }]] / double([llength $run]))}]
+      incr buffers
+      insert_buffer -load_pins [lmap sink $run { lindex $sink 0 }] -buffer_cell BUFx12f_ASAP7_75t_SL \
+        -location [list [um $x] [um $y]] -buffer_name fanout_split_$buffers -net_name fanout_split_${buffers}_net
+    }
+    incr cut
+    utl::info FLW 116 [format "%s: %d pins up to %.1f ps, cut into %d runs" [$net getName] [llength $loads] $worst [llength $runs]]
+  }
+  utl::info FLW 117 "$cut wide nets cut, $buffers buffers"
+  return $cut
+}
+
+# Hold and electrical repair only
+# Setup repair on the routed block made setup worse in every round that ran it (run 08, and runs 10 and
+# 11, where it counted +10.3 and +38.6 ps on its estimates and the extracted routing then read -30.3
+# and -35.1 ps), because it judges the nets that it changes before they are routed. The hold margin
+# covers flat timing, which reads hold into a tile pin up to 6 ps worse than the tile's view, and
+# hold buffers that left 0 ps of setup on the estimates took pix_data to -50.5 ps once routed (run 10).
 set hold_margin [sta::time_ui_sta 10]
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
+if {$hold_slack < $hold_margin || $electrical} {
   set before [snapshot]
   global_route -start_incremental
-  if {$electrical} { repair_design -slew_margin 10 -cap_margin 10 }
-  if {$setup_slack < $setup_margin} { repair_timing -setup -setup_margin 10 -repair_tns 100 }
-  if {$hold_slack < $hold_margin} { repair_hold -hold_margin 10 -setup_margin 0 }
+  if {$electrical} { split_wide_nets }
+  if {$electrical} { upsize_drivers }
+  if {$hold_slack < $hold_margin} { repair_hold -hold_margin 10 -setup_margin 30 }
 
   # Only new and changed cells move in legalization
   set after [snapshot]

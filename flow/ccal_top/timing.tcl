@@ -103,6 +103,7 @@ proc report_insertion {file corners} {
 # latency alone, 600 ps scaled by our own registers' FF to SS ratio, and SS then needs less delay than
 # FF brings. The inputs and setup are judged by the neighbour timing check.
 proc constrain_neighbour_hold {} {
+  sta::worst_slack_cmd max
   set pins [lmap pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "ccal_tile"} continue
     get_full_name $pin
