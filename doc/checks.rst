@@ -187,39 +187,29 @@ Fault                            Check                Damage
 Status
 ------
 
-The figures below are from the sign-off results of tile run 05 and top run 08, with ``make check-...`` on the final databases.
+The figures below are from the sign-off results of tile run 05 and top run 11, with ``make check-...`` on the final databases.
 
 ====================== =================================================================================================
 Target                 Result
 ====================== =================================================================================================
 check-xprop            pass: the tile's 8 control outputs known at 300 samples, the top's 3 at 400 samples after reset
-check-slvt             pass: tile 12.8%, top 1.7%, block 12.3% of cells in SLVT (limit 35%)
-check-instances        377,884 placed instances in the block, 1.64 times the plan of 231,000 (fill not counted)
+check-slvt             pass: tile 12.8%, top 5.2%, block 12.4% of cells in SLVT (limit 35%)
+check-instances        379,518 placed instances in the block, 1.64 times the plan of 231,000 (fill not counted)
 check-outline          pass: tile 58.0% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um
-check-ir-sum           pass: worst tile 4.64 mV on VDD (the top's 0.05 mV at its pins and the tile's own 4.59 mV)
-                       and 4.58 mV on VSS, against 16.8 mV. Worst spots: the tile's north-west rows, and the top's
-                       merge and clock trunk at the middle of the strip (2.6 to 2.8 mV)
-check-clock-tree       pass in both modes: all 51,177 flops of the flat block, insertion 514.7 ps and skew 97.4 ps
-                       at SS, 411.1 and 83.4 ps at TT, 352.9 and 75.9 ps at FF (limits 600 and 100 ps), the same
-                       in scan_shift as in func. The 56 lock-up latches are left out. ``ring_clk`` has no limit
-                       and reaches its 300 registers at 308.0 to 403.8 ps at SS. The first run, with the top's
-                       parasitics misread as in check-flat-timing, gave 117.1 ps of skew at SS.
-check-flat-timing      fails in func: setup -20.9 ps at SS (TNS -160.9 ps), on the flag path from tile 7's
-                       ``pixel_start`` to the clock-gate enables of the merge FIFO, and hold -1.2 ps at FF, on
-                       ``raw_valid[5]`` into tile 5. The ``SE`` of all 51,473 scan flops is at 0 in func, so
-                       their ``SI`` pins are excepted. Before the exception the lock-up latch paths into the tile
-                       chains were the worst (-29.0 and -25.3 ps, TNS -246.9 ps). In scan_shift setup passes with
-                       792.0 ps on the crossings from ``ring_clk``, and hold fails with the same -1.2 ps on
-                       ``raw_valid[5]``, whose port budget is the same in both modes. The first run read the top's
-                       SPEF with its slashes as path dividers, so 12,899 of its 20,414 nets (those inside the kept
-                       modules) were not found and carried no wire. The script now reads a copy with the slashes
-                       escaped, and fails on any net or pin that the netlist lacks.
-check-neighbour-timing the tile passes on its final database and SPEF, with 153.6 ps of input setup, 141.8 ps of
-                       input hold, 288.3 ps of output setup and 128.1 ps of output hold at SS, and 375.1, 59.8,
-                       391.9 and 71.1 ps at FF. The routed top fails. Its registers' mean insertion is 468.2 ps
-                       at SS against the neighbours' 600 ps, so ``pix_ready`` misses the merge FIFO's gate
-                       enables by 67.7 ps and ``pix_data[8]`` misses hold by 66.3 ps. At FF (315.0 ps against
-                       403.7 ps) the inputs keep 149.4 ps of setup, and ``pix_valid`` misses hold by 59.0 ps.
+check-ir-sum           pass: worst tile 14.83 mV on VSS (the top's 10.30 mV at tile 7's pins and the tile's own
+                       4.52 mV) and 12.61 mV on VDD, against 16.8 mV. The top's share grew from run 08's 0.05 mV,
+                       since sign-off now counts each tile's own power through the top's grid.
+check-clock-tree       pass in both modes: all 51,177 flops of the flat block, insertion 506.1 ps and skew 69.5 ps
+                       at SS, 403.3 and 63.2 ps at TT, 345.5 and 61.0 ps at FF (limits 600 and 100 ps). The 56
+                       lock-up latches are left out. Run 08 had 97.4 ps of skew at SS.
+check-flat-timing      pass: setup +12.3 ps at SS and hold +0.3 ps at FF in func (``raw_valid[4]`` into tile 4),
+                       setup +791.2 ps in scan_shift. The ``SE`` of all 51,473 scan flops is at 0 in func, so
+                       their ``SI`` pins are excepted. On run 08, before the RTL and flow changes of run 11, it
+                       failed with setup -20.9 ps (the flag path into the merge FIFO's gates) and hold -1.2 ps.
+check-neighbour-timing the tile passes on its final database. The top (``make check-neighbour-top``) fails: its
+                       registers' mean insertion is 464.7 ps at SS against the neighbours' 600 ps, so
+                       ``pix_ready`` reaches the merge FIFO's push select 60.1 ps late, and at FF (308.4 ps against
+                       398.2 ps) ``pix_data`` misses hold by 6.6 ps.
 check-scan-shift       pass: the tile's 8 chains of 767 flops, and on the top's final netlist its 16 block chains
                        of 3,198 or 3,199 flops through four tiles and 4 or 3 lock-up latches, and the ring chain
                        of 298 flops. The top takes about 14 minutes and 5.3 GB in Icarus. The first run on the top

@@ -336,5 +336,6 @@ Results
 -------
 
 The first full pass (run 08) met IR (0.40% in the top), DRC and LVS, and missed setup by 40.1 ps on the flag paths, slew on 5 data pins and on 28 gated clock pins.
+With the clock gates off the flag paths, the short leaves, the balance for each gate and the ECO without setup repair, run 11 passed the whole sign-off run: setup +3.3 ps, hold +10.0 ps, clock pin slew 42.0 ps at TT and IR 1.47% with the tiles' current.
+Flat, the block meets setup by 12.3 ps and hold by 0.3 ps, and its insertion is 506.1 ps with 69.5 ps of skew at SS.
 The run records give the figures and the pending list the open items.
-The tile views came from the tile's placement, not from its routed database, so the pin positions and the tile's timing will move once more.

@@ -8,53 +8,49 @@ The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a 
 
 ## Status
 
-The design is **not signed off**.
-Both levels have been taken from RTL to GDS and through whole sign-off runs.
-The tile is signed off: `signoff run signoff/ccal_tile.toml` gives **SIGNOFF PASS** (tile run 05, commit b0a697d).
-The top is not: its first full pass (top run 08, flow of commit 1613b0d) gives SIGNOFF FAIL on setup (-40.1 ps on the tile flags into the merge), slew on 5 data pins and on 28 gated clock pins, and the levels check, and every failing item stands in `signoff/pending` with its figure.
-A later build with a 60 ps setup margin at global route (top run 09, not signed off) came out of its ECO at setup +1.9 ps and hold -4.1 ps.
-Of the project's own checks, four-state reset, SLVT share, instance count, outline and the IR sum pass; flat timing (setup -29.0 ps, hold -1.2 ps) and the top's scan shift fail as listed below, and the flat insertion and skew are met in func (514.7 ps and 97.4 ps at SS).
+Both levels are signed off by the sign-off command: `signoff run signoff/ccal_tile.toml` gives **SIGNOFF PASS** (tile run 05, commit b0a697d) and `signoff run signoff/ccal_top.toml` gives **SIGNOFF PASS** (top run 11, RTL of ba20fe8 and flow of 2f55d5a, built on tile run 05).
+The design as a whole is **not yet signed off**, because one project check, neighbour timing at the top, still fails (see "Open items"), and because no single `make signoff` run from a clean checkout has produced both passes yet: the two runs were built in separate sessions.
+Every other project check passes on run 11: four-state reset, SLVT share, instance count, outline, IR sum, flat insertion and skew, flat timing and scan shift through all chains.
 
 The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um.
-From here on an RTL change needs a reason from a report, a review item or a failing test, and coverage is part of `make ci`.
+Since freeze the top's RTL changed twice, each with the report that asked for it: the merge, FIFO and signature clock gates no longer wait for the tile flags (run 08's setup report, commit 7c3dcec), and the output register's gate no longer waits for `pix_ready` (neighbour timing of run 08, commit ba20fe8).
+Registers hold the same values in every cycle as before, and the benches, coverage and mutants give the same figures.
 
 The figures below come from the commit and run named in each row (`runs/` holds the records, `runs/signoff.csv` the sign-off figures).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +12.3 ps (SS), hold +5.3 ps (FF) | tile run 05, sign-off |
-| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup -40.1 ps (SS), hold +4.3 ps (FF) (pending) | top run 08, sign-off |
-| Slew, capacitance | kit's limits (320 ps) | tile met; top 5 pins at up to 530 ps (pending) | runs 05 and 08, sign-off |
-| Clock pin slew | 60 ps at TT | tile 38.8 ps; top 67.9 ps on 28 pins (pending) | runs 05 and 08, sign-off |
-| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | tile alone 234 ps mean, 38.6 ps skew; top's registers 468 ps mean at SS, 108 ps spread; flat, all 51,177 flops in func: insertion 514.7 ps and skew 97.4 ps at SS, 411.1 and 83.4 ps at TT, 352.9 and 75.9 ps at FF | runs 05 and 08; `make check-clock-tree` (commit after 1075a6e) |
-| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | tile 0.66%, top 0.40%, sum at the worst tile 4.64 mV (0.66%) | runs 05 and 08; `make check-ir-sum` |
-| Self-test power | (reported) | 41.5 mW a tile, 3.8 mW the top's own cells, 336 mW the block | workload runs of runs 05 and 08 |
-| DRC, LVS | no error beyond a stock block's | both levels pass | runs 05 and 08, sign-off |
+| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +3.3 ps (SS), hold +10.0 ps (FF) | top run 11, sign-off |
+| Core clock, flat block | as above | setup +12.3 ps (SS), hold +0.3 ps (FF), in func; scan_shift met | run 11; `make check-flat-timing` |
+| Slew, capacitance | kit's limits (320 ps) | met at both levels | runs 05 and 11, sign-off |
+| Clock pin slew | 60 ps at TT | tile 38.8 ps, top 42.0 ps | runs 05 and 11, sign-off |
+| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,177 flops: insertion 506.1 ps and skew 69.5 ps at SS, 403.3 and 63.2 ps at TT, 345.5 and 61.0 ps at FF, the same in scan_shift | run 11; `make check-clock-tree` |
+| Neighbours' clock at 600 ps | ports met against it | tile met; top misses `pix_ready` setup by 60.1 ps (SS) and `pix_data` hold by 6.6 ps (FF) (pending) | run 11; `make check-neighbour-top` |
+| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | tile 0.66%, top 1.47% (with the tiles' current), sum at the worst tile 14.83 mV (2.12%, limit 2.4%) | runs 05 and 11; `make check-ir-sum` |
+| Self-test power | (reported) | 41.5 mW a tile, 4.2 mW the top's own cells, 336.4 mW the block | workload runs of runs 05 and 11 |
+| DRC, LVS | no error beyond a stock block's | both levels pass | runs 05 and 11, sign-off |
 | Tile latency, input pins to first pixel | <= 5 cycles | 4 | tile bench |
 | Row drain | <= 64 cycles, = columns | 40 | top bench |
 | Block latency, `raw_valid` to first beat | (reported) | 5 cycles | top bench |
 | Columns per tile | 40 to 56 | 40 | `rtl/ccal_tile_pkg.sv` |
-| SLVT share | <= 35% of cells | tile 12.8%, top 1.7%, block 12.3% | `make check-slvt` on the final databases |
+| SLVT share | <= 35% of cells | tile 12.8%, top 5.2%, block 12.4% | run 11; `make check-slvt` |
 | Tile utilization at start, outline | 58%, about 2:1 | 58.0%, core 144.234 x 71.820 um (2.01) | `make check-outline` |
 | Channels between tiles | <= 10 um | 4.518 um | `make check-outline` |
-| Placed instances | 231,000 (estimate) | 377,884 (1.64 times; taps, buffers and clock cells counted, fill not) | `make check-instances` |
-| Coverage, lines and branches | >= 90% | tile 100/100%, top 99.7/98.7% | runs 05 and 08, sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | tile 96.7/95%, top 86.7/95% | runs 05 and 08, sign-off |
+| Placed instances | 231,000 (estimate) | 379,518 (1.64 times; taps, buffers and clock cells counted, fill not) | run 11; `make check-instances` |
+| Coverage, lines and branches | >= 90% | tile 100/100%, top 99.7/98.7% | runs 05 and 11, sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | tile 96.7/95%, top 86.7/95% | runs 05 and 11, sign-off |
 
 The cell counts of the plan were estimates: at 48 columns a tile synthesized to 48,465 cells, so `COLUMNS` was set to 40, the lowest accepted value, and the planned sizes were corrected in the specification.
 
 ## Open items
 
-- Top timing: the merge's FIFO clock-gate enables are reached from the end tiles' flags over 500 um of strip and six gates. Three attempts have not closed it in a signed-off run (resistance-aware routing, the ECO, a buffer under each tile output); the fourth, a 60 ps repair margin at global route, reached +1.9 ps after the ECO but left hold at -4.1 ps (run 09). Registering the flags at the centre is the RTL change that would end it, and it needs this report as its reason.
-- Top slew: the ECO repairs slew on global-route estimates of the nets that it reroutes, and 5 data pins came out at up to 530 ps; the Vt stage of run 09 left 4.
-- Top clock pin slew: 28 gated registers of the merge FIFO see 67.9 ps at TT behind one `ICGx1` each.
-- Top levels: the top's GDS must be streamed again with the signed-off tile GDS, and the top run again.
-- Flat insertion and skew (`make check-clock-tree`): met in func with 2.6 ps to spare on skew at SS (97.4 ps); scan_shift was not run again after the parasitics fix.
-- Flat timing (`make check-flat-timing`): setup -29.0 ps at SS in func, on lock-up latch to tile scan-input paths that func mode times although scan_en is held low (-29.0, -25.3 ps), then the merge flag path (-20.9 ps); hold -1.2 ps at FF on `raw_valid[5]` into tile 5. The first run had left 12,899 of the top's nets without parasitics; the script now reads them and fails on any net that it cannot find.
-- Top scan shift (`make check-scan-shift`): the trace stops after tile chain 0 at `tile_scan_in[8]`; the tile's own chains pass.
-- Neighbour timing: met on the routed tile; the routed top is not timed against the neighbours' clock yet.
-- The tile's ECO spends 111 minutes in detailed routing for 16 nets, as long as a full route, so `make signoff` takes about six hours.
+- Neighbour timing at the top (`signoff/pending`): the output interface block launches `pix_ready` 600 ps after the clock pin with a 500 ps budget, and the top's registers sit at 464.7 ps on average, so 365 ps remain for the port buffer, the merge's push decision and its fanout to the 896 FIFO registers, and the path misses by 60.1 ps at SS. Taking `pix_ready` out of the push decision (a beat goes into the FIFO whenever the output register is full, at one cycle more of latency during a stream) is the RTL change that would end it. `pix_data` misses hold against the block's clock at FF by 6.6 ps, because the ECO's hold repair keeps 30 ps of setup.
+- A clean `make signoff` run of both levels in one go has not been done. It takes about six hours, mostly the tile's ECO, whose detailed route of 16 nets takes 111 minutes, as long as a full route.
+- Flat hold into the tiles is met by 0.3 ps at FF (`raw_valid[4]` into tile 4), and the top's setup by 3.3 ps at SS: small margins for an extraction of another tool.
+- The top's hold repair of the pixel outputs against the output interface block uses two `HB4xp67` per output bit, far more delay at SS than the FF hold needs.
 - The tile's static drop is 0.66% against its share of 0.7%.
+- The sign-off command reports a clock skew of 128 ps for the top (run 11) as a figure that it does not judge, and its definition was not looked into. The flat check, which judges the specification's 100 ps over every flop of the tiles and the top and leaves the 56 lock-up latches out, finds 69.5 ps.
 
 ## Using it
 
