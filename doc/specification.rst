@@ -68,6 +68,17 @@ RTL freeze and outline
 The RTL is frozen at the commit that introduced this section.
 From here on an RTL change needs a reason from a report, a review item or a failing test, named in its commit message, and the line and branch coverage of both levels is part of ``make ci``.
 
+Two changes to the top have been made since, both in the merge and the signature, and neither changes a register's value in any cycle.
+
+====================================================== ============================================================
+Change                                                 Reason
+====================================================== ============================================================
+No clock-gate enable depends on the tile flags; the    Top run 08 sign-off, setup -40.1 ps from tile 7's
+flags select the data at the gated registers' D pins   ``pixel_start`` to the FIFO entry gates
+The output register's gate no longer depends on        Neighbour timing of run 08, ``pix_ready`` 67.7 ps late at
+``pix_ready``                                          the merge's gate enables
+====================================================== ============================================================
+
 The outline follows from the placed design at the specification's 58% starting utilization.
 The tile's cell area at the start, after the scan swap, is 6,007 um2, so its core is 10,357 um2, and the tile floorplan page derives the rest.
 
