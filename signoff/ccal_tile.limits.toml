@@ -50,3 +50,10 @@ modes = ["func"]
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 5
+
+# Requirement 6: the tile outline fixed at RTL freeze, 146.394 x 73.980 um
+# (core 144.234 x 71.820 um at 58% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+min = 10830
+max = 10831

@@ -94,3 +94,10 @@ max = 0
 [[goal]]
 figure = "bench_row_drain_cycles"
 max = 64
+
+# Requirement 6: the block outline fixed at RTL freeze, 1,202.796 x 91.530 um,
+# eight tiles at a 150.912 um pitch over the top strip.
+[[goal]]
+figure = "die_area_um2"
+min = 110091
+max = 110093
