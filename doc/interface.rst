@@ -92,6 +92,9 @@ With ``pix_ready`` held high, the 40 beats of a row leave on 40 consecutive cycl
 The first beat of a row leaves 5 cycles after the row's ``raw_valid`` edge at the block pins (4 in the tile, 1 in the merge) when the stream is idle.
 The pixel is the corrected value rounded half up to Q12.2 and clamped to 0 to 16383.
 
+``pix_ready`` drives one register inside the block and no logic, so the whole 500 ps input budget ends at that register.
+``pix_data`` and ``pix_valid`` come from registers through a two-input multiplexer, whose select is decided from registers alone.
+
 Tile ports
 ----------
 

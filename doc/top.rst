@@ -19,7 +19,7 @@ status crossing     ``ccal_status_sync`` centre       core status from ``clk`` t
 sequencer           ``ccal_sequencer``   centre       modes, calibration steps, command register
 self-test source    ``ccal_selftest``    centre       pair count, ``ctl_phase`` and ``ctl_toggle``
 weight window       ``ccal_window``      centre       weight fetch and write through the command bus
-merge               ``ccal_merge``       centre       alignment check, skid FIFO, output register, ``ctl_advance``
+merge               ``ccal_merge``       centre       alignment check, skid FIFO, output stage, ``ctl_advance``
 skid FIFO           ``ccal_fifo``        centre       8 beats of 112 bits
 signature register  ``ccal_signature``   centre       112-bit MISR
 command stage       ``ccal_broadcast``   under a tile one register stage of the command bus
@@ -29,10 +29,10 @@ reset crossings     ``ccal_sync``        centre       each reset in the other cl
 =================== ==================== ============ ============================================================
 
 Clock gates are the ``ccal_clock_gate`` wrapper, with ``scan_en`` as test enable.
-The top gates the FIFO entries, the output register, the signature, both ends of the status crossing and the core end of the request crossing, 13 gates in all.
-A gate sees the clock ahead of its registers, by the depth of the tree behind it, so no gate's enable depends on the tile flags or on ``pix_ready``.
-The FIFO entry under the write pointer and the output register are clocked while a beat can come (``stream`` with no discard in progress) or the FIFO can be read, and the signature throughout a self-test.
-The flags and ``pix_ready`` then select new data or the old value at their D pins.
+The top gates the FIFO entries, the two entries of the output stage (one gate), the signature, both ends of the status crossing and the core end of the request crossing, 13 gates in all.
+A gate sees the clock ahead of its registers, by the depth of the tree behind it, so no gate's enable depends on the tile flags, on ``pix_ready`` or on its sampled copy.
+The FIFO entry under the write pointer is clocked while a beat can come (``stream`` with no discard in progress), the output stage while a beat can come or the FIFO holds one, and the signature throughout a self-test.
+The flags and the sampled ``pix_ready`` then select new data or the old value at their D pins.
 Their registers therefore hold the same values in every cycle as with the flags in the enables.
 
 Clocks and resets
@@ -59,7 +59,7 @@ The ring end of each crossing is reset by the ring reset or the core reset in ri
 So both ends of every handshake are held while either reset is asserted.
 
 The tiles take their ``reset`` through the command bus, and it reaches the tile pins 2 ``clk`` cycles after the core reset.
-``pix_valid`` is the output register gated by the core reset, so it falls as soon as ``rst_n`` falls.
+``pix_valid`` is the valid flag of the output stage entry on show, gated by the core reset, so it falls as soon as ``rst_n`` falls.
 ``ring_out_frame`` is gated by the ring reset in the same way.
 ``swap_ctl`` comes from the tiles, so it is zero from the fourth rising ``clk`` edge after ``rst_n`` falls.
 
@@ -180,9 +180,38 @@ A beat arrives when the flags agree and ``pixel_valid`` is high, and its data is
 A tile emits column k of its row as the k-th pixel, so beat k of a row holds block column 40t + k in lane t.
 
 In correction the merge stores each beat.
-When the FIFO is empty and the output register is empty or is being read in that cycle, the beat goes straight into the output register.
-Otherwise it goes into the FIFO, and the output register loads the FIFO's oldest beat whenever it is read.
-``pix_valid`` is high while the output register holds a beat, and it is read when ``pix_ready`` is high at the same edge.
+When the FIFO is empty and the output stage has a free entry, the beat goes straight into that entry.
+Otherwise it goes into the FIFO, and the stage loads the FIFO's oldest beat whenever it has a free entry.
+
+Output stage
+~~~~~~~~~~~~
+
+The output interface block sits across the die and drives ``pix_ready`` late in the cycle, so ``pix_ready`` goes into one register beside its pin and nowhere else.
+The merge therefore learns whether a beat was taken at an edge only in the cycle after it, and it decides everything from its registers and that sampled copy.
+To keep one beat per cycle anyway, the stage has two entries, and a beat can arrive in one while the other is on show.
+
+===================== ====== ===================================================================
+Register              Bits   Content
+===================== ====== ===================================================================
+entry 0, entry 1      2x112  a beat each, behind the stage's clock gate, not reset
+entry valid           2      the entry holds a beat, as of the last edge
+sampled ``pix_ready`` 1      ``pix_ready`` at the last edge, not reset
+shown valid           1      ``pix_valid`` in the last cycle
+shown entry           1      the entry on show in the last cycle
+===================== ====== ===================================================================
+
+The sampled ``pix_ready`` has no reset, so that no gate stands between the pin and its D pin, and the shown valid flag, which is reset, masks it.
+
+In every cycle the merge works out the stage as it stands after the last edge.
+
+1. The beat shown in the last cycle was taken when the sampled ``pix_ready`` and the shown valid flag are both high.
+2. If it was taken, its entry is free, and the entry on show is the other one. Otherwise the shown entry stays on show.
+3. ``pix_data`` is the entry on show, and ``pix_valid`` is its valid flag while the core reset is released. This is a two-input multiplexer behind the registers.
+4. A new beat or the FIFO's oldest beat goes into the entry on show if that one is free, and into the other entry otherwise. With both entries full, nothing leaves the FIFO and a new beat goes into it.
+
+A beat on show is never replaced, so ``pix_data`` and ``pix_valid`` hold until it is taken.
+With ``pix_ready`` high the entries take turns: the beat that arrives in cycle n goes into the free entry at edge n + 1, the beat on show is taken at the same edge, and the new beat is on show in cycle n + 1.
+After a stall, a taken entry is refilled from the FIFO in the next cycle while the other entry is on show, so the stage still delivers one beat per cycle.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -196,13 +225,16 @@ Advance and the skid FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tiles emit a pixel only for a cycle of ``ctl_advance``, and an advance set in the command register in cycle c brings its beat to the merge in cycle c + 3.
-When ``pix_ready`` falls, the beats of the advances already sent still arrive, and the FIFO takes them.
+When ``pix_ready`` falls, the beats of the advances already sent still arrive, and the FIFO and the output stage take them.
 
-Let H(n) be the number of beats held in cycle n, in the FIFO and the output register together (0 to 9).
-The merge sets the advance in the command register for cycle n + 1 when H(n) plus the number of cycles n - 4 to n in which the command register held an advance is at most 8.
-This counts one more cycle than the round trip, so nothing is lost even if a tile takes one cycle longer than specified.
+Let H(n) be the number of beats held in cycle n, in the FIFO and the output stage together, after the take of the last edge (0 to 10).
+The merge sets the advance in the command register for cycle n + 1 when H(n) plus the number of cycles n - 4 to n in which the command register held an advance is at most 9.
+A take makes room only in the cycle after it, so a beat that arrives must find a free place among the 10 even when the beat on show leaves at the end of that cycle.
+An advance set for cycle c was allowed with H(c - 1) plus the advances of cycles c - 5 to c - 1 at most 9.
+Its beat arrives in cycle c + 3, and by then at most the beats of the advances of cycles c - 4 to c - 1 have joined H, so it finds at most 9 beats held and a free place.
+The rule counts one more cycle than the round trip, so nothing is lost even if a tile takes one cycle longer than specified.
 With ``pix_ready`` high, H stays at 1 and the advance stays high, so the rule costs no throughput.
-With ``pix_ready`` low, H grows to at most 9 and then the advance stays low until ``pix_ready`` returns.
+With ``pix_ready`` low, H grows to at most 10 and then the advance stays low until ``pix_ready`` returns.
 When the merge holds nothing, as in calibration and self-test, the advance is always set.
 
 Alignment errors
@@ -244,7 +276,7 @@ The rows around a recovery end as follows.
 =============================================================== ==============================================================
 Row                                                             Outcome
 =============================================================== ==============================================================
-a row whose beats have all reached the merge                    leaves normally from the FIFO and the output register
+a row whose beats have all reached the merge                    leaves normally from the FIFO and the output stage
 the row that the count covers, whether it has started or not    leaves whole before the flush
 the skewed row                                                  nothing of it leaves. It is flushed, or dropped in the tiles
                                                                 where the serializer was busy and counted in ``DROPS``
@@ -270,7 +302,7 @@ The sequencer leaves correction only at a row boundary, with the tiles and the m
 1. The start request is taken and ``busy`` rises.
    ``ctl_accept`` is low from the next command register cycle, so every tile refuses new rows, and each refused row counts in ``DROPS``.
 2. The tiles drain as far as ``pix_ready`` lets the merge take their beats.
-3. The sequencer waits for the first cycle, at least 4 cycles after ``ctl_accept`` fell in the command register, in which the status register shows every tile empty, the FIFO and the output register are empty, no alignment recovery runs and the weight window is idle.
+3. The sequencer waits for the first cycle, at least 4 cycles after ``ctl_accept`` fell in the command register, in which the status register shows every tile empty, the FIFO and the output stage are empty after the take of the last edge, no alignment recovery runs and the weight window is idle.
    The command register shows the new mode from the next cycle.
 
 The 4 cycles cover the command stage, the tile's pin register and the status register, so a row sampled in the last cycle of ``ctl_accept`` has already cleared ``status_empty`` when the status is first trusted.
@@ -315,6 +347,7 @@ A ring reset also abandons a calibration, from its start request until its last 
 An abandoned calibration sets the swap word to 0 at once, returns to correction through the mode change above and sets ``cal_abort`` instead of ``cal_done``.
 The weights keep the values they had, so bits that finished carry new weights and the others keep theirs.
 A tile can still be in an accumulation block then, and it ends that block with the next rows it captures in correction.
+A calibration started before that block has ended holds its ``acc_clear`` until the block ends, because a tile ignores commands while it is busy.
 
 Self-test
 ---------
@@ -555,14 +588,14 @@ skid FIFO        906       8 beats of 112 bits, pointers and count
 command stages   352       44 bits under each of 8 tiles
 status crossing  342       168-bit snapshot, 168-bit copy, toggles
 read chain       128       16 bits under each of 8 tiles
-output register  113       beat and ``pix_valid``
+output stage     229       2 beats, 2 valid flags, sampled ``pix_ready``, shown valid and entry
 signature        112       MISR
 request crossing 87        74-bit request word, toggle, number and echo
 rest             about 340 sequencer and command register, ring node, register file, counters
 ================ ========= ==================================================================
 
 The command stages hold the same values under every tile, so ``ccal_broadcast`` marks its register ``keep`` to stop synthesis from merging them.
-A synthesis of the top alone, with the tiles as black boxes and the ASAP7 LVT cells at SS, gives about 5,300 cells, of which 2,390 are flops and 13 are clock gates.
+A synthesis of the top alone, with the tiles as black boxes and the ASAP7 LVT cells at SS, gave about 5,300 cells, of which 2,390 are flops and 13 are clock gates, before the output stage replaced the output register and added 116 flops.
 The flow adds the 4,680 north-edge port buffers, so the top comes to about 10,000 cells against the 15,000 planned.
 
 Readings of the interface
@@ -578,7 +611,7 @@ The Interface page leaves some cases open, and the top settles them as follows.
 - The core holds no settings between runs. Each start carries the ring's settings, which is what a reload after ``rst_n`` would give, so no reload transfer is needed.
 - A ring reset clears ``DROPS``, ``ALIGN_ERRORS``, the signature and the fetched weight, so that every register reads its reset value after either reset apart from the live bits of ``STATUS``.
 - The self-test has no time-out. ``TIMEOUT`` applies to calibration only.
-- A mode change waits for the output register as well as the FIFO, so ``pix_valid`` is low for the whole of a self-test.
+- A mode change waits for the output stage as well as the FIFO, so ``pix_valid`` is low for the whole of a self-test.
 - ``DROPS`` counts one for each cycle in which any tile reports a drop. Rows that arrive misaligned between tiles can therefore count twice.
 - A row that arrives at the block pins during a self-test is refused by the tiles and counted in ``DROPS``.
 - ``raw_valid`` differing between tiles is checked for refused rows as well as captured ones. When it suppresses a row, a correct row that every tile has already loaded still leaves whole, and the serializers are flushed after its last beat.

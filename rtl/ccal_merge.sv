@@ -1,10 +1,10 @@
 // Readout merge. The eight tile pixels of a cycle form one beat when their valid and row-start flags
 // agree. In correction, tiles that disagree on their pixel flags or on a captured or refused row
 // start a recovery, which lets a correct row that every tile has loaded leave whole and then flushes
-// the tiles and discards their pixels until they are empty again. A beat goes straight into the
-// output register when the FIFO is empty and into the skid FIFO otherwise. The merge also sets
-// ctl_advance, allowing a pixel only while the beats held and the advances still in flight fit into
-// the FIFO and the output register.
+// the tiles and discards their pixels until they are empty again. Beats leave through a two-entry
+// output stage, with the skid FIFO behind it, and pix_ready only reaches one register, so the stage
+// learns of a take in the cycle after it. The merge also sets ctl_advance, allowing a pixel only
+// while the beats held and the advances still in flight fit into the FIFO and the stage.
 module ccal_merge
   import ccal_tile_pkg::*;
   import ccal_top_pkg::*;
@@ -36,7 +36,8 @@ module ccal_merge
   output logic [15:0]          align_errors
 );
 
-  localparam int HELD_BITS = $clog2(FIFO_DEPTH + 2);
+  localparam int CAPACITY = FIFO_DEPTH + 2;
+  localparam int HELD_BITS = $clog2(CAPACITY + 1);
   localparam int OUTSTANDING_BITS = HELD_BITS + 1;
 
   logic                          all_valid;
@@ -62,14 +63,24 @@ module ccal_merge
 
   logic                          take_window;
   logic                          take;
-  logic                          output_valid;
-  logic                          output_read;
+  logic                          ready_sampled;
+  logic                          shown_valid;
+  logic                          shown_entry;
+  logic                          taken;
+  logic                          read_entry;
+  logic [1:0]                    stage_valid;
+  logic [1:0]                    entry_valid;
+  logic [1:0]                    entry_fill;
+  logic                          stage_free;
+  logic                          write_entry;
   logic                          bypass;
   logic                          push;
   logic                          pop;
-  logic                          output_load;
-  logic                          output_window;
-  logic                          output_clk;
+  logic                          fill;
+  logic [BEAT_BITS-1:0]          fill_data;
+  logic                          stage_window;
+  logic                          stage_clk;
+  logic [BEAT_BITS-1:0]          stage_data [2];
   logic [BEAT_BITS-1:0]          head;
   logic                          fifo_empty;
   logic [$clog2(FIFO_DEPTH + 1)-1:0] fifo_count;
@@ -154,14 +165,43 @@ module ccal_merge
       align_errors <= align_errors + 1'b1;
   end
 
-  // Output register and FIFO
+  // The output interface block drives pix_ready late, so this register is its only load and every
+  // decision below learns of a take one cycle late. It has no reset, which would put a gate in front
+  // of its D pin, because shown_valid is reset and masks it.
+  always_ff @(posedge clk) begin
+    ready_sampled <= pix_ready;
+  end
+
+  // Beat shown in the last cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shown_valid <= 1'b0;
+      shown_entry <= 1'b0;
+    end else begin
+      shown_valid <= pix_valid;
+      shown_entry <= read_entry;
+    end
+  end
+
+  // Stage as it stands after the last take
+  assign taken = ready_sampled & shown_valid;
+  assign read_entry = shown_entry ^ taken;
+
+  for (genvar e = 0; e < 2; e++) begin : g_valid
+    assign entry_valid[e] = stage_valid[e] & ~(taken & (shown_entry == 1'(e)));
+  end
+
+  assign stage_free = ~&entry_valid;
+  assign write_entry = read_entry ^ entry_valid[read_entry];
+
+  // Bypass, push and pop
   assign take_window = stream & ~discarding;
   assign take = take_window & beat_valid;
-  assign output_read = output_valid & pix_ready;
-  assign bypass = take & fifo_empty & (~output_valid | output_read);
+  assign bypass = take & fifo_empty & stage_free;
   assign push = take & ~bypass;
-  assign pop = output_read & ~fifo_empty;
-  assign output_load = bypass | pop;
+  assign pop = stage_free & ~fifo_empty;
+  assign fill = bypass | pop;
+  assign fill_data = fifo_empty ? pixel : head;
 
   ccal_fifo #(
     .WIDTH(BEAT_BITS),
@@ -179,36 +219,45 @@ module ccal_merge
     .count      (fifo_count)
   );
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      output_valid <= 1'b0;
-    else
-      output_valid <= output_load | (output_valid & ~output_read);
-  end
+  // Output stage entries
+  // As in the FIFO, the gate opens whenever a beat can come or the FIFO can be read, and the tiles'
+  // flags and the sampled pix_ready pick the entry and its data at the D pins.
+  assign stage_window = take_window | ~fifo_empty;
 
-  // As in the FIFO, the gate's enable leaves out the tiles' flags and pix_ready, which comes from the
-  // output interface block late in the cycle, and output_load picks the data
-  assign output_window = take_window | (output_valid & ~fifo_empty);
-
-  ccal_clock_gate u_output_gate (
+  ccal_clock_gate u_stage_gate (
     .clk        (clk),
-    .enable     (output_window),
+    .enable     (stage_window),
     .test_enable(scan_en),
-    .gated_clk  (output_clk)
+    .gated_clk  (stage_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    if (output_load)
-      pix_data <= fifo_empty ? pixel : head;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    assign entry_fill[e] = fill & (write_entry == 1'(e));
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        stage_valid[e] <= 1'b0;
+      else
+        stage_valid[e] <= entry_valid[e] | entry_fill[e];
+    end
+
+    always_ff @(posedge stage_clk) begin
+      if (entry_fill[e])
+        stage_data[e] <= fill_data;
+    end
   end
 
+  // Stream outputs
   // The synchronizer asserts the core reset with the pin, so pix_valid falls at once
-  assign pix_valid = output_valid & ~reset;
+  assign pix_data = stage_data[read_entry];
+  assign pix_valid = entry_valid[read_entry] & ~reset;
 
-  assign empty = fifo_empty & ~output_valid;
+  assign empty = fifo_empty & ~|entry_valid;
 
   // Advance credit
-  assign held = HELD_BITS'(fifo_count) + HELD_BITS'(output_valid);
+  // Takes are not counted as room until the stage has seen them, and the advance being set is not
+  // in the count yet, so the count stops one short of the FIFO and the stage together.
+  assign held = HELD_BITS'(fifo_count) + HELD_BITS'(entry_valid[0]) + HELD_BITS'(entry_valid[1]);
 
   always_comb begin
     in_flight = OUTSTANDING_BITS'(advance);
@@ -222,7 +271,7 @@ module ccal_merge
     if (reset)
       advance <= 1'b0;
     else
-      advance <= outstanding <= OUTSTANDING_BITS'(FIFO_DEPTH);
+      advance <= outstanding < OUTSTANDING_BITS'(CAPACITY);
   end
 
   always_ff @(posedge clk) begin

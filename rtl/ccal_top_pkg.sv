@@ -8,7 +8,7 @@ package ccal_top_pkg;
   localparam int SCAN_PORTS = 2 * SCAN_CHAINS + 1;
   localparam int WINDOW_ADDRESS_BITS = TILE_BITS + COLUMN_BITS + 2;
 
-  // Skid FIFO behind the output register
+  // Skid FIFO behind the two-entry output stage
   localparam int FIFO_DEPTH = 8;
 
   // Cycles of the command register in which an advance may still be in flight. The round trip
