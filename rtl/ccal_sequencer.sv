@@ -221,24 +221,22 @@ module ccal_sequencer
         guard_value = 3'(BUSY_GUARD);
       end
 
+      // SUB and UPDATE follow a block that has ended, so the bus is free. Only CLEAR can meet a block
+      // that an abandoned calibration left running in the tiles.
       SUB: begin
-        if (command_free) begin
-          state_next = BLOCK;
-          block_next = BLOCK_SUB;
-          issue = OP_ACC_SUB;
-          guard_load = 1'b1;
-          guard_value = 3'(BUSY_GUARD);
-        end
+        state_next = BLOCK;
+        block_next = BLOCK_SUB;
+        issue = OP_ACC_SUB;
+        guard_load = 1'b1;
+        guard_value = 3'(BUSY_GUARD);
       end
 
       UPDATE: begin
-        if (command_free) begin
-          state_next = BLOCK;
-          block_next = BLOCK_UPDATE;
-          issue = OP_WEIGHT_UPDATE;
-          guard_load = 1'b1;
-          guard_value = 3'(BUSY_GUARD);
-        end
+        state_next = BLOCK;
+        block_next = BLOCK_UPDATE;
+        issue = OP_WEIGHT_UPDATE;
+        guard_load = 1'b1;
+        guard_value = 3'(BUSY_GUARD);
       end
 
       BLOCK: begin
@@ -298,9 +296,7 @@ module ccal_sequencer
         end
       end
 
-      default: begin
-        state_next = IDLE;
-      end
+      default: state_next = IDLE;
     endcase
 
     // An abandoned calibration sets the swap word to 0 at once and drains
