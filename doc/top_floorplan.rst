@@ -260,9 +260,14 @@ The ``clk`` flops are sorted along the strip and cut at the middle.
 The western half joins chains 0 to 7, which leave tile 3 right above ``scan_out[0]`` to ``scan_out[7]``, and the eastern half joins chains 8 to 15, which enter tile 4 right above ``scan_in[8]`` to ``scan_in[15]``.
 Each half is cut into eight groups of 131 or 132 flops along the strip, and each group is walked out from the tile pins along the upper half of the strip and back along the lower half, so that both of its ends lie near the pins.
 
-A lock-up latch (``DLLx1_ASAP7_75t_L``, open while its clock is low) sits wherever a chain leaves a tile, three on every chain between its tiles and a fourth where chains 0 to 7 pass from tile 3 to the top's flops, 56 in all (``scan_lockup_CHAIN_TILE``).
-A latch is clocked like the top's flops around it, so it holds the data that the tile shifted out until the falling edge, and the next tile or flop takes the old value whatever the skew between the two trees.
-Chains that pass from the top's flops into tile 4 need no latch, because those flops are balanced to the tile's own registers.
+A lock-up latch (``DLLx1_ASAP7_75t_L``, open while its clock is low) sits at every tile boundary of a chain, 64 in all.
+Every chain has three between its tiles (``scan_lockup_CHAIN_TILE``, after the tile that it leaves), chains 0 to 7 have a fourth where they pass from tile 3 to the top's flops (``scan_lockup_CHAIN_3``), and chains 8 to 15 have a fourth where they pass from the top's flops into tile 4 (``scan_lockup_CHAIN_top``).
+A latch is clocked like the top's flops around it, so it holds the data shifted out of a tile or a flop until the falling edge, and the next tile or flop takes the old value whatever the skew between the two trees.
+
+The latch ahead of tile 4 is needed because the tile's registers are clocked later than the top's.
+Without it (top run 11) the first flop of tile 4 took its clock 48 to 73 ps after the top's last flop at FF.
+The hold slack of these eight hops in scan shift was 45.3 to 135.5 ps at FF and 127.9 to 270.5 ps at SS, and the hold buffers that the tile's own flow puts behind its ``scan_in`` pins gave 48 to 84 ps of it, more than the whole slack on three of the hops.
+With a latch a hop has about half a shift period of hold slack, 5,063 ps or more at FF on the other tile entries of the same run.
 
 A synchronizer's first stage must feed its second stage and nothing else, so the second stage follows the first on the chain.
 The stage finds the five synchronizers by their structure (a flop on a free clock that takes its data from a flop of the other clock, or from a reset pin, and feeds a single flop) and moves each second stage up behind its first.

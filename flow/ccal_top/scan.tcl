@@ -74,7 +74,7 @@ foreach {domain flops} $domains {
   set domain_of($domain) 1
   foreach inst $flops { set domain_of([$inst getName]) $domain }
 }
-utl::info FLW 70 "scan flops: [llength [dict get $domains clk]] on clk, [llength [dict get $domains ring_clk]] on ring_clk"
+utl::info FLW 85 "scan flops: [llength [dict get $domains clk]] on clk, [llength [dict get $domains ring_clk]] on ring_clk"
 
 proc gated {inst} {
   set net [net_of $inst CLK]
@@ -109,7 +109,7 @@ foreach inst [concat {*}[dict values $domains]] {
   if {[llength $followers] != 1} continue
   dict set second_stage [$inst getName] [lindex $followers 0]
 }
-utl::info FLW 71 "[dict size $second_stage] synchronizers: [join [dict keys $second_stage] {, }]"
+utl::info FLW 86 "[dict size $second_stage] synchronizers: [join [dict keys $second_stage] {, }]"
 
 # Chain order within a group of flops: out from the anchor along the upper half of the strip,
 # back along the lower half, so that both ends of the group lie near the anchor.
@@ -233,13 +233,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $port_buffer_input disconnect
     $port_buffer_input connect $last
   } else {
-    # The scan_in port buffer, the top's flops, then tile 4
+    # The scan_in port buffer, the top's flops, a lock-up latch, then tile 4
     set in_pin [tile_pin [lindex $chain_tiles 0] scan_in $lane]
     set head [$in_pin getNet]
     set order [pair_synchronizers [group_order $group [pin_x $in_pin]]]
     set last [stitch $head $order]
-    $in_pin disconnect
-    $in_pin connect $last
+    set name [format "scan_lockup_%d_top" $chain]
+    lockup $last [list $in_pin] $name [pin_x $in_pin]
+    lappend latches $name
+    incr chain_latches
   }
   puts $stream [format "%-6d %10d %8d  %s .. %s" $chain [llength $order] $chain_latches \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
@@ -278,7 +280,7 @@ foreach inst [concat {*}[dict values $domains]] {
 if {[llength $unstitched]} {
   error "[llength $unstitched] scan flops are on no chain, for example [lrange $unstitched 0 4]"
 }
-utl::info FLW 72 "[llength $latches] lock-up latches"
+utl::info FLW 87 "[llength $latches] lock-up latches"
 
 global_connect
 detailed_placement
