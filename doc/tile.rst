@@ -228,16 +228,37 @@ Accumulators, the capture and compress registers, the holding register and the c
 Implementation
 --------------
 
-A column slice contains the capture register (12 flops), four weights (64), the compress register (40), the accumulator (19) with its block direction (1) and the holding register (14), in all 150 flops or 6,000 for the tile at 40 columns.
-Control, the command decode, the serializer and the port registers add about 285.
-Synthesis removes three compress flops per column, because carry bits 1 and 19 are always 0 and sum bit 19 always equals bit 18, so the synthesized tile has 6,136 flops and 320 clock gates.
+The counts below are for 40 columns.
+The RTL figures are counted from the RTL with ``COLUMNS`` = 40 and five groups of 8 columns, and the netlist figures are counted in the synthesized netlist of the tile (``1_synth.v``) by instance name.
+
+=========================================== ===== =======
+Item                                        RTL   Netlist
+=========================================== ===== =======
+capture register, one column                12    12
+weights, one column                         64    64
+compress register, one column               40    37
+accumulator and block direction, one column 20    20
+holding register, one column                14    14
+flops of the 40 column slices               6,000 5,880
+port, stage and status registers            23    23
+command decode                              194   194
+serializer                                  23    23
+read-back register                          16    16
+flops of the tile                           6,256 6,136
+clock gates, 8 a column                     320   320
+multiplexers ahead of the capture flops     480   480
+=========================================== ===== =======
+
+Synthesis removes three compress flops per column, because carry bits 1 and 19 are always 0 and sum bit 19 always equals bit 18.
+Of the command decode, 80 flops are the one-hot column register and the write enables, one of each per column, and the rest are the pin registers, the group registers, the write data register and the block state.
+In the netlist each capture multiplexer is one AND-OR cell (``AO21``, one ``AOI21``).
 
 Each weight register has its own clock gate, 160 in all, with its test enable tied to ``scan_en``.
 A command is registered at the pins, with ``ctl_column`` and ``ctl_bit`` decoded to one-hot on the way in, and its decode is registered once more into an enable for each group of 8 columns.
 Each group enable drives at most 32 gate enables, which keeps the broadcast of a toggle, a write or an update inside one cycle.
 The group registers of a kind are identical, so they carry a ``keep`` attribute to stop synthesis from merging them back into one.
 A weight update forces the code and the sixth addend of every column in the cycle after it is sampled, so it is decoded at the pins, with ``reset`` and the next busy state, into registers for each group (the update flag and the forced MSB code), which drive 8 columns.
-``acc_clear`` is decoded the same way, because it reaches all 912 accumulator flops in that cycle.
+``acc_clear`` is decoded the same way, because it reaches all 760 accumulator flops in that cycle.
 Every column keeps its own copy of the direction of an accumulation block, so that no broadcast sits in front of its accumulator adder.
 The weight index register stays zero between weight commands, so the read-back multiplexer (a one-hot AND-OR over the 160 weights) does not switch while the weights toggle.
 The capture, compress, accumulator and holding registers of a column have a clock gate each, enabled by a valid row, a command or the load of the holding register.
@@ -267,7 +288,7 @@ Input                                            Loads in its first cycle
 ``ctl_accept``                                   two row flags
 ``ctl_column``                                   a 6-to-40 decoder in front of the column register
 ``ctl_bit``, ``ctl_op``                          a 2-to-4 decoder, qualified by the weight commands
-``ctl_op``, ``ctl_bit``, ``ctl_mode``, ``reset`` the update and clear registers of the six groups, with the next busy state
+``ctl_op``, ``ctl_bit``, ``ctl_mode``, ``reset`` the update and clear registers of the five groups, with the next busy state
 ``scan_en``                                      the test enable of every clock gate, with no register
 ================================================ =========================================================================
 
