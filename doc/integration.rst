@@ -1,39 +1,255 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its GDS, a LEF abstract, Liberty timing models at SS, TT and FF, the netlist, SPEF and the SDC of each mode.
-The Makefile builds all of them from a clean checkout with the installed tools (``make signoff``), and the sign-off command ``signoff`` judges them.
+The block (``ccal_top``) is delivered as a hard macro of 1,202.796 x 91.530 um.
+Eight tiles of 40 columns each stand in a row along its north edge, and the top logic runs in a strip along its south edge, so one block corrects the raw codes of 320 columns and streams them out eight pixels to a beat.
+The chip is planned with eight of these blocks on one clock and one register ring.
+
+The figures on this page come from top run 11, built on tile run 05, and from the hand-off that ``make handoff`` wrote from those runs.
+Every table names its source, and the figures will be replaced by those of the first clean rebuild.
+
+Column count
+------------
+
+At 40 columns a tile, a block serves 320 columns, so eight blocks serve 2,560 of the sensor's 3,072 columns and 512 columns are left without a block.
+The requirements ask for 384 columns a block.
+``COLUMNS`` is 40 because the first synthesis at the planned 48 columns gave 48,465 cells a tile against an estimate of 27,000, and 40 is the lowest value that the architects accept (specification, section "Size").
+The chip must therefore use another arrangement than eight of these blocks.
+These arrangements stay within the accepted 40 to 56 columns a tile (a multiple of 8, since eight columns share a weight enable):
+
+============================================ ================= ==================================================================
+Arrangement                                  Columns           What it takes
+============================================ ================= ==================================================================
+ten blocks of eight 40-column tiles          3,200 (128 spare) this hand-off as it is, two more positions on the ring, and
+                                                               a quarter more area and power than eight blocks
+eight blocks of eight 48-column tiles        3,072             the planned tile of about 48,500 cells on a larger outline, with
+                                                               a new RTL freeze, floorplans and sign-off of both levels, and a
+                                                               row drain of 48 cycles
+seven blocks of eight 56-column tiles        3,136 (64 spare)  a tile of about 1,000 cells a column on a larger outline, with the
+                                                               same rebuild, a row drain of 56 cycles
+eight blocks of ten 40-column tiles          3,200 (128 spare) a longer strip and a new top floorplan and sign-off, the beat grows
+                                                               to ten pixels (140 bits)
+============================================ ================= ==================================================================
+
+No arrangement has been chosen.
 
 Placement
 ---------
 
-The block is a strip of 1,202.796 x 91.530 um (110,092 um2) at 40 columns a tile, fixed at RTL freeze.
-The raw-code, valid and swap-control pins lie on the north edge, each directly above the tile column that it serves, so the bond-landing strip should abut the north edge.
-The clock, reset, pixel stream and scan pins lie at the middle of the south edge, and the register ring pins on the west edge.
-The block uses M1 to M7 for signals and owns M8 and M9 for its supply mesh, so the chip must not route over it on those layers.
+The block is placed unturned, with its north edge against the bond-landing strip.
+Inside, signals use M1 to M7, and the abstract blocks M1 to M7 over the whole outline.
+M8 and M9 carry only the block's supply straps, which are its supply pins.
+The abstract leaves M8 and M9 open between those straps so that the chip's grid can land on them, and the chip must not route signals over the block on either layer.
 
-Supply
+Every signal pin is a 0.024 um wide shape at the die edge, 0.24 um deep on the north edge and 0.2 um on the others.
+
+================================================ ===== ====== ===== ==============================================================
+Ports                                            Pins  Edge   Layer Place (um, from the south-west corner)
+================================================ ===== ====== ===== ==============================================================
+``raw_code``                                     3,840 north  M5    x 1.200 to 1,201.536, each above the tile column it feeds
+``raw_valid``                                    8     north  M5    one above the middle of each tile, x 72.000 to 1,128.384
+``swap_ctl``                                     64    north  M5    eight above each tile, x 72.288 to 1,130.736
+``clk``                                          1     south  M5    x 601.392
+``pix_valid``, ``pix_data[55:0]``                57    south  M5    west of ``clk``, x 590.256 to 601.008
+``pix_ready``, ``pix_data[111:56]``              57    south  M5    east of ``clk``, x 601.776 to 612.528
+``rst_n``, ``test_mode``                         2     south  M5    x 590.064 and 589.872
+``scan_en``                                      1     south  M5    x 612.720
+``scan_in``                                      17    south  M5    x 82.896 to 687.888, under the tile pins they reach
+``scan_out``                                     17    south  M5    x 537.168 to 1,142.160, likewise
+``ring_clk``, ``ring_rst_n``, ``ring_in_data``,  20    west   M4    y 3.360 to 10.656
+``ring_in_frame``, ``ring_out_data``,
+``ring_out_frame``
+``VDD``, ``VSS``                                 2     top    M8    east-west straps of 2.0 um, one of each net every 6 um, and one
+                                                                    pair of 0.8 um over the north band
+``VDD``, ``VSS``                                 2     top    M9    north-south straps of 2.0 um, one of each net every 6 um
+================================================ ===== ====== ===== ==============================================================
+
+Source: the abstract of the hand-off, top run 11.
+
+Clocks
 ------
 
-Supply enters from bumps at 50 um pitch over the whole block, alternating VDD and VSS, each feeding M9 over its pad.
-The block's IR budget assumes these bumps; fewer bumps or feeds at the edge alone will exceed it.
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other.
+Each enters at its pin, and the block builds its own tree from there.
+The capture strip and the output interface block are balanced to the specification's 600 ps of insertion at SS, and the block's registers must reach the same figure or less.
+The table gives the flat clock arrival at every register of the eight tiles and the top (51,177 flops, the 56 lock-up latches left out).
 
-Clocks and resets
------------------
+====== ============= ============== ========= ======================== ===============
+Corner Earliest (ps) Insertion (ps) Skew (ps) Top registers' mean (ps) Neighbours (ps)
+====== ============= ============== ========= ======================== ===============
+SS     436.7         506.1          69.5      464.7                    600.0
+TT     340.1         403.3          63.2      364.9                    471.2
+FF     284.4         345.5          61.0      308.4                    398.2
+====== ============= ============== ========= ======================== ===============
 
-``clk`` must reach the block pin so that the capture strip and the output interface block see their own registers at 600 ps of insertion, which is the figure that the block's port budgets are balanced to.
-``ring_clk`` is asynchronous to ``clk``.
-Each reset must be held low for at least 4 ``ring_clk`` periods with both clocks running, and the two resets may be used alone or together.
+Source: ``make check-clock-tree`` on top run 11 and tile run 05, the same in both modes, and the top registers' mean from the sign-off run of top run 11.
+The limits are 600 ps of insertion and 100 ps of skew at every corner.
+The neighbours' latency at TT and FF is 600 ps scaled by the ratio of the top registers' mean to the SS mean, on the assumption that the neighbours' trees scale like the block's own.
+
+``ring_clk`` reaches its 300 registers at 310.9 to 439.3 ps at SS (286.2 ps at most at FF), and has no insertion limit.
+
+The port budgets of the sign-off constraints count from the block's own mean arrival, so they do not see the neighbours' later clock.
+The pixel outputs are the ones that this affects.
+The hold of ``pix_data`` and ``pix_valid`` assumes that the output interface block samples them no later than the neighbours' latency of the table, that its own hold time is inside the minimum budget of 0 ps, and that the wire across the die adds no delay.
+On those terms ``pix_data`` misses hold at FF by 6.6 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``make check-neighbour-top``, top run 11) and by 11.4 ps with it undriven (the flat session of ``make check-handoff``).
+The chip therefore needs at least 12 ps of delay at FF on the path to the output interface block's registers, or a clock there no later than 386.8 ps at FF.
+``swap_ctl`` meets hold at FF by +1.1 ps in the model and misses by 1.9 ps in the same flat session, so the capture strip needs the same care.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a synchronizer in their own clock.
+Each must be held low for at least 4 ``ring_clk`` periods (40 ns) with both clocks running.
+They may be asserted in any order and at any time, alone or together, and no port accepts a transfer while the logic behind it is in reset (Interface, section "Clocks and resets").
 
 Register ring
 -------------
 
-Eight identical blocks are chained on one ring and are addressed by position.
-The host sends a request with a hop count equal to the position of the target block in the chain (0 for the first), and each block decrements a nonzero hop count as it passes the packet on.
-Each block adds one ``ring_clk`` cycle of delay.
+The blocks are chained on one ring.
+The host drives ``ring_in_data`` and ``ring_in_frame`` of the first block, each block's ring outputs go to the next block's ring inputs, and the host reads the last block's outputs.
+Blocks are addressed by position.
+A request carries a hop count equal to the position of the target block in the chain (0 for the first), and each block decrements a nonzero hop count as it passes the packet on.
+Each block adds one ``ring_clk`` cycle, and identical blocks need no strap.
+The ring ports have 4 ns budgets in and out at 10 ns, and a hop from one block straight into the next meets setup by 8.47 ns and hold by 0.61 ns at SS in the parent check below.
 
 Scan
 ----
 
-The block has 16 scan chains on ``clk`` through the tiles and the top, and one chain on ``ring_clk``.
-``scan_en`` is also the test enable of every clock gate, and ``test_mode`` bypasses the reset synchronizers.
+The block has 17 scan chains.
+In shift, ``scan_en`` and ``test_mode`` are high, both resets are held released, and both clocks run at 10 ns.
+``scan_en`` selects the shift path of every scan flop and is also the test enable of every clock gate, and ``test_mode`` bypasses the reset synchronizers, in shift and in capture.
+In functional mode both are held low.
+
+======= ============ ======================================================================= ====================
+Chains  Clock        Path                                                                    Length
+======= ============ ======================================================================= ====================
+0 to 7  ``clk``      ``scan_in[i]``, chain i of tiles 0 to 3, top flops, ``scan_out[i]``     3,198 or 3,199 flops
+8 to 15 ``clk``      ``scan_in[i]``, top flops, chain i - 8 of tiles 4 to 7, ``scan_out[i]`` 3,198 or 3,199 flops
+16      ``ring_clk`` ``scan_in[16]``, the ring flops, ``scan_out[16]``                       298 flops
+======= ============ ======================================================================= ====================
+
+Source: ``make check-scan-shift`` on top run 11.
+Chains 0 to 15 pass 3 or 4 lock-up latches, which add no shift cycle.
+The scan ports have 100 ps budgets in and out.
+
+Supply
+------
+
+Supply enters from bumps at 50 um pitch over the whole block, 24 along the strip and 2 across it, centred on the block with VDD at the south-west bump and the nets alternating in both directions.
+The bump centres lie at x = 26.398 + 50 k um (k = 0 to 23) and y = 20.765 and 70.765 um.
+Each bump feeds every M9 strap of its net under its 16 um pad, and M9 feeds the M8 mesh, which lands on the tiles' M7 straps and on the top's M5 straps.
+The block's drop was analysed with ideal sources at these feed points, 288 on each net, which ``flow/ccal_top/pdn.tcl`` writes to ``signoff/ccal_top_bumps.toml``.
+Fewer bumps, or supply fed from the edge of the block, will exceed the figures below.
+
+The self-test power is the sign-off power check's figure for the workload run of each level, at TT in functional mode.
+
+=============================== ========= =================================================================
+Figure                          Value     Source
+=============================== ========= =================================================================
+tile                            41.53 mW  tile run 05, tile bench workload (self-test for 3,199 of 3,517 ns)
+top's own cells                 4.19 mW   top run 11, top bench workload (self-test for 1,280 of 8,504 ns)
+block, 8 tiles and the top      336.43 mW top run 11
+1.25 times the block            420.54 mW
+current at 0.7 V, 1.25 times    601 mA    25.0 mA a bump
+=============================== ========= =================================================================
+
+Each figure is the average over its whole run.
+The top's own share is averaged over a run that spends most of its time outside the self-test, so it may be up to 27.8 mW during the test, and the block up to 360.1 mW.
+
+The requirement allows a static drop of 3% per rail (21 mV) at 1.25 times the self-test power, in every tile and the top.
+The drops of the two levels add up, and the limits give the tile 0.7% and the top 1.7% at 1.0 times the power.
+
+==== ===================== ============================ ============== =============== =============
+Rail Tile, from its pins   Top, bumps to the worst tile Sum, 1.0 times Sum, 1.25 times Left of 21 mV
+==== ===================== ============================ ============== =============== =============
+VDD  4.59 mV (0.66%)       8.02 mV (tile 0)             12.61 mV       15.76 mV        5.2 mV
+VSS  4.52 mV (0.65%)       10.30 mV (tile 7)            14.83 mV       18.54 mV        2.5 mV
+==== ===================== ============================ ============== =============== =============
+
+Source: sign-off runs of tile run 05 and top run 11, summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
+The drop scales with the power, so 2.5 mV on VSS and 5.2 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
+The IR maps of the hand-off show where the drop lies in each level.
+
+Timing views
+------------
+
+The Liberty models are written from the routed database of top run 11 with its extracted parasitics, the tiles' own models of the same corner, the functional constraints and propagated clocks, one corner a session.
+The clock ports are left undriven, because ``write_timing_model`` would fold a driving cell's delay into every arc.
+A parent that reads them must take these into account:
+
+- The clocks must be propagated. With an ideal clock the timer takes the model's clock tree path off the arcs and times the block's registers at the ideal edge, which turned the 1 GHz ports into misses of up to 490 ps.
+- Each model holds one clock-to-output table, timed on the late paths. A hold check would take it for the early delay too, so the parent check derates early paths through the blocks by 0.95 / 1.05, which brought ``pix_data`` hold at FF from +37.9 ps to -4.6 ps against -11.4 ps flat.
+- The clock tree path that the models give on ``clk`` (at SS a minimum of 417.7 ps and a maximum of 261.2 ps) is not the block's insertion, apparently because the writer stops at the tiles' clock pins. Balance the chip's tree to the figures in "Clocks".
+- The block's SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they are read where the sign-off command is installed.
+
+``make check-handoff`` reads the abstract and the models of the hand-off into a parent of two blocks side by side (``tests/cases/handoff_parent.v``), one clock to both and the ring running from the west block into the east one.
+It checks that the abstract and each model name the same pins, and times every port group against the specification's budgets from ``tests/cases/handoff_budgets.sdc``, with the neighbours at the latencies of the table in "Clocks" and the ring neighbours at the block's own mean ``ring_clk`` arrival.
+It fails on a port that misses its budget and on a model or abstract that does not read.
+It was seen to fail on bad inputs: with the raw-code budget raised to 600 ps in a copy of the budgets (``raw_code`` setup -66.4 ps at SS), with the SS model cut short (a Liberty syntax error), and with ``scan_en`` taken out of a copy of the abstract.
+At SS and FF it then times the same ports on the flat routed block, with every tile and the top from the sign-off netlists and parasitics and the clock ports undriven, and prints both.
+
+============================ ===== ========== ========= ========== ========== ========= ==========
+Ports                        Check SS model   SS flat   Difference FF model   FF flat   Difference
+============================ ===== ========== ========= ========== ========== ========= ==========
+``raw_code``                 setup 183.6      176.3     7.3        387.0      378.3     8.7
+``raw_code``                 hold  291.0      231.2     59.8       152.3      120.3     32.0
+``raw_valid``                setup -52.6      -63.6     11.0       243.1      232.1     11.0
+``raw_valid``                hold  272.7      214.3     58.4       147.9      115.3     32.6
+``swap_ctl``                 setup 391.4      369.0     22.4       490.5      476.4     14.1
+``swap_ctl``                 hold  52.5       45.0      7.5        1.1        -1.9      3.0
+``pix_ready``                setup -69.9      -70.8     0.9        123.8      113.4     10.4
+``pix_ready``                hold  311.8      247.8     64.0       171.9      136.6     35.3
+``pix_data``, ``pix_valid``  setup 195.9      178.9     17.0       359.3      346.0     13.3
+``pix_data``, ``pix_valid``  hold  43.1       26.3      16.8       -4.6       -11.4     6.8
+ring inputs                  setup 5,078.8    5,045.0   33.8       5,449.7    5,425.8   23.9
+ring inputs                  hold  405.5      354.5     51.0       241.0      211.3     29.7
+ring outputs                 setup 5,345.7    5,297.9   47.8       5,631.2    5,602.9   28.3
+ring outputs                 hold  170.0      179.1     -9.1       82.9       90.2      -7.3
+============================ ===== ========== ========= ========== ========== ========= ==========
+
+Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of top run 11 and tile run 05.
+
+The models read better than the flat block everywhere except at the ring outputs' hold.
+On the 1 GHz ports setup is 1 to 22 ps better, and input hold 32 to 64 ps better, which is about the 5% early and late spread of the 300 to 500 ps of clock insertion behind those ports.
+That suggests that the models' hold arcs take the clock's arrival without its late derate, but it was not traced inside the tool.
+Part of the rest comes from the parasitics, since the models are written from the flow's extraction and the flat sessions read sign-off's, which adds the resistance of the vias.
+Until the models are checked again, a parent that times the block from them should keep margins of 25 ps on setup and 65 ps on input hold at SS, and 15 ps and 36 ps at FF.
+
+The parent check fails on run 11 at SS, where ``raw_valid`` (into tile 0's capture gate enable) and ``pix_ready`` (into the merge) miss their setup against the neighbours' clock, and at FF, where ``pix_data`` misses hold.
+TT passes.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off to ``build/handoff/`` from the final databases of both levels (``build/ccal_tile`` and ``build/ccal_top``, or ``TILE_BUILD`` and ``TOP_BUILD``) and from their sign-off runs under ``build/signoff``.
+``make signoff`` runs it as its last step.
+It builds a level only when its final results are missing, and it runs the flat clock-tree check only when that check's logs are missing or older than the sign-off runs.
+
+===================================== ============= ========================================================================
+File                                  Size          Contents
+===================================== ============= ========================================================================
+``ccal_top.gds``                      132.0 MB      the block, with the tile's own layout under every tile instance
+``ccal_top.lef``                      0.66 MB       the abstract described in "Placement"
+``ccal_top_slow.lib``,                2.4 MB each   timing models at SS (0.63 V, 100 C), TT and FF
+``ccal_top_typ.lib``,
+``ccal_top_fast.lib``
+``ccal_top.v``, ``ccal_tile.v``       24.1, 6.0 MB  netlists of both levels, the top's with its fill and tap cells
+``ccal_top.spef``, ``ccal_tile.spef`` 36.7, 80.3 MB parasitics of both levels, the tile's to be read once for each instance
+``ccal_top_func.sdc``,                4 kB each     constraints of each level and mode
+``ccal_top_scan_shift.sdc``,
+``ccal_tile_func.sdc``,
+``ccal_tile_scan_shift.sdc``
+``power.txt``                         1 kB          the self-test power of "Supply", with the runs that it comes from
+``ir/ccal_top_vdd.png``,              35 to 49 kB   static drop of each rail at each level, blue for none to red for the
+``ir/ccal_top_vss.png``,                            level's worst
+``ir/ccal_tile_vdd.png``,
+``ir/ccal_tile_vss.png``
+``clock_tree/CORNER_MODE.log``        1 kB each     flat insertion and skew at SS, TT and FF in both modes, with the spread
+                                                    of each tile and the top
+``SHA256SUMS``                        2 kB          checksums of the files above
+===================================== ============= ========================================================================
+
+The GDS is copied from the top's stream once a KLayout check has found the tile's layout, layer by layer, in the tile's cell under all eight instances.
+On run 11 it is the same file, by its SHA-256, as the one that the top's sign-off run judged.
+On the current results the target takes about 3 minutes, of which 2 go to the three models.
+The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` takes about 15.

@@ -62,8 +62,10 @@ The sign-off command `signoff` (installed in `/opt/signoff`) is required: only i
 | `make ci` | the landing check: lock, design, benches, mutants and coverage at both levels, the tile through global placement with its audits, and the early sign-off run of each level, four groups side by side |
 | `make place-tile`, `make place-top` | synthesis and placement of each level |
 | `make tile`, `make gds-top` | each level to GDS, the tile with its views |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, ECOs included, and runs the sign-off command on each level and the project's checks (several hours) |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, ECOs included, runs the sign-off command on each level and the project's checks, and ends with `make handoff` (several hours) |
 | `make check-...` | one project check (`doc/checks.rst`) |
+| `make handoff` | the hand-off to chip integration in `build/handoff/`: the block's GDS with the tiles merged, its LEF abstract, Liberty models at SS, TT and FF, the netlist, SPEF and SDC of both levels, the self-test power, the IR maps of both rails at both levels and the flat insertion and skew report (about 3 minutes) |
+| `make check-handoff` | the hand-off's LEF and Liberty in a parent of two blocks against the port budgets at SS, TT and FF, beside the flat routed block at SS and FF (about 15 minutes) |
 
 The test command is `make ci`.
 
