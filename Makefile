@@ -178,7 +178,8 @@ ci-flow:
 # Port timing against the neighbours' 600 ps clock, at SS and then FF
 # The database is built only when missing, so that a changed source does not start a rebuild of the
 # level. The FF session scales the neighbours by the SS session's insertion, so a stale SS figure is
-# removed first.
+# removed first. A routed database needs its SPEF, and the script fails without it, while a placed one
+# is timed on placement estimates.
 TIMING_DB ?= $(TILE_BUILD)/3_place.odb
 TIMING_LEVEL ?= ccal_tile
 NEIGHBOUR_DIR = $(if $(filter ccal_top,$(TIMING_LEVEL)),$(TOP_BUILD),$(TILE_BUILD))/neighbour
@@ -188,11 +189,13 @@ check-neighbour-timing: $(if $(wildcard $(TIMING_DB)),,$(TIMING_DB))
 	mkdir -p $(NEIGHBOUR_DIR)
 	rm -f $(NEIGHBOUR_DIR)/$(TIMING_LEVEL)_mean_SS.txt
 	for corner in SS FF; do \
-	  IN_DB=$(TIMING_DB) LEVEL=$(TIMING_LEVEL) CORNER=$$corner REPORT_DIR=$(NEIGHBOUR_DIR) TILE_VIEWS=$(TILE_VIEWS) \
+	  IN_DB=$(TIMING_DB) SPEF=$(SPEF) ESTIMATE=$(if $(SPEF),,placement) LEVEL=$(TIMING_LEVEL) CORNER=$$corner \
+	    REPORT_DIR=$(NEIGHBOUR_DIR) TILE_VIEWS=$(TILE_VIEWS) \
 	    $(OPENROAD_RUN) -log $(NEIGHBOUR_DIR)/$(TIMING_LEVEL)_$$corner.log scripts/check_neighbour_timing.tcl || status=1; \
 	done; exit $${status:-0}
 include ci.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Sign-off of the whole block: every level from its RTL to GDS, the signoff command on each level
 # and the project's own checks. Every step runs, so one failure hides no other, and the last line
@@ -216,7 +219,7 @@ signoff-tile: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_
 
 signoff: build-all
 	@passed=0; failed=0; \
-	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS); do \
+	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \

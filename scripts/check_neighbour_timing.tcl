@@ -19,10 +19,29 @@ if {[[ord::get_db] findMaster ccal_tile] ne "NULL"} {
   }
 }
 
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
+# Parasitics
+# A routed database is timed on its extracted SPEF only. Placement estimates are taken when they are
+# asked for by name, and never for a routed database, whose detailed wires they would ignore.
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set estimate [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : ""}]
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef ne ""} {
+  if {![file isfile $spef]} {
+    utl::error FLW 66 "no parasitics at $spef"
+  }
+  read_spef $spef
+} elseif {$routed} {
+  utl::error FLW 67 "$::env(IN_DB) is routed and is timed only on its extracted parasitics, but no SPEF was given"
+} elseif {$estimate eq "placement"} {
   estimate_parasitics -placement
+} else {
+  utl::error FLW 68 "no parasitics for $::env(IN_DB): give SPEF, or ESTIMATE=placement for a placed database"
 }
 
 # Planned figures
@@ -98,7 +117,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 if {!$budgets} {
-  utl::error FLW 60 "no port budget of [dict get $setting sdc] matches [dict get $setting ports]"
+  utl::error FLW 69 "no port budget of [dict get $setting sdc] matches [dict get $setting ports]"
 }
 
 # Slack of the ports against the neighbours
