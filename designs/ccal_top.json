@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 120,
     "plusargs": [
       "+test=correction",
       "+test=calibrate",
@@ -73,7 +73,9 @@
       "+test=refusals",
       "+test=selftest_exits",
       "+test=mode_change",
-      "+test=resets"
+      "+test=resets",
+      "+test=backpressure",
+      "+test=readback"
     ]
   },
   "spec": "doc/top.rst",

@@ -12,45 +12,114 @@ Level           Runs (``+test=``)
 =============== ===================================================================================
 ``ccal_tile``   correction, calibrate, extremes, drops, weights, workload, reset, random
 ``ccal_top``    correction, calibrate, workload, ring, alignment, alignment_under_stall, refusals,
-                selftest_exits, mode_change, resets
+                selftest_exits, mode_change, resets, backpressure, readback
 =============== ===================================================================================
 
 The top's analog die model returns, for each block column and swap word, codes whose 32 consecutive conversions add up to the model's sum, with a per-column wobble added or taken away by a fixed sign pattern.
 The first rows after a swap change are transitional and wrong, so a calibration that accumulates one of them ends with a wrong weight.
 During a calibration the top bench also fetches weights from the far end of the read chain, and each fetch must return either the nominal or the calibrated weight, never a mixture.
 
+In every run of the top bench an assertion checks that ``pix_valid`` and ``pix_data`` hold in the cycle after one in which ``pix_valid`` is high and ``pix_ready`` low.
+It is off while ``rst_n`` is low, because the core reset clears the output at once.
+The scoreboard matches every beat taken against the rows presented, so a lost, repeated or reordered beat fails the run.
+
+Backpressure
+~~~~~~~~~~~~
+
+The ``backpressure`` run drives ``pix_ready`` in fixed patterns, and each of its cases can also be run alone under its own name.
+Unless a case says otherwise, every row must leave whole, with ``DROPS`` and ``ALIGN_ERRORS`` unchanged.
+
+===================== ==============================================================================================
+Case (``+test=``)     Checks
+===================== ==============================================================================================
+``full_rate_stream``  24 rows every 40 cycles with ``pix_ready`` high leave as one stream of 960 beats without a gap.
+                      Every row drains in 40 cycles, and its first beat is taken ``FIRST_BEAT_CYCLES`` after its
+                      ``raw_valid`` edge.
+``ready_toggle``      ``pix_ready`` is high in every other cycle, in either phase, for six rows every 96 cycles.
+                      Rows every 40 cycles then outrun the half rate, and each one either leaves whole or is dropped
+                      and counted in ``DROPS``.
+``stall_lengths``     A row arrives with ``pix_ready`` low, and ``pix_valid`` must still rise ``FIRST_BEAT_CYCLES``
+                      after ``raw_valid``. Then 25 rows every 64 cycles each meet one stall of 1, 2, 8, 9 or 10
+                      cycles (the FIFO depth, and the FIFO with one and with both output entries full) at beat 0, 1,
+                      20, 38 or 39, and each row must take 40 cycles plus its stall.
+``stall_row_end``     Pairs of rows back to back, with ``pix_ready`` low over the last beat of the first row and
+                      the first beat of the second, as one stall or two, of 1 to 80 cycles.
+``stall_mode_change`` A self-test is requested while beat 10, and then beat 39, is stalled. The mode must wait, so
+                      the beat holds and the signature keeps its old value. The row then leaves whole, ``pix_valid``
+                      stays low through the self-test with ``pix_ready`` low, the signature matches the model, and
+                      a row offered after the return leaves whole once ``pix_ready`` rises.
+===================== ==============================================================================================
+
+``FIRST_BEAT_CYCLES`` is 5, the first-beat latency given on the Interface page (Pixel stream), and a define of that name sets it if the figure changes.
+The full-rate stream prints the latency and the longest drain as ``FIGURE stream_first_beat_cycles`` and ``FIGURE stream_row_drain_cycles``.
+With the two-entry output stage it measures 5 cycles to the first beat and 40 cycles for every row, and a row takes 79 cycles with ``pix_ready`` toggling.
+
+Weight read-back
+~~~~~~~~~~~~~~~~
+
+The ``readback`` run fetches all 1,280 weights after reset (8 tiles, 40 columns, 4 weights) through ``WIN_ADDR`` and ``WIN_DATA`` and compares each with its nominal value.
+It is there for the tiles' read multiplexers, which no other run reaches in full.
+Every nominal weight has exactly one bit set, so an input stuck at 1 shows in 15 of the 16 bits of a word, but an input stuck at 0 only in the set bit.
+At about 65 s of simulation it is by far the longest run.
+
 Mutants
 -------
 
-The figures below are from ``signoff run --only lock,design,bench,mutants`` at each level, with the landing draw.
+The tile's figures are from ``signoff run --only lock,design,bench,mutants``, and the top's from ``signoff run --only mutants`` on the merge with the two-entry output stage, both with the landing draw.
 
 =============== ================== ====================== ==========
 Level           All (bar 85%)      Control (bar 70%)      Survivors
 =============== ================== ====================== ==========
 ``ccal_tile``   29 of 30 (96.7%)   19 of 20 (95%)         2
-``ccal_top``    26 of 30 (86.7%)   19 of 20 (95%)         5
+``ccal_top``    27 of 30 (90%)     19 of 20 (95%)         4
 =============== ================== ====================== ==========
 
-The survivors are known weaknesses of the benches, and they stay listed until a sharper test catches them.
+Before the ``readback`` run the top caught 26 of 30, and the read multiplexer input of W8 bit 6 in column 18 of tile 5, stuck at 1, survived.
+The ``readback`` run now catches it, because that weight reads 0x1040 instead of 0x1000.
+
+The tile's survivors are known weaknesses of the tile bench, and they stay listed until a sharper test catches them.
 
 =========================================================== ================================================================
-Survivor                                                    Likely reason that the benches miss it
+Survivor                                                    Likely reason that the bench misses it
 =========================================================== ================================================================
-tile: a prefix adder's group propagate of one column        the group lies where the addends never carry across it in the
-stuck at 0 (``ccal_tile_prefix_adder.sv``)                  vectors, so no pixel changes
-tile: the capture clock gate enable of column 0 stuck at 1  the capture register then loads every cycle, and the row flags
+a prefix adder's group propagate of one column stuck at 0   the group lies where the addends never carry across it in the
+(``ccal_tile_prefix_adder.sv``)                             vectors, so no pixel changes
+the capture clock gate enable of column 0 stuck at 1        the capture register then loads every cycle, and the row flags
 (``ccal_tile.sv``)                                          decide what is used, so the output is the same
-top: one weight bit of one column in a tile's read-back     only a read-back of all 1,280 weights (about 70 s of simulation)
-multiplexer stuck at 1 (``ccal_tile_weight_read.sv``)       would reach that bit with a 0 in it
-top: the sequencer's idle decode in ``take_cal``            a calibration request only arrives in idle in the benches
-top: the serializer's reset term in ``emit``                no reset is asserted while a serializer holds a beat
-top: the request number of the configuration crossing       the number's second bit is only compared for a change, and an
-(``ccal_config_sync.sv``)                                   inverted bit still changes
-top (control): the command unit's block-active term in      the busy flag falls a cycle later at the end of a block, which
-``busy_next``                                               no bench request meets
 =========================================================== ================================================================
 
-The reasons are judged from the mutated line alone, and no test has confirmed them.
+The top's four survivors change no output under any input that the specification allows, for the reasons below.
+The sign-off command's proof did not settle them within its time limit, and we have no formal proof of our own, so they rest on these arguments.
+
+=========================================================== ================================================================
+Survivor                                                    Why no output changes
+=========================================================== ================================================================
+the sequencer's idle decode in ``take_cal`` with            The decode then also matches ``CAL_WAIT``, so only a
+``state[0]`` stuck at 0 (``ccal_sequencer.sv``)             ``cal_start`` that reaches the core while a calibration waits to
+                                                            start could differ. The register file sends a start only while
+                                                            its ``busy`` view is low, and that view is high from the first
+                                                            start (``cal_pending``) until the status copy shows the core
+                                                            back in correction. After a ring reset the first copy arrives
+                                                            before byte 4 of the first frame.
+the serializer's reset term in ``emit`` stuck at 1, tile 2  Without it a serializer can emit one pixel in the first cycle of
+(``ccal_tile_serializer.sv``)                               its ``reset``. ``held`` is 0 after that edge and ``load`` keeps
+                                                            it at 0 until the reset ends, so no later cycle differs. That
+                                                            pixel reaches the merge 2 cycles after the core reset began,
+                                                            while the merge is still held in reset for a reset of the
+                                                            specification's minimum length. Only a shorter ``rst_n`` pulse
+                                                            could show it.
+bit 1 of the request ``number`` inverted on ``send``        The number then steps 0, 3, 2, 1 instead of 0, 1, 2, 3. Both
+(``ccal_config_sync.sv``)                                   start at the reset value 0, repeat every four requests and flip
+                                                            bit 0 at every request. The number is used only through bit 0,
+                                                            the toggle that the core synchronizes, and through the
+                                                            comparison of its echo with itself (``reflected`` in the
+                                                            register file), and a one-to-one relabelling changes neither.
+control: ``block_active`` stuck at 0 in ``busy_next`` of    That tile's ``status_busy`` falls during an accumulation block,
+tile 5 (``ccal_tile_command.sv``)                           but the top's busy flag is the OR of all eight tiles, which run
+                                                            every block in lockstep, so it stays high. Inside the tile the
+                                                            busy state only makes a command ignored, and the top sends none
+                                                            while its busy flag is high.
+=========================================================== ================================================================
 
 Coverage
 --------

@@ -3,6 +3,7 @@ module ccal_top_tb;
   import ccal_tile_pkg::COLUMNS;
   import ccal_tile_pkg::CODE_BITS;
   import ccal_tile_pkg::PIXEL_BITS;
+  import ccal_top_pkg::FIFO_DEPTH;
 
   localparam int TILES = 8;
   localparam int BLOCK_COLUMNS = TILES * COLUMNS;
@@ -14,6 +15,12 @@ module ccal_top_tb;
   localparam int MAX_REPORTS = 30;
   localparam int DIE_SETTLE_ROWS = 4;
   localparam logic [11:0] DIE_TRANSITION_CODE = 12'h855;
+
+  // Edges from a row's raw_valid edge to its first beat, with the stream idle and pix_ready high
+`ifndef FIRST_BEAT_CYCLES
+`define FIRST_BEAT_CYCLES 5
+`endif
+  localparam int FIRST_BEAT_CYCLES = `FIRST_BEAT_CYCLES;
 
   // Ring registers
   localparam logic [7:0] ID = 8'h00;
@@ -303,23 +310,10 @@ module ccal_top_tb;
     end
   end
 
-  // pix_ready patterns
-  string ready_kind = "high";
-  int ready_percent = 100;
-  always @(negedge clk) begin
-    case (ready_kind)
-      "high": pix_ready = 1'b1;
-      "low": pix_ready = 1'b0;
-      "three_in_four": pix_ready = (cycle % 4) != 3;
-      default: pix_ready = ($urandom % 100) < ready_percent;
-    endcase
-  end
-
   // Stream scoreboard. Every row must leave whole, in order, equal to a row that was presented.
   // Presented rows that never leave are counted as missing, to be compared with DROPS.
   bit no_beats_allowed = 0;
   bit check_rows = 1;
-  bit stall_check = 1;
   int beat_index = 0;
   bit row_matched = 0;
   logic [ROW_BITS-1:0] current_row;
@@ -333,8 +327,9 @@ module ccal_top_tb;
   longint watched_edge = -1;
   longint watched_row_cycle = -1;
   int last_drain_cycles = -1;
-  logic held_stalled = 0;
-  logic [BEAT_BITS-1:0] held_data;
+  int row_latencies [$];
+  int row_drains [$];
+  longint stalled_cycles = 0;
 
   function automatic void take_beat(input logic [BEAT_BITS-1:0] beat);
     int found;
@@ -362,6 +357,7 @@ module ccal_top_tb;
         end
         current_row = expected_rows.pop_front();
         last_row_out_edge = expected_edges.pop_front();
+        row_latencies.push_back(int'(cycle + 1 - last_row_out_edge));
         if (last_row_out_edge == watched_edge) watched_row_cycle = cycle;
       end
     end else if (row_matched && current_row[BEAT_BITS*beat_index +: BEAT_BITS] != beat) begin
@@ -375,19 +371,63 @@ module ccal_top_tb;
       beat_index = 0;
       rows_out++;
       last_drain_cycles = int'(cycle - row_start_cycle + 1);
+      row_drains.push_back(last_drain_cycles);
     end
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n && stall_check && held_stalled && (pix_valid !== 1'b1 || pix_data !== held_data))
-      fail($sformatf("a stalled beat changed: valid %b data %h, held %h", pix_valid, pix_data, held_data));
-    held_stalled = pix_valid === 1'b1 && pix_ready === 1'b0;
-    held_data = pix_data;
+    if (pix_valid === 1'b1 && pix_ready === 1'b0) stalled_cycles++;
     if (pix_valid === 1'b1 && pix_ready === 1'b1) begin
       if (first_beat_cycle < 0) first_beat_cycle = cycle;
       last_beat_cycle = cycle;
       take_beat(pix_data);
     end
+  end
+
+  // A stalled beat must hold until it is taken. The core reset clears the output at once, so the check
+  // is off while rst_n is low.
+  stalled_beat_holds: assert property (@(posedge clk) disable iff (!rst_n)
+                                       pix_valid && !pix_ready |=> pix_valid && $stable(pix_data))
+    else fail($sformatf("a stalled beat changed: pix_valid %b, pix_data %h", pix_valid, pix_data));
+
+  // pix_ready patterns. A scripted stall holds pix_ready low for its length from the cycle in which its
+  // beat of its row (counted from the start of the run) is on the pins.
+  typedef struct {
+    int row;
+    int position;
+    int length;
+  } stall_t;
+
+  string ready_kind = "high";
+  int ready_percent = 100;
+  int ready_phase = 0;
+  stall_t stalls [$];
+  int stall_left = 0;
+
+  always @(negedge clk) begin
+    if (ready_kind != "stalls") stall_left = 0;
+    case (ready_kind)
+      "high": pix_ready = 1'b1;
+      "low": pix_ready = 1'b0;
+      "three_in_four": pix_ready = (cycle % 4) != 3;
+      "toggle": pix_ready = (cycle % 2) == ready_phase;
+      "stalls": begin
+        if (stall_left == 0 && stalls.size() != 0 && pix_valid === 1'b1 && rows_out == stalls[0].row
+            && beat_index == stalls[0].position) begin
+          stall_left = stalls[0].length;
+          void'(stalls.pop_front());
+        end
+        pix_ready = stall_left == 0;
+        if (stall_left > 0) stall_left--;
+      end
+      default: pix_ready = ($urandom % 100) < ready_percent;
+    endcase
+  end
+
+  // No beat may be offered while this is set
+  bit valid_banned = 0;
+  always @(negedge clk) begin
+    if (valid_banned && pix_valid !== 1'b0) fail("pix_valid is high where the stream must be idle");
   end
 
   function automatic void clear_scoreboard();
@@ -698,7 +738,8 @@ module ccal_top_tb;
     @(negedge clk);
     // pix_valid is seen after edge cycle - 1; raw_valid was high in the cycle before edge_sampled
     $display("FIGURE block_latency_cycles %0d", cycle - edge_sampled + 1);
-    if (cycle - edge_sampled + 1 != 5) fail($sformatf("first beat %0d cycles after raw_valid, expected 5", cycle - edge_sampled + 1));
+    if (cycle - edge_sampled + 1 != FIRST_BEAT_CYCLES)
+      fail($sformatf("first beat %0d cycles after raw_valid, expected %0d", cycle - edge_sampled + 1, FIRST_BEAT_CYCLES));
     wait_stream_idle(10);
     $display("FIGURE row_drain_cycles %0d", last_drain_cycles);
     if (last_drain_cycles != COLUMNS) fail($sformatf("a row drained in %0d cycles, expected %0d", last_drain_cycles, COLUMNS));
@@ -1462,7 +1503,6 @@ module ccal_top_tb;
     wait_cycles(64 * 2 + 17);
     @(negedge clk);
     #(0.2ns);
-    stall_check = 0;
     ready_kind = "high";
     traffic = 0;
     if (core) rst_n = 1'b0;
@@ -1490,7 +1530,6 @@ module ccal_top_tb;
       send_row_at(release_cycle + 4);
       send_row_at(release_cycle + 5);
     end
-    stall_check = 1;
 
     // The ring node takes a frame whose first byte is sampled at the third ring_clk edge after release
     if (ring) repeat (2) @(posedge ring_clk);
@@ -1636,6 +1675,265 @@ module ccal_top_tb;
     end_test();
   endtask
 
+  // Backpressure on the pixel stream
+
+  // Rows that a case sent must all have left whole, in order, with no drop and no alignment error
+  task automatic expect_rows_whole(input int sent, input string what);
+    wait_stream_idle(20);
+    expect_counters(sent, 0, 0, 0, what);
+    if (beat_index != 0) fail($sformatf("%s: the stream stopped %0d beats into a row", what, beat_index));
+    if (expected_rows.size() != 0) fail($sformatf("%s: %0d presented rows never left", what, expected_rows.size()));
+    if (stalls.size() != 0) fail($sformatf("%s: %0d scripted stalls found no beat to stall", what, stalls.size()));
+    $display("%s: %0d rows, %0d stalled cycles so far in the run", what, sent, stalled_cycles);
+    stalls.delete();
+  endtask
+
+  // Presented rows still waiting at the end of a case were lost in the tiles
+  function automatic void retire_waiting_rows();
+    rows_missing += expected_rows.size();
+    expected_rows.delete();
+    expected_edges.delete();
+  endfunction
+
+  task automatic test_ready_toggle();
+    logic [15:0] data;
+    int sent;
+    int lost;
+    string parity [2] = '{"even", "odd"};
+
+    // At half rate a row needs about twice its 40 cycles, so rows come every 96
+    begin_test("ready_toggle");
+    for (int phase = 0; phase < 2; phase++) begin
+      mark_counters();
+      row_drains.delete();
+      ready_phase = phase;
+      ready_kind = "toggle";
+      send_row();
+      for (int index = 1; index < 6; index++) send_row_at(last_row_edge + 2 * COLUMNS + 16);
+      expect_rows_whole(6, $sformatf("pix_ready high on %s cycles", parity[phase]));
+      if (row_drains.size() != 0) $display("a row drained in %0d cycles with pix_ready toggling", row_drains[0]);
+    end
+
+    // Rows every 40 cycles outrun a toggling pix_ready. Every row either leaves whole or is dropped and
+    // counted in DROPS.
+    mark_counters();
+    sent = 8;
+    send_row();
+    for (int index = 1; index < sent; index++) send_row_at(last_row_edge + COLUMNS);
+    wait_stream_idle(20);
+    retire_waiting_rows();
+    ready_kind = "high";
+    lost = rows_missing - missing_mark;
+    read_ok(DROPS, data);
+    $display("rows every %0d cycles with pix_ready toggling: %0d left, %0d dropped, DROPS rose by %0d", COLUMNS,
+             rows_out - out_mark, lost, int'(data) - drops_mark);
+    if (rows_out - out_mark + lost != sent) fail($sformatf("%0d rows sent, %0d left and %0d lost", sent, rows_out - out_mark, lost));
+    if (lost == 0) fail("rows every 40 cycles at half rate were all taken");
+    if (int'(data) - drops_mark != lost) fail($sformatf("DROPS rose by %0d but %0d rows never left", int'(data) - drops_mark, lost));
+    expect_register(ALIGN_ERRORS, 16'(align_mark), "ALIGN_ERRORS after rows at half rate");
+    end_test();
+  endtask
+
+  task automatic test_stall_lengths();
+    int lengths [] = '{1, 2, FIFO_DEPTH, FIFO_DEPTH + 1, FIFO_DEPTH + 2};
+    int positions [] = '{0, 1, COLUMNS / 2, COLUMNS - 2, COLUMNS - 1};
+    int stall_lengths_sent [$];
+    int sent;
+    int position;
+    int drain;
+
+    // pix_valid does not wait for pix_ready
+    begin_test("stall_before_first_beat");
+    wait_stream_idle(20);
+    mark_counters();
+    ready_kind = "low";
+    wait_cycles(10);
+    send_row();
+    wait (pix_valid === 1'b1);
+    @(negedge clk);
+    if (cycle - last_row_edge + 1 != FIRST_BEAT_CYCLES)
+      fail($sformatf("with pix_ready low, pix_valid rose %0d cycles after raw_valid, expected %0d", cycle - last_row_edge + 1,
+                     FIRST_BEAT_CYCLES));
+    wait_cycles(3 * FIFO_DEPTH);
+    if (beat_index != 0 || rows_out != out_mark) fail("a beat left while pix_ready was low");
+    ready_kind = "high";
+    expect_rows_whole(1, "row offered with pix_ready low");
+    end_test();
+
+    // One stall in each row, the rows coming every 64 cycles as in the fastest sensor mode. The stream
+    // goes on at one beat per cycle when pix_ready returns, so a row takes its 40 cycles plus the stall.
+    begin_test("stall_lengths");
+    wait_stream_idle(20);
+    mark_counters();
+    row_drains.delete();
+    sent = 0;
+    foreach (lengths[length_index])
+      foreach (positions[position_index]) begin
+        stalls.push_back('{out_mark + sent, positions[position_index], lengths[length_index]});
+        stall_lengths_sent.push_back(lengths[length_index]);
+        sent++;
+      end
+    ready_kind = "stalls";
+    send_row();
+    for (int index = 1; index < sent; index++) send_row_at(last_row_edge + 64);
+    expect_rows_whole(sent, $sformatf("stalls of 1, 2 and %0d to %0d cycles", FIFO_DEPTH, FIFO_DEPTH + 2));
+    ready_kind = "high";
+    // a row is timed from its first beat taken, so a stall at beat 0 does not count
+    foreach (row_drains[index]) begin
+      position = positions[index % $size(positions)];
+      drain = COLUMNS + (position == 0 ? 0 : stall_lengths_sent[index]);
+      if (index < sent && row_drains[index] != drain)
+        fail($sformatf("a row with a stall of %0d cycles at beat %0d drained in %0d cycles, expected %0d",
+                       stall_lengths_sent[index], position, row_drains[index], drain));
+    end
+    end_test();
+  endtask
+
+  // Two rows back to back, so that the second row's first beat follows the first row's last beat
+  task automatic row_pair_with_stalls(input stall_t first, input stall_t second = '{-1, 0, 0});
+    stalls.push_back('{rows_out + first.row, first.position, first.length});
+    if (second.row >= 0) stalls.push_back('{rows_out + second.row, second.position, second.length});
+    send_row();
+    send_row_at(last_row_edge + COLUMNS);
+    wait_stream_idle(20);
+  endtask
+
+  task automatic test_stall_row_end();
+    begin_test("stall_across_row_end");
+    wait_stream_idle(20);
+    mark_counters();
+    ready_kind = "stalls";
+    row_pair_with_stalls('{0, COLUMNS - 1, 2});
+    row_pair_with_stalls('{0, COLUMNS - 1, FIFO_DEPTH});
+    row_pair_with_stalls('{0, COLUMNS - 1, FIFO_DEPTH + 2});
+    row_pair_with_stalls('{0, COLUMNS - 2, FIFO_DEPTH + 1});
+    // high for one cycle between the last beat and the first
+    row_pair_with_stalls('{0, COLUMNS - 1, 1}, '{1, 0, FIFO_DEPTH + 1});
+    row_pair_with_stalls('{0, COLUMNS - 1, 3}, '{1, 0, 2});
+    // longer than a row, so the second row waits in the tiles
+    row_pair_with_stalls('{0, COLUMNS - 1, 2 * COLUMNS});
+    expect_rows_whole(14, "stalls across a row end");
+    ready_kind = "high";
+    end_test();
+  endtask
+
+  // A self-test start waits for a stalled beat, and pix_ready then stays low through the self-test and the
+  // return to correction. With nominal weights and TEST_PAIRS at its default, the signature is the one
+  // after reset.
+  task automatic test_stall_mode_change();
+    int positions [] = '{COLUMNS / 4, COLUMNS - 1};
+    logic [111:0] signature;
+    logic [111:0] signature_before;
+    logic [15:0] status;
+
+    begin_test("stall_across_mode_change");
+    foreach (positions[index]) begin
+      wait_stream_idle(20);
+      write_ok(CONTROL, CLEAR);
+      mark_counters();
+      stalls.push_back('{rows_out, positions[index], 1 << 30});
+      ready_kind = "stalls";
+      send_row();
+      while (stalls.size() != 0) wait_cycles(1);
+
+      // a self-test that started would clear the signature and compact its own beats
+      read_signature(signature_before);
+      write_ok(CONTROL, TEST_START);
+      wait_cycles(200);
+      read_status(status);
+      if ((status & (BUSY | TESTING | TEST_DONE)) != (BUSY | TESTING))
+        fail($sformatf("a self-test start behind a beat stalled at %0d left STATUS %h", positions[index], status));
+      read_signature(signature);
+      if (signature !== signature_before) fail($sformatf("the self-test ran while beat %0d was stalled", positions[index]));
+      if (pix_valid !== 1'b1 || beat_index != positions[index])
+        fail($sformatf("beat %0d of a stalled row is not on the pins", positions[index]));
+
+      // the row drains, then nothing leaves until the self-test is over
+      ready_kind = "high";
+      wait (rows_out == out_mark + 1);
+      ready_kind = "low";
+      valid_banned = 1;
+      wait_status(BUSY, 16'h0000, 20000, status);
+      valid_banned = 0;
+      if ((status & (TEST_DONE | REFUSED)) != TEST_DONE)
+        fail($sformatf("a self-test that waited for a stalled beat ended with STATUS %h", status));
+      read_signature(signature);
+      if (signature !== signatures[2]) fail($sformatf("signature %h, the model gives %h", signature, signatures[2]));
+
+      // back in correction with pix_ready still low
+      send_row();
+      wait_cycles(FIRST_BEAT_CYCLES + 2 * FIFO_DEPTH);
+      if (pix_valid !== 1'b1) fail("a row after the self-test was not offered while pix_ready was low");
+      ready_kind = "high";
+      expect_rows_whole(2, $sformatf("self-test behind a beat stalled at %0d", positions[index]));
+    end
+    write_ok(CONTROL, CLEAR);
+    end_test();
+  endtask
+
+  // Rows every 40 cycles with pix_ready high leave as one unbroken stream
+  localparam int STREAM_ROWS = 24;
+
+  task automatic test_full_rate_stream();
+    int latency;
+
+    begin_test("full_rate_stream");
+    ready_kind = "high";
+    wait_stream_idle(20);
+    mark_counters();
+    row_latencies.delete();
+    row_drains.delete();
+    first_beat_cycle = -1;
+    send_row();
+    for (int index = 1; index < STREAM_ROWS; index++) send_row_at(last_row_edge + COLUMNS);
+    expect_rows_whole(STREAM_ROWS, "full-rate stream");
+    if (row_latencies.size() != STREAM_ROWS || row_drains.size() != STREAM_ROWS) begin
+      fail($sformatf("%0d rows started and %0d ended, expected %0d", row_latencies.size(), row_drains.size(), STREAM_ROWS));
+    end else begin
+      latency = row_latencies[0];
+      $display("FIGURE stream_first_beat_cycles %0d", latency);
+      $display("FIGURE stream_row_drain_cycles %0d", row_drains.max()[0]);
+      if (latency != FIRST_BEAT_CYCLES) fail($sformatf("first beat %0d cycles after raw_valid, expected %0d", latency, FIRST_BEAT_CYCLES));
+      foreach (row_drains[index]) begin
+        if (row_drains[index] != COLUMNS) fail($sformatf("row %0d drained in %0d cycles, expected %0d", index, row_drains[index], COLUMNS));
+        if (row_latencies[index] != latency)
+          fail($sformatf("row %0d started %0d cycles after its raw_valid, the first row %0d", index, row_latencies[index], latency));
+      end
+    end
+    if (last_beat_cycle - first_beat_cycle + 1 != STREAM_ROWS * COLUMNS)
+      fail($sformatf("%0d rows took %0d cycles to leave, expected %0d", STREAM_ROWS, last_beat_cycle - first_beat_cycle + 1,
+                     STREAM_ROWS * COLUMNS));
+    end_test();
+  endtask
+
+  task automatic test_backpressure();
+    test_full_rate_stream();
+    test_ready_toggle();
+    test_stall_lengths();
+    test_stall_row_end();
+    test_stall_mode_change();
+  endtask
+
+  // Every weight of every tile, fetched through the ring after reset. The nominal weights have one bit set,
+  // so a read multiplexer input stuck at 1 shows in all but one bit of each word.
+  task automatic test_readback();
+    logic [15:0] value;
+    int block_column;
+
+    begin_test("weight_readback");
+    for (int tile = 0; tile < TILES; tile++)
+      for (int column = 0; column < COLUMNS; column++)
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+          block_column = COLUMNS * tile + column;
+          fetch_weight(block_column, bit_index, value);
+          if (value !== weights[block_column][bit_index])
+            fail($sformatf("W%0d of block column %0d reads %h, expected %h", 8 + bit_index, block_column, value,
+                           weights[block_column][bit_index]));
+        end
+    $display("%0d weights read back", TILES * COLUMNS * 4);
+    end_test();
+  endtask
+
   // Watchdog
   initial begin
     #(5ms);
@@ -1665,6 +1963,13 @@ module ccal_top_tb;
       "selftest_exits": test_selftest_exits();
       "mode_change": test_mode_change();
       "resets": test_resets();
+      "backpressure": test_backpressure();
+      "full_rate_stream": test_full_rate_stream();
+      "ready_toggle": test_ready_toggle();
+      "stall_lengths": test_stall_lengths();
+      "stall_row_end": test_stall_row_end();
+      "stall_mode_change": test_stall_mode_change();
+      "readback": test_readback();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
