@@ -89,6 +89,8 @@ A beat is transferred on a rising ``clk`` edge with ``pix_valid`` and ``pix_read
 ``pix_valid`` and ``pix_data`` do not change while ``pix_valid`` is high and ``pix_ready`` is low.
 A row leaves as exactly 40 beats, in column order, and rows never interleave.
 With ``pix_ready`` held high, the 40 beats of a row leave on 40 consecutive cycles.
+``pix_valid`` never waits for ``pix_ready``, so a beat is offered whether or not the receiver is ready.
+After a stall the beats held in the block leave on consecutive cycles again as soon as ``pix_ready`` is high, so a row with stalls totalling s cycles takes 40 + s cycles.
 The first beat of a row leaves 5 cycles after the row's ``raw_valid`` edge at the block pins (4 in the tile, 1 in the merge) when the stream is idle.
 The pixel is the corrected value rounded half up to Q12.2 and clamped to 0 to 16383.
 
