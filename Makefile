@@ -1,7 +1,8 @@
 # Column calibration block: the tile's flow, its checks, and the top's flow from flow/ccal_top/top.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# Threads of every stage that names no other count, fixed so that a run repeats exactly
+NUM_CORES := 6
 export FLOW_HOME NUM_CORES
 
 .DEFAULT_GOAL := ci-flow
@@ -66,10 +67,14 @@ place-tile: $(TILE_BUILD)/3_place.odb
 # Scan chains, clock tree, routing and the final database
 TILE_REPORTS = $(TILE_BUILD)/reports
 TILE_CLOCKED = flow/common/libraries.tcl flow/ccal_tile/clocked_setup.tcl constraints/ccal_tile_func.sdc
-# Detailed routing takes most of the tile's time, so it gets more threads, a fixed number so that it repeats
-TILE_ROUTE_THREADS ?= 10
+# Threads of the routing stages, fixed so that a run repeats exactly
+# Detailed routing takes most of the tile's time and runs alone in a rebuild, so it gets fourteen.
+TILE_GRT_THREADS := 10
+TILE_ROUTE_THREADS := 14
+TILE_ECO_THREADS := 10
+TILE_FINAL_THREADS := 10
 TILE_ROUTE_STAGE = mkdir -p $(TILE_LOGS) $(TILE_REPORTS) && REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
-	openroad -no_init -no_splash -threads $(TILE_ROUTE_THREADS) -exit -log $(TILE_LOGS)/$(basename $(notdir $@)).log
+	openroad -no_init -no_splash -threads $(1) -exit -log $(TILE_LOGS)/$(basename $(notdir $@)).log
 
 $(TILE_BUILD)/4_1_chains.odb: $(TILE_BUILD)/3_place.odb flow/ccal_tile/scan_stitch.tcl $(TILE_TIMING)
 	$(TILE_STAGE) flow/ccal_tile/scan_stitch.tcl
@@ -81,21 +86,39 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_2_tree.odb flow/ccal_tile/cts_repair.tc
 	$(TILE_STAGE) flow/ccal_tile/cts_repair.tcl
 
 $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/ccal_tile/global_route.tcl $(TILE_CLOCKED)
-	$(TILE_ROUTE_STAGE) flow/ccal_tile/global_route.tcl
+	$(call TILE_ROUTE_STAGE,$(TILE_GRT_THREADS)) flow/ccal_tile/global_route.tcl
 
 $(TILE_BUILD)/5_2_fill.odb: $(TILE_BUILD)/5_1_grt.odb flow/ccal_tile/fill.tcl flow/ccal_tile/fillers.tcl
 	$(TILE_STAGE) flow/ccal_tile/fill.tcl
 
 $(TILE_BUILD)/5_3_route.odb: $(TILE_BUILD)/5_2_fill.odb flow/ccal_tile/detail_route.tcl
-	$(TILE_ROUTE_STAGE) flow/ccal_tile/detail_route.tcl
+	$(call TILE_ROUTE_STAGE,$(TILE_ROUTE_THREADS)) flow/ccal_tile/detail_route.tcl
 
 $(TILE_BUILD)/5_3_route.spef: $(TILE_BUILD)/5_3_route.odb flow/ccal_tile/extract.tcl
 	IN_DB=$< OUT_SPEF=$@ $(OPENROAD_RUN) -log $(TILE_LOGS)/5_3_extract.log flow/ccal_tile/extract.tcl
 
 # Timing ECO on the routed database, which passes unchanged when nothing fails
-$(TILE_BUILD)/6_1_eco.odb: $(TILE_BUILD)/5_3_route.odb $(TILE_BUILD)/5_3_route.spef flow/ccal_tile/eco.tcl flow/ccal_tile/fillers.tcl $(TILE_CLOCKED)
-	mkdir -p $(TILE_REPORTS) && SPEF=$(TILE_BUILD)/5_3_route.spef REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
+# The repair writes its database with the changed nets unrouted. The ECO route then routes those
+# nets with every other net held as fixed wiring, and the splice copies their wires into the repaired
+# database. A route that leaves a violation names the held nets in it, which the next of three
+# attempts routes as well.
+TILE_ECO_PATCH = $(TILE_BUILD)/6_1_patch.odb
+TILE_ECO_ROUTES = $(TILE_BUILD)/6_1_routes.odb
+
+$(TILE_BUILD)/6_1_eco.odb: $(TILE_BUILD)/5_3_route.odb $(TILE_BUILD)/5_3_route.spef flow/ccal_tile/eco.tcl \
+	flow/ccal_tile/eco_route.py flow/ccal_tile/eco_splice.py $(TILE_CLOCKED)
+	mkdir -p $(TILE_REPORTS) && rm -f $(basename $(TILE_ECO_PATCH)).nets && \
+	  SPEF=$(TILE_BUILD)/5_3_route.spef REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$(TILE_ECO_PATCH) \
 	  $(OPENROAD_RUN) -log $(TILE_LOGS)/6_1_eco.log flow/ccal_tile/eco.tcl
+	for attempt in 1 2 3; do \
+	  THREADS=$(TILE_ECO_THREADS) REPORT_DIR=$(TILE_REPORTS) IN_DB=$(TILE_ECO_PATCH) OUT_DB=$(TILE_ECO_ROUTES) \
+	    openroad -no_init -no_splash -threads $(TILE_ECO_THREADS) -python -exit flow/ccal_tile/eco_route.py \
+	    > $(TILE_LOGS)/6_1_eco_route_$$attempt.log 2>&1 && break; \
+	  grep FLW-0076 $(TILE_LOGS)/6_1_eco_route_$$attempt.log; \
+	  test $$attempt -lt 3 || exit 1; \
+	done
+	IN_DB=$(TILE_ECO_PATCH) ROUTES_DB=$(TILE_ECO_ROUTES) OUT_DB=$@ \
+	  openroad -no_init -no_splash -python -exit flow/ccal_tile/eco_splice.py > $(TILE_LOGS)/6_1_eco_splice.log 2>&1
 
 # Faster Vt for the drivers of the slowest edges, with no change to the wires
 $(TILE_BUILD)/6_1_eco.spef: $(TILE_BUILD)/6_1_eco.odb flow/ccal_tile/extract.tcl
@@ -106,7 +129,7 @@ $(TILE_BUILD)/6_2_vt.odb: $(TILE_BUILD)/6_1_eco.odb $(TILE_BUILD)/6_1_eco.spef f
 
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/6_2_vt.odb flow/ccal_tile/final.tcl $(TILE_CLOCKED)
-	$(TILE_ROUTE_STAGE) flow/ccal_tile/final.tcl
+	$(call TILE_ROUTE_STAGE,$(TILE_FINAL_THREADS)) flow/ccal_tile/final.tcl
 
 $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/6_final.odb
 
@@ -217,10 +240,36 @@ build-all:
 signoff-tile: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 	signoff run signoff/ccal_tile.toml
 
-signoff: build-all
+# Order and cores of a sign-off run
+# The tile is built alone. Its sign-off then runs on cores 4 to 14 beside the top's stages up to global
+# route on cores 0 to 3, since the top reads only the tile's views and GDS, and the top's detailed
+# route waits for it, because the route takes twelve cores. The checks of the final databases run
+# beside the top's sign-off, and the checks of the sign-off results after it, side by side.
+SIGNOFF_LOGS = build/signoff_steps
+TILE_SIGNOFF_CPUS ?= 4-14
+TOP_SIGNOFF_CPUS ?= 0-11
+CHECK_CPUS ?= 12-14
+DATABASE_CHECKS = check-xprop check-slvt check-instances check-outline check-neighbour-top
+RESULT_CHECKS = check-ir-sum check-clock-tree check-flat-timing check-scan-shift
+
+# A step's output and status are kept for the count at the end
+signoff_step = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory tile
+	{ taskset -c $(TILE_SIGNOFF_CPUS) $(call signoff_step,signoff-tile); } & \
+	$(MAKE) --no-print-directory $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/5_1_grt.odb; status=$$?; wait; exit $$status
+	$(MAKE) --no-print-directory gds-top final-top
+	{ taskset -c $(TOP_SIGNOFF_CPUS) $(call signoff_step,signoff-top); } & \
+	for step in $(DATABASE_CHECKS); do taskset -c $(CHECK_CPUS) $(call signoff_step,$$step); done; wait
+	for step in $(RESULT_CHECKS); do { $(call signoff_step,$$step); } & done; wait
+	$(call signoff_step,handoff)
 	@passed=0; failed=0; \
 	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff; do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	  echo "== $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -39,12 +39,14 @@ Timing budget
 -------------
 
 A tile takes a row every cycle and has four stages: capture, carry-save compression of six addends, a 20-bit prefix adder with rounding and clamping into the holding register, and the serializer's output register.
-The latency from the tile's input pins to the first pixel at its output pins is 4 cycles against the limit of 5, and the merge adds one register, so the block's first beat leaves 5 cycles after ``raw_valid``.
+The latency from the tile's input pins to the first pixel at its output pins is 4 cycles against the limit of 5, and the merge adds one register, the output stage, so the block's first beat leaves 5 cycles after ``raw_valid``.
 The worst stage of the first placement is the weight-update write, with 160 ps of slack at SS including the 30 ps uncertainty and 5% derates.
 
-The skid FIFO in the merge holds 8 beats.
+The merge holds up to 10 beats, 8 in the skid FIFO and 2 in the output stage.
+``pix_ready`` only goes into a register, so the merge sees a take one cycle late and cannot refill an entry at the edge that empties it.
 An advance set in the command register in cycle c brings its beat to the merge in cycle c + 3, so at most 4 beats are in flight when ``pix_ready`` falls.
-The merge sets a new advance only while the beats that it holds plus the advances of the last 5 cycles are at most 8, one cycle more than the round trip, so 8 entries and the output register never overflow and a row still leaves in 40 consecutive cycles when ``pix_ready`` stays high.
+The merge sets a new advance only while the beats that it holds plus the advances of the last 5 cycles are at most 9, one cycle more than the round trip.
+Every arriving beat then finds one of the 10 places free, even if the beat on show leaves in that cycle, and a row still leaves in 40 consecutive cycles when ``pix_ready`` stays high, with 1 beat held.
 
 Clock
 -----
@@ -68,7 +70,10 @@ RTL freeze and outline
 The RTL is frozen at the commit that introduced this section.
 From here on an RTL change needs a reason from a report, a review item or a failing test, named in its commit message, and the line and branch coverage of both levels is part of ``make ci``.
 
-Two changes to the top have been made since, both in the merge and the signature, and neither changes a register's value in any cycle.
+Four changes to the top have been made since.
+The first two, in the merge, the FIFO and the signature, change no register's value in any cycle.
+The third adds a register for ``pix_ready`` and replaces the merge's output register with a two-entry output stage, and the block latency stays 5 cycles.
+The fourth removes two sequencer conditions that are always true and changes no register's value either.
 
 ====================================================== ============================================================
 Change                                                 Reason
@@ -77,10 +82,17 @@ No clock-gate enable depends on the tile flags; the    Top run 08 sign-off, setu
 flags select the data at the gated registers' D pins   ``pixel_start`` to the FIFO entry gates
 The output register's gate no longer depends on        Neighbour timing of run 08, ``pix_ready`` 67.7 ps late at
 ``pix_ready``                                          the merge's gate enables
+``pix_ready`` goes into one register only, and a       Neighbour timing of run 11, ``pix_ready`` setup -60.1 ps at
+two-entry output stage replaces the output register    SS into the merge FIFO's push select
+The sequencer's ``SUB`` and ``UPDATE`` steps no        Review of the first full pass, four sequencer branches
+longer wait for a free command bus, which follows a    unreachable and uncovered with no exclusion
+finished block
 ====================================================== ============================================================
 
 The outline follows from the placed design at the specification's 58% starting utilization.
 The tile's cell area at the start, after the scan swap, is 6,007 um2, so its core is 10,357 um2, and the tile floorplan page derives the rest.
+From the freeze on, these sizes are inputs of the flow and no longer follow the netlist.
+The tile's floorplan stage writes its die and core as fixed numbers, and the top's outline follows from the tile's abstract.
 
 =============================== ========================== ===============
 Item                            Size                       Area

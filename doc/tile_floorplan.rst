@@ -9,8 +9,10 @@ Eight tiles stand in one row along the north edge of the block, so a tile has no
 Outline
 -------
 
-The outline is sized from the synthesized netlist, after every flop has been swapped for its scan twin, so that the 58% starting utilization of the specification holds for the cells that are placed.
-``flow/ccal_tile/floorplan.tcl`` measures the cell area and derives the core, and the figures below are from the current netlist.
+The outline was sized from the synthesized netlist at RTL freeze, after every flop had been swapped for its scan twin, so that the 58% starting utilization of the specification holds for the cells that are placed.
+Since the freeze the outline is a fixed input.
+``flow/ccal_tile/floorplan.tcl`` writes the die and core below as numbers and reports the utilization that the current netlist reaches in them.
+The figures are from the netlist of the freeze.
 
 ================================================ ===================
 Item                                             Value
@@ -144,7 +146,12 @@ Broadcast nets are held to 64 loads in the flow, because on the first routed til
 Decap and filler fill every gap of every row before detailed routing, so that the router keeps its wires clear of the decaps' M1 shapes.
 The taps stay where the floorplan put them.
 The ECO stage (``flow/ccal_tile/eco.tcl``) reads the extracted parasitics of the routed database and passes it on unchanged when setup, hold, slew and capacitance are all met.
-Otherwise it removes the fill, repairs, refills, strips the wires of every net that the repair touched and routes again.
+Otherwise it repairs, takes out the fillers within 2 um of each new or resized cell, legalizes those cells with every other cell locked, closes the gaps with plain fillers and strips the wires of every net that the repair touched.
+The router is not run over the whole tile for those nets.
+Started on a routed database, its first pass takes as long as a full pass (25 minutes on 6 threads) even with nothing to route, and it finds about 1,500 spacing markers on M1 and M2 at the clock nets with the tree's double-spacing rule, which the first route had left clean, so three more passes over the whole tile follow and the clock nets are routed again (104 minutes for 16 nets in run 05).
+Instead ``eco_route.py`` routes the changed nets in a session of its own, in which every other net around them is a special net with its wires, vias and patches as fixed shapes, and ``eco_splice.py`` copies the new wires into the repaired database.
+A net whose first-metal wiring lies beside a new cell is routed again as well, because the router checks no fixed shape against another, and for the same reason the gaps get plain fillers and no decaps.
+A held net that a violation names is routed too, on the next of three attempts.
 Its slew repair works on global-route estimates of the rerouted nets, and on the first routed tile three far ends came out at up to 327 ps once extracted, over the kit's 320 ps.
 So the next stage (``eco_vt.tcl``) extracts the routes again and gives every net within 10% of the limit a driver of the same footprint in SLVT, which changes no wire.
 The final stage writes the database and the DEF before extraction, which drops the router's patches, and the GDS is streamed by KLayout with the platform's layer map, the cells kept as instances.
@@ -153,6 +160,7 @@ Stages
 ------
 
 Each stage runs in OpenROAD, reads the database of the stage before and writes its own under ``build/ccal_tile/``, so make restarts from the stage whose script or input changed.
+The thread count of every stage is fixed in the Makefile, so that a run repeats exactly: 14 for detailed routing, which runs alone in ``make signoff``, 10 for global routing, the ECO route and the final stage, and 6 for the others.
 ``make tile`` runs them all and writes the views, and ``make route-tile``, ``final-tile`` and ``gds-tile`` stop on the way.
 
 ================================ ============================= ======================================================
@@ -160,7 +168,7 @@ Database                         Script                        Step
 ================================ ============================= ======================================================
 ``orfs/.../1_synth.odb``         ``flow/ccal_tile/config.mk``  ORFS synthesis at the slow corner, LVT first
 ``2_1_scan.odb``                 ``flow/ccal_tile/scan.tcl``   every flop to the SDFH scan flop of the same drive
-``2_2_outline.odb``              ``floorplan.tcl``             outline, rows and tracks from the cell area
+``2_2_outline.odb``              ``floorplan.tcl``             the frozen outline, rows and tracks
 ``2_3_pins.odb``                 ``pins.tcl``                  the pin plan above
 ``2_4_taps.odb``                 ``taps.tcl``                  well taps every 25 um and end caps
 ``2_floorplan.odb``              ``pdn.tcl``                   power grid
@@ -172,7 +180,9 @@ Database                         Script                        Step
 ``5_1_grt.odb``                  ``global_route.tcl``          global route and repair on its parasitics
 ``5_2_fill.odb``                 ``fill.tcl``                  decap and filler in every gap
 ``5_3_route.odb``                ``detail_route.tcl``          detailed route
-``6_1_eco.odb``                  ``eco.tcl``                   timing and electrical ECO on the extracted routes
+``6_1_eco.odb``                  ``eco.tcl``,                  timing and electrical ECO on the extracted routes, with
+                                 ``eco_route.py``,             the changed nets routed alone
+                                 ``eco_splice.py``
 ``6_2_vt.odb``                   ``eco_vt.tcl``                SLVT drivers for nets within 10% of the slew limit
 ``6_final.odb``                  ``final.tcl``                 final database, DEF, netlist and parasitics, and the
                                                                closing figures

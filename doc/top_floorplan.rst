@@ -197,6 +197,7 @@ Database                         Script                        Step
 ================================ ============================= ============================================================
 
 ``make cts-top``, ``make route-top``, ``make final-top`` and ``make gds-top`` stop after the stage named, and ``make signoff-top`` runs the sign-off command on the result.
+Every stage runs on 4 threads on cores 0 to 3, except detailed routing and the two ECO rounds, which run on 12 threads on cores 0 to 11, so that a run repeats exactly and leaves room for the tile's sign-off beside the earlier stages.
 The stages from the scan chains on share the helpers in ``timing.tcl``.
 The top never builds the tile: it reads the tile's views and GDS as the tile flow left them, and a newer view reruns every stage that reads it.
 

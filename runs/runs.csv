@@ -14,3 +14,4 @@ ccal_top,08,1613b0d,sign-off,-40.1,-371.7,4.3,0,0,2159,first full pass to GDS; v
 ccal_top,09,1613b0d,eco,1.9,0,-4.1,0,0,,60 ps setup margin at global route (routed +16.4 ps); ECO left hold -4.1 ps; Vt stage left 4 slew pins; stopped before fill
 ccal_top,10,7c3dcec,sign-off,-28.8,-215,8.8,0,0,2383,clock gates without the flags (RTL); short leaves and a balance per gate; ECO setup repair made setup worse (-17.7 to -30.3); trial whole signoff: only setup failed; IR 1.47% with tile power
 ccal_top,11,2f55d5a,sign-off,3.3,0,10.0,0,0,2389,SIGNOFF PASS; output gate without pix_ready (RTL); ECO with no setup repair: wide nets cut and drivers upsized (557 cells); first ECO attempt with setup repair went -14.7 to -35.1 and stopped (RSZ-0074)
+ccal_tile,06,d1dc492,eco,12.8,0,5.4,,0,,trial from the working tree on run 05's routed database: the changed nets routed alone with the others held (27 nets); 0 violations in the ECO route; whole tile not checked again

@@ -25,7 +25,7 @@ TOP_TILE_GDS := $(abspath $(TILE_GDS))
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
 	WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
 	VERILOG_FILES="$(abspath $(TOP_RTL))" \
@@ -35,12 +35,23 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # Four threads on four fixed cores, so that a run repeats exactly
-TOP_CPUS ?= 4-7
+# Cores 0 to 3 leave the others to the tile's sign-off, which runs beside the top in make signoff.
+TOP_CPUS ?= 0-3
+TOP_STAGE_CPUS = $(TOP_CPUS)
+TOP_STAGE_THREADS = $(TOP_THREADS)
 TOP_STAGE = mkdir -p $(TOP_LOGS) && \
 	FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) TOP_SDC=$(TOP_SDC) \
 	TOP_SYNTH_DB=$(TOP_SYNTH)/1_synth.odb \
-	taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	taskset -c $(TOP_STAGE_CPUS) openroad -no_init -no_splash -threads $(TOP_STAGE_THREADS) -exit \
 	-log $(TOP_LOGS)/$(basename $(notdir $@)).log
+
+# Detailed routing and the two ECO rounds spend most of the top's time in the router, so they get
+# twelve threads on twelve cores. make signoff starts them once the tile's sign-off has ended.
+TOP_ROUTE_THREADS := 12
+TOP_ROUTE_CPUS ?= 0-11
+TOP_ROUTED := $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco2.odb
+$(TOP_ROUTED): private TOP_STAGE_CPUS = $(TOP_ROUTE_CPUS)
+$(TOP_ROUTED): private TOP_STAGE_THREADS = $(TOP_ROUTE_THREADS)
 
 TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/common/libraries.tcl
 TOP_TIMING := $(TOP_FLOW)/timing.tcl $(TOP_SETUP)

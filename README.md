@@ -46,7 +46,7 @@ The cell counts of the plan were estimates: at 48 columns a tile synthesized to 
 ## Open items
 
 - Neighbour timing at the top (`signoff/pending`): the output interface block launches `pix_ready` 600 ps after the clock pin with a 500 ps budget, and the top's registers sit at 464.7 ps on average, so 365 ps remain for the port buffer, the merge's push decision and its fanout to the 896 FIFO registers, and the path misses by 60.1 ps at SS. Taking `pix_ready` out of the push decision (a beat goes into the FIFO whenever the output register is full, at one cycle more of latency during a stream) is the RTL change that would end it. `pix_data` misses hold against the block's clock at FF by 6.6 ps, because the ECO's hold repair keeps 30 ps of setup.
-- A clean `make signoff` run of both levels in one go has not been done. It takes about six hours, mostly the tile's ECO, whose detailed route of 16 nets takes 111 minutes, as long as a full route.
+- A clean `make signoff` run of both levels in one go has not been done. From the stage logs it should take about four hours, with the tile's detailed route (about 70 minutes on 14 threads) and the top's flow (about 75 minutes) the longest parts. The tile's ECO now routes only its changed nets, in about 10 minutes instead of 108 (run 06).
 - Flat hold into the tiles is met by 0.3 ps at FF (`raw_valid[4]` into tile 4), and the top's setup by 3.3 ps at SS: small margins for an extraction of another tool.
 - The top's hold repair of the pixel outputs against the output interface block uses two `HB4xp67` per output bit, far more delay at SS than the FF hold needs.
 - The tile's static drop is 0.66% against its share of 0.7%.
