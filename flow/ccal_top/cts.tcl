@@ -16,10 +16,10 @@ unset_case_analysis [get_ports scan_en]
 # The scan stitching left long wires between chain segments
 repair_design -slew_margin 20 -cap_margin 20
 
-# Setup, then hold at both corners
+# Setup, then hold at both corners, with the ports also held to the neighbours' clock
 # The hold margin covers the 4 to 6 ps by which flat timing reads hold inside a tile worse than its view.
+constrain_neighbours
 repair_timing -setup -setup_margin 20 -repair_tns 100
-constrain_neighbour_hold
 repair_hold -hold_margin 15 -setup_margin 10
 
 detailed_placement

@@ -33,7 +33,7 @@ proc snapshot {} {
 
 timing_summary $report_dir/${output_stage}_before.rpt
 unset_case_analysis [get_ports scan_en]
-constrain_neighbour_hold
+constrain_neighbours
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -128,6 +128,36 @@ proc split_wide_nets {} {
   return $cut
 }
 
+# Hold of the outputs against the neighbours
+# repair_timing -hold leaves the outputs that face the neighbours' later clock at FF (RSZ-0064, no
+# buffer taken in 220 iterations on pix_data in run 12), so each one short of the margin gets a hold
+# buffer ahead of its port buffer, sized by the shortfall. HB1xp67 to HB4xp67 (R) add 12, 19.5, 30.4
+# and 43 ps there at FF on run 12's routing.
+proc hold_outputs {ports margin} {
+  set block [ord::get_db_block]
+  set steps {10 HB1xp67_ASAP7_75t_R 17 HB2xp67_ASAP7_75t_R 27 HB3xp67_ASAP7_75t_R 1e9 HB4xp67_ASAP7_75t_R}
+  set buffered 0
+  foreach port [get_ports $ports] {
+    set shortfall [expr {$margin - [get_property $port slack_min]}]
+    if {$shortfall <= 0} continue
+    set name [get_full_name $port]
+    set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      utl::warn FLW 119 "$name is not driven by a port buffer, so its hold is left to the repair"
+      continue
+    }
+    foreach {limit cell} $steps {
+      if {$shortfall <= $limit} break
+    }
+    insert_buffer -buffer_cell $cell -load_pins [list [$inst getName]/A] \
+      -buffer_name [format "hold_output_%s_%d" $::output_stage $buffered] \
+      -net_name [format "hold_output_net_%s_%d" $::output_stage $buffered]
+    incr buffered
+  }
+  utl::info FLW 88 "$buffered outputs short of the neighbours' hold got a hold buffer"
+}
+
 # Hold and electrical repair only
 # Setup repair on the routed block made setup worse in every round that ran it (run 08, and runs 10 and
 # 11, where it counted +10.3 and +38.6 ps on its estimates and the extracted routing then read -30.3
@@ -141,6 +171,12 @@ if {$hold_slack < $hold_margin || $electrical} {
   if {$electrical} { split_wide_nets }
   if {$electrical} { upsize_drivers }
   if {$hold_slack < $hold_margin} { repair_hold -hold_margin 10 -setup_margin 30 }
+  if {$hold_slack < $hold_margin} {
+    set hold_buffers [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+    unset_dont_use $hold_buffers
+    hold_outputs {pix_data[*] pix_valid swap_ctl[*]} 10
+    set_dont_use $hold_buffers
+  }
 
   # Only new and changed cells move in legalization
   set after [snapshot]

@@ -30,8 +30,8 @@ global_route -end_incremental -resistance_aware -congestion_report_file $report_
 # The setup margin covers what detailed routing takes from the long flag wires to the merge: on the
 # first block routed with a 10 ps margin the worst path went from +18.5 ps here to -37.4 ps routed.
 estimate_parasitics -global_routing
+constrain_neighbours
 repair_timing -setup -setup_margin 60 -repair_tns 100
-constrain_neighbour_hold
 repair_hold -hold_margin 10 -setup_margin 5
 global_route -start_incremental
 detailed_placement

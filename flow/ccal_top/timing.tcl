@@ -97,12 +97,15 @@ proc report_insertion {file corners} {
   close $stream
 }
 
-# Hold of the pixel outputs against the output interface block
-# Its registers see the clock 600 ps after the block pin at SS, later than ours, so our pixel outputs
-# must not change before then. A repair session holds SS and FF at once, so the block is given the FF
-# latency alone, 600 ps scaled by our own registers' FF to SS ratio, and SS then needs less delay than
-# FF brings. The inputs and setup are judged by the neighbour timing check.
-proc constrain_neighbour_hold {} {
+# Ports against the neighbours' own clock
+# The capture strip and the output interface block see the clock 600 ps after the block pin at SS,
+# later than our registers, while the SDC counts the budgets from our own mean arrival. A repair that
+# reads only the SDC takes up to 135 ps of setup that the inputs don't have (run 11 put an HB4xp67 of
+# 106 ps on raw_valid[0] and missed the strip by 63.6 ps flat), and leaves the outputs' hold short.
+# Each budget is therefore added once more against the neighbours. A repair session holds SS and FF
+# at once, so setup is judged against a clock at the SS latency, which only makes FF harder, and hold
+# against one at the FF latency alone: 600 ps scaled by our registers' FF to SS ratio.
+proc constrain_neighbours {} {
   sta::worst_slack_cmd max
   set pins [lmap pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "ccal_tile"} continue
@@ -110,10 +113,33 @@ proc constrain_neighbour_hold {} {
   }]
   set ss [tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin SS max }]]
   set ff [tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin FF max }]]
-  set latency [expr {600.0 * $ff / $ss}]
-  create_clock -name neighbour -period [get_property [get_clocks clk] period]
-  set_clock_latency $latency [get_clocks neighbour]
-  set_clock_uncertainty -hold 10 [get_clocks neighbour]
-  set_output_delay 0 -clock neighbour -min -add_delay [get_ports {pix_data[*] pix_valid}]
-  utl::info FLW 114 [format "pixel outputs held against the output interface block at %.1f ps (FF)" $latency]
+  set late 600.0
+  set early [expr {$late * $ff / $ss}]
+  set period [get_property [get_clocks clk] period]
+
+  create_clock -name neighbour_late -period $period
+  set_clock_latency $late [get_clocks neighbour_late]
+  set_clock_uncertainty -setup 30 [get_clocks neighbour_late]
+  create_clock -name neighbour_early -period $period
+  set_clock_latency $early [get_clocks neighbour_early]
+  set_clock_uncertainty -hold 10 [get_clocks neighbour_early]
+
+  # The budgets as the SDC gives them, written out so that they are read rather than repeated here
+  set written [file join $::build_dir neighbour_budgets.sdc]
+  write_sdc -no_timestamp $written
+  set stream [open $written]
+  set budgets 0
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\].* -(min|max) .*\[get_ports \{(.+)\}\]$} \
+      $line -> way value side port]} continue
+    if {![regexp {^(raw_code|raw_valid|swap_ctl|pix_)} $port]} continue
+    if {$side eq "min" && $way eq "input"} continue
+    set clock [expr {$side eq "max" ? "neighbour_late" : "neighbour_early"}]
+    set_${way}_delay $value -clock $clock -$side -add_delay [get_ports $port]
+    incr budgets
+  }
+  close $stream
+  if {!$budgets} { utl::error FLW 118 "no port budget of the SDC faces the neighbours" }
+  utl::info FLW 114 [format "%d budgets against the neighbours at %.1f ps (setup, SS) and %.1f ps (hold, FF)" \
+    $budgets $late $early]
 }
