@@ -224,7 +224,7 @@ include flow/handoff.mk
 # and the project's own checks. Every step runs, so one failure hides no other, and the last line
 # counts them. The build itself must succeed for anything to be judged.
 SIGNOFF_CHECKS = check-xprop check-slvt check-instances check-outline check-ir-sum check-clock-tree \
-	check-flat-timing check-scan-shift check-neighbour-top
+	check-flat-timing check-scan-shift check-neighbour-top check-faults
 
 # The routed top against the neighbours' clock, with its extracted parasitics
 .PHONY: check-neighbour-top
@@ -250,7 +250,7 @@ TILE_SIGNOFF_CPUS ?= 4-14
 TOP_SIGNOFF_CPUS ?= 0-11
 CHECK_CPUS ?= 12-14
 DATABASE_CHECKS = check-xprop check-slvt check-instances check-outline check-neighbour-top
-RESULT_CHECKS = check-ir-sum check-clock-tree check-flat-timing check-scan-shift
+RESULT_CHECKS = check-ir-sum check-clock-tree check-flat-timing check-scan-shift check-faults
 
 # A step's output and status are kept for the count at the end
 signoff_step = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status

@@ -25,6 +25,7 @@ The layout checks read ``build/ccal_tile/6_final.odb`` and ``build/ccal_top/6_fi
 ``CHECK_STAGE=3_place`` points them at the placed databases while the later stages are missing.
 The flat checks, the IR sum and the scan shift read the results that sign-off leaves for each level in ``build/signoff/ccal_tile`` and ``build/signoff/ccal_top``: ``layout/final.v``, ``parasitics/SS.spef`` (and ``TT``, ``FF``) and ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``.
 So they run after a full sign-off run of both levels, and ``CHECK_SIGNOFF`` points them at another set of results.
+In ``make signoff`` the checks of the final databases run beside the top's sign-off run, and the others run side by side once both sign-off runs have ended, each with its output and status in ``build/signoff_steps``.
 Every tool runs on at most 3 threads.
 
 Four-state reset
@@ -160,6 +161,9 @@ The routed top is timed with::
 
    make check-neighbour-timing TIMING_LEVEL=ccal_top TIMING_DB=build/ccal_top/6_final.odb SPEF=build/ccal_top/6_final.spef
 
+A routed database is timed only on its extracted parasitics, and without ``SPEF`` the script stops with ``FLW-0067``.
+A placed database, such as the default ``build/ccal_tile/3_place.odb``, is timed on placement estimates, which the target asks for with ``ESTIMATE=placement`` when no ``SPEF`` is given.
+The script refuses estimates for a routed database even when they are asked for.
 At the top the script reads the tile's view of the session's corner from ``TILE_VIEWS`` (``build/ccal_tile/views`` unless a run names another), ``ccal_tile_slow.lib`` at SS and ``ccal_tile_fast.lib`` at FF, one corner a session.
 Without the view the tiles were black boxes, and the raw codes and swap controls, which pass the top through one buffer on their way into and out of the tiles, were not timed, with no message.
 The block's mean insertion, to which the neighbours' latency at FF is scaled, is that of the top's own registers, because ``mean_clock_arrival`` leaves macros out, the tiles included.
@@ -181,7 +185,11 @@ Fault                            Check                Damage
 ``clock_tree_loaded_leaf``       check-clock-tree     100 times the capacitance on the tile's largest clock net
 ``flat_timing_loaded_pixel``     check-flat-timing    5 pF on the tile's ``pixel[0]``
 ``flat_timing_enable_free``      check-flat-timing    ``SE`` of the top's first scan flop moved onto the flop's own output
-``scan_shift_enable_tied``       check-scan-shift     ``SE`` of one scan flop tied low
+``flat_timing_renamed_net``      check-flat-timing    the first net of the top's parasitics renamed at every corner
+``scan_shift_enable_tied``       check-scan-shift     ``SE`` of one scan flop of the tile tied low
+``scan_shift_latch_loose``       check-scan-shift     ``D`` of the lock-up latch behind tile 4 on chain 9 moved onto a net
+                                                      of its own
+``scan_shift_latch_clock_high``  check-scan-shift     the clock of the same latch tied high
 ================================ ==================== =====================================================================
 
 Status
@@ -214,15 +222,38 @@ check-scan-shift       pass: the tile's 8 chains of 767 flops, and on the top's 
                        of 3,198 or 3,199 flops through four tiles and 4 or 3 lock-up latches, and the ring chain
                        of 298 flops. The top takes about 14 minutes and 5.3 GB in Icarus. The first run on the top
                        stopped at ``tile_scan_in[8]``, which feeds only a lock-up latch, because the trace did not
-                       yet follow latches.
+                       yet follow latches. Chains 8 to 15 have since gained a latch ahead of tile 4. With the scan
+                       stage alone run again on a copy of run 11's placement, the check passes on that stage's
+                       netlist with 4 latches on each of the 16 block chains.
 ====================== =================================================================================================
 
 The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and run 08 saw each of them caught.
-The fault of ``check-scan-shift`` fails on a copy of the first routed tile's netlist (chain 4 of 8 shifts wrongly).
-On copies of top run 08's netlist, a lock-up latch's input moved onto a loose net fails the trace at chain 9, and the same latch with its clock tied high fails the simulation of chain 9. These two are not in ``tests/faults``.
-The fault of ``check-ir-sum`` fails on a copy of run 08's voltages (tile 3 sums to 24.59 mV).
-A copy of run 08's SS parasitics with one net renamed makes ``check-flat-timing`` fail on the missing net (27 references).
-On copies of the results of tile run 05 and top run 08, ``clock_tree_loaded_leaf`` makes ``check-clock-tree`` fail at SS in func (insertion 1450.7 ps, skew 1033.5 ps).
-``flat_timing_loaded_pixel`` makes setup at SS in scan_shift, the one item of ``check-flat-timing`` that passes today, fail by 6248.7 ps on ``pixel[0]`` of tile 0.
-With 2 pF it had left 3.0 ns of slack there, so it was raised to 5 pF.
-``flat_timing_enable_free`` makes the ``SE`` item of ``check-flat-timing`` fail in func on the one flop whose enable it moved.
+The faults of ``check-flat-timing``, ``check-clock-tree``, ``check-scan-shift`` and ``check-ir-sum`` damage copies of both levels' sign-off results, so they cannot be planted during the top's own sign-off run, which writes those results.
+They are entries of ``signoff/ccal_checks.toml``, which includes the top's configuration and adds them, and ``make check-faults`` runs its faults check once both sign-off runs have ended.
+All twelve entries were caught in one run of the faults check on the results of tile run 05 and top run 11.
+The flat timing faults run one corner (SS) and one mode, the ones that they damage, to save time.
+
+These entries read staged copies of the sign-off results, because the command's copy of the project leaves out its own output folders (``build/signoff/ccal_tile`` and ``build/signoff/ccal_top`` among them).
+``make check-fault-inputs``, which ``check-faults`` runs first, copies the final netlist, the parasitics of each corner and the IR voltages of both levels into ``build/checks/fault_inputs``, and the entries list those files under ``needs``.
+An entry whose copies are missing fails without the fault, as any check that cannot run does.
+Each entry's build damages the copy there, and its command adds ``CHECK_SIGNOFF=build/checks/fault_inputs`` to the one in the table.
+
+================================ ========================================== =========================================================
+Fault                            Command                                    Seen
+================================ ========================================== =========================================================
+``flat_timing_enable_free``      ``make check-flat-timing FLAT_MODES=func`` ``SE`` item fails at SS and FF on the one flop moved
+                                                                            (``g_tile[0].u_broadcast/ctl_accept``, ``SE`` unknown)
+``flat_timing_loaded_pixel``     ``make check-flat-timing                   setup at SS in scan_shift fails by 6332.6 ps on tile 0's
+                                 FLAT_MODES=scan_shift``                    ``pixel[0]``, while hold at FF passes
+``flat_timing_renamed_net``      ``make check-flat-timing FLAT_MODES=func`` SS and FF fail on reading, since the top's SPEF names 2 nets
+                                                                            or pins that the netlist lacks
+``scan_shift_enable_tied``       ``make check-scan-shift``                  chain 4 of the tile's 8 shifts wrongly
+``scan_shift_latch_loose``       ``make check-scan-shift``                  the trace of the top's chain 9 ends at ``tile_scan_in[41]``
+                                                                            after 898 flops
+``scan_shift_latch_clock_high``  ``make check-scan-shift``                  the trace passes and chain 9 alone shifts out unknowns
+``clock_tree_loaded_leaf``       ``make check-clock-tree FLAT_CORNERS=SS    ``clk`` fails at SS in func with insertion 1442.2 ps and
+                                 FLAT_MODES=func``                          skew 1005.5 ps
+``ir_sum_tile_drop``             ``make check-ir-sum``                      tile 3 sums to 24.59 mV on VDD
+================================ ========================================== =========================================================
+
+Given the routed top without ``SPEF``, ``check-neighbour-timing`` stops at SS and at FF with ``[ERROR FLW-0067] build/ccal_top/6_final.odb is routed and is timed only on its extracted parasitics, but no SPEF was given``.

@@ -2,7 +2,8 @@
 
 CHECK_DIR := build/checks
 CHECK_PYTHON ?= python3
-CHECK_OPENROAD := openroad -no_init -no_splash -threads 3 -exit
+CHECK_THREADS ?= 3
+CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_STA := sta -no_init -no_splash -exit
 CHECK_KIT = $(FLOW_HOME)/platforms/asap7
 
@@ -17,8 +18,26 @@ CHECK_SIGNOFF ?= build/signoff
 CHECK_TILE_RUN ?= $(CHECK_SIGNOFF)/ccal_tile
 CHECK_TOP_RUN ?= $(CHECK_SIGNOFF)/ccal_top
 
+# Copies of both levels' results for the fault entries
+# A fault's copy of the project leaves out the command's own run folders, so the entries read these copies
+# with CHECK_SIGNOFF=$(CHECK_FAULT_INPUTS). Make them after the sign-off runs of both levels.
+CHECK_FAULT_INPUTS := $(CHECK_DIR)/fault_inputs
+CHECK_FAULT_FILES := $(foreach level,ccal_tile ccal_top,$(addprefix $(CHECK_FAULT_INPUTS)/$(level)/,layout/final.v \
+	parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef ir/VDD.voltage.csv ir/VSS.voltage.csv))
+
+check-fault-inputs: $(CHECK_FAULT_FILES)
+
+# The faults of these checks, run by the sign-off command on copies of the project
+check-faults: check-fault-inputs
+	signoff run signoff/ccal_checks.toml --only faults --out $(CHECK_SIGNOFF)/ccal_checks | tee $(CHECK_DIR)/faults.log
+	grep -q '^PASS  faults' $(CHECK_DIR)/faults.log
+
+$(CHECK_FAULT_INPUTS)/%: $(CHECK_SIGNOFF)/%
+	mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: check-xprop check-xprop-tile check-xprop-top check-slvt check-instances check-outline check-ir-sum \
-	check-clock-tree check-flat-timing check-scan-shift
+	check-clock-tree check-flat-timing check-scan-shift check-fault-inputs check-faults
 
 # Four-state reset of the tile alone and of the top with its eight tiles, in Icarus
 XPROP_TILE_RTL := rtl/ccal_tile_pkg.sv $(filter-out rtl/ccal_tile_pkg.sv,$(sort $(wildcard rtl/ccal_tile*.sv))) rtl/ccal_clock_gate.sv
@@ -58,7 +77,7 @@ FLAT_CORNERS ?= SS TT FF
 FLAT_MODES ?= func scan_shift
 FLAT_RUN = TILE_NETLIST=$(CHECK_TILE_RUN)/layout/final.v TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v \
 	TILE_SPEF=$(CHECK_TILE_RUN)/parasitics/$$corner.spef TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/$$corner.spef \
-	CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME)
+	CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECK_THREADS)
 
 check-clock-tree:
 	mkdir -p $(CHECK_DIR)/clock_tree

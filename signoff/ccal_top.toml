@@ -110,7 +110,7 @@ reason = "scan flops are swapped in and chains are stitched after placement, wit
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lock-up latches where a scan chain leaves a tile, for the next tile or the top's flops; they hold the shift data for half a cycle against the skew between the trees"
+reason = "lock-up latches at every tile boundary of a scan chain, where it leaves a tile for the next tile or the top's flops and where it enters tile 4 from the top's flops; they hold the shift data for half a cycle against the skew between the trees"
 
 # Clock-domain crossings, each of the structure that the top-level specification gives
 [[crossing]]
@@ -167,3 +167,9 @@ build = "openroad -no_init -no_splash -threads 3 -exit tests/faults/outline_wide
 command = "make check-outline"
 says = "FAIL channels between tiles"
 needs = ["build/ccal_tile/2_floorplan.odb", "build/ccal_tile/6_final.odb", "build/ccal_top/6_final.odb"]
+
+# The sequencer's state register holds 12 of its 16 codes
+[[coverage.exclude]]
+module = "ccal_sequencer"
+text = ["default: state_next = IDLE"]
+reason = "the state register resets to IDLE and its next state is always one of the 12 declared codes, so the default item of the state case, which returns codes 12 to 15 to IDLE, is never reached"

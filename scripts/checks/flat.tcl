@@ -5,7 +5,7 @@ set mode $::env(MODE)
 set work $::env(WORK)
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $work
-sta::set_thread_count 3
+sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 3}]
 
 proc fail {message} {
   puts "FAIL $message"
