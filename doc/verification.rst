@@ -62,6 +62,37 @@ It is there for the tiles' read multiplexers, which no other run reaches in full
 Every nominal weight has exactly one bit set, so an input stuck at 1 shows in 15 of the 16 bits of a word, but an input stuck at 0 only in the set bit.
 At about 65 s of simulation it is by far the longest run.
 
+Abandoned calibrations
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``selftest_exits`` run also ends calibrations early, by each reset and by the time-out, and checks what the block does next.
+Its cases print their names in the log and run only within it.
+
+======================================= ======================================================================================
+Case                                    Checks
+======================================= ======================================================================================
+``calibration_start_cut_by_ring_reset`` A ring reset arrives while a calibration start waits for a stalled row. No swap word
+                                        leaves, a second start is refused, the calibration ends with ``cal_abort`` and the
+                                        stalled row leaves whole.
+``calibration_timeout``                 With ``TIMEOUT`` at 1 and no rows, the calibration ends with ``cal_abort`` and the swap
+                                        word returns to 0.
+``calibration_behind_abandoned_block``  The time-out abandons a calibration 10 rows into the add block of W8. Five rows in
+                                        correction then leave whole, and the tiles count them into that block. A new start
+                                        waits for a draining row, which leaves whole, and a row sent during the wait is
+                                        refused and counted in ``DROPS``. The new calibration must hold its ``acc_clear``
+                                        until the tiles have finished the old block, so the positive half of capacitor 8
+                                        takes 48 rows (16 to end the old block and 32 of its own) and every later swap word
+                                        36. It ends with ``cal_done``, and the weights match the model.
+``calibration_cut_by_core_reset``       ``rst_n`` in mid-calibration. ``swap_ctl`` is 0 from the fourth ``clk`` edge, ``STATUS``
+                                        reads 0 and the weights are back at nominal.
+``calibration_cut_by_ring_reset``       A ring reset in mid-calibration ends it with ``cal_abort`` and the swap word at 0.
+======================================= ======================================================================================
+
+In ``calibration_behind_abandoned_block`` a row comes every 16 cycles, so no row passes between the end of a block and the next command, and every count is exact.
+``SETTLE`` stays at 4 because the die model makes the first four rows after a swap change transitional.
+Those four rows of the new calibration fall into the old block, which still has 12 rows to go when the sequencer reaches its ``acc_clear``.
+The case adds about 3 s to the run.
+
 Mutants
 -------
 
@@ -124,5 +155,7 @@ tile 5 (``ccal_tile_command.sv``)                           but the top's busy f
 Coverage
 --------
 
-Line and branch coverage, measured by ``signoff run --only coverage``, is 100% and 100% for the tile and 99.7% and 98.7% for the top.
-The top's uncovered branches are four arms of the sequencer that cannot be reached (the else arms of ``command_free`` and the state machine's default), and no exclusion is written for them.
+Line and branch coverage, measured by ``signoff run --only coverage``, is 100% and 100% for the tile.
+The top reaches 100% of its 628 lines and 100% of its 306 branches.
+One point is left out there, the default item of the sequencer's state case, which the sign-off configuration excludes because the state register never holds one of the four unused codes.
+The sequencer's wait for a busy command bus before an ``acc_clear`` is reached only by ``calibration_behind_abandoned_block``.

@@ -183,6 +183,10 @@ module ccal_top_tb;
   logic [11:0] scene [BLOCK_COLUMNS];
   string scene_kind = "random";
 
+  // Rows presented under each nonzero swap word, counted when the word changes
+  int swap_rows = 0;
+  int swap_row_counts [$];
+
   function automatic logic [11:0] die_code(input int block_column, input logic [7:0] swap, input int index);
     int bit_index;
     logic signed [15:0] sum;
@@ -235,6 +239,8 @@ module ccal_top_tb;
         set_calibrated();
         calibration_weights_due = 0;
       end
+      if (die_swap != 0) swap_row_counts.push_back(swap_rows);
+      swap_rows = 0;
       die_swap = swap;
       die_settle = DIE_SETTLE_ROWS;
     end
@@ -248,6 +254,7 @@ module ccal_top_tb;
     end
     if (die_settle > 0) die_settle--;
     die_index++;
+    swap_rows++;
     if (skew == 0) raw_valid = '1;
     else if (skew > 0) begin
       raw_valid = ~(TILES'(1) << skew_tile);
@@ -1303,6 +1310,8 @@ module ccal_top_tb;
     write_ok(CONTROL, CLEAR);
     end_test();
 
+    test_calibration_behind_abandoned_block();
+
     // rst_n alone ends a calibration: the swap word is 0 from the fourth clk edge, the weights return to
     // nominal and the sticky flags read 0
     begin_test("calibration_cut_by_core_reset");
@@ -1458,6 +1467,105 @@ module ccal_top_tb;
     wait_stream_idle(20);
     if (rows_missing - missing_before < 4) fail($sformatf("only %0d rows were lost to a self-test", rows_missing - missing_before));
     expect_rows_accounted(drops_before, missing_before, "rows during a self-test");
+    end_test();
+  endtask
+
+  // A calibration abandoned in the add block of W8 leaves that block running in the tiles. They finish it
+  // with the next rows they capture, in correction and then in the next calibration, which must hold its
+  // acc_clear until the block ends. Rows come every 16 cycles, so none can pass between the end of a block
+  // and the next command, and every row count below is exact.
+  localparam int BLOCK_ROWS = 32;
+  localparam int SLOW_ROW_PERIOD = 16;
+  localparam int ABANDONED_BLOCK_ROWS = 10;
+  localparam int CORRECTION_ROWS = 5;
+
+  task automatic wait_swap_word(input logic [7:0] word, input int limit_cycles);
+    for (int count = 0; count < limit_cycles && swap_ctl[7:0] !== word; count++) @(negedge clk);
+    if (swap_ctl[7:0] !== word) fail($sformatf("the swap word did not reach %h within %0d cycles", word, limit_cycles));
+  endtask
+
+  task automatic test_calibration_behind_abandoned_block();
+    logic [15:0] status;
+    logic [7:0] steps [$];
+    int counts [$];
+    int rows_left;
+    longint arrival;
+
+    begin_test("calibration_behind_abandoned_block");
+    steps = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'h00};
+    write_ok(SETTLE, 16'(DIE_SETTLE_ROWS));
+    write_ok(TIMEOUT, 16'd1);
+    write_ok(CONTROL, CLEAR);
+
+    // Time-out inside the add block of W8
+    write_ok(CONTROL, CAL_START);
+    wait_swap_word(8'h01, 2000);
+    row_period = SLOW_ROW_PERIOD;
+    row_count_down = 1;
+    traffic = 1;
+    for (int count = 0; count < 1000 && (die_swap != 8'h01 || swap_rows < DIE_SETTLE_ROWS + ABANDONED_BLOCK_ROWS); count++)
+      @(negedge clk);
+    traffic = 0;
+    wait_status(BUSY, 16'h0000, 3000, status);
+    if ((status & (CAL_DONE | CAL_ABORT)) != CAL_ABORT)
+      fail($sformatf("a calibration timed out in a block ended with STATUS %h", status));
+    if (swap_ctl !== '0) fail("the swap word is not 0 after the time-out");
+
+    // Rows in correction leave whole, and the tiles also take them into the block
+    write_ok(TIMEOUT, 16'h1000);
+    write_ok(CONTROL, CLEAR);
+    clear_scoreboard();
+    mark_counters();
+    repeat (CORRECTION_ROWS) begin
+      send_row();
+      wait_cycles(64);
+    end
+    wait_stream_idle(20);
+    expect_counters(CORRECTION_ROWS, 0, 0, 0, "rows in correction behind an abandoned block");
+
+    // New start behind a draining row, with a refused row in its wait
+    mark_counters();
+    calibration_weights_due = 1;
+    swap_words.delete();
+    swap_trace = 1;
+    @(negedge ring_clk);
+    arrival = cycle + REQUEST_EDGES;
+    fork
+      write_ok(CONTROL, CAL_START);
+      begin
+        send_row_at(arrival - 12);
+        send_row_at(arrival + 12);
+      end
+    join
+
+    // Calibration rows until the last settle rows after W11
+    wait_swap_word(8'h01, 2000);
+    swap_row_counts.delete();
+    row_count_down = 1;
+    traffic = 1;
+    for (int count = 0; count < 10000 && (calibration_weights_due || swap_rows < DIE_SETTLE_ROWS); count++) @(negedge clk);
+    traffic = 0;
+    wait_status(BUSY, 16'h0000, 3000, status);
+    swap_trace = 0;
+    row_period = 64;
+    if ((status & (CAL_DONE | CAL_ABORT)) != CAL_DONE)
+      fail($sformatf("the calibration behind an abandoned block ended with STATUS %h", status));
+    if (calibration_weights_due) fail("the swap word never left the negative half of capacitor 11");
+    if (swap_words != steps) fail($sformatf("the swap word went through %p, expected %p", swap_words, steps));
+
+    // The first swap word also carries the rest of the abandoned block, its settle rows included
+    rows_left = BLOCK_ROWS - ABANDONED_BLOCK_ROWS - CORRECTION_ROWS - 1;
+    counts.push_back(rows_left + BLOCK_ROWS);
+    repeat (7) counts.push_back(DIE_SETTLE_ROWS + BLOCK_ROWS);
+    $display("rows under each swap word: %p", swap_row_counts);
+    if (swap_row_counts != counts) fail($sformatf("rows under each swap word were %p, expected %p", swap_row_counts, counts));
+
+    wait_stream_idle(20);
+    expect_counters(1, 0, 1, 0, "a calibration start behind an abandoned block");
+    clear_scoreboard();
+    check_all_weights_by_pixels();
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      check_weight(6 * COLUMNS + 29, bit_index, "weight calibrated behind an abandoned block");
     end_test();
   endtask
 
