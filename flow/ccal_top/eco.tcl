@@ -129,33 +129,68 @@ proc split_wide_nets {} {
 }
 
 # Hold of the outputs against the neighbours
-# repair_timing -hold leaves the outputs that face the neighbours' later clock at FF (RSZ-0064, no
-# buffer taken in 220 iterations on pix_data in run 12), so each one short of the margin gets a hold
-# buffer ahead of its port buffer, sized by the shortfall. HB1xp67 to HB4xp67 (R) add 12, 19.5, 30.4
-# and 43 ps there at FF on run 12's routing.
-proc hold_outputs {ports margin} {
+# repair_timing -hold takes no buffer on the pixel outputs (RSZ-0064, 220 iterations without one in run
+# 12), and its HB4xp67 cells cost about four times their FF delay at SS (166 and 43 ps), so the outputs
+# ran out of setup against their own budget (pix_data[88] at -5.0 ps). HB cells on an output's slowest
+# An output short of its hold margin gets BUFx2 cells ahead of its port buffer, about 11 ps at FF and
+# 25 ps at SS each, while its setup allows, and then the HB cells on its slowest paths become plain
+# buffers wherever it keeps the margin.
+proc single_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2}]
+}
+
+proc hold_outputs {ports margin setup_margin} {
   set block [ord::get_db_block]
-  set steps {10 HB1xp67_ASAP7_75t_R 17 HB2xp67_ASAP7_75t_R 27 HB3xp67_ASAP7_75t_R 1e9 HB4xp67_ASAP7_75t_R}
+  set swapped 0
   set buffered 0
+  set short 0
   foreach port [get_ports $ports] {
-    set shortfall [expr {$margin - [get_property $port slack_min]}]
-    if {$shortfall <= 0} continue
     set name [get_full_name $port]
-    set driver [[[$block findBTerm $name] getNet] getFirstOutput]
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      utl::warn FLW 119 "$name is not driven by a port buffer, so its hold is left to the repair"
-      continue
+
+    # Plain buffers ahead of the port buffer
+    while {[get_property $port slack_min] < $margin} {
+      if {[get_property $port slack_max] < $setup_margin + 25} {
+        incr short
+        break
+      }
+      set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        utl::warn FLW 119 "$name is not driven by a port buffer, so its hold is left to the repair"
+        incr short
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [$inst getName]/A] \
+        -buffer_name [format "hold_output_%s_%d" $::output_stage $buffered] \
+        -net_name [format "hold_output_net_%s_%d" $::output_stage $buffered]
+      incr buffered
     }
-    foreach {limit cell} $steps {
-      if {$shortfall <= $limit} break
+
+    # HB cells on the slowest paths, read in full before the first change, which leaves them stale
+    set cells {}
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 4 -endpoint_path_count 4 \
+      -unique_paths_to_endpoint] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match HB* [get_property $cell ref_name]]} { dict set cells [get_full_name $cell] 1 }
+      }
     }
-    insert_buffer -buffer_cell $cell -load_pins [list [$inst getName]/A] \
-      -buffer_name [format "hold_output_%s_%d" $::output_stage $buffered] \
-      -net_name [format "hold_output_net_%s_%d" $::output_stage $buffered]
-    incr buffered
+    foreach cell [dict keys $cells] {
+      set inst [$block findInst $cell]
+      if {![single_load $inst]} continue
+      set master [[$inst getMaster] getName]
+      replace_cell $cell BUFx2_ASAP7_75t_R
+      if {[get_property $port slack_min] < $margin} {
+        replace_cell $cell $master
+      } else {
+        incr swapped
+      }
+    }
   }
-  utl::info FLW 88 "$buffered outputs short of the neighbours' hold got a hold buffer"
+  utl::info FLW 88 "outputs facing the neighbours: $buffered buffers added, $swapped HB cells made plain buffers, $short left short"
 }
 
 # Hold and electrical repair only
@@ -165,18 +200,13 @@ proc hold_outputs {ports margin} {
 # covers flat timing, which reads hold into a tile pin up to 6 ps worse than the tile's view, and
 # hold buffers that left 0 ps of setup on the estimates took pix_data to -50.5 ps once routed (run 10).
 set hold_margin [sta::time_ui_sta 10]
-if {$hold_slack < $hold_margin || $electrical} {
+if {$hold_slack < $hold_margin || $electrical || $setup_slack < 0} {
   set before [snapshot]
   global_route -start_incremental
   if {$electrical} { split_wide_nets }
   if {$electrical} { upsize_drivers }
   if {$hold_slack < $hold_margin} { repair_hold -hold_margin 10 -setup_margin 30 }
-  if {$hold_slack < $hold_margin} {
-    set hold_buffers [get_lib_cells {HB*xp67_ASAP7_75t_R}]
-    unset_dont_use $hold_buffers
-    hold_outputs {pix_data[*] pix_valid swap_ctl[*]} 10
-    set_dont_use $hold_buffers
-  }
+  hold_outputs {pix_data[*] pix_valid swap_ctl[*]} 10 30
 
   # Only new and changed cells move in legalization
   set after [snapshot]
