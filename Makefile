@@ -71,7 +71,7 @@ TILE_CLOCKED = flow/common/libraries.tcl flow/ccal_tile/clocked_setup.tcl constr
 # Detailed routing takes most of the tile's time and runs alone in a rebuild, so it gets fourteen.
 TILE_GRT_THREADS := 10
 TILE_ROUTE_THREADS := 14
-TILE_ECO_THREADS := 10
+TILE_ECO_THREADS := 14
 TILE_FINAL_THREADS := 10
 TILE_ROUTE_STAGE = mkdir -p $(TILE_LOGS) $(TILE_REPORTS) && REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
 	openroad -no_init -no_splash -threads $(1) -exit -log $(TILE_LOGS)/$(basename $(notdir $@)).log
@@ -98,27 +98,14 @@ $(TILE_BUILD)/5_3_route.spef: $(TILE_BUILD)/5_3_route.odb flow/ccal_tile/extract
 	IN_DB=$< OUT_SPEF=$@ $(OPENROAD_RUN) -log $(TILE_LOGS)/5_3_extract.log flow/ccal_tile/extract.tcl
 
 # Timing ECO on the routed database, which passes unchanged when nothing fails
-# The repair writes its database with the changed nets unrouted. The ECO route then routes those
-# nets with every other net held as fixed wiring, and the splice copies their wires into the repaired
-# database. A route that leaves a violation names the held nets in it, which the next of three
-# attempts routes as well.
-TILE_ECO_PATCH = $(TILE_BUILD)/6_1_patch.odb
-TILE_ECO_ROUTES = $(TILE_BUILD)/6_1_routes.odb
-
-$(TILE_BUILD)/6_1_eco.odb: $(TILE_BUILD)/5_3_route.odb $(TILE_BUILD)/5_3_route.spef flow/ccal_tile/eco.tcl \
-	flow/ccal_tile/eco_route.py flow/ccal_tile/eco_splice.py $(TILE_CLOCKED)
-	mkdir -p $(TILE_REPORTS) && rm -f $(basename $(TILE_ECO_PATCH)).nets && \
-	  SPEF=$(TILE_BUILD)/5_3_route.spef REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$(TILE_ECO_PATCH) \
-	  $(OPENROAD_RUN) -log $(TILE_LOGS)/6_1_eco.log flow/ccal_tile/eco.tcl
-	for attempt in 1 2 3; do \
-	  THREADS=$(TILE_ECO_THREADS) REPORT_DIR=$(TILE_REPORTS) IN_DB=$(TILE_ECO_PATCH) OUT_DB=$(TILE_ECO_ROUTES) \
-	    openroad -no_init -no_splash -threads $(TILE_ECO_THREADS) -python -exit flow/ccal_tile/eco_route.py \
-	    > $(TILE_LOGS)/6_1_eco_route_$$attempt.log 2>&1 && break; \
-	  grep FLW-0076 $(TILE_LOGS)/6_1_eco_route_$$attempt.log; \
-	  test $$attempt -lt 3 || exit 1; \
-	done
-	IN_DB=$(TILE_ECO_PATCH) ROUTES_DB=$(TILE_ECO_ROUTES) OUT_DB=$@ \
-	  openroad -no_init -no_splash -python -exit flow/ccal_tile/eco_splice.py > $(TILE_LOGS)/6_1_eco_splice.log 2>&1
+# Its detailed route visits the whole tile again, because a router restarted on the routed tile finds
+# spacing markers on the clock nets' double-spacing rule (1,524 on run 05) and routes those nets again.
+# Routing the changed nets alone with the rest held as fixed wiring took 9.5 minutes, but left corner
+# spacing violations against the held wires (tile run 07), so the stage routes the whole tile, on the
+# fourteen threads that a rebuild gives the tile while it runs alone.
+$(TILE_BUILD)/6_1_eco.odb: $(TILE_BUILD)/5_3_route.odb $(TILE_BUILD)/5_3_route.spef flow/ccal_tile/eco.tcl flow/ccal_tile/fillers.tcl $(TILE_CLOCKED)
+	mkdir -p $(TILE_REPORTS) $(TILE_LOGS) && SPEF=$(TILE_BUILD)/5_3_route.spef REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
+	  openroad -no_init -no_splash -threads $(TILE_ECO_THREADS) -exit -log $(TILE_LOGS)/6_1_eco.log flow/ccal_tile/eco.tcl
 
 # Faster Vt for the drivers of the slowest edges, with no change to the wires
 $(TILE_BUILD)/6_1_eco.spef: $(TILE_BUILD)/6_1_eco.odb flow/ccal_tile/extract.tcl

@@ -11,10 +11,8 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 70 [format "routed slack %.1f ps setup, %.1f ps hold, %d slew and capacitance violations" \
   $setup_slack $hold_slack $electrical]
-set cells_file [file rootname $::env(OUT_DB)].cells
 if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical} {
   utl::info FLW 71 "nothing to repair, the routed database passes unchanged"
-  close [open $cells_file w]
   write_db $::env(OUT_DB)
   return
 }
@@ -33,68 +31,20 @@ proc net_shapes {block} {
   return $shapes
 }
 set before [net_shapes $block]
-set masters {}
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 # Repair
+# The fillers make room for new cells and come back before routing, as in the main flow.
+remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
-
-# Room for the new and resized cells
-# Only the fillers within 2 um of them are taken out, and every other cell is locked, so that the
-# router's wires stay valid everywhere else.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-set reach [ord::microns_to_dbu 2.0]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set windows [lmap inst $changed {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_height}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_height}]
-}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window x1 y1 x2 y2
-    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-      odb::dbInst_destroy $inst
-      break
-    }
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# Plain fillers close the gaps. A decap's first-metal shapes there would sit beside wires that the
-# ECO route holds fixed, where the router does not check them.
-set plain_fillers {}
-foreach vt {L R SL} {
-  lappend plain_fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $plain_fillers
+source flow/ccal_tile/fillers.tcl
+filler_placement $fillers
 global_connect
 
-# The ECO route reads the changed cells from a list beside the database
-set cells [open $cells_file w]
-foreach inst $changed { puts $cells [$inst getName] }
-close $cells
-
-# Every touched net loses its wires, so that the ECO route takes it afresh
+# Every touched net loses its wires, so that the router takes it afresh rather than patching old shapes.
 set rerouted 0
 dict for {name pins} [net_shapes $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -104,8 +54,45 @@ dict for {name pins} [net_shapes $block] {
     incr rerouted
   }
 }
-utl::info FLW 72 "[llength $changed] cells new or resized, $rerouted nets to route again"
+utl::info FLW 72 "$rerouted nets rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+
+# The router can stop on a pin that the old wires of an untouched net leave without access (DRT-1231).
+# That net loses its wires too and the route starts again, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1} message]
+  set route_log [utl::redirectStringEnd]
+  puts -nonewline $route_log
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error $message
+  }
+  set net [[$block findITerm $pin] getNet]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  utl::info FLW 73 "[$net getName] loses its wires for pin access at $pin"
+}
+
+# A violation between a new wire and an old one can stay through every iteration, since the router
+# keeps the old net's wires. Both nets of each violation lose their wires and are routed again.
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  set report [open $::env(REPORT_DIR)/eco_drc.rpt]
+  set offenders [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  foreach name $offenders {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL"} { utl::error FLW 75 "no net [string range $name 4 end] in the database" }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 74 "$violations violations, so their [llength $offenders] nets are routed again"
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
+if {$violations} {
+  write_db [file rootname $::env(OUT_DB)]_failed.odb
+  utl::error FLW 76 "$violations routing violations after the ECO, see $::env(REPORT_DIR)/eco_drc.rpt"
+}
 
 write_db $::env(OUT_DB)
