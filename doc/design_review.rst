@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix, and the test or run that covers it.
-A second reading of the plan added rows C1 to C5, and the testbenches found B1 to B3.
+A second reading of the plan added rows C1 to C5, the testbenches found B1 to B3, and a review of the first full pass of both levels added the F rows.
 The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top bench (``ccal_top_tb``), given by their plusargs.
 
 .. list-table::
@@ -110,3 +110,53 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - serious
      - Each 14-bit lane enters the MISR with its bits sorted by parity.
      - top bench ``+test=workload`` (``selftest_after_reset``)
+   * - F1
+     - Given the routed top without its SPEF, the neighbour timing script timed it on placement estimates without a message, so a call that left out ``SPEF`` judged wires that the layout does not have. Message FLW-0060 stood for both the tile's chain report and the script's budget error, and FLW-0070 to 0072 for both the tile's ECO and the top's scan stage.
+     - serious
+     - A routed database is timed only on its SPEF, and the script stops with FLW-0067 without it. Placement estimates are taken only when asked for (``ESTIMATE=placement``, which the make target passes for a database without ``SPEF``), and never for a routed one. The script's budget error is now FLW-0069 and the top's scan stage reports FLW-0085 to 0087, so every id is used once.
+     - ``make check-neighbour-timing`` on the routed top without ``SPEF`` (stops at SS and FF with FLW-0067) and on the placed tile (passes on estimates)
+   * - F2
+     - Chains 8 to 15 entered tile 4 from the top's last flop with no lock-up latch. In top run 11 the tile's first flop was clocked 48 to 73 ps after the top's flop at FF, and the hold slack of these hops in scan shift (45.3 ps at FF at worst) rested on the hold buffers behind the tile's own ``scan_in`` pins.
+     - serious
+     - The top's scan stage puts a latch (``scan_lockup_CHAIN_top``) ahead of tile 4 on each of these chains, so every tile boundary of a chain has one, 64 in all.
+     - the scan stage on a copy of top run 11's placement (64 latches, 4 on every block chain) and ``check-scan-shift`` on its netlist; the flat scan-shift hold of the next top run
+   * - F3
+     - The faults that made the flat timing and the top's scan shift check fail were built by hand on copies and not kept, so nothing showed that later versions of the checks still fail on them.
+     - minor
+     - Eight faults in ``tests/faults``, each a small script that damages a staged copy of the sign-off results, listed as ``[[fault]]`` entries of ``signoff/ccal_checks.toml`` and run by ``make check-faults`` after both sign-off runs.
+     - the faults check of ``signoff/ccal_checks.toml`` on the results of tile run 05 and top run 11, 12 of 12 entries caught
+   * - F4
+     - The tile page gave 912 accumulator flops, six command groups and about 285 flops outside the columns, the figures for 48 columns.
+     - minor
+     - The counts were redone for 40 columns from the RTL and from the synthesized netlist (760, five and 256), and the tile page gives both in a table.
+     - the synthesized tile netlist, 6,136 flops and 320 clock gates
+   * - F5
+     - ``pix_ready`` comes from the output interface block, whose clock is 600 ps after the block pin at SS, with a 500 ps budget, while our registers sit near 465 ps. It went combinationally into the merge's bypass and push decision and the push select of the 896 FIFO registers, and top run 11 missed the neighbours' clock by 60.1 ps at SS there.
+     - serious
+     - ``pix_ready`` goes into one register (``ready_sampled``) and nowhere else, and a two-entry output stage replaces the output register, so the merge learns of a take a cycle later and still moves one beat per cycle. The credit counts the FIFO and both entries (10 places). Block latency stays 5 cycles and a row still drains in 40.
+     - top bench ``+test=backpressure`` (``full_rate_stream``, ``ready_toggle``, ``stall_lengths``, ``stall_row_end``, ``stall_mode_change``) and the hold assertion on every run; ``make check-neighbour-top`` on top run 12
+   * - F6
+     - The flow's repairs read only the SDC, whose budgets count from our own mean clock arrival, so they saw up to 135 ps more time on the inputs than the neighbours give. In top run 11 the ECO's hold repair put an ``HB4xp67`` of 106 ps on ``raw_valid[0]`` to ``raw_valid[3]``, and the flat timing against the capture strip's clock missed by 63.6 ps. The neighbour check printed only its worst path, so the ``pix_ready`` miss hid this one.
+     - serious
+     - Every repair of the top (tree, global route and ECO) also holds each budget against a 600 ps clock for setup and against the FF-scaled neighbours' clock for hold (``constrain_neighbours``).
+     - top run 12, neighbour check at SS (inputs +41.7 ps at ``raw_valid`` of tile 7 after routing); ``make check-handoff``
+   * - F7
+     - The pixel outputs missed hold against the output interface block at FF (run 11, -6.6 ps), and ``repair_timing -hold`` inserted no buffer on them in 220 iterations (RSZ-0064), even with no setup margin asked.
+     - serious
+     - The ECO gives each neighbour-facing output that is short of 10 ps a hold buffer ahead of its port buffer, sized by the shortfall (``hold_outputs``).
+     - top run 12, neighbour check at FF
+   * - F8
+     - The top's mutants stood at 26 of 30 against a bar of 85%, and one survivor was a weight bit of tile 5's read-back multiplexer, which no test read.
+     - minor
+     - A full read-back of all 1,280 weights, and an argument for each of the other four survivors naming the signal that makes it equivalent (verification page).
+     - top bench ``+test=readback``; mutants 27 of 30
+   * - F9
+     - Four branches of the sequencer were not covered and had no exclusion.
+     - minor
+     - The waits for a free command bus in ``SUB`` and ``UPDATE`` were always true and were removed. The state case's default is excluded with its reason. The wait in ``CLEAR`` is reachable after an abandoned calibration and got a test.
+     - top bench ``+test=selftest_exits`` (``calibration_behind_abandoned_block``); coverage 100% of lines and branches
+   * - F10
+     - The tile's ECO spent 104 minutes in detailed routing for 16 nets, because the router restarted on the routed tile finds 1,524 spacing markers on the clock nets' double-spacing rule and rips up the clock nets over three passes.
+     - minor
+     - The ECO routes its changed nets alone with every other net held as fixed wiring, and splices their wires back.
+     - tile run 06 (9.5 minutes on a copy of run 05) and tile run 07 (rebuilt from a clean checkout)
