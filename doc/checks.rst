@@ -156,8 +156,8 @@ Neighbour timing at the top
 ---------------------------
 
 ``make check-neighbour-timing`` times the ports that face the capture strip and the output interface block against their clock at 600 ps, as the constraints page describes in its section "Neighbour timing".
-It is not part of ``make signoff``, and it writes its reports to ``build/ccal_tile/neighbour`` or ``build/ccal_top/neighbour``.
-The routed top is timed with::
+It writes its reports to ``build/ccal_tile/neighbour`` or ``build/ccal_top/neighbour``, and it prints the worst path of each kind, so a second miss behind the worst one shows only in the reports.
+In ``make signoff`` the routed top is timed by ``make check-neighbour-top``, which runs::
 
    make check-neighbour-timing TIMING_LEVEL=ccal_top TIMING_DB=build/ccal_top/6_final.odb SPEF=build/ccal_top/6_final.spef
 
