@@ -6,51 +6,59 @@ The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a 
 
 ![Routed block](runs/ccal_top_final.png)
 
+## Release
+
+No release has been made yet.
+Release 1.0 is to come from one `make signoff` run from a clean checkout, which rebuilds both levels to GDS and runs the sign-off command, every project check and the hand-off views, followed by `signoff run --release` at both levels on that build.
+That run has not been made, so the design as a whole is **not signed off**.
+
 ## Status
 
-Both levels are signed off by the sign-off command: `signoff run signoff/ccal_tile.toml` gives **SIGNOFF PASS** (tile run 05, commit b0a697d) and `signoff run signoff/ccal_top.toml` gives **SIGNOFF PASS** (top run 11, RTL of ba20fe8 and flow of 2f55d5a, built on tile run 05).
-The design as a whole is **not yet signed off**, because one project check, neighbour timing at the top, still fails (see "Open items"), and because no single `make signoff` run from a clean checkout has produced both passes yet: the two runs were built in separate sessions.
-Every other project check passes on run 11: four-state reset, SLVT share, instance count, outline, IR sum, flat insertion and skew, flat timing and scan shift through all chains.
+The figures below are from top run 12 (RTL of 1250596, which differs from that of 6cda7cf only in a restored tile comment, flow of 70095ae) and tile run 05 (commit b0a697d), whose views and GDS run 12 was built on.
+`runs/` holds a record of each run and `runs/runs.csv` the table of runs.
 
-The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um.
-Since freeze the top's RTL changed twice, each with the report that asked for it: the merge, FIFO and signature clock gates no longer wait for the tile flags (run 08's setup report, commit 7c3dcec), and the output register's gate no longer waits for `pix_ready` (neighbour timing of run 08, commit ba20fe8).
-Registers hold the same values in every cycle as before, and the benches, coverage and mutants give the same figures.
+- Tile: tile run 05 gives **SIGNOFF PASS** for `signoff/ccal_tile.toml`. Tile run 07 rebuilt the tile from a clean checkout and failed routing and drc, because of an ECO that routed its changed nets alone. That ECO was reverted to the whole-tile route of run 05 (540bdba), and the reverted stage has not yet been run end to end.
+- Top: run 12 passed every check of its whole sign-off run but `levels`, which failed only because a comment in the tile's RTL had changed since tile run 05. The comment was restored and `--only levels` passed. A second whole run was started at the end of the session (see "Open items").
+- Project checks on run 12: four-state reset, SLVT share, instance count, outline, IR sum, flat insertion and skew, flat timing, scan shift through all chains, neighbour timing at SS and FF, and the faults of the project's checks (12 of 12 caught, on the results of runs 05 and 11).
 
-The figures below come from the commit and run named in each row (`runs/` holds the records, `runs/signoff.csv` the sign-off figures).
+The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um, and the flow writes both outlines as fixed numbers.
+Since freeze the top's RTL changed four times, each with the report or review item that asked for it (listed in the specification). The last two take `pix_ready` into one register with a two-entry output stage behind the merge (neighbour report of run 11), and remove two sequencer conditions that were always true (review of the first full pass).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +12.3 ps (SS), hold +5.3 ps (FF) | tile run 05, sign-off |
-| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +3.3 ps (SS), hold +10.0 ps (FF) | top run 11, sign-off |
-| Core clock, flat block | as above | setup +12.3 ps (SS), hold +0.3 ps (FF), in func; scan_shift met | run 11; `make check-flat-timing` |
-| Slew, capacitance | kit's limits (320 ps) | met at both levels | runs 05 and 11, sign-off |
-| Clock pin slew | 60 ps at TT | tile 38.8 ps, top 42.0 ps | runs 05 and 11, sign-off |
-| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,177 flops: insertion 506.1 ps and skew 69.5 ps at SS, 403.3 and 63.2 ps at TT, 345.5 and 61.0 ps at FF, the same in scan_shift | run 11; `make check-clock-tree` |
-| Neighbours' clock at 600 ps | ports met against it | tile met; top misses `pix_ready` setup by 60.1 ps (SS) and `pix_data` hold by 6.6 ps (FF) (pending) | run 11; `make check-neighbour-top` |
-| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | tile 0.66%, top 1.47% (with the tiles' current), sum at the worst tile 14.83 mV (2.12%, limit 2.4%) | runs 05 and 11; `make check-ir-sum` |
-| Self-test power | (reported) | 41.5 mW a tile, 4.2 mW the top's own cells, 336.4 mW the block | workload runs of runs 05 and 11 |
-| DRC, LVS | no error beyond a stock block's | both levels pass | runs 05 and 11, sign-off |
+| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +25.0 ps (SS), hold +10.1 ps (FF) | top run 12, sign-off |
+| Core clock, flat block | as above | setup +12.3 ps (SS), hold +4.8 ps (FF, `raw_valid[5]` into tile 5), in func and scan_shift | run 12; `make check-flat-timing` |
+| Slew, capacitance | kit's limits (320 ps) | met at both levels | runs 05 and 12, sign-off |
+| Clock pin slew | 60 ps at TT | tile 38.8 ps, top 43.8 ps | runs 05 and 12, sign-off |
+| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,293 flops: insertion 519.1 ps and skew 75.1 ps at SS, 411.7 and 65.6 ps at TT, 352.2 and 62.4 ps at FF, the same in scan_shift | run 12; `make check-clock-tree` |
+| Neighbours' clock at 600 ps | ports met against it | SS: inputs +41.9 ps, outputs +117.4 ps setup; FF: outputs +5.6 ps hold | run 12; `make check-neighbour-top` |
+| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | tile 0.66%, top 1.47% (with the tiles' current), sum at the worst tile 14.83 mV (2.12%, limit 2.4%) | runs 05 and 12; `make check-ir-sum` |
+| Self-test power | (reported) | 41.5 mW a tile, 336.7 mW the block | workload runs of runs 05 and 12 |
+| DRC, LVS | no error beyond a stock block's | both levels pass | runs 05 and 12, sign-off |
 | Tile latency, input pins to first pixel | <= 5 cycles | 4 | tile bench |
 | Row drain | <= 64 cycles, = columns | 40 | top bench |
 | Block latency, `raw_valid` to first beat | (reported) | 5 cycles | top bench |
 | Columns per tile | 40 to 56 | 40 | `rtl/ccal_tile_pkg.sv` |
-| SLVT share | <= 35% of cells | tile 12.8%, top 5.2%, block 12.4% | run 11; `make check-slvt` |
+| SLVT share | <= 35% of cells | tile 12.8%, top 2.9%, block 12.3% | run 12; `make check-slvt` |
 | Tile utilization at start, outline | 58%, about 2:1 | 58.0%, core 144.234 x 71.820 um (2.01) | `make check-outline` |
 | Channels between tiles | <= 10 um | 4.518 um | `make check-outline` |
-| Placed instances | 231,000 (estimate) | 379,518 (1.64 times; taps, buffers and clock cells counted, fill not) | run 11; `make check-instances` |
-| Coverage, lines and branches | >= 90% | tile 100/100%, top 99.7/98.7% | runs 05 and 11, sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | tile 96.7/95%, top 86.7/95% | runs 05 and 11, sign-off |
+| Placed instances | 231,000 (estimate) | 380,742 (1.65 times; taps, buffers and clock cells counted, fill not) | run 12; `make check-instances` |
+| Coverage, lines and branches | >= 90% | tile 100/100%, top 100/100% | runs 05 and 12, sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | tile 96.7/95%, top 90/95% | runs 05 and 12, sign-off |
 
 The cell counts of the plan were estimates: at 48 columns a tile synthesized to 48,465 cells, so `COLUMNS` was set to 40, the lowest accepted value, and the planned sizes were corrected in the specification.
+At 40 columns a block serves 320 of the 384 columns that the requirements give it, so eight blocks serve 2,560 of the sensor's 3,072; the integration notes (`doc/integration.rst`) say what chip integration must do about it.
 
 ## Open items
 
-- Neighbour timing at the top (`signoff/pending`): the output interface block launches `pix_ready` 600 ps after the clock pin with a 500 ps budget, and the top's registers sit at 464.7 ps on average, so 365 ps remain for the port buffer, the merge's push decision and its fanout to the 896 FIFO registers, and the path misses by 60.1 ps at SS. Taking `pix_ready` out of the push decision (a beat goes into the FIFO whenever the output register is full, at one cycle more of latency during a stream) is the RTL change that would end it. `pix_data` misses hold against the block's clock at FF by 6.6 ps, because the ECO's hold repair keeps 30 ps of setup.
-- A clean `make signoff` run of both levels in one go has not been done. From the stage logs it should take about four hours, with the tile's detailed route (about 70 minutes on 14 threads) and the top's flow (about 75 minutes) the longest parts. The tile's ECO now routes only its changed nets, in about 10 minutes instead of 108 (run 06).
-- Flat hold into the tiles is met by 0.3 ps at FF (`raw_valid[4]` into tile 4), and the top's setup by 3.3 ps at SS: small margins for an extraction of another tool.
-- The top's hold repair of the pixel outputs against the output interface block uses two `HB4xp67` per output bit, far more delay at SS than the FF hold needs.
+- No `make signoff` from a clean checkout has produced both passes (`clean_rebuild` in `signoff/pending`). The tile's fast ECO, which routed only its changed nets, left 9 corner-spacing violations (tile run 07) and was reverted, so the tile's ECO route again visits the whole tile, now on 14 threads, and the rebuild is estimated at about five hours rather than four.
+- A second whole sign-off run of the top on run 12, with the restored comment, was started at the end of the session. Until a whole run passes, the top's pass on run 12 rests on the first whole run, which failed only `levels`, and on `--only levels` after the comment was restored.
+- The hand-off (`make handoff`) and the integration notes were made from runs 05 and 11, and `make check-handoff` failed there on the neighbour misses that run 12 fixes. They have not been made again from run 12.
+- Margins: the flat hold into the tiles at FF is +4.8 ps on `raw_valid[5]` into tile 5 (run 11: +0.3 ps on `raw_valid[4]`). The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare. The top's setup grew from +3.3 to +25.0 ps, since the FIFO's push select no longer carries `pix_ready`, and its worst path is now `ready_sampled` through the output multiplexer and its hold buffers to `pix_data`. The neighbour hold of the pixel outputs at FF is +5.6 ps.
 - The tile's static drop is 0.66% against its share of 0.7%.
-- The sign-off command reports a clock skew of 128 ps for the top (run 11) as a figure that it does not judge, and its definition was not looked into. The flat check, which judges the specification's 100 ps over every flop of the tiles and the top and leaves the 56 lock-up latches out, finds 69.5 ps.
+- The sign-off command reports a clock skew of 135 ps for the top (run 12) as a figure that it does not judge, and its definition was not looked into. The flat check, which judges the specification's 100 ps over every flop of the tiles and the top and leaves the 64 lock-up latches out, finds 75.1 ps.
+- The comment in `rtl/ccal_tile_command.sv` still counts 192 weight gates, the figure of 48 columns (160 at 40). It was corrected and put back, because any change to the tile's RTL makes the tile's sign-off stale for the top; it goes in with the next tile rebuild.
 
 ## Using it
 
