@@ -54,7 +54,17 @@ Three versions of the ECO ran on the same routed database.
 
 That file had changed only in a comment (a2f5423), after tile run 05 was signed off.
 The comment was put back (1250596), and ``signoff run signoff/ccal_top.toml --only levels`` then passed.
-A second whole run of the top was started after that; its verdict is in ``runs/signoff.csv`` only if it finished before the session ended (see the README).
+A second whole run, ``signoff run signoff/ccal_top.toml --record``, then passed and wrote its figures to ``runs/signoff.csv``::
+
+   SIGNOFF PASS ccal_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The project checks all passed on it: flat timing setup +12.3 ps at SS and hold +4.8 ps at FF (``raw_valid[5]`` into tile 5), flat insertion 519.1 ps and skew 75.1 ps at SS, scan shift through 17 and 8 chains, IR sum 14.83 mV at the worst tile, SLVT 12.3%, 380,742 instances.
+``make check-handoff`` (the block's LEF and Liberty in a parent of two blocks, and the flat block) failed at FF on one port group::
+
+   FAIL swap_ctl               hold      -3.2 ps  u_east/swap_ctl[61] -> east_swap_ctl[61]
+   FAIL swap_ctl               hold      -6.3 ps  g_tile[7].u_tile/swap_ctl[5]$_SDFF_PP0_/QN -> swap_ctl[61]
+
+The ECO held ``swap_ctl`` to 10 ps on the tile's view, which reads the tile's clock-to-output about 10 ps better than the flat netlist, so its margin for these outputs must cover that gap.
 
 =================================== =================== ===================
 Figure (sign-off's report)          Run 11              Run 12

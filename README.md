@@ -18,8 +18,8 @@ The figures below are from top run 12 (RTL of 1250596, which differs from that o
 `runs/` holds a record of each run and `runs/runs.csv` the table of runs.
 
 - Tile: tile run 05 gives **SIGNOFF PASS** for `signoff/ccal_tile.toml`. Tile run 07 rebuilt the tile from a clean checkout and failed routing and drc, because of an ECO that routed its changed nets alone. That ECO was reverted to the whole-tile route of run 05 (540bdba), and the reverted stage has not yet been run end to end.
-- Top: run 12 passed every check of its whole sign-off run but `levels`, which failed only because a comment in the tile's RTL had changed since tile run 05. The comment was restored and `--only levels` passed. A second whole run was started at the end of the session (see "Open items").
-- Project checks on run 12: four-state reset, SLVT share, instance count, outline, IR sum, flat insertion and skew, flat timing, scan shift through all chains, neighbour timing at SS and FF, and the faults of the project's checks (12 of 12 caught, on the results of runs 05 and 11).
+- Top: `signoff run signoff/ccal_top.toml --record` on run 12 gives **SIGNOFF PASS** (30 passed, recorded in `runs/signoff.csv`). Its first whole run had failed only `levels`, because a comment in the tile's RTL had changed since tile run 05, and the comment was restored.
+- Project checks on run 12: four-state reset, SLVT share, instance count, outline, IR sum, flat insertion and skew, flat timing, scan shift through all chains, neighbour timing at SS and FF, and the faults of the project's checks (12 of 12 caught, on the results of runs 05 and 11). The hand-off check fails on `swap_ctl` hold at FF (see "Open items").
 
 The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um, and the flow writes both outlines as fixed numbers.
 Since freeze the top's RTL changed four times, each with the report or review item that asked for it (listed in the specification). The last two take `pix_ready` into one register with a two-entry output stage behind the merge (neighbour report of run 11), and remove two sequencer conditions that were always true (review of the first full pass).
@@ -53,8 +53,8 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 ## Open items
 
 - No `make signoff` from a clean checkout has produced both passes (`clean_rebuild` in `signoff/pending`). The tile's fast ECO, which routed only its changed nets, left 9 corner-spacing violations (tile run 07) and was reverted, so the tile's ECO route again visits the whole tile, now on 14 threads, and the rebuild is estimated at about five hours rather than four.
-- A second whole sign-off run of the top on run 12, with the restored comment, was started at the end of the session. Until a whole run passes, the top's pass on run 12 rests on the first whole run, which failed only `levels`, and on `--only levels` after the comment was restored.
-- The hand-off (`make handoff`) and the integration notes were made from runs 05 and 11, and `make check-handoff` failed there on the neighbour misses that run 12 fixes. They have not been made again from run 12.
+- `make check-handoff` on run 12 misses `swap_ctl` hold at FF against the capture strip's clock by 6.3 ps in flat timing (3.2 ps in the block's Liberty model), from tile 7 to `swap_ctl[61]` (`swap_ctl_flat_hold` in `signoff/pending`). The ECO holds these outputs to 10 ps on the tile's view, which reads hold about 10 ps better than flat, so its margin for `swap_ctl` must cover that gap. `check-neighbour-top`, which uses the tile's views, passes with +5.6 ps. Every other port of the parent check passes at SS, TT and FF.
+- `make handoff` was made again from runs 05 and 12 (24 files), but the figures of the integration notes are still those of runs 05 and 11.
 - Margins: the flat hold into the tiles at FF is +4.8 ps on `raw_valid[5]` into tile 5 (run 11: +0.3 ps on `raw_valid[4]`). The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare. The top's setup grew from +3.3 to +25.0 ps, since the FIFO's push select no longer carries `pix_ready`, and its worst path is now `ready_sampled` through the output multiplexer and its hold buffers to `pix_data`. The neighbour hold of the pixel outputs at FF is +5.6 ps.
 - The tile's static drop is 0.66% against its share of 0.7%.
 - The sign-off command reports a clock skew of 135 ps for the top (run 12) as a figure that it does not judge, and its definition was not looked into. The flat check, which judges the specification's 100 ps over every flop of the tiles and the top and leaves the 64 lock-up latches out, finds 75.1 ps.
