@@ -150,7 +150,7 @@ module ccal_tile_command
   assign update_active = update_column[0];
 
   // Group enables. The copies are kept because synthesis would otherwise merge identical
-  // registers into one net that drives all 192 weight gates.
+  // registers into one net that drives all 160 weight gates.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     (* keep *)
     always_ff @(posedge clk) begin
