@@ -200,13 +200,30 @@ proc hold_outputs {ports margin setup_margin} {
 # covers flat timing, which reads hold into a tile pin up to 6 ps worse than the tile's view, and
 # hold buffers that left 0 ps of setup on the estimates took pix_data to -50.5 ps once routed (run 10).
 set hold_margin [sta::time_ui_sta 10]
-if {$hold_slack < $hold_margin || $electrical || $setup_slack < 0} {
+
+# Hold margins of the outputs facing the neighbours, on the tile's views
+# Flat timing of both netlists (make check-handoff on run 12) read these outputs' hold at FF later than
+# this stage does on the tile's Liberty views: swap_ctl[61], launched inside tile 7, by 17.1 ps (+10.8
+# here, -6.3 ps flat) and pix_data[88], launched in the top, by 5.0 ps (+5.6, +0.6 ps flat). Each
+# margin is its gap and 10 ps more, rounded up to 5 ps.
+set ::output_margins {{pix_data[*] pix_valid} 15 {swap_ctl[*]} 30}
+proc outputs_short {} {
+  foreach {ports margin} $::output_margins {
+    foreach port [get_ports $ports] {
+      if {[get_property $port slack_min] < $margin} { return 1 }
+    }
+  }
+  return 0
+}
+set short_outputs [outputs_short]
+utl::info FLW 122 "outputs facing the neighbours short of their hold margin: [expr {$short_outputs ? {some} : {none}}]"
+if {$hold_slack < $hold_margin || $electrical || $setup_slack < 0 || $short_outputs} {
   set before [snapshot]
   global_route -start_incremental
   if {$electrical} { split_wide_nets }
   if {$electrical} { upsize_drivers }
   if {$hold_slack < $hold_margin} { repair_hold -hold_margin 10 -setup_margin 30 }
-  hold_outputs {pix_data[*] pix_valid swap_ctl[*]} 10 30
+  foreach {ports margin} $::output_margins { hold_outputs $ports $margin 30 }
 
   # Only new and changed cells move in legalization
   set after [snapshot]
