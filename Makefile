@@ -219,13 +219,20 @@ check-neighbour-top:
 	$(MAKE) --no-print-directory check-neighbour-timing TIMING_LEVEL=ccal_top TIMING_DB=$(TOP_BUILD)/6_final.odb \
 	  SPEF=$(TOP_BUILD)/6_final.spef
 
-.PHONY: signoff signoff-tile build-all
+.PHONY: signoff signoff-tile build-all release
+# The release: the whole sign-off with the command's release bars at both levels, whose figures go to
+# runs/signoff.csv. Nothing may stand in signoff/pending.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+
 build-all:
 	$(MAKE) --no-print-directory tile
 	$(MAKE) --no-print-directory gds-top final-top
 
+# SIGNOFF_FLAGS passes options to both levels' sign-off runs: make release sets --release --record.
+SIGNOFF_FLAGS ?=
 signoff-tile: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
-	signoff run signoff/ccal_tile.toml
+	signoff run signoff/ccal_tile.toml $(SIGNOFF_FLAGS)
 
 # Order and cores of a sign-off run
 # The tile is built alone. Its sign-off then runs on cores 4 to 14 beside the top's stages up to global
@@ -252,8 +259,9 @@ signoff:
 	for step in $(DATABASE_CHECKS); do taskset -c $(CHECK_CPUS) $(call signoff_step,$$step); done; wait
 	for step in $(RESULT_CHECKS); do { $(call signoff_step,$$step); } & done; wait
 	$(call signoff_step,handoff)
+	$(call signoff_step,check-handoff)
 	@passed=0; failed=0; \
-	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff; do \
+	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff check-handoff; do \
 	  echo "== $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \

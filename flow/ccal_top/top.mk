@@ -169,4 +169,4 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/stream.py $(TOP_T
 gds-top: $(TOP_BUILD)/6_final.gds
 
 signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-	signoff run signoff/ccal_top.toml
+	signoff run signoff/ccal_top.toml $(SIGNOFF_FLAGS)
