@@ -9,8 +9,8 @@ The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a 
 ## Release
 
 No release has been made yet.
-Release 1.0 is to come from one `make signoff` run from a clean checkout, which rebuilds both levels to GDS and runs the sign-off command, every project check and the hand-off views, followed by `signoff run --release` at both levels on that build.
-That run has not been made, so the design as a whole is **not signed off**.
+Release 1.0 is to come from `make release` run in a clean clone: it rebuilds both levels to GDS, runs the sign-off command at both levels with its release bars (`--release --record`), every project check, the hand-off views and the hand-off check.
+That run has not ended, so the design as a whole is **not signed off**.
 
 ## Status
 
@@ -52,13 +52,12 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 ## Open items
 
-- No `make signoff` from a clean checkout has produced both passes (`clean_rebuild` in `signoff/pending`). The tile's fast ECO, which routed only its changed nets, left 9 corner-spacing violations (tile run 07) and was reverted, so the tile's ECO route again visits the whole tile, now on 14 threads, and the rebuild is estimated at about five hours rather than four.
-- `make check-handoff` on run 12 misses `swap_ctl` hold at FF against the capture strip's clock by 6.3 ps in flat timing (3.2 ps in the block's Liberty model), from tile 7 to `swap_ctl[61]` (`swap_ctl_flat_hold` in `signoff/pending`). The ECO holds these outputs to 10 ps on the tile's view, which reads hold about 10 ps better than flat, so its margin for `swap_ctl` must cover that gap. `check-neighbour-top`, which uses the tile's views, passes with +5.6 ps. Every other port of the parent check passes at SS, TT and FF.
-- `make handoff` was made again from runs 05 and 12 (24 files), but the figures of the integration notes are still those of runs 05 and 11.
-- Margins: the flat hold into the tiles at FF is +4.8 ps on `raw_valid[5]` into tile 5 (run 11: +0.3 ps on `raw_valid[4]`). The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare. The top's setup grew from +3.3 to +25.0 ps, since the FIFO's push select no longer carries `pix_ready`, and its worst path is now `ready_sampled` through the output multiplexer and its hold buffers to `pix_data`. The neighbour hold of the pixel outputs at FF is +5.6 ps.
+- No clean rebuild has produced both passes yet. `make release` from a clean clone of e299edd, whose pending list is empty, is the run that is to settle it. The tile's ECO route visits the whole tile on 14 threads (the fast ECO that routed only its changed nets left 9 corner-spacing violations in tile run 07 and was reverted); this stage has not yet run end to end, and the rebuild is estimated at about five hours.
+- `make check-handoff` on run 12 missed `swap_ctl` hold at FF against the capture strip's clock by 6.3 ps in flat timing (3.2 ps in the block's Liberty model), from tile 7 to `swap_ctl[61]`, where the ECO had read +10.8 ps on the tile's views. The ECO now holds `swap_ctl` to 30 ps and the pixel outputs to 15 ps on the views (988b606). On run 12's routed database its first round brought every `swap_ctl` output to +30.4 ps or more; the flat figure comes from the release run.
+- The figures of the integration notes are still those of runs 05 and 11.
+- Margins: the flat hold into the tiles at FF is +4.8 ps on `raw_valid[5]` into tile 5 (run 11: +0.3 ps on `raw_valid[4]`). The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare. The top's setup grew from +3.3 to +25.0 ps, since the FIFO's push select no longer carries `pix_ready`, and its worst path is now `ready_sampled` through the output multiplexer and its hold buffers to `pix_data`. The neighbour hold of the pixel outputs at FF is +5.6 ps (+0.6 ps flat), and the ECO's first round on run 12's routed database, with the new 15 ps margin, left `pix_data[88]` at +3.0 ps on the tile's views, since its setup allowed no more buffers ahead of the port (11 pixel outputs were left short so; the worst setup of the pixel outputs was then +30.2 ps on the ECO's estimates).
 - The tile's static drop is 0.66% against its share of 0.7%.
 - The sign-off command reports a clock skew of 135 ps for the top (run 12) as a figure that it does not judge, and its definition was not looked into. The flat check, which judges the specification's 100 ps over every flop of the tiles and the top and leaves the 64 lock-up latches out, finds 75.1 ps.
-- The comment in `rtl/ccal_tile_command.sv` still counts 192 weight gates, the figure of 48 columns (160 at 40). It was corrected and put back, because any change to the tile's RTL makes the tile's sign-off stale for the top; it goes in with the next tile rebuild.
 
 ## Using it
 
@@ -70,7 +69,8 @@ The sign-off command `signoff` (installed in `/opt/signoff`) is required: only i
 | `make ci` | the landing check: lock, design, benches, mutants and coverage at both levels, the tile through global placement with its audits, and the early sign-off run of each level, four groups side by side |
 | `make place-tile`, `make place-top` | synthesis and placement of each level |
 | `make tile`, `make gds-top` | each level to GDS, the tile with its views |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, ECOs included, runs the sign-off command on each level and the project's checks, and ends with `make handoff` (several hours) |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, ECOs included, runs the sign-off command on each level and the project's checks, and ends with `make handoff` and `make check-handoff` (several hours) |
+| `make release` | `make signoff` with the sign-off command's release bars at both levels, its figures written to `runs/signoff.csv` |
 | `make check-...` | one project check (`doc/checks.rst`) |
 | `make handoff` | the hand-off to chip integration in `build/handoff/`: the block's GDS with the tiles merged, its LEF abstract, Liberty models at SS, TT and FF, the netlist, SPEF and SDC of both levels, the self-test power, the IR maps of both rails at both levels and the flat insertion and skew report (about 3 minutes) |
 | `make check-handoff` | the hand-off's LEF and Liberty in a parent of two blocks against the port budgets at SS, TT and FF, beside the flat routed block at SS and FF (about 15 minutes) |
