@@ -57,7 +57,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 - The figures of the integration notes are still those of runs 05 and 11.
 - Margins: the flat hold into the tiles at FF is +4.8 ps on `raw_valid[5]` into tile 5 (run 11: +0.3 ps on `raw_valid[4]`). The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare. The top's setup grew from +3.3 to +25.0 ps, since the FIFO's push select no longer carries `pix_ready`, and its worst path is now `ready_sampled` through the output multiplexer and its hold buffers to `pix_data`. The neighbour hold of the pixel outputs at FF is +5.6 ps (+0.6 ps flat), and the ECO's first round on run 12's routed database, with the new 15 ps margin, left `pix_data[88]` at +3.0 ps on the tile's views, since its setup allowed no more buffers ahead of the port (11 pixel outputs were left short so; the worst setup of the pixel outputs was then +30.2 ps on the ECO's estimates).
 - The tile's static drop is 0.66% against its share of 0.7%.
-- The sign-off command reports a clock skew of 135 ps for the top (run 12) as a figure that it does not judge, and its definition was not looked into. The flat check, which judges the specification's 100 ps over every flop of the tiles and the top and leaves the 64 lock-up latches out, finds 75.1 ps.
+- The sign-off command reports a clock skew of 135 ps for the top (run 12) as a figure that it does not judge. It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 135.3 ps over its 300 registers at SS (from `u_registers/timeout[11]` at 339.2 ps to `u_status_sync/copy[150]` at 474.5 ps). The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; on `clk` the flat check finds 75.1 ps over every flop of the tiles and the top, the 64 lock-up latches left out. A reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
 
 ## Using it
 
