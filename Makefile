@@ -219,17 +219,29 @@ check-neighbour-top:
 	$(MAKE) --no-print-directory check-neighbour-timing TIMING_LEVEL=ccal_top TIMING_DB=$(TOP_BUILD)/6_final.odb \
 	  SPEF=$(TOP_BUILD)/6_final.spef
 
-.PHONY: signoff signoff-tile build-all release
-# The release: the whole sign-off with the command's release bars at both levels, whose figures go to
-# runs/signoff.csv. Nothing may stand in signoff/pending.
+.PHONY: signoff signoff-tile build-all release release-tile release-top
+# The release: make signoff with the figures of both levels' sign-off runs written to runs/signoff.csv,
+# and a release run of each level (the command's release bars, nothing open in signoff/pending). The
+# command compares a release run's figures with that record and refuses to write the record in the
+# same run, so each release run follows its level's recorded run, in a folder of its own: the tile's
+# beside the top's sign-off, the top's beside the checks of the sign-off results.
+RELEASE ?=
+RELEASE_TILE_STEP = $(if $(RELEASE),release-tile)
+RELEASE_TOP_STEP = $(if $(RELEASE),release-top)
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record RELEASE=1
+
+release-tile:
+	signoff run signoff/ccal_tile.toml --release --out build/signoff/ccal_tile_release
+
+release-top:
+	signoff run signoff/ccal_top.toml --release --out build/signoff/ccal_top_release
 
 build-all:
 	$(MAKE) --no-print-directory tile
 	$(MAKE) --no-print-directory gds-top final-top
 
-# SIGNOFF_FLAGS passes options to both levels' sign-off runs: make release sets --release --record.
+# SIGNOFF_FLAGS passes options to both levels' sign-off runs: make release sets --record.
 SIGNOFF_FLAGS ?=
 signoff-tile: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 	signoff run signoff/ccal_tile.toml $(SIGNOFF_FLAGS)
@@ -256,12 +268,12 @@ signoff:
 	$(MAKE) --no-print-directory $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/5_1_grt.odb; status=$$?; wait; exit $$status
 	$(MAKE) --no-print-directory gds-top final-top
 	{ taskset -c $(TOP_SIGNOFF_CPUS) $(call signoff_step,signoff-top); } & \
-	for step in $(DATABASE_CHECKS); do taskset -c $(CHECK_CPUS) $(call signoff_step,$$step); done; wait
-	for step in $(RESULT_CHECKS); do { $(call signoff_step,$$step); } & done; wait
+	for step in $(DATABASE_CHECKS) $(RELEASE_TILE_STEP); do taskset -c $(CHECK_CPUS) $(call signoff_step,$$step); done; wait
+	for step in $(RESULT_CHECKS) $(RELEASE_TOP_STEP); do { $(call signoff_step,$$step); } & done; wait
 	$(call signoff_step,handoff)
 	$(call signoff_step,check-handoff)
 	@passed=0; failed=0; \
-	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff check-handoff; do \
+	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff check-handoff $(RELEASE_TILE_STEP) $(RELEASE_TOP_STEP); do \
 	  echo "== $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \

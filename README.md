@@ -9,7 +9,7 @@ The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a 
 ## Release
 
 No release has been made yet.
-Release 1.0 is to come from `make release` run in a clean clone: it rebuilds both levels to GDS, runs the sign-off command at both levels with its release bars (`--release --record`), every project check, the hand-off views and the hand-off check.
+Release 1.0 is to come from `make release` run in a clean clone: it rebuilds both levels to GDS, runs the sign-off command at both levels with its figures recorded (`--record`) and then with its release bars (`--release`), every project check, the hand-off views and the hand-off check.
 That run has not ended, so the design as a whole is **not signed off**.
 
 ## Status
@@ -70,7 +70,7 @@ The sign-off command `signoff` (installed in `/opt/signoff`) is required: only i
 | `make place-tile`, `make place-top` | synthesis and placement of each level |
 | `make tile`, `make gds-top` | each level to GDS, the tile with its views |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, ECOs included, runs the sign-off command on each level and the project's checks, and ends with `make handoff` and `make check-handoff` (several hours) |
-| `make release` | `make signoff` with the sign-off command's release bars at both levels, its figures written to `runs/signoff.csv` |
+| `make release` | `make signoff` with both levels' figures written to `runs/signoff.csv`, and a release run of the sign-off command at each level (`build/signoff/ccal_tile_release`, `build/signoff/ccal_top_release`) |
 | `make check-...` | one project check (`doc/checks.rst`) |
 | `make handoff` | the hand-off to chip integration in `build/handoff/`: the block's GDS with the tiles merged, its LEF abstract, Liberty models at SS, TT and FF, the netlist, SPEF and SDC of both levels, the self-test power, the IR maps of both rails at both levels and the flat insertion and skew report (about 3 minutes) |
 | `make check-handoff` | the hand-off's LEF and Liberty in a parent of two blocks against the port budgets at SS, TT and FF, beside the flat routed block at SS and FF (about 15 minutes) |
