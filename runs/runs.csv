@@ -17,3 +17,5 @@ ccal_top,11,2f55d5a,sign-off,3.3,0,10.0,0,0,2389,SIGNOFF PASS; output gate witho
 ccal_tile,06,d1dc492,eco,12.8,0,5.4,,0,,trial from the working tree on run 05's routed database: the changed nets routed alone with the others held (27 nets); 0 violations in the ECO route; whole tile not checked again
 ccal_tile,07,4022002,sign-off,12.8,0,5.4,0,9,6641,rebuilt from a clean checkout; ECO routed only its changed nets with the rest held as special wiring; whole signoff failed routing and drc (9 corner-spacing violations against held wires); ECO reverted to the whole-tile route (540bdba)
 ccal_top,12,70095ae,sign-off,25.0,0,10.1,0,0,2545,pix_ready into one register and a two-entry output stage (RTL); ports held to the neighbours' clock in every repair; output hold by plain buffers; neighbour check met (SS +41.9, FF +5.6); first whole signoff failed only levels (tile RTL comment changed after tile run 05); second whole run SIGNOFF PASS, recorded; check-handoff misses swap_ctl hold at FF by 6.3 ps flat
+ccal_tile,08,e299edd,release,12.3,0,5.3,0,0,6641,release run 01: rebuilt from a clean clone by make release (restarted at 399f8bc after the command refused --release with --record); same figures as run 05; SIGNOFF PASS recorded and with --release
+ccal_top,13,e299edd,release,15.2,0,10.1,0,0,2555,release run 01 on tile run 08: ECO output margins 30 ps swap_ctl and 15 ps pixel outputs; SIGNOFF PASS recorded and with --release; all project checks and check-handoff pass; flat pix_data[88] hold at FF -0.9 ps against the neighbours (printed by check-handoff)
