@@ -107,3 +107,21 @@ die                             1,202.796 x 91.530 um      110,092 um2
 =============================== ========================== ===============
 
 The tile is 1.98 to 1, against the specification's 2 to 1.
+
+Sign-off
+--------
+
+Release run 01 (``runs/release_01.rst``) built both levels from a clean clone of e299edd with ``make release``, whose judging steps ran again at 399f8bc (a change to the Makefile alone).
+The sign-off command passed both levels with its release bars (``ccal_tile`` 27 checks, ``ccal_top`` 30 checks), and every project check, the hand-off and the hand-off check passed.
+
+=================================== ===================================================================
+Figure                              Release run 01
+=================================== ===================================================================
+setup at SS, hold at FF             tile +12.3 / +5.3 ps, top +15.2 / +10.1 ps, flat +10.5 / +3.7 ps
+clock, flat, every ``clk`` flop     521.0 ps insertion and 76.9 ps skew at SS
+static IR, sum at the worst tile    14.83 mV on VSS, limit 16.8 mV at 1.0 times the self-test power
+self-test power                     41.53 mW a tile, 336.75 mW the block
+cells                               43,808 a tile, 19,234 in the top, 380,866 placed instances
+=================================== ===================================================================
+
+Open at that run: the flat hold at FF of ``pix_data[88]`` against the neighbours' assumed clock, -0.9 ps (README, "Open items").
