@@ -5,8 +5,7 @@ The block (``ccal_top``) is delivered as a hard macro of 1,202.796 x 91.530 um.
 Eight tiles of 40 columns each stand in a row along its north edge, and the top logic runs in a strip along its south edge, so one block corrects the raw codes of 320 columns and streams them out eight pixels to a beat.
 The chip is planned with eight of these blocks on one clock and one register ring.
 
-The figures on this page come from top run 11, built on tile run 05, and from the hand-off that ``make handoff`` wrote from those runs.
-Every table names its source, and the figures will be replaced by those of the first clean rebuild.
+The figures on this page come from release run 01 (tile run 08 and top run 13, ``runs/release_01.rst``), the clean rebuild of ``make release``, and from the hand-off that it wrote, unless a table names another run.
 
 Column count
 ------------
@@ -64,7 +63,7 @@ Ports                                            Pins  Edge   Layer Place (um, f
 ``VDD``, ``VSS``                                 2     top    M9    north-south straps of 2.0 um, one of each net every 6 um
 ================================================ ===== ====== ===== ==============================================================
 
-Source: the abstract of the hand-off, top run 11.
+Source: the abstract of the hand-off, top run 11. The abstract of release run 01 has the same pin shapes as that of run 12, and the pin stage has not changed since run 11.
 
 Clocks
 ------
@@ -72,28 +71,29 @@ Clocks
 ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other.
 Each enters at its pin, and the block builds its own tree from there.
 The capture strip and the output interface block are balanced to the specification's 600 ps of insertion at SS, and the block's registers must reach the same figure or less.
-The table gives the flat clock arrival at every register of the eight tiles and the top (51,177 flops, the 56 lock-up latches left out).
+The table gives the flat clock arrival at every register of the eight tiles and the top (51,293 flops, the 64 lock-up latches left out).
 
 ====== ============= ============== ========= ======================== ===============
 Corner Earliest (ps) Insertion (ps) Skew (ps) Top registers' mean (ps) Neighbours (ps)
 ====== ============= ============== ========= ======================== ===============
-SS     436.7         506.1          69.5      464.7                    600.0
-TT     340.1         403.3          63.2      364.9                    471.2
-FF     284.4         345.5          61.0      308.4                    398.2
+SS     444.1         521.0          76.9      474.9                    600.0
+TT     346.1         413.4          67.3      373.7                    472.1
+FF     289.8         353.7          63.9      316.6                    400.0
 ====== ============= ============== ========= ======================== ===============
 
-Source: ``make check-clock-tree`` on top run 11 and tile run 05, the same in both modes, and the top registers' mean from the sign-off run of top run 11.
+Source: ``make check-clock-tree`` on release run 01, the same in both modes, and the top registers' mean from its top sign-off run.
 The limits are 600 ps of insertion and 100 ps of skew at every corner.
 The neighbours' latency at TT and FF is 600 ps scaled by the ratio of the top registers' mean to the SS mean, on the assumption that the neighbours' trees scale like the block's own.
 
-``ring_clk`` reaches its 300 registers at 310.9 to 439.3 ps at SS (286.2 ps at most at FF), and has no insertion limit.
+``ring_clk`` reaches its 300 registers at 339.2 to 475.1 ps at SS (313.8 ps at most at FF), and has no insertion limit. Its skew, 135.9 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
 
 The port budgets of the sign-off constraints count from the block's own mean arrival, so they do not see the neighbours' later clock.
 The pixel outputs are the ones that this affects.
 The hold of ``pix_data`` and ``pix_valid`` assumes that the output interface block samples them no later than the neighbours' latency of the table, that its own hold time is inside the minimum budget of 0 ps, and that the wire across the die adds no delay.
-On those terms ``pix_data`` misses hold at FF by 6.6 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``make check-neighbour-top``, top run 11) and by 11.4 ps with it undriven (the flat session of ``make check-handoff``).
-The chip therefore needs at least 12 ps of delay at FF on the path to the output interface block's registers, or a clock there no later than 386.8 ps at FF.
-``swap_ctl`` meets hold at FF by +1.1 ps in the model and misses by 1.9 ps in the same flat session, so the capture strip needs the same care.
+On those terms ``pix_data[88]`` meets hold at FF by 4.1 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``make check-neighbour-top``, on the tile's views) and misses it by 0.9 ps with the pin undriven (the flat session of ``make check-handoff``), from ``u_merge/stage_data[1][88]``.
+The chip therefore needs at least 1 ps of delay at FF, with its own margin on top, on the path to the output interface block's registers, or a clock there no later than 399.1 ps at FF.
+``swap_ctl`` meets hold at FF by 15.0 ps in the model and 13.2 ps in the same flat session, from ``swap_ctl[3]`` of tile 3 to ``swap_ctl[27]``.
+The block's ECO holds ``swap_ctl`` to 30 ps and the pixel outputs to 15 ps on the tile's views, since flat timing read them 17 and 5 ps worse than those views on run 12; ``pix_data[88]`` could not take that margin, because its setup left no room for another buffer ahead of its port.
 
 Resets
 ------
@@ -110,7 +110,7 @@ The host drives ``ring_in_data`` and ``ring_in_frame`` of the first block, each 
 Blocks are addressed by position.
 A request carries a hop count equal to the position of the target block in the chain (0 for the first), and each block decrements a nonzero hop count as it passes the packet on.
 Each block adds one ``ring_clk`` cycle, and identical blocks need no strap.
-The ring ports have 4 ns budgets in and out at 10 ns, and a hop from one block straight into the next meets setup by 8.47 ns and hold by 0.61 ns at SS in the parent check below.
+The ring ports have 4 ns budgets in and out at 10 ns, and a hop from one block straight into the next meets setup by 8.56 ns and hold by 0.68 ns at SS in the parent check below.
 
 Scan
 ----
@@ -123,13 +123,13 @@ In functional mode both are held low.
 ======= ============ ======================================================================= ====================
 Chains  Clock        Path                                                                    Length
 ======= ============ ======================================================================= ====================
-0 to 7  ``clk``      ``scan_in[i]``, chain i of tiles 0 to 3, top flops, ``scan_out[i]``     3,198 or 3,199 flops
-8 to 15 ``clk``      ``scan_in[i]``, top flops, chain i - 8 of tiles 4 to 7, ``scan_out[i]`` 3,198 or 3,199 flops
+0 to 7  ``clk``      ``scan_in[i]``, chain i of tiles 0 to 3, top flops, ``scan_out[i]``     3,205 or 3,206 flops
+8 to 15 ``clk``      ``scan_in[i]``, top flops, chain i - 8 of tiles 4 to 7, ``scan_out[i]`` 3,205 or 3,206 flops
 16      ``ring_clk`` ``scan_in[16]``, the ring flops, ``scan_out[16]``                       298 flops
 ======= ============ ======================================================================= ====================
 
-Source: ``make check-scan-shift`` on top run 11.
-Chains 0 to 15 pass 3 or 4 lock-up latches, which add no shift cycle.
+Source: ``make check-scan-shift`` on release run 01.
+Chains 0 to 15 pass 4 lock-up latches each, one at every tile boundary, which add no shift cycle.
 The scan ports have 100 ps budgets in and out.
 
 Supply
@@ -146,15 +146,15 @@ The self-test power is the sign-off power check's figure for the workload run of
 =============================== ========= =================================================================
 Figure                          Value     Source
 =============================== ========= =================================================================
-tile                            41.53 mW  tile run 05, tile bench workload (self-test for 3,199 of 3,517 ns)
-top's own cells                 4.19 mW   top run 11, top bench workload (self-test for 1,280 of 8,504 ns)
-block, 8 tiles and the top      336.43 mW top run 11
-1.25 times the block            420.54 mW
+tile                            41.53 mW  tile run 08, tile bench workload (self-test for 3,199 of 3,517 ns)
+top's own cells                 4.51 mW   top run 13, top bench workload (self-test for 1,280 of 8,504 ns)
+block, 8 tiles and the top      336.75 mW release run 01
+1.25 times the block            420.93 mW
 current at 0.7 V, 1.25 times    601 mA    25.0 mA a bump
 =============================== ========= =================================================================
 
 Each figure is the average over its whole run.
-The top's own share is averaged over a run that spends most of its time outside the self-test, so it may be up to 27.8 mW during the test, and the block up to 360.1 mW.
+The top's own share is averaged over a run that spends most of its time outside the self-test, so it may be up to 30.0 mW during the test, and the block up to 362.2 mW.
 
 The requirement allows a static drop of 3% per rail (21 mV) at 1.25 times the self-test power, in every tile and the top.
 The drops of the two levels add up, and the limits give the tile 0.7% and the top 1.7% at 1.0 times the power.
@@ -162,23 +162,23 @@ The drops of the two levels add up, and the limits give the tile 0.7% and the to
 ==== ===================== ============================ ============== =============== =============
 Rail Tile, from its pins   Top, bumps to the worst tile Sum, 1.0 times Sum, 1.25 times Left of 21 mV
 ==== ===================== ============================ ============== =============== =============
-VDD  4.59 mV (0.66%)       8.02 mV (tile 0)             12.61 mV       15.76 mV        5.2 mV
+VDD  4.59 mV (0.66%)       8.02 mV (tile 0)             12.60 mV       15.75 mV        5.2 mV
 VSS  4.52 mV (0.65%)       10.30 mV (tile 7)            14.83 mV       18.54 mV        2.5 mV
 ==== ===================== ============================ ============== =============== =============
 
-Source: sign-off runs of tile run 05 and top run 11, summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
+Source: sign-off runs of release run 01, summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
 The drop scales with the power, so 2.5 mV on VSS and 5.2 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
 The IR maps of the hand-off show where the drop lies in each level.
 
 Timing views
 ------------
 
-The Liberty models are written from the routed database of top run 11 with its extracted parasitics, the tiles' own models of the same corner, the functional constraints and propagated clocks, one corner a session.
+The Liberty models are written from the routed database of top run 13 (release run 01) with its extracted parasitics, the tiles' own models of the same corner, the functional constraints and propagated clocks, one corner a session.
 The clock ports are left undriven, because ``write_timing_model`` would fold a driving cell's delay into every arc.
 A parent that reads them must take these into account:
 
 - The clocks must be propagated. With an ideal clock the timer takes the model's clock tree path off the arcs and times the block's registers at the ideal edge, which turned the 1 GHz ports into misses of up to 490 ps.
-- Each model holds one clock-to-output table, timed on the late paths. A hold check would take it for the early delay too, so the parent check derates early paths through the blocks by 0.95 / 1.05, which brought ``pix_data`` hold at FF from +37.9 ps to -4.6 ps against -11.4 ps flat.
+- Each model holds one clock-to-output table, timed on the late paths. A hold check would take it for the early delay too, so the parent check derates early paths through the blocks by 0.95 / 1.05, which brought ``pix_data`` hold at FF from +37.9 ps to -4.6 ps against -11.4 ps flat on run 11.
 - The clock tree path that the models give on ``clk`` (at SS a minimum of 417.7 ps and a maximum of 261.2 ps) is not the block's insertion, apparently because the writer stops at the tiles' clock pins. Balance the chip's tree to the figures in "Clocks".
 - The block's SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they are read where the sign-off command is installed.
 
@@ -191,32 +191,33 @@ At SS and FF it then times the same ports on the flat routed block, with every t
 ============================ ===== ========== ========= ========== ========== ========= ==========
 Ports                        Check SS model   SS flat   Difference FF model   FF flat   Difference
 ============================ ===== ========== ========= ========== ========== ========= ==========
-``raw_code``                 setup 183.6      176.3     7.3        387.0      378.3     8.7
-``raw_code``                 hold  291.0      231.2     59.8       152.3      120.3     32.0
-``raw_valid``                setup -52.6      -63.6     11.0       243.1      232.1     11.0
-``raw_valid``                hold  272.7      214.3     58.4       147.9      115.3     32.6
-``swap_ctl``                 setup 391.4      369.0     22.4       490.5      476.4     14.1
-``swap_ctl``                 hold  52.5       45.0      7.5        1.1        -1.9      3.0
-``pix_ready``                setup -69.9      -70.8     0.9        123.8      113.4     10.4
-``pix_ready``                hold  311.8      247.8     64.0       171.9      136.6     35.3
-``pix_data``, ``pix_valid``  setup 195.9      178.9     17.0       359.3      346.0     13.3
-``pix_data``, ``pix_valid``  hold  43.1       26.3      16.8       -4.6       -11.4     6.8
-ring inputs                  setup 5,078.8    5,045.0   33.8       5,449.7    5,425.8   23.9
-ring inputs                  hold  405.5      354.5     51.0       241.0      211.3     29.7
-ring outputs                 setup 5,345.7    5,297.9   47.8       5,631.2    5,602.9   28.3
-ring outputs                 hold  170.0      179.1     -9.1       82.9       90.2      -7.3
+``raw_code``                 setup 179.7      172.8     6.9        382.2      373.7     8.5
+``raw_code``                 hold  295.1      235.7     59.4       156.8      125.2     31.6
+``raw_valid``                setup 34.4       29.7      4.7        285.2      276.7     8.5
+``raw_valid``                hold  276.6      218.8     57.8       152.4      120.2     32.2
+``swap_ctl``                 setup 358.3      334.4     23.9       485.9      471.4     14.5
+``swap_ctl``                 hold  70.6       62.2      8.4        15.0       13.2      1.8
+``pix_ready``                setup 105.8      108.4     -2.6       267.8      264.9     2.9
+``pix_ready``                hold  309.1      242.1     67.0       166.8      132.8     34.0
+``pix_data``, ``pix_valid``  setup 137.7      118.4     19.3       291.9      276.1     15.8
+``pix_data``, ``pix_valid``  hold  142.4      59.5      82.9       42.9       -0.9      43.8
+ring inputs                  setup 5,035.6    4,998.6   37.0       5,414.6    5,385.2   29.4
+ring inputs                  hold  377.0      326.2     50.8       238.4      208.2     30.2
+ring outputs                 setup 5,471.3    5,428.1   43.2       5,721.8    5,697.0   24.8
+ring outputs                 hold  219.5      233.1     -13.6      105.6      114.6     -9.0
 ============================ ===== ========== ========= ========== ========== ========= ==========
 
-Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of top run 11 and tile run 05.
+Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 01.
 
-The models read better than the flat block everywhere except at the ring outputs' hold.
-On the 1 GHz ports setup is 1 to 22 ps better, and input hold 32 to 64 ps better, which is about the 5% early and late spread of the 300 to 500 ps of clock insertion behind those ports.
+The models read better than the flat block everywhere except at the ring outputs' hold and ``pix_ready`` setup at SS.
+On the 1 GHz ports setup is up to 24 ps better, input hold 32 to 67 ps better, and the pixel outputs' hold 83 ps better at SS and 44 ps at FF, which is about the 5% early and late spread of the 300 to 500 ps of clock insertion behind those ports, and more on the pixel outputs.
 That suggests that the models' hold arcs take the clock's arrival without its late derate, but it was not traced inside the tool.
 Part of the rest comes from the parasitics, since the models are written from the flow's extraction and the flat sessions read sign-off's, which adds the resistance of the vias.
-Until the models are checked again, a parent that times the block from them should keep margins of 25 ps on setup and 65 ps on input hold at SS, and 15 ps and 36 ps at FF.
+Until the models are checked again, a parent that times the block from them should keep margins of 25 ps on setup, 70 ps on input hold and 85 ps on the pixel outputs' hold at SS, and 16 ps, 36 ps and 45 ps at FF.
 
-The parent check fails on run 11 at SS, where ``raw_valid`` (into tile 0's capture gate enable) and ``pix_ready`` (into the merge) miss their setup against the neighbours' clock, and at FF, where ``pix_data`` misses hold.
-TT passes.
+The parent check passes every port group at SS, TT and FF on the models.
+The flat session, which the check prints beside the models without judging it, misses one group: ``pix_data`` hold at FF by 0.9 ps (``pix_data[88]``, see "Clocks").
+On run 11 the models had failed at SS (``raw_valid`` and ``pix_ready`` setup) and FF (``pix_data`` hold), and on run 12 at FF (``swap_ctl`` hold, -3.2 ps in the model and -6.3 ps flat).
 
 Hand-off files
 --------------
@@ -228,13 +229,13 @@ It builds a level only when its final results are missing, and it runs the flat 
 ===================================== ============= ========================================================================
 File                                  Size          Contents
 ===================================== ============= ========================================================================
-``ccal_top.gds``                      132.0 MB      the block, with the tile's own layout under every tile instance
+``ccal_top.gds``                      133.7 MB      the block, with the tile's own layout under every tile instance
 ``ccal_top.lef``                      0.66 MB       the abstract described in "Placement"
 ``ccal_top_slow.lib``,                2.4 MB each   timing models at SS (0.63 V, 100 C), TT and FF
 ``ccal_top_typ.lib``,
 ``ccal_top_fast.lib``
 ``ccal_top.v``, ``ccal_tile.v``       24.1, 6.0 MB  netlists of both levels, the top's with its fill and tap cells
-``ccal_top.spef``, ``ccal_tile.spef`` 36.7, 80.3 MB parasitics of both levels, the tile's to be read once for each instance
+``ccal_top.spef``, ``ccal_tile.spef`` 39.4, 80.3 MB parasitics of both levels, the tile's to be read once for each instance
 ``ccal_top_func.sdc``,                4 kB each     constraints of each level and mode
 ``ccal_top_scan_shift.sdc``,
 ``ccal_tile_func.sdc``,
@@ -250,6 +251,6 @@ File                                  Size          Contents
 ===================================== ============= ========================================================================
 
 The GDS is copied from the top's stream once a KLayout check has found the tile's layout, layer by layer, in the tile's cell under all eight instances.
-On run 11 it is the same file, by its SHA-256, as the one that the top's sign-off run judged.
+On release run 01 it is the same file, by its SHA-256, as the one that the top's release run judged.
 On the current results the target takes about 3 minutes, of which 2 go to the three models.
 The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` takes about 15.

@@ -59,7 +59,6 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 - The top's setup went from +25.0 ps (run 12) to +15.2 ps, since the larger output margins put up to three `BUFx2` ahead of some pixel outputs' port buffers.
 - The flat hold into the tiles at FF is +3.7 ps on `raw_valid[5]` into tile 5 (run 12: +4.8 ps). The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare.
 - The rebuild took 5 hours 41 minutes against the 4 hours asked for: the tile's detailed route (72 minutes) and its ECO, which routes the whole tile again (58 minutes), are 2 hours 10 minutes of it. The ECO that routed only its changed nets left 9 corner-spacing violations (tile run 07) and was reverted.
-- The integration notes' figures are those of runs 05 and 11, not yet of the release run.
 - The tile's static drop is 0.66% against its share of 0.7%.
 - The sign-off command reports a clock skew of 136 ps for the top as a figure that it does not judge. It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 135.9 ps over its 300 registers at SS. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
 
