@@ -169,6 +169,14 @@ Without the view the tiles were black boxes, and the raw codes and swap controls
 The block's mean insertion, to which the neighbours' latency at FF is scaled, is that of the top's own registers, because ``mean_clock_arrival`` leaves macros out, the tiles included.
 The target builds the database only when it is missing, because the top's rules would otherwise start a rebuild for any changed source.
 
+Hand-off check
+--------------
+
+``make check-handoff`` reads the hand-off's abstract and Liberty models into a parent of two blocks and times every port group against the specification's budgets at SS, TT and FF; the integration notes, section "Timing views", describe it.
+It fails on a port group that misses its budget in the models and on an abstract or model that does not read.
+At SS and FF it then times the same ports on the flat routed block and prints each group with ``pass`` or ``FAIL`` beside the models, but the flat session does not set its status: on release run 01 it printed ``FAIL pix_data, pix_valid hold -0.9 ps`` at FF and the step passed.
+A flat miss there is read from the log, and it stands in ``signoff/pending`` while it lasts.
+
 Testing the checks
 ------------------
 
