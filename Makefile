@@ -98,11 +98,12 @@ $(TILE_BUILD)/5_3_route.spef: $(TILE_BUILD)/5_3_route.odb flow/ccal_tile/extract
 	IN_DB=$< OUT_SPEF=$@ $(OPENROAD_RUN) -log $(TILE_LOGS)/5_3_extract.log flow/ccal_tile/extract.tcl
 
 # Timing ECO on the routed database, which passes unchanged when nothing fails
-# Its detailed route visits the whole tile again, because a router restarted on the routed tile finds
+# It mends its misses by Vt swaps first, which change no wire, and routes only when those are not enough.
+# That route visits the whole tile again, because a router restarted on the routed tile finds
 # spacing markers on the clock nets' double-spacing rule (1,524 on run 05) and routes those nets again.
 # Routing the changed nets alone with the rest held as fixed wiring took 9.5 minutes, but left corner
 # spacing violations against the held wires (tile run 07), so the stage routes the whole tile, on the
-# fourteen threads that a rebuild gives the tile while it runs alone.
+# fourteen threads that a rebuild gives the tile while it runs alone (58 minutes on run 08).
 $(TILE_BUILD)/6_1_eco.odb: $(TILE_BUILD)/5_3_route.odb $(TILE_BUILD)/5_3_route.spef flow/ccal_tile/eco.tcl flow/ccal_tile/fillers.tcl $(TILE_CLOCKED)
 	mkdir -p $(TILE_REPORTS) $(TILE_LOGS) && SPEF=$(TILE_BUILD)/5_3_route.spef REPORT_DIR=$(TILE_REPORTS) IN_DB=$< OUT_DB=$@ \
 	  openroad -no_init -no_splash -threads $(TILE_ECO_THREADS) -exit -log $(TILE_LOGS)/6_1_eco.log flow/ccal_tile/eco.tcl
