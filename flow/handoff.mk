@@ -95,8 +95,8 @@ $(HANDOFF_DIR)/clock_tree/%.log: $(CHECK_DIR)/clock_tree/%.log
 	cp $< $@
 
 # The views in a parent of two blocks against the specification's port budgets, at every corner. At SS
-# and FF the flat routed block is then timed under the same budgets and printed beside the model, which
-# takes about 7 minutes a corner.
+# and FF the flat routed block is then timed under the same budgets, printed beside the model and judged
+# as well, which takes about 7 minutes a corner.
 HANDOFF_FLAT_CORNERS ?= SS FF
 PARENT_DESIGN ?= tests/cases/handoff_parent.v
 PARENT_SDC ?= tests/cases/handoff_parent.sdc

@@ -1,4 +1,4 @@
-# Hand-off views in a parent of two blocks, or the flat routed block under the same budgets
+# Hand-off views in a parent of two blocks, or the flat routed block under the same budgets; both are judged
 
 set view $::env(VIEW)
 set corner $::env(CORNER)
@@ -150,6 +150,12 @@ if {$view eq "flat"} {
     puts [format "  %-22s %-5s %9.1f %9.1f %9.1f" $name $check $model_slack $slack [expr {$model_slack - $slack}]]
   }
   puts "flat at $corner compared with the model"
+  # The flat block is judged as well: the models read the pixel outputs' hold up to 83 ps better than
+  # the flat block does, so a miss that only flat timing shows must fail the check.
+  if {$failures} {
+    fail "$failures port checks of the flat block miss their budget at $corner"
+  }
+  puts "PASS every port of the flat block meets its budget at $corner"
   exit 0
 }
 

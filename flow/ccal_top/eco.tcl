@@ -140,19 +140,60 @@ proc single_load {inst} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2}]
 }
 
+# The short branch of an output whose setup is used up
+# Release run 01 left pix_data[88] short of its margin (+4.1 ps here, -0.9 ps in flat timing at FF): its
+# setup is spent on the paths from ready_sampled and shown_entry through the output multiplexer, while
+# its hold path comes from u_merge/stage_data[1][88] through another input of that multiplexer. A BUFx2
+# goes ahead of the input pin on the hold path that is nearest the port and has the setup to spare
+# (slack through the pin of at least the setup margin and 25 ps, a BUFx2's delay at SS), so that it
+# delays the short branch alone. Returns 0 when no pin on the path qualifies.
+set ::branch_index 0
+proc delay_short_branch {port setup_margin} {
+  set path [lindex [find_timing_paths -to $port -path_delay min -group_path_count 1] 0]
+  if {$path eq ""} { return 0 }
+  set candidates {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input"} continue
+    # Registers, latches, clock gates and the tiles start paths; only the gates between count
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} continue
+    lappend candidates [get_full_name $pin]
+  }
+  # The last input on the path is the port buffer's, which every path to the port shares
+  foreach name [lreverse [lrange $candidates 0 end-1]] {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $setup_margin + 25} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] \
+      -buffer_name [format "hold_branch_%s_%d" $::output_stage $::branch_index] \
+      -net_name [format "hold_branch_net_%s_%d" $::output_stage $::branch_index]
+    incr ::branch_index
+    return 1
+  }
+  return 0
+}
+
 proc hold_outputs {ports margin setup_margin} {
   set block [ord::get_db_block]
   set swapped 0
   set buffered 0
+  set branched 0
   set short 0
   foreach port [get_ports $ports] {
     set name [get_full_name $port]
+    set branches 0
 
-    # Plain buffers ahead of the port buffer
+    # Plain buffers ahead of the port buffer, or on the short branch alone where the port's setup
+    # leaves no room for another buffer in front of it
     while {[get_property $port slack_min] < $margin} {
       if {[get_property $port slack_max] < $setup_margin + 25} {
-        incr short
-        break
+        if {$branches == 4 || ![delay_short_branch $port $setup_margin]} {
+          incr short
+          break
+        }
+        incr branches
+        incr branched
+        continue
       }
       set driver [[[$block findBTerm $name] getNet] getFirstOutput]
       set inst [$driver getInst]
@@ -190,7 +231,7 @@ proc hold_outputs {ports margin setup_margin} {
       }
     }
   }
-  utl::info FLW 88 "outputs facing the neighbours: $buffered buffers added, $swapped HB cells made plain buffers, $short left short"
+  utl::info FLW 88 "outputs facing the neighbours: $buffered buffers added, $branched on short branches, $swapped HB cells made plain buffers, $short left short"
 }
 
 # Hold and electrical repair only
