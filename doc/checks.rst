@@ -174,8 +174,14 @@ Hand-off check
 
 ``make check-handoff`` reads the hand-off's abstract and Liberty models into a parent of two blocks and times every port group against the specification's budgets at SS, TT and FF; the integration notes, section "Timing views", describe it.
 It fails on a port group that misses its budget in the models and on an abstract or model that does not read.
-At SS and FF it then times the same ports on the flat routed block and prints each group with ``pass`` or ``FAIL`` beside the models, but the flat session does not set its status: on release run 01 it printed ``FAIL pix_data, pix_valid hold -0.9 ps`` at FF and the step passed.
-A flat miss there is read from the log, and it stands in ``signoff/pending`` while it lasts.
+At SS and FF it then times the same ports on the flat routed block, prints each group with ``pass`` or ``FAIL`` beside the models, and fails on a flat miss as well.
+Until cbe68f9 the flat session did not set the status: on release run 01 it printed ``FAIL pix_data, pix_valid hold -0.9 ps`` at FF and the step passed.
+The judged session was run on release run 01's hand-off at FF alone (``HANDOFF_FLAT_CORNERS=FF``) and failed there, which is its fault test on a real input::
+
+   flat at FF compared with the model
+   FAIL 1 port checks of the flat block miss their budget at FF
+
+It has no entry in ``tests/faults``, since it needs a whole hand-off; that is a gap of this page's fault table.
 
 Testing the checks
 ------------------
