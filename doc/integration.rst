@@ -5,7 +5,7 @@ The block (``ccal_top``) is delivered as a hard macro of 1,202.796 x 91.530 um.
 Eight tiles of 40 columns each stand in a row along its north edge, and the top logic runs in a strip along its south edge, so one block corrects the raw codes of 320 columns and streams them out eight pixels to a beat.
 The chip is planned with eight of these blocks on one clock and one register ring.
 
-The figures on this page come from release run 01 (tile run 08 and top run 13, ``runs/release_01.rst``), the clean rebuild of ``make release``, and from the hand-off that it wrote, unless a table names another run.
+The figures on this page come from release run 02 (tile run 09 and top run 14, ``runs/release_02.rst``), the clean rebuild of ``make release``, and from the hand-off that it wrote, unless a table names another run.
 
 Column count
 ------------
@@ -76,24 +76,26 @@ The table gives the flat clock arrival at every register of the eight tiles and 
 ====== ============= ============== ========= ======================== ===============
 Corner Earliest (ps) Insertion (ps) Skew (ps) Top registers' mean (ps) Neighbours (ps)
 ====== ============= ============== ========= ======================== ===============
-SS     444.1         521.0          76.9      474.9                    600.0
-TT     346.1         413.4          67.3      373.7                    472.1
-FF     289.8         353.7          63.9      316.6                    400.0
+SS     426.6         503.0          76.4      470.2                    600.0
+TT     334.0         396.8          62.8      369.6                    471.6
+FF     281.1         339.5          58.4      312.6                    398.9
 ====== ============= ============== ========= ======================== ===============
 
-Source: ``make check-clock-tree`` on release run 01, the same in both modes, and the top registers' mean from its top sign-off run.
+Source: ``make check-clock-tree`` on release run 02, the same in both modes, and the top registers' mean from its top sign-off run.
 The limits are 600 ps of insertion and 100 ps of skew at every corner.
 The neighbours' latency at TT and FF is 600 ps scaled by the ratio of the top registers' mean to the SS mean, on the assumption that the neighbours' trees scale like the block's own.
 
-``ring_clk`` reaches its 300 registers at 339.2 to 475.1 ps at SS (313.8 ps at most at FF), and has no insertion limit. Its skew, 135.9 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
+``ring_clk`` reaches its 300 registers at 327.9 to 459.3 ps at SS (302.5 ps at most at FF), and has no insertion limit. Its skew, 131.4 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
 
 The port budgets of the sign-off constraints count from the block's own mean arrival, so they do not see the neighbours' later clock.
 The pixel outputs are the ones that this affects.
 The hold of ``pix_data`` and ``pix_valid`` assumes that the output interface block samples them no later than the neighbours' latency of the table, that its own hold time is inside the minimum budget of 0 ps, and that the wire across the die adds no delay.
-On those terms ``pix_data[88]`` meets hold at FF by 4.1 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``make check-neighbour-top``, on the tile's views) and misses it by 0.9 ps with the pin undriven (the flat session of ``make check-handoff``), from ``u_merge/stage_data[1][88]``.
-The chip therefore needs at least 1 ps of delay at FF, with its own margin on top, on the path to the output interface block's registers, or a clock there no later than 399.1 ps at FF.
-``swap_ctl`` meets hold at FF by 15.0 ps in the model and 13.2 ps in the same flat session, from ``swap_ctl[3]`` of tile 3 to ``swap_ctl[27]``.
-The block's ECO holds ``swap_ctl`` to 30 ps and the pixel outputs to 15 ps on the tile's views, since flat timing read them 17 and 5 ps worse than those views on run 12; ``pix_data[88]`` could not take that margin, because its setup left no room for another buffer ahead of its port.
+On those terms the pixel outputs meet hold at FF by 14.6 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``pix_data[35]``, ``make check-neighbour-top``, on the tile's views) and by 9.7 ps with the pin undriven (the flat session of ``make check-handoff``, ``pix_data[35]`` from ``u_merge/stage_data[0][35]``).
+On release run 01 ``pix_data[88]`` missed it by 0.9 ps there.
+``swap_ctl`` meets hold at FF by 15.4 ps in the model and 13.1 ps in the same flat session, from ``swap_ctl[5]`` of tile 3 to ``swap_ctl[29]``.
+The block's ECO holds ``swap_ctl`` to 30 ps and the pixel outputs to 15 ps on the tile's views, since flat timing read them 17 and 5 ps worse than those views on run 12.
+Where an output's setup leaves no room for a buffer ahead of its port buffer, the ECO delays the short branch of its hold path alone (73 such buffers on release run 02).
+The chip should keep its own margin on these figures, since the wire across the die and the output interface block's hold time are not in them.
 
 Resets
 ------
@@ -128,7 +130,7 @@ Chains  Clock        Path                                                       
 16      ``ring_clk`` ``scan_in[16]``, the ring flops, ``scan_out[16]``                       298 flops
 ======= ============ ======================================================================= ====================
 
-Source: ``make check-scan-shift`` on release run 01.
+Source: ``make check-scan-shift`` on release run 02.
 Chains 0 to 15 pass 4 lock-up latches each, one at every tile boundary, which add no shift cycle.
 The scan ports have 100 ps budgets in and out.
 
@@ -146,15 +148,15 @@ The self-test power is the sign-off power check's figure for the workload run of
 =============================== ========= =================================================================
 Figure                          Value     Source
 =============================== ========= =================================================================
-tile                            41.53 mW  tile run 08, tile bench workload (self-test for 3,199 of 3,517 ns)
-top's own cells                 4.51 mW   top run 13, top bench workload (self-test for 1,280 of 8,504 ns)
-block, 8 tiles and the top      336.75 mW release run 01
-1.25 times the block            420.93 mW
-current at 0.7 V, 1.25 times    601 mA    25.0 mA a bump
+tile                            41.53 mW  tile run 09, tile bench workload (self-test for 3,199 of 3,517 ns)
+top's own cells                 4.60 mW   top run 14, top bench workload (self-test for 1,280 of 8,504 ns)
+block, 8 tiles and the top      336.82 mW release run 02
+1.25 times the block            421.03 mW
+current at 0.7 V, 1.25 times    601 mA    25.1 mA a bump
 =============================== ========= =================================================================
 
 Each figure is the average over its whole run.
-The top's own share is averaged over a run that spends most of its time outside the self-test, so it may be up to 30.0 mW during the test, and the block up to 362.2 mW.
+The top's own share is averaged over a run that spends most of its time outside the self-test, so it may be up to 30.5 mW during the test, and the block up to 362.8 mW.
 
 The requirement allows a static drop of 3% per rail (21 mV) at 1.25 times the self-test power, in every tile and the top.
 The drops of the two levels add up, and the limits give the tile 0.7% and the top 1.7% at 1.0 times the power.
@@ -162,18 +164,18 @@ The drops of the two levels add up, and the limits give the tile 0.7% and the to
 ==== ===================== ============================ ============== =============== =============
 Rail Tile, from its pins   Top, bumps to the worst tile Sum, 1.0 times Sum, 1.25 times Left of 21 mV
 ==== ===================== ============================ ============== =============== =============
-VDD  4.59 mV (0.66%)       8.02 mV (tile 0)             12.60 mV       15.75 mV        5.2 mV
+VDD  4.59 mV (0.66%)       8.02 mV (tile 0)             12.61 mV       15.76 mV        5.2 mV
 VSS  4.52 mV (0.65%)       10.30 mV (tile 7)            14.83 mV       18.54 mV        2.5 mV
 ==== ===================== ============================ ============== =============== =============
 
-Source: sign-off runs of release run 01, summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
+Source: sign-off runs of release run 02, summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
 The drop scales with the power, so 2.5 mV on VSS and 5.2 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
 The IR maps of the hand-off show where the drop lies in each level.
 
 Timing views
 ------------
 
-The Liberty models are written from the routed database of top run 13 (release run 01) with its extracted parasitics, the tiles' own models of the same corner, the functional constraints and propagated clocks, one corner a session.
+The Liberty models are written from the routed database of top run 14 (release run 02) with its extracted parasitics, the tiles' own models of the same corner, the functional constraints and propagated clocks, one corner a session.
 The clock ports are left undriven, because ``write_timing_model`` would fold a driving cell's delay into every arc.
 A parent that reads them must take these into account:
 
@@ -191,32 +193,32 @@ At SS and FF it then times the same ports on the flat routed block, with every t
 ============================ ===== ========== ========= ========== ========== ========= ==========
 Ports                        Check SS model   SS flat   Difference FF model   FF flat   Difference
 ============================ ===== ========== ========= ========== ========== ========= ==========
-``raw_code``                 setup 179.7      172.8     6.9        382.2      373.7     8.5
-``raw_code``                 hold  295.1      235.7     59.4       156.8      125.2     31.6
-``raw_valid``                setup 34.4       29.7      4.7        285.2      276.7     8.5
-``raw_valid``                hold  276.6      218.8     57.8       152.4      120.2     32.2
-``swap_ctl``                 setup 358.3      334.4     23.9       485.9      471.4     14.5
-``swap_ctl``                 hold  70.6       62.2      8.4        15.0       13.2      1.8
-``pix_ready``                setup 105.8      108.4     -2.6       267.8      264.9     2.9
-``pix_ready``                hold  309.1      242.1     67.0       166.8      132.8     34.0
-``pix_data``, ``pix_valid``  setup 137.7      118.4     19.3       291.9      276.1     15.8
-``pix_data``, ``pix_valid``  hold  142.4      59.5      82.9       42.9       -0.9      43.8
-ring inputs                  setup 5,035.6    4,998.6   37.0       5,414.6    5,385.2   29.4
-ring inputs                  hold  377.0      326.2     50.8       238.4      208.2     30.2
-ring outputs                 setup 5,471.3    5,428.1   43.2       5,721.8    5,697.0   24.8
-ring outputs                 hold  219.5      233.1     -13.6      105.6      114.6     -9.0
+``raw_code``                 setup 178.2      171.4     6.8        382.6      374.0     8.6
+``raw_code``                 hold  299.0      239.6     59.4       159.2      127.5     31.7
+``raw_valid``                setup 34.1       29.7      4.4        286.2      277.7     8.5
+``raw_valid``                hold  279.5      221.6     57.9       154.2      121.9     32.3
+``swap_ctl``                 setup 359.9      336.0     23.9       486.6      471.9     14.7
+``swap_ctl``                 hold  70.4       63.6      6.8        15.4       13.1      2.3
+``pix_ready``                setup 111.8      114.5     -2.7       277.0      273.8     3.2
+``pix_ready``                hold  305.0      238.4     66.6       156.8      122.7     34.1
+``pix_data``, ``pix_valid``  setup 149.4      114.7     34.7       277.8      259.9     17.9
+``pix_data``, ``pix_valid``  hold  135.9      68.5      67.4       42.6       9.7       32.9
+ring inputs                  setup 5,037.4    5,001.0   36.4       5,413.5    5,387.9   25.6
+ring inputs                  hold  395.4      344.7     50.7       254.5      224.3     30.2
+ring outputs                 setup 5,534.1    5,494.8   39.3       5,742.4    5,719.3   23.1
+ring outputs                 hold  245.6      217.9     27.7       124.2      113.5     10.7
 ============================ ===== ========== ========= ========== ========== ========= ==========
 
-Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 01.
+Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 02.
 
-The models read better than the flat block everywhere except at the ring outputs' hold and ``pix_ready`` setup at SS.
-On the 1 GHz ports setup is up to 24 ps better, input hold 32 to 67 ps better, and the pixel outputs' hold 83 ps better at SS and 44 ps at FF, which is about the 5% early and late spread of the 300 to 500 ps of clock insertion behind those ports, and more on the pixel outputs.
-That suggests that the models' hold arcs take the clock's arrival without its late derate, but it was not traced inside the tool.
+The models read better than the flat block everywhere except at ``pix_ready`` setup at SS (by 2.7 ps).
+On the 1 GHz ports setup is up to 35 ps better, input hold 32 to 67 ps better, and the pixel outputs' hold 67 ps better at SS and 33 ps at FF (release run 01: 83 and 44 ps).
+On the outputs a share of it is the single clock-to-output table: for ``pix_data[88]`` on release run 01 the FF model gave 507 to 519 ps at light loads, and flat timing reached that port at 409 ps on its fastest path.
+On the inputs, the tile's FF view gave ``raw_code[242]`` a hold constraint of 66.8 ps on release run 01, where the flat paths to the same register give about 83 ps (a later clock at the register, seen through the block's own tree), so a share of the input gap lies in the tiles' views; that was read from the two reports and not traced further inside the tool.
 Part of the rest comes from the parasitics, since the models are written from the flow's extraction and the flat sessions read sign-off's, which adds the resistance of the vias.
-Until the models are checked again, a parent that times the block from them should keep margins of 25 ps on setup, 70 ps on input hold and 85 ps on the pixel outputs' hold at SS, and 16 ps, 36 ps and 45 ps at FF.
+Until the models are checked again, a parent that times the block from them should keep margins of 40 ps on setup, 70 ps on input hold and 70 ps on the pixel outputs' hold at SS, and 20 ps, 36 ps and 35 ps at FF.
 
-The parent check passes every port group at SS, TT and FF on the models.
-The flat session, which the check prints beside the models without judging it, misses one group: ``pix_data`` hold at FF by 0.9 ps (``pix_data[88]``, see "Clocks").
+The parent check passes every port group at SS, TT and FF on the models, and the flat block passes every group at SS and FF; the check judges both.
 On run 11 the models had failed at SS (``raw_valid`` and ``pix_ready`` setup) and FF (``pix_data`` hold), and on run 12 at FF (``swap_ctl`` hold, -3.2 ps in the model and -6.3 ps flat).
 
 Hand-off files
@@ -229,7 +231,7 @@ It builds a level only when its final results are missing, and it runs the flat 
 ===================================== ============= ========================================================================
 File                                  Size          Contents
 ===================================== ============= ========================================================================
-``ccal_top.gds``                      133.7 MB      the block, with the tile's own layout under every tile instance
+``ccal_top.gds``                      133.4 MB      the block, with the tile's own layout under every tile instance
 ``ccal_top.lef``                      0.66 MB       the abstract described in "Placement"
 ``ccal_top_slow.lib``,                2.4 MB each   timing models at SS (0.63 V, 100 C), TT and FF
 ``ccal_top_typ.lib``,
@@ -251,6 +253,6 @@ File                                  Size          Contents
 ===================================== ============= ========================================================================
 
 The GDS is copied from the top's stream once a KLayout check has found the tile's layout, layer by layer, in the tile's cell under all eight instances.
-On release run 01 it is the same file, by its SHA-256, as the one that the top's release run judged.
+On release run 02 it is the same file, by its SHA-256, as the one that the top's release run judged.
 On the current results the target takes about 3 minutes, of which 2 go to the three models.
 The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` takes about 15.

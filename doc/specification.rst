@@ -111,17 +111,20 @@ The tile is 1.98 to 1, against the specification's 2 to 1.
 Sign-off
 --------
 
-Release run 01 (``runs/release_01.rst``) built both levels from a clean clone of e299edd with ``make release``, whose judging steps ran again at 399f8bc (a change to the Makefile alone).
+Release run 02 (``runs/release_02.rst``) built both levels from a clean clone with ``make release``, started at 6304316 and brought to cbe68f9 before any stage that reads a file changed by cbe68f9 had started.
 The sign-off command passed both levels with its release bars (``ccal_tile`` 27 checks, ``ccal_top`` 30 checks), and every project check, the hand-off and the hand-off check passed.
 
 =================================== ===================================================================
-Figure                              Release run 01
+Figure                              Release run 02
 =================================== ===================================================================
-setup at SS, hold at FF             tile +12.3 / +5.3 ps, top +15.2 / +10.1 ps, flat +10.5 / +3.7 ps
-clock, flat, every ``clk`` flop     521.0 ps insertion and 76.9 ps skew at SS
+setup at SS, hold at FF             tile +12.7 / +6.0 ps, top +3.4 / +8.8 ps, flat +3.1 / +4.5 ps
+clock, flat, every ``clk`` flop     503.0 ps insertion and 76.4 ps skew at SS
+neighbours' clock, flat at FF       ``pix_data`` hold +9.7 ps, ``swap_ctl`` hold +13.1 ps
 static IR, sum at the worst tile    14.83 mV on VSS, limit 16.8 mV at 1.0 times the self-test power
-self-test power                     41.53 mW a tile, 336.75 mW the block
-cells                               43,808 a tile, 19,234 in the top, 380,866 placed instances
+self-test power                     41.53 mW a tile, 336.82 mW the block
+cells                               43,800 a tile, 19,145 in the top, 380,713 placed instances
+clean rebuild with its judging      5 hours 0 minutes (build 3:21, judging 1:39)
 =================================== ===================================================================
 
-Open at that run: the flat hold at FF of ``pix_data[88]`` against the neighbours' assumed clock, -0.9 ps (README, "Open items").
+Open at that run: the rebuild time, 5 hours against about 4 (README, "Open items").
+Release run 01 (e299edd, ``runs/release_01.rst``) had signed off both levels as well, with the flat hold at FF of ``pix_data[88]`` 0.9 ps short.

@@ -19,3 +19,5 @@ ccal_tile,07,4022002,sign-off,12.8,0,5.4,0,9,6641,rebuilt from a clean checkout;
 ccal_top,12,70095ae,sign-off,25.0,0,10.1,0,0,2545,pix_ready into one register and a two-entry output stage (RTL); ports held to the neighbours' clock in every repair; output hold by plain buffers; neighbour check met (SS +41.9, FF +5.6); first whole signoff failed only levels (tile RTL comment changed after tile run 05); second whole run SIGNOFF PASS, recorded; check-handoff misses swap_ctl hold at FF by 6.3 ps flat
 ccal_tile,08,e299edd,release,12.3,0,5.3,0,0,6641,release run 01: rebuilt from a clean clone by make release (restarted at 399f8bc after the command refused --release with --record); same figures as run 05; SIGNOFF PASS recorded and with --release
 ccal_top,13,e299edd,release,15.2,0,10.1,0,0,2555,release run 01 on tile run 08: ECO output margins 30 ps swap_ctl and 15 ps pixel outputs; SIGNOFF PASS recorded and with --release; all project checks and check-handoff pass; flat pix_data[88] hold at FF -0.9 ps against the neighbours (printed by check-handoff)
+ccal_tile,09,cbe68f9,release,12.7,0,6.0,0,0,6640,release run 02: clean clone; ECO by Vt swaps alone (2 drivers to SLVT, 11 shift-path flops to RVT), no route (1.5 min against 58); SIGNOFF PASS recorded and with --release
+ccal_top,14,cbe68f9,release,3.4,0,8.8,0,0,2545,release run 02 on tile run 09: ECO puts BUFx2 on the short branch of setup-bound outputs (73); SIGNOFF PASS recorded and with --release; all project checks and check-handoff (flat judged) pass; flat pix_data hold at FF +9.7 ps; setup down to +3.4 ps through a branch buffer on pix_data[75]
