@@ -8,7 +8,7 @@ Its last line::
 
    signoff: 16 passed, 0 failed
 
-For the first 25 minutes, probes of one to four threads ran beside the tile's stages, and from 04:56 the landing check (``make ci``) ran beside the hand-off and the hand-off check; the stage times below include that.
+In its first half hour, probes of one to four threads ran beside the tile's stages; from 03:45 to 04:25 three probes of one thread ran on core 14 beside the top's sign-off and the checks; and from 04:56 the landing check (``make ci``) ran beside the hand-off and the hand-off check. The stage times below include that.
 
 What changed since release run 01
 ---------------------------------

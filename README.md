@@ -9,7 +9,7 @@ The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a 
 ## Release
 
 Release run 02 (`runs/release_02.rst`) is `make release` in a fresh clone with an empty build folder, started at 6304316 and brought to cbe68f9 eleven minutes in, before any stage that reads a file changed by cbe68f9 (the top's ECO and the hand-off check) had started; it is the run that a clean clone of cbe68f9 gives.
-It rebuilt both levels to GDS, ECOs included, in 3 hours 21 minutes, and its judging took 1 hour 39 minutes, 5 hours 0 minutes in all, on 15 cores (probes ran beside it for its first 25 minutes, and `make ci` for its last 13).
+It rebuilt both levels to GDS, ECOs included, in 3 hours 21 minutes, and its judging took 1 hour 39 minutes, 5 hours 0 minutes in all, on 15 cores (probes of one to four threads ran beside it in its first half hour and on one core during the top's sign-off, and `make ci` for its last 13 minutes).
 
 - `signoff run signoff/ccal_tile.toml --release`: **SIGNOFF PASS** ccal_tile, 27 passed (tile run 09).
 - `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 14).
