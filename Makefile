@@ -211,7 +211,7 @@ include flow/handoff.mk
 # Sign-off of the whole block: every level from its RTL to GDS, the signoff command on each level
 # and the project's own checks. Every step runs, so one failure hides no other, and the last line
 # counts them. The build itself must succeed for anything to be judged.
-SIGNOFF_CHECKS = check-xprop check-slvt check-instances check-outline check-ir-sum check-clock-tree \
+SIGNOFF_CHECKS = check-xprop check-power-window check-slvt check-instances check-outline check-ir-sum check-clock-tree \
 	check-flat-timing check-scan-shift check-neighbour-top check-faults
 
 # The routed top against the neighbours' clock, with its extracted parasitics
@@ -256,7 +256,7 @@ SIGNOFF_LOGS = build/signoff_steps
 TILE_SIGNOFF_CPUS ?= 4-14
 TOP_SIGNOFF_CPUS ?= 0-11
 CHECK_CPUS ?= 12-14
-DATABASE_CHECKS = check-xprop check-slvt check-instances check-outline check-neighbour-top
+DATABASE_CHECKS = check-xprop check-power-window check-slvt check-instances check-outline check-neighbour-top
 RESULT_CHECKS = check-ir-sum check-clock-tree check-flat-timing check-scan-shift check-faults
 
 # A step's output and status are kept for the count at the end

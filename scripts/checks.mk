@@ -36,7 +36,7 @@ $(CHECK_FAULT_INPUTS)/%: $(CHECK_SIGNOFF)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: check-xprop check-xprop-tile check-xprop-top check-slvt check-instances check-outline check-ir-sum \
+.PHONY: check-xprop check-xprop-tile check-xprop-top check-power-window check-power-window-tile check-power-window-top check-slvt check-instances check-outline check-ir-sum \
 	check-clock-tree check-flat-timing check-scan-shift check-fault-inputs check-faults
 
 # Four-state reset of the tile alone and of the top with its eight tiles, in Icarus
@@ -53,6 +53,20 @@ check-xprop-tile:
 
 check-xprop-top:
 	$(XPROP_RUN) --level ccal_top --bench tests/xprop/ccal_top_xprop_tb.sv $(XPROP_TOP_RTL) tests/xprop/ICGx1_ASAP7_75t_L.v
+
+# Power window of each level's workload run, on the RTL with a monitor of the tiles' control pins
+POWER_WINDOW_PAIR = $(shell awk '/localparam int COLUMNS =/ { sub(";", "", $$5); print 2 * $$5 }' rtl/ccal_tile_pkg.sv)
+POWER_WINDOW_RUN = $(CHECK_PYTHON) scripts/checks/power_window.py --work $(CHECK_DIR)/power_window \
+	--pair-cycles $(POWER_WINDOW_PAIR) --threads $(CHECK_THREADS) --model tests/xprop/ICGx1_ASAP7_75t_L.v \
+	--library $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+check-power-window: check-power-window-tile check-power-window-top
+
+check-power-window-tile:
+	$(POWER_WINDOW_RUN) --design designs/ccal_tile.json --monitor tests/power_window/ccal_tile_window.sv
+
+check-power-window-top:
+	$(POWER_WINDOW_RUN) --design designs/ccal_top.json --monitor tests/power_window/ccal_top_window.sv
 
 # Layout counts and floorplan of both levels
 check-slvt:

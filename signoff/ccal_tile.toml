@@ -89,3 +89,6 @@ reason = "scan flops are swapped in and chains are stitched after placement"
 
 [power]
 workload = "test=workload"
+# the self-test alone: from the edge at which its pipeline is full to the start of its last pair, as the bench prints them
+from_ns = "selftest_start_ns"
+to_ns = "selftest_end_ns"

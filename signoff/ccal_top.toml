@@ -139,6 +139,9 @@ reason = "status snapshot, held by the core end until the ring end acknowledges 
 
 [power]
 workload = "test=workload"
+# the self-test alone: from the edge at which its pipeline is full to the start of its last pair, as the bench prints them
+from_ns = "selftest_start_ns"
+to_ns = "selftest_end_ns"
 
 # Faults for the project's own checks of the targets that signoff does not measure
 [[fault]]
@@ -146,6 +149,12 @@ name = "xprop_unreset_row_flag"
 build = "python3 tests/faults/xprop_unreset_row_flag.py"
 command = "make check-xprop-tile"
 says = "unknown control outputs"
+
+[[fault]]
+name = "power_window_late_end"
+build = "python3 tests/faults/power_window_late_end.py"
+command = "make check-power-window-top"
+says = "inside the last pair"
 
 [[fault]]
 name = "slvt_swap_to_slvt"

@@ -145,8 +145,9 @@ module ccal_tile_tb;
     int probe_cycle;
     int latency;
     int pixels;
-    realtime selftest_start;
-    realtime selftest_end;
+    realtime selftest_edges[$];
+    realtime window_start;
+    realtime edge_time;
 
     void'($value$plusargs("test=%s", test));
     for (int index = 0; index < MAX_CYCLES; index++) vectors[index] = '1;
@@ -163,18 +164,17 @@ module ccal_tile_tb;
     probe_cycle = -1;
     latency = -1;
     pixels = 0;
-    selftest_start = -1;
-    selftest_end = -1;
+    window_start = -1;
     apply(vector_t'(vectors[0]));
     for (int index = 0; index < cycles; index++) begin
       word = vector_t'(vectors[index]);
       @(posedge clk);
       if (word.probe) probe_cycle = index;
-      if (word.mode == 2'd2 && !word.reset) begin
-        if (selftest_start < 0) selftest_start = $realtime;
-        selftest_end = $realtime;
-      end
+      edge_time = $realtime;
+      if (word.mode == 2'd2 && !word.reset) selftest_edges.push_back(edge_time);
       @(negedge clk);
+      // The self-test's power window opens at the edge that gives its first beat: every stage holds a pattern row
+      if (word.mode == 2'd2 && !word.reset && window_start < 0 && pixel_valid === 1'b1) window_start = edge_time;
 
       // Outputs after edge index
       seen = '0;
@@ -211,8 +211,15 @@ module ccal_tile_tb;
     $display("test %s: %0d edges, %0d pixels, %0d mismatches", test, cycles, pixels, errors);
     if (latency >= 0) $display("FIGURE tile_latency_cycles %0d", latency);
     if (test == "workload") begin
-      $display("FIGURE selftest_start_ns %0.1f", selftest_start / 1ns);
-      $display("FIGURE selftest_end_ns %0.1f", selftest_end / 1ns);
+      // The power window: from the first beat of the self-test to the first edge of its last pair, which ends
+      // the run and lets the pipeline empty
+      if (window_start < 0 || selftest_edges.size() < 4 * COLUMNS) begin
+        $display("BENCH FAIL the workload's self-test gave no beat or is shorter than two pairs");
+        errors++;
+      end else begin
+        $display("FIGURE selftest_start_ns %0.1f", window_start / 1ns);
+        $display("FIGURE selftest_end_ns %0.1f", selftest_edges[selftest_edges.size() - 2 * COLUMNS] / 1ns);
+      end
     end
     if (errors != 0) $display("BENCH FAIL %0d mismatches with the model", errors);
     else $display("BENCH PASS");

@@ -867,8 +867,12 @@ module ccal_top_tb;
     calibrate();
     expect_register(TEST_PAIRS, 16'd16, "TEST_PAIRS after reset");
     run_selftest(16, status);
+    // The power window. The tiles enter the self-test before the start write's reply has come back round the
+    // ring, and their pipelines are full four edges later, so the window opens when the write returns. It closes
+    // two pairs after the run's length from there, ahead of the run's last pair, in which the toggling stops.
+    // make check-power-window shows both on the design: every tile in the self-test, beats out, over the window.
     $display("FIGURE selftest_start_ns %0.1f", selftest_started / 1ns);
-    $display("FIGURE selftest_end_ns %0.1f", (selftest_started + 16 * 2 * COLUMNS * period_ns * 1ns) / 1ns);
+    $display("FIGURE selftest_end_ns %0.1f", (selftest_started + (16 - 2) * 2 * COLUMNS * period_ns * 1ns) / 1ns);
     read_signature(signature);
     $display("signature %h, model %h", signature, signatures[0]);
     if (signature !== signatures[0]) fail($sformatf("signature %h, the model gives %h", signature, signatures[0]));
