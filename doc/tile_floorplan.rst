@@ -71,7 +71,7 @@ Signals route on M2 to M6.
 Layer  Direction  Width    Spacing  Pitch   Role
 ====== ========== ======== ======== ======= ===========================================
 M1, M2 rows       0.018 um rails    0.54 um follow the cells' rails
-M5     vertical   0.120 um 0.072 um 5.4 um  first strap, reached from M2 by a via stack
+M5     vertical   0.216 um 0.072 um 5.4 um  first strap, reached from M2 by a via stack
 M6     horizontal 0.288 um 0.096 um 5.4 um  spreads current between the M7 pins
 M7     vertical   0.544 um 0.128 um 10.8 um supply pins, landing for the top's M8
 ====== ========== ======== ======== ======= ===========================================
@@ -80,8 +80,8 @@ The V6 cuts between M6 and M7 are pitched at 78 nm, because pdngen's default arr
 The straps stay inside the core, and the rails and strap ends overhang it by less than 0.1 um.
 
 The pitches follow from the tile's share of the IR drop, 0.7% of 0.7 V (4.9 mV) at the self-test power.
-We take 40 mA per tile, which is 28 mW at 0.7 V and the top of the plan's self-test figure for a tile of 48 columns, so a tile of 40 has margin in it.
-Over the 10,357 um2 core that is 3.9 uA/um2, and we follow the current from a cell up the worst chain to an M7 pin:
+We first took 40 mA per tile, which is 28 mW at 0.7 V and the top of the plan's self-test figure for a tile of 48 columns.
+Over the 10,357 um2 core that is 3.9 uA/um2, and we followed the current from a cell up the worst chain to an M7 pin:
 
 ===================================================== ===========
 Step                                                  Drop (mV)
@@ -96,9 +96,13 @@ Total                                                 1.87
 ===================================================== ===========
 
 The wire drops use i r L^2 / 8 for a strap fed at both ends, where i is the current per micron that the strap collects.
-The total of 1.87 mV (0.27% of the supply) is 38% of the share, so a hot spot where clock buffers and toggling adders stack can draw 2.6 times the average current.
-The V5 crossings carry a third of the drop, so a wider M5 strap is the first change if the static analysis finds a spot over the limit.
-The straps take 6% of the M5 tracks and 12% of the M6 tracks.
+That estimate was low on two counts.
+The self-test draws 45.3 mW a tile over its window (65 mA), and the sign-off analysis takes 17.2 ohm for each V2 and V3 cut and 11.8 ohm for each V4 and V5 cut, so the via stacks under the M5 straps carry most of the drop.
+With 0.12 um M5 straps the routed tile of release run 02 read 5.00 mV on VDD (0.71%) and 4.92 mV on VSS, over the limit, with the worst cells under the capture registers along the north edge.
+We widened the M5 straps to 0.216 um, the next width that the grid allows, which puts more cuts in every V4 and V5 array.
+With only the grid drawn again on that routed tile, the drop fell to 3.64 mV on VDD (0.52%) and 3.55 mV on VSS.
+Halving the M5 pitch instead gave 2.61 mV, but it takes twice the M5 tracks, and the tile's detailed route is already its longest step.
+The straps now take about 11% of the M5 tracks, against 7% before, and 12% of the M6 tracks.
 
 Scan chains
 -----------

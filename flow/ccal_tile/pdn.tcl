@@ -16,7 +16,9 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps are 0.216 um wide for more V4 and V5 cuts, which carry most of the drop: at 0.12 um the
+# tile read 0.71% over the self-test window, against its 0.7% share.
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
 
