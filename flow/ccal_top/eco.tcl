@@ -144,9 +144,13 @@ proc single_load {inst} {
 # Release run 01 left pix_data[88] short of its margin (+4.1 ps here, -0.9 ps in flat timing at FF): its
 # setup is spent on the paths from ready_sampled and shown_entry through the output multiplexer, while
 # its hold path comes from u_merge/stage_data[1][88] through another input of that multiplexer. A BUFx2
-# goes ahead of the input pin on the hold path that is nearest the port and has the setup to spare
-# (slack through the pin of at least the setup margin and 25 ps, a BUFx2's delay at SS), so that it
-# delays the short branch alone. Returns 0 when no pin on the path qualifies.
+# goes ahead of the input pin on the hold path that has the setup to spare (slack through the pin of at
+# least the setup margin and 25 ps, a BUFx2's delay at SS), so that it delays the short branch alone.
+# The pin is the one nearest the launching register. Release run 02 took the one nearest the port: for
+# pix_data[75] that was an input of the output multiplexer's AOI21, which also lies on the setup path
+# from ready_sampled through a 41-load net, and the path that read +34.7 ps on the ECO's estimates read
+# +4.3 ps routed. Near the register, the branch carries that register's paths alone.
+# Returns 0 when no pin on the path qualifies.
 set ::branch_index 0
 proc delay_short_branch {port setup_margin} {
   set path [lindex [find_timing_paths -to $port -path_delay min -group_path_count 1] 0]
@@ -161,7 +165,7 @@ proc delay_short_branch {port setup_margin} {
     lappend candidates [get_full_name $pin]
   }
   # The last input on the path is the port buffer's, which every path to the port shares
-  foreach name [lreverse [lrange $candidates 0 end-1]] {
+  foreach name [lrange $candidates 0 end-1] {
     set pin [get_pins $name]
     if {[get_property $pin slack_max] < $setup_margin + 25} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] \
