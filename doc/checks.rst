@@ -11,6 +11,9 @@ Target             Measures                                         Limit       
 ================== ================================================ ========================================= =================================================
 check-xprop        control outputs after reset from an unknown      none unknown                              RTL, benches in ``tests/xprop``
                    start, tile alone and top with eight tiles
+check-power-window the workload run's power window, tile and top     every tile in the self-test, toggling and RTL, benches, monitors in
+                                                                    full over the window, which ends before   ``tests/power_window``
+                                                                    the run's last pair
 check-slvt         share of SLVT cells in each level and the block  at most 35%                               final databases of both levels
 check-instances    placed instances of the block                    reported against the plan of 231,000      final databases of both levels
 check-outline      tile outline and starting utilization, tile row  2:1 core, 58% at the start, channels       tile floorplan database, final databases
@@ -52,6 +55,25 @@ Level            Control outputs that must be 0 or 1
 Note that Icarus takes the ``else`` branch of an ``if`` whose condition is unknown, so an unknown that reaches only a branch condition can be hidden.
 The check finds every unknown that reaches an output through assignments and operators.
 ``check-xprop-tile`` and ``check-xprop-top`` run the two levels alone.
+
+Power window
+------------
+
+The power check of each level averages over the window that its workload run prints (``selftest_start_ns`` and ``selftest_end_ns``), and requirement 8 asks for the self-test's own power.
+``check-power-window`` builds each level's bench with its RTL in Verilator, binds a monitor of every tile's ``ctl_mode``, ``ctl_toggle`` and ``pixel_valid`` into it, and runs the workload.
+It fails unless the window lies inside one self-test run of every tile, opens no earlier than the edge that gives the first beat, keeps every tile toggling throughout, and closes no later than the first edge of the run's last pair.
+The bench cannot see inside the top, so the top's window counts from the start write's reply, and this check is what shows that the tiles are in the self-test by then.
+
+======= =========================== =========================== ============================
+Level   Window                      Self-test edges, first beat Last pair from
+======= =========================== =========================== ============================
+tile    53.5 to 3,170.5 ns          50.5 to 3,249.5 ns, 53.5    3,170.5 ns
+top     3,763.7 to 4,883.7 ns       3,749.5 to 5,028.5 ns,      4,949.5 ns
+                                    3,752.5
+======= =========================== =========================== ============================
+
+The check takes about 10 minutes, most of it compiling the top bench.
+With the fault ``power_window_late_end``, whose top window ends a whole run after the start write's reply as release 1.0's did, it fails with ``FAIL ccal_top: the window ends at 5043.7 ns, inside the last pair, which starts at 4949.5 ns``.
 
 SLVT share
 ----------
@@ -192,6 +214,8 @@ Each check has a fault in ``tests/faults`` that damages a copy of its input, and
 Fault                            Check                Damage
 ================================ ==================== =====================================================================
 ``xprop_unreset_row_flag``       check-xprop-tile     the serializer's row flag loses its reset
+``power_window_late_end``        check-power-window   the top bench's window closed a whole run after the start write's
+                                                      reply
 ``slvt_swap_to_slvt``            check-slvt           every other cell of the tile swapped to SLVT
 ``instances_cut_database``       check-instances      the top's database cut to half its length
 ``outline_wide_channel``         check-outline        tile 3 moved 20 um east in the top

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix, and the test or run that covers it.
-A second reading of the plan added rows C1 to C5, the testbenches found B1 to B3, and a review of the first full pass of both levels added the F rows.
+A second reading of the plan added rows C1 to C5, the testbenches found B1 to B3, a review of the first full pass of both levels added the F rows, and a review of release 1.0 (release run 02) added the G rows.
 The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top bench (``ccal_top_tb``), given by their plusargs.
 
 .. list-table::
@@ -160,3 +160,23 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - minor
      - The ECO routes its changed nets alone with every other net held as fixed wiring, and splices their wires back.
      - tile run 06 (9.5 minutes on a copy of run 05) and tile run 07 (rebuilt from a clean checkout)
+   * - G1
+     - The power check averaged each level over its whole workload run, the tile over 3,517 ns with the self-test in 3,199 of them and the top's own cells over 8,504 ns with the self-test in 1,280, so the IR drop of requirement 8 was judged below the self-test's power. Over the self-test alone the tile draws 45.29 mW against 41.53.
+     - serious
+     - Each bench prints its power window (``selftest_start_ns``, ``selftest_end_ns``), from the first self-test beat to the first edge of the last pair, and both ``[power]`` tables take it. ``make check-power-window`` shows with a monitor on the RTL that every tile is in the self-test, toggling and full over the window.
+     - ``make check-power-window`` and its fault ``power_window_late_end``; ``runs/window_02.rst``
+   * - G2
+     - At the self-test power the tile's static drop is 5.00 mV on VDD (0.714%) and 4.92 mV on VSS against its 0.7% share, under the north-edge capture registers. The floorplan's estimate took 5.9 ohm for two V5 cuts, where the sign-off analysis takes 11.8 ohm a cut.
+     - serious
+     - M5 straps widened from 0.12 to 0.216 um, which adds cuts to every V4 and V5 array: 3.64 mV (0.52%) with the grid drawn again on release run 02's tile.
+     - ``runs/window_02.rst``; the IR check of release run 03
+   * - G3
+     - The top ECO's short-branch buffer went ahead of the qualifying pin nearest the port. For ``pix_data[75]`` that pin also carried the setup path from ``ready_sampled`` through a 41-load net, and the top's sign-off setup fell to +3.4 ps (flat +3.1 ps) from +15.2 ps.
+     - minor
+     - The buffer goes ahead of the qualifying pin nearest the launching register.
+     - top sign-off setup of release run 03
+   * - G4
+     - The rebuild time, an aim for a working session and not a target of the specification, stood in ``signoff/pending``, which lists sign-off misses, so the release bars could not pass on main.
+     - minor
+     - The row left the pending list. Its figure, attempts and limits stay in the README and the run records.
+     - ``signoff run ... --release`` of release run 03
