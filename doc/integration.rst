@@ -175,14 +175,44 @@ The IR maps of the hand-off show where the drop lies in each level.
 Timing views
 ------------
 
-The Liberty models are written from the routed database of top run 14 (release run 02) with its extracted parasitics, the tiles' own models of the same corner, the functional constraints and propagated clocks, one corner a session.
-The clock ports are left undriven, because ``write_timing_model`` would fold a driving cell's delay into every arc.
-A parent that reads them must take these into account:
+The Liberty models are written by OpenSTA's model writer (``write_timing_model``) from the routed database of the top with its extracted parasitics, the tiles' own models of the same corner, the functional constraints and propagated clocks, one corner a session.
+The clock ports are left undriven, because the writer would fold a driving cell's delay into every arc.
 
-- The clocks must be propagated. With an ideal clock the timer takes the model's clock tree path off the arcs and times the block's registers at the ideal edge, which turned the 1 GHz ports into misses of up to 490 ps.
-- Each model holds one clock-to-output table, timed on the late paths. A hold check would take it for the early delay too, so the parent check derates early paths through the blocks by 0.95 / 1.05, which brought ``pix_data`` hold at FF from +37.9 ps to -4.6 ps against -11.4 ps flat on run 11.
-- The clock tree path that the models give on ``clk`` (at SS a minimum of 417.7 ps and a maximum of 261.2 ps) is not the block's insertion, apparently because the writer stops at the tiles' clock pins. Balance the chip's tree to the figures in "Clocks".
-- The block's SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they are read where the sign-off command is installed.
+The writer builds every arc from one analysis, so a model carries no early paths.
+Each output has a single clock-to-output table, and it comes from the late paths: on release run 02 the FF table of ``pix_data[88]`` gives 577.9 ps at 10 fF, where the flat block reaches that port at 595.4 ps on its slowest path and at 432.4 ps on its fastest.
+A hold check on the model therefore sees the slowest path, 146 ps later than the one that sets the port's hold.
+The inputs' hold constraints do come from early data paths, but without the constraints' 0.95 / 1.05 derates and without the 10 ps hold uncertainty, and the tile's own FF view, which the top's model is built on, gives ``raw_code[242]`` 66.6 ps at the tile pin where the flat block gives 83.9 ps.
+So the models read hold better than the flat block on every port group, by 30 to 34 ps on the inputs at FF and 51 to 67 ps at SS, and by 33 ps (FF) and 67 ps (SS) on the pixel outputs, and a margin that covers the worst port of a group need not cover every port.
+The handed-over netlists and parasitics give the same delays as the sign-off runs (their ``*D_NET`` sections are identical), so the gap comes from the modelling alone.
+
+The chip should time hold against the block flat, on the handed-over netlists and SPEF (``ccal_top.v``, ``ccal_tile.v``, ``ccal_top.spef`` and the tile's SPEF read once for each instance), as the flat session of ``make check-handoff`` does.
+A parent that times hold from the models must keep at least the margins below, and still confirm the pixel outputs and ``swap_ctl`` flat, since their flat hold at FF is small.
+
+=========================== ============= =============
+Port group                  Hold margin   Hold margin
+                            at SS (ps)    at FF (ps)
+=========================== ============= =============
+``raw_code``, ``raw_valid`` 60            33
+``pix_ready``               67            35
+``pix_data``, ``pix_valid`` 68            33
+``swap_ctl``                7             3
+ring inputs                 51            31
+ring outputs                28            11
+=========================== ============= =============
+
+Source: the gaps between model and flat block in the table below, release run 02.
+For setup the models read up to 35 ps better on the 1 GHz ports, and a parent should keep 40 ps at SS and 20 ps at FF.
+
+The clocks must be propagated.
+With an ideal clock the timer takes the model's clock tree path off the arcs and times the block's registers at the ideal edge, which turned the 1 GHz ports into misses of up to 490 ps.
+
+The clock tree path that each model gives on ``clk`` is not the block's insertion, and it is not meant for balancing.
+The writer picks the registers with the earliest and latest clock arrival, counting the tiles' own trees from their views, and writes the network latency up to each one's clock pin, without the derates.
+Where that register lies in a tile, the figure stops at the tile's ``clk`` pin and leaves out the tile's internal latency.
+On release run 02 at SS the minimum is 406.3 ps (rise, a top flop in ``g_tile[1].u_broadcast``), and the maximum is 500.1 ps on rise (``u_status_sync``, a top flop) but 270.8 ps on fall (tile 5's ``clk`` pin, whose view adds 258.0 ps inside).
+So the minimum exceeds the maximum wherever the latest register is a tile's, as at FF (270.9 against 184.2 ps on rise).
+The figures of 417.7 and 261.2 ps that earlier versions of these notes quoted came from a model of top run 11, whose database no longer exists, and were not traced.
+Balance the chip's tree to the flat figures in "Clocks".
 
 ``make check-handoff`` reads the abstract and the models of the hand-off into a parent of two blocks side by side (``tests/cases/handoff_parent.v``), one clock to both and the ring running from the west block into the east one.
 It checks that the abstract and each model name the same pins, and times every port group against the specification's budgets from ``tests/cases/handoff_budgets.sdc``, with the neighbours at the latencies of the table in "Clocks" and the ring neighbours at the block's own mean ``ring_clk`` arrival.
@@ -212,11 +242,7 @@ ring outputs                 hold  245.6      217.9     27.7       124.2      11
 Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 02.
 
 The models read better than the flat block everywhere except at ``pix_ready`` setup at SS (by 2.7 ps).
-On the 1 GHz ports setup is up to 35 ps better, input hold 32 to 67 ps better, and the pixel outputs' hold 67 ps better at SS and 33 ps at FF (release run 01: 83 and 44 ps).
-On the outputs a share of it is the single clock-to-output table: for ``pix_data[88]`` on release run 01 the FF model gave 507 to 519 ps at light loads, and flat timing reached that port at 409 ps on its fastest path.
-On the inputs, the tile's FF view gave ``raw_code[242]`` a hold constraint of 66.8 ps on release run 01, where the flat paths to the same register give about 83 ps (a later clock at the register, seen through the block's own tree), so a share of the input gap lies in the tiles' views; that was read from the two reports and not traced further inside the tool.
-Part of the rest comes from the parasitics, since the models are written from the flow's extraction and the flat sessions read sign-off's, which adds the resistance of the vias.
-Until the models are checked again, a parent that times the block from them should keep margins of 40 ps on setup, 70 ps on input hold and 70 ps on the pixel outputs' hold at SS, and 20 ps, 36 ps and 35 ps at FF.
+On the 1 GHz ports setup is up to 35 ps better, input hold 32 to 67 ps better, and the pixel outputs' hold 67 ps better at SS and 33 ps at FF (release run 01: 83 and 44 ps), for the reasons given above.
 
 The parent check passes every port group at SS, TT and FF on the models, and the flat block passes every group at SS and FF; the check judges both.
 On run 11 the models had failed at SS (``raw_valid`` and ``pix_ready`` setup) and FF (``pix_data`` hold), and on run 12 at FF (``swap_ctl`` hold, -3.2 ps in the model and -6.3 ps flat).

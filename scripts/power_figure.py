@@ -7,6 +7,10 @@ import re
 import sys
 
 TILES = 8
+VOLTS = 0.7
+
+# 24 bumps of each rail over the block, at 50 um pitch in two rows (top floorplan)
+BUMPS_PER_RAIL = 24
 
 
 def load(path):
@@ -23,6 +27,10 @@ def load(path):
     missing = [name for name in needed if name not in figures]
     if missing:
         sys.exit(f"power_figure: {path} has no {', '.join(missing)}; a whole sign-off run writes them")
+    window = figures["bench_selftest_end_ns"] - figures["bench_selftest_start_ns"]
+    if abs(figures["workload_ns"] - window) > 1.0:
+        sys.exit(f"power_figure: {path} averages over {figures['workload_ns']:.0f} ns, not over the self-test window "
+                 f"of {window:.0f} ns")
     total = [item["text"] for item in power.get("items", []) if item.get("name") == "total"]
     match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total[0]) if total else None
     if not match:
@@ -51,15 +59,18 @@ def main():
     ]
     print("Self-test power from the sign-off power check of each level")
     print()
-    print(f"{'level':<20}{'verdict':<9}{'workload':<24}{'run':>9}  {'self-test':<21}{'power':>10}")
+    print(f"{'level':<20}{'verdict':<9}{'workload':<24}{'window':>9}  {'self-test window':<21}{'power':>10}")
     for name, verdict, (run, mode, corner), figures, power in rows:
         window = f"{figures['bench_selftest_start_ns']:.1f} to {figures['bench_selftest_end_ns']:.1f} ns"
         print(f"{name:<20}{verdict:<9}{' '.join((run, mode, corner)):<24}{figures['workload_ns']:>6.0f} ns  "
               f"{window:<21}{power:>7.2f} mW")
     print(f"{'block, ' + str(TILES) + ' tiles and the top':<85}{top['power_mw']:>7.2f} mW")
     print(f"{'1.25 times the block':<85}{1.25 * top['power_mw']:>7.2f} mW")
+    current = 1.25 * top["power_mw"] / VOLTS
+    print(f"{'current at ' + str(VOLTS) + ' V, 1.25 times the block':<85}{current:>7.1f} mA")
+    print(f"{'current a bump, ' + str(BUMPS_PER_RAIL) + ' bumps a rail':<85}{current / BUMPS_PER_RAIL:>7.2f} mA")
     print()
-    print("Each power is the average over its whole run, of which the self-test takes the window shown.")
+    print("Each power is the average over the self-test window shown, which the workload run prints.")
     print(f"Reports: {args.tile}, {args.top}")
 
 if __name__ == "__main__":
