@@ -203,7 +203,38 @@ The judged session was run on release run 01's hand-off at FF alone (``HANDOFF_F
    flat at FF compared with the model
    FAIL 1 port checks of the flat block miss their budget at FF
 
-It has no entry in ``tests/faults``, since it needs a whole hand-off; that is a gap of this page's fault table.
+The flat session has no entry in ``tests/faults``, since it needs a whole hand-off; that is a gap of this page's fault table.
+
+The check then runs ``make check-handoff-sdc``, which holds each of the 12 hand-off SDC files (integration notes, section "Constraints") to our own constraints, on the hand-off's netlist and SPEF at the file's corner.
+Each file gets two sta sessions.
+The first reads the project's file with ``/opt/signoff/sdc.tcl``, as sign-off does, and writes the setup and hold slack of every port to a table.
+The second is a bare session in which ``source`` raises an error.
+It fails on any error or warning while the file is read, on a line that is not a plain SDC command and on a first line that does not say the file is generated.
+It then times the same ports and fails when a slack differs from the table by more than 0.1 ps, or when a port is constrained in one session only.
+A missing file or table, a crash or a log without a ``PASS`` line fails as well.
+The pairs run three at a time on one thread each, and ``HANDOFF_SDC_LEVELS``, ``HANDOFF_SDC_MODES`` and ``HANDOFF_SDC_CORNERS`` select fewer files.
+
+============= ============== ===== ===== ===== =====
+Level         Mode           Ports SS    TT    FF
+============= ============== ===== ===== ===== =====
+``ccal_tile`` ``func``       587   0.001 0.001 0.001
+``ccal_tile`` ``scan_shift`` 587   0.001 0.001 0.001
+``ccal_top``  ``func``       4,084 0.001 0.001 0.001
+``ccal_top``  ``scan_shift`` 4,084 0.001 0.001 0.001
+============= ============== ===== ===== ===== =====
+
+Largest difference in ps between the two sessions at any port, setup or hold. Source: ``make check-handoff`` on the hand-off of release run 02.
+
+Every file agrees with our own constraints to the rounding of the written delays.
+The 12 pairs took 4.7 minutes on three cores, and writing the files before them 2.2 minutes.
+The check was seen to fail on three damaged copies of ``ccal_tile_func_SS.sdc``.
+With the early and late arrivals swapped, all 1,170 slacks of the tile's ports move by 40.7 ps, the spread between the two.
+With the reference arrival added to the output delays as well as the input delays, 105 slacks move by up to 508.9 ps.
+With ``source /opt/signoff/sdc.tcl`` put back ahead of the port budgets (the fault ``handoff_sdc_sources_signoff``), the bare session stops at that line::
+
+   ccal_tile_func_SS.sdc against the project constraints, log build/handoff/check/sdc/ccal_tile_func_SS.log
+   FAIL ccal_tile_func_SS.sdc does not read in a bare timer: Error: ccal_tile_func_SS.sdc, 39 source is not available to a hand-off SDC (source /opt/signoff/sdc.tcl)
+   FAIL ccal_tile_func_SS.sdc
 
 Testing the checks
 ------------------
@@ -228,6 +259,8 @@ Fault                            Check                Damage
 ``scan_shift_latch_loose``       check-scan-shift     ``D`` of the lock-up latch behind tile 4 on chain 9 moved onto a net
                                                       of its own
 ``scan_shift_latch_clock_high``  check-scan-shift     the clock of the same latch tied high
+``handoff_sdc_sources_signoff``   check-handoff-sdc    the tile's hand-off SDC for ``func`` at SS made, then made to source
+                                                      ``/opt/signoff/sdc.tcl`` again
 ================================ ==================== =====================================================================
 
 Status
@@ -266,6 +299,7 @@ check-scan-shift       pass: the tile's 8 chains of 767 flops, and on the top's 
 ====================== =================================================================================================
 
 The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and run 08 saw each of them caught.
+So is the fault of ``check-handoff-sdc``, which makes the one file that it damages from the tile's final netlist and SPEF in the copy and checks only that file, so that it needs no hand-off and takes about 3 minutes with its clean run.
 The faults of ``check-flat-timing``, ``check-clock-tree``, ``check-scan-shift`` and ``check-ir-sum`` damage copies of both levels' sign-off results, so they cannot be planted during the top's own sign-off run, which writes those results.
 They are entries of ``signoff/ccal_checks.toml``, which includes the top's configuration and adds them, and ``make check-faults`` runs its faults check once both sign-off runs have ended.
 All twelve entries were caught in one run of the faults check on the results of tile run 05 and top run 11.

@@ -264,10 +264,8 @@ File                                  Size          Contents
 ``ccal_top_fast.lib``
 ``ccal_top.v``, ``ccal_tile.v``       24.1, 6.0 MB  netlists of both levels, the top's with its fill and tap cells
 ``ccal_top.spef``, ``ccal_tile.spef`` 39.4, 80.3 MB parasitics of both levels, the tile's to be read once for each instance
-``ccal_top_func.sdc``,                4 kB each     constraints of each level and mode
-``ccal_top_scan_shift.sdc``,
-``ccal_tile_func.sdc``,
-``ccal_tile_scan_shift.sdc``
+``ccal_top_MODE_CORNER.sdc``,         3 to 6 kB     constraints of each level in ``func`` and ``scan_shift`` at SS, TT
+``ccal_tile_MODE_CORNER.sdc``         each          and FF, in plain SDC (12 files, see "Constraints" below)
 ``power.txt``                         1 kB          the self-test power of "Supply", with the runs that it comes from
 ``ir/ccal_top_vdd.png``,              35 to 49 kB   static drop of each rail at each level, blue for none to red for the
 ``ir/ccal_top_vss.png``,                            level's worst
@@ -280,5 +278,40 @@ File                                  Size          Contents
 
 The GDS is copied from the top's stream once a KLayout check has found the tile's layout, layer by layer, in the tile's cell under all eight instances.
 On release run 02 it is the same file, by its SHA-256, as the one that the top's release run judged.
-On the current results the target takes about 3 minutes, of which 2 go to the three models.
-The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` takes about 15.
+On the current results the target takes about 3 minutes, of which 2 go to the three models, and the 12 constraint files add 2 to 5 minutes, three sessions at a time.
+The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` takes about 20.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files of the hand-off read in a timer that has nothing of ours but these files.
+Our own constraints count every port budget from the clock arrival at the register nearest the mean arrival, which the sign-off command's ``at_mean_arrival`` (in ``/opt/signoff/sdc.tcl``) picks in the session and passes as ``-reference_pin``, and the top's files hold a Tcl switch for the timing views.
+``flow/handoff_sdc.tcl`` reads each of them in sta on the hand-off's own netlist and SPEF at one corner, with the tile's view of the same corner under the top, as sign-off reads them.
+It then runs the file a second time with every SDC command recorded instead of applied, so that the loops and the switch are resolved, and writes it out line by line with its comments, clocks, exceptions, case analysis, drivers, loads and derates.
+The first line of each file names the script, the project file and the corner.
+
+Every port budget is written as a plain delay against the ideal clock edge.
+OpenSTA takes the reference register's late arrival for ``-max`` and its early arrival for ``-min``, for inputs and outputs alike, so an input delay is the budget plus that arrival and an output delay is the budget less it.
+For example, the tile's reference register sees ``clk`` at 254.434 ps late and 213.702 ps early at SS, so the raw codes' 350 ps becomes ``-max 604.434`` and ``-min 213.702``, and the swap controls' 450 ps becomes ``-max 195.566`` and ``-min -213.702``.
+The delays are right only with the block's own trees propagated and only at their own corner, which is why each file sets ``set_propagated_clock [all_clocks]`` and why there is one file for each level, mode and corner.
+The clock ports are driven by ``BUFx4_ASAP7_75t_R`` as in sign-off, while the Liberty models leave them undriven.
+
+============= ====== ============ =================================================== ========= ==========
+Level         Corner Clock        Reference register                                  Late (ps) Early (ps)
+============= ====== ============ =================================================== ========= ==========
+``ccal_tile`` SS     ``clk``      ``g_column[7].u_column.accumulator[10]$_SDFF_PP0_`` 254.434   213.702
+``ccal_tile`` TT     ``clk``      ``g_column[9].u_column.holding[4]$_DFF_P_``         187.352   158.190
+``ccal_tile`` FF     ``clk``      ``g_column[0].u_column.partial_carry[4]$_DFF_P_``   150.521   127.522
+``ccal_top``  SS     ``clk``      ``u_sequencer/command_wdata[12]$_DFF_P_``           501.285   437.679
+``ccal_top``  TT     ``clk``      ``u_signature/signature[15]$_SDFFE_PP0P_``          395.222   342.875
+``ccal_top``  FF     ``clk``      ``u_signature/signature[98]$_SDFFE_PP0P_``          333.908   290.486
+``ccal_top``  SS     ``ring_clk`` ``u_ring_node/ring_out_data[1]$_DFF_P_``            400.414   350.995
+``ccal_top``  TT     ``ring_clk`` ``u_ring_node/ring_out_data[1]$_DFF_P_``            313.542   275.685
+``ccal_top``  FF     ``ring_clk`` ``u_ring_node/ring_out_data[1]$_DFF_P_``            263.892   232.483
+============= ====== ============ =================================================== ========= ==========
+
+Source: the hand-off of release run 02, the same registers in both modes.
+The tile's registers are those that sign-off picked.
+Sign-off extracts the top afresh with the resistance of the vias and picked other ``clk`` registers there (``g_tile[3].u_broadcast/ctl_column[2]$_DFF_P_`` at SS), but the midpoint of the hand-off's ``clk`` register lies within 0.8 ps of the mean ``clk`` arrival that sign-off reports, at every corner.
+``make check-handoff`` reads every file into a bare sta session and holds its slack at every port to that of our own constraints (Project checks, section "Hand-off check").
+

@@ -9,15 +9,24 @@ handoff_input = $(if $(wildcard $1),$(abspath $1),$1)
 HANDOFF_TOP_DB = $(call handoff_input,$(TOP_BUILD)/6_final.odb)
 HANDOFF_TILE_DB = $(call handoff_input,$(TILE_BUILD)/6_final.odb)
 
+HANDOFF_LEVELS = ccal_top ccal_tile
 HANDOFF_MODES = func scan_shift
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,ccal_top.gds ccal_top.lef ccal_top_slow.lib ccal_top_typ.lib ccal_top_fast.lib \
-	ccal_top.v ccal_tile.v ccal_top.spef ccal_tile.spef $(foreach mode,$(HANDOFF_MODES),ccal_top_$(mode).sdc ccal_tile_$(mode).sdc) \
+	ccal_top.v ccal_tile.v ccal_top.spef ccal_tile.spef \
 	power.txt ir/ccal_top_vdd.png ir/ccal_top_vss.png ir/ccal_tile_vdd.png ir/ccal_tile_vss.png \
-	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),clock_tree/$(corner)_$(mode).log)))
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),clock_tree/$(corner)_$(mode).log))) $(HANDOFF_SDC_FILES)
 
-.PHONY: handoff check-handoff
+# Sessions side by side, each on one thread
+HANDOFF_JOBS ?= 3
 
-handoff: $(HANDOFF_FILES)
+.PHONY: handoff check-handoff check-handoff-sdc
+
+# The SDC files are made by a make of their own, so that their sessions run side by side.
+handoff: $(filter-out $(HANDOFF_SDC_FILES),$(HANDOFF_FILES))
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDC_FILES)
 	cd $(HANDOFF_DIR) && find . -type f ! -path './logs/*' ! -path './check/*' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
 
@@ -54,10 +63,26 @@ $(HANDOFF_DIR)/ccal_tile.v $(HANDOFF_DIR)/ccal_tile.spef: $(HANDOFF_DIR)/ccal_ti
 	mkdir -p $(@D)
 	cp $(TILE_BUILD)/6_final.$* $@
 
-# Constraints of each mode
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Constraints of each level, mode and corner, in plain SDC
+# The project's files count the port budgets from a register that at_mean_arrival picks in the
+# session, so the generator reads each of them on the hand-off's netlist and parasitics at one corner
+# and writes the budgets as delays against the ideal clock edge.
+corner_view = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typ,fast))
+HANDOFF_SDC_SESSION = FLOW_HOME=$(FLOW_HOME) LEVEL=$1 MODE=$2 CORNER=$3 THREADS=1 \
+	NETLIST=$(HANDOFF_DIR)/$1.v SPEF=$(HANDOFF_DIR)/$1.spef $(if $(filter ccal_top,$1),TILE_LIB=$(TILE_VIEWS)/ccal_tile_$(call corner_view,$3).lib)
+
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$1_$2_$3.sdc: constraints/$1_$2.sdc $(HANDOFF_DIR)/$1.v $(HANDOFF_DIR)/$1.spef \
+	$(if $(filter ccal_top,$1),$(call handoff_input,$(TILE_VIEWS)/ccal_tile_$(call corner_view,$3).lib)) \
+	flow/handoff_sdc.tcl flow/common/handoff_timing.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	$(call HANDOFF_SDC_SESSION,$1,$2,$3) SDC=$$< OUT_SDC=$$@ WORK=$(HANDOFF_LOGS)/sdc_$1_$2_$3 \
+	  $(CHECK_STA) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$1_$2_$3.log 2>&1 || \
+	  { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/sdc_$1_$2_$3.log; rm -rf $(HANDOFF_LOGS)/sdc_$1_$2_$3; exit 1; }
+	rm -rf $(HANDOFF_LOGS)/sdc_$1_$2_$3
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 # Self-test power from the sign-off runs of both levels
 $(HANDOFF_DIR)/power.txt: $(CHECK_TILE_RUN)/report.json $(CHECK_TOP_RUN)/report.json scripts/power_figure.py
@@ -121,4 +146,39 @@ check-handoff: $(addprefix $(HANDOFF_DIR)/,ccal_top.lef ccal_top_slow.lib ccal_t
 	    > $(HANDOFF_CHECK)/flat_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|  |flat)' $(HANDOFF_CHECK)/flat_$$corner.log || \
 	    { echo "FAIL flat block at $$corner gave no result"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
+	exit $$status
+
+# Each hand-off SDC in a bare sta session, against the project's constraints in a session with the
+# sign-off command's sdc.tcl, on the hand-off's netlist and parasitics: every port's setup and hold slack must agree
+# within 0.1 ps. The pairs of sessions run three at a time.
+HANDOFF_SDC_LEVELS ?= $(HANDOFF_LEVELS)
+HANDOFF_SDC_MODES ?= $(HANDOFF_MODES)
+HANDOFF_SDC_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_SDC_CHECKS = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(level)_$(mode)_$(corner))))
+HANDOFF_SDC_CHECK = $(HANDOFF_CHECK)/sdc
+
+check-handoff-sdc:
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix $(HANDOFF_DIR)/,$(addsuffix .sdc,$(HANDOFF_SDC_CHECKS)))
+	rm -rf $(HANDOFF_SDC_CHECK)
+	mkdir -p $(HANDOFF_SDC_CHECK)
+	-$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK)/$(check).log)
+	@status=0; for check in $(HANDOFF_SDC_CHECKS); do \
+	  echo "$$check.sdc against the project constraints, log $(HANDOFF_SDC_CHECK)/$$check.log"; \
+	  grep -hE '^(PASS|FAIL|  FAIL|ccal_)' $(HANDOFF_SDC_CHECK)/$${check}_project.log $(HANDOFF_SDC_CHECK)/$$check.log; \
+	  grep -q '^PASS' $(HANDOFF_SDC_CHECK)/$$check.log 2>/dev/null || { echo "FAIL $$check.sdc"; status=1; }; \
 	done; exit $$status
+
+# A pair of sessions, the project's first, since the hand-off's session compares with its table
+define handoff_sdc_check_rule
+$(HANDOFF_SDC_CHECK)/$1_$2_$3.log:
+	$(call HANDOFF_SDC_SESSION,$1,$2,$3) VIEW=project SDC=constraints/$1_$2.sdc TABLE=$(HANDOFF_SDC_CHECK)/$1_$2_$3.tsv \
+	  WORK=$(HANDOFF_SDC_CHECK)/$1_$2_$3 $(CHECK_STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_SDC_CHECK)/$1_$2_$3_project.log 2>&1; \
+	$(call HANDOFF_SDC_SESSION,$1,$2,$3) VIEW=handoff SDC=$(HANDOFF_DIR)/$1_$2_$3.sdc TABLE=$(HANDOFF_SDC_CHECK)/$1_$2_$3.tsv \
+	  WORK=$(HANDOFF_SDC_CHECK)/$1_$2_$3 $(CHECK_STA) scripts/check_handoff_sdc.tcl > $$@ 2>&1; \
+	rm -rf $(HANDOFF_SDC_CHECK)/$1_$2_$3
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_check_rule,$(level),$(mode),$(corner))))))

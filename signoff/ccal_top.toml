@@ -177,6 +177,14 @@ command = "make check-outline"
 says = "FAIL channels between tiles"
 needs = ["build/ccal_tile/2_floorplan.odb", "build/ccal_tile/6_final.odb", "build/ccal_top/6_final.odb"]
 
+# Hand-off SDC, made for the tile alone in func at SS to save time
+[[fault]]
+name = "handoff_sdc_sources_signoff"
+build = "python3 tests/faults/handoff_sdc_sources_signoff.py"
+command = "make check-handoff-sdc HANDOFF_SDC_LEVELS=ccal_tile HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS"
+says = "does not read in a bare timer"
+needs = ["build/ccal_tile/6_final.odb", "build/ccal_tile/6_final.v", "build/ccal_tile/6_final.spef"]
+
 # The sequencer's state register holds 12 of its 16 codes
 [[coverage.exclude]]
 module = "ccal_sequencer"

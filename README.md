@@ -79,7 +79,7 @@ The sign-off command `signoff` (installed in `/opt/signoff`) is required: only i
 | `make signoff` | rebuilds every level from a clean checkout to GDS, ECOs included, runs the sign-off command on each level and the project's checks, and ends with `make handoff` and `make check-handoff` (several hours) |
 | `make release` | `make signoff` with both levels' figures written to `runs/signoff.csv`, and a release run of the sign-off command at each level (`build/signoff/ccal_tile_release`, `build/signoff/ccal_top_release`) |
 | `make check-...` | one project check (`doc/checks.rst`) |
-| `make handoff` | the hand-off to chip integration in `build/handoff/`: the block's GDS with the tiles merged, its LEF abstract, Liberty models at SS, TT and FF, the netlist, SPEF and SDC of both levels, the self-test power, the IR maps of both rails at both levels and the flat insertion and skew report (about 3 minutes) |
+| `make handoff` | the hand-off to chip integration in `build/handoff/`: the block's GDS with the tiles merged, its LEF abstract, Liberty models at SS, TT and FF, the netlist and SPEF of both levels, their SDC in plain commands for each mode and corner, the self-test power, the IR maps of both rails at both levels and the flat insertion and skew report (about 3 minutes, and 2 to 5 more for the SDC files) |
 | `make check-handoff` | the hand-off's LEF and Liberty in a parent of two blocks against the port budgets at SS, TT and FF, and the flat routed block against the same budgets at SS and FF, both judged (about 15 minutes) |
 
 The test command is `make ci`.
