@@ -180,3 +180,13 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - minor
      - The row left the pending list. Its figure, attempts and limits stay in the README and the run records.
      - ``signoff run ... --release`` of release run 03
+   * - G5
+     - The integration notes put the models' optimistic hold partly on via resistance and quoted a clock tree path on ``clk`` (a minimum of 417.7 ps above a maximum of 261.2 ps) with a guessed cause. The figures came from a model of run 11 whose database is gone, and the handed-over SPEF equals sign-off's.
+     - minor
+     - The notes give the cause read from the files (one late clock-to-output table an output, input hold without derates, the clock tree path as network latency to a tile's pin) and tell the chip to time hold flat, with margins for a parent that uses the models.
+     - the model writer's session repeated on release run 02 until it gave the three models byte for byte; ``make check-handoff``, which judges the flat block
+   * - G6
+     - The hand-off SDC was a copy of ``constraints/``, which sources the sign-off command's own ``sdc.tcl`` for ``at_mean_arrival`` and holds a Tcl switch for the timing views, so a chip timer without them cannot read it.
+     - serious
+     - ``flow/handoff_sdc.tcl`` writes plain SDC for each level, mode and corner, with every port budget as a delay against the ideal edge (an input adds the reference register's late or early arrival, an output subtracts it).
+     - ``make check-handoff-sdc`` (part of ``make check-handoff``): each file read in a bare sta session and every port's slack held to the project constraints' within 0.1 ps; fault ``handoff_sdc_sources_signoff``
