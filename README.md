@@ -62,7 +62,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 - Rebuild time (not a target of the specification, and no longer on the pending list): a clean `make release` took 5 hours 0 minutes (build 3:21, judging 1:39) against about four hours. Three attempts: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). What is left: the tile's detailed route (77 minutes), the top's two ECO rounds (47 minutes), each of whose detailed routes visits the whole top, and the top's sign-off with the checks of its results (1 hour 26 minutes), which wait for the top's GDS. Not tried: the hand-off and its check beside the result checks (about 13 minutes), and an ECO round of Vt swaps alone at the top.
 - The top's setup is +3.4 ps (run 13: +15.2 ps) and flat +3.1 ps. The worst path, `ready_sampled` to `pix_data[75]`, runs through a buffer that the ECO put on the short hold branch of that output: the ECO takes the qualifying pin nearest the port, which here also carries the setup path through a 41-load net, and that path read +34.7 ps on the ECO's estimates and +4.3 ps routed. Taking the pin nearest the launching register instead kept 27 ps of setup on the estimates in a dry run of the first round (`runs/release_02.rst`); that change is made (85b1ef4) and is judged routed by release run 03.
 - The flat hold into the tiles at FF is +4.5 ps on `raw_valid[5]` into tile 5 (release run 01: +3.7 ps). The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare.
-- The hand-off's models read hold better than the flat block: inputs by 30 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 33 ps at FF and 67 ps at SS. Each model holds one clock-to-output table, timed on the late paths. The integration notes give the margins that a parent timed from the models should keep.
+- The hand-off's models read hold better than the flat block: inputs by 30 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 33 ps at FF and 67 ps at SS. OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models.
 - At the self-test power, release 1.0's tile drops 0.714% against its share of 0.7% (above). Release 1.1 carries the fix.
 - The sign-off command reports a clock skew of 131 ps for the top as a figure that it does not judge. It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 131.4 ps over its 300 registers at SS. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
 
@@ -80,7 +80,7 @@ The sign-off command `signoff` (installed in `/opt/signoff`) is required: only i
 | `make release` | `make signoff` with both levels' figures written to `runs/signoff.csv`, and a release run of the sign-off command at each level (`build/signoff/ccal_tile_release`, `build/signoff/ccal_top_release`) |
 | `make check-...` | one project check (`doc/checks.rst`) |
 | `make handoff` | the hand-off to chip integration in `build/handoff/`: the block's GDS with the tiles merged, its LEF abstract, Liberty models at SS, TT and FF, the netlist and SPEF of both levels, their SDC in plain commands for each mode and corner, the self-test power, the IR maps of both rails at both levels and the flat insertion and skew report (about 3 minutes, and 2 to 5 more for the SDC files) |
-| `make check-handoff` | the hand-off's LEF and Liberty in a parent of two blocks against the port budgets at SS, TT and FF, and the flat routed block against the same budgets at SS and FF, both judged (about 15 minutes) |
+| `make check-handoff` | the hand-off's LEF and Liberty in a parent of two blocks against the port budgets at SS, TT and FF, the flat routed block against the same budgets at SS and FF, both judged, and each hand-off SDC read in a bare sta session with every port's slack held to that of the project's constraints (about 20 minutes) |
 
 The test command is `make ci`.
 
