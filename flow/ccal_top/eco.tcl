@@ -267,7 +267,16 @@ if {$hold_slack < $hold_margin || $electrical || $setup_slack < 0 || $short_outp
   global_route -start_incremental
   if {$electrical} { split_wide_nets }
   if {$electrical} { upsize_drivers }
-  if {$hold_slack < $hold_margin} { repair_hold -hold_margin 10 -setup_margin 30 }
+  # The outputs facing the neighbours are left to hold_outputs. On release run 03 the repair split the
+  # select net of the output multiplexer, a BUFx2 for 26 of its 39 AND2 loads, which it judged on wire
+  # load models at +72 ps of setup, and the routed net then read 95 ps through that buffer and -50.4 ps
+  # at pix_data[78].
+  set neighbour_outputs [get_ports [concat {*}[dict keys $::output_margins]]]
+  if {$hold_slack < $hold_margin} {
+    set_false_path -hold -to $neighbour_outputs
+    repair_hold -hold_margin 10 -setup_margin 30
+    unset_path_exceptions -hold -to $neighbour_outputs
+  }
   foreach {ports margin} $::output_margins { hold_outputs $ports $margin 30 }
 
   # Only new and changed cells move in legalization
