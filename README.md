@@ -19,9 +19,12 @@ Release 1.0's power, and so its IR verdict, is averaged over each level's whole 
 Measured over the self-test alone on its databases (`runs/window_02.rst`), the tile draws 45.29 mW against 41.53, and its static drop is 0.714% on VDD and 0.703% on VSS against its share of 0.7%, so release 1.0 does not meet requirement 8 at the self-test power.
 The top's drop (1.605% on VSS, limit 1.7%) and the sum at the worst tile (16.16 mV, limit 16.8 mV) stay inside their limits.
 
-Release 1.1 is being built from 85b1ef4 (release run 03).
-It measures power over the self-test window at both levels, widens the tile's M5 straps to 0.216 um (3.64 mV, 0.52%, on release run 02's routed tile with the grid drawn again), takes the top ECO's short-branch buffer from the launching register's end, and has no item on the pending list.
-Until its record lands, nothing after release 1.0 is signed off.
+Release 1.1 is not signed off.
+Its first candidate, release run 03, started at 10:29 from a fresh clone of 85b1ef4 and was brought to bf8dc4d 58 minutes in, during the tile's detailed route (the later commits touch only the hand-off, its check, the top's sign-off faults and documents).
+It measures power over the self-test window at both levels, widens the tile's M5 straps to 0.216 um, takes the top ECO's short-branch buffer from the launching register's end, writes the hand-off SDC in plain commands, and has no item on the pending list.
+
+- Tile run 10: **SIGNOFF PASS** (26 passed, recorded), setup +12.8 ps, hold +7.9 ps, 45.33 mW over the self-test window, static drop 0.576% (4.03 mV) on VDD and 0.504% on VSS against 0.7%.
+- Top run 15: **SIGNOFF FAIL** on setup, -49.5 ps at `pix_data[78]` (13 endpoints). The ECO's hold repair split the select net of the output multiplexer with a BUFx2 for 26 of its 39 loads, judged on wire load models at +72 ps; routed it read 95 ps. 1d72913 leaves the outputs facing the neighbours to the ECO's own output buffers; a dry run of the first round on run 15's routed top placed no hold buffer with more than one load. It has not yet been through a routed run, so release 1.1 waits for it.
 
 ## Status
 
@@ -34,7 +37,7 @@ Since freeze the top's RTL changed four times, each with the report or review it
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +12.7 ps (SS), hold +6.0 ps (FF) | release run 02, sign-off |
-| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +3.4 ps (SS), hold +8.8 ps (FF) | release run 02, sign-off |
+| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +3.4 ps (SS), hold +8.8 ps (FF); release run 03 (top run 15): setup **-49.5 ps** (missed, see "Release") | release run 02 and 03, sign-off |
 | Core clock, flat block | as above | setup +3.1 ps (SS), hold +4.5 ps (FF, `raw_valid[5]` into tile 5), in func and scan_shift | release run 02; `make check-flat-timing` |
 | Slew, capacitance | kit's limits (320 ps) | met at both levels | release run 02, sign-off |
 | Clock pin slew | 60 ps at TT | tile 38.8 ps, top 33.8 ps | release run 02, sign-off |
