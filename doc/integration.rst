@@ -5,7 +5,7 @@ The block (``ccal_top``) is delivered as a hard macro of 1,202.796 x 91.530 um.
 Eight tiles of 40 columns each stand in a row along its north edge, and the top logic runs in a strip along its south edge, so one block corrects the raw codes of 320 columns and streams them out eight pixels to a beat.
 The chip is planned with eight of these blocks on one clock and one register ring.
 
-The figures on this page come from release run 02 (tile run 09 and top run 14, ``runs/release_02.rst``), the clean rebuild of ``make release``, and from the hand-off that it wrote, unless a table names another run.
+The figures on this page come from release run 02 (tile run 09 and top run 14, ``runs/release_02.rst``), the clean rebuild of release 1.0, and from the hand-off that it wrote, unless a table names another run. The supply figures come from release run 03 (``runs/release_03.rst``), whose tile carries the wider M5 straps and whose power is measured over the self-test window.
 
 Column count
 ------------
@@ -143,20 +143,20 @@ Each bump feeds every M9 strap of its net under its 16 um pad, and M9 feeds the 
 The block's drop was analysed with ideal sources at these feed points, 288 on each net, which ``flow/ccal_top/pdn.tcl`` writes to ``signoff/ccal_top_bumps.toml``.
 Fewer bumps, or supply fed from the edge of the block, will exceed the figures below.
 
-The self-test power is the sign-off power check's figure for the workload run of each level, at TT in functional mode.
+The self-test power is the sign-off power check's figure for the workload run of each level, at TT in functional mode, averaged over the self-test window that the run prints.
+A tile's window runs from the first self-test beat to the first edge of the run's last pair, and the top's from the start write's reply to two pairs short of the run, when every tile is in the self-test with its pipeline full (``make check-power-window``).
 
-=============================== ========= =================================================================
+=============================== ========= ==============================================================
 Figure                          Value     Source
-=============================== ========= =================================================================
-tile                            41.53 mW  tile run 09, tile bench workload (self-test for 3,199 of 3,517 ns)
-top's own cells                 4.60 mW   top run 14, top bench workload (self-test for 1,280 of 8,504 ns)
-block, 8 tiles and the top      336.82 mW release run 02
-1.25 times the block            421.03 mW
-current at 0.7 V, 1.25 times    601 mA    25.1 mA a bump
-=============================== ========= =================================================================
+=============================== ========= ==============================================================
+tile                            45.33 mW  tile run 10, 53.5 to 3,170.5 ns of the tile bench's workload
+top's own cells                 5.31 mW   top run 15, 3,763.7 to 4,883.7 ns of the top bench's workload
+block, 8 tiles and the top      367.94 mW release run 03
+1.25 times the block            459.93 mW
+current at 0.7 V, 1.25 times    657 mA    27.4 mA a bump, 24 bumps a rail
+=============================== ========= ==============================================================
 
-Each figure is the average over its whole run.
-The top's own share is averaged over a run that spends most of its time outside the self-test, so it may be up to 30.5 mW during the test, and the block up to 362.8 mW.
+Release 1.0 averaged each level over its whole workload run instead, which gave 41.53 mW a tile and 336.82 mW for the block.
 
 The requirement allows a static drop of 3% per rail (21 mV) at 1.25 times the self-test power, in every tile and the top.
 The drops of the two levels add up, and the limits give the tile 0.7% and the top 1.7% at 1.0 times the power.
@@ -164,12 +164,13 @@ The drops of the two levels add up, and the limits give the tile 0.7% and the to
 ==== ===================== ============================ ============== =============== =============
 Rail Tile, from its pins   Top, bumps to the worst tile Sum, 1.0 times Sum, 1.25 times Left of 21 mV
 ==== ===================== ============================ ============== =============== =============
-VDD  4.59 mV (0.66%)       8.02 mV (tile 0)             12.61 mV       15.76 mV        5.2 mV
-VSS  4.52 mV (0.65%)       10.30 mV (tile 7)            14.83 mV       18.54 mV        2.5 mV
+VDD  4.03 mV (0.58%)       8.75 mV (tile 0, 1.25%)      12.78 mV       15.98 mV        5.0 mV
+VSS  3.52 mV (0.50%)       11.25 mV (tile 7, 1.61%)     14.77 mV       18.46 mV        2.5 mV
 ==== ===================== ============================ ============== =============== =============
 
-Source: sign-off runs of release run 02, summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
-The drop scales with the power, so 2.5 mV on VSS and 5.2 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
+Source: sign-off runs of release run 03 (tile run 10 and top run 15), summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
+Top run 15 misses setup (see the README), and its rerun changes only ECO buffers in the top's logic strip, so these drops are expected to hold for release 1.1.
+The drop scales with the power, so 2.5 mV on VSS and 5.0 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
 The IR maps of the hand-off show where the drop lies in each level.
 
 Timing views
