@@ -190,3 +190,8 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - serious
      - ``flow/handoff_sdc.tcl`` writes plain SDC for each level, mode and corner, with every port budget as a delay against the ideal edge (an input adds the reference register's late or early arrival, an output subtracts it).
      - ``make check-handoff-sdc`` (part of ``make check-handoff``): each file read in a bare sta session and every port's slack held to the project constraints' within 0.1 ps; fault ``handoff_sdc_sources_signoff``
+   * - G7
+     - In release run 03 the top ECO's hold repair split the select net of the output multiplexer with a ``BUFx2`` for 26 of its 39 loads, for the pixel outputs' hold against the neighbours. It judged the new net on wire load models at +72 ps of setup, and routed it took 95 ps, so the top's sign-off setup fell to -49.5 ps at ``pix_data[78]``.
+     - serious
+     - The outputs facing the neighbours are false paths for hold while the repair runs, and the ECO's own output buffers, which check each output's setup, take their hold.
+     - top sign-off setup of the next release run; a dry run of the first round on run 03's routed top placed no hold buffer with more than one load
