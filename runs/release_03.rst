@@ -6,7 +6,9 @@ At 11:27, while the tile was in detailed routing, the clone was brought to bf8dc
 The tile signs off at its release bars, at the self-test power.
 The top misses setup by 49.5 ps, so the run does not release 1.1.
 
-Beside it ran a probe of the top ECO on release run 02's databases (10:29 to 11:31, 12 threads), ``make ci`` (11:32 to 11:58), and from 14:20 short probes of one or two threads and a second top ECO probe, which the kernel stopped for memory at 14:54 during the result checks.
+Beside it ran a probe of the top ECO on release run 02's databases (10:29 to 11:31, 12 threads), ``make ci`` (11:32 to 11:58), and from 14:20 short probes of one or two threads and a top ECO probe of 1d72913, which the kernel stopped for memory at 14:54 during the result checks.
+At 14:55 the top's release run, which repeats the recorded run that had already failed, was stopped to free the memory and cores, and the probe was started again beside the remaining checks.
+The run ended at 15:29 (``/usr/bin/time``: 5:00:13) with ``signoff: 13 passed, 4 failed``: the top's sign-off and release run, the flat timing and the faults of the project's checks, the last two from the top's setup miss.
 
 What changed since release run 02
 ---------------------------------
@@ -33,6 +35,9 @@ top Vt stage, fill, final, GDS      13:57         3
 tile sign-off, recorded             12:28         10        beside the top's early stages
 tile release run                    14:40                   after the checks of the final databases
 top sign-off, recorded              14:44         47        12 cores
+checks of the sign-off results      15:15         31        side by side; the top's release run stopped at 14:55
+hand-off                            15:18         3         with the 12 SDC files
+hand-off check                      15:29         11        models, flat block, SDC files
 =================================== ============= ========= ====================================================
 
 Verdicts
@@ -44,6 +49,9 @@ Step                                                Result
 ``signoff run signoff/ccal_tile.toml --record``     SIGNOFF PASS ccal_tile: 26 passed
 ``signoff run signoff/ccal_tile.toml --release``    SIGNOFF PASS ccal_tile: 27 passed (record compared)
 ``signoff run signoff/ccal_top.toml --record``      SIGNOFF FAIL ccal_top: 28 passed, slack failed
+``signoff run signoff/ccal_top.toml --release``     stopped at 14:55, after the recorded run had failed
+project checks                                      flat timing and the checks' faults fail (below), the rest pass
+``make handoff``, ``make check-handoff``            pass
 =================================================== ==========================================================
 
 Tile (run 10)
@@ -78,6 +86,14 @@ The short-branch buffers of 85b1ef4 are not on the failing paths.
 
 1d72913 makes the outputs facing the neighbours false paths for hold while that repair runs, and leaves them to the ECO's own output buffers, which check each output's setup.
 A dry run of the first round on this run's routed top (no routing) then inserted 34 hold buffers, each with a single load, and read +27.2 ps of setup and +10.0 ps of hold on its estimates, with 2 outputs left short for the second round.
+The whole ECO of 1d72913, run from this run's routed top (``5_2_route``) through both rounds, the Vt stage, fill and the final stage at 12 threads as the flow runs it, then gave::
+
+   [INFO FLW-0095] routed, with scan_en free: setup 17.6 ps, hold 8.4 ps, 0 slew and capacitance violations
+   (round 2)
+   [INFO FLW-0113] after the swap: setup 17.6 ps, hold 10.0 ps, 2 data pins over 320 ps at SS
+
+and ``signoff run signoff/ccal_top.toml --only slack`` on its final database passed: setup +18.3 ps (SS, ``shown_entry`` to ``pix_data[78]``) and hold +10.0 ps (FF).
+Only the slack check was run on it, so its other checks, the flat timing and the hand-off check wait for the next release run.
 
 Everything else of the top passed sign-off: power 367.94 mW over the self-test window (5.31 mW of its own), static drop 1.250% on VDD and 1.607% on VSS against 1.7%, hold +10.1 ps, clock slew 38.9 ps, 19,041 cells, mutants 90/95%, and the six faults of its configuration caught, among them the power window's and the hand-off SDC's.
 
@@ -88,3 +104,12 @@ Project checks
 - IR sum at the worst tile: 14.77 mV on VSS (tile 7), 12.78 mV on VDD (tile 0), limit 16.8 mV.
 - Neighbours' clock on the tile's views: SS inputs +269.8 ps, outputs setup +250.3 ps; FF outputs hold +13.6 ps (``pix_data[70]``).
 - Four-state reset, SLVT share, placed instances and outline pass.
+- Flat timing: setup at SS in func -54.5 ps (the same output paths), hold at FF +0.6 ps on ``raw_code[1680]`` into tile 3 (release run 02: +4.5 ps on ``raw_valid[5]``), scan_shift passes.
+- Flat clock tree on ``clk``, 51,293 registers: 517.4 ps and 85.0 ps of skew at SS, 403.9 and 63.1 ps at TT, 346.1 and 58.0 ps at FF.
+- Scan shift through 8 tile chains and 17 block chains passes.
+- Faults of the project's checks: 12 of 14 caught; the clean runs of ``flat_timing_enable_free`` and ``flat_timing_renamed_net`` fail on the top's setup miss, so those two could not be judged.
+
+Hand-off
+--------
+
+``make handoff`` wrote 32 files, among them the 12 plain SDC files, and ``make check-handoff`` passed: every port group in the models at SS, TT and FF, the flat block at SS and FF (``pix_data`` hold +8.7 ps and ``swap_ctl`` hold +13.0 ps at FF), and each SDC file read in a bare sta session, with every port's slack within 0.001 ps of the project constraints' (4,084 top ports, 587 tile ports).

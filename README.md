@@ -24,7 +24,8 @@ Its first candidate, release run 03, started at 10:29 from a fresh clone of 85b1
 It measures power over the self-test window at both levels, widens the tile's M5 straps to 0.216 um, takes the top ECO's short-branch buffer from the launching register's end, writes the hand-off SDC in plain commands, and has no item on the pending list.
 
 - Tile run 10: **SIGNOFF PASS** (26 passed, recorded), setup +12.8 ps, hold +7.9 ps, 45.33 mW over the self-test window, static drop 0.576% (4.03 mV) on VDD and 0.504% on VSS against 0.7%.
-- Top run 15: **SIGNOFF FAIL** on setup, -49.5 ps at `pix_data[78]` (13 endpoints). The ECO's hold repair split the select net of the output multiplexer with a BUFx2 for 26 of its 39 loads, judged on wire load models at +72 ps; routed it read 95 ps. 1d72913 leaves the outputs facing the neighbours to the ECO's own output buffers; a dry run of the first round on run 15's routed top placed no hold buffer with more than one load. It has not yet been through a routed run, so release 1.1 waits for it.
+- Top run 15: **SIGNOFF FAIL** on setup, -49.5 ps at `pix_data[78]` (13 endpoints). The ECO's hold repair split the select net of the output multiplexer with a BUFx2 for 26 of its 39 loads, judged on wire load models at +72 ps; routed it read 95 ps. 1d72913 leaves the outputs facing the neighbours to the ECO's own output buffers. Run through both ECO rounds from run 15's routed top, it gave a top that passes the sign-off slack check with setup +18.3 ps and hold +10.0 ps (`runs/release_03.rst`); only that check was run on it.
+- The rest of release run 03 passed: the project checks other than flat timing (setup -54.5 ps from the same paths) and the checks' faults (two clean runs fail on that setup), `make handoff` and `make check-handoff` with the plain SDC files. Release 1.1 needs a release run of 1d72913 or later.
 
 ## Status
 
@@ -37,8 +38,8 @@ Since freeze the top's RTL changed four times, each with the report or review it
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +12.7 ps (SS), hold +6.0 ps (FF) | release run 02, sign-off |
-| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +3.4 ps (SS), hold +8.8 ps (FF); release run 03 (top run 15): setup **-49.5 ps** (missed, see "Release") | release run 02 and 03, sign-off |
-| Core clock, flat block | as above | setup +3.1 ps (SS), hold +4.5 ps (FF, `raw_valid[5]` into tile 5), in func and scan_shift | release run 02; `make check-flat-timing` |
+| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +3.4 ps (SS), hold +8.8 ps (FF); release run 03 (top run 15): setup **-49.5 ps** (missed, see "Release"); its ECO again with 1d72913: +18.3 ps, hold +10.0 ps (slack check only) | release run 02 and 03, sign-off |
+| Core clock, flat block | as above | setup +3.1 ps (SS), hold +4.5 ps (FF, `raw_valid[5]` into tile 5), in func and scan_shift; release run 03: setup -54.5 ps, hold +0.6 ps (`raw_code[1680]` into tile 3) | release run 02 and 03; `make check-flat-timing` |
 | Slew, capacitance | kit's limits (320 ps) | met at both levels | release run 02, sign-off |
 | Clock pin slew | 60 ps at TT | tile 38.8 ps, top 33.8 ps | release run 02, sign-off |
 | Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,293 flops of `clk`: insertion 503.0 ps and skew 76.4 ps at SS, 396.8 and 62.8 ps at TT, 339.5 and 58.4 ps at FF, the same in scan_shift | release run 02; `make check-clock-tree` |
@@ -64,7 +65,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 - Rebuild time (not a target of the specification, and no longer on the pending list): a clean `make release` took 5 hours 0 minutes (build 3:21, judging 1:39) against about four hours. Three attempts: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). What is left: the tile's detailed route (77 minutes), the top's two ECO rounds (47 minutes), each of whose detailed routes visits the whole top, and the top's sign-off with the checks of its results (1 hour 26 minutes), which wait for the top's GDS. Not tried: the hand-off and its check beside the result checks (about 13 minutes), and an ECO round of Vt swaps alone at the top.
 - The top's setup is +3.4 ps (run 13: +15.2 ps) and flat +3.1 ps. The worst path, `ready_sampled` to `pix_data[75]`, runs through a buffer that the ECO put on the short hold branch of that output: the ECO takes the qualifying pin nearest the port, which here also carries the setup path through a 41-load net, and that path read +34.7 ps on the ECO's estimates and +4.3 ps routed. Taking the pin nearest the launching register instead kept 27 ps of setup on the estimates in a dry run of the first round (`runs/release_02.rst`); that change is made (85b1ef4) and is judged routed by release run 03.
-- The flat hold into the tiles at FF is +4.5 ps on `raw_valid[5]` into tile 5 (release run 01: +3.7 ps). The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare.
+- The flat hold into the tiles at FF is +4.5 ps on `raw_valid[5]` into tile 5 (release run 01: +3.7 ps), and +0.6 ps on `raw_code[1680]` into tile 3 on release run 03's new tile. The raw inputs' hold counts from the block's mean clock arrival, the tile's capture register sits late in the tile's tree, and the clock pins of the middle tiles arrive about 15 ps after the earliest tile's once routed, so two buffers and an AND3 have little to spare.
 - The hand-off's models read hold better than the flat block: inputs by 30 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 33 ps at FF and 67 ps at SS. OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models.
 - At the self-test power, release 1.0's tile drops 0.714% against its share of 0.7% (above). Release 1.1 carries the fix.
 - The sign-off command reports a clock skew of 131 ps for the top as a figure that it does not judge. It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 131.4 ps over its 300 registers at SS. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
