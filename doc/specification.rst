@@ -126,5 +126,10 @@ cells                               43,800 a tile, 19,145 in the top, 380,713 pl
 clean rebuild with its judging      5 hours 0 minutes (build 3:21, judging 1:39)
 =================================== ===================================================================
 
-Open at that run: the rebuild time, 5 hours against about 4 (README, "Open items").
+Those IR and power figures average each level over its whole workload run.
+Over the self-test window alone, release run 02's tile draws 45.29 mW and drops 0.714% against its 0.7% share (``runs/window_02.rst``), so release 1.0 does not meet requirement 8 at the self-test power.
+
+Release run 03 (``runs/release_03.rst``, bf8dc4d) measured power over the self-test window, with 0.216 um M5 straps in the tile.
+The tile signed off at its release bars with a drop of 0.576% at 45.33 mW, and the sum at the worst tile was 14.77 mV.
+The top missed setup by 49.5 ps through a hold buffer of its ECO, so release 1.1 is open; 1d72913 corrects the ECO.
 Release run 01 (e299edd, ``runs/release_01.rst``) had signed off both levels as well, with the flat hold at FF of ``pix_data[88]`` 0.9 ps short.
