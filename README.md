@@ -23,7 +23,7 @@ Release 1.1 is not signed off.
 Its first candidate, release run 03, started at 10:29 from a fresh clone of 85b1ef4 and was brought to bf8dc4d 58 minutes in, during the tile's detailed route (the later commits touch only the hand-off, its check, the top's sign-off faults and documents).
 It measures power over the self-test window at both levels, widens the tile's M5 straps to 0.216 um, takes the top ECO's short-branch buffer from the launching register's end, writes the hand-off SDC in plain commands, and has no item on the pending list.
 
-- Tile run 10: **SIGNOFF PASS** (26 passed, recorded), setup +12.8 ps, hold +7.9 ps, 45.33 mW over the self-test window, static drop 0.576% (4.03 mV) on VDD and 0.504% on VSS against 0.7%.
+- Tile run 10: **SIGNOFF PASS**, 26 passed recorded and 27 with the release bars, setup +12.8 ps, hold +7.9 ps, 45.33 mW over the self-test window, static drop 0.576% (4.03 mV) on VDD and 0.504% on VSS against 0.7%.
 - Top run 15: **SIGNOFF FAIL** on setup, -49.5 ps at `pix_data[78]` (13 endpoints). The ECO's hold repair split the select net of the output multiplexer with a BUFx2 for 26 of its 39 loads, judged on wire load models at +72 ps; routed it read 95 ps. 1d72913 leaves the outputs facing the neighbours to the ECO's own output buffers. Run through both ECO rounds from run 15's routed top, it gave a top that passes the sign-off slack check with setup +18.3 ps and hold +10.0 ps (`runs/release_03.rst`); only that check was run on it.
 - The rest of release run 03 passed: the project checks other than flat timing (setup -54.5 ps from the same paths) and the checks' faults (two clean runs fail on that setup), `make handoff` and `make check-handoff` with the plain SDC files. Release 1.1 needs a release run of 1d72913 or later.
 
