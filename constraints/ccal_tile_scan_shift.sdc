@@ -12,7 +12,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-# The timing views leave the clock port undriven, because write_timing_model folds its driver into every arc.
+# The clock port is driven as in sign-off, except in the timing-view sessions, because write_timing_model folds its driver into every arc.
 if {![info exists ::timing_model_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }

@@ -33,7 +33,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Drivers
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-# The timing views leave the clock ports undriven, because write_timing_model folds their driver into every arc.
+# The clock ports are driven as in sign-off, except in the timing-view sessions, because write_timing_model folds their driver into every arc.
 if {![info exists ::timing_model_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 }

@@ -69,7 +69,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 - The hand-off's models read hold better than the flat block: inputs by 30 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 33 ps at FF and 67 ps at SS. OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models.
 - At the self-test power, release 1.0's tile drops 0.714% against its share of 0.7% (above). Release run 03's tile, with the wider M5 straps, drops 0.576%.
 - Release 1.1 is not signed off: it needs a release run of 1d72913 or later, whose top ECO has so far been judged only by the sign-off slack check.
-- The hand-off SDC of the top counts its port budgets from a register that the flow's parasitics pick (the ones handed over), where sign-off's own extraction picks another; their clock arrivals differ by less than 0.8 ps at every corner. The generated files keep the project SDC's comment that the timing views leave the clock ports undriven, ahead of the clock ports' driving cell, which the plain files always set.
+- The hand-off SDC of the top counts its port budgets from a register that the flow's parasitics pick (the ones handed over), where sign-off's own extraction picks another; their clock arrivals differ by less than 0.8 ps at every corner.
 - The sign-off command reports a clock skew of 131 ps for the top as a figure that it does not judge. It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 131.4 ps over its 300 registers at SS. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
 
 ## Using it
