@@ -23,3 +23,5 @@ ccal_tile,09,cbe68f9,release,12.7,0,6.0,0,0,6640,release run 02: clean clone; EC
 ccal_top,14,cbe68f9,release,3.4,0,8.8,0,0,2545,release run 02 on tile run 09: ECO puts BUFx2 on the short branch of setup-bound outputs (73); SIGNOFF PASS recorded and with --release; all project checks and check-handoff (flat judged) pass; flat pix_data hold at FF +9.7 ps; setup down to +3.4 ps through a branch buffer on pix_data[75]
 ccal_tile,10,bf8dc4d,release,12.8,0,7.9,0,0,6644,release run 03: M5 straps 0.216 um; power over the self-test window 45.33 mW; IR 0.576% VDD 0.504% VSS (limit 0.7%); SIGNOFF PASS recorded and with --release
 ccal_top,15,bf8dc4d,release,-49.5,-224.6,10.1,0,0,,release run 03 on tile run 10: ECO hold repair split the output multiplexer's select net (BUFx2 for 26 loads judged on wire load models); SIGNOFF FAIL on setup at pix_data[78] (13 endpoints); IR 1.607% VSS; power 367.94 mW over the window
+ccal_tile,11,3af7cd9,release,12.8,0,7.9,0,0,6644,release run 04: same inputs as tile run 10 and the same DEF and netlist; SIGNOFF PASS recorded and with --release
+ccal_top,16,3af7cd9,release,18.3,0,10.0,0,0,2541,release run 04 on tile run 11: ECO hold repair with the neighbour-facing outputs as hold false paths; SIGNOFF PASS recorded and with --release; flat hold at FF -0.3 ps on raw_code[1680] into tile 3 fails the project's flat timing check; check-handoff passes (flat pix_data hold at FF +9.7 ps)

@@ -1,37 +1,37 @@
 name,figure,value
-ccal_tile,bench_selftest_end_ns,3249.5
-ccal_tile,bench_selftest_start_ns,50.5
+ccal_tile,bench_selftest_end_ns,3170.5
+ccal_tile,bench_selftest_start_ns,53.5
 ccal_tile,bench_tile_latency_cycles,4
-ccal_tile,cell_area_um2,6639.97
+ccal_tile,cell_area_um2,6644.09
 ccal_tile,core_area_um2,10358.9
 ccal_tile,die_area_um2,10830.2
 ccal_tile,excepted_endpoints,0
 ccal_tile,exceptions,2
-ccal_tile,hold_slack_ns,0.006044
+ccal_tile,hold_slack_ns,0.007945
 ccal_tile,period_ns,1
-ccal_tile,power_mw,41.5284
-ccal_tile,setup_slack_ns,0.012733
+ccal_tile,power_mw,45.3286
+ccal_tile,setup_slack_ns,0.012761
 ccal_tile,synth_cells,40859
 ccal_tile,timed_endpoints,25288
-ccal_tile,wire_length_um,319321
+ccal_tile,wire_length_um,320569
 ccal_top,bench_block_latency_cycles,5
 ccal_top,bench_row_drain_cycles,40
-ccal_top,bench_selftest_end_ns,5043.7
+ccal_top,bench_selftest_end_ns,4883.7
 ccal_top,bench_selftest_start_ns,3763.7
 ccal_top,bench_stream_first_beat_cycles,5
 ccal_top,bench_stream_row_drain_cycles,40
 ccal_top,bench_tile_columns,40
-ccal_top,cell_area_um2,2545.32
+ccal_top,cell_area_um2,2541.06
 ccal_top,core_area_um2,109118
 ccal_top,die_area_um2,110092
 ccal_top,excepted_endpoints,996
 ccal_top,exceptions,17
-ccal_top,hold_slack_ns,0.008803
+ccal_top,hold_slack_ns,0.010037
 ccal_top,max_delays_ns,1
 ccal_top,period_ns,1
-ccal_top,power_mw,336.823
+ccal_top,power_mw,367.941
 ccal_top,row_drain_excess_cycles,0
-ccal_top,setup_slack_ns,0.003383
+ccal_top,setup_slack_ns,0.018342
 ccal_top,synth_cells,10242
 ccal_top,timed_endpoints,19099
-ccal_top,wire_length_um,228586
+ccal_top,wire_length_um,227287
