@@ -169,7 +169,7 @@ VSS  3.52 mV (0.50%)       11.25 mV (tile 7, 1.61%)     14.77 mV       18.46 mV 
 ==== ===================== ============================ ============== =============== =============
 
 Source: sign-off runs of release run 03 (tile run 10 and top run 15), summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
-Top run 15 misses setup (see the README), and its rerun changes only ECO buffers in the top's logic strip, so these drops are expected to hold for release 1.1.
+Release run 04 (tile run 11 and top run 16), whose top differs from run 15 only in the ECO's buffers in the logic strip, gave the same drops, power and bump current.
 The drop scales with the power, so 2.5 mV on VSS and 5.0 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
 The IR maps of the hand-off show where the drop lies in each level.
 

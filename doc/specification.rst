@@ -131,5 +131,6 @@ Over the self-test window alone, release run 02's tile draws 45.29 mW and drops 
 
 Release run 03 (``runs/release_03.rst``, bf8dc4d) measured power over the self-test window, with 0.216 um M5 straps in the tile.
 The tile signed off at its release bars with a drop of 0.576% at 45.33 mW, and the sum at the worst tile was 14.77 mV.
-The top missed setup by 49.5 ps through a hold buffer of its ECO, so release 1.1 is open; 1d72913 corrects the ECO.
+The top missed setup by 49.5 ps through a hold buffer of its ECO, and 1d72913 corrects the ECO.
+Release run 04 (``runs/release_04.rst``, 3af7cd9) signed off both levels with the release bars (top setup +18.3 ps, hold +10.0 ps) in 3 hours 24 minutes, but the project's flat timing check missed hold at FF by 0.3 ps on ``raw_code[1680]`` into tile 3, so release 1.1 is open; the top's Vt stage now gives the raw inputs' port buffers their RVT twins for it.
 Release run 01 (e299edd, ``runs/release_01.rst``) had signed off both levels as well, with the flat hold at FF of ``pix_data[88]`` 0.9 ps short.

@@ -6,7 +6,7 @@ Both levels sign off with the release bars, at the self-test power, and ``make h
 The project's flat timing check fails on hold at FF by 0.3 ps, on one path from ``raw_code[1680]`` into tile 3, and the clean runs of three of its faults fail with it, so the run does not release 1.1.
 The run ended at 19:57 (``/usr/bin/time``: 3:24:25, 18.5 GB at most) with ``signoff: 15 passed, 2 failed``.
 
-From 19:38 short flat sessions in sta (three and four threads) read the raw inputs' hold beside the hand-off check, and from 20:10 a copy of this run's top was taken through the changed Vt stage (below).
+From 19:38 short flat sessions in sta (three and four threads) read the raw inputs' hold beside the hand-off check, and from 19:57 a copy of this run's top was taken through the changed Vt stage and judged (below).
 
 What changed since release run 03
 ---------------------------------
@@ -99,7 +99,22 @@ Before the fix, a flat sta session at FF in func on this run's sign-off netlists
 With the top's 3,848 raw input port buffers read as their RVT twins (same footprint, so no wire changes), the same session read +1.67 ps at the same endpoint, none below 0 ps, 2 below 3 ps, 16 below 5 ps and 227 below 10 ps.
 At SS the raw inputs' worst setup in the flat block is 133 ps.
 
-The change to the top's Vt stage that makes that swap is described in the README; a copy of this run's top taken through it is recorded there with what was run on it.
+The top's Vt stage (``flow/ccal_top/eco_vt.tcl``) now makes that swap after its slew swaps, and fails on a raw port that reaches anything but a buffer.
+This run's top was taken through it in a clone of that change (from a copy of ``5_3_eco2`` and its parasitics, 19:57 to 19:59: Vt stage, fill, final, GDS)::
+
+   [INFO FLW-0111] 8 drivers of nets near the slew limits, 8 swapped to SLVT
+   [INFO FLW-0124] 3848 raw input port buffers swapped to RVT
+   [INFO FLW-0113] after the swap: setup 17.6 ps, hold 10.0 ps, 2 data pins over 320 ps at SS
+
+``signoff run signoff/ccal_top.toml`` on it (its own ``--out``, 12 cores, 19:59 to 20:38) passed every check that judges the top alone, with the same slack as top run 16 (setup +18.3 ps, hold +10.0 ps), and failed two that the copy cannot pass: ``levels``, since no tile run in that clone had judged the tile's GDS, and ``record``, against the clone's committed record of release run 02.
+Without the tile's run its power (5.31 mW) and drop (0.544% VDD, 0.373% VSS) are the top's own cells alone, so they say nothing about requirement 8.
+``make check-flat-timing`` with that run's netlist and parasitics and this run's tile sign-off (20:10 to 20:30) passed::
+
+   setup SS in func: WNS 11.3 ps, TNS 0.0 ps
+   hold FF in func: WNS 1.7 ps, TNS 0.0 ps
+   hold FF in scan_shift: WNS 1.7 ps, TNS 0.0 ps
+
+The other project checks, the faults, the hand-off and its check were not run on the copy.
 
 Hand-off
 --------

@@ -48,6 +48,29 @@ foreach name [dict keys $drivers] {
 utl::info FLW 111 "[dict size $drivers] drivers of nets near the slew limits, $swapped swapped to SLVT"
 
 set_max_transition [sta::time_sta_ui 320e-12] [current_design]
+
+# Slower Vt for the buffers of the raw inputs, which drive the tiles' capture registers
+# The raw inputs' hold budget counts from the block's mean clock arrival, and the capture registers
+# of the middle tiles are clocked later than that: flat at FF, release run 04 read -0.3 ps on
+# raw_code[1680] into tile 3, while the tile's own views gave the top 30 ps more. The RVT twin of
+# each port buffer, of the same footprint, adds about 2 ps at FF on every raw path and changes no
+# wire; the same flat session read +1.7 ps with it. The raw inputs keep over 100 ps of setup at SS
+# flat, and raw_valid 33 ps against the neighbours' clock.
+set slowed 0
+foreach port [get_ports {raw_code[*] raw_valid[*]}] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} $master]} {
+      utl::error FLW 123 "[get_full_name $port] reaches $master [$inst getName], not a port buffer"
+    }
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} continue
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+    incr slowed
+  }
+}
+utl::info FLW 124 "$slowed raw input port buffers swapped to RVT"
 utl::info FLW 113 [format "after the swap: setup %.1f ps, hold %.1f ps, %d data pins over 320 ps at SS" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::max_slew_violation_count]]
