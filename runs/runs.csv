@@ -25,3 +25,5 @@ ccal_tile,10,bf8dc4d,release,12.8,0,7.9,0,0,6644,release run 03: M5 straps 0.216
 ccal_top,15,bf8dc4d,release,-49.5,-224.6,10.1,0,0,,release run 03 on tile run 10: ECO hold repair split the output multiplexer's select net (BUFx2 for 26 loads judged on wire load models); SIGNOFF FAIL on setup at pix_data[78] (13 endpoints); IR 1.607% VSS; power 367.94 mW over the window
 ccal_tile,11,3af7cd9,release,12.8,0,7.9,0,0,6644,release run 04: same inputs as tile run 10 and the same DEF and netlist; SIGNOFF PASS recorded and with --release
 ccal_top,16,3af7cd9,release,18.3,0,10.0,0,0,2541,release run 04 on tile run 11: ECO hold repair with the neighbour-facing outputs as hold false paths; SIGNOFF PASS recorded and with --release; flat hold at FF -0.3 ps on raw_code[1680] into tile 3 fails the project's flat timing check; check-handoff passes (flat pix_data hold at FF +9.7 ps)
+ccal_tile,12,154284c,release,12.8,0,7.9,0,0,6644,release run 05: same inputs as tile runs 10 and 11 and the same figures; SIGNOFF PASS recorded and with --release
+ccal_top,17,154284c,release,18.3,0,10.0,0,0,2541,release run 05 on tile run 12 (release 1.1): Vt stage gives the 3848 raw input port buffers RVT; SIGNOFF PASS recorded and with --release; all project checks pass (flat hold at FF +1.7 ps on raw_code[1680] into tile 3; faults 14 of 14); check-handoff passes (flat pix_data hold at FF +9.7 ps)

@@ -29,7 +29,7 @@ ccal_top,exceptions,17
 ccal_top,hold_slack_ns,0.010037
 ccal_top,max_delays_ns,1
 ccal_top,period_ns,1
-ccal_top,power_mw,367.941
+ccal_top,power_mw,367.937
 ccal_top,row_drain_excess_cycles,0
 ccal_top,setup_slack_ns,0.018342
 ccal_top,synth_cells,10242
