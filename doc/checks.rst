@@ -11,7 +11,7 @@ Target             Measures                                         Limit       
 ================== ================================================ ========================================= =================================================
 check-xprop        control outputs after reset from an unknown      none unknown                              RTL, benches in ``tests/xprop``
                    start, tile alone and top with eight tiles
-check-power-window the workload run's power window, tile and top     every tile in the self-test, toggling and RTL, benches, monitors in
+check-power-window the workload run's power window, tile and top    every tile in the self-test, toggling and RTL, benches, monitors in
                                                                     full over the window, which ends before   ``tests/power_window``
                                                                     the run's last pair
 check-slvt         share of SLVT cells in each level and the block  at most 35%                               final databases of both levels
@@ -223,7 +223,7 @@ Level         Mode           Ports SS    TT    FF
 ``ccal_top``  ``scan_shift`` 4,084 0.001 0.001 0.001
 ============= ============== ===== ===== ===== =====
 
-Largest difference in ps between the two sessions at any port, setup or hold. Source: ``make check-handoff`` on the hand-off of release run 02.
+Largest difference in ps between the two sessions at any port, setup or hold. Source: ``make check-handoff`` on the hand-offs of release runs 02 and 05, which gave the same figures.
 
 Every file agrees with our own constraints to the rounding of the written delays.
 The 12 pairs took 4.7 minutes on three cores, and writing the files before them 2.2 minutes.
@@ -259,50 +259,46 @@ Fault                            Check                Damage
 ``scan_shift_latch_loose``       check-scan-shift     ``D`` of the lock-up latch behind tile 4 on chain 9 moved onto a net
                                                       of its own
 ``scan_shift_latch_clock_high``  check-scan-shift     the clock of the same latch tied high
-``handoff_sdc_sources_signoff``   check-handoff-sdc    the tile's hand-off SDC for ``func`` at SS made, then made to source
+``handoff_sdc_sources_signoff``  check-handoff-sdc    the tile's hand-off SDC for ``func`` at SS made, then made to source
                                                       ``/opt/signoff/sdc.tcl`` again
 ================================ ==================== =====================================================================
 
 Status
 ------
 
-The figures below are from the sign-off results of tile run 05 and top run 11, with ``make check-...`` on the final databases.
+The figures below are from release run 05 (tile run 12 and top run 17, ``runs/release_05.rst``), with ``make check-...`` on its final databases and sign-off results.
 
 ====================== =================================================================================================
 Target                 Result
 ====================== =================================================================================================
 check-xprop            pass: the tile's 8 control outputs known at 300 samples, the top's 3 at 400 samples after reset
-check-slvt             pass: tile 12.8%, top 5.2%, block 12.4% of cells in SLVT (limit 35%)
-check-instances        379,518 placed instances in the block, 1.64 times the plan of 231,000 (fill not counted)
+check-power-window     pass: tile 53.5 to 3,170.5 ns, top 3,763.7 to 4,883.7 ns (1,120 ns with every pipeline full,
+                       ending 65.8 ns before the last pair)
+check-slvt             pass: tile 12.8%, top 3.4%, block 12.3% of cells in SLVT (limit 35%)
+check-instances        381,076 placed instances in the block, 1.65 times the plan of 231,000 (fill not counted)
 check-outline          pass: tile 58.0% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um
-check-ir-sum           pass: worst tile 14.83 mV on VSS (the top's 10.30 mV at tile 7's pins and the tile's own
-                       4.52 mV) and 12.61 mV on VDD, against 16.8 mV. The top's share grew from run 08's 0.05 mV,
-                       since sign-off now counts each tile's own power through the top's grid.
-check-clock-tree       pass in both modes: all 51,177 flops of the flat block, insertion 506.1 ps and skew 69.5 ps
-                       at SS, 403.3 and 63.2 ps at TT, 345.5 and 61.0 ps at FF (limits 600 and 100 ps). The 56
-                       lock-up latches are left out. Run 08 had 97.4 ps of skew at SS.
-check-flat-timing      pass: setup +12.3 ps at SS and hold +0.3 ps at FF in func (``raw_valid[4]`` into tile 4),
-                       setup +791.2 ps in scan_shift. The ``SE`` of all 51,473 scan flops is at 0 in func, so
-                       their ``SI`` pins are excepted. On run 08, before the RTL and flow changes of run 11, it
-                       failed with setup -20.9 ps (the flag path into the merge FIFO's gates) and hold -1.2 ps.
-check-neighbour-timing the tile passes on its final database. The top (``make check-neighbour-top``) fails: its
-                       registers' mean insertion is 464.7 ps at SS against the neighbours' 600 ps, so
-                       ``pix_ready`` reaches the merge FIFO's push select 60.1 ps late, and at FF (308.4 ps against
-                       398.2 ps) ``pix_data`` misses hold by 6.6 ps.
-check-scan-shift       pass: the tile's 8 chains of 767 flops, and on the top's final netlist its 16 block chains
-                       of 3,198 or 3,199 flops through four tiles and 4 or 3 lock-up latches, and the ring chain
-                       of 298 flops. The top takes about 14 minutes and 5.3 GB in Icarus. The first run on the top
-                       stopped at ``tile_scan_in[8]``, which feeds only a lock-up latch, because the trace did not
-                       yet follow latches. Chains 8 to 15 have since gained a latch ahead of tile 4. With the scan
-                       stage alone run again on a copy of run 11's placement, the check passes on that stage's
-                       netlist with 4 latches on each of the 16 block chains.
+check-ir-sum           pass: worst tile 14.77 mV on VSS (the top's 11.25 mV at tile 7's pins and the tile's own 3.52 mV)
+                       and 12.78 mV on VDD (tile 0: 8.75 and 4.03 mV), against 16.8 mV
+check-clock-tree       pass in both modes: all 51,293 flops of the flat block, insertion 518.3 ps and skew 85.0 ps at
+                       SS, 404.8 and 63.2 ps at TT, 347.1 and 58.5 ps at FF (limits 600 and 100 ps). The 64 lock-up
+                       latches are left out. ``ring_clk``: 116.3 ps of skew at SS over 300 registers, no limit.
+check-flat-timing      pass: setup +11.3 ps at SS and hold +1.7 ps at FF in func and scan_shift (``raw_code[1680]`` into
+                       tile 3), setup +812.4 ps in scan_shift. The ``SE`` of all 51,589 scan flops is at 0 in func, so
+                       their ``SI`` pins are excepted. Release run 04 failed here with hold -0.3 ps on the same path.
+check-neighbour-timing the top passes (``make check-neighbour-top``): at SS inputs setup +29.0 ps, outputs setup +108.7
+                       ps; at FF outputs hold +14.6 ps (``pix_data[101]``). The tile's own check is not part of the
+                       release run.
+check-scan-shift       pass: the tile's 8 chains of 767 flops, and on the top's final netlist its 16 block chains of
+                       3,205 or 3,206 flops through four tiles and 4 lock-up latches each, and the ring chain of 298
+                       flops.
+check-faults           14 of 14 faults caught
 ====================== =================================================================================================
 
 The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and run 08 saw each of them caught.
 So is the fault of ``check-handoff-sdc``, which makes the one file that it damages from the tile's final netlist and SPEF in the copy and checks only that file, so that it needs no hand-off and takes about 3 minutes with its clean run.
 The faults of ``check-flat-timing``, ``check-clock-tree``, ``check-scan-shift`` and ``check-ir-sum`` damage copies of both levels' sign-off results, so they cannot be planted during the top's own sign-off run, which writes those results.
 They are entries of ``signoff/ccal_checks.toml``, which includes the top's configuration and adds them, and ``make check-faults`` runs its faults check once both sign-off runs have ended.
-All twelve entries were caught in one run of the faults check on the results of tile run 05 and top run 11.
+All twelve entries were caught in one run of the faults check on the results of tile run 05 and top run 11, and all fourteen entries of the fault table above in release run 05.
 The flat timing faults run one corner (SS) and one mode, the ones that they damage, to save time.
 
 These entries read staged copies of the sign-off results, because the command's copy of the project leaves out its own output folders (``build/signoff/ccal_tile`` and ``build/signoff/ccal_top`` among them).

@@ -169,17 +169,17 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - At the self-test power the tile's static drop is 5.00 mV on VDD (0.714%) and 4.92 mV on VSS against its 0.7% share, under the north-edge capture registers. The floorplan's estimate took 5.9 ohm for two V5 cuts, where the sign-off analysis takes 11.8 ohm a cut.
      - serious
      - M5 straps widened from 0.12 to 0.216 um, which adds cuts to every V4 and V5 array: 3.64 mV (0.52%) with the grid drawn again on release run 02's tile.
-     - ``runs/window_02.rst``; the IR checks of release runs 03 and 04 (0.576% on VDD)
+     - ``runs/window_02.rst``; the IR checks of release runs 03 to 05 (0.576% on VDD)
    * - G3
      - The top ECO's short-branch buffer went ahead of the qualifying pin nearest the port. For ``pix_data[75]`` that pin also carried the setup path from ``ready_sampled`` through a 41-load net, and the top's sign-off setup fell to +3.4 ps (flat +3.1 ps) from +15.2 ps.
      - minor
      - The buffer goes ahead of the qualifying pin nearest the launching register.
-     - top sign-off setup of release runs 03 and 04 (run 04: +18.3 ps)
+     - top sign-off setup of release runs 03 to 05 (runs 04 and 05: +18.3 ps)
    * - G4
      - The rebuild time, an aim for a working session and not a target of the specification, stood in ``signoff/pending``, which lists sign-off misses, so the release bars could not pass on main.
      - minor
      - The row left the pending list. Its figure, attempts and limits stay in the README and the run records.
-     - ``signoff run ... --release`` of release runs 03 and 04, both levels passing with the release bars in run 04
+     - ``signoff run ... --release`` of release runs 03 to 05, both levels passing with the release bars in runs 04 and 05
    * - G5
      - The integration notes put the models' optimistic hold partly on via resistance and quoted a clock tree path on ``clk`` (a minimum of 417.7 ps above a maximum of 261.2 ps) with a guessed cause. The figures came from a model of run 11 whose database is gone, and the handed-over SPEF equals sign-off's.
      - minor
@@ -194,9 +194,9 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - In release run 03 the top ECO's hold repair split the select net of the output multiplexer with a ``BUFx2`` for 26 of its 39 loads, for the pixel outputs' hold against the neighbours. It judged the new net on wire load models at +72 ps of setup, and routed it took 95 ps, so the top's sign-off setup fell to -49.5 ps at ``pix_data[78]``.
      - serious
      - The outputs facing the neighbours are false paths for hold while the repair runs, and the ECO's own output buffers, which check each output's setup, take their hold.
-     - top sign-off setup of release run 04, +18.3 ps at ``pix_data[78]``; a dry run of the first round on run 03's routed top placed no hold buffer with more than one load
+     - top sign-off setup of release runs 04 and 05, +18.3 ps at ``pix_data[78]``; a dry run of the first round on run 03's routed top placed no hold buffer with more than one load
    * - G8
      - In release run 04 flat timing missed hold at FF by 0.3 ps on ``raw_code[1680]`` into tile 3 (run 03: +0.6 ps). The raw inputs' hold budget counts from the block's mean clock arrival, tile 3's ``clk`` pin is the latest of the eight, and its capture register sits behind its column's clock gate. The tile alone reads the path at +27.2 ps and the tile's views give the top about 30 ps more than flat timing, so neither level's flow saw it.
      - serious
-     - The top's Vt stage gives the 3,848 raw input port buffers their RVT twins, of the same footprint, which changes no wire and adds about 2 ps on every raw path at FF.
-     - a flat sta session on run 04's sign-off netlists with the buffers read as RVT (+1.67 ps); run 04's top taken through the changed stage, then its sign-off and ``make check-flat-timing`` (``runs/release_04.rst``); the flat timing check of the next release run
+     - The top's Vt stage gives the 3,848 raw input port buffers their RVT twins, of the same footprint, which changes no wire and adds about 2 ps on every raw path at FF. The margin stays thin (+1.7 ps).
+     - a flat sta session on run 04's sign-off netlists with the buffers read as RVT (+1.67 ps); run 04's top taken through the changed stage, then its sign-off and ``make check-flat-timing`` (``runs/release_04.rst``); ``make check-flat-timing`` of release run 05, hold at FF +1.7 ps on the same path in func and scan_shift (``runs/release_05.rst``)

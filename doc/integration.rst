@@ -5,7 +5,7 @@ The block (``ccal_top``) is delivered as a hard macro of 1,202.796 x 91.530 um.
 Eight tiles of 40 columns each stand in a row along its north edge, and the top logic runs in a strip along its south edge, so one block corrects the raw codes of 320 columns and streams them out eight pixels to a beat.
 The chip is planned with eight of these blocks on one clock and one register ring.
 
-The figures on this page come from release run 02 (tile run 09 and top run 14, ``runs/release_02.rst``), the clean rebuild of release 1.0, and from the hand-off that it wrote, unless a table names another run. The supply figures come from release run 03 (``runs/release_03.rst``), whose tile carries the wider M5 straps and whose power is measured over the self-test window.
+The figures on this page come from release run 05 (tile run 12 and top run 17, commit 154284c, ``runs/release_05.rst``), the clean rebuild of release 1.1, and from the hand-off that it wrote, unless a line names another run.
 
 Column count
 ------------
@@ -63,7 +63,7 @@ Ports                                            Pins  Edge   Layer Place (um, f
 ``VDD``, ``VSS``                                 2     top    M9    north-south straps of 2.0 um, one of each net every 6 um
 ================================================ ===== ====== ===== ==============================================================
 
-Source: the abstract of the hand-off, top run 11. The abstract of release run 01 has the same pin shapes as that of run 12, and the pin stage has not changed since run 11.
+Source: the abstract of the hand-off, top run 11. The abstract of release run 01 has the same pin shapes as that of top run 12, and the pin stage has not changed since top run 11.
 
 Clocks
 ------
@@ -76,25 +76,25 @@ The table gives the flat clock arrival at every register of the eight tiles and 
 ====== ============= ============== ========= ======================== ===============
 Corner Earliest (ps) Insertion (ps) Skew (ps) Top registers' mean (ps) Neighbours (ps)
 ====== ============= ============== ========= ======================== ===============
-SS     426.6         503.0          76.4      470.2                    600.0
-TT     334.0         396.8          62.8      369.6                    471.6
-FF     281.1         339.5          58.4      312.6                    398.9
+SS     433.3         518.3          85.0      474.4                    600.0
+TT     341.6         404.8          63.2      373.3                    472.1
+FF     288.6         347.1          58.5      316.1                    399.8
 ====== ============= ============== ========= ======================== ===============
 
-Source: ``make check-clock-tree`` on release run 02, the same in both modes, and the top registers' mean from its top sign-off run.
+Source: ``make check-clock-tree`` on release run 05, the same in both modes, and the top registers' mean (``clock_arrival_clk_func_CORNER_ns``) from its top sign-off run.
 The limits are 600 ps of insertion and 100 ps of skew at every corner.
 The neighbours' latency at TT and FF is 600 ps scaled by the ratio of the top registers' mean to the SS mean, on the assumption that the neighbours' trees scale like the block's own.
 
-``ring_clk`` reaches its 300 registers at 327.9 to 459.3 ps at SS (302.5 ps at most at FF), and has no insertion limit. Its skew, 131.4 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
+``ring_clk`` reaches its 300 registers at 326.1 to 442.4 ps at SS (212.0 to 286.2 ps at FF), and has no insertion limit. Its skew, 116.3 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
 
 The port budgets of the sign-off constraints count from the block's own mean arrival, so they do not see the neighbours' later clock.
 The pixel outputs are the ones that this affects.
 The hold of ``pix_data`` and ``pix_valid`` assumes that the output interface block samples them no later than the neighbours' latency of the table, that its own hold time is inside the minimum budget of 0 ps, and that the wire across the die adds no delay.
-On those terms the pixel outputs meet hold at FF by 14.6 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``pix_data[35]``, ``make check-neighbour-top``, on the tile's views) and by 9.7 ps with the pin undriven (the flat session of ``make check-handoff``, ``pix_data[35]`` from ``u_merge/stage_data[0][35]``).
+On those terms the pixel outputs meet hold at FF by 14.6 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``pix_data[101]``, ``make check-neighbour-top``, on the tile's views) and by 9.7 ps with the pin undriven (the flat session of ``make check-handoff``, ``pix_data[101]`` from ``u_merge/stage_data[0][101]``).
 On release run 01 ``pix_data[88]`` missed it by 0.9 ps there.
-``swap_ctl`` meets hold at FF by 15.4 ps in the model and 13.1 ps in the same flat session, from ``swap_ctl[5]`` of tile 3 to ``swap_ctl[29]``.
-The block's ECO holds ``swap_ctl`` to 30 ps and the pixel outputs to 15 ps on the tile's views, since flat timing read them 17 and 5 ps worse than those views on run 12.
-Where an output's setup leaves no room for a buffer ahead of its port buffer, the ECO delays the short branch of its hold path alone (73 such buffers on release run 02).
+``swap_ctl`` meets hold at FF by 15.5 ps in the model and 13.7 ps in the same flat session, from ``swap_ctl[6]`` of tile 2 to ``swap_ctl[22]``.
+The block's ECO holds ``swap_ctl`` to 30 ps and the pixel outputs to 15 ps on the tile's views, since flat timing read them 17 and 5 ps worse than those views on top run 12.
+Where an output's setup leaves no room for a buffer ahead of its port buffer, the ECO delays the short branch of its hold path alone (34 of the 124 buffers of the first ECO round on release run 05, none in the second).
 The chip should keep its own margin on these figures, since the wire across the die and the output interface block's hold time are not in them.
 
 Resets
@@ -130,7 +130,7 @@ Chains  Clock        Path                                                       
 16      ``ring_clk`` ``scan_in[16]``, the ring flops, ``scan_out[16]``                       298 flops
 ======= ============ ======================================================================= ====================
 
-Source: ``make check-scan-shift`` on release run 02.
+Source: ``make check-scan-shift`` on release run 05.
 Chains 0 to 15 pass 4 lock-up latches each, one at every tile boundary, which add no shift cycle.
 The scan ports have 100 ps budgets in and out.
 
@@ -149,10 +149,10 @@ A tile's window runs from the first self-test beat to the first edge of the run'
 =============================== ========= ==============================================================
 Figure                          Value     Source
 =============================== ========= ==============================================================
-tile                            45.33 mW  tile run 10, 53.5 to 3,170.5 ns of the tile bench's workload
-top's own cells                 5.31 mW   top run 15, 3,763.7 to 4,883.7 ns of the top bench's workload
-block, 8 tiles and the top      367.94 mW release run 03
-1.25 times the block            459.93 mW
+tile                            45.33 mW  tile run 12, 53.5 to 3,170.5 ns of the tile bench's workload
+top's own cells                 5.31 mW   top run 17, 3,763.7 to 4,883.7 ns of the top bench's workload
+block, 8 tiles and the top      367.94 mW release run 05
+1.25 times the block            459.92 mW
 current at 0.7 V, 1.25 times    657 mA    27.4 mA a bump, 24 bumps a rail
 =============================== ========= ==============================================================
 
@@ -168,8 +168,8 @@ VDD  4.03 mV (0.58%)       8.75 mV (tile 0, 1.25%)      12.78 mV       15.98 mV 
 VSS  3.52 mV (0.50%)       11.25 mV (tile 7, 1.61%)     14.77 mV       18.46 mV        2.5 mV
 ==== ===================== ============================ ============== =============== =============
 
-Source: sign-off runs of release run 03 (tile run 10 and top run 15), summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
-Release run 04 (tile run 11 and top run 16), whose top differs from run 15 only in the ECO's buffers in the logic strip, gave the same drops, power and bump current.
+Source: sign-off runs of release run 05 (tile run 12 and top run 17), summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
+Release runs 03 and 04, whose tops differ from run 17 only in the ECO's buffers in the logic strip and in the raw input port buffers' threshold voltage, gave the same drops, power and bump current.
 The drop scales with the power, so 2.5 mV on VSS and 5.0 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
 The IR maps of the hand-off show where the drop lies in each level.
 
@@ -180,11 +180,12 @@ The Liberty models are written by OpenSTA's model writer (``write_timing_model``
 The clock ports are left undriven, because the writer would fold a driving cell's delay into every arc.
 
 The writer builds every arc from one analysis, so a model carries no early paths.
-Each output has a single clock-to-output table, and it comes from the late paths: on release run 02 the FF table of ``pix_data[88]`` gives 577.9 ps at 10 fF, where the flat block reaches that port at 595.4 ps on its slowest path and at 432.4 ps on its fastest.
+Each output has a single clock-to-output table, and it comes from the late paths: on release run 02 the FF table of ``pix_data[88]`` gave 577.9 ps at 10 fF, where the flat block reached that port at 595.4 ps on its slowest path and at 432.4 ps on its fastest.
 A hold check on the model therefore sees the slowest path, 146 ps later than the one that sets the port's hold.
-The inputs' hold constraints do come from early data paths, but without the constraints' 0.95 / 1.05 derates and without the 10 ps hold uncertainty, and the tile's own FF view, which the top's model is built on, gives ``raw_code[242]`` 66.6 ps at the tile pin where the flat block gives 83.9 ps.
-So the models read hold better than the flat block on every port group, by 30 to 34 ps on the inputs at FF and 51 to 67 ps at SS, and by 33 ps (FF) and 67 ps (SS) on the pixel outputs, and a margin that covers the worst port of a group need not cover every port.
-The handed-over netlists and parasitics give the same delays as the sign-off runs (their ``*D_NET`` sections are identical), so the gap comes from the modelling alone.
+The inputs' hold constraints do come from early data paths, but without the constraints' 0.95 / 1.05 derates and without the 10 ps hold uncertainty, and on release run 02 the tile's own FF view, which the top's model is built on, gave ``raw_code[242]`` 66.6 ps at the tile pin where the flat block gave 83.9 ps.
+So on release run 05 the models read hold better than the flat block on every port group but the ring outputs, by 31 to 34 ps on the inputs at FF and 51 to 67 ps at SS, by 26 ps (FF) and 64 ps (SS) on the pixel outputs and by 2 to 9 ps on ``swap_ctl``, and a margin that covers the worst port of a group need not cover every port.
+On the ring outputs the models read hold worse than the flat block, by 8.5 ps at SS and 6.5 ps at FF (release run 02 read them 27.7 ps better at SS); why the model's ``ring_out_data[0]`` arrives 574.2 ps after the clock at SS in the parent while its Liberty table starts at 633.5 ps was not traced.
+The handed-over parasitics give the same delays as the sign-off runs (on release run 05 the ``*D_NET`` sections of both levels' SPEF equal those that sign-off extracts at SS), so the gap comes from the modelling alone.
 
 The chip should time hold against the block flat, on the handed-over netlists and SPEF (``ccal_top.v``, ``ccal_tile.v``, ``ccal_top.spef`` and the tile's SPEF read once for each instance), as the flat session of ``make check-handoff`` does.
 A parent that times hold from the models must keep at least the margins below, and still confirm the pixel outputs and ``swap_ctl`` flat, since their flat hold at FF is small.
@@ -193,16 +194,16 @@ A parent that times hold from the models must keep at least the margins below, a
 Port group                  Hold margin   Hold margin
                             at SS (ps)    at FF (ps)
 =========================== ============= =============
-``raw_code``, ``raw_valid`` 60            33
-``pix_ready``               67            35
-``pix_data``, ``pix_valid`` 68            33
-``swap_ctl``                7             3
-ring inputs                 51            31
-ring outputs                28            11
+``raw_code``, ``raw_valid`` 62            34
+``pix_ready``               67            34
+``pix_data``, ``pix_valid`` 64            27
+``swap_ctl``                10            2
+ring inputs                 52            31
+ring outputs                0             0
 =========================== ============= =============
 
-Source: the gaps between model and flat block in the table below, release run 02.
-For setup the models read up to 35 ps better on the 1 GHz ports, and a parent should keep 40 ps at SS and 20 ps at FF.
+Source: the gaps between model and flat block in the table below, release run 05, rounded up; the ring outputs need none, since there the models read worse.
+For setup the models read up to 24 ps better on the 1 GHz ports (``swap_ctl`` at SS, ``pix_data`` at FF), and a parent should keep 30 ps at SS and FF.
 
 The clocks must be propagated.
 With an ideal clock the timer takes the model's clock tree path off the arcs and times the block's registers at the ideal edge, which turned the 1 GHz ports into misses of up to 490 ps.
@@ -210,8 +211,10 @@ With an ideal clock the timer takes the model's clock tree path off the arcs and
 The clock tree path that each model gives on ``clk`` is not the block's insertion, and it is not meant for balancing.
 The writer picks the registers with the earliest and latest clock arrival, counting the tiles' own trees from their views, and writes the network latency up to each one's clock pin, without the derates.
 Where that register lies in a tile, the figure stops at the tile's ``clk`` pin and leaves out the tile's internal latency.
-On release run 02 at SS the minimum is 406.3 ps (rise, a top flop in ``g_tile[1].u_broadcast``), and the maximum is 500.1 ps on rise (``u_status_sync``, a top flop) but 270.8 ps on fall (tile 5's ``clk`` pin, whose view adds 258.0 ps inside).
-So the minimum exceeds the maximum wherever the latest register is a tile's, as at FF (270.9 against 184.2 ps on rise).
+On release run 02, whose registers were traced, the minimum at SS was 406.3 ps (rise, a top flop in ``g_tile[1].u_broadcast``), and the maximum 500.1 ps on rise (``u_status_sync``, a top flop) but 270.8 ps on fall (tile 5's ``clk`` pin, whose view adds 258.0 ps inside).
+So the minimum exceeds the maximum wherever the latest register is a tile's, as it did at FF (270.9 against 184.2 ps on rise).
+The models of release run 05 give ``clk`` at SS a minimum of 414.0 ps on rise and 246.1 ps on fall and a maximum of 514.9 ps on rise and 546.8 ps on fall, at TT 328.4 / 204.6 and 403.6 / 240.5 ps, and at FF 278.4 / 296.2 and 195.0 / 214.9 ps.
+The registers behind them were not traced on this run; the figures near 200 to 250 ps fit a tile's ``clk`` pin, as on release run 02, which is a reading of the pattern, not a trace.
 The figures of 417.7 and 261.2 ps that earlier versions of these notes quoted came from a model of top run 11, whose database no longer exists, and were not traced.
 Balance the chip's tree to the flat figures in "Clocks".
 
@@ -224,29 +227,29 @@ At SS and FF it then times the same ports on the flat routed block, with every t
 ============================ ===== ========== ========= ========== ========== ========= ==========
 Ports                        Check SS model   SS flat   Difference FF model   FF flat   Difference
 ============================ ===== ========== ========= ========== ========== ========= ==========
-``raw_code``                 setup 178.2      171.4     6.8        382.6      374.0     8.6
-``raw_code``                 hold  299.0      239.6     59.4       159.2      127.5     31.7
-``raw_valid``                setup 34.1       29.7      4.4        286.2      277.7     8.5
-``raw_valid``                hold  279.5      221.6     57.9       154.2      121.9     32.3
-``swap_ctl``                 setup 359.9      336.0     23.9       486.6      471.9     14.7
-``swap_ctl``                 hold  70.4       63.6      6.8        15.4       13.1      2.3
-``pix_ready``                setup 111.8      114.5     -2.7       277.0      273.8     3.2
-``pix_ready``                hold  305.0      238.4     66.6       156.8      122.7     34.1
-``pix_data``, ``pix_valid``  setup 149.4      114.7     34.7       277.8      259.9     17.9
-``pix_data``, ``pix_valid``  hold  135.9      68.5      67.4       42.6       9.7       32.9
-ring inputs                  setup 5,037.4    5,001.0   36.4       5,413.5    5,387.9   25.6
-ring inputs                  hold  395.4      344.7     50.7       254.5      224.3     30.2
-ring outputs                 setup 5,534.1    5,494.8   39.3       5,742.4    5,719.3   23.1
-ring outputs                 hold  245.6      217.9     27.7       124.2      113.5     10.7
+``raw_code``                 setup 173.8      167.0     6.8        382.6      374.5     8.1
+``raw_code``                 hold  291.6      229.9     61.7       151.3      118.4     32.9
+``raw_valid``                setup 22.2       17.7      4.5        274.8      266.3     8.5
+``raw_valid``                hold  285.7      225.2     60.5       157.8      124.0     33.8
+``swap_ctl``                 setup 360.5      336.7     23.8       486.7      472.2     14.5
+``swap_ctl``                 hold  68.6       59.2      9.4        15.5       13.7      1.8
+``pix_ready``                setup 99.2       102.4     -3.2       267.3      264.6     2.7
+``pix_ready``                hold  317.8      251.0     66.8       166.2      132.2     34.0
+``pix_data``, ``pix_valid``  setup 143.2      122.3     20.9       291.5      267.3     24.2
+``pix_data``, ``pix_valid``  hold  128.2      64.2      64.0       36.0       9.7       26.3
+ring inputs                  setup 5,045.7    5,010.0   35.7       5,422.9    5,397.9   25.0
+ring inputs                  hold  399.5      348.2     51.3       256.6      225.9     30.7
+ring outputs                 setup 5,520.5    5,480.4   40.1       5,736.4    5,713.1   23.3
+ring outputs                 hold  175.0      183.5     -8.5       90.2       96.7      -6.5
 ============================ ===== ========== ========= ========== ========== ========= ==========
 
-Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 02.
+Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 05.
 
-The models read better than the flat block everywhere except at ``pix_ready`` setup at SS (by 2.7 ps).
-On the 1 GHz ports setup is up to 35 ps better, input hold 32 to 67 ps better, and the pixel outputs' hold 67 ps better at SS and 33 ps at FF (release run 01: 83 and 44 ps), for the reasons given above.
+The models read better than the flat block everywhere except at ``pix_ready`` setup at SS (by 3.2 ps) and the ring outputs' hold (by 8.5 ps at SS and 6.5 ps at FF).
+On the 1 GHz ports setup is up to 24 ps better, input hold 31 to 67 ps better, and the pixel outputs' hold 64 ps better at SS and 26 ps at FF (release run 02: 67 and 33 ps; release run 01: 83 and 44 ps), for the reasons given above.
 
 The parent check passes every port group at SS, TT and FF on the models, and the flat block passes every group at SS and FF; the check judges both.
-On run 11 the models had failed at SS (``raw_valid`` and ``pix_ready`` setup) and FF (``pix_data`` hold), and on run 12 at FF (``swap_ctl`` hold, -3.2 ps in the model and -6.3 ps flat).
+On top run 11 the models had failed at SS (``raw_valid`` and ``pix_ready`` setup) and FF (``pix_data`` hold), and on top run 12 at FF (``swap_ctl`` hold, -3.2 ps in the model and -6.3 ps flat).
 
 Hand-off files
 --------------
@@ -258,27 +261,27 @@ It builds a level only when its final results are missing, and it runs the flat 
 ===================================== ============= ========================================================================
 File                                  Size          Contents
 ===================================== ============= ========================================================================
-``ccal_top.gds``                      133.4 MB      the block, with the tile's own layout under every tile instance
+``ccal_top.gds``                      132.9 MB      the block, with the tile's own layout under every tile instance
 ``ccal_top.lef``                      0.66 MB       the abstract described in "Placement"
 ``ccal_top_slow.lib``,                2.4 MB each   timing models at SS (0.63 V, 100 C), TT and FF
 ``ccal_top_typ.lib``,
 ``ccal_top_fast.lib``
 ``ccal_top.v``, ``ccal_tile.v``       24.1, 6.0 MB  netlists of both levels, the top's with its fill and tap cells
-``ccal_top.spef``, ``ccal_tile.spef`` 39.4, 80.3 MB parasitics of both levels, the tile's to be read once for each instance
+``ccal_top.spef``, ``ccal_tile.spef`` 38.8, 79.1 MB parasitics of both levels, the tile's to be read once for each instance
 ``ccal_top_MODE_CORNER.sdc``,         3 to 6 kB     constraints of each level in ``func`` and ``scan_shift`` at SS, TT
 ``ccal_tile_MODE_CORNER.sdc``         each          and FF, in plain SDC (12 files, see "Constraints" below)
 ``power.txt``                         1 kB          the self-test power of "Supply", with the runs that it comes from
-``ir/ccal_top_vdd.png``,              35 to 49 kB   static drop of each rail at each level, blue for none to red for the
+``ir/ccal_top_vdd.png``,              35 to 53 kB   static drop of each rail at each level, blue for none to red for the
 ``ir/ccal_top_vss.png``,                            level's worst
 ``ir/ccal_tile_vdd.png``,
 ``ir/ccal_tile_vss.png``
 ``clock_tree/CORNER_MODE.log``        1 kB each     flat insertion and skew at SS, TT and FF in both modes, with the spread
                                                     of each tile and the top
-``SHA256SUMS``                        2 kB          checksums of the files above
+``SHA256SUMS``                        3 kB          checksums of the files above
 ===================================== ============= ========================================================================
 
 The GDS is copied from the top's stream once a KLayout check has found the tile's layout, layer by layer, in the tile's cell under all eight instances.
-On release run 02 it is the same file, by its SHA-256, as the one that the top's release run judged.
+On release run 05 it is the same file, by its SHA-256, as the one that the top's sign-off runs judged (``build/ccal_top/6_final.gds``).
 On the current results the target takes about 3 minutes, of which 2 go to the three models, and the 12 constraint files add 2 to 5 minutes, three sessions at a time.
 The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` takes about 20.
 
@@ -293,26 +296,27 @@ The first line of each file names the script, the project file and the corner.
 
 Every port budget is written as a plain delay against the ideal clock edge.
 OpenSTA takes the reference register's late arrival for ``-max`` and its early arrival for ``-min``, for inputs and outputs alike, so an input delay is the budget plus that arrival and an output delay is the budget less it.
-For example, the tile's reference register sees ``clk`` at 254.434 ps late and 213.702 ps early at SS, so the raw codes' 350 ps becomes ``-max 604.434`` and ``-min 213.702``, and the swap controls' 450 ps becomes ``-max 195.566`` and ``-min -213.702``.
+For example, the tile's reference register sees ``clk`` at 251.768 ps late and 211.224 ps early at SS, so the raw codes' 350 ps becomes ``-max 601.768`` and ``-min 211.224``, and the swap controls' 450 ps becomes ``-max 198.232`` and ``-min -211.224``.
 The delays are right only with the block's own trees propagated and only at their own corner, which is why each file sets ``set_propagated_clock [all_clocks]`` and why there is one file for each level, mode and corner.
 The clock ports are driven by ``BUFx4_ASAP7_75t_R`` as in sign-off, while the Liberty models leave them undriven.
 
-============= ====== ============ =================================================== ========= ==========
-Level         Corner Clock        Reference register                                  Late (ps) Early (ps)
-============= ====== ============ =================================================== ========= ==========
-``ccal_tile`` SS     ``clk``      ``g_column[7].u_column.accumulator[10]$_SDFF_PP0_`` 254.434   213.702
-``ccal_tile`` TT     ``clk``      ``g_column[9].u_column.holding[4]$_DFF_P_``         187.352   158.190
-``ccal_tile`` FF     ``clk``      ``g_column[0].u_column.partial_carry[4]$_DFF_P_``   150.521   127.522
-``ccal_top``  SS     ``clk``      ``u_sequencer/command_wdata[12]$_DFF_P_``           501.285   437.679
-``ccal_top``  TT     ``clk``      ``u_signature/signature[15]$_SDFFE_PP0P_``          395.222   342.875
-``ccal_top``  FF     ``clk``      ``u_signature/signature[98]$_SDFFE_PP0P_``          333.908   290.486
-``ccal_top``  SS     ``ring_clk`` ``u_ring_node/ring_out_data[1]$_DFF_P_``            400.414   350.995
-``ccal_top``  TT     ``ring_clk`` ``u_ring_node/ring_out_data[1]$_DFF_P_``            313.542   275.685
-``ccal_top``  FF     ``ring_clk`` ``u_ring_node/ring_out_data[1]$_DFF_P_``            263.892   232.483
-============= ====== ============ =================================================== ========= ==========
+============= ====== ============ ======================================================= ========= ==========
+Level         Corner Clock        Reference register                                      Late (ps) Early (ps)
+============= ====== ============ ======================================================= ========= ==========
+``ccal_tile`` SS     ``clk``      ``g_column[4].u_column.g_weight[2].weight[4]$_DFF_P_``  251.768   211.224
+``ccal_tile`` TT     ``clk``      ``g_column[24].u_column.accumulator[4]$_SDFF_PP0_``     185.176   156.228
+``ccal_tile`` FF     ``clk``      ``g_column[29].u_column.g_weight[3].weight[0]$_DFF_P_`` 148.627   126.042
+``ccal_top``  SS     ``clk``      ``u_merge/u_fifo/g_entry[6].entry[81]$_DFFE_PP_``       509.193   438.167
+``ccal_top``  TT     ``clk``      ``u_merge/u_fifo/g_entry[3].entry[6]$_DFFE_PP_``        399.986   345.443
+``ccal_top``  FF     ``clk``      ``u_merge/u_fifo/g_entry[4].entry[95]$_DFFE_PP_``       338.400   292.900
+``ccal_top``  SS     ``ring_clk`` ``u_ring_node/ring_out_data[7]$_DFF_P_``                394.755   345.686
+``ccal_top``  TT     ``ring_clk`` ``u_ring_node/ring_out_data[7]$_DFF_P_``                310.704   272.833
+``ccal_top``  FF     ``ring_clk`` ``u_ring_node/ring_out_data[7]$_DFF_P_``                262.155   230.744
+============= ====== ============ ======================================================= ========= ==========
 
-Source: the hand-off of release run 02, the same registers in both modes.
+Source: the hand-off of release run 05, the same registers in both modes.
 The tile's registers are those that sign-off picked.
-Sign-off extracts the top afresh with the resistance of the vias and picked other ``clk`` registers there (``g_tile[3].u_broadcast/ctl_column[2]$_DFF_P_`` at SS), but the midpoint of the hand-off's ``clk`` register lies within 0.8 ps of the mean ``clk`` arrival that sign-off reports, at every corner.
+Sign-off picked other ``clk`` registers (``u_merge/u_fifo/g_entry[6].entry[6]$_DFFE_PP_`` at SS, ``g_entry[2].entry[97]`` at TT, ``u_sequencer/timer[0]$_SDFFE_PP0P_`` at FF), but the midpoint of the hand-off's ``clk`` register lies within 0.8 ps of the mean ``clk`` arrival that sign-off reports at every corner (473.7 against 474.4 ps at SS, 372.7 against 373.3 at TT, 315.7 against 316.1 at FF), and both pick the same ``ring_clk`` register.
+The top's SS parasitics that sign-off extracts have the same ``*D_NET`` sections as the handed-over SPEF on release run 05, so the different pick does not come from the parasitics; what makes it differ was not traced.
 ``make check-handoff`` reads every file into a bare sta session and holds its slack at every port to that of our own constraints (Project checks, section "Hand-off check").
 

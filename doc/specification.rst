@@ -111,6 +111,34 @@ The tile is 1.98 to 1, against the specification's 2 to 1.
 Sign-off
 --------
 
+Release 1.1 is release run 05 (``runs/release_05.rst``, 154284c): ``make release`` in a fresh clone with an empty build folder.
+The sign-off command passed both levels with its release bars (``ccal_tile`` 27 checks, ``ccal_top`` 30 checks), and every project check, the hand-off and the hand-off check passed (``signoff: 17 passed, 0 failed``).
+
+=================================== ===================================================================
+Figure                              Release run 05
+=================================== ===================================================================
+setup at SS, hold at FF             tile +12.8 / +7.9 ps, top +18.3 / +10.0 ps, flat +11.3 / +1.7 ps
+clock, flat, every ``clk`` flop     518.3 ps insertion and 85.0 ps skew at SS
+neighbours' clock, flat at FF       ``pix_data`` hold +9.7 ps, ``swap_ctl`` hold +13.7 ps
+static IR                           tile 0.576% VDD, 0.504% VSS; top 1.250% VDD, 1.607% VSS; sum at the
+                                    worst tile 14.77 mV on VSS, limit 16.8 mV, all at 1.0 times the
+                                    self-test power
+self-test power, over its window    45.33 mW a tile, 5.31 mW the top's own cells, 367.94 mW the block
+cells                               43,858 a tile, 19,044 in the top, 381,076 placed instances
+clean rebuild with its judging      4 hours 36 minutes (build 2:47, judging 1:50)
+=================================== ===================================================================
+
+The flat hold margin at FF, +1.7 ps on ``raw_code[1680]`` into tile 3, is thin (README, "Open items").
+
+Two candidates for 1.1 came before it.
+Release run 03 (``runs/release_03.rst``, bf8dc4d) measured power over the self-test window, with 0.216 um M5 straps in the tile.
+The tile signed off at its release bars with a drop of 0.576% at 45.33 mW, and the sum at the worst tile was 14.77 mV.
+The top missed setup by 49.5 ps through a hold buffer of its ECO, and 1d72913 corrects the ECO.
+Release run 04 (``runs/release_04.rst``, 3af7cd9) signed off both levels with the release bars (top setup +18.3 ps, hold +10.0 ps) in 3 hours 24 minutes, but the project's flat timing check missed hold at FF by 0.3 ps on ``raw_code[1680]`` into tile 3; the top's Vt stage now gives the raw inputs' port buffers their RVT twins for it (fb94c05), which release run 05 carries.
+
+Release 1.0
+~~~~~~~~~~~
+
 Release run 02 (``runs/release_02.rst``) built both levels from a clean clone with ``make release``, started at 6304316 and brought to cbe68f9 before any stage that reads a file changed by cbe68f9 had started.
 The sign-off command passed both levels with its release bars (``ccal_tile`` 27 checks, ``ccal_top`` 30 checks), and every project check, the hand-off and the hand-off check passed.
 
@@ -129,8 +157,4 @@ clean rebuild with its judging      5 hours 0 minutes (build 3:21, judging 1:39)
 Those IR and power figures average each level over its whole workload run.
 Over the self-test window alone, release run 02's tile draws 45.29 mW and drops 0.714% against its 0.7% share (``runs/window_02.rst``), so release 1.0 does not meet requirement 8 at the self-test power.
 
-Release run 03 (``runs/release_03.rst``, bf8dc4d) measured power over the self-test window, with 0.216 um M5 straps in the tile.
-The tile signed off at its release bars with a drop of 0.576% at 45.33 mW, and the sum at the worst tile was 14.77 mV.
-The top missed setup by 49.5 ps through a hold buffer of its ECO, and 1d72913 corrects the ECO.
-Release run 04 (``runs/release_04.rst``, 3af7cd9) signed off both levels with the release bars (top setup +18.3 ps, hold +10.0 ps) in 3 hours 24 minutes, but the project's flat timing check missed hold at FF by 0.3 ps on ``raw_code[1680]`` into tile 3, so release 1.1 is open; the top's Vt stage now gives the raw inputs' port buffers their RVT twins for it.
 Release run 01 (e299edd, ``runs/release_01.rst``) had signed off both levels as well, with the flat hold at FF of ``pix_data[88]`` 0.9 ps short.

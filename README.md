@@ -4,7 +4,7 @@ The column calibration block corrects the raw 12-bit codes of a stacked image se
 Each raw code is corrected by adding the per-column measured weights that its four MSBs select to its binary bits, and calibration measures each MSB capacitor against the sub-DAC and builds its weight from the bits below it.
 The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a row along the north edge and a top level (`ccal_top`) in a strip along the south edge, built in ASAP7 for 1.0 GHz with OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed block](runs/ccal_top_final.png)
+![Routed block, release runs 04 and 05](runs/release_04_top_final.png)
 
 ## Release
 
@@ -13,31 +13,28 @@ It rebuilt both levels to GDS, ECOs included, in 3 hours 21 minutes, and its jud
 
 - `signoff run signoff/ccal_tile.toml --release`: **SIGNOFF PASS** ccal_tile, 27 passed (tile run 09).
 - `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 14).
-- The recorded runs before them passed too (26 and 29 passed), and wrote `runs/signoff.csv`. Every project check, `make handoff` and `make check-handoff` passed: `signoff: 16 passed, 0 failed`.
+- The recorded runs before them passed too (26 and 29 passed), and wrote `runs/signoff.csv` (which now holds release 1.1's record). Every project check, `make handoff` and `make check-handoff` passed: `signoff: 16 passed, 0 failed`.
 
 Release 1.0's power, and so its IR verdict, is averaged over each level's whole workload run.
 Measured over the self-test alone on its databases (`runs/window_02.rst`), the tile draws 45.29 mW against 41.53, and its static drop is 0.714% on VDD and 0.703% on VSS against its share of 0.7%, so release 1.0 does not meet requirement 8 at the self-test power.
 The top's drop (1.605% on VSS, limit 1.7%) and the sum at the worst tile (16.16 mV, limit 16.8 mV) stay inside their limits.
 
-Release 1.1 is not signed off.
-Its first candidate, release run 03 (`runs/release_03.rst`, 85b1ef4 brought to bf8dc4d), missed the top's setup by 49.5 ps through a hold buffer that the top ECO's own hold repair put on the output multiplexer's select net; 1d72913 corrected that repair.
+Release 1.1 is release run 05 (`runs/release_05.rst`, commit 154284c): `make release` in a fresh clone with an empty build folder and nothing beside it, 4 hours 36 minutes on 15 cores (build 2:47, judging 1:50; the tile's detailed route took 30% more CPU time than the same route in release run 04, which gave the same results in 3:24).
 
-Its second candidate is release run 04 (`runs/release_04.rst`): `make release` in a fresh clone of 3af7cd9 with an empty build folder and nothing beside it, 3 hours 24 minutes on 15 cores (build 2:01, judging 1:24).
+- `signoff run signoff/ccal_tile.toml --release`: **SIGNOFF PASS** ccal_tile, 27 passed (tile run 12, the same layout as runs 10 and 11).
+- `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 17): setup +18.3 ps, hold +10.0 ps, 367.94 mW over the self-test window, static drop 1.250% on VDD and 1.607% on VSS against 1.7%.
+- The recorded runs before them passed too (26 and 29 passed), and wrote `runs/signoff.csv`. Every project check, `make handoff` and `make check-handoff` passed: `signoff: 17 passed, 0 failed`. Flat hold at FF is +1.7 ps on `raw_code[1680]` into tile 3, a thin margin (see "Open items").
 
-- `signoff run signoff/ccal_tile.toml`: **SIGNOFF PASS** ccal_tile, 26 passed recorded and 27 with `--release` (tile run 11, the same layout as run 10).
-- `signoff run signoff/ccal_top.toml`: **SIGNOFF PASS** ccal_top, 29 passed recorded and 30 with `--release` (top run 16): setup +18.3 ps, hold +10.0 ps, 367.94 mW over the self-test window, static drop 1.250% on VDD and 1.607% on VSS against 1.7%.
-- `make handoff` and `make check-handoff` pass, and so do all project checks but one: flat timing misses hold at FF by **0.3 ps** on one path, `raw_code[1680]` into tile 3 (run 03: +0.6 ps on the same path), and the clean runs of three faults of the checks fail on that miss. `signoff: 15 passed, 2 failed`.
+Two candidates came before it.
+Release run 03 (`runs/release_03.rst`, 85b1ef4 brought to bf8dc4d) missed the top's setup by 49.5 ps through a hold buffer that the top ECO's own hold repair put on the output multiplexer's select net; 1d72913 corrected that repair.
+Release run 04 (`runs/release_04.rst`, 3af7cd9) signed off both levels with the release bars, but the project's flat timing check missed hold at FF by 0.3 ps on `raw_code[1680]` into tile 3: the raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight and its capture registers sit behind their columns' clock gates, so neither level's flow saw the miss.
+The top's Vt stage now gives the 3,848 raw input port buffers their RVT twins, of the same footprint, which changes no wire and adds about 2 ps to every raw path at FF (fb94c05); release run 05 repeats run 04 up to that stage.
 
-The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight and its capture registers sit behind their columns' clock gates; the tile alone reads the path at +27.2 ps and the tile's views give the top about 30 ps more than flat timing, so neither level's flow saw the miss.
-The top's Vt stage now gives the 3,848 raw input port buffers their RVT twins, of the same footprint, which changes no wire and adds about 2 ps to every raw path at FF.
-Run 04's top taken through the changed stage kept its sign-off slack (+18.3 and +10.0 ps), and `make check-flat-timing` on it passed with hold +1.7 ps at FF on the same path; its other checks that need the tile's run, the project's other checks and the hand-off were not run on it (`runs/release_04.rst`).
-Release 1.1 needs a release run with that change.
-
-Between release 1.0 and the release 1.1 candidate of run 04 the design changed as follows: power and IR are judged over each level's self-test window (aa1834f); the tile's M5 straps are 0.216 um wide instead of 0.12 (3c4f8a4), which takes the tile's drop at the self-test power from 0.714% to 0.576%; the top ECO's short-branch buffer takes the qualifying pin nearest the launching register (85b1ef4), and its hold repair leaves the outputs facing the neighbours to the ECO's own output buffers (1d72913), which takes the top's setup from +3.4 to +18.3 ps; the hand-off SDC is written in plain commands and read in a bare timer (dd1f444); and the pending list is empty (2793bff).
+Between release 1.0 and release 1.1 the design changed as follows: power and IR are judged over each level's self-test window (aa1834f); the tile's M5 straps are 0.216 um wide instead of 0.12 (3c4f8a4), which takes the tile's drop at the self-test power from 0.714% to 0.576%; the top ECO's short-branch buffer takes the qualifying pin nearest the launching register (85b1ef4), and its hold repair leaves the outputs facing the neighbours to the ECO's own output buffers (1d72913), which takes the top's setup from +3.4 to +18.3 ps; the hand-off SDC is written in plain commands and read in a bare timer (dd1f444); the top's raw input port buffers are RVT (fb94c05), which adds about 2 ps to the flat hold at FF into the tiles (release run 04 -0.3 ps, release run 05 +1.7 ps; release 1.0 +4.5 ps on `raw_valid[5]`); and the pending list is empty (2793bff).
 
 ## Status
 
-The figures below are from release run 04 (tile run 11 and top run 16, commit 3af7cd9), unless a row says otherwise.
+The figures below are from release run 05, release 1.1 (tile run 12 and top run 17, commit 154284c), unless a row says otherwise.
 `runs/` holds a record of each run and `runs/runs.csv` the table of runs.
 
 The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um, and the flow writes both outlines as fixed numbers.
@@ -45,39 +42,38 @@ Since freeze the top's RTL changed four times, each with the report or review it
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +12.8 ps (SS), hold +7.9 ps (FF) | release run 04, sign-off |
-| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +18.3 ps (SS), hold +10.0 ps (FF) | release run 04, sign-off |
-| Core clock, flat block | as above | setup +11.3 ps (SS); hold **-0.3 ps** (FF, `raw_code[1680]` into tile 3, one path; missed, see "Release"), in func and scan_shift | release run 04; `make check-flat-timing` |
-| Slew, capacitance | kit's limits (320 ps) | met at both levels | release run 04, sign-off |
-| Clock pin slew | 60 ps at TT | tile 37.7 ps, top 38.6 ps | release run 04, sign-off |
-| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,293 flops of `clk`: insertion 518.3 ps and skew 85.0 ps at SS, 404.8 and 63.2 ps at TT, 347.1 and 58.5 ps at FF, the same in scan_shift | release run 04; `make check-clock-tree` |
-| Neighbours' clock at 600 ps | ports met against it | on the tile's views: SS inputs +37.0 ps, outputs +108.7 ps setup; FF outputs +14.6 ps hold; flat at FF: `pix_data` +9.7 ps, `swap_ctl` +13.7 ps hold | release run 04; `make check-neighbour-top`, `make check-handoff` |
-| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | over the self-test window: tile 0.576% VDD, 0.504% VSS; top 1.250% VDD, 1.607% VSS; sum at the worst tile 12.78 mV VDD (tile 0), 14.77 mV VSS (tile 7), limit 16.8 mV | release run 04, sign-off; `make check-ir-sum` |
-| Self-test power | (reported) | over the self-test window: 45.33 mW a tile, 5.31 mW the top's own cells, 367.94 mW the block; 657 mA at 1.25 times, 27.4 mA a bump | release run 04, sign-off power check; `build/handoff/power.txt` |
-| DRC, LVS | no error beyond a stock block's | both levels pass | release run 04, sign-off |
+| Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +12.8 ps (SS), hold +7.9 ps (FF) | release run 05, sign-off |
+| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +18.3 ps (SS), hold +10.0 ps (FF) | release run 05, sign-off |
+| Core clock, flat block | as above | setup +11.3 ps (SS); hold +1.7 ps (FF, `raw_code[1680]` into tile 3; release run 04 -0.3 ps), in func and scan_shift | release run 05; `make check-flat-timing` |
+| Slew, capacitance | kit's limits (320 ps) | met at both levels | release run 05, sign-off |
+| Clock pin slew | 60 ps at TT | tile 37.7 ps, top 38.6 ps | release run 05, sign-off |
+| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,293 flops of `clk`: insertion 518.3 ps and skew 85.0 ps at SS, 404.8 and 63.2 ps at TT, 347.1 and 58.5 ps at FF, the same in scan_shift | release run 05; `make check-clock-tree` |
+| Neighbours' clock at 600 ps | ports met against it | on the tile's views: SS inputs +29.0 ps, outputs +108.7 ps setup; FF outputs +14.6 ps hold; flat at FF: `pix_data` +9.7 ps, `swap_ctl` +13.7 ps hold | release run 05; `make check-neighbour-top`, `make check-handoff` |
+| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | over the self-test window: tile 0.576% VDD, 0.504% VSS; top 1.250% VDD, 1.607% VSS; sum at the worst tile 12.78 mV VDD (tile 0), 14.77 mV VSS (tile 7), limit 16.8 mV | release run 05, sign-off; `make check-ir-sum` |
+| Self-test power | (reported) | over the self-test window: 45.33 mW a tile, 5.31 mW the top's own cells, 367.94 mW the block; 657 mA at 1.25 times, 27.4 mA a bump | release run 05, sign-off power check; `build/handoff/power.txt` |
+| DRC, LVS | no error beyond a stock block's | both levels pass | release run 05, sign-off |
 | Tile latency, input pins to first pixel | <= 5 cycles | 4 | tile bench |
 | Row drain | <= 64 cycles, = columns | 40 | top bench |
 | Block latency, `raw_valid` to first beat | (reported) | 5 cycles | top bench |
 | Columns per tile | 40 to 56 | 40 | `rtl/ccal_tile_pkg.sv` |
-| SLVT share | <= 35% of cells | tile 12.8%, top 3.4%, block 12.3% | release run 04; `make check-slvt` |
+| SLVT share | <= 35% of cells | tile 12.8%, top 3.4%, block 12.3% | release run 05; `make check-slvt` |
 | Tile utilization at start, outline | 58%, about 2:1 | 58.0%, core 144.234 x 71.820 um (2.01) | `make check-outline` |
 | Channels between tiles | <= 10 um | 4.518 um | `make check-outline` |
-| Placed instances | 231,000 (estimate) | 381,076 (1.65 times; taps, buffers and clock cells counted, fill not) | release run 04; `make check-instances` |
-| Coverage, lines and branches | >= 90% | tile 100/100%, top 100/100% | release run 04, sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | tile 96.7/95%, top 90/95% | release run 04, sign-off |
+| Placed instances | 231,000 (estimate) | 381,076 (1.65 times; taps, buffers and clock cells counted, fill not) | release run 05; `make check-instances` |
+| Coverage, lines and branches | >= 90% | tile 100/100%, top 100/100% | release run 05, sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | tile 96.7/95%, top 90/95% | release run 05, sign-off |
 
 The cell counts of the plan were estimates: at 48 columns a tile synthesized to 48,465 cells, so `COLUMNS` was set to 40, the lowest accepted value, and the planned sizes were corrected in the specification.
 At 40 columns a block serves 320 of the 384 columns that the requirements give it, so eight blocks serve 2,560 of the sensor's 3,072; the integration notes (`doc/integration.rst`) say what chip integration must do about it.
 
 ## Open items
 
-- Rebuild time (not a target of the specification, and not on the pending list): release run 04, with nothing beside it, took 3 hours 24 minutes (build 2:01, judging 1:24) against the aim of about four hours; release runs 02 and 03, with probes beside them, took 5 hours 0 minutes. Three attempts before: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). In run 04 the tile's detailed route took 46 minutes (85 in run 03 beside a probe), the top's two ECO rounds 28 and its sign-off 34.
-- Flat hold into the tiles at FF: release run 04 misses by 0.3 ps on `raw_code[1680]` into tile 3, and release 1.1 is not signed off (see "Release"). The fix in the top's Vt stage gives about 2 ps on every raw path, so the margin after it stays small (+1.7 ps on the same path in a flat session, 16 raw endpoints under 5 ps). Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
-- The hand-off's models read hold better than the flat block: inputs by 32 to 34 ps at FF and 59 to 67 ps at SS, the pixel outputs by 26 ps at FF and 64 ps at SS (release run 04). OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models.
-- At the self-test power, release 1.0's tile drops 0.714% against its share of 0.7% (above). Release runs 03 and 04, with the wider M5 straps, drop 0.576%.
-- The integration notes give release run 02's timing and hand-off figures and release run 03's supply figures; they are brought to the release run that signs off 1.1, whose figures run 04 gives a preview of in `runs/release_04.rst`.
-- The hand-off SDC of the top counts its port budgets from a register that the flow's parasitics pick (the ones handed over), where sign-off's own extraction picks another; their clock arrivals differed by less than 0.8 ps at every corner in release run 02 (not measured again since).
-- The sign-off command reports a clock skew for the top as a figure that it does not judge: 116.3 ps in release run 04 (131 ps in runs 02 and 03). It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 116.3 ps over its 300 registers at SS. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
+- Flat hold into the tiles at FF has a thin margin: +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
+- Rebuild time (not a target of the specification, and not on the pending list): release run 05, with nothing beside it, took 4 hours 36 minutes (build 2:47, judging 1:50) against the aim of about four hours, with every stage slower than in release run 04 at the same thread counts (the tile's detailed route took 30% more CPU time for the same routes), which took 3 hours 24 minutes (build 2:01, judging 1:24); release runs 02 and 03, with probes beside them, took 5 hours 0 minutes. Three attempts before: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). In run 05 the tile's detailed route took 60 minutes, the top's two ECO rounds 41 and its sign-off 41.
+- The hand-off's models read hold better than the flat block: inputs by 31 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 26 ps at FF and 64 ps at SS (release run 05). OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models. On the ring outputs the models read hold 8.5 ps worse than the flat block at SS (6.5 ps at FF); why was not traced.
+- At the self-test power, release 1.0's tile drops 0.714% against its share of 0.7% (above). Release runs 03 to 05, with the wider M5 straps, drop 0.576%.
+- The hand-off SDC of the top counts its port budgets from a register that its own session picks, where sign-off picks another `clk` register although the top's parasitics are the same (equal `*D_NET` sections at SS); the midpoint of the hand-off's register lies within 0.8 ps of sign-off's mean `clk` arrival at every corner in release run 05 (0.75 ps at SS). What makes the picks differ was not traced.
+- The sign-off command reports a clock skew for the top as a figure that it does not judge: 116.3 ps in release runs 04 and 05 (131 ps in runs 02 and 03). It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 116.3 ps over its 300 registers at SS. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
 
 ## Using it
 
