@@ -5,6 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 6
 export FLOW_HOME NUM_CORES
 
+# Block to build: ccal, the released 40-column block, or ccal48, the 48-column derivative
+BLOCK ?= ccal
+include flow/blocks/$(BLOCK).mk
+export TILE_NAME TOP_NAME TILE_RAW_HOLD_MARGIN
+
 .DEFAULT_GOAL := ci-flow
 
 include flow/ccal_top/top.mk
@@ -13,21 +18,22 @@ OPENROAD_RUN = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # Tile synthesis in ORFS
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
-TILE_BUILD ?= build/ccal_tile
+TILE_BUILD ?= build/$(TILE_NAME)
 TILE_ORFS = $(TILE_BUILD)/orfs
-TILE_SYNTH = $(TILE_ORFS)/results/asap7/ccal_tile/base
+TILE_SYNTH = $(TILE_ORFS)/results/asap7/$(TILE_NAME)/base
 TILE_LOGS = $(TILE_BUILD)/logs
 TILE_RTL_FILES = $(or $(TILE_RTL),$(wildcard rtl/ccal_tile*.sv rtl/ccal_clock_gate.sv))
 TILE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/ccal_tile/config.mk WORK_HOME=$(TILE_ORFS) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
+	TILE_NAME=$(TILE_NAME) $(if $(BLOCK_DEFINES),VERILOG_DEFINES="$(addprefix -D,$(BLOCK_DEFINES))") \
 	$(if $(TILE_RTL),TILE_RTL="$(TILE_RTL)")
 
 .PHONY: synth-tile
 synth-tile: $(TILE_BUILD)/1_synth.v
 
 # ORFS does not track its design configuration, so a change here synthesizes from scratch.
-$(TILE_SYNTH)/1_synth.odb: $(TILE_RTL_FILES) flow/ccal_tile/config.mk constraints/ccal_tile_func.sdc
+$(TILE_SYNTH)/1_synth.odb: $(TILE_RTL_FILES) flow/ccal_tile/config.mk constraints/$(TILE_NAME)_func.sdc
 	$(TILE_ORFS_MAKE) clean_synth
 	$(TILE_ORFS_MAKE) synth
 
@@ -37,7 +43,7 @@ $(TILE_BUILD)/1_synth.v: $(TILE_SYNTH)/1_synth.odb
 
 # Tile stages in OpenROAD, each from the database of the stage before
 TILE_STAGE = mkdir -p $(TILE_LOGS) && IN_DB=$< OUT_DB=$@ $(OPENROAD_RUN) -log $(TILE_LOGS)/$(basename $(notdir $@)).log
-TILE_TIMING = flow/common/libraries.tcl flow/ccal_tile/timing_setup.tcl constraints/ccal_tile_func.sdc
+TILE_TIMING = flow/common/libraries.tcl flow/ccal_tile/timing_setup.tcl constraints/$(TILE_NAME)_func.sdc
 
 $(TILE_BUILD)/2_1_scan.odb: $(TILE_SYNTH)/1_synth.odb flow/ccal_tile/scan.tcl flow/common/scan_swap.tcl
 	$(TILE_STAGE) flow/ccal_tile/scan.tcl
@@ -66,7 +72,7 @@ place-tile: $(TILE_BUILD)/3_place.odb
 
 # Scan chains, clock tree, routing and the final database
 TILE_REPORTS = $(TILE_BUILD)/reports
-TILE_CLOCKED = flow/common/libraries.tcl flow/ccal_tile/clocked_setup.tcl constraints/ccal_tile_func.sdc
+TILE_CLOCKED = flow/common/libraries.tcl flow/ccal_tile/clocked_setup.tcl constraints/$(TILE_NAME)_func.sdc
 # Threads of the routing stages, fixed so that a run repeats exactly
 # Detailed routing takes most of the tile's time and runs alone in a rebuild, so it gets fourteen.
 TILE_GRT_THREADS := 10
@@ -79,7 +85,7 @@ TILE_ROUTE_STAGE = mkdir -p $(TILE_LOGS) $(TILE_REPORTS) && REPORT_DIR=$(TILE_RE
 $(TILE_BUILD)/4_1_chains.odb: $(TILE_BUILD)/3_place.odb flow/ccal_tile/scan_stitch.tcl $(TILE_TIMING)
 	$(TILE_STAGE) flow/ccal_tile/scan_stitch.tcl
 
-$(TILE_BUILD)/4_2_tree.odb: $(TILE_BUILD)/4_1_chains.odb flow/ccal_tile/cts.tcl flow/common/libraries.tcl constraints/ccal_tile_func.sdc
+$(TILE_BUILD)/4_2_tree.odb: $(TILE_BUILD)/4_1_chains.odb flow/ccal_tile/cts.tcl flow/common/libraries.tcl constraints/$(TILE_NAME)_func.sdc
 	$(TILE_STAGE) flow/ccal_tile/cts.tcl
 
 $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_2_tree.odb flow/ccal_tile/cts_repair.tcl $(TILE_CLOCKED)
@@ -134,7 +140,7 @@ $(TILE_BUILD)/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt
 
 # The DEF is written by the final stage, so the GDS follows the final database.
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/klayout.lyt
-	klayout -zz -rd design_name=ccal_tile -rd in_def=$(TILE_BUILD)/6_final.def -rd in_files="$(TILE_KIT_GDS)" -rd seal_file= \
+	klayout -zz -rd design_name=$(TILE_NAME) -rd in_def=$(TILE_BUILD)/6_final.def -rd in_files="$(TILE_KIT_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/6_gds.log 2>&1 || (tail $(TILE_LOGS)/6_gds.log; rm -f $@; exit 1)
 
@@ -151,16 +157,16 @@ tile: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.gds views-tile
 
 # Tile views for the top, one corner a session
 TILE_VIEW_DIR = $(TILE_BUILD)/views
-TILE_VIEW_FILES = $(TILE_VIEW_DIR)/ccal_tile.lef $(TILE_VIEW_DIR)/ccal_tile_slow.lib $(TILE_VIEW_DIR)/ccal_tile_typ.lib $(TILE_VIEW_DIR)/ccal_tile_fast.lib
+TILE_VIEW_FILES = $(TILE_VIEW_DIR)/$(TILE_NAME).lef $(TILE_VIEW_DIR)/$(TILE_NAME)_slow.lib $(TILE_VIEW_DIR)/$(TILE_NAME)_typ.lib $(TILE_VIEW_DIR)/$(TILE_NAME)_fast.lib
 
 .PHONY: views-tile
 views-tile: $(TILE_VIEW_FILES)
 
-$(TILE_VIEW_DIR)/ccal_tile.lef: $(TILE_BUILD)/6_final.odb flow/ccal_tile/abstract.tcl
+$(TILE_VIEW_DIR)/$(TILE_NAME).lef: $(TILE_BUILD)/6_final.odb flow/ccal_tile/abstract.tcl
 	mkdir -p $(TILE_VIEW_DIR) $(TILE_LOGS)
 	IN_DB=$< OUT_LEF=$@ $(OPENROAD_RUN) -log $(TILE_LOGS)/views_lef.log flow/ccal_tile/abstract.tcl
 
-$(TILE_VIEW_DIR)/ccal_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/ccal_tile/timing_model.tcl flow/common/libraries.tcl constraints/ccal_tile_func.sdc
+$(TILE_VIEW_DIR)/$(TILE_NAME)_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/ccal_tile/timing_model.tcl flow/common/libraries.tcl constraints/$(TILE_NAME)_func.sdc
 	mkdir -p $(TILE_VIEW_DIR) $(TILE_LOGS)
 	IN_DB=$< SPEF=$(TILE_BUILD)/6_final.spef CLOCK_TREE_BUILT=1 OUT_LIB=$@ VIEW=$* \
 	  $(OPENROAD_RUN) -log $(TILE_LOGS)/views_$*.log flow/ccal_tile/timing_model.tcl
@@ -173,7 +179,7 @@ TILE_MODES = func scan_shift
 audit-tile: $(CHECK_PLACED)
 	for mode in $(TILE_MODES); do \
 	  mkdir -p $(TILE_BUILD)/audit/$$mode && \
-	  IN_DB=$(CHECK_PLACED) SDC_FILE=constraints/ccal_tile_$$mode.sdc REPORT_DIR=$(TILE_BUILD)/audit/$$mode \
+	  IN_DB=$(CHECK_PLACED) SDC_FILE=constraints/$(TILE_NAME)_$$mode.sdc REPORT_DIR=$(TILE_BUILD)/audit/$$mode \
 	    $(OPENROAD_RUN) -log $(TILE_BUILD)/audit/$$mode/audit.log flow/common/audit.tcl || exit 1; \
 	done
 
@@ -192,8 +198,8 @@ ci-flow:
 # removed first. A routed database needs its SPEF, and the script fails without it, while a placed one
 # is timed on placement estimates.
 TIMING_DB ?= $(TILE_BUILD)/3_place.odb
-TIMING_LEVEL ?= ccal_tile
-NEIGHBOUR_DIR = $(if $(filter ccal_top,$(TIMING_LEVEL)),$(TOP_BUILD),$(TILE_BUILD))/neighbour
+TIMING_LEVEL ?= $(TILE_NAME)
+NEIGHBOUR_DIR = $(if $(filter $(TOP_NAME),$(TIMING_LEVEL)),$(TOP_BUILD),$(TILE_BUILD))/neighbour
 
 .PHONY: check-neighbour-timing
 check-neighbour-timing: $(if $(wildcard $(TIMING_DB)),,$(TIMING_DB))
@@ -217,7 +223,7 @@ SIGNOFF_CHECKS = check-xprop check-power-window check-slvt check-instances check
 # The routed top against the neighbours' clock, with its extracted parasitics
 .PHONY: check-neighbour-top
 check-neighbour-top:
-	$(MAKE) --no-print-directory check-neighbour-timing TIMING_LEVEL=ccal_top TIMING_DB=$(TOP_BUILD)/6_final.odb \
+	$(MAKE) --no-print-directory check-neighbour-timing TIMING_LEVEL=$(TOP_NAME) TIMING_DB=$(TOP_BUILD)/6_final.odb \
 	  SPEF=$(TOP_BUILD)/6_final.spef
 
 .PHONY: signoff signoff-tile build-all release release-tile release-top
@@ -233,10 +239,10 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record RELEASE=1
 
 release-tile:
-	signoff run signoff/ccal_tile.toml --release --out build/signoff/ccal_tile_release
+	signoff run signoff/$(TILE_NAME).toml --release --out build/signoff/$(TILE_NAME)_release
 
 release-top:
-	signoff run signoff/ccal_top.toml --release --out build/signoff/ccal_top_release
+	signoff run signoff/$(TOP_NAME).toml --release --out build/signoff/$(TOP_NAME)_release
 
 build-all:
 	$(MAKE) --no-print-directory tile
@@ -245,7 +251,7 @@ build-all:
 # SIGNOFF_FLAGS passes options to both levels' sign-off runs: make release sets --record.
 SIGNOFF_FLAGS ?=
 signoff-tile: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
-	signoff run signoff/ccal_tile.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TILE_NAME).toml $(SIGNOFF_FLAGS)
 
 # Order and cores of a sign-off run
 # The tile is built alone. Its sign-off then runs on cores 4 to 14 beside the top's stages up to global

@@ -1,7 +1,7 @@
 Tile floorplan
 ==============
 
-A tile is a rectangle of about 2:1 that serves ``COLUMNS`` columns, 40 in the current package.
+A tile is a rectangle of about 2:1 that serves ``COLUMNS`` columns, 40 in the released block (``ccal_tile``) and 48 in the derivative (``ccal48_tile``).
 Data flows from north to south: the raw codes of column ``c`` enter on the north edge above that column, and the placer builds a slice under them with the column's capture, weights, adder tree, accumulator and holding register.
 The serializer, the command registers and every other pin sit at the middle of the south edge, next to the clock.
 Eight tiles stand in one row along the north edge of the block, so a tile has no pins on its east or west edge.
@@ -11,28 +11,33 @@ Outline
 
 The outline was sized from the synthesized netlist at RTL freeze, after every flop had been swapped for its scan twin, so that the 58% starting utilization of the specification holds for the cells that are placed.
 Since the freeze the outline is a fixed input.
-``flow/ccal_tile/floorplan.tcl`` writes the die and core below as numbers and reports the utilization that the current netlist reaches in them.
-The figures are from the netlist of the freeze.
+``flow/ccal_tile/floorplan.tcl`` writes the die and core of each design below as numbers and reports the utilization that the current netlist reaches in them.
+The 40-column figures are from the netlist of the release's freeze, the 48-column ones from the derivative's first synthesis.
 
-================================================ ===================
-Item                                             Value
-================================================ ===================
-Cells after synthesis                            40,859
-of which flops and clock gates                   6,136 and 320
-Cell area after synthesis                        5,560 um2
-Scan swap, 0.073 um2 a flop (DFFHQNx1 to SDFHx1) 447 um2
-Cell area at the start                           6,007 um2
-Core area at 58%                                 10,357 um2
-Core height, 2:1 in whole row pairs              71.82 um (266 rows)
-Core width, in whole sites                       144.234 um
-Margin on every side, four rows                  1.08 um
-Die                                              146.394 x 73.980 um
-================================================ ===================
+================================================ =================== ===================
+Item                                             40 columns          48 columns
+================================================ =================== ===================
+Cells after synthesis                            40,859              50,298
+of which flops and clock gates                   6,136 and 320       7,341 and 384
+Cell area after synthesis                        5,560 um2           6,799 um2
+Scan swap, 0.073 um2 a flop (DFFHQNx1 to SDFHx1) 447 um2             536 um2
+Cell area at the start                           6,007 um2           7,335 um2
+Core area at 58%                                 10,357 um2          12,647 um2
+Core height, 2:1 in whole row pairs              71.82 um (266 rows) 79.38 um (294 rows)
+Core width, in whole sites                       144.234 um          159.354 um
+Margin on every side, four rows                  1.08 um             1.08 um
+Die                                              146.394 x 73.980 um 161.514 x 81.540 um
+================================================ =================== ===================
 
-The height is a whole number of row pairs, so the first and the last row share the same rail, and the width is a whole number of 0.054 um sites.
+The height is a whole number of row pairs, so the first and the last row share the same rail, and the width is a whole number of 0.054 um sites, rounded up so that the utilization stays at or below 58%.
 The margin of four rows holds the 0.24 um deep pins and the router's access to them clear of the rails and straps.
-With 4 um channels, eight tiles make a strip of 1,199 um, inside the first estimate of 1,130 to 1,230 um.
-The netlist has 40,900 cells against the 27,000 planned, because the adder trees map to many small cells, but their area is close to the estimate.
+With 4 um channels, eight 40-column tiles make a strip of 1,199 um, inside the first estimate of 1,130 to 1,230 um.
+The 40-column netlist has 40,900 cells against the 27,000 planned, because the adder trees map to many small cells, but their area is close to the estimate.
+
+At 48 columns the netlist has 50,298 cells, 3.8% above the plan's 48,465, and 1.23 times the 40-column count, while the area grows by 1.22.
+The clock gates grow exactly with the columns (eight a column) and the flops by 1.196.
+The rest of the difference is in the mapping of the columns' arithmetic, which ABC did with more small SLVT cells this time: the SLVT XNOR2 and AO21 cells grow from 513 to 1,378 and from 1,972 to 2,904, while their RVT twins hardly grow.
+The plan's tile of about 159 x 80 um came from 7,150 um2 at the start; with 7,335 um2 the tile is 161.5 x 81.5 um.
 
 Pins
 ----

@@ -1,7 +1,12 @@
+// Columns of a tile: 40 in the released block, 48 in the derivative, whose build sets it
+`ifndef CCAL_COLUMNS
+`define CCAL_COLUMNS 40
+`endif
+
 package ccal_tile_pkg;
 
   // Columns served by one tile; the sizing parameter of the block (40 to 56 accepted)
-  localparam int COLUMNS = 40;
+  localparam int COLUMNS = `CCAL_COLUMNS;
 
   localparam int CODE_BITS = 12;
   localparam int WEIGHT_BITS = 16;

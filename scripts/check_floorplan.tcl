@@ -18,9 +18,9 @@ proc limit {level key} {
   }
   return $value
 }
-set tile_top_layer [limit ccal_tile top_layer]
-set tile_supply_layer [limit ccal_tile top_supply_layer]
-set top_top_layer [limit ccal_top top_layer]
+set tile_top_layer [limit $::env(TILE_NAME) top_layer]
+set tile_supply_layer [limit $::env(TILE_NAME) top_supply_layer]
+set top_top_layer [limit $::env(TOP_NAME) top_layer]
 
 read_db $::env(PLACED_DB)
 

@@ -19,8 +19,17 @@ if {[info exists spef]} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc constraints/ccal_tile_func.sdc
+read_sdc constraints/$::env(TILE_NAME)_func.sdc
 set_propagated_clock [all_clocks]
+
+# Raw-input hold margin, in the flow alone
+# The raw inputs' hold budget counts from the block's mean clk arrival, but a tile whose clk pin is
+# the latest of the eight sees its raw codes that much earlier. The derivative repairs them against
+# a minimum input delay below zero, so that the flat block keeps its hold margin at every tile.
+set raw_hold_margin $::env(TILE_RAW_HOLD_MARGIN)
+if {$raw_hold_margin > 0} {
+  set_input_delay {*}[at_mean_arrival clk] -min -$raw_hold_margin [get_ports {raw_code[*] raw_valid}]
+}
 
 # Broadcast nets are held to 64 loads in the flow alone. On wider nets the router's detours left the
 # far-end slew up to twice the global-route estimate (393 ps against the kit's 320 ps).

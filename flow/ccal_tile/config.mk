@@ -1,7 +1,7 @@
 # ORFS synthesis of the tile, after which the Tcl stages beside this file take over
 
-export DESIGN_NAME = ccal_tile
-export DESIGN_NICKNAME = ccal_tile
+export DESIGN_NAME = $(TILE_NAME)
+export DESIGN_NICKNAME = $(TILE_NAME)
 export PLATFORM = asap7
 
 TILE_RTL ?= rtl/ccal_tile_pkg.sv $(filter-out rtl/ccal_tile_pkg.sv,$(sort $(wildcard rtl/ccal_tile*.sv))) rtl/ccal_clock_gate.sv

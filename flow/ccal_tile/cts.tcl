@@ -6,7 +6,7 @@ read_db $::env(IN_DB)
 # finds no layout for its dummy-load inverter and stops (CTS-0118).
 set corners SS
 source flow/common/libraries.tcl
-read_sdc constraints/ccal_tile_func.sdc
+read_sdc constraints/$::env(TILE_NAME)_func.sdc
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 estimate_parasitics -placement

@@ -2,11 +2,16 @@
 
 read_db $::env(IN_DB)
 
-# Outline, frozen with the RTL
-# The core is 266 rows of 2,671 sites, with four rows of margin on every side.
+# Outlines, frozen with the RTL
+# The 40-column core is 266 rows of 2,671 sites and the 48-column core 294 rows of 2,951 sites, each
+# with four rows of margin on every side.
+set outline [dict get {
+  ccal_tile   {die {0 0 146.394 73.980} core {1.080 1.080 145.314 72.900}}
+  ccal48_tile {die {0 0 161.514 81.540} core {1.080 1.080 160.434 80.460}}
+} $::env(TILE_NAME)]
 initialize_floorplan \
-  -die_area {0 0 146.394 73.980} \
-  -core_area {1.080 1.080 145.314 72.900} \
+  -die_area [dict get $outline die] \
+  -core_area [dict get $outline core] \
   -site asap7sc7p5t
 
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl

@@ -20,9 +20,9 @@ set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CL
 
 # No driver on the clock port, which write_timing_model would fold into every arc
 set ::timing_model_view 1
-read_sdc constraints/ccal_tile_func.sdc
+read_sdc constraints/$::env(TILE_NAME)_func.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -library_name ccal_tile_$view -cell_name ccal_tile $::env(OUT_LIB)
+write_timing_model -library_name $::env(TILE_NAME)_$view -cell_name $::env(TILE_NAME) $::env(OUT_LIB)

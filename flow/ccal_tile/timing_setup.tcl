@@ -2,7 +2,7 @@
 
 set corners {SS FF}
 source flow/common/libraries.tcl
-read_sdc constraints/ccal_tile_func.sdc
+read_sdc constraints/$::env(TILE_NAME)_func.sdc
 
 # Signals stay on M2 to M6 because M7 belongs to the supply pins, and the tree uses M4 to M6.
 set_routing_layers -signal M2-M6 -clock M4-M6

@@ -1,17 +1,17 @@
 # ORFS synthesis of ccal_top, with the eight tiles as black boxes
 
 export PLATFORM = asap7
-export DESIGN_NAME = ccal_top
-export DESIGN_NICKNAME = ccal_top
+export DESIGN_NAME = $(TOP_NAME)
+export DESIGN_NICKNAME = $(TOP_NAME)
 
 # VERILOG_FILES, SDC_FILE and TILE_VIEWS come from top.mk
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Tiles as black boxes, from the tile flow's views
-export SYNTH_BLACKBOXES = ccal_tile
-export ADDITIONAL_LEFS = $(TILE_VIEWS)/ccal_tile.lef
-export ADDITIONAL_LIBS = $(TILE_VIEWS)/ccal_tile_slow.lib
+export SYNTH_BLACKBOXES = $(TILE_NAME)
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/$(TILE_NAME).lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/$(TILE_NAME)_slow.lib
 
 # Mapping at the slow corner
 export CORNER = WC

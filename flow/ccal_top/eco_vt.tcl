@@ -39,7 +39,7 @@ set swapped 0
 foreach name [dict keys $drivers] {
   set inst [sta::sta_to_db_inst [get_cells $name]]
   set master [[$inst getMaster] getName]
-  if {$master eq "ccal_tile" || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
+  if {$master eq $::env(TILE_NAME) || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
   set new_master [[ord::get_db] findMaster $faster]
   if {$new_master eq "NULL"} { utl::error FLW 112 "no master $faster" }
   $inst swapMaster $new_master

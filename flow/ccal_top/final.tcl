@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   if {[string match FILLER* $master]} continue
-  if {$master eq "ccal_tile"} {
+  if {$master eq $::env(TILE_NAME)} {
     set kind tile
   } elseif {[string match TAPCELL* $master]} {
     set kind tap

@@ -36,7 +36,7 @@ foreach name {M1 M3 M5 M7} {
 }
 
 # Strip plan
-set tile_master [$db findMaster ccal_tile]
+set tile_master [$db findMaster $::env(TILE_NAME)]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
 set channel_min [dbu 4.0]

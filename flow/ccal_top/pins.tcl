@@ -14,7 +14,7 @@ proc tile_pin_of {port} {
       if {$other eq $iterm || [$other getNet] eq "NULL"} continue
       set found {}
       foreach sink [[$other getNet] getITerms] {
-        if {[[[$sink getInst] getMaster] getName] eq "ccal_tile"} { lappend found $sink }
+        if {[[[$sink getInst] getMaster] getName] eq $::env(TILE_NAME)} { lappend found $sink }
       }
       if {[llength $found] == 1} { return [lindex $found 0] }
     }

@@ -79,7 +79,7 @@ set die [$block getDieArea]
 puts $stream "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "ccal_tile"} {
+  if {$master eq $::env(TILE_NAME)} {
     set kind tile
   } elseif {[string match TAPCELL* $master]} {
     set kind tap
@@ -105,7 +105,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 set counts [dict create tiles 0 taps 0 cells 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "ccal_tile"} {
+  if {[$master getName] eq $::env(TILE_NAME)} {
     dict incr counts tiles
   } elseif {[string match TAPCELL* [$master getName]]} {
     dict incr counts taps

@@ -19,7 +19,7 @@ proc read_libraries {{corners SS}} {
 
   set views [dict create SS slow TT typ FF fast]
   foreach corner $corners {
-    read_liberty -corner $corner $tile_views/ccal_tile_[dict get $views $corner].lib
+    read_liberty -corner $corner $tile_views/$::env(TILE_NAME)_[dict get $views $corner].lib
   }
 }
 
@@ -66,12 +66,12 @@ proc dbu {microns} {
 proc tiles {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "ccal_tile"} continue
+    if {[[$inst getMaster] getName] ne $::env(TILE_NAME)} continue
     regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index
     lappend found [list $index $inst]
   }
   if {[llength $found] != 8} {
-    error "expected 8 ccal_tile instances, found [llength $found]"
+    error "expected 8 $::env(TILE_NAME) instances, found [llength $found]"
   }
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }

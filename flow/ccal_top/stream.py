@@ -1,4 +1,4 @@
-# GDS of ccal_top from its DEF, for klayout -zz -r with -rd tech=, in_def=, cells=, macros= and out=.
+# GDS of the top from its DEF, for klayout -zz -r with -rd tech=, in_def=, cells=, macros=, top= and out=.
 # The DEF is read with the platform's technology file, whose layer map gives the GDS layers.
 
 import sys
@@ -33,7 +33,7 @@ technology = pya.Technology()
 technology.load(tech)
 layout = pya.Layout()
 layout.read(in_def, technology.load_layout_options)
-top = layout.cell("ccal_top")
+top = layout.cell(top)
 
 # The DEF reader draws each LEF macro as its abstract: those cells are emptied and defined again from
 # the GDS files, the macros first, then the kit's cells for what is left
@@ -54,5 +54,5 @@ for name in empty:
     print(f"[ERROR] cell {name} has no layout")
 
 layout.write(out)
-print(f"[INFO] {out}: {len(list(top.each_inst()))} instances in ccal_top, {len(empty)} cells without layout")
+print(f"[INFO] {out}: {len(list(top.each_inst()))} instances in {top.name}, {len(empty)} cells without layout")
 sys.exit(1 if empty else 0)

@@ -40,7 +40,7 @@ proc clock_root {iterm} {
 proc tile_clock_tree_path {corner side} {
   global tile_views
   set view [dict get {SS slow TT typ FF fast} $corner]
-  set stream [open $tile_views/ccal_tile_$view.lib]
+  set stream [open $tile_views/$::env(TILE_NAME)_$view.lib]
   set text [read $stream]
   close $stream
   set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\x7b\\s*values\\(\"(\[-0-9.eE+]+)\"\\)"
@@ -71,7 +71,7 @@ proc report_insertion {file corners} {
   set stream [open $file w]
   puts $stream [format "%-6s %-16s %10s %10s %10s" corner registers earliest latest spread]
   set top_pins [lmap pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "ccal_tile"} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(TILE_NAME)} continue
     get_full_name $pin
   }]
   foreach corner $corners {
@@ -108,7 +108,7 @@ proc report_insertion {file corners} {
 proc constrain_neighbours {} {
   sta::worst_slack_cmd max
   set pins [lmap pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "ccal_tile"} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(TILE_NAME)} continue
     get_full_name $pin
   }]
   set ss [tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin SS max }]]

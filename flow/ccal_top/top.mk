@@ -1,24 +1,24 @@
 # Top level: ORFS synthesis with the tiles as black boxes, then the top's own stages in OpenROAD
 
-TOP_BUILD := build/ccal_top
+TOP_BUILD := build/$(TOP_NAME)
 TOP_FLOW := flow/ccal_top
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_THREADS := 4
 
 # Tile views and constraints, which a run may point elsewhere
-TILE_VIEWS ?= build/ccal_tile/views
-TOP_SDC ?= constraints/ccal_top_func.sdc
+TILE_VIEWS ?= build/$(TILE_NAME)/views
+TOP_SDC ?= constraints/$(TOP_NAME)_func.sdc
 
 # The tile is read from its Liberty view only: handed its RTL as well, slang lists the tile's inner
 # localparams as parameters of the black box, which the Liberty cell lacks.
 TOP_RTL := rtl/ccal_tile_pkg.sv $(filter-out rtl/ccal_tile%.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SYNTH := $(TOP_BUILD)/orfs/results/asap7/ccal_top/base
+TOP_SYNTH := $(TOP_BUILD)/orfs/results/asap7/$(TOP_NAME)/base
 
 # The tile's views are named by their absolute paths. The root Makefile has rules for the relative
 # names, which would rebuild the tile, and the top only reads what the tile's own flow has written.
-TOP_TILE_VIEWS := $(abspath $(TILE_VIEWS)/ccal_tile.lef $(TILE_VIEWS)/ccal_tile_slow.lib)
-TOP_TILE_CORNERS := $(abspath $(TILE_VIEWS)/ccal_tile_slow.lib $(TILE_VIEWS)/ccal_tile_fast.lib)
-TILE_GDS ?= build/ccal_tile/6_final.gds
+TOP_TILE_VIEWS := $(abspath $(TILE_VIEWS)/$(TILE_NAME).lef $(TILE_VIEWS)/$(TILE_NAME)_slow.lib)
+TOP_TILE_CORNERS := $(abspath $(TILE_VIEWS)/$(TILE_NAME)_slow.lib $(TILE_VIEWS)/$(TILE_NAME)_fast.lib)
+TILE_GDS ?= build/$(TILE_NAME)/6_final.gds
 TOP_TILE_GDS := $(abspath $(TILE_GDS))
 
 # DFFHQx4 has no scan twin, so every flop maps to DFFHQN, which the scan swap replaces.
@@ -32,7 +32,8 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SDC_FILE=$(abspath $(TOP_SDC)) \
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
 	NUM_CORES=$(TOP_THREADS) \
-	DONT_USE_CELLS="$(TOP_DONT_USE)"
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	TILE_NAME=$(TILE_NAME) TOP_NAME=$(TOP_NAME) $(if $(BLOCK_DEFINES),VERILOG_DEFINES="$(addprefix -D,$(BLOCK_DEFINES))")
 
 # Four threads on four fixed cores, so that a run repeats exactly
 # Cores 0 to 3 leave the others to the tile's sign-off, which runs beside the top in make signoff.
@@ -155,7 +156,7 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_STREAM_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(abspath $(TILE_VIEWS)/ccal_tile.lef)
+	$(abspath $(TILE_VIEWS)/$(TILE_NAME).lef)
 TOP_STREAM_GDS := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
@@ -163,10 +164,10 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/stream.py $(TOP_T
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(TOP_BUILD)
 	klayout -zz -r $(TOP_FLOW)/stream.py -rd tech=$(TOP_BUILD)/klayout.lyt -rd in_def=$(TOP_BUILD)/6_final.def \
-	  -rd macros="$(TOP_TILE_GDS)" -rd cells="$(TOP_STREAM_GDS)" -rd out=$@ > $(TOP_LOGS)/6_final_gds.log 2>&1 \
+	  -rd macros="$(TOP_TILE_GDS)" -rd cells="$(TOP_STREAM_GDS)" -rd top=$(TOP_NAME) -rd out=$@ > $(TOP_LOGS)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/6_final_gds.log; rm -f $@; exit 1; }
 
 gds-top: $(TOP_BUILD)/6_final.gds
 
 signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-	signoff run signoff/ccal_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_FLAGS)

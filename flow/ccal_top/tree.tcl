@@ -45,7 +45,7 @@ proc sector_of {x} {
 set groups [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "ccal_tile"} continue
+  if {[[$inst getMaster] getName] eq $::env(TILE_NAME)} continue
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gated" : "free"}]
   dict lappend groups [list [sector_of [lindex [center [$inst getBBox]] 0]] $kind] $iterm
 }

@@ -1,0 +1,10 @@
+# The released block: 40 columns a tile
+TILE_NAME := ccal_tile
+TOP_NAME := ccal_top
+BLOCK_DEFINES :=
+
+# Hold margin on the raw inputs in the tile's flow alone (ps)
+TILE_RAW_HOLD_MARGIN := 0
+
+# Coverage runs in CI from the RTL freeze on
+CI_COVERAGE := 1
