@@ -8,3 +8,6 @@ TILE_RAW_HOLD_MARGIN := 0
 
 # Coverage runs in CI from the RTL freeze on
 CI_COVERAGE := 1
+
+# Tolerance of the tile clock pins at SS, to which the first routed ECO round balances them by Vt (ps, 0 for none)
+TOP_TRUNK_BALANCE_PS := 0

@@ -1,7 +1,7 @@
 # The 48-column derivative, whose cells are named apart from the release's so that one chip database holds both
 TILE_NAME := ccal48_tile
 TOP_NAME := ccal48_top
-BLOCK_DEFINES := CCAL_COLUMNS=48 CCAL_TILE=ccal48_tile CCAL_TOP=ccal48_top
+BLOCK_DEFINES := CCAL48 CCAL_COLUMNS=48 CCAL_TILE=ccal48_tile CCAL_TOP=ccal48_top
 
 # Hold margin on the raw inputs in the tile's flow alone (ps): the latest tile clk pin's lead over the
 # mean (up to 10 ps with the trunk balanced), the flat block's own 5 ps and 5 ps that a tile loses
@@ -10,3 +10,6 @@ TILE_RAW_HOLD_MARGIN := 20
 
 # Coverage runs in CI from the derivative's RTL freeze on
 CI_COVERAGE :=
+
+# Tolerance of the tile clock pins at SS, to which the first routed ECO round balances them by Vt (ps)
+TOP_TRUNK_BALANCE_PS := 6

@@ -31,6 +31,83 @@ proc snapshot {} {
   return $cells
 }
 
+# Tile clock pins balanced by Vt
+# Placement estimates put the trunk's tile pins within 2 ps of each other, but the routed trunk
+# reached them 27 ps apart at SS in release run 05, and the raw inputs' hold at the latest tile rests
+# on that spread. Where the block asks for it, the first round takes the buffers that serve one tile
+# alone to a faster or slower Vt of the same footprint, which changes no wire, until the pins lie
+# within the tolerance at SS: the latest tile's chain goes faster, or else the earliest tile's slower.
+set trunk_tolerance $::env(TOP_TRUNK_BALANCE_PS)
+if {$input_stage eq "5_2_route" && $trunk_tolerance > 0} {
+  proc pin_arrivals {} {
+    lmap tile [tiles] { get_property [get_pins "[$tile getName]/clk"] arrival_max_rise }
+  }
+
+  # Buffers between a tile pin and the nearest branch of the trunk
+  proc own_buffers {tile} {
+    set buffers {}
+    set net [[$tile findITerm clk] getNet]
+    while {[llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]] == 1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+      lappend buffers [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $buffers
+  }
+
+  proc swap_vt {inst faster} {
+    set master [[$inst getMaster] getName]
+    set ladder {SL L R}
+    if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} { return 0 }
+    set index [expr {[lsearch $ladder $vt] + ($faster ? -1 : 1)}]
+    if {$index < 0 || $index >= [llength $ladder]} { return 0 }
+    set other [[ord::get_db] findMaster $stem[lindex $ladder $index]]
+    if {$other eq "NULL"} { return 0 }
+    $inst swapMaster $other
+    return 1
+  }
+
+  set before [pin_arrivals]
+  set spread [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before]}]
+  set swaps 0
+  set tried {}
+  for {set round 0} {$round < 48 && $spread > $trunk_tolerance} {incr round} {
+    set arrivals [pin_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set late [lsearch -exact $arrivals [tcl::mathfunc::max {*}$arrivals]]
+    set early [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
+    set moves [list [list $late 1] [list $early 0]]
+    if {[lindex $arrivals $late] - $mean < $mean - [lindex $arrivals $early]} { set moves [lreverse $moves] }
+    set moved 0
+    foreach move $moves {
+      lassign $move index faster
+      foreach inst [own_buffers [lindex [tiles] $index]] {
+        if {[dict exists $tried [$inst getName],$faster]} continue
+        set master [$inst getMaster]
+        if {![swap_vt $inst $faster]} continue
+        set after [pin_arrivals]
+        set new_spread [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]
+        if {$new_spread >= $spread} {
+          $inst swapMaster $master
+          dict set tried [$inst getName],$faster 1
+          continue
+        }
+        set spread $new_spread
+        incr swaps
+        set moved 1
+        break
+      }
+      if {$moved} break
+    }
+    if {!$moved} break
+  }
+  set after [pin_arrivals]
+  utl::info FLW 125 [format "tile clock pins at SS: %.1f to %.1f ps before, %.1f to %.1f ps after %d Vt swaps" \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $swaps]
+}
+
 timing_summary $report_dir/${output_stage}_before.rpt
 unset_case_analysis [get_ports scan_en]
 constrain_neighbours
