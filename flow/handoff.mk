@@ -1,6 +1,6 @@
 # Hand-off to chip integration: views, netlists, parasitics, constraints and figures of the block
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(BLOCK_TAG)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 
 # A level's results are named by their absolute paths while they exist, because the level's own rules
@@ -9,14 +9,14 @@ handoff_input = $(if $(wildcard $1),$(abspath $1),$1)
 HANDOFF_TOP_DB = $(call handoff_input,$(TOP_BUILD)/6_final.odb)
 HANDOFF_TILE_DB = $(call handoff_input,$(TILE_BUILD)/6_final.odb)
 
-HANDOFF_LEVELS = ccal_top ccal_tile
+HANDOFF_LEVELS = $(TOP_NAME) $(TILE_NAME)
 HANDOFF_MODES = func scan_shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_DIR)/$(level)_$(mode)_$(corner).sdc)))
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,ccal_top.gds ccal_top.lef ccal_top_slow.lib ccal_top_typ.lib ccal_top_fast.lib \
-	ccal_top.v ccal_tile.v ccal_top.spef ccal_tile.spef \
-	power.txt ir/ccal_top_vdd.png ir/ccal_top_vss.png ir/ccal_tile_vdd.png ir/ccal_tile_vss.png \
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(TOP_NAME).gds $(TOP_NAME).lef $(TOP_NAME)_slow.lib $(TOP_NAME)_typ.lib $(TOP_NAME)_fast.lib \
+	$(TOP_NAME).v $(TILE_NAME).v $(TOP_NAME).spef $(TILE_NAME).spef \
+	power.txt ir/$(TOP_NAME)_vdd.png ir/$(TOP_NAME)_vss.png ir/$(TILE_NAME)_vdd.png ir/$(TILE_NAME)_vss.png \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),clock_tree/$(corner)_$(mode).log))) $(HANDOFF_SDC_FILES)
 
 # Sessions side by side, each on one thread
@@ -33,33 +33,33 @@ handoff: $(filter-out $(HANDOFF_SDC_FILES),$(HANDOFF_FILES))
 # GDS
 # The top's stream fills the tile instances from the tile's GDS, so the block's GDS is handed over as
 # it is once it is seen to hold the tile's layout.
-$(HANDOFF_DIR)/ccal_top.gds: $(call handoff_input,$(TOP_BUILD)/6_final.gds) $(call handoff_input,$(TILE_BUILD)/6_final.gds) \
+$(HANDOFF_DIR)/$(TOP_NAME).gds: $(call handoff_input,$(TOP_BUILD)/6_final.gds) $(call handoff_input,$(TILE_BUILD)/6_final.gds) \
 	flow/ccal_top/handoff_gds.py
 	mkdir -p $(HANDOFF_LOGS)
 	klayout -zz -r flow/ccal_top/handoff_gds.py -rd top=$(TOP_BUILD)/6_final.gds -rd tile=$(TILE_BUILD)/6_final.gds \
-	  > $(HANDOFF_LOGS)/gds.log 2>&1 || { cat $(HANDOFF_LOGS)/gds.log; exit 1; }
+	  -rd top_cell=$(TOP_NAME) -rd tile_cell=$(TILE_NAME) > $(HANDOFF_LOGS)/gds.log 2>&1 || { cat $(HANDOFF_LOGS)/gds.log; exit 1; }
 	cp $(TOP_BUILD)/6_final.gds $@
 
 # Abstract
-$(HANDOFF_DIR)/ccal_top.lef: $(HANDOFF_TOP_DB) flow/ccal_top/abstract.tcl
+$(HANDOFF_DIR)/$(TOP_NAME).lef: $(HANDOFF_TOP_DB) flow/ccal_top/abstract.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	IN_DB=$(TOP_BUILD)/6_final.odb OUT_LEF=$@ $(OPENROAD_RUN) -log $(HANDOFF_LOGS)/lef.log flow/ccal_top/abstract.tcl
 
 # Timing models, one corner a session, each with the tiles' view of its corner
-$(HANDOFF_DIR)/ccal_top_slow.lib: $(call handoff_input,$(TILE_VIEWS)/ccal_tile_slow.lib)
-$(HANDOFF_DIR)/ccal_top_typ.lib: $(call handoff_input,$(TILE_VIEWS)/ccal_tile_typ.lib)
-$(HANDOFF_DIR)/ccal_top_fast.lib: $(call handoff_input,$(TILE_VIEWS)/ccal_tile_fast.lib)
-$(HANDOFF_DIR)/ccal_top_%.lib: $(HANDOFF_TOP_DB) flow/ccal_top/timing_model.tcl flow/common/libraries.tcl constraints/ccal_top_func.sdc
+$(HANDOFF_DIR)/$(TOP_NAME)_slow.lib: $(call handoff_input,$(TILE_VIEWS)/$(TILE_NAME)_slow.lib)
+$(HANDOFF_DIR)/$(TOP_NAME)_typ.lib: $(call handoff_input,$(TILE_VIEWS)/$(TILE_NAME)_typ.lib)
+$(HANDOFF_DIR)/$(TOP_NAME)_fast.lib: $(call handoff_input,$(TILE_VIEWS)/$(TILE_NAME)_fast.lib)
+$(HANDOFF_DIR)/$(TOP_NAME)_%.lib: $(HANDOFF_TOP_DB) flow/ccal_top/timing_model.tcl flow/common/libraries.tcl constraints/$(TOP_NAME)_func.sdc
 	mkdir -p $(HANDOFF_LOGS)
 	IN_DB=$(TOP_BUILD)/6_final.odb SPEF=$(TOP_BUILD)/6_final.spef TILE_VIEWS=$(TILE_VIEWS) VIEW=$* OUT_LIB=$@ \
 	  $(OPENROAD_RUN) -log $(HANDOFF_LOGS)/lib_$*.log flow/ccal_top/timing_model.tcl
 
 # Netlists and parasitics, which the final stage of each level writes with its database
-$(HANDOFF_DIR)/ccal_top.v $(HANDOFF_DIR)/ccal_top.spef: $(HANDOFF_DIR)/ccal_top.%: $(HANDOFF_TOP_DB)
+$(HANDOFF_DIR)/$(TOP_NAME).v $(HANDOFF_DIR)/$(TOP_NAME).spef: $(HANDOFF_DIR)/$(TOP_NAME).%: $(HANDOFF_TOP_DB)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/6_final.$* $@
 
-$(HANDOFF_DIR)/ccal_tile.v $(HANDOFF_DIR)/ccal_tile.spef: $(HANDOFF_DIR)/ccal_tile.%: $(HANDOFF_TILE_DB)
+$(HANDOFF_DIR)/$(TILE_NAME).v $(HANDOFF_DIR)/$(TILE_NAME).spef: $(HANDOFF_DIR)/$(TILE_NAME).%: $(HANDOFF_TILE_DB)
 	mkdir -p $(@D)
 	cp $(TILE_BUILD)/6_final.$* $@
 
@@ -69,11 +69,11 @@ $(HANDOFF_DIR)/ccal_tile.v $(HANDOFF_DIR)/ccal_tile.spef: $(HANDOFF_DIR)/ccal_ti
 # and writes the budgets as delays against the ideal clock edge.
 corner_view = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typ,fast))
 HANDOFF_SDC_SESSION = FLOW_HOME=$(FLOW_HOME) LEVEL=$1 MODE=$2 CORNER=$3 THREADS=1 \
-	NETLIST=$(HANDOFF_DIR)/$1.v SPEF=$(HANDOFF_DIR)/$1.spef $(if $(filter ccal_top,$1),TILE_LIB=$(TILE_VIEWS)/ccal_tile_$(call corner_view,$3).lib)
+	NETLIST=$(HANDOFF_DIR)/$1.v SPEF=$(HANDOFF_DIR)/$1.spef $(if $(filter $(TOP_NAME),$1),TILE_LIB=$(TILE_VIEWS)/$(TILE_NAME)_$(call corner_view,$3).lib)
 
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$1_$2_$3.sdc: constraints/$1_$2.sdc $(HANDOFF_DIR)/$1.v $(HANDOFF_DIR)/$1.spef \
-	$(if $(filter ccal_top,$1),$(call handoff_input,$(TILE_VIEWS)/ccal_tile_$(call corner_view,$3).lib)) \
+	$(if $(filter $(TOP_NAME),$1),$(call handoff_input,$(TILE_VIEWS)/$(TILE_NAME)_$(call corner_view,$3).lib)) \
 	flow/handoff_sdc.tcl flow/common/handoff_timing.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	$(call HANDOFF_SDC_SESSION,$1,$2,$3) SDC=$$< OUT_SDC=$$@ WORK=$(HANDOFF_LOGS)/sdc_$1_$2_$3 \
@@ -87,23 +87,24 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # Self-test power from the sign-off runs of both levels
 $(HANDOFF_DIR)/power.txt: $(CHECK_TILE_RUN)/report.json $(CHECK_TOP_RUN)/report.json scripts/power_figure.py
 	mkdir -p $(@D)
-	$(CHECK_PYTHON) scripts/power_figure.py --tile $(CHECK_TILE_RUN)/report.json --top $(CHECK_TOP_RUN)/report.json > $@.part
+	$(CHECK_PYTHON) scripts/power_figure.py --tile $(CHECK_TILE_RUN)/report.json --top $(CHECK_TOP_RUN)/report.json \
+	  --tile-name $(TILE_NAME) --top-name $(TOP_NAME) > $@.part
 	mv $@.part $@
 
 # IR maps of both rails at both levels, each from 0 to its own worst drop
 # The top is drawn at 1 pixel a micron and three times as high, since the strip is 13 times longer than high.
 IR_MAP = mkdir -p $(@D) && $(CHECK_PYTHON) scripts/ir_map.py $< --out $@
 
-$(HANDOFF_DIR)/ir/ccal_tile_vdd.png: $(CHECK_TILE_RUN)/ir/VDD.voltage.csv scripts/ir_map.py
+$(HANDOFF_DIR)/ir/$(TILE_NAME)_vdd.png: $(CHECK_TILE_RUN)/ir/VDD.voltage.csv scripts/ir_map.py
 	$(IR_MAP)
 
-$(HANDOFF_DIR)/ir/ccal_tile_vss.png: $(CHECK_TILE_RUN)/ir/VSS.voltage.csv scripts/ir_map.py
+$(HANDOFF_DIR)/ir/$(TILE_NAME)_vss.png: $(CHECK_TILE_RUN)/ir/VSS.voltage.csv scripts/ir_map.py
 	$(IR_MAP) --ground
 
-$(HANDOFF_DIR)/ir/ccal_top_vdd.png: $(CHECK_TOP_RUN)/ir/VDD.voltage.csv scripts/ir_map.py
+$(HANDOFF_DIR)/ir/$(TOP_NAME)_vdd.png: $(CHECK_TOP_RUN)/ir/VDD.voltage.csv scripts/ir_map.py
 	$(IR_MAP) --pixels-per-um 1 --stretch-y 3
 
-$(HANDOFF_DIR)/ir/ccal_top_vss.png: $(CHECK_TOP_RUN)/ir/VSS.voltage.csv scripts/ir_map.py
+$(HANDOFF_DIR)/ir/$(TOP_NAME)_vss.png: $(CHECK_TOP_RUN)/ir/VSS.voltage.csv scripts/ir_map.py
 	$(IR_MAP) --ground --pixels-per-um 1 --stretch-y 3
 
 # Flat insertion and skew of every register, from the project's clock-tree check
@@ -123,21 +124,21 @@ $(HANDOFF_DIR)/clock_tree/%.log: $(CHECK_DIR)/clock_tree/%.log
 # and FF the flat routed block is then timed under the same budgets, printed beside the model and judged
 # as well, which takes about 7 minutes a corner.
 HANDOFF_FLAT_CORNERS ?= SS FF
-PARENT_DESIGN ?= tests/cases/handoff_parent.v
+PARENT_DESIGN ?= tests/cases/handoff_parent$(BLOCK_TAG).v
 PARENT_SDC ?= tests/cases/handoff_parent.sdc
 PARENT_BUDGETS ?= tests/cases/handoff_budgets.sdc
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
 HANDOFF_CHECK_RUN = CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_DIR) PARENT=$(PARENT_DESIGN) PARENT_SDC=$(PARENT_SDC) \
 	BUDGETS=$(PARENT_BUDGETS) TOP_REPORT=$(CHECK_TOP_RUN)/report.json FLOW_HOME=$(FLOW_HOME)
 
-check-handoff: $(addprefix $(HANDOFF_DIR)/,ccal_top.lef ccal_top_slow.lib ccal_top_typ.lib ccal_top_fast.lib)
+check-handoff: $(addprefix $(HANDOFF_DIR)/,$(TOP_NAME).lef $(TOP_NAME)_slow.lib $(TOP_NAME)_typ.lib $(TOP_NAME)_fast.lib)
 	mkdir -p $(HANDOFF_CHECK)
 	rm -f $(HANDOFF_CHECK)/*.tsv
 	@status=0; for corner in SS TT FF; do \
 	  echo "parent at $$corner, log $(HANDOFF_CHECK)/model_$$corner.log"; \
 	  $(HANDOFF_CHECK_RUN) VIEW=model CORNER=$$corner $(OPENROAD_RUN) -log $(HANDOFF_CHECK)/model_$$corner.log \
 	    scripts/check_handoff.tcl > /dev/null 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|  |ccal_top|model)' $(HANDOFF_CHECK)/model_$$corner.log || \
+	  grep -E '^(PASS|FAIL|  |$(TOP_NAME)|model)' $(HANDOFF_CHECK)/model_$$corner.log || \
 	    { echo "FAIL parent at $$corner gave no result"; status=1; }; \
 	done; \
 	mode=func; for corner in $(HANDOFF_FLAT_CORNERS); do \
@@ -167,7 +168,7 @@ check-handoff-sdc:
 	-$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK)/$(check).log)
 	@status=0; for check in $(HANDOFF_SDC_CHECKS); do \
 	  echo "$$check.sdc against the project constraints, log $(HANDOFF_SDC_CHECK)/$$check.log"; \
-	  grep -hE '^(PASS|FAIL|  FAIL|ccal_)' $(HANDOFF_SDC_CHECK)/$${check}_project.log $(HANDOFF_SDC_CHECK)/$$check.log; \
+	  grep -hE '^(PASS|FAIL|  FAIL|$(TOP_NAME)_|$(TILE_NAME)_)' $(HANDOFF_SDC_CHECK)/$${check}_project.log $(HANDOFF_SDC_CHECK)/$$check.log; \
 	  grep -q '^PASS' $(HANDOFF_SDC_CHECK)/$$check.log 2>/dev/null || { echo "FAIL $$check.sdc"; status=1; }; \
 	done; exit $$status
 

@@ -12,9 +12,13 @@ proc fail {message} {
 
 # Block views and the parent
 if {$view eq "model"} {
+  if {![info exists ::env(TOP_NAME)] || $::env(TOP_NAME) eq ""} {
+    fail "TOP_NAME is not set; run the check through make"
+  }
+  set top_name $::env(TOP_NAME)
   set handoff $::env(HANDOFF_DIR)
-  set library $handoff/ccal_top_[dict get {SS slow TT typ FF fast} $corner].lib
-  set abstract $handoff/ccal_top.lef
+  set library $handoff/${top_name}_[dict get {SS slow TT typ FF fast} $corner].lib
+  set abstract $handoff/$top_name.lef
   foreach path [list $library $abstract] {
     if {![file isfile $path]} {
       fail "no $path; make handoff writes it"
@@ -32,10 +36,10 @@ if {$view eq "model"} {
   if {[catch {read_liberty -corner $corner $library} message]} {
     fail "$library does not read: $message"
   }
-  set cell [get_lib_cells -quiet */ccal_top]
-  set master [[ord::get_db] findMaster ccal_top]
+  set cell [get_lib_cells -quiet */$top_name]
+  set master [[ord::get_db] findMaster $top_name]
   if {![llength $cell] || $master eq "NULL"} {
-    fail "ccal_top is missing from [expr {[llength $cell] ? $abstract : $library}]"
+    fail "$top_name is missing from [expr {[llength $cell] ? $abstract : $library}]"
   }
 
   # The abstract and the model must name the same pins

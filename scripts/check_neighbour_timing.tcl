@@ -1,6 +1,8 @@
 # Port timing against the neighbours' clock, balanced to 600 ps of insertion at SS
 
 set level $::env(LEVEL)
+set tile_name $::env(TILE_NAME)
+set top_name $::env(TOP_NAME)
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
 set corners $corner
@@ -8,14 +10,14 @@ read_db $::env(IN_DB)
 source flow/common/libraries.tcl
 
 # Tile view of this corner at the top, which would otherwise leave every tile untimed
-if {[[ord::get_db] findMaster ccal_tile] ne "NULL"} {
-  set view $::env(TILE_VIEWS)/ccal_tile_[dict get {SS slow TT typ FF fast} $corner].lib
+if {[[ord::get_db] findMaster $tile_name] ne "NULL"} {
+  set view $::env(TILE_VIEWS)/${tile_name}_[dict get {SS slow TT typ FF fast} $corner].lib
   if {![file isfile $view]} {
     utl::error FLW 64 "$level holds tiles, and their view $view is missing"
   }
   read_liberty -corner $corner $view
-  if {![llength [get_lib_cells -quiet */ccal_tile]]} {
-    utl::error FLW 65 "$view has no cell ccal_tile"
+  if {![llength [get_lib_cells -quiet */$tile_name]]} {
+    utl::error FLW 65 "$view has no cell $tile_name"
   }
 }
 
@@ -50,9 +52,11 @@ if {$spef ne ""} {
 set neighbour_latency_ss 600.0
 set trunk_latency_ss 300.0
 set library_ratio 0.64
-set levels {
-  ccal_tile {sdc constraints/ccal_tile_func.sdc ports {raw_code* raw_valid swap_ctl*} trunk 1 planned 220.0}
-  ccal_top {sdc constraints/ccal_top_func.sdc ports {raw_code* raw_valid* swap_ctl* pix_*} trunk 0 planned 520.0}
+set levels [dict create \
+  $tile_name [list sdc constraints/${tile_name}_func.sdc ports {raw_code* raw_valid swap_ctl*} trunk 1 planned 220.0] \
+  $top_name [list sdc constraints/${top_name}_func.sdc ports {raw_code* raw_valid* swap_ctl* pix_*} trunk 0 planned 520.0]]
+if {![dict exists $levels $level]} {
+  utl::error FLW 59 "LEVEL $level is neither $tile_name nor $top_name"
 }
 set setting [dict get $levels $level]
 

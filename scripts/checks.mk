@@ -1,6 +1,8 @@
 # Project checks of the targets that signoff does not measure
 
-CHECK_DIR := build/checks
+# Folders of the block's checks and hand-off, build/checks for the release and build/checks48 for the derivative
+BLOCK_TAG := $(patsubst ccal%,%,$(BLOCK))
+CHECK_DIR := build/checks$(BLOCK_TAG)
 CHECK_PYTHON ?= python3
 CHECK_THREADS ?= 3
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
@@ -9,27 +11,29 @@ CHECK_KIT = $(FLOW_HOME)/platforms/asap7
 
 # Layout databases, the final ones unless a run names another stage
 CHECK_STAGE ?= 6_final
-CHECK_TILE_DB ?= build/ccal_tile/$(CHECK_STAGE).odb
-CHECK_TOP_DB ?= build/ccal_top/$(CHECK_STAGE).odb
-CHECK_TILE_FLOORPLAN_DB ?= build/ccal_tile/2_floorplan.odb
+CHECK_TILE_DB ?= $(TILE_BUILD)/$(CHECK_STAGE).odb
+CHECK_TOP_DB ?= $(TOP_BUILD)/$(CHECK_STAGE).odb
+CHECK_TILE_FLOORPLAN_DB ?= $(TILE_BUILD)/2_floorplan.odb
 
 # Sign-off results of each level: final netlist, parasitics by corner, IR voltages
 CHECK_SIGNOFF ?= build/signoff
-CHECK_TILE_RUN ?= $(CHECK_SIGNOFF)/ccal_tile
-CHECK_TOP_RUN ?= $(CHECK_SIGNOFF)/ccal_top
+CHECK_TILE_RUN ?= $(CHECK_SIGNOFF)/$(TILE_NAME)
+CHECK_TOP_RUN ?= $(CHECK_SIGNOFF)/$(TOP_NAME)
 
 # Copies of both levels' results for the fault entries
 # A fault's copy of the project leaves out the command's own run folders, so the entries read these copies
 # with CHECK_SIGNOFF=$(CHECK_FAULT_INPUTS). Make them after the sign-off runs of both levels.
 CHECK_FAULT_INPUTS := $(CHECK_DIR)/fault_inputs
-CHECK_FAULT_FILES := $(foreach level,ccal_tile ccal_top,$(addprefix $(CHECK_FAULT_INPUTS)/$(level)/,layout/final.v \
+CHECK_FAULT_FILES := $(foreach level,$(TILE_NAME) $(TOP_NAME),$(addprefix $(CHECK_FAULT_INPUTS)/$(level)/,layout/final.v \
 	parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef ir/VDD.voltage.csv ir/VSS.voltage.csv))
 
 check-fault-inputs: $(CHECK_FAULT_FILES)
 
 # The faults of these checks, run by the sign-off command on copies of the project
+CHECK_FAULT_RUN ?= $(CHECK_SIGNOFF)/$(BLOCK)_checks
+
 check-faults: check-fault-inputs
-	signoff run signoff/ccal_checks.toml --only faults --out $(CHECK_SIGNOFF)/ccal_checks | tee $(CHECK_DIR)/faults.log
+	signoff run signoff/$(BLOCK)_checks.toml --only faults --out $(CHECK_FAULT_RUN) | tee $(CHECK_DIR)/faults.log
 	grep -q '^PASS  faults' $(CHECK_DIR)/faults.log
 
 $(CHECK_FAULT_INPUTS)/%: $(CHECK_SIGNOFF)/%
@@ -44,29 +48,35 @@ XPROP_TILE_RTL := rtl/ccal_tile_pkg.sv $(filter-out rtl/ccal_tile_pkg.sv,$(sort 
 XPROP_TOP_RTL ?= rtl/ccal_tile_pkg.sv rtl/ccal_top_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 XPROP_TIMEOUT ?= 180
 XPROP_RUN = $(CHECK_PYTHON) scripts/checks/xprop.py --work $(CHECK_DIR)/xprop --timeout $(XPROP_TIMEOUT) \
-	--library $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	--library $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(addprefix --define ,$(BLOCK_DEFINES))
 
 check-xprop: check-xprop-tile check-xprop-top
 
 check-xprop-tile:
-	$(XPROP_RUN) --level ccal_tile --bench tests/xprop/ccal_tile_xprop_tb.sv $(XPROP_TILE_RTL) tests/xprop/ICGx1_ASAP7_75t_L.v
+	$(XPROP_RUN) --level $(TILE_NAME) --bench tests/xprop/ccal_tile_xprop_tb.sv $(XPROP_TILE_RTL) tests/xprop/ICGx1_ASAP7_75t_L.v
 
 check-xprop-top:
-	$(XPROP_RUN) --level ccal_top --bench tests/xprop/ccal_top_xprop_tb.sv $(XPROP_TOP_RTL) tests/xprop/ICGx1_ASAP7_75t_L.v
+	$(XPROP_RUN) --level $(TOP_NAME) --bench tests/xprop/ccal_top_xprop_tb.sv $(XPROP_TOP_RTL) tests/xprop/ICGx1_ASAP7_75t_L.v
 
 # Power window of each level's workload run, on the RTL with a monitor of the tiles' control pins
-POWER_WINDOW_PAIR = $(shell awk '/localparam int COLUMNS =/ { sub(";", "", $$5); print 2 * $$5 }' rtl/ccal_tile_pkg.sv)
+# A drain pair is two rows of COLUMNS cycles. The block's define sets COLUMNS, or else the package's default does.
+POWER_WINDOW_DEFAULT = $(shell awk '$$1 == "`define" && $$2 == "CCAL_COLUMNS" { print $$3 }' rtl/ccal_tile_pkg.sv)
+POWER_WINDOW_COLUMNS = $(strip $(or $(patsubst CCAL_COLUMNS=%,%,$(filter CCAL_COLUMNS=%,$(BLOCK_DEFINES))),$(POWER_WINDOW_DEFAULT)))
+POWER_WINDOW_PAIR = $(shell expr 2 \* "$(POWER_WINDOW_COLUMNS)" 2> /dev/null)
 POWER_WINDOW_RUN = $(CHECK_PYTHON) scripts/checks/power_window.py --work $(CHECK_DIR)/power_window \
 	--pair-cycles $(POWER_WINDOW_PAIR) --threads $(CHECK_THREADS) --model tests/xprop/ICGx1_ASAP7_75t_L.v \
-	--library $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	--library $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(addprefix --define ,$(BLOCK_DEFINES))
+POWER_WINDOW_COUNT = @test -n "$(POWER_WINDOW_PAIR)" || { echo "FAIL no column count: BLOCK_DEFINES and rtl/ccal_tile_pkg.sv give '$(POWER_WINDOW_COLUMNS)'"; exit 1; }
 
 check-power-window: check-power-window-tile check-power-window-top
 
 check-power-window-tile:
-	$(POWER_WINDOW_RUN) --design designs/ccal_tile.json --monitor tests/power_window/ccal_tile_window.sv
+	$(POWER_WINDOW_COUNT)
+	$(POWER_WINDOW_RUN) --design designs/$(TILE_NAME).json --monitor tests/power_window/ccal_tile_window.sv
 
 check-power-window-top:
-	$(POWER_WINDOW_RUN) --design designs/ccal_top.json --monitor tests/power_window/ccal_top_window.sv
+	$(POWER_WINDOW_COUNT)
+	$(POWER_WINDOW_RUN) --design designs/$(TOP_NAME).json --monitor tests/power_window/ccal_top_window.sv
 
 # Layout counts and floorplan of both levels
 check-slvt:
@@ -118,6 +128,6 @@ check-flat-timing:
 SCAN_RUN = $(CHECK_PYTHON) scripts/checks/scan_shift.py --kit $(CHECK_KIT)/verilog/stdcell
 
 check-scan-shift:
-	$(SCAN_RUN) --level ccal_tile --chains 8 --netlist $(CHECK_TILE_RUN)/layout/final.v --work $(CHECK_DIR)/scan/ccal_tile
-	$(SCAN_RUN) --level ccal_top --chains 17 --netlist $(CHECK_TOP_RUN)/layout/final.v \
-	  --tile-netlist $(CHECK_TILE_RUN)/layout/final.v --work $(CHECK_DIR)/scan/ccal_top
+	$(SCAN_RUN) --level $(TILE_NAME) --chains 8 --netlist $(CHECK_TILE_RUN)/layout/final.v --work $(CHECK_DIR)/scan/$(TILE_NAME)
+	$(SCAN_RUN) --level $(TOP_NAME) --chains 17 --netlist $(CHECK_TOP_RUN)/layout/final.v \
+	  --tile-level $(TILE_NAME) --tile-netlist $(CHECK_TILE_RUN)/layout/final.v --work $(CHECK_DIR)/scan/$(TOP_NAME)

@@ -42,6 +42,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, help="report.json of the tile's sign-off run")
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
+    parser.add_argument("--tile-name", required=True, help="the tile's cell name")
+    parser.add_argument("--top-name", required=True, help="the top's cell name")
     args = parser.parse_args()
 
     tile_verdict, tile, tile_run = load(args.tile)
@@ -54,8 +56,8 @@ def main():
                  f"{tile['power_mw']:.2f} mW, so the two runs do not belong together")
 
     rows = [
-        ("ccal_tile", tile_verdict, tile_run, tile, tile["power_mw"]),
-        ("ccal_top own cells", top_verdict, top_run, top, own),
+        (args.tile_name, tile_verdict, tile_run, tile, tile["power_mw"]),
+        (f"{args.top_name} own cells", top_verdict, top_run, top, own),
     ]
     print("Self-test power from the sign-off power check of each level")
     print()

@@ -12,6 +12,15 @@ proc fail {message} {
   exit 1
 }
 
+# Cell names of the block's levels, which make exports
+foreach variable {TILE_NAME TOP_NAME} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    fail "$variable is not set; run the session through make"
+  }
+}
+set tile_name $::env(TILE_NAME)
+set top_name $::env(TOP_NAME)
+
 proc input {name} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     fail "no file for $name at '[expr {[info exists ::env($name)] ? $::env($name) : ""}]'"
@@ -45,10 +54,10 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # Netlist, with the tile as its timing view under the top, as sign-off times the top
-if {$level eq "ccal_top"} {
+if {$level eq $top_name} {
   read_liberty [input TILE_LIB]
-  if {![llength [get_lib_cells -quiet */ccal_tile]]} {
-    fail "$::env(TILE_LIB) has no cell ccal_tile"
+  if {![llength [get_lib_cells -quiet */$tile_name]]} {
+    fail "$::env(TILE_LIB) has no cell $tile_name"
   }
 }
 read_verilog [input NETLIST]
@@ -60,7 +69,7 @@ if {![link_design $level]} {
 # The top's netlist is flat, so a slash in its SPEF's names is part of the name. The flow escapes
 # some of them, and the copy escapes the rest, as the netlist does.
 set spef [input SPEF]
-if {$level eq "ccal_top"} {
+if {$level eq $top_name} {
   set copy $work/[file rootname [file tail $spef]]_flat.spef
   set in [open $spef]
   set out [open $copy w]

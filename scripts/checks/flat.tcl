@@ -12,6 +12,15 @@ proc fail {message} {
   exit 1
 }
 
+# Cell names of the block's levels, which make exports
+foreach variable {TILE_NAME TOP_NAME} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    fail "$variable is not set; run the check through make"
+  }
+}
+set tile_name $::env(TILE_NAME)
+set top_name $::env(TOP_NAME)
+
 proc input {name} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     fail "no file for $name at '[expr {[info exists ::env($name)] ? $::env($name) : ""}]'; a full sign-off run of each level writes it"
@@ -49,12 +58,12 @@ foreach vt {LVT RVT SLVT} {
 # Netlists
 read_verilog [input TILE_NETLIST]
 read_verilog [input TOP_NETLIST]
-if {![link_design ccal_top]} {
-  fail "ccal_top does not link with the tile's netlist"
+if {![link_design $top_name]} {
+  fail "$top_name does not link with the tile's netlist"
 }
-set tiles [get_cells -filter "ref_name == ccal_tile"]
+set tiles [get_cells -filter "ref_name == $tile_name"]
 if {[llength $tiles] != 8} {
-  fail "the top holds [llength $tiles] ccal_tile instances, expected 8"
+  fail "the top holds [llength $tiles] $tile_name instances, expected 8"
 }
 
 # Parasitics, each file with its own divider. A net that the netlist lacks fails the check, since
@@ -113,9 +122,9 @@ set tile_spef [input TILE_SPEF]
 foreach tile $tiles {
   read_parasitics $tile_spef [get_full_name $tile]
 }
-puts "flat ccal_top at $corner in $mode: [llength [get_cells -hierarchical *]] instances, parasitics from [file tail $::env(TOP_SPEF)] and [file tail $tile_spef] x 8"
+puts "flat $top_name at $corner in $mode: [llength [get_cells -hierarchical *]] instances, parasitics from [file tail $::env(TOP_SPEF)] and [file tail $tile_spef] x 8"
 
 # Constraints of the mode, with the clocks propagated through the trees
 set ::clock_tree_built 1
-read_sdc constraints/ccal_top_$mode.sdc
+read_sdc constraints/${top_name}_$mode.sdc
 set_propagated_clock [all_clocks]

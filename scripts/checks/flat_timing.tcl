@@ -50,7 +50,7 @@ set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 
 # Paths through a tile pin, so from the top or a neighbour into a tile, or out of one
-set boundary [get_pins -of_objects [get_cells -filter "ref_name == ccal_tile"]]
+set boundary [get_pins -of_objects [get_cells -filter "ref_name == $tile_name"]]
 set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count $shown -endpoint_path_count 1 -sort_by_slack]
 if {![llength $paths]} {
   fail "no $check path crosses a tile boundary"

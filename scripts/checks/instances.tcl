@@ -2,7 +2,7 @@
 
 source scripts/checks/layout.tcl
 
-set plan {ccal_tile 27000 ccal_top 15000 block 231000}
+set plan [dict create $tile_name 27000 $top_name 15000 block 231000]
 set groups {flops {clock gates} {clock tree} {buffers, inverters} {other logic} taps}
 
 # Cells that carry a clock to a register, found backwards from every register clock pin
@@ -39,13 +39,14 @@ proc clock_cells {block} {
 }
 
 proc count_level {level block} {
+  global tile_name
   set clock [clock_cells $block]
   set counts [dict create flops 0 {clock gates} 0 {clock tree} 0 {buffers, inverters} 0 {other logic} 0 taps 0 fill 0 tiles 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set kind [cell_kind $master]
     if {$kind eq "macro"} {
-      if {[$master getName] ne "ccal_tile"} {
+      if {[$master getName] ne $tile_name} {
         utl::error FLW 720 "$level: macro [$inst getName] of [$master getName] is no tile"
       }
       dict incr counts tiles
@@ -69,14 +70,14 @@ proc count_level {level block} {
   return $counts
 }
 
-set tile [count_level ccal_tile [read_level ccal_tile [setting TILE_DB]]]
-set top [count_level ccal_top [read_level ccal_top [setting TOP_DB]]]
+set tile [count_level $tile_name [read_level $tile_name [setting TILE_DB]]]
+set top [count_level $top_name [read_level $top_name [setting TOP_DB]]]
 set copies [dict get $top tiles]
 if {!$copies} {
-  utl::error FLW 721 "ccal_top: [setting TOP_DB] holds no ccal_tile"
+  utl::error FLW 721 "$top_name: [setting TOP_DB] holds no $tile_name"
 }
 if {[dict get $tile tiles]} {
-  utl::error FLW 722 "ccal_tile: [setting TILE_DB] holds macros"
+  utl::error FLW 722 "$tile_name: [setting TILE_DB] holds macros"
 }
 
 proc total {counts} {
@@ -91,16 +92,16 @@ if {!$tile_total || !$top_total} {
 }
 
 # Table
-puts [format "%-20s %10s %10s %10s %10s" "" ccal_tile "x $copies" ccal_top block]
+puts [format "%-20s %10s %10s %10s %10s" "" $tile_name "x $copies" $top_name block]
 foreach group $groups {
   set each [dict get $tile $group]
   puts [format "%-20s %10d %10d %10d %10d" $group $each [expr {$copies * $each}] [dict get $top $group] [expr {$copies * $each + [dict get $top $group]}]]
 }
 puts [format "%-20s %10d %10d %10d %10d" total $tile_total [expr {$copies * $tile_total}] $top_total $block_total]
-puts [format "%-20s %10d %10d %10d %10d" plan [dict get $plan ccal_tile] [expr {8 * [dict get $plan ccal_tile]}] [dict get $plan ccal_top] [dict get $plan block]]
+puts [format "%-20s %10d %10d %10d %10d" plan [dict get $plan $tile_name] [expr {8 * [dict get $plan $tile_name]}] [dict get $plan $top_name] [dict get $plan block]]
 puts [format "%-20s %10.2f %10.2f %10.2f %10.2f" "ratio to plan" \
-  [expr {double($tile_total) / [dict get $plan ccal_tile]}] [expr {double($copies * $tile_total) / (8 * [dict get $plan ccal_tile])}] \
-  [expr {double($top_total) / [dict get $plan ccal_top]}] [expr {double($block_total) / [dict get $plan block]}]]
+  [expr {double($tile_total) / [dict get $plan $tile_name]}] [expr {double($copies * $tile_total) / (8 * [dict get $plan $tile_name])}] \
+  [expr {double($top_total) / [dict get $plan $top_name]}] [expr {double($block_total) / [dict get $plan block]}]]
 puts [format "%-20s %10d %10d %10d %10d" "fill, not counted" [dict get $tile fill] [expr {$copies * [dict get $tile fill]}] [dict get $top fill] [expr {$copies * [dict get $tile fill] + [dict get $top fill]}]]
 puts [format "block: %d placed instances, %.2f times the plan of %d (taps, buffers and clock cells counted, fill not)" \
   $block_total [expr {double($block_total) / [dict get $plan block]}] [dict get $plan block]]

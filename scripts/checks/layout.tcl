@@ -5,6 +5,15 @@ proc setting {name} {
   expr {[info exists ::env($name)] ? $::env($name) : ""}
 }
 
+# Cell names of the block's levels, which make exports
+foreach variable {TILE_NAME TOP_NAME} {
+  if {[setting $variable] eq ""} {
+    utl::error FLW 704 "$variable is not set; run the check through make"
+  }
+}
+set tile_name $::env(TILE_NAME)
+set top_name $::env(TOP_NAME)
+
 # Each level goes into a database of its own, so one session can hold the tile and the top
 proc read_level {level path} {
   if {$path eq "" || ![file isfile $path]} {

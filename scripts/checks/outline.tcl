@@ -22,13 +22,13 @@ proc utilization {block} {
 }
 
 # Tile at the start, from the floorplan
-set start [read_level ccal_tile [setting TILE_FLOORPLAN_DB]]
+set start [read_level $tile_name [setting TILE_FLOORPLAN_DB]]
 set start_utilization [utilization $start]
 verdict [expr {abs($start_utilization - 58.0) <= 1.0}] \
   [format "tile utilization at the start %.1f%% (58%% +- 1)" $start_utilization]
 
 # Tile outline
-set tile [read_level ccal_tile [setting TILE_DB]]
+set tile [read_level $tile_name [setting TILE_DB]]
 set core [$tile getCoreArea]
 set die [$tile getDieArea]
 set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -37,18 +37,18 @@ verdict [expr {abs($aspect - 2.0) <= 0.2}] [format "tile core %.3f x %.3f um, as
 puts [format "note tile die %.3f x %.3f um, utilization now %.1f%%" [um $tile [$die dx]] [um $tile [$die dy]] [utilization $tile]]
 
 # Tile row of the top
-set top [read_level ccal_top [setting TOP_DB]]
+set top [read_level $top_name [setting TOP_DB]]
 set top_die [$top getDieArea]
 set tiles {}
 foreach inst [$top getInsts] {
-  if {[[$inst getMaster] getName] ne "ccal_tile"} continue
+  if {[[$inst getMaster] getName] ne $tile_name} continue
   if {![regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-    utl::error FLW 730 "ccal_top: tile instance [$inst getName] has no generate index"
+    utl::error FLW 730 "$top_name: tile instance [$inst getName] has no generate index"
   }
   lappend tiles [list $index $inst]
 }
 if {[llength $tiles] != 8} {
-  utl::error FLW 731 "ccal_top: [llength $tiles] ccal_tile instances, expected 8"
+  utl::error FLW 731 "$top_name: [llength $tiles] $tile_name instances, expected 8"
 }
 set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
 

@@ -92,11 +92,16 @@ def main():
     parser.add_argument("--period-ns", type=float, default=1.0)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE, a define of the block's build")
     args = parser.parse_args()
 
     if not shutil.which("verilator"):
         raise CheckError("verilator is not installed")
+    if not args.design.is_file():
+        raise CheckError(f"no design file {args.design}")
     design = json.loads(args.design.read_text())
+    if sorted(design.get("defines", [])) != sorted(args.define):
+        raise CheckError(f"{args.design} gives the defines {design.get('defines', [])}, the build {args.define}")
     sources = [Path(name) for name in design["files"] + design["bench"]["files"]] + args.model + [args.monitor]
     missing = [str(path) for path in sources + args.library if not path.is_file()]
     if missing:
@@ -108,7 +113,8 @@ def main():
     work.mkdir(parents=True)
     run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--top-module", design["bench"]["top"],
-         "-j", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1", "--Mdir", str(work / "obj"), "-o", "bench", "-Irtl", "-Itb", *map(str, sources),
+         "-j", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1", "--Mdir", str(work / "obj"), "-o", "bench", "-Irtl", "-Itb",
+         *[f"-D{define}" for define in args.define], *map(str, sources),
          *[argument for path in args.library for argument in ("-v", str(path))]],
         work / "build.log", args.timeout)
     output = run([str(work / "obj" / "bench"), "+test=workload", f"+period_ns={args.period_ns:g}"], work / "run.log",

@@ -341,6 +341,7 @@ def main():
     parser.add_argument("--chains", required=True, type=int)
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--tile-netlist", type=Path, help="the tile's netlist, for the top")
+    parser.add_argument("--tile-level", help="the tile's module, for the top")
     parser.add_argument("--tile-chains", type=int, default=8)
     parser.add_argument("--kit", required=True, type=Path, help="the kit's Verilog models")
     parser.add_argument("--work", required=True, type=Path)
@@ -350,6 +351,8 @@ def main():
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             raise CheckError(f"{tool} is not installed")
+    if args.tile_netlist and not args.tile_level:
+        raise CheckError("a tile netlist needs --tile-level, the tile's module")
     netlists = [args.netlist] + ([args.tile_netlist] if args.tile_netlist else [])
     for path in netlists:
         if not path.is_file():
@@ -360,13 +363,14 @@ def main():
 
     level_chains = {}
     if args.tile_netlist:
-        tile = parse_netlist(args.tile_netlist).get("ccal_tile")
+        tile_level = args.tile_level
+        tile = parse_netlist(args.tile_netlist).get(tile_level)
         if tile is None:
-            raise CheckError(f"{args.tile_netlist} holds no ccal_tile")
+            raise CheckError(f"{args.tile_netlist} holds no {tile_level}")
         tile_chains = trace_chains(tile, outputs, {}, args.tile_chains)
-        outputs["ccal_tile"] = {name for name, (direction, _) in tile.ports.items() if direction == "output"}
-        level_chains["ccal_tile"] = [(length, parity) for length, parity, *_ in tile_chains]
-        print(f"ccal_tile: {args.tile_chains} chains of {min(level_chains['ccal_tile'])[0]} to {max(level_chains['ccal_tile'])[0]} flops")
+        outputs[tile_level] = {name for name, (direction, _) in tile.ports.items() if direction == "output"}
+        level_chains[tile_level] = [(length, parity) for length, parity, *_ in tile_chains]
+        print(f"{tile_level}: {args.tile_chains} chains of {min(level_chains[tile_level])[0]} to {max(level_chains[tile_level])[0]} flops")
     modules = parse_netlist(args.netlist)
     if args.level not in modules:
         raise CheckError(f"{args.netlist} holds no {args.level}")

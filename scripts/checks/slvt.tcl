@@ -7,7 +7,7 @@ set failures 0
 set block_cells 0
 set block_slvt 0
 
-foreach level {ccal_tile ccal_top} variable {TILE_DB TOP_DB} {
+foreach level [list $tile_name $top_name] variable {TILE_DB TOP_DB} {
   set block [read_level $level [setting $variable]]
   set counts [dict create L 0 R 0 SL 0]
   set other {}
@@ -35,7 +35,7 @@ foreach level {ccal_tile ccal_top} variable {TILE_DB TOP_DB} {
     $verdict $level [dict get $counts SL] $cells $share $limit [dict get $counts L] [dict get $counts R]]
 
   # The block holds eight tiles and one top
-  set copies [expr {$level eq "ccal_tile" ? 8 : 1}]
+  set copies [expr {$level eq $tile_name ? 8 : 1}]
   incr block_cells [expr {$copies * $cells}]
   incr block_slvt [expr {$copies * [dict get $counts SL]}]
 }

@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--library", action="append", default=[], type=Path, help="cell models, read with -l")
     parser.add_argument("--timeout", type=int, default=180, help="seconds for each of compile and run")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE, a define of the block's build")
     parser.add_argument("sources", nargs="+", type=Path)
     args = parser.parse_args()
 
@@ -55,7 +56,8 @@ def main():
     image = args.work / f"{bench}.vvp"
     image.unlink(missing_ok=True)
     libraries = [argument for path in args.library for argument in ("-l", str(path))]
-    run(["iverilog", "-g2012", "-s", bench, "-o", str(image), *map(str, args.sources), str(args.bench), *libraries],
+    defines = [f"-D{define}" for define in args.define]
+    run(["iverilog", "-g2012", *defines, "-s", bench, "-o", str(image), *map(str, args.sources), str(args.bench), *libraries],
         args.work / f"{bench}.compile.log", args.timeout)
     output = run(["vvp", "-n", str(image)], args.work / f"{bench}.log", args.timeout)
 

@@ -5,7 +5,7 @@ import os
 import subprocess
 from pathlib import Path
 
-path = Path(os.environ.get("HANDOFF_DIR", "build/handoff")) / "ccal_tile_func_SS.sdc"
+path = Path(os.environ.get("HANDOFF_DIR", "build/handoff")) / f"{os.environ.get('TILE_NAME', 'ccal_tile')}_func_SS.sdc"
 subprocess.run(["make", "--no-print-directory", str(path)], check=True)
 lines = path.read_text().splitlines()
 first = next((index for index, line in enumerate(lines) if line.startswith("set_input_delay")), None)

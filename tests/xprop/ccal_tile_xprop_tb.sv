@@ -1,7 +1,14 @@
 `timescale 1ns/1ps
-// Four-state start of ccal_tile: every input unknown, then reset, then no control output unknown
+// Four-state start of the tile: every input unknown, then reset, then no control output unknown
+`ifndef CCAL_TILE
+`define CCAL_TILE ccal_tile
+`endif
+`define XPROP_NAME(name) `"name`"
+
 module ccal_tile_xprop_tb;
   import ccal_tile_pkg::*;
+
+  localparam string LEVEL = `XPROP_NAME(`CCAL_TILE);
 
   // The tile needs reset high at two edges; the top holds it longer
   localparam int RESET_CYCLES = 2;
@@ -40,7 +47,7 @@ module ccal_tile_xprop_tb;
   int samples = 0;
   int unknowns = 0;
 
-  ccal_tile dut (
+  `CCAL_TILE dut (
     .clk         (clk),
     .reset       (reset),
     .raw_code    (raw_code),
@@ -75,7 +82,7 @@ module ccal_tile_xprop_tb;
     if ((^value) === 1'bx) begin
       unknowns++;
       if (unknowns <= MAX_REPORTS)
-        $display("xprop ccal_tile: %s is %0h at %0t ps", name, value, $time);
+        $display("xprop %s: %s is %0h at %0t ps", LEVEL, name, value, $time);
     end
   endtask
 
@@ -122,9 +129,9 @@ module ccal_tile_xprop_tb;
     end
 
     if (unknowns == 0)
-      $display("XPROP ccal_tile PASS: 8 control outputs known at %0d samples after reset", samples);
+      $display("XPROP %s PASS: 8 control outputs known at %0d samples after reset", LEVEL, samples);
     else
-      $display("XPROP ccal_tile FAIL: %0d unknown control outputs in %0d samples after reset", unknowns, samples);
+      $display("XPROP %s FAIL: %0d unknown control outputs in %0d samples after reset", LEVEL, unknowns, samples);
     $finish;
   end
 

@@ -1,8 +1,15 @@
 `timescale 1ns/1ps
-// Four-state start of ccal_top: every input unknown, then both resets, then no control output unknown
+// Four-state start of the block: every input unknown, then both resets, then no control output unknown
+`ifndef CCAL_TOP
+`define CCAL_TOP ccal_top
+`endif
+`define XPROP_NAME(name) `"name`"
+
 module ccal_top_xprop_tb;
   import ccal_tile_pkg::*;
   import ccal_top_pkg::*;
+
+  localparam string LEVEL = `XPROP_NAME(`CCAL_TOP);
 
   // Both resets at their minimum length, 4 ring_clk periods with both clocks running
   localparam real RESET_NS = 40.0;
@@ -31,7 +38,7 @@ module ccal_top_xprop_tb;
   int samples = 0;
   int unknowns = 0;
 
-  ccal_top dut (
+  `CCAL_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .raw_code      (raw_code),
@@ -56,7 +63,7 @@ module ccal_top_xprop_tb;
     if ((^value) === 1'bx) begin
       unknowns++;
       if (unknowns <= MAX_REPORTS)
-        $display("xprop ccal_top: %s is %0h at %0t ps", name, value, $time);
+        $display("xprop %s: %s is %0h at %0t ps", LEVEL, name, value, $time);
     end
   endtask
 
@@ -102,9 +109,9 @@ module ccal_top_xprop_tb;
     end
 
     if (unknowns == 0)
-      $display("XPROP ccal_top PASS: 3 control outputs known at %0d samples after reset", samples);
+      $display("XPROP %s PASS: 3 control outputs known at %0d samples after reset", LEVEL, samples);
     else
-      $display("XPROP ccal_top FAIL: %0d unknown control outputs in %0d samples after reset", unknowns, samples);
+      $display("XPROP %s FAIL: %0d unknown control outputs in %0d samples after reset", LEVEL, unknowns, samples);
     $finish;
   end
 
