@@ -85,10 +85,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 # Self-test power from the sign-off runs of both levels
-$(HANDOFF_DIR)/power.txt: $(CHECK_TILE_RUN)/report.json $(CHECK_TOP_RUN)/report.json scripts/power_figure.py
+$(HANDOFF_DIR)/power.txt: $(CHECK_TILE_RUN)/report.json $(CHECK_TOP_RUN)/report.json scripts/power_figure.py signoff/$(TOP_NAME)_bumps.toml
 	mkdir -p $(@D)
 	$(CHECK_PYTHON) scripts/power_figure.py --tile $(CHECK_TILE_RUN)/report.json --top $(CHECK_TOP_RUN)/report.json \
-	  --tile-name $(TILE_NAME) --top-name $(TOP_NAME) > $@.part
+	  --tile-name $(TILE_NAME) --top-name $(TOP_NAME) --bumps signoff/$(TOP_NAME)_bumps.toml > $@.part
 	mv $@.part $@
 
 # IR maps of both rails at both levels, each from 0 to its own worst drop

@@ -9,8 +9,6 @@ import sys
 TILES = 8
 VOLTS = 0.7
 
-# 24 bumps of each rail over the block, at 50 um pitch in two rows (top floorplan)
-BUMPS_PER_RAIL = 24
 
 
 def load(path):
@@ -44,7 +42,19 @@ def main():
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--tile-name", required=True, help="the tile's cell name")
     parser.add_argument("--top-name", required=True, help="the top's cell name")
+    parser.add_argument("--bumps", required=True, help="the bump feed points that the top's power stage wrote")
     args = parser.parse_args()
+
+    # Bumps of each rail, from the header that the power stage writes
+    try:
+        with open(args.bumps) as handle:
+            header = handle.read(4096)
+    except OSError as error:
+        sys.exit(f"power_figure: {args.bumps} does not read: {error}")
+    match = re.search(r"(\d+) VDD and (\d+) VSS", header)
+    if not match or match.group(1) != match.group(2):
+        sys.exit(f"power_figure: {args.bumps} does not give the same number of VDD and VSS bumps")
+    bumps_per_rail = int(match.group(1))
 
     tile_verdict, tile, tile_run = load(args.tile)
     top_verdict, top, top_run = load(args.top)
@@ -70,7 +80,7 @@ def main():
     print(f"{'1.25 times the block':<85}{1.25 * top['power_mw']:>7.2f} mW")
     current = 1.25 * top["power_mw"] / VOLTS
     print(f"{'current at ' + str(VOLTS) + ' V, 1.25 times the block':<85}{current:>7.1f} mA")
-    print(f"{'current a bump, ' + str(BUMPS_PER_RAIL) + ' bumps a rail':<85}{current / BUMPS_PER_RAIL:>7.2f} mA")
+    print(f"{'current a bump, ' + str(bumps_per_rail) + ' bumps a rail':<85}{current / bumps_per_rail:>7.2f} mA")
     print()
     print("Each power is the average over the self-test window shown, which the workload run prints.")
     print(f"Reports: {args.tile}, {args.top}")
