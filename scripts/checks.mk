@@ -109,7 +109,7 @@ check-clock-tree:
 	  echo "clock tree at $$corner in $$mode, log $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log"; \
 	  $(FLAT_RUN) WORK=$(CHECK_DIR)/clock_tree $(CHECK_STA) scripts/checks/clock_tree.tcl \
 	    > $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|note|  )' $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log || \
+	  grep -E '^(PASS|FAIL|note|tile|  )' $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log || \
 	    { echo "FAIL $$corner $$mode gave no result; see $(CHECK_DIR)/clock_tree/$${corner}_$$mode.log"; status=1; }; \
 	done; done; exit $$status
 

@@ -97,6 +97,33 @@ dict for {clock entries} $arrivals {
     puts [format "  %-18s %6d registers %8.1f to %8.1f ps" $level $count $low $high]
   }
 }
+# Tile clk pins
+# The pin is hierarchical in the flat netlist, so its arrival is read at the cells that the tile's
+# clk net drives first, the earliest of them.
+set pin_times {}
+foreach tile [get_cells -quiet g_tile*.u_tile] {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $tile]/clk] -filter "direction == input"]
+  set times {}
+  foreach load $loads {
+    set found [arrival $load rise]
+    if {[dict exists $found clk]} { lappend times [dict get $found clk] }
+  }
+  if {![llength $times]} {
+    fail "the clk pin of [get_full_name $tile] reaches no clocked cell"
+  }
+  lappend pin_times [list [get_full_name $tile] [tcl::mathfunc::min {*}$times]]
+}
+set pin_times [lsort -dictionary -index 0 $pin_times]
+if {[llength $pin_times] != 8} {
+  fail "found [llength $pin_times] tile clk pins, expected 8"
+}
+set values [lmap entry $pin_times { lindex $entry 1 }]
+puts [format "tile clk pins at %s in %s: %.1f to %.1f ps, spread %.1f ps" $corner $mode \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+  [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+foreach entry $pin_times {
+  puts [format "  %-18s clk pin %8.1f ps" {*}$entry]
+}
 puts "arrivals of every register in $work/clock_arrival_${corner}_$mode.tsv"
 
 if {$failures} {
