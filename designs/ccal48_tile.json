@@ -57,6 +57,7 @@
     "documents": []
   },
   "defines": [
+    "CCAL48",
     "CCAL_COLUMNS=48",
     "CCAL_TILE=ccal48_tile",
     "CCAL_TOP=ccal48_top"

@@ -6,6 +6,7 @@ It contains eight identical hardened tiles (``ccal_tile``), each serving ``COLUM
 ``COLUMNS`` is 40, chosen from the first synthesis within the accepted 40 to 56, and every figure below is written for it.
 This page gives what is seen at the ports and in the registers, with the outcome wherever two requests meet.
 The behaviour behind it is in the specification.
+The 48-column derivative (``ccal48_top``) is the same block with ``COLUMNS`` = 48, and its differences are listed in the last section.
 
 Clocks and resets
 -----------------
@@ -241,3 +242,42 @@ packets back to back                            a packet takes 7 ``ring_clk`` cy
                                                 to the core completes within 5, so every write reaches the core before the
                                                 next one; no write waits
 =============================================== ==============================================================================
+
+48-column derivative
+--------------------
+
+The derivative ``ccal48_top`` is built from the same RTL with ``COLUMNS`` = 48, and its tiles are ``ccal48_tile``.
+Eight blocks then serve all 3,072 sensor columns.
+Its tiles reach about 46 um further from the centre of the strip, so the top registers the tile outputs once more at the centre before it uses them.
+This adds one cycle to the block latency and one to the round trip of an advance, and the merge holds one more beat.
+The tile's pipeline, the ring protocol, the register map, the commands and the block's port budgets are those of the 40-column block.
+Where this page gives a figure that the table below does not list, it holds for both.
+
+======================================== ==================================== ====================================
+Item                                     ``ccal_top``                         ``ccal48_top``
+======================================== ==================================== ====================================
+cell names of the block and the tile     ``ccal_top``, ``ccal_tile``          ``ccal48_top``, ``ccal48_tile``
+columns a tile, a block                  40, 320                              48, 384
+``raw_code`` of the block                3,840 bits                           4,608 bits
+column ``c`` of tile ``t`` at the block  ``raw_code[480t+12c+11 : 480t+12c]`` ``raw_code[576t+12c+11 : 576t+12c]``
+``raw_code`` of a tile                   480 bits                             576 bits
+beats a row, block column in lane ``t``  40, ``40t + k``                      48, ``48t + k``
+row with stalls totalling s cycles       40 + s cycles                        48 + s cycles
+first beat after the ``raw_valid`` cycle 5 cycles                             6 cycles
+latency inside a tile                    4 cycles                             4 cycles
+beats held in the block (FIFO and stage) 10 (8 and 2)                         11 (9 and 2)
+``ID`` register                          0xCC28                               0xCC30
+weight access ignored from column        40                                   48
+self-test drain, pair of drains          40, 80 cycles                        48, 96 cycles
+======================================== ==================================== ====================================
+
+The first beat of a row leaves 6 cycles after the row's ``raw_valid`` edge at the block pins: 4 in the tile, 1 in the register at the centre and 1 in the output stage.
+For example, rows with ``raw_valid`` high in cycles 10 and 58 show ``pix_valid`` from cycle 16 to cycle 111 without a gap.
+
+The stream rules are unchanged.
+``pix_valid`` never waits for ``pix_ready``, a beat on show holds until it is taken, and no beat is lost or repeated for any pattern of ``pix_ready``.
+This includes a stall of exactly 9 cycles, the FIFO depth, and ``pix_ready`` toggling in every cycle.
+After a stall the held beats leave on consecutive cycles as soon as ``pix_ready`` is high.
+
+A mode change and a recovery still wait for every tile to report ``status_empty`` and for the merge to be empty, and the status seen at the centre is one cycle older than in the 40-column block.
+The cycle counts that follow from this are given in the top level's section on the derivative.

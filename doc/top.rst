@@ -8,6 +8,7 @@ Everything that decides something sits at the centre of the strip, beside the cl
 Under each tile there is only a register stage for the commands and one stage of the weight read chain.
 This page describes the behaviour seen at the block ports and in the ring registers.
 The port, command and register contract is on the Interface page, and the tile's own timing is on the Tile page.
+The 48-column derivative (``ccal48_top``) adds a register stage at the centre, and the last section gives what changes with it.
 
 =================== ==================== ============ ============================================================
 Unit                Module               Place        Job
@@ -615,3 +616,94 @@ The Interface page leaves some cases open, and the top settles them as follows.
 - ``DROPS`` counts one for each cycle in which any tile reports a drop. Rows that arrive misaligned between tiles can therefore count twice.
 - A row that arrives at the block pins during a self-test is refused by the tiles and counted in ``DROPS``.
 - ``raw_valid`` differing between tiles is checked for refused rows as well as captured ones. When it suppresses a row, a correct row that every tile has already loaded still leaves whole, and the serializers are flushed after its last beat.
+
+48-column derivative
+--------------------
+
+Register stages
+~~~~~~~~~~~~~~~
+
+In ``ccal48_top`` every tile serves 48 columns, so the strip is longer and the south pins of tiles 0 and 7 lie about 574 um from the centre instead of about 528 um.
+In the 40-column block the paths from those pins into the merge's output stage and into the status register were the top's critical paths, and the extra wire would take 25 to 45 ps of their margin at SS.
+The derivative therefore registers the tile outputs at the centre before any logic sees them.
+The advance already has its register under each tile, the broadcast stage, at the end of its wire from the centre, so it gets no second one, which would only lengthen the round trip.
+
+================================================================== ========================================= ======================================================
+Path                                                               ``ccal_top``                              ``ccal48_top``
+================================================================== ========================================= ======================================================
+``pixel``, ``pixel_valid``, ``pixel_start``                        straight into the merge and the signature a centre register, then the merge and the signature
+``status_empty``, ``status_busy``, ``status_row``, ``status_drop`` straight into the status register         a centre register, then the status register
+``ctl_advance``                                                    the command stage under the tile          the command stage under the tile
+================================================================== ========================================= ======================================================
+
+The centre registers sit in the top level beside the merge and the sequencer, and every unit at the centre reads the tile outputs from them.
+They have no reset and no clock gate and load in every cycle, since the tiles clear these outputs during their own reset, well before the core reset ends.
+Pixels and status pass one register each, so the flag check, the owed count and the end of a recovery relate the two exactly as in the 40-column block.
+A tile's ``reset``, its other commands and the weight read chain have no new stage.
+
+Cycle counts
+~~~~~~~~~~~~
+
+Every rule of this page holds in the derivative with the counts of this table.
+C is 48 in the derivative.
+
+=============================================================== ============== ==============
+Count                                                           ``ccal_top``   ``ccal48_top``
+=============================================================== ============== ==============
+tile pin cycle shown by the status register in cycle c          c - 1          c - 2
+merge cycle of a pixel at the tile pins in cycle c              c              c + 1
+merge cycle of the beat of an advance in the command register   c + 3          c + 4
+in cycle c
+block latency, ``raw_valid`` cycle to the first beat            5              6
+skid FIFO depth, beats held at most                             8, 10          9, 11
+cycles of advances counted by the advance rule                  5              6
+advance set when H plus those advances is at most               9              10
+cycles after ``ctl_accept`` falls before the status is trusted  4              5
+(mode change and recovery)
+cycles after a swap word change before rows count as settled    5              6
+cycles after a tile command before the busy status is trusted   4              5
+cycles in which a fetch collects the read chain                 10             10
+drain, pair of drains                                           40, 80         48, 96
+=============================================================== ============== ==============
+
+The advance rule counts one cycle more than the round trip, as in the 40-column block.
+An advance set for cycle c was allowed with H(c - 1) plus the advances of cycles c - 6 to c - 1 at most 10.
+Its beat reaches the merge in cycle c + 4, and by then at most the beats of the advances of cycles c - 5 to c - 1 have joined H, so it finds at most 10 beats held and a free place among the 11.
+With ``pix_ready`` high H stays at 1 and the advance stays high.
+The FIFO grows by the one cycle that the round trip grows, so the room left over the round trip is the same as in the 40-column block.
+
+The 5 cycles of the status guard cover the command stage, the tile's pin register, the centre register and the status register.
+The settle count and the busy guard grow by the same cycle.
+The weight read path has no new stage, so the weight of the farthest tile still reaches the centre 7 cycles after the command register and a fetch still collects for 10.
+
+Examples
+~~~~~~~~
+
+A row sampled with ``raw_valid`` at edge n shows column 0 at the tile pins after edge n + 3, is in the centre register after edge n + 4, and is on ``pix_data`` after edge n + 5.
+Rows with ``raw_valid`` high in cycles 10 and 58 show ``pix_valid`` from cycle 16 to cycle 111 without a gap.
+
+In a self-test the tile pin table of the Self-test section holds as it stands, with C = 48.
+Drain d loads row 48d at edge 48d + 2, and its beat k reaches the merge in cycle 48d + 5 + k.
+With N = 1, ``ctl_mode`` shows 2 in cycles 0 to 95 and ``ctl_toggle`` is high in cycles 1 to 96.
+The drains load rows 0 and 48 at edges 2 and 50, their beats reach the merge in cycles 5 to 52 and 53 to 100, and the weights are complemented at edges 3 to 98.
+The signature examples of the Signature section are for 40 columns and do not apply.
+
+In the alignment example of the Alignment errors section, the status register shows the skew after edge n + 3.
+``ctl_flush`` is in the command register after edge n + 4 and at the tile pins after edge n + 5, and the serializers, which loaded B at edges n + 2 and n + 3, are emptied at edge n + 7.
+
+Size
+~~~~
+
+A synthesis of the top alone, with the tiles as black boxes, gives the derivative's top 2,780 flops against 2,505 in the 40-column top.
+The 275 more are almost all in the FIFO and the centre registers.
+
+================= ============ ============== ====================================================
+Group             ``ccal_top`` ``ccal48_top`` Origin in the derivative
+================= ============ ============== ====================================================
+skid FIFO         906          1,020          9 beats of 112 bits, pointers and count
+centre registers  0            160            112 pixel bits, 16 flags and 32 status bits
+advance history   4            5              advances of the last cycles, for the advance rule
+================= ============ ============== ====================================================
+
+The command stages keep their 44 bits under each tile (352 flops), because the advance gets no second register there, and the other groups are unchanged.
+The FIFO has 9 entry clock gates, so the top has 14 gates in all.

@@ -17,6 +17,10 @@ module ccal_fifo #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
+  // A depth that is not a power of two wraps its pointers at the last entry
+  localparam bit WRAP = DEPTH != 2 ** POINTER_BITS;
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
+
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [WIDTH-1:0]        entries [DEPTH];
@@ -26,14 +30,14 @@ module ccal_fifo #(
     if (reset)
       write_pointer <= '0;
     else if (push)
-      write_pointer <= write_pointer + 1'b1;
+      write_pointer <= (WRAP && write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       read_pointer <= '0;
     else if (pop)
-      read_pointer <= read_pointer + 1'b1;
+      read_pointer <= (WRAP && read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -1,13 +1,14 @@
-// The derivative's build names the tile ccal48_tile, so that one chip database can hold both blocks
-`ifndef CCAL_TILE
-`define CCAL_TILE ccal_tile
-`endif
-
 // Column calibration tile. Every input is registered at the edge that samples it: raw codes go
 // straight into the column capture registers, the row flags and commands into small registers here.
 // A row then takes the compress and add stages of its column, loads the holding registers and leaves
 // through the serializer, four edges after it was sampled.
-module `CCAL_TILE
+// The derivative's build defines CCAL48 and names the tile ccal48_tile, so that one chip database
+// can hold both blocks
+`ifdef CCAL48
+module ccal48_tile
+`else
+module ccal_tile
+`endif
   import ccal_tile_pkg::*;
 (
   input  logic                             clk,

@@ -1,5 +1,14 @@
+`ifndef CCAL_TILE
+`define CCAL_TILE ccal_tile
+`endif
+
 // Column calibration block: eight tiles along the north edge and the centre logic below them
+// The derivative's build defines CCAL48 and names the block ccal48_top and its tile ccal48_tile
+`ifdef CCAL48
+module ccal48_top
+`else
 module ccal_top
+`endif
   import ccal_tile_pkg::*;
   import ccal_top_pkg::*;
 (
@@ -100,6 +109,13 @@ module ccal_top
   logic [TILES-1:0]               tile_busy;
   logic [TILES-1:0]               tile_row;
   logic [TILES-1:0]               tile_drop;
+  logic [BEAT_BITS-1:0]           centre_pixel;
+  logic [TILES-1:0]               centre_pixel_valid;
+  logic [TILES-1:0]               centre_pixel_start;
+  logic [TILES-1:0]               centre_empty;
+  logic [TILES-1:0]               centre_busy;
+  logic [TILES-1:0]               centre_row;
+  logic [TILES-1:0]               centre_drop;
   logic [TILES-1:0][WEIGHT_BITS-1:0] read_chain;
   logic [WEIGHT_BITS-1:0]         chain_data;
   logic [TILES-1:0][SCAN_CHAINS-1:0] tile_scan_in;
@@ -227,6 +243,24 @@ module ccal_top
     .copy      (status_copy)
   );
 
+  // Tile outputs at the centre
+  // In the longer strip they are registered before any logic sees them, and the merge, the
+  // signature and the status register all work one cycle behind the tile pins. The units select
+  // their inputs in the port lists rather than through an assigned copy, because a copy renames the
+  // nets of the 40-column netlist. The selects name the package, since Icarus reads an imported
+  // name in a port expression as unknown.
+  if (CENTRE_STAGE) begin : g_centre
+    always_ff @(posedge clk) begin
+      centre_pixel <= tile_pixel;
+      centre_pixel_valid <= tile_pixel_valid;
+      centre_pixel_start <= tile_pixel_start;
+      centre_empty <= tile_empty;
+      centre_busy <= tile_busy;
+      centre_row <= tile_row;
+      centre_drop <= tile_drop;
+    end
+  end
+
   // Core control
   ccal_sequencer u_sequencer (
     .clk             (clk),
@@ -235,10 +269,10 @@ module ccal_top
     .ring_reset      (ring_reset_in_core),
     .request_valid   (request_valid),
     .request         (request),
-    .status_empty    (tile_empty),
-    .status_busy     (tile_busy),
-    .status_row      (tile_row),
-    .status_drop     (tile_drop),
+    .status_empty    (ccal_top_pkg::CENTRE_STAGE ? centre_empty : tile_empty),
+    .status_busy     (ccal_top_pkg::CENTRE_STAGE ? centre_busy : tile_busy),
+    .status_row      (ccal_top_pkg::CENTRE_STAGE ? centre_row : tile_row),
+    .status_drop     (ccal_top_pkg::CENTRE_STAGE ? centre_drop : tile_drop),
     .merge_empty     (merge_empty),
     .recovering      (recovering),
     .recovering_next (recovering_next),
@@ -306,9 +340,9 @@ module ccal_top
     .reset          (core_reset),
     .counter_reset  (core_link_reset),
     .scan_en        (scan_en),
-    .pixel          (tile_pixel),
-    .pixel_valid    (tile_pixel_valid),
-    .pixel_start    (tile_pixel_start),
+    .pixel          (ccal_top_pkg::CENTRE_STAGE ? centre_pixel : tile_pixel),
+    .pixel_valid    (ccal_top_pkg::CENTRE_STAGE ? centre_pixel_valid : tile_pixel_valid),
+    .pixel_start    (ccal_top_pkg::CENTRE_STAGE ? centre_pixel_start : tile_pixel_start),
     .tiles_empty    (tiles_empty),
     .row_all        (row_all),
     .drop_seen      (drop_seen),
@@ -333,7 +367,7 @@ module ccal_top
     .clear     (test_start),
     .active    (signature_active),
     .beat_valid(beat_valid),
-    .beat      (tile_pixel),
+    .beat      (ccal_top_pkg::CENTRE_STAGE ? centre_pixel : tile_pixel),
     .signature (signature)
   );
 
@@ -395,7 +429,7 @@ module ccal_top
       .ctl_flush  (ctl_flush)
     );
 
-    ccal_tile u_tile (
+    `CCAL_TILE u_tile (
       .clk         (clk),
       .reset       (ctl_reset),
       .raw_code    (raw_code[t*COLUMNS*CODE_BITS +: COLUMNS*CODE_BITS]),

@@ -8,20 +8,27 @@ package ccal_top_pkg;
   localparam int SCAN_PORTS = 2 * SCAN_CHAINS + 1;
   localparam int WINDOW_ADDRESS_BITS = TILE_BITS + COLUMN_BITS + 2;
 
-  // Skid FIFO behind the two-entry output stage
-  localparam int FIFO_DEPTH = 8;
+  // Register stage of the longer strip. Beyond 40 columns the far tiles' south pins are too far
+  // from the centre for a pixel or status path to end in logic there, so the tile outputs are
+  // registered at the centre first. The advance needs no stage of its own, since the broadcast
+  // already registers it under every tile.
+  localparam bit CENTRE_STAGE = COLUMNS > 40;
+  localparam int EXTRA_CYCLES = int'(CENTRE_STAGE);
+
+  // Skid FIFO behind the two-entry output stage, one entry more for each extra cycle of the round trip
+  localparam int FIFO_DEPTH = 8 + EXTRA_CYCLES;
 
   // Cycles of the command register in which an advance may still be in flight. The round trip
-  // through the command stage, the tile and back is 4; we count one more.
-  localparam int ADVANCE_WINDOW = 5;
+  // through the command stage, the tile and back is 4, or 5 with the centre stage; we count one more.
+  localparam int ADVANCE_WINDOW = 5 + EXTRA_CYCLES;
 
   // Cycles after a change in the command register before the status register reflects it
-  localparam int ACCEPT_GUARD = 4;
-  localparam int SWAP_GUARD = 5;
-  localparam int BUSY_GUARD = 4;
+  localparam int ACCEPT_GUARD = 4 + int'(CENTRE_STAGE);
+  localparam int SWAP_GUARD = 5 + int'(CENTRE_STAGE);
+  localparam int BUSY_GUARD = 4 + int'(CENTRE_STAGE);
 
   // A fetch collects the read chain for this many cycles after the command register. The weight of
-  // the farthest tile reaches the centre after 7.
+  // the farthest tile reaches the centre after 7 in both strips, since the read path has no new stage.
   localparam int FETCH_CYCLES = 10;
 
   // Self-test drains a row in one cycle per column
