@@ -4,16 +4,25 @@ Verification
 Both levels are checked against a Python reference model (``model/ccal_model.py``), whose vectors ``model/make_cases.py`` writes into ``tests/cases/`` (``--check`` compares the committed files with a fresh run).
 The benches are written from the interface and level pages, not from the RTL, and the sign-off command runs them on the RTL, draws mutants from the design and measures coverage.
 
+The same two benches serve the 48-column derivative.
+The model takes its column count from the ``CCAL_COLUMNS`` define of the build, or from the tile package's default of 40, so ``make_cases.py --columns 48`` writes the derivative's cases into ``tests/cases/ccal48/`` and leaves the release's files alone.
+Each bench instantiates the design through ``CCAL_TILE`` or ``CCAL_TOP``, which default to the release's names, and reads its cases from the folder that belongs to its ``COLUMNS``.
+
 Benches
 -------
 
-=============== ===================================================================================
-Level           Runs (``+test=``)
-=============== ===================================================================================
-``ccal_tile``   correction, calibrate, extremes, drops, weights, workload, reset, random
-``ccal_top``    correction, calibrate, workload, ring, alignment, alignment_under_stall, refusals,
-                selftest_exits, mode_change, resets, backpressure, readback
-=============== ===================================================================================
+================================ ===================================================================================
+Level                            Runs (``+test=``)
+================================ ===================================================================================
+``ccal_tile``, ``ccal48_tile``   correction, calibrate, extremes, drops, weights, workload, reset, random
+``ccal_top``, ``ccal48_top``     correction, calibrate, workload, ring, alignment, alignment_under_stall, refusals,
+                                 selftest_exits, mode_change, resets, backpressure, readback
+================================ ===================================================================================
+
+Every case runs at both widths.
+Sizes follow ``COLUMNS`` (drain lengths, row spacing, the ``ID`` register, block columns of the window), and the FIFO depth is read from the top package.
+The tile's ``calibrate`` run measures all four MSBs of every column and reads each new weight back exactly, and its ``workload`` run prints the self-test window.
+The top's ``resets`` run applies each reset alone and both together in mid-traffic, each after an odd and an even number of ring writes, with a ring access at the first edge that may take a frame and rows at the first edge that may capture one.
 
 The top's analog die model returns, for each block column and swap word, codes whose 32 consecutive conversions add up to the model's sum, with a per-column wobble added or taken away by a fixed sign pattern.
 The first rows after a swap change are transitional and wrong, so a calibration that accumulates one of them ends with a wrong weight.
@@ -22,6 +31,27 @@ During a calibration the top bench also fetches weights from the far end of the 
 In every run of the top bench an assertion checks that ``pix_valid`` and ``pix_data`` hold in the cycle after one in which ``pix_valid`` is high and ``pix_ready`` low.
 It is off while ``rst_n`` is low, because the core reset clears the output at once.
 The scoreboard matches every beat taken against the rows presented, so a lost, repeated or reordered beat fails the run.
+
+Bench figures
+~~~~~~~~~~~~~
+
+The benches print these figures as ``FIGURE`` lines, and the sign-off command records them.
+The 40-column figures are the release's.
+The top's power window opens when the self-test's start write returns and closes two pairs before the end of its run of 16 pairs, so it grows with the drain length.
+
+=================================================== =============== ===============
+Figure                                              40 columns      48 columns
+=================================================== =============== ===============
+``tile_latency_cycles`` (tile)                      4               4
+``selftest_start_ns``, ``selftest_end_ns`` (tile)   53.5, 3170.5    61.5, 3802.5
+``tile_columns`` (``ID[7:0]``)                      40              48
+``block_latency_cycles``                            5               6
+``row_drain_cycles``                                40              48
+``stream_first_beat_cycles``                        5               6
+``stream_row_drain_cycles``                         40              48
+``selftest_start_ns``, ``selftest_end_ns`` (top)    3763.7, 4883.7  4113.7, 5457.7
+a row with ``pix_ready`` toggling                   79 cycles       95 cycles
+=================================================== =============== ===============
 
 Backpressure
 ~~~~~~~~~~~~
@@ -50,17 +80,30 @@ Case (``+test=``)     Checks
                       a row offered after the return leaves whole once ``pix_ready`` rises.
 ===================== ==============================================================================================
 
-``FIRST_BEAT_CYCLES`` is 5, the first-beat latency given on the Interface page (Pixel stream), and a define of that name sets it if the figure changes.
+``FIRST_BEAT_CYCLES`` is the first-beat latency given on the Interface page (Pixel stream, and 48-column derivative): 5 cycles at 40 columns and 6 at 48, because the derivative registers the tile outputs at the centre.
+A define of that name sets it if the figure changes.
+The stall lengths follow the top package's FIFO depth, 8 at 40 columns and 9 at 48, so both widths are stalled for exactly the FIFO depth and for one and two cycles more.
 The full-rate stream prints the latency and the longest drain as ``FIGURE stream_first_beat_cycles`` and ``FIGURE stream_row_drain_cycles``.
-With the two-entry output stage it measures 5 cycles to the first beat and 40 cycles for every row, and a row takes 79 cycles with ``pix_ready`` toggling.
 
 Weight read-back
 ~~~~~~~~~~~~~~~~
 
-The ``readback`` run fetches all 1,280 weights after reset (8 tiles, 40 columns, 4 weights) through ``WIN_ADDR`` and ``WIN_DATA`` and compares each with its nominal value.
-It is there for the tiles' read multiplexers, which no other run reaches in full.
-Every nominal weight has exactly one bit set, so an input stuck at 1 shows in 15 of the 16 bits of a word, but an input stuck at 0 only in the set bit.
-At about 65 s of simulation it is by far the longest run.
+The ``readback`` run first calibrates the block with the analog die model, so that every MSB of every column holds its own measured weight.
+It then fetches every weight through ``WIN_ADDR`` and ``WIN_DATA`` (1,280 at 40 columns, 1,536 at 48) and compares each with the model's calibrated value.
+The run checks the calibration of every MSB in every column exactly, where the pixels of the other runs show each weight only to a quarter LSB, and it is there for the tiles' read multiplexers, which no other run reaches in full.
+The calibrated words have both values in most bit positions, so an input stuck at 0 shows as well as one stuck at 1.
+
+The fetches are paced by the ring, and the tiles are idle meanwhile, so the run slows ``clk`` to the ring's 10 ns for them and restores 1.0 ns afterwards.
+The 12 ``ring_clk`` cycles within which a fetch completes hold only at 1.0 ns, so each fetch polls ``WIN_STATUS`` until ``pending`` falls before it reads ``WIN_DATA``.
+This brings the run from about 108 s of simulation to about 34 s at 40 columns, most of it for the ring fetches, which need about 37 ``ring_clk`` cycles each.
+The other runs apply the 1.0 ns clock throughout.
+
+Run time
+~~~~~~~~
+
+The tile's eight runs take about 1 s together at either width.
+The top's twelve take about 91 s of processor time at 40 columns and 103 s at 48 (release 1.1: about 150 s), against the sign-off command's aim of 40 s, so the top's gate-level and mutant runs are slow.
+The ``readback`` run is 34 to 41 s of that, and ``resets`` 13 to 15 s.
 
 Abandoned calibrations
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -95,6 +138,33 @@ The case adds about 3 s to the run.
 
 Mutants
 -------
+
+The mutant check does not work on the present RTL.
+The tile and the top now name their modules through ``CCAL_TILE`` and ``CCAL_TOP``, so that the derivative's build can give its cells their own names.
+The sign-off command replaces the design's top module with the mutated one by renaming ``module NAME`` in the RTL text, and behind the macro it finds no such text.
+The original module is then compiled ahead of the mutated one, every run simulates the unmutated design, and no mutant is caught.
+The same text search keeps the design check of ``ccal_top`` from finding the tile's RTL, so no function check of the 40-column top runs at all.
+
+=================== ================================ ===========================================================
+Level               ``--only lock,design,bench,      Outcome
+                    mutants,coverage``
+=================== ================================ ===========================================================
+``ccal_tile``       FAIL                             bench passes, coverage 100% and 100%, mutants 0 of 30 and
+                                                     0 of 20, every survivor the unmutated design
+``ccal48_tile``     FAIL                             as ``ccal_tile``
+``ccal_top``        FAIL                             design, bench, coverage and mutants stop on "macro
+                                                     ccal_tile has no behavioural model"
+``ccal48_top``      not completed                    design and bench pass (107 s of runs); coverage and
+                                                     mutants were not completed
+=================== ================================ ===========================================================
+
+The module names must be written out in the RTL, for example with the derivative's name chosen by a define that only its build sets, before these figures mean anything.
+Until then the benches' strength rests on the release's figures below and on one run of the tile's mutant check at 48 columns, on a copy of the sources in which ``ccal_tile.sv`` says ``module ccal48_tile``.
+That run caught 29 of 30 (96.7%) and 19 of 20 control mutants (95%), and its two survivors are the tile's known ones listed below: a group propagate of a column's prefix adder stuck at 0 (column 21), and the capture clock gate enable of column 0 stuck at 1.
+No such run was made for the top.
+
+Release 1.1
+~~~~~~~~~~~
 
 The tile's figures are from ``signoff run --only lock,design,bench,mutants``, and the top's from ``signoff run --only mutants`` on the merge with the two-entry output stage, both with the landing draw.
 
@@ -155,7 +225,8 @@ tile 5 (``ccal_tile_command.sv``)                           but the top's busy f
 Coverage
 --------
 
-Line and branch coverage, measured by ``signoff run --only coverage``, is 100% and 100% for the tile.
-The top reaches 100% of its 628 lines and 100% of its 306 branches.
+Line and branch coverage, measured by ``signoff run --only coverage``, is 100% and 100% for the tile, at 40 columns (``ccal_tile``) and at 48 (``ccal48_tile``).
+In release 1.1 the top reached 100% of its 628 lines and 100% of its 306 branches.
+At present the 40-column top cannot be measured, for the reason given under Mutants.
 One point is left out there, the default item of the sequencer's state case, which the sign-off configuration excludes because the state register never holds one of the four unused codes.
 The sequencer's wait for a busy command bus before an ``acc_clear`` is reached only by ``calibration_behind_abandoned_block``.

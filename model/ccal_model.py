@@ -1,20 +1,23 @@
 """Reference model of the column calibration block (ccal_top and ccal_tile)."""
 
+import os
 import re
 from pathlib import Path
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "ccal_tile_pkg.sv"
 
 
-def package_parameter(name):
-    """An integer localparam of the tile package, so that the model is sized like the RTL."""
-    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+def package_columns():
+    """COLUMNS as the build sets it: the CCAL_COLUMNS define if given, else the package's default."""
+    if os.environ.get("CCAL_COLUMNS"):
+        return int(os.environ["CCAL_COLUMNS"])
+    match = re.search(r"`define\s+CCAL_COLUMNS\s+(\d+)", PACKAGE.read_text())
     if not match:
-        raise RuntimeError(f"no localparam {name} in {PACKAGE.name}")
+        raise RuntimeError(f"no default for CCAL_COLUMNS in {PACKAGE.name}")
     return int(match[1])
 
 
-COLUMNS = package_parameter("COLUMNS")
+COLUMNS = package_columns()
 TILES = 8
 BLOCK_COLUMNS = COLUMNS * TILES
 

@@ -1,4 +1,8 @@
 // Tile testbench: plays the model's vectors edge by edge and compares every output after every edge.
+`ifndef CCAL_TILE
+`define CCAL_TILE ccal_tile
+`endif
+
 module ccal_tile_tb;
   import ccal_tile_pkg::*;
 
@@ -43,6 +47,9 @@ module ccal_tile_tb;
   real period_ns = 1.0;
   string test = "correction";
 
+  // The release's 40 columns keep their cases at the top of the folder, other widths in their own
+  string cases = COLUMNS == 40 ? "tests/cases" : $sformatf("tests/cases/ccal%0d", COLUMNS);
+
   logic clk = 1'b0;
   logic reset;
   logic [COLUMNS*CODE_BITS-1:0] raw_code;
@@ -70,7 +77,7 @@ module ccal_tile_tb;
   logic [WEIGHT_BITS-1:0] weight_rdata;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  ccal_tile dut (
+  `CCAL_TILE dut (
     .clk          (clk),
     .reset        (reset),
     .raw_code     (raw_code),
@@ -151,8 +158,8 @@ module ccal_tile_tb;
 
     void'($value$plusargs("test=%s", test));
     for (int index = 0; index < MAX_CYCLES; index++) vectors[index] = '1;
-    $readmemh($sformatf("tests/cases/tile_%s.hex", test), vectors);
-    $readmemh($sformatf("tests/cases/tile_%s_rows.hex", test), rows);
+    $readmemh($sformatf("%s/tile_%s.hex", cases, test), vectors);
+    $readmemh($sformatf("%s/tile_%s_rows.hex", cases, test), rows);
     cycles = 0;
     while (cycles < MAX_CYCLES && vectors[cycles] != '1) cycles++;
     if (cycles < 8) begin

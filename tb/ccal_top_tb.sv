@@ -1,4 +1,8 @@
 // Block testbench: a behavioural analog die, a register ring host and a row scoreboard around ccal_top.
+`ifndef CCAL_TOP
+`define CCAL_TOP ccal_top
+`endif
+
 module ccal_top_tb;
   import ccal_tile_pkg::COLUMNS;
   import ccal_tile_pkg::CODE_BITS;
@@ -16,11 +20,13 @@ module ccal_top_tb;
   localparam int DIE_SETTLE_ROWS = 4;
   localparam logic [11:0] DIE_TRANSITION_CODE = 12'h855;
 
-  // Edges from a row's raw_valid edge to its first beat, with the stream idle and pix_ready high
-`ifndef FIRST_BEAT_CYCLES
-`define FIRST_BEAT_CYCLES 5
-`endif
+  // Edges from a row's raw_valid edge to its first beat, with the stream idle and pix_ready high. The
+  // 48-column derivative registers the tile outputs at the centre, which costs one more.
+`ifdef FIRST_BEAT_CYCLES
   localparam int FIRST_BEAT_CYCLES = `FIRST_BEAT_CYCLES;
+`else
+  localparam int FIRST_BEAT_CYCLES = COLUMNS == 40 ? 5 : 6;
+`endif
 
   // Ring registers
   localparam logic [7:0] ID = 8'h00;
@@ -54,6 +60,9 @@ module ccal_top_tb;
 
   real period_ns = 1.0;
   string test = "correction";
+
+  // The release's 40 columns keep their cases at the top of the folder, other widths in their own
+  string cases = COLUMNS == 40 ? "tests/cases" : $sformatf("tests/cases/ccal%0d", COLUMNS);
   int seed = 1;
   bit verbose = 0;
 
@@ -75,7 +84,7 @@ module ccal_top_tb;
   logic ring_out_frame;
   logic [SCAN_PORTS-1:0] scan_out;
 
-  ccal_top dut (
+  `CCAL_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .raw_code       (raw_code),
@@ -785,6 +794,8 @@ module ccal_top_tb;
     traffic = 0;
     ready_kind = "high";
     wait_stream_idle(30);
+    // the last row can be dropped too, and no later row then moves it out of the waiting list
+    retire_waiting_rows();
     read_ok(DROPS, data);
     $display("rows presented %0d, left %0d, dropped %0d, DROPS %0d", rows_presented, rows_out, rows_missing, data);
     if (rows_missing - missing_before == 0) fail("a stall of 160 cycles dropped no row");
@@ -1403,8 +1414,8 @@ module ccal_top_tb;
       drops_before = data;
       missing_before = rows_missing;
       out_before = rows_out;
-      // beat k of the row leaves 4 + k edges after the row is sampled
-      request_with_row(TEST_START, -4 - positions[index]);
+      // beat k of the row leaves FIRST_BEAT_CYCLES - 1 + k edges after the row is sampled
+      request_with_row(TEST_START, 1 - FIRST_BEAT_CYCLES - positions[index]);
       wait_status(TEST_DONE, TEST_DONE, 5000, status);
       wait_stream_idle(10);
       if (rows_out - out_before != 1) fail($sformatf("start at beat %0d: the row in flight did not leave whole", positions[index]));
@@ -1422,7 +1433,7 @@ module ccal_top_tb;
     missing_before = rows_missing;
     out_before = rows_out;
     send_row();
-    wait_cycles(40);
+    wait_cycles(COLUMNS);
     ready_kind = "low";
     write_ok(CONTROL, TEST_START);
     wait_cycles(100);
@@ -1813,7 +1824,7 @@ module ccal_top_tb;
     int lost;
     string parity [2] = '{"even", "odd"};
 
-    // At half rate a row needs about twice its 40 cycles, so rows come every 96
+    // At half rate a row needs about twice its drain, so rows come every 2 COLUMNS + 16 cycles
     begin_test("ready_toggle");
     for (int phase = 0; phase < 2; phase++) begin
       mark_counters();
@@ -1826,7 +1837,7 @@ module ccal_top_tb;
       if (row_drains.size() != 0) $display("a row drained in %0d cycles with pix_ready toggling", row_drains[0]);
     end
 
-    // Rows every 40 cycles outrun a toggling pix_ready. Every row either leaves whole or is dropped and
+    // Rows every COLUMNS cycles outrun a toggling pix_ready. Every row either leaves whole or is dropped and
     // counted in DROPS.
     mark_counters();
     sent = 8;
@@ -1840,7 +1851,7 @@ module ccal_top_tb;
     $display("rows every %0d cycles with pix_ready toggling: %0d left, %0d dropped, DROPS rose by %0d", COLUMNS,
              rows_out - out_mark, lost, int'(data) - drops_mark);
     if (rows_out - out_mark + lost != sent) fail($sformatf("%0d rows sent, %0d left and %0d lost", sent, rows_out - out_mark, lost));
-    if (lost == 0) fail("rows every 40 cycles at half rate were all taken");
+    if (lost == 0) fail($sformatf("rows every %0d cycles at half rate were all taken", COLUMNS));
     if (int'(data) - drops_mark != lost) fail($sformatf("DROPS rose by %0d but %0d rows never left", int'(data) - drops_mark, lost));
     expect_register(ALIGN_ERRORS, 16'(align_mark), "ALIGN_ERRORS after rows at half rate");
     end_test();
@@ -1873,7 +1884,7 @@ module ccal_top_tb;
     end_test();
 
     // One stall in each row, the rows coming every 64 cycles as in the fastest sensor mode. The stream
-    // goes on at one beat per cycle when pix_ready returns, so a row takes its 40 cycles plus the stall.
+    // goes on at one beat per cycle when pix_ready returns, so a row takes its COLUMNS cycles plus the stall.
     begin_test("stall_lengths");
     wait_stream_idle(20);
     mark_counters();
@@ -1983,7 +1994,7 @@ module ccal_top_tb;
     end_test();
   endtask
 
-  // Rows every 40 cycles with pix_ready high leave as one unbroken stream
+  // Rows every COLUMNS cycles with pix_ready high leave as one unbroken stream
   localparam int STREAM_ROWS = 24;
 
   task automatic test_full_rate_stream();
@@ -2026,22 +2037,38 @@ module ccal_top_tb;
     test_stall_mode_change();
   endtask
 
-  // Every weight of every tile, fetched through the ring after reset. The nominal weights have one bit set,
-  // so a read multiplexer input stuck at 1 shows in all but one bit of each word.
+  // Every weight of every tile, fetched through the ring after a calibration, so that each MSB of each
+  // column is compared exactly with the model and the read multiplexers see varied bits.
+  // The ring sets the pace of a fetch and the tiles are idle, so clk runs at the ring's period for the
+  // fetches, and each one waits for WIN_STATUS instead of the gap that holds at 1 GHz.
+  localparam real READBACK_PERIOD_NS = 10.0;
+
   task automatic test_readback();
     logic [15:0] value;
+    real fast_period_ns;
     int block_column;
 
+    begin_test("calibration_of_every_column");
+    calibrate();
+    end_test();
+
     begin_test("weight_readback");
+    fast_period_ns = period_ns;
+    @(posedge clk);
+    period_ns = READBACK_PERIOD_NS;
     for (int tile = 0; tile < TILES; tile++)
       for (int column = 0; column < COLUMNS; column++)
         for (int bit_index = 0; bit_index < 4; bit_index++) begin
           block_column = COLUMNS * tile + column;
-          fetch_weight(block_column, bit_index, value);
+          write_ok(WIN_ADDR, window_address(block_column, bit_index));
+          wait_window();
+          read_ok(WIN_DATA, value);
           if (value !== weights[block_column][bit_index])
             fail($sformatf("W%0d of block column %0d reads %h, expected %h", 8 + bit_index, block_column, value,
                            weights[block_column][bit_index]));
         end
+    @(posedge clk);
+    period_ns = fast_period_ns;
     $display("%0d weights read back", TILES * COLUMNS * 4);
     end_test();
   endtask
@@ -2058,10 +2085,10 @@ module ccal_top_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    $readmemh("tests/cases/top_die.hex", die_words);
-    $readmemh("tests/cases/top_calibrated.hex", calibrated_words);
-    $readmemh("tests/cases/top_signature.hex", signatures);
-    $readmemh("tests/cases/pixel_vectors.hex", pixel_vectors);
+    $readmemh({cases, "/top_die.hex"}, die_words);
+    $readmemh({cases, "/top_calibrated.hex"}, calibrated_words);
+    $readmemh({cases, "/top_signature.hex"}, signatures);
+    $readmemh({cases, "/pixel_vectors.hex"}, pixel_vectors);
     start_block();
 
     case (test)
