@@ -158,3 +158,58 @@ Those IR and power figures average each level over its whole workload run.
 Over the self-test window alone, release run 02's tile draws 45.29 mW and drops 0.714% against its 0.7% share (``runs/window_02.rst``), so release 1.0 does not meet requirement 8 at the self-test power.
 
 Release run 01 (e299edd, ``runs/release_01.rst``) had signed off both levels as well, with the flat hold at FF of ``pix_data[88]`` 0.9 ps short.
+
+48-column derivative
+--------------------
+
+The derivative (``ccal48_tile``, ``ccal48_top``) is the block at the planned 48 columns, so that eight blocks serve all 3,072 sensor columns.
+It is built from the same RTL, with ``COLUMNS`` set to 48 by the build, and every switch between the two designs is a parameter of ``ccal_top_pkg`` whose 40-column value gives the release's netlist.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The tile is unchanged apart from its width, so its latency stays 4 cycles against the limit of 5.
+The strip grows with the tiles, and the south pins of tiles 0 and 7 move from about 528 um to about 574 um from the centre, which costs 25 to 45 ps at SS.
+In the released block the flat setup at SS from tile 7's serializer into the merge's output stage is 52.1 ps, and from its ``status_empty`` into the sequencer 55.3 ps.
+The same RTL would keep only 7 to 30 ps on these paths, below the 50 ps that placement should leave for routing.
+
+The top therefore registers the tiles' pixels, flags and status bits at the centre before any logic uses them.
+The advance broadcast keeps its register stage under each tile, which the release already had and which the wire from the centre ends in, so it gets no second stage.
+A path from a far tile then ends at a centre register with no logic in front of it, and the alignment check, the FIFO, the output stage and the sequencer work from those registers.
+The block latency grows to 6 cycles: 4 in the tile, 1 in the centre register and 1 in the output stage.
+
+The advance's round trip grows from 4 to 5 cycles, because an advance in the command register in cycle c now brings its beat to the merge in cycle c + 4.
+The advance rule counts one cycle more, 6, and allows an advance while the beats held and those 6 advances are at most 10.
+The merge holds up to 11 beats, 9 in the skid FIFO and 2 in the output stage, so the FIFO grows by the same cycle as the round trip.
+Every arriving beat then finds a free place, and a row still leaves in 48 consecutive cycles when ``pix_ready`` stays high, with 1 beat held.
+The sequencer's guards that wait for the status to reflect the command register (accept 5, swap 6, busy 5) grow by the centre register's cycle, and the weight read path keeps its 7 cycles and the fetch its 10.
+
+Sizes and outline
+~~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis gave 50,298 cells a tile, 3.8% above the plan's 48,465, with 7,341 flops and 384 clock gates.
+Its cell area at the start, after the scan swap, is 7,335 um2, so the core at 58% is 12,647 um2, and the tile floorplan page derives a core of 159.354 x 79.380 um and a tile of 161.514 x 81.540 um.
+The top's outline follows from the tile's abstract as in the release.
+
+=============================== ========================== ===============
+Item                            Size                       Area
+=============================== ========================== ===============
+tile core                       159.354 x 79.380 um        12,649 um2
+tile (abstract)                 161.514 x 81.540 um        13,170 um2
+tile pitch and channel          165.888 um, 4.374 um
+south strip (52 rows)           1,322.730 x 14.040 um      18,571 um2
+tile row (302 rows)             1,322.730 x 81.540 um
+north band (13 rows)            1,322.730 x 3.510 um       4,643 um2
+die                             1,322.730 x 99.090 um      131,069 um2
+=============================== ========================== ===============
+
+The die is 1% wider than the plan's 1,310 um, because the tile is 161.5 um wide instead of 159 um.
+The bump grid at 50 um then holds 27 bumps in each of two rows, 27 for each rail, against the 26 that the plan counted.
+
+Clock
+~~~~~
+
+The trunk is built as in the release, with one more repeater on each branch from the middle to a quarter point.
+The release's tile pins were within 1.5 ps of each other on placement estimates but 26 ps apart on the routed trunk (tile 3 the latest), so the derivative's first routed ECO round balances the pins by Vt: each buffer that serves one tile alone may take a faster or slower Vt of the same footprint, which changes no wire, until the pins lie within 6 ps at SS.
+On release run 05's routed top the same step takes the spread from 26.1 ps to 5.6 ps with 8 swaps.
+The tile's own flow repairs hold on the raw inputs against a minimum input delay of -20 ps: up to 10 ps for the latest tile pin over the mean, the 5 ps that the flat block is to keep, and 5 ps that a tile loses when it is timed flat.

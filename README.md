@@ -3,6 +3,7 @@
 The column calibration block corrects the raw 12-bit codes of a stacked image sensor's column SAR ADCs and calibrates their four mismatched MSB capacitors.
 Each raw code is corrected by adding the per-column measured weights that its four MSBs select to its binary bits, and calibration measures each MSB capacitor against the sub-DAC and builds its weight from the bits below it.
 The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a row along the north edge and a top level (`ccal_top`) in a strip along the south edge, built in ASAP7 for 1.0 GHz with OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
+The signed-off design is release 1.1 at 40 columns a tile; the 48-column derivative (`ccal48_tile`, `ccal48_top`), which serves all 384 columns of a block, is built from the same RTL and flow and is not signed off yet (section "48-column derivative").
 
 ![Routed block, release runs 04 and 05](runs/release_04_top_final.png)
 
@@ -75,6 +76,24 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 - The hand-off SDC of the top counts its port budgets from a register that its own session picks, where sign-off picks another `clk` register although the top's parasitics are the same (equal `*D_NET` sections at SS); the midpoint of the hand-off's register lies within 0.8 ps of sign-off's mean `clk` arrival at every corner in release run 05 (0.75 ps at SS). What makes the picks differ was not traced.
 - The sign-off command reports a clock skew for the top as a figure that it does not judge: 116.3 ps in release runs 04 and 05 (131 ps in runs 02 and 03). It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 116.3 ps over its 300 registers at SS. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
 
+## 48-column derivative
+
+The derivative is the block at the planned 48 columns a tile, so that eight blocks serve all 3,072 sensor columns.
+`make ... BLOCK=ccal48` builds it with the release's RTL and flow: the build defines `CCAL48`, which names the cells `ccal48_tile` and `ccal48_top` and sets `COLUMNS` to 48, and `flow/blocks/ccal48.mk` holds its settings.
+It registers the tiles' outputs at the centre of the strip (block latency 6 cycles, skid FIFO 9 entries), balances the tile clock pins by Vt in the top's first routed ECO round, and repairs the raw inputs' hold in the tile's flow against a minimum input delay of -20 ps (specification, "48-column derivative").
+The 40-column design still builds to release run 05's databases (`runs/ccal48_release_unchanged.rst`).
+
+| Item | Limit | Derivative | Source |
+|---|---|---|---|
+| Cells a tile, first synthesis | 104,000 | 50,298 (7,341 flops, 384 clock gates) | `runs/ccal48_tile_01.rst` |
+| Tile outline at 58% | 2:1 | core 159.354 x 79.380 um (58.0%), tile 161.514 x 81.540 um | `flow/ccal_tile/floorplan.tcl` |
+| Die | | 1,322.730 x 99.090 um, pitch 165.888 um, channel 4.374 um, 27 bumps a rail | top floorplan of the first pass |
+| Tile latency, row drain, block latency | <= 5, = 48, reported | 4, 48, 6 cycles | benches at 48 columns |
+| Coverage, mutants | >= 90%; >= 85%, >= 70% | tile 100/100%, 29/30, 19/20; top 100/100%, 27/30, 19/20 | `signoff run ... --only lock,design,bench,mutants,coverage` on bf6cf6f |
+| Placed setup at SS | about 50 ps left for routing | tile +160.4 ps; top +41.9 ps | first pass (`runs/ccal48_tile_01.rst`, `runs/ccal48_top_01.rst`) |
+
+The derivative's RTL is not frozen and its outline is not in its limits yet; the first full pass of both levels is under way.
+
 ## Using it
 
 The tools are those installed on the chip machine: Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in `/opt/orfs/flow`, Verilator, Icarus Verilog, KLayout and the ASAP7 kit.
@@ -82,7 +101,7 @@ The sign-off command `signoff` (installed in `/opt/signoff`) is required: only i
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check: lock, design, benches, mutants and coverage at both levels, the tile through global placement with its audits, and the early sign-off run of each level, four groups side by side |
+| `make ci` | the landing check, for the release and the derivative side by side: lock, design, benches and mutants at both levels (coverage too for the release, whose RTL is frozen), the tile through global placement with its audits, and the early sign-off run of each level |
 | `make place-tile`, `make place-top` | synthesis and placement of each level |
 | `make tile`, `make gds-top` | each level to GDS, the tile with its views |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, ECOs included, runs the sign-off command on each level and the project's checks, and ends with `make handoff` and `make check-handoff` (several hours) |
@@ -90,6 +109,8 @@ The sign-off command `signoff` (installed in `/opt/signoff`) is required: only i
 | `make check-...` | one project check (`doc/checks.rst`) |
 | `make handoff` | the hand-off to chip integration in `build/handoff/`: the block's GDS with the tiles merged, its LEF abstract, Liberty models at SS, TT and FF, the netlist and SPEF of both levels, their SDC in plain commands for each mode and corner, the self-test power, the IR maps of both rails at both levels and the flat insertion and skew report (about 3 minutes, and 2 to 5 more for the SDC files) |
 | `make check-handoff` | the hand-off's LEF and Liberty in a parent of two blocks against the port budgets at SS, TT and FF, the flat routed block against the same budgets at SS and FF, both judged, and each hand-off SDC read in a bare sta session with every port's slack held to that of the project's constraints (about 20 minutes) |
+
+Every target other than `make ci` builds the released block; `BLOCK=ccal48` on the command line makes it build or judge the derivative instead, with its own build folders (`build/ccal48_tile`, `build/ccal48_top`, `build/checks48`, `build/handoff48`), `make signoff` and `make release`.
 
 The test command is `make ci`.
 
@@ -100,7 +121,7 @@ The test command is `make ci`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/` | benches, the Python reference model and the vectors it generates, faults for the project's checks |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | synthesis settings and the Tcl stages of each level |
+| `flow/` | synthesis settings and the Tcl stages of each level, and the settings of each design in `flow/blocks/` |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and the IR map drawing |
 | `doc/` | the specification (start at `doc/specification.rst`) |
