@@ -8,7 +8,7 @@ export FLOW_HOME NUM_CORES
 # Block to build: ccal, the released 40-column block, or ccal48, the 48-column derivative
 BLOCK ?= ccal
 include flow/blocks/$(BLOCK).mk
-export TILE_NAME TOP_NAME TILE_RAW_HOLD_MARGIN TOP_TRUNK_BALANCE_PS
+export TILE_NAME TOP_NAME TILE_RAW_HOLD_MARGIN TOP_TRUNK_BALANCE_PS TILE_M7_STRAP
 
 .DEFAULT_GOAL := ci-flow
 

@@ -38,6 +38,7 @@ Stage               Output against release run 05
 6_2_vt              equal
 6_final             database, DEF and netlist equal; SPEF equal apart from its ``*DATE`` line
 timing views        slow, typ and fast Liberty equal
+2_floorplan         equal, with the M7 strap width read from ``TILE_M7_STRAP`` (release: 0.544 um)
 =================== =================================================================
 
 The global route stage is not repeatable byte for byte even with the release's own scripts: run again from 154284c on the same input it also gave a third database, different from both.

@@ -11,3 +11,6 @@ CI_COVERAGE := 1
 
 # Tolerance of the tile clock pins at SS, to which the first routed ECO round balances them by Vt (ps, 0 for none)
 TOP_TRUNK_BALANCE_PS := 0
+
+# Width and spacing of the tile's M7 supply straps (um)
+TILE_M7_STRAP := 0.544 0.128

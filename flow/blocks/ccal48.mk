@@ -13,3 +13,7 @@ CI_COVERAGE :=
 
 # Tolerance of the tile clock pins at SS, to which the first routed ECO round balances them by Vt (ps)
 TOP_TRUNK_BALANCE_PS := 6
+
+# Width and spacing of the tile's M7 supply straps (um): wider than the release's, which would leave the top at
+# about 1.7% on VDD
+TILE_M7_STRAP := 1.6 0.5
