@@ -89,21 +89,30 @@ Weight read-back
 ~~~~~~~~~~~~~~~~
 
 The ``readback`` run first calibrates the block with the analog die model, so that every MSB of every column holds its own measured weight.
-It then fetches every weight through ``WIN_ADDR`` and ``WIN_DATA`` (1,280 at 40 columns, 1,536 at 48) and compares each with the model's calibrated value.
-The run checks the calibration of every MSB in every column exactly, where the pixels of the other runs show each weight only to a quarter LSB, and it is there for the tiles' read multiplexers, which no other run reaches in full.
-The calibrated words have both values in most bit positions, so an input stuck at 0 shows as well as one stuck at 1.
+It then fetches every weight through ``WIN_ADDR`` and ``WIN_DATA`` (1,280 at 40 columns, 1,536 at 48), compares each with the model's calibrated value and writes its complement through ``WIN_DATA``.
+When every weight has been written, a second pass fetches them all again and expects the complements.
 
-The fetches are paced by the ring, and the tiles are idle meanwhile, so the run slows ``clk`` to the ring's 10 ns for them and restores 1.0 ns afterwards.
-The 12 ``ring_clk`` cycles within which a fetch completes hold only at 1.0 ns, so each fetch polls ``WIN_STATUS`` until ``pending`` falls before it reads ``WIN_DATA``.
-This brings the run from about 108 s of simulation to about 34 s at 40 columns, most of it for the ring fetches, which need about 37 ``ring_clk`` cycles each.
+The first pass checks the calibration of every MSB in every column exactly, where the pixels of the other runs show each weight only to a quarter LSB.
+Between them, the two passes show every bit of every weight to the tiles' read multiplexers once as 0 and once as 1, so a multiplexer input stuck at either value fails the run whatever the calibration gave.
+The second pass also catches a write that changed another weight.
+We need the written complements because neither the calibrated nor the nominal weights have both values in every bit position.
+For example, W8 of column 18 in tile 5 of the 40-column block calibrates to 0x0FF1, so the first pass alone misses its bit 6 input stuck at 1.
+A second calibration with another die cannot give the complements either, because each weight is built on the sum of the weights below it.
+
+The accesses are paced by the ring and the tiles are idle, so the run slows ``clk`` to 40 ns for them, four times the ``ring_clk`` period, and restores 1.0 ns afterwards.
+The request crossing expects the core to take a request within 7 ``ring_clk`` cycles, and here the run never sends a window access while ``pending`` is high, so the held request cannot change before the core takes it.
+The 12 ``ring_clk`` cycles within which a fetch completes hold only at 1.0 ns, so each access polls ``WIN_STATUS`` until ``pending`` falls.
+Each weight costs three window accesses (fetch, write and fetch), about 57 ``clk`` cycles at 40 ns.
 The other runs apply the 1.0 ns clock throughout.
 
 Run time
 ~~~~~~~~
 
 The tile's eight runs take about 1 s together at either width.
-The top's twelve take about 91 s of processor time at 40 columns and 103 s at 48 (release 1.1: about 150 s), against the sign-off command's aim of 40 s, so the top's gate-level and mutant runs are slow.
-The ``readback`` run is 34 to 41 s of that, and ``resets`` 13 to 15 s.
+The top's twelve take about 102 s of processor time at 40 columns and 127 s at 48 (release 1.1: about 150 s), against the sign-off command's aim of 40 s, so the top's gate-level and mutant runs are slow.
+The ``readback`` run is 58 to 73 s of that, and ``resets`` 11 to 12 s.
+With a single pass of fetches at 10 ns the top took 71 s and 99 s, of which the ``readback`` run was 27 and 38 s.
+A bench that fetches every weight twice cannot come much closer to that, because each fetch keeps the core busy for about 20 ``clk`` cycles whatever the clock period.
 
 Abandoned calibrations
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -139,29 +148,19 @@ The case adds about 3 s to the run.
 Mutants
 -------
 
-The mutant check does not work on the present RTL.
-The tile and the top now name their modules through ``CCAL_TILE`` and ``CCAL_TOP``, so that the derivative's build can give its cells their own names.
-The sign-off command replaces the design's top module with the mutated one by renaming ``module NAME`` in the RTL text, and behind the macro it finds no such text.
-The original module is then compiled ahead of the mutated one, every run simulates the unmutated design, and no mutant is caught.
-The same text search keeps the design check of ``ccal_top`` from finding the tile's RTL, so no function check of the 40-column top runs at all.
+The mutant check runs on all four levels, with the module names written out in the RTL under the derivative's define ``CCAL48``.
 
-=================== ================================ ===========================================================
-Level               ``--only lock,design,bench,      Outcome
-                    mutants,coverage``
-=================== ================================ ===========================================================
-``ccal_tile``       FAIL                             bench passes, coverage 100% and 100%, mutants 0 of 30 and
-                                                     0 of 20, every survivor the unmutated design
-``ccal48_tile``     FAIL                             as ``ccal_tile``
-``ccal_top``        FAIL                             design, bench, coverage and mutants stop on "macro
-                                                     ccal_tile has no behavioural model"
-``ccal48_top``      not completed                    design and bench pass (107 s of runs); coverage and
-                                                     mutants were not completed
-=================== ================================ ===========================================================
+=================== ================ ================ ============================================
+Level               All mutants      Control          Survivors
+=================== ================ ================ ============================================
+``ccal_tile``       29 of 30 (96.7%) 19 of 20 (95%)   the tile's known ones below
+``ccal48_tile``     29 of 30 (96.7%) 19 of 20 (95%)   the tile's known ones below
+``ccal_top``        27 of 30 (90%)   19 of 20 (95%)   mutants 2, 13, 20 and 96 below
+``ccal48_top``      27 of 30 (90%)   19 of 20 (95%)   mutants 2, 13, 21 and 96 below
+=================== ================ ================ ============================================
 
-The module names must be written out in the RTL, for example with the derivative's name chosen by a define that only its build sets, before these figures mean anything.
-Until then the benches' strength rests on the release's figures below and on one run of the tile's mutant check at 48 columns, on a copy of the sources in which ``ccal_tile.sv`` says ``module ccal48_tile``.
-That run caught 29 of 30 (96.7%) and 19 of 20 control mutants (95%), and its two survivors are the tile's known ones listed below: a group propagate of a column's prefix adder stuck at 0 (column 21), and the capture clock gate enable of column 0 stuck at 1.
-No such run was made for the top.
+The top's figures are from the bench with the two-pass read-back, the tiles' from ``--only lock,design,bench,mutants,coverage`` on the same commit's tile bench.
+Before the second pass, mutant 0 of ``ccal_top`` survived: bit 6 of W8 of one column stuck at 1 on the weight read path, a bit that the calibrated weight happened to hold at 1.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -227,6 +226,6 @@ Coverage
 
 Line and branch coverage, measured by ``signoff run --only coverage``, is 100% and 100% for the tile, at 40 columns (``ccal_tile``) and at 48 (``ccal48_tile``).
 In release 1.1 the top reached 100% of its 628 lines and 100% of its 306 branches.
-At present the 40-column top cannot be measured, for the reason given under Mutants.
+At 40 and 48 columns the top reaches 100% of its lines and branches (628 and 308 points at 40 columns, 636 and 310 at 48).
 One point is left out there, the default item of the sequencer's state case, which the sign-off configuration excludes because the state register never holds one of the four unused codes.
 The sequencer's wait for a busy command bus before an ``acc_clear`` is reached only by ``calibration_behind_abandoned_block``.

@@ -2037,40 +2037,55 @@ module ccal_top_tb;
     test_stall_mode_change();
   endtask
 
-  // Every weight of every tile, fetched through the ring after a calibration, so that each MSB of each
-  // column is compared exactly with the model and the read multiplexers see varied bits.
-  // The ring sets the pace of a fetch and the tiles are idle, so clk runs at the ring's period for the
-  // fetches, and each one waits for WIN_STATUS instead of the gap that holds at 1 GHz.
-  localparam real READBACK_PERIOD_NS = 10.0;
+  // Every weight of every tile is fetched after a calibration, written with its complement and fetched
+  // again, so that each bit of each weight reaches the read multiplexers once as 0 and once as 1.
+  // The ring sets the pace and the tiles are idle, so clk runs at 40 ns, slower than ring_clk, for the
+  // window accesses. The request crossing expects the core to take a request within 7 ring_clk cycles,
+  // which is safe here only because no window access goes out while pending is high.
+  localparam real READBACK_PERIOD_NS = 40.0;
+  localparam int READBACK_POLLS = 60;
+
+  task automatic fetch_and_compare(input int block_column, input int bit_index);
+    logic [15:0] value;
+    write_ok(WIN_ADDR, window_address(block_column, bit_index));
+    wait_window(READBACK_POLLS);
+    read_ok(WIN_DATA, value);
+    if (value !== weights[block_column][bit_index])
+      fail($sformatf("W%0d of block column %0d reads %h, expected %h", 8 + bit_index, block_column, value,
+                     weights[block_column][bit_index]));
+  endtask
 
   task automatic test_readback();
-    logic [15:0] value;
     real fast_period_ns;
-    int block_column;
 
     begin_test("calibration_of_every_column");
     calibrate();
     end_test();
 
-    begin_test("weight_readback");
     fast_period_ns = period_ns;
     @(posedge clk);
     period_ns = READBACK_PERIOD_NS;
-    for (int tile = 0; tile < TILES; tile++)
-      for (int column = 0; column < COLUMNS; column++)
-        for (int bit_index = 0; bit_index < 4; bit_index++) begin
-          block_column = COLUMNS * tile + column;
-          write_ok(WIN_ADDR, window_address(block_column, bit_index));
-          wait_window();
-          read_ok(WIN_DATA, value);
-          if (value !== weights[block_column][bit_index])
-            fail($sformatf("W%0d of block column %0d reads %h, expected %h", 8 + bit_index, block_column, value,
-                           weights[block_column][bit_index]));
-        end
+
+    // Calibrated weights, each then replaced by its complement
+    begin_test("calibrated_weight_readback");
+    for (int block_column = 0; block_column < BLOCK_COLUMNS; block_column++)
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        fetch_and_compare(block_column, bit_index);
+        write_ok(WIN_DATA, ~weights[block_column][bit_index]);
+        wait_window(READBACK_POLLS);
+        weights[block_column][bit_index] = ~weights[block_column][bit_index];
+      end
+    end_test();
+
+    // Complements, after every write so that a write that reached another weight shows
+    begin_test("complement_weight_readback");
+    for (int block_column = 0; block_column < BLOCK_COLUMNS; block_column++)
+      for (int bit_index = 0; bit_index < 4; bit_index++) fetch_and_compare(block_column, bit_index);
+    $display("%0d weights read back twice", BLOCK_COLUMNS * 4);
+    end_test();
+
     @(posedge clk);
     period_ns = fast_period_ns;
-    $display("%0d weights read back", TILES * COLUMNS * 4);
-    end_test();
   endtask
 
   // Watchdog
