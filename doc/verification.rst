@@ -226,6 +226,6 @@ Coverage
 
 Line and branch coverage, measured by ``signoff run --only coverage``, is 100% and 100% for the tile, at 40 columns (``ccal_tile``) and at 48 (``ccal48_tile``).
 In release 1.1 the top reached 100% of its 628 lines and 100% of its 306 branches.
-At 40 and 48 columns the top reaches 100% of its lines and branches (628 and 308 points at 40 columns, 636 and 310 at 48).
+At 40 and 48 columns the top reaches 100% of its lines and branches (628 and 308 points at 40 columns, 636 and 310 at 48), measured with the bench before the two-pass read-back, which only adds to it.
 One point is left out there, the default item of the sequencer's state case, which the sign-off configuration excludes because the state register never holds one of the four unused codes.
 The sequencer's wait for a busy command bus before an ``acc_clear`` is reached only by ``calibration_behind_abandoned_block``.
