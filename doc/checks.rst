@@ -19,11 +19,13 @@ check-instances    placed instances of the block                    reported aga
 check-outline      tile outline and starting utilization, tile row  2:1 core, 58% at the start, channels       tile floorplan database, final databases
                    and channels in the top                          of at most 10 um
 check-ir-sum       top drop at each tile plus the tile's own drop   2.4% of 0.7 V (16.8 mV) on each rail      sign-off's IR voltage files of both levels
-check-clock-tree   clock arrival at every register, flat            600 ps insertion, 100 ps skew             sign-off's final netlists and parasitics
+check-clock-tree   clock arrival at every register, flat, and at    600 ps insertion, 100 ps skew; the tile   sign-off's final netlists and parasitics
+                   each tile's ``clk`` pin                          pins are reported
 check-flat-timing  setup at SS and hold at FF, flat                 no negative slack                         sign-off's final netlists and parasitics
 check-scan-shift   a pattern shifted through every chain            every chain delivers it after its length  sign-off's final netlists
 ================== ================================================ ========================================= =================================================
 
+Each check judges the released block, or the 48-column derivative with ``BLOCK=ccal48``, whose files have the same names with ``ccal48`` (``build/ccal48_tile``, ``build/signoff/ccal48_top``) and whose checks write under ``build/checks48``.
 The layout checks read ``build/ccal_tile/6_final.odb`` and ``build/ccal_top/6_final.odb``.
 ``CHECK_STAGE=3_place`` points them at the placed databases while the later stages are missing.
 The flat checks, the IR sum and the scan shift read the results that sign-off leaves for each level in ``build/signoff/ccal_tile`` and ``build/signoff/ccal_top``: ``layout/final.v``, ``parasitics/SS.spef`` (and ``TT``, ``FF``) and ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``.
@@ -325,3 +327,11 @@ Fault                            Command                                    Seen
 ================================ ========================================== =========================================================
 
 Given the routed top without ``SPEF``, ``check-neighbour-timing`` stops at SS and at FF with ``[ERROR FLW-0067] build/ccal_top/6_final.odb is routed and is timed only on its extracted parasitics, but no SPEF was given``.
+
+Landing check
+-------------
+
+``make ci`` runs the landing check of both designs side by side, each in four groups: the tile's and the top's ``signoff run --only lock,design,bench,mutants``, coverage, and the tile through global placement with its audits and ``check_floorplan.tcl`` followed by the early sign-off runs of both levels.
+Coverage runs for the released block only, because the derivative's RTL is not frozen yet.
+Both designs do not fit the 20 minutes that the check aims at: the two top benches' mutant checks each repeat runs of 102 s and 127 s of simulation, and together they take most of the time.
+Everything else of the derivative that the release's landing check covered runs here too.
