@@ -204,12 +204,12 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - At 48 columns the south pins of tiles 0 and 7 lie about 574 um from the centre instead of 528 um, 25 to 45 ps more at SS. Release run 02's flat setup at SS was 52.1 ps from tile 7's serializer into the merge's output stage and 55.3 ps from its ``status_empty`` into the sequencer, so the same RTL would keep 7 to 30 ps.
      - serious
      - The derivative registers the tiles' pixels, flags and status bits at the centre before any logic (``CENTRE_STAGE`` of ``ccal_top_pkg``), the block latency grows to 6 cycles, the skid FIFO to 9 entries and the advance window to 6 cycles, with the sequencer's guards one cycle longer. The advance broadcast keeps the register under each tile that the release already had, since the wire from the centre ends in it, and gets no second stage.
-     - top bench at 48 columns (``+test=backpressure``: a stall of exactly the FIFO depth and ``pix_ready`` toggling every cycle with no beat lost); placed setup of the derivative's trial top at SS +107.5 ps (``runs/ccal48_top_01.rst``); routed and flat setup of the first full pass (``runs/ccal48_pass_01.rst``)
+     - top bench at 48 columns (``+test=backpressure``: a stall of exactly the FIFO depth and ``pix_ready`` toggling every cycle with no beat lost); placed setup of the derivative's trial top at SS +107.5 ps (``runs/ccal48_top_01.rst``); routed setup of the derivative's first pass, +29.5 ps at SS (``runs/ccal48_top_01.rst``); flat setup after its sign-off run (not yet run)
    * - D2
      - At 48 columns the block draws about 11% more current a bump, and with the release's grid the top's drop at the self-test power would exceed its 1.7% share.
      - serious
      - Read on the derivative's trial floorplan with the release's grid, the drop is even along the strip (VDD 11.6 to 11.9 mV at every tile) rather than at the east end. In the static analysis each tile's current enters its M7 supply straps at one place, and nearly all of the top's figure lies in those 0.544 um straps: with their resistance set to zero the release's VSS figure falls from 11.25 to 1.29 mV. Wider M8 or M9 straps gained 0.1 to 0.3 mV; 1.6 um M7 straps in the tile took the derivative's trial from 1.70% to 1.31% on VDD. The first full pass keeps the release's straps; the next one takes the wider M7 straps.
-     - static IR at both derivative levels over the self-test window in the first full pass (``runs/ccal48_pass_01.rst``) and in the next pass; ``make check-ir-sum BLOCK=ccal48``
+     - static IR at both derivative levels over the self-test window in the sign-off runs of the next pass, and ``make check-ir-sum BLOCK=ccal48`` (not yet run)
    * - D3
      - ``COLUMNS`` was a localparam of the released tile package, and D1 and D2 change the top's RTL and scripts shared with the release.
      - serious
@@ -219,7 +219,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - With repeaters at most 155 um apart the branches from the middle to the quarter points need two repeaters instead of one, about 40 ps more insertion at SS.
      - minor
      - Planned at about 560 ps at SS against 600 ps.
-     - ``make check-clock-tree BLOCK=ccal48`` on the first full pass (``runs/ccal48_pass_01.rst``)
+     - the top's final report in the first pass, latest register 599.8 ps at SS (``runs/ccal48_top_01.rst``); ``make check-clock-tree BLOCK=ccal48`` after sign-off (not yet run)
    * - D5
      - 43,800 x 48 / 40 = 52,560 cells would leave 2.7% under a ceiling of 54,000.
      - minor
@@ -229,7 +229,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - In release run 05 the flat hold at FF of ``raw_code[1680]`` into tile 3 is +1.7 ps: the raw inputs' budget counts from the mean ``clk`` arrival, and tile 3's pin is the latest of the eight (26 ps after tile 6's at SS). A longer trunk can spread the pins further.
      - serious
      - The first routed ECO round of the derivative's top balances the tile pins by Vt swaps of the buffers that serve one tile alone, to within 6 ps at SS, and the tile's flow repairs hold on the raw inputs against a minimum input delay of -20 ps.
-     - ``make check-flat-timing BLOCK=ccal48`` at FF in func and scan_shift, and the tile pin arrivals at SS, TT and FF in ``make check-clock-tree BLOCK=ccal48`` (``runs/ccal48_pass_01.rst``)
+     - tile pins within 4.7 ps at SS and 7.2 ps at FF in the first pass's final report (``runs/ccal48_top_01.rst``); ``make check-flat-timing BLOCK=ccal48`` at FF in func and scan_shift and the tile pins in ``make check-clock-tree BLOCK=ccal48`` after sign-off (not yet run)
    * - D7
      - A clean release run of the 40-column block took 4 h 36 min, so one run of both designs would pass a session's eight hours.
      - serious

@@ -43,7 +43,27 @@ placed          +41.9 ps                 ideal clocks; 17,102 cells, 4,680 of th
 tree                                     target 572.6 ps, tile pins 327.0 to 329.5 ps (placement)
 global route    +28.4 ps     +10.9 ps
 routed                                   0 violations
+ECO round 1     +3.6 ps      -1.5 ps     as routed, scan_en free; tile pins balanced by 5 Vt swaps
+ECO round 2     +4.0 ps      -18.3 ps    as it found round 1's extracted routing; 37 nets routed again
+final           +29.5 ps     -6.9 ps     after the Vt stage (23 drivers to SLVT, 4,608 raw buffers RVT)
 =============== ============ =========== ==============================================================
 
-The tile's views put its own insertion at 209.8 to 278.9 ps at SS (release: 183.5 to 233.2 ps), so on placement estimates the latest tile register is clocked 608.4 ps after the block pin at SS, over the 600 ps limit (release at the same stage: 533.8 ps).
+The trunk balance of the first ECO round reads ``tile clock pins at SS: 300.4 to 316.1 ps before, 308.2 to 313.2 ps after 5 Vt swaps``, and the final report gives the tile pins within 4.7 ps at SS and 7.2 ps at FF, inside the 10 ps that the plan asks for at every corner.
+The final report, on the top's extracted routing with the tile's views, puts the latest register at 599.8 ps at SS and the skew at 81.5 ps over every register of ``clk``.
+
+::
+
+   corner registers          earliest     latest     spread
+   SS     tile clock pins       268.1      313.2        4.7
+   SS     all registers         472.8      599.8       81.5
+   FF     tile clock pins       181.5      215.3        7.2
+   FF     all registers         299.6      403.4       70.2
+
+The remaining hold miss at FF, -6.9 ps (-15.8 ps in all), is a shift path inside the merge, from ``stage_data[1][44]`` to the scan input of FIFO entry 7, whose clock arrives 76 ps after the launching register's; three hold buffers already stand on it.
+The final database is routed with 0 violations at 83% of the strip's rows.
+Not run in this pass: the top's GDS, which waits for the tile's, its sign-off run and the project's checks.
+
+.. image:: ccal48_top_01_final.png
+
+The tile's views put its own insertion at 209.8 to 278.9 ps at SS (release: 183.5 to 233.2 ps), so on placement estimates after the tree the latest tile register was clocked 608.4 ps after the block pin at SS (release at the same stage: 533.8 ps), and on the final routing 599.8 ps, 0.2 ps inside the 600 ps limit.
 The tile's tree is the one to shorten: it spreads over 69 ps across the wider tile, against 50 ps at 40 columns.

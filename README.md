@@ -91,8 +91,15 @@ The 40-column design still builds to release run 05's databases (`runs/ccal48_re
 | Tile latency, row drain, block latency | <= 5, = 48, reported | 4, 48, 6 cycles | benches at 48 columns |
 | Coverage, mutants | >= 90%; >= 85%, >= 70% | tile 100/100%, 29/30, 19/20; top 100/100%, 27/30, 19/20 | `signoff run ... --only lock,design,bench,mutants,coverage` on bf6cf6f |
 | Placed setup at SS | about 50 ps left for routing | tile +160.4 ps; top +41.9 ps | first pass (`runs/ccal48_tile_01.rst`, `runs/ccal48_top_01.rst`) |
+| Routed timing, flow's reports | met | tile -4.1 ps setup before its ECO; top +29.5 ps setup, -6.9 ps hold (FF) | first pass, commit 348e6ba |
+| Tile clock pins | within about 10 ps at every corner | 4.7 ps at SS, 7.2 ps at FF | top's final report, first pass |
+| Insertion delay | <= 600 ps | 599.8 ps at SS, skew 81.5 ps (flow's report) | top's final report, first pass |
+| Top static IR, trial floorplan | trigger 1.6%, share 1.7% | 1.70% VDD with the release's grid; 1.31% with 1.6 um tile M7 straps (what-if, not sign-off) | `runs/ccal48_top_01.rst` |
 
-The derivative's RTL is not frozen and its outline is not in its limits yet; the first full pass of both levels is under way.
+Nothing of the derivative is signed off.
+Its first full pass routed both levels (the top on views of the tile before the tile's ECO), but the tile's ECO was still routing when this state landed, so neither level has reached GDS, the sign-off command or the project's checks.
+Open before its RTL freeze: the tile's `ctl_mode` path into the column capture registers (-4.3 ps at global route, a chain of slew buffers along the row), the tile's own clock tree (209.8 to 278.9 ps at SS, which leaves the block at 599.8 ps against 600), a hold miss on a shift path in the merge, and the wider M7 straps, which are in the flow for the next pass.
+The RTL is not frozen and the outline is not in the derivative's limits yet.
 
 ## Using it
 
