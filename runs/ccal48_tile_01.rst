@@ -33,3 +33,18 @@ routed          -4.1 ps      +0.2 ps                the ECO found no Vt swap and
 The worst path at global route runs from the ``ctl_mode[0]`` pin, with its 250 ps budget, through the mode decode into the select of every column's capture register.
 The placer's slew repair strung the select net along the row as a chain of ten ``BUFx2`` and ``BUFx3`` (``load_slew6420`` to ``load_slew6412``), about 300 ps, and the capture register is clocked 66 ps before the mean arrival that the budget counts from.
 The 40-column tile had 32.8 ps on the same stage; 20% more loads over a 10% wider row took it below zero.
+
+The ECO stopped the pass.
+Its repair for the -4.1 ps of setup moved cells, and the router then found pins without an access point on three attempts, each on another scan-enable or data pin of a column register, and the stage ends with the error after the third:
+
+::
+
+   [ERROR DRT-1231] Pin g_column\[43\].u_column.partial_carry\[13\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin g_column\[23\].u_column.g_weight\[1\].weight\[7\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin g_column\[7\].u_column.g_weight\[2\].weight\[12\]$_DFF_P_/D does not have access point
+   make: *** [Makefile:114: build/ccal48_tile/6_1_eco.odb] Error 1
+
+The first run of the stage had been killed by the kernel's out-of-memory handler at 23.7 GB, with the top's route and a landing check beside it; the second ran alone with the top's ECO and stopped as above.
+So the tile has no final database, GDS or views from this pass, and nothing of it went to the sign-off command.
+The release's tile never needed this route, because its Vt swaps closed it.
+Both causes go into the next pass: the ``ctl_mode`` select chain, so that the ECO has nothing to route, and the ECO's handling of a pin without access, which now gives up after three nets.

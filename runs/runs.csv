@@ -27,6 +27,6 @@ ccal_tile,11,3af7cd9,release,12.8,0,7.9,0,0,6644,release run 04: same inputs as 
 ccal_top,16,3af7cd9,release,18.3,0,10.0,0,0,2541,release run 04 on tile run 11: ECO hold repair with the neighbour-facing outputs as hold false paths; SIGNOFF PASS recorded and with --release; flat hold at FF -0.3 ps on raw_code[1680] into tile 3 fails the project's flat timing check; check-handoff passes (flat pix_data hold at FF +9.7 ps)
 ccal_tile,12,154284c,release,12.8,0,7.9,0,0,6644,release run 05: same inputs as tile runs 10 and 11 and the same figures; SIGNOFF PASS recorded and with --release
 ccal_top,17,154284c,release,18.3,0,10.0,0,0,2541,release run 05 on tile run 12 (release 1.1): Vt stage gives the 3848 raw input port buffers RVT; SIGNOFF PASS recorded and with --release; all project checks pass (flat hold at FF +1.7 ps on raw_code[1680] into tile 3; faults 14 of 14); check-handoff passes (flat pix_data hold at FF +9.7 ps)
-ccal48_tile,01,348e6ba,eco,-4.1,,0.2,0,,8181,derivative first pass: 50298 cells at synthesis; outline 161.514 x 81.540 um at 58.0%; placed +160.4; global route -4.3 on ctl_mode into the capture registers; ECO routes the tile again (DRT-1231 retries; first attempt killed by OOM); release's M7 straps
+ccal48_tile,01,348e6ba,eco,-4.1,,0.2,0,,8181,derivative first pass: 50298 cells at synthesis; outline 161.514 x 81.540 um at 58.0%; placed +160.4; global route -4.3 on ctl_mode into the capture registers; ECO route stopped on DRT-1231 after three attempts (first run killed by OOM); no final database; release's M7 straps
 ccal48_top,01,348e6ba,placement,107.5,0,,,,,derivative trial top on views of the globally placed tile; centre stage; grid study (release grid 1.70% VDD in a static what-if; 1.6 um tile M7 straps 1.31%)
 ccal48_top,02,348e6ba,final,29.5,0,-6.9,0,0,,derivative first pass on views of the routed tile before its ECO: tile pins balanced by Vt to 4.7 ps (SS) and 7.2 ps (FF); latest register 599.8 ps at SS; hold -6.9 ps on a shift path in the merge; no GDS or sign-off yet

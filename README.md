@@ -97,7 +97,7 @@ The 40-column design still builds to release run 05's databases (`runs/ccal48_re
 | Top static IR, trial floorplan | trigger 1.6%, share 1.7% | 1.70% VDD with the release's grid; 1.31% with 1.6 um tile M7 straps (what-if, not sign-off) | `runs/ccal48_top_01.rst` |
 
 Nothing of the derivative is signed off.
-Its first full pass routed both levels (the top on views of the tile before the tile's ECO), but the tile's ECO was still routing when this state landed, so neither level has reached GDS, the sign-off command or the project's checks.
+Its first full pass routed both levels (the top on views of the tile before the tile's ECO), but the tile's ECO stopped on pins without access (DRT-1231) after three attempts (`runs/ccal48_tile_01.rst`), so neither level has reached GDS, the sign-off command or the project's checks.
 Open before its RTL freeze: the tile's `ctl_mode` path into the column capture registers (-4.3 ps at global route, a chain of slew buffers along the row), the tile's own clock tree (209.8 to 278.9 ps at SS, which leaves the block at 599.8 ps against 600), a hold miss on a shift path in the merge, and the wider M7 straps, which are in the flow for the next pass.
 The RTL is not frozen and the outline is not in the derivative's limits yet.
 
