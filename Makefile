@@ -8,7 +8,7 @@ export FLOW_HOME NUM_CORES
 # Block to build: ccal, the released 40-column block, or ccal48, the 48-column derivative
 BLOCK ?= ccal
 include flow/blocks/$(BLOCK).mk
-export TILE_NAME TOP_NAME TILE_RAW_HOLD_MARGIN TOP_TRUNK_BALANCE_PS TILE_M7_STRAP
+export TILE_NAME TOP_NAME TILE_RAW_HOLD_MARGIN TOP_TRUNK_BALANCE_PS TILE_M7_STRAP CLOCK_TREE_VT TILE_WIDE_TREES
 
 .DEFAULT_GOAL := ci-flow
 
@@ -88,7 +88,7 @@ $(TILE_BUILD)/4_1_chains.odb: $(TILE_BUILD)/3_place.odb flow/ccal_tile/scan_stit
 $(TILE_BUILD)/4_2_tree.odb: $(TILE_BUILD)/4_1_chains.odb flow/ccal_tile/cts.tcl flow/common/libraries.tcl constraints/$(TILE_NAME)_func.sdc
 	$(TILE_STAGE) flow/ccal_tile/cts.tcl
 
-$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_2_tree.odb flow/ccal_tile/cts_repair.tcl $(TILE_CLOCKED)
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_2_tree.odb flow/ccal_tile/cts_repair.tcl flow/ccal_tile/wide_trees.tcl $(TILE_CLOCKED)
 	$(TILE_STAGE) flow/ccal_tile/cts_repair.tcl
 
 $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/ccal_tile/global_route.tcl $(TILE_CLOCKED)

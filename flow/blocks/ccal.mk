@@ -12,5 +12,11 @@ CI_COVERAGE := 1
 # Tolerance of the tile clock pins at SS, to which the first routed ECO round balances them by Vt (ps, 0 for none)
 TOP_TRUNK_BALANCE_PS := 0
 
+# Threshold voltage of the clock tree's buffers: the tile's tree and the top's trunk
+CLOCK_TREE_VT := L
+
+# Balanced trees for the tile's wide decoded broadcasts (wide_trees.tcl): empty for none
+TILE_WIDE_TREES :=
+
 # Width and spacing of the tile's M7 supply straps (um)
 TILE_M7_STRAP := 0.544 0.128

@@ -17,3 +17,13 @@ TOP_TRUNK_BALANCE_PS := 6
 # Width and spacing of the tile's M7 supply straps (um): wider than the release's, which would leave the top at
 # about 1.7% on VDD
 TILE_M7_STRAP := 1.6 0.5
+
+# Threshold voltage of the clock tree's buffers: the tile's tree and the top's trunk. SLVT, since with
+# LVT the first pass's latest register sat at 599.8 ps after the block pin at SS (limit 600), with the
+# trunk 300 to 316 ps to the tile pins and the tile's own tree up to 290 ps at placement.
+CLOCK_TREE_VT := SL
+
+# Balanced trees for the tile's wide decoded broadcasts (wide_trees.tcl): minimum pins, minimum span (um),
+# pins a leaf buffer and leaf buffers a middle buffer. In the first pass the slew repair strung the
+# capture select of all 48 columns along the row (ten buffers in series, -4.3 ps at global route).
+TILE_WIDE_TREES := 250 100 24 6

@@ -14,9 +14,11 @@ estimate_parasitics -placement
 # Tree
 # The 320 clock gates are sinks of the root tree, which counts the latency of the flops behind each gate,
 # so gated and free flops are balanced by the same tree.
+# The buffers' threshold voltage is the design's (CLOCK_TREE_VT).
+set vt $::env(CLOCK_TREE_VT)
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_$vt \
+  -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30 \

@@ -6,6 +6,12 @@ source flow/ccal_tile/clocked_setup.tcl
 # Slew, capacitance and fanout, the scan chains' port wires included
 repair_design
 
+# Wide decoded broadcasts get balanced trees in place of the resizer's chains (TILE_WIDE_TREES)
+if {[llength $::env(TILE_WIDE_TREES)]} {
+  source flow/ccal_tile/wide_trees.tcl
+  rebuild_wide_trees {*}$::env(TILE_WIDE_TREES)
+}
+
 # Setup, then hold
 # The margins cover the routed wires, which placement does not see, and the few ps that the tile
 # loses when it is timed flat with the top.

@@ -97,6 +97,14 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical} {
     return $shapes
   }
   set before [net_shapes $block]
+  proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+      dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $states
+  }
+  set cells_before [cell_states $block]
 
   # Repair
   # The fillers make room for new cells and come back before routing, as in the main flow.
@@ -122,10 +130,55 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical} {
   }
   utl::info FLW 72 "$rerouted nets rerouted"
 
+  # Signal nets on the cells beside each new, moved or resized cell lose their wires as well. Their old
+  # wires can leave a pin of a cell that did not change without an access point (DRT-1231 on the
+  # derivative's first pass, at scan-enable and data pins of registers beside moved cells, one net an
+  # attempt, each attempt ten minutes of pin access). The neighbours are the cells in the same row and
+  # the rows above and below, within 1 um of the changed cell.
+  set margin [ord::microns_to_dbu 1.0]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    dict lappend by_row [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+  }
+  set neighbours [dict create]
+  dict for {name state} [cell_states $block] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if {![dict exists $by_row $r]} continue
+      foreach item [dict get $by_row $r] {
+        lassign $item xmin xmax other
+        if {$xmax >= $x0 && $xmin <= $x1} { dict set neighbours [$other getName] $other }
+      }
+    }
+  }
+  set cleared 0
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  utl::info FLW 77 "[dict size $neighbours] cells beside the changed ones, whose $cleared routed signal nets are routed again"
+
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
 
   # The router can stop on a pin that the old wires of an untouched net leave without access (DRT-1231).
   # That net loses its wires too and the route starts again, up to three times.
+  # Cells beside the changed ones have lost their wires above, so this is the rare case.
   for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1} message]

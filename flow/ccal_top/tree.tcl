@@ -13,7 +13,8 @@ set tiles [tiles]
 set strip_top [[[lindex $tiles 0] getBBox] yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y [expr {($strip_top / 2 / $row_height) * $row_height}]
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+# The trunk's threshold voltage is the design's (CLOCK_TREE_VT)
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_$::env(CLOCK_TREE_VT)]
 set delay_cell BUFx4_ASAP7_75t_L
 
 proc mean {values} {
