@@ -71,6 +71,63 @@ foreach port [get_ports {raw_code[*] raw_valid[*]}] {
   }
 }
 utl::info FLW 124 "$slowed raw input port buffers swapped to RVT"
+# Slower Vt for the last hold misses
+# The second ECO round judges its hold buffers on global-route estimates of the nets it reroutes, and
+# on the derivative's first pass the routed result kept -6.9 ps at FF on a shift path in the merge
+# (stage_data[1][44] into the FIFO's entry[7], 76 ps of clock skew between them). Each data pin under
+# the margin has the nearest single-input cell on its path (walking back from the pin through buffers
+# and inverters already at RVT) made one flavour slower, SLVT to LVT or LVT to RVT, of the same
+# footprint, unless that takes the worst setup slack below the floor. A swap changes no wire.
+proc vt_of {inst} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} { return $vt }
+  return ""
+}
+proc vt_swap {inst vt} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name
+  set new [[ord::get_db] findMaster $name]
+  if {$new eq "NULL"} { utl::error FLW 126 "no master $name" }
+  $inst swapMaster $new
+}
+set vt_hold_margin [sta::time_ui_sta 5.0]
+set vt_setup_floor [sta::time_ui_sta 10.0]
+set hold_slower 0
+set hold_kept 0
+for {set round 0} {$round < 4} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max [sta::time_sta_ui $vt_hold_margin]] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set swaps 0
+  foreach endpoint $endpoints {
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} continue
+    set target ""
+    for {set step 0} {$step < 6} {incr step} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists {SL L L R} [vt_of $inst]]} { set target $inst; break }
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+      set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if {[llength $pin] != 1} break
+    }
+    if {$target eq ""} continue
+    set vt [vt_of $target]
+    vt_swap $target [dict get {SL L L R} $vt]
+    if {[sta::worst_slack_cmd max] < $vt_setup_floor} {
+      vt_swap $target $vt
+      incr hold_kept
+    } else {
+      incr swaps
+    }
+  }
+  incr hold_slower $swaps
+  if {!$swaps} break
+}
+utl::info FLW 127 "$hold_slower drivers on hold paths under 5 ps made one Vt slower ($hold_kept kept for setup)"
+
 utl::info FLW 113 [format "after the swap: setup %.1f ps, hold %.1f ps, %d data pins over 320 ps at SS" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::max_slew_violation_count]]
