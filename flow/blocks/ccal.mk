@@ -20,3 +20,6 @@ TILE_WIDE_TREES :=
 
 # Width and spacing of the tile's M7 supply straps (um)
 TILE_M7_STRAP := 0.544 0.128
+
+# Routed repair in the tile's ECO when Vt swaps leave misses (1), or the misses go on to sign-off (0)
+TILE_ECO_ROUTE := 1

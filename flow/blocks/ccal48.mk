@@ -27,3 +27,9 @@ CLOCK_TREE_VT := SL
 # pins a leaf buffer and leaf buffers a middle buffer. In the first pass the slew repair strung the
 # capture select of all 48 columns along the row (ten buffers in series, -4.3 ps at global route).
 TILE_WIDE_TREES := 250 100 24 6
+
+# Routed repair in the tile's ECO when Vt swaps leave misses: off. On both passes the router restarted on
+# the routed tile began from about 4,200 spacing markers over the whole tile, took 17 minutes an iteration,
+# and stopped on pins left without an access point (DRT-1231) in three attempts. Misses after the Vt
+# swaps go to sign-off and the pending list until the route is mended.
+TILE_ECO_ROUTE := 0

@@ -73,15 +73,53 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$swaps} break
 }
 
+# A data pin still under zero whose driver is already RVT (a hold buffer on a shift path, as on the
+# derivative's second pass: -0.4 ps at a subtract register's scan input behind an RVT HB4) gets the next
+# cell back on its path one Vt slower, up to the startpoint register, under the same setup floor.
+# Only pins below zero take this step, so a tile that the loop above leaves clean keeps its result.
+set walked 0
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set chain {}
+    foreach ref [get_property $path points] {
+      set pin [get_property $ref pin]
+      # Ports are left out: a cell pin's name is the instance's and the pin's, joined by a slash.
+      if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} continue
+      lappend chain [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend cells [lreverse $chain]
+  }
+  foreach chain $cells {
+    foreach name $chain {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set vt [vt_of $inst]
+      if {![dict exists {SL L L R} $vt]} continue
+      vt_swap $inst [dict get {SL L L R} $vt]
+      if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $vt_setup_floor} {
+        vt_swap $inst $vt
+        incr kept
+        continue
+      }
+      incr walked
+      break
+    }
+  }
+}
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # The fanout count is left out because it crashes this OpenSTA (CheckFanouts::check), and neither
 # the kit nor the constraints set a fanout limit.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 70 [format "routed slack %.1f ps setup, %.1f ps hold, %d slew and capacitance violations, after %d drivers to SLVT and %d hold drivers one Vt slower (%d kept for setup)" \
-  $setup_slack $hold_slack $electrical $faster $slower $kept]
+utl::info FLW 70 [format "routed slack %.1f ps setup, %.1f ps hold, %d slew and capacitance violations, after %d drivers to SLVT, %d hold drivers one Vt slower and %d cells further back (%d kept for setup)" \
+  $setup_slack $hold_slack $electrical $faster $slower $walked $kept]
 if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical} {
   utl::info FLW 71 "no wire changes, so the database is written without routing"
+} elseif {!$::env(TILE_ECO_ROUTE)} {
+  # The design's settings turn the routed repair off (flow/blocks): the misses go on to sign-off as they are.
+  utl::warn FLW 128 [format "routed repair off for this design: %.1f ps setup, %.1f ps hold and %d slew and capacitance violations stay" \
+    $setup_slack $hold_slack $electrical]
 } else {
   # Pins and places of every signal net, to find the nets that the repair touches
   set block [ord::get_db_block]
