@@ -30,3 +30,4 @@ ccal_top,17,154284c,release,18.3,0,10.0,0,0,2541,release run 05 on tile run 12 (
 ccal48_tile,01,348e6ba,eco,-4.1,,0.2,0,,8181,derivative first pass: 50298 cells at synthesis; outline 161.514 x 81.540 um at 58.0%; placed +160.4; global route -4.3 on ctl_mode into the capture registers; ECO route stopped on DRT-1231 after three attempts (first run killed by OOM); no final database; release's M7 straps
 ccal48_top,01,348e6ba,placement,107.5,0,,,,,derivative trial top on views of the globally placed tile; centre stage; grid study (release grid 1.70% VDD in a static what-if; 1.6 um tile M7 straps 1.31%)
 ccal48_top,02,348e6ba,final,29.5,0,-6.9,0,0,,derivative first pass on views of the routed tile before its ECO: tile pins balanced by Vt to 4.7 ps (SS) and 7.2 ps (FF); latest register 599.8 ps at SS; hold -6.9 ps on a shift path in the merge; no GDS or sign-off yet
+ccal48_tile,02,bfbc80d,final,25.2,0,0.8,0,0,8155,derivative second pass: SLVT clock buffers; three wide broadcast trees rebuilt; GRT +46.3; ECO by Vt alone (routed repair off after DRT-1231); 1 slew miss 325.8/320 ps on a weight read-back net; GDS and views
