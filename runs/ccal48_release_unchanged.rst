@@ -72,3 +72,41 @@ The placement and global route databases differ in the same way as the tile's gl
 Not run in this record: the top's detailed route and its two ECO rounds (``route.tcl`` and ``eco.tcl``), each about 20 minutes on twelve threads, and the GDS streams.
 The detailed route's script is unchanged and reads the changed setup only for names; the ECO rounds hold the trunk balance, which the release's setting of 0 skips before any command that changes the database.
 The 40-column design is therefore shown unchanged up to these three routing stages, and they stay to be shown by a rebuild before its next release.
+
+Second pass of the derivative
+-----------------------------
+
+The derivative's second pass changed shared scripts again: the tile's tree and repair stages (SLVT clock buffers from
+``CLOCK_TREE_VT``, wide broadcast trees from ``TILE_WIDE_TREES``), the top's trunk (its master's Vt from ``CLOCK_TREE_VT``), the
+top's Vt stage (a hold step for endpoints under 5 ps) and the tile's ECO (a hold step behind RVT drivers, and the routed repair
+behind ``TILE_ECO_ROUTE``). Each changed stage was run again with ``flow/blocks/ccal.mk``'s settings (``CLOCK_TREE_VT`` L,
+``TILE_WIDE_TREES`` empty, ``TILE_ECO_ROUTE`` 1) from release run 05's own input database:
+
+=================== =================== ============================================================
+Stage               Script commit       Output against release run 05
+=================== =================== ============================================================
+tile 4_2_tree       8fb6f66             equal, byte for byte
+tile 4_cts          8fb6f66             equal, byte for byte
+top 4_2_tree        8fb6f66             equal, byte for byte
+top 5_3_vt          5a5c107             equal, byte for byte; ``0 drivers on hold paths under 5 ps made one Vt slower``
+tile 6_1_eco        bfbc80d             equal, byte for byte; ``FLW-0071 no wire changes``, ``0 cells further back``
+=================== =================== ============================================================
+
+The tile's ECO on the release's routed tile ends its Vt loop with +7.9 ps of hold, so the new step, which runs only on pins
+below zero, does nothing, and the route it guards is never reached.
+
+The release bars with the derivative's pending rows
+---------------------------------------------------
+
+``signoff run signoff/ccal_tile.toml --release`` ran in a checkout of the released commit 154284c on release run 05's build
+folder, with ``runs/signoff.csv`` and ``signoff/pending`` of commit 7e8f135 (four ``ccal48_tile`` rows) and the derivative's
+limits files beside the release's:
+
+::
+
+   signoff 1.6d: ccal_tile (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ccal_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The derivative's rows are keyed by its own level names and do not reach the release's levels.
