@@ -213,3 +213,16 @@ The trunk is built as in the release, with one more repeater on each branch from
 The release's tile pins were within 1.5 ps of each other on placement estimates but 26 ps apart on the routed trunk (tile 3 the latest), so the derivative's first routed ECO round balances the pins by Vt: each buffer that serves one tile alone may take a faster or slower Vt of the same footprint, which changes no wire, until the pins lie within 6 ps at SS.
 On release run 05's routed top the same step takes the spread from 26.1 ps to 5.6 ps with 8 swaps.
 The tile's own flow repairs hold on the raw inputs against a minimum input delay of -20 ps: up to 10 ps for the latest tile pin over the mean, the 5 ps that the flat block is to keep, and 5 ps that a tile loses when it is timed flat.
+
+The derivative's clock buffers are SLVT, in the tile's tree and in the top's trunk (``CLOCK_TREE_VT`` of ``flow/blocks/ccal48.mk``).
+With LVT the first pass's latest register sat at 599.8 ps after the block pin at SS against 600 ps: the trunk took 300 to 316 ps to the tile pins and the tile's own tree up to 290 ps.
+With SLVT the tile's registers sit 221 to 250 ps after its pin at the tree stage, and the top's trunk reaches the tile pins at 279.4 to 281.6 ps at the tree stage, about 530 ps to the latest register.
+A faster clock buffer draws more leakage; the clock tree has about 400 buffers a tile, under 1% of its cells.
+
+Wide broadcasts
+~~~~~~~~~~~~~~~
+
+The tile's decoded broadcasts that reach every column (the capture select, and the group selects of the weight update) have up to 579 loads across the whole 159 um row.
+The placer's slew repair strings such a net along the row as a chain of buffers, ten in series on the first pass, about 300 ps at SS, which took the capture select's path from ``ctl_mode`` 4.3 ps below zero at global route.
+The derivative's tree stage therefore rebuilds every gate-driven net whose buffer tree reaches at least 250 pins over at least 100 um as a balanced tree of three levels (``flow/ccal_tile/wide_trees.tcl``): leaf buffers of about 24 pins clustered by position, middle buffers of about 6 leaves, and a root at the driver.
+On the second pass three nets were rebuilt (579, 288 and 288 pins), and the tile's setup at global route went from -4.3 ps to +46.3 ps.
