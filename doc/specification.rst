@@ -217,7 +217,7 @@ The tile's own flow repairs hold on the raw inputs against a minimum input delay
 The derivative's clock buffers are SLVT, in the tile's tree and in the top's trunk (``CLOCK_TREE_VT`` of ``flow/blocks/ccal48.mk``).
 With LVT the first pass's latest register sat at 599.8 ps after the block pin at SS against 600 ps: the trunk took 300 to 316 ps to the tile pins and the tile's own tree up to 290 ps.
 With SLVT the tile's registers sit 221 to 250 ps after its pin at the tree stage, and the top's trunk reaches the tile pins at 279.4 to 281.6 ps at the tree stage, about 530 ps to the latest register.
-A faster clock buffer draws more leakage; the clock tree has about 400 buffers a tile, under 1% of its cells.
+A faster clock buffer leaks more: the second pass's final tile has 1,650 SLVT clock buffers (1,257 of them ``BUFx16f`` behind the 384 clock gates), 3% of its 54,086 cells, counted in its final netlist.
 
 Wide broadcasts
 ~~~~~~~~~~~~~~~
