@@ -1,7 +1,7 @@
 Derivative top run 03 and the derivative's first sign-off runs
 ==============================================================
 
-``make BLOCK=ccal48 signoff`` at commit bfbc80d, started at 15:01 on 2026-12-28 beside nothing else, took the derivative's top from
+``make BLOCK=ccal48 signoff`` at commit bfbc80d, started at 15:01 on 2026-12-28 (beside it: the 40-column tile's release run from 15:18 and, from about 16:45, the next pass's tile stages at low priority), took the derivative's top from
 synthesis to GDS on the views of tile run 02 (``runs/ccal48_tile_02.rst``), ran ``signoff run`` on both levels (every mode, every
 corner, every check group) and then every project check, the hand-off and its check. The logs are
 ``build/signoff_steps/*.log``; the figures below are read from them and from the stage logs of ``build/ccal48_top``.
