@@ -6,6 +6,9 @@ BLOCK_DEFINES :=
 # Hold margin on the raw inputs in the tile's flow alone (ps)
 TILE_RAW_HOLD_MARGIN := 0
 
+# Setup margin on the raw inputs in the tile's flow alone (ps)
+TILE_RAW_SETUP_MARGIN := 0
+
 # Coverage runs in CI from the RTL freeze on
 CI_COVERAGE := 1
 
@@ -18,8 +21,8 @@ CLOCK_TREE_VT := L
 # Balanced trees for the tile's wide decoded broadcasts (wide_trees.tcl): empty for none
 TILE_WIDE_TREES :=
 
-# Width and spacing of the tile's M7 supply straps (um)
-TILE_M7_STRAP := 0.544 0.128
+# Width, spacing and pitch of the tile's M7 supply straps (um)
+TILE_M7_STRAP := 0.544 0.128 10.8
 
 # Routed repair in the tile's ECO when Vt swaps leave misses (1), or the misses go on to sign-off (0)
 TILE_ECO_ROUTE := 1

@@ -8,15 +8,22 @@ BLOCK_DEFINES := CCAL48 CCAL_COLUMNS=48 CCAL_TILE=ccal48_tile CCAL_TOP=ccal48_to
 # when it is timed flat
 TILE_RAW_HOLD_MARGIN := 20
 
+# Setup margin on the raw inputs in the tile's flow alone (ps): the neighbours' clock at 600 ps at SS less the
+# block's mean clk arrival, 475.2 ps in the second pass's neighbour timing. On that pass the tile's raw_valid
+# path, with a 112 ps hold buffer from the hold repair ahead of the capture clock gates, kept 84.2 ps against
+# the 350 ps budget, and the top's neighbour timing read -77.3 ps at tile 0's raw_valid (the release: +29.0 ps).
+TILE_RAW_SETUP_MARGIN := 125
+
 # Coverage runs in CI from the derivative's RTL freeze on
 CI_COVERAGE :=
 
 # Tolerance of the tile clock pins at SS, to which the first routed ECO round balances them by Vt (ps)
 TOP_TRUNK_BALANCE_PS := 6
 
-# Width and spacing of the tile's M7 supply straps (um): wider than the release's, which would leave the top at
-# about 1.7% on VDD
-TILE_M7_STRAP := 1.6 0.5
+# Width, spacing and pitch of the tile's M7 supply straps (um): three pairs of the release's width where the
+# release has one, about the metal of the 1.6 um straps that the grid study chose (1.31% on VDD at the top in
+# its what-if, against about 1.7% with the release's straps), which broke the 640 nm maximum M7 width
+TILE_M7_STRAP := 0.544 0.5 3.6
 
 # Threshold voltage of the clock tree's buffers: the tile's tree and the top's trunk. SLVT, since with
 # LVT the first pass's latest register sat at 599.8 ps after the block pin at SS (limit 600), with the

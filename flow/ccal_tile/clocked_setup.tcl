@@ -31,6 +31,17 @@ if {$raw_hold_margin > 0} {
   set_input_delay {*}[at_mean_arrival clk] -min -$raw_hold_margin [get_ports {raw_code[*] raw_valid}]
 }
 
+# Raw-input setup margin, in the flow alone
+# The raw inputs come from the capture strip, whose registers the clock reaches 600 ps after the block
+# pin at SS, but their budget (350 ps) counts from the block's mean clk arrival, which sits earlier
+# (475 ps on the derivative's second pass). The derivative's tile meets its raw inputs' setup against
+# a maximum input delay later by the difference, so that its own repair sees the window that the top's
+# neighbour timing judges.
+set raw_setup_margin $::env(TILE_RAW_SETUP_MARGIN)
+if {$raw_setup_margin > 0} {
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {350 + $raw_setup_margin}] [get_ports {raw_code[*] raw_valid}]
+}
+
 # Broadcast nets are held to 64 loads in the flow alone. On wider nets the router's detours left the
 # far-end slew up to twice the global-route estimate (393 ps against the kit's 320 ps).
 set_max_fanout 64 [current_design]

@@ -20,10 +20,12 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # tile read 0.71% over the self-test window, against its 0.7% share.
 add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# The top's static analysis takes each tile's current in at one place of these straps, so their width
-# sets most of the top's drop. The derivative's straps are 1.6 um wide for its larger current.
-lassign $::env(TILE_M7_STRAP) m7_width m7_spacing
-add_pdn_stripe -grid tile -layer M7 -width $m7_width -spacing $m7_spacing -pitch 10.8 -offset 2.7
+# The top's static analysis takes each tile's current in at one place of these straps, so their metal
+# sets most of the top's drop. The derivative has about three times the release's M7 for its larger
+# current, as three times as many straps of the release's width: one strap of 1.6 um a pitch broke the
+# deck's 640 nm maximum M7 width (M7.W.2).
+lassign $::env(TILE_M7_STRAP) m7_width m7_spacing m7_pitch
+add_pdn_stripe -grid tile -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.7
 
 # Vias
 # V6 cuts are pitched at 78 nm because pdngen's default array leaves 34 nm between cuts, under the deck's 45 nm.
