@@ -332,6 +332,6 @@ Landing check
 -------------
 
 ``make ci`` runs the landing check of both designs side by side, each in four groups: the tile's and the top's ``signoff run --only lock,design,bench,mutants``, coverage, and the tile through global placement with its audits and ``check_floorplan.tcl`` followed by the early sign-off runs of both levels.
-Coverage runs for the released block only, because the derivative's RTL is not frozen yet.
+Coverage runs for both designs: for the derivative since its RTL freeze (specification, "48-column derivative"), in the coverage group beside the other three, where the release's tile and top coverage runs take about 30 s and 5 minutes. The landing check's time with the derivative's coverage added has not been measured yet.
 Both designs do not fit the 20 minutes that the check aims at: on a clean clone of f3d626f it passed in 43 minutes, with two routing runs of the derivative beside it, and the two top benches' mutant checks, which repeat runs of 102 s and 127 s of simulation, take most of that time.
 Everything else of the derivative that the release's landing check covered runs here too.

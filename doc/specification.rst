@@ -226,3 +226,13 @@ The tile's decoded broadcasts that reach every column (the capture select, and t
 The placer's slew repair strings such a net along the row as a chain of buffers, ten in series on the first pass, about 300 ps at SS, which took the capture select's path from ``ctl_mode`` 4.3 ps below zero at global route.
 The derivative's tree stage therefore rebuilds every gate-driven net whose buffer tree reaches at least 250 pins over at least 100 um as a balanced tree of three levels (``flow/ccal_tile/wide_trees.tcl``): leaf buffers of about 24 pins clustered by position, middle buffers of about 6 leaves, and a root at the driver.
 On the second pass three nets were rebuilt (579, 288 and 288 pins), and the tile's setup at global route went from -4.3 ps to +46.3 ps.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at the commit that introduced this section, with the outline of "Sizes and outline" above, which the tile's floorplan stage writes as fixed numbers (tile 161.514 x 81.540 um, core 159.354 x 79.380 um) and from which the top's die follows (1,322.730 x 99.090 um, 131,069 um2).
+From here on a change to the derivative's RTL needs a reason from a report, a review item or a failing test, named in its commit message, and its line and branch coverage at both levels is part of ``make ci``.
+
+The second full pass (tile run 02, top run 03) called for no RTL change.
+Its misses lie in the flow: the tile's M7 supply straps over the deck's maximum width, the raw inputs' setup against the capture strip's clock, which the tile's flow counted from the block's mean arrival, the tile's port-register skew 1 to 4 ps over 50 ps, one slew miss that the tile's routed repair did not reach, and two top port paths of the flat check.
+The ``ctl_mode`` path into the capture registers, which the first pass had marked for an RTL change, met at +46.3 ps at global route once the flow built balanced trees for the wide broadcasts, so its RTL stays as it is.

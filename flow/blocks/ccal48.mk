@@ -14,8 +14,8 @@ TILE_RAW_HOLD_MARGIN := 20
 # the 350 ps budget, and the top's neighbour timing read -77.3 ps at tile 0's raw_valid (the release: +29.0 ps).
 TILE_RAW_SETUP_MARGIN := 125
 
-# Coverage runs in CI from the derivative's RTL freeze on
-CI_COVERAGE :=
+# Coverage runs in CI from the derivative's RTL freeze on (specification, "48-column derivative", RTL freeze)
+CI_COVERAGE := 1
 
 # Tolerance of the tile clock pins at SS, to which the first routed ECO round balances them by Vt (ps)
 TOP_TRUNK_BALANCE_PS := 6
