@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix, and the test or run that covers it.
-A second reading of the plan added rows C1 to C5, the testbenches found B1 to B3, a review of the first full pass of both levels added the F rows, a review of release 1.0 (release run 02) added the G rows, and the review of the plan for the 48-column derivative (``ccal48_tile``, ``ccal48_top``) added the D rows.
+A second reading of the plan added rows C1 to C5, the testbenches found B1 to B3, a review of the first full pass of both levels added the F rows, a review of release 1.0 (release run 02) added the G rows, the review of the plan for the 48-column derivative (``ccal48_tile``, ``ccal48_top``) added the D rows, and the derivative's first two full passes added the E rows.
 The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top bench (``ccal_top_tb``), given by their plusargs.
 
 .. list-table::
@@ -204,12 +204,12 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - At 48 columns the south pins of tiles 0 and 7 lie about 574 um from the centre instead of 528 um, 25 to 45 ps more at SS. Release run 02's flat setup at SS was 52.1 ps from tile 7's serializer into the merge's output stage and 55.3 ps from its ``status_empty`` into the sequencer, so the same RTL would keep 7 to 30 ps.
      - serious
      - The derivative registers the tiles' pixels, flags and status bits at the centre before any logic (``CENTRE_STAGE`` of ``ccal_top_pkg``), the block latency grows to 6 cycles, the skid FIFO to 9 entries and the advance window to 6 cycles, with the sequencer's guards one cycle longer. The advance broadcast keeps the register under each tile that the release already had, since the wire from the centre ends in it, and gets no second stage.
-     - top bench at 48 columns (``+test=backpressure``: a stall of exactly the FIFO depth and ``pix_ready`` toggling every cycle with no beat lost); placed setup of the derivative's trial top at SS +107.5 ps (``runs/ccal48_top_01.rst``); routed setup of the derivative's first pass, +29.5 ps at SS (``runs/ccal48_top_01.rst``); flat setup after its sign-off run (not yet run)
+     - top bench at 48 columns (``+test=backpressure``: a stall of exactly the FIFO depth and ``pix_ready`` toggling every cycle with no beat lost); placed setup of the derivative's trial top at SS +107.5 ps (``runs/ccal48_top_01.rst``); routed setup of the derivative's first pass, +29.5 ps at SS (``runs/ccal48_top_01.rst``); second pass (``runs/ccal48_top_03.rst``): the top's benches in ``signoff run`` (block latency 6, row drain 48) and ``make check-flat-timing BLOCK=ccal48``, whose paths across the tile boundary meet at SS (+32.8 ps) while two top port paths miss (row E5)
    * - D2
      - At 48 columns the block draws about 11% more current a bump, and with the release's grid the top's drop at the self-test power would exceed its 1.7% share.
      - serious
-     - Read on the derivative's trial floorplan with the release's grid, the drop is even along the strip (VDD 11.6 to 11.9 mV at every tile) rather than at the east end. In the static analysis each tile's current enters its M7 supply straps at one place, and nearly all of the top's figure lies in those 0.544 um straps: with their resistance set to zero the release's VSS figure falls from 11.25 to 1.29 mV. Wider M8 or M9 straps gained 0.1 to 0.3 mV; 1.6 um M7 straps in the tile took the derivative's trial from 1.70% to 1.31% on VDD. The first full pass keeps the release's straps; the next one takes the wider M7 straps.
-     - static IR at both derivative levels over the self-test window in the sign-off runs of the next pass, and ``make check-ir-sum BLOCK=ccal48`` (not yet run)
+     - Read on the derivative's trial floorplan with the release's grid, the drop is even along the strip (VDD 11.6 to 11.9 mV at every tile) rather than at the east end. In the static analysis each tile's current enters its M7 supply straps at one place, and nearly all of the top's figure lies in those 0.544 um straps: with their resistance set to zero the release's VSS figure falls from 11.25 to 1.29 mV. Wider M8 or M9 straps gained 0.1 to 0.3 mV; 1.6 um M7 straps in the tile took the derivative's trial from 1.70% to 1.31% on VDD. The first full pass kept the release's straps; the second took 1.6 um straps, which broke the deck's 640 nm maximum M7 width (row E1), so the flow now draws three straps of the release's 0.544 um width where the release has one.
+     - second pass, 1.6 um straps (``runs/ccal48_top_03.rst``): sign-off IR of the tile 0.567% and of the top 1.424% over the self-test window; ``make check-ir-sum BLOCK=ccal48`` worst sum 13.81 mV on VDD against 16.8 mV. Not yet run with the narrower straps of the same metal
    * - D3
      - ``COLUMNS`` was a localparam of the released tile package, and D1 and D2 change the top's RTL and scripts shared with the release.
      - serious
@@ -219,7 +219,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - With repeaters at most 155 um apart the branches from the middle to the quarter points need two repeaters instead of one, about 40 ps more insertion at SS.
      - minor
      - Planned at about 560 ps at SS against 600 ps.
-     - the top's final report in the first pass, latest register 599.8 ps at SS (``runs/ccal48_top_01.rst``); ``make check-clock-tree BLOCK=ccal48`` after sign-off (not yet run)
+     - the top's final report in the first pass, latest register 599.8 ps at SS (``runs/ccal48_top_01.rst``); with SLVT clock buffers, ``make check-clock-tree BLOCK=ccal48`` of the second pass: ``clk`` insertion 509.4 ps, skew 81.0 ps at SS (``runs/ccal48_top_03.rst``)
    * - D5
      - 43,800 x 48 / 40 = 52,560 cells would leave 2.7% under a ceiling of 54,000.
      - minor
@@ -229,9 +229,34 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - In release run 05 the flat hold at FF of ``raw_code[1680]`` into tile 3 is +1.7 ps: the raw inputs' budget counts from the mean ``clk`` arrival, and tile 3's pin is the latest of the eight (26 ps after tile 6's at SS). A longer trunk can spread the pins further.
      - serious
      - The first routed ECO round of the derivative's top balances the tile pins by Vt swaps of the buffers that serve one tile alone, to within 6 ps at SS, and the tile's flow repairs hold on the raw inputs against a minimum input delay of -20 ps.
-     - tile pins within 4.7 ps at SS and 7.2 ps at FF in the first pass's final report (``runs/ccal48_top_01.rst``); ``make check-flat-timing BLOCK=ccal48`` at FF in func and scan_shift and the tile pins in ``make check-clock-tree BLOCK=ccal48`` after sign-off (not yet run)
+     - tile pins within 4.7 ps at SS and 7.2 ps at FF in the first pass's final report (``runs/ccal48_top_01.rst``); second pass (``runs/ccal48_top_03.rst``): tile pins within 6.2 ps (SS), 9.0 ps (TT) and 11.7 ps (FF) in ``make check-clock-tree BLOCK=ccal48``, and the flat raw-input hold at FF +17.9 ps in ``make check-flat-timing BLOCK=ccal48`` (func and scan_shift)
    * - D7
      - A clean release run of the 40-column block took 4 h 36 min, so one run of both designs would pass a session's eight hours.
      - serious
      - Each design has its own ``make signoff`` and ``make release`` (``BLOCK=ccal`` or ``BLOCK=ccal48``) and its own pending rows, which never block the other's release bars.
-     - one clean ``make release BLOCK=ccal48``; the 40-column levels' ``--release`` runs with the derivative's rows present (not yet run)
+     - ``signoff run signoff/ccal_tile.toml --release`` on release run 05's databases with the derivative's pending rows present: SIGNOFF PASS (``runs/ccal48_release_unchanged.rst``); the top's run of the same kind and one clean ``make release BLOCK=ccal48`` not yet run
+   * - E1
+     - The second pass's 1.6 um M7 supply straps of the tile break the deck's maximum M7 width of 640 nm: 24 markers of M7.W.2 in the tile's sign-off run, 213 in the top's.
+     - serious
+     - Three straps of the release's 0.544 um width at a 3.6 um pitch where the release has one at 10.8 um (``TILE_M7_STRAP``), 44 straps a rail where there were 15, the same metal.
+     - the tile's floorplan stage with the new straps (44 M7 shapes of 0.544 um a rail); the tile's and the top's ``drc`` in the next sign-off runs (not yet run)
+   * - E2
+     - The top's neighbour timing at SS misses by 77.3 ps at tile 0's ``raw_valid``: the tile's raw budget counts from the block's mean ``clk`` arrival (475.2 ps at SS) while the capture strip launches at 600 ps, and the tile's flow put a 112 ps hold buffer on ``raw_valid`` ahead of the capture clock gates.
+     - serious
+     - The tile's flow times the raw inputs' setup 125 ps later than the budget (``TILE_RAW_SETUP_MARGIN``), in the flow alone.
+     - ``make check-neighbour-top BLOCK=ccal48`` and ``make check-handoff BLOCK=ccal48`` of the next pass (not yet run)
+   * - E3
+     - The tile ECO's routed repair stops on pins without an access point (DRT-1231) in three attempts on both passes; the router, restarted on the routed tile, begins from about 4,200 spacing markers over the whole tile.
+     - serious
+     - The derivative's ECO repairs by Vt swaps alone (``TILE_ECO_ROUTE``) and walks a hold path back to a cell that is not yet RVT; the one slew miss it cannot mend (325.8 ps against 320 ps) is pending. Not mended: the routed repair itself.
+     - tile run 02 (``runs/ccal48_tile_02.rst``): hold from -0.4 to +0.8 ps by the walk-back step
+   * - E4
+     - The tile's port registers spread 51.1 ps (SS) to 53.9 ps (FF) from their mean against 50 ps: ``u_command.update_column[2]`` sits behind a leaf of the tree for the ungated registers, whose branch wire from ``clkbuf_1_0__f_clk_regs`` reads 52 ps and 157 ps of slew at SS.
+     - minor
+     - Not mended yet.
+     - the tile's ``clocks`` group in ``signoff run`` (pending)
+   * - E5
+     - In the flat block two top port paths miss: setup at SS -2.4 ps at ``pix_data[38]`` and hold at FF -10.6 ps at ``pix_ready`` into ``u_merge/ready_sampled``. The flat check counts their budgets from the flat block's reference register, the top's flow from the top's own registers, which leave the tiles out.
+     - serious
+     - Not mended yet.
+     - ``make check-flat-timing BLOCK=ccal48`` (pending)
