@@ -251,7 +251,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - The derivative's ECO repairs by Vt swaps alone (``TILE_ECO_ROUTE``) and walks a hold path back to a cell that is not yet RVT; the one slew miss it cannot mend (325.8 ps against 320 ps) is pending. Not mended: the routed repair itself.
      - tile run 02 (``runs/ccal48_tile_02.rst``): hold from -0.4 to +0.8 ps by the walk-back step
    * - E4
-     - The tile's port registers spread 51.1 ps (SS) to 53.9 ps (FF) from their mean against 50 ps: ``u_command.update_column[2]`` sits behind a leaf of the tree for the ungated registers, whose branch wire from ``clkbuf_1_0__f_clk_regs`` reads 52 ps and 157 ps of slew at SS.
+     - The tile's port registers spread 51.1 ps (SS) to 53.9 ps (FF) from their mean against 50 ps, the latest being ``u_command.update_column[2]``. Its clock path was not read; on the shift hold paths of the same run the tree for the ungated registers shows a 52 ps branch wire after ``clkbuf_1_0__f_clk_regs`` at FF.
      - minor
      - Not mended yet.
      - the tile's ``clocks`` group in ``signoff run`` (pending)
