@@ -110,3 +110,11 @@ limits files beside the release's:
    SIGNOFF PASS ccal_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The derivative's rows are keyed by its own level names and do not reach the release's levels.
+
+After the second pass
+---------------------
+
+Commit 4eb3133 gives the M7 straps a pitch setting and adds a raw-input setup margin to the tile's timing sessions. With the
+release's settings (``0.544 0.128 10.8``), ``pdn.tcl`` run on release run 05's ``2_4_taps.odb`` gives its ``2_floorplan.odb`` byte
+for byte. The margin's branch is skipped at the release's value of 0 in ``timing_setup.tcl`` and ``clocked_setup.tcl``; the stages
+that source them were not rebuilt for this record.

@@ -87,19 +87,26 @@ The 40-column design still builds to release run 05's databases (`runs/ccal48_re
 |---|---|---|---|
 | Cells a tile, first synthesis | 104,000 | 50,298 (7,341 flops, 384 clock gates) | `runs/ccal48_tile_01.rst` |
 | Tile outline at 58% | 2:1 | core 159.354 x 79.380 um (58.0%), tile 161.514 x 81.540 um | `flow/ccal_tile/floorplan.tcl` |
-| Die | | 1,322.730 x 99.090 um, pitch 165.888 um, channel 4.374 um, 27 bumps a rail | top floorplan of the first pass |
-| Tile latency, row drain, block latency | <= 5, = 48, reported | 4, 48, 6 cycles | benches at 48 columns |
-| Coverage, mutants | >= 90%; >= 85%, >= 70% | tile 100/100%, 29/30, 19/20; top 100/100%, 27/30, 19/20 | `signoff run ... --only lock,design,bench,mutants,coverage` on bf6cf6f |
-| Placed setup at SS | about 50 ps left for routing | tile +160.4 ps; top +41.9 ps | first pass (`runs/ccal48_tile_01.rst`, `runs/ccal48_top_01.rst`) |
-| Routed timing, flow's reports | met | tile -4.1 ps setup before its ECO; top +29.5 ps setup, -6.9 ps hold (FF) | first pass, commit 348e6ba |
-| Tile clock pins | within about 10 ps at every corner | 4.7 ps at SS, 7.2 ps at FF | top's final report, first pass |
-| Insertion delay | <= 600 ps | 599.8 ps at SS, skew 81.5 ps (flow's report) | top's final report, first pass |
-| Top static IR, trial floorplan | trigger 1.6%, share 1.7% | 1.70% VDD with the release's grid; 1.31% with 1.6 um tile M7 straps (what-if, not sign-off) | `runs/ccal48_top_01.rst` |
+| Die | | 1,322.730 x 99.090 um (131,069 um2), pitch 165.888 um, channel 4.374 um | `make check-outline BLOCK=ccal48`, second pass |
+| Tile latency, row drain, block latency | <= 5, = 48, reported | 4, 48, 6 cycles | `signoff run` benches, second pass |
+| Coverage, mutants | >= 90%; >= 85%, >= 70% | pass at both levels | `signoff run` of both levels, second pass |
+| Tile sign-off | SIGNOFF PASS | FAIL: drc (M7.W.2, 24), clocks (port skew 51.1 ps SS, 53.9 ps FF, limit 50), electrical (1 pin 325.8 ps, limit 320), record | tile run 02, `runs/ccal48_top_03.rst` |
+| Top sign-off | SIGNOFF PASS | FAIL: drc (M7.W.2 in the tiles, 213), levels (the tile's run), record | top run 03 |
+| Timing, sign-off | met | tile +25.2 ps setup, +0.8 ps hold; top +15.4 ps, +2.0 ps | tile run 02, top run 03 |
+| Static IR over the self-test window | tile 0.7%, top 1.7%, sum 16.8 mV | tile 0.567%, top 1.424%, worst sum 13.81 mV (VDD) | sign-off runs and `make check-ir-sum`, second pass |
+| `clk` insertion and skew | <= 600 ps, <= 100 ps | 509.4 ps, 81.0 ps at SS | `make check-clock-tree BLOCK=ccal48`, second pass |
+| Tile clock pins | within about 10 ps | 6.2 ps SS, 9.0 ps TT, 11.7 ps FF | as above |
+| Flat timing | met | setup SS -2.4 ps (`pix_data[38]`), hold FF -10.6 ps (`pix_ready`); across tile boundaries setup +32.8 ps, raw hold at FF +17.9 ps | `make check-flat-timing BLOCK=ccal48`, second pass |
+| Neighbours' clock at 600 ps | met | inputs setup SS -77.3 ps at tile 0's `raw_valid`; FF met | `make check-neighbour-top BLOCK=ccal48`, second pass |
+| Other project checks | pass | xprop, power window, SLVT (block 19.1%), instances (467,233), outline, scan shift, hand-off pass; faults 11 of 14 (the flat-timing faults need a clean flat design); hand-off check fails on `raw_valid` as above | second pass |
 
 Nothing of the derivative is signed off.
-Its first full pass routed both levels (the top on views of the tile before the tile's ECO), but the tile's ECO stopped on pins without access (DRT-1231) after three attempts (`runs/ccal48_tile_01.rst`), so neither level has reached GDS, the sign-off command or the project's checks.
-Open before its RTL freeze: the tile's `ctl_mode` path into the column capture registers (-4.3 ps at global route, a chain of slew buffers along the row), the tile's own clock tree (209.8 to 278.9 ps at SS, which leaves the block at 599.8 ps against 600), a hold miss on a shift path in the merge, and the wider M7 straps, which are in the flow for the next pass.
-The RTL is not frozen and the outline is not in the derivative's limits yet.
+Its second full pass (tile run 02, `runs/ccal48_tile_02.rst`, commit bfbc80d; top run 03 and both sign-off runs, `runs/ccal48_top_03.rst`) took both levels through routing, GDS, `signoff run` in every mode and every project check; each miss stands in `signoff/pending` with its figure.
+The pass brought SLVT clock buffers (the first pass's latest register sat at 599.8 ps), balanced trees for the tile's wide broadcasts (the `ctl_mode` path went from -4.3 to +46.3 ps at global route), and a tile ECO by Vt swaps alone, since its routed repair stopped on pins without an access point (DRT-1231) on both passes.
+The RTL is frozen (specification, "48-column derivative", "RTL freeze"), with the outline written in the flow; the outline is not yet in the derivative's limits files.
+After the pass the flow draws the tile's M7 straps within the deck's 640 nm maximum width (three straps of 0.544 um where there was one of 1.6 um) and times the tile's raw inputs' setup 125 ps later, against the capture strip's clock (commit 4eb3133); neither is through sign-off yet.
+Open besides those two: the tile's port-register skew, one slew miss on a weight read-back net, the flat check's two top port paths, the tile ECO's routed repair, and the derivative's first recorded and release runs.
+The 40-column release's tile bars pass with the derivative's pending rows present (`runs/ccal48_release_unchanged.rst`); the top's were not run.
 
 ## Using it
 
