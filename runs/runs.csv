@@ -32,3 +32,4 @@ ccal48_top,01,348e6ba,placement,107.5,0,,,,,derivative trial top on views of the
 ccal48_top,02,348e6ba,final,29.5,0,-6.9,0,0,,derivative first pass on views of the routed tile before its ECO: tile pins balanced by Vt to 4.7 ps (SS) and 7.2 ps (FF); latest register 599.8 ps at SS; hold -6.9 ps on a shift path in the merge; no GDS or sign-off yet
 ccal48_tile,02,bfbc80d,final,25.2,0,0.8,0,0,8155,derivative second pass: SLVT clock buffers; three wide broadcast trees rebuilt; GRT +46.3; ECO by Vt alone (routed repair off after DRT-1231); 1 slew miss 325.8/320 ps on a weight read-back net; GDS and views
 ccal48_top,03,bfbc80d,final,16.1,0,2.0,0,0,,derivative second pass on tile run 02's views: SLVT trunk; tile pins within 6.2 ps SS / 11.7 ps FF; clk insertion 509.4 ps skew 81.0 ps (check-clock-tree); sign-off FAIL on drc (tile M7 width) levels record; IR 1.424%; neighbour raw_valid -77.3 ps; flat -2.4 setup / -10.6 hold on top ports
+ccal48_tile,03,4eb3133,final,31.2,0,5.4,0,0,8213,derivative third tile pass: 44 M7 straps of 0.544 um a rail; raw inputs' setup 125 ps later in the flow; sign-off: M7 width and slew cleared, port skew 64.2 ps open, record open; top not built on it
