@@ -90,7 +90,7 @@ The 40-column design still builds to release run 05's databases (`runs/ccal48_re
 | Die | | 1,322.730 x 99.090 um (131,069 um2), pitch 165.888 um, channel 4.374 um | `make check-outline BLOCK=ccal48`, second pass |
 | Tile latency, row drain, block latency | <= 5, = 48, reported | 4, 48, 6 cycles | `signoff run` benches, second pass |
 | Coverage, mutants | >= 90%; >= 85%, >= 70% | pass at both levels | `signoff run` of both levels, second pass |
-| Tile sign-off | SIGNOFF PASS | FAIL: drc (M7.W.2, 24), clocks (port skew 51.1 ps SS, 53.9 ps FF, limit 50), electrical (1 pin 325.8 ps, limit 320), record | tile run 02, `runs/ccal48_top_03.rst` |
+| Tile sign-off | SIGNOFF PASS | third pass: open on clocks (port skew 64.2 ps at SS, limit 50) and record; every other group passes. Second pass: also drc (M7.W.2, 24) and electrical (1 pin 325.8 ps, limit 320) | tile run 03 (`runs/ccal48_tile_03.rst`); tile run 02 |
 | Top sign-off | SIGNOFF PASS | FAIL: drc (M7.W.2 in the tiles, 213), levels (the tile's run), record | top run 03 |
 | Timing, sign-off | met | tile +25.2 ps setup, +0.8 ps hold; top +15.4 ps, +2.0 ps | tile run 02, top run 03 |
 | Static IR over the self-test window | tile 0.7%, top 1.7%, sum 16.8 mV | tile 0.567%, top 1.424%, worst sum 13.81 mV (VDD) | sign-off runs and `make check-ir-sum`, second pass |
@@ -104,8 +104,8 @@ Nothing of the derivative is signed off.
 Its second full pass (tile run 02, `runs/ccal48_tile_02.rst`, commit bfbc80d; top run 03 and both sign-off runs, `runs/ccal48_top_03.rst`) took both levels through routing, GDS, `signoff run` in every mode and every project check; each miss stands in `signoff/pending` with its figure.
 The pass brought SLVT clock buffers (the first pass's latest register sat at 599.8 ps), balanced trees for the tile's wide broadcasts (the `ctl_mode` path went from -4.3 to +46.3 ps at global route), and a tile ECO by Vt swaps alone, since its routed repair stopped on pins without an access point (DRT-1231) on both passes.
 The RTL is frozen (specification, "48-column derivative", "RTL freeze"), with the outline written in the flow; the outline is not yet in the derivative's limits files.
-After the pass the flow draws the tile's M7 straps within the deck's 640 nm maximum width (three straps of 0.544 um where there was one of 1.6 um) and times the tile's raw inputs' setup 125 ps later, against the capture strip's clock (commit 4eb3133); neither is through sign-off yet.
-Open besides those two: the tile's port-register skew, one slew miss on a weight read-back net, the flat check's two top port paths, the tile ECO's routed repair, and the derivative's first recorded and release runs.
+After the pass the flow draws the tile's M7 straps within the deck's 640 nm maximum width (three straps of 0.544 um where there was one of 1.6 um) and times the tile's raw inputs' setup 125 ps later, against the capture strip's clock (commit 4eb3133). A third tile pass on that flow (tile run 03) cleared the M7 width markers and the slew miss in its sign-off run, which leaves the tile open on its port-register skew (64.2 ps against 50 ps) and its record; the top has not been built on that tile yet, so the neighbour timing of the raw inputs is not judged again.
+Open besides: the flat check's two top port paths, the tile ECO's routed repair, and the derivative's first recorded and release runs.
 The 40-column release's tile bars pass with the derivative's pending rows present (`runs/ccal48_release_unchanged.rst`); the top's were not run.
 
 ## Using it
