@@ -234,7 +234,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - A clean release run of the 40-column block took 4 h 36 min, so one run of both designs would pass a session's eight hours.
      - serious
      - Each design has its own ``make signoff`` and ``make release`` (``BLOCK=ccal`` or ``BLOCK=ccal48``) and its own pending rows, which never block the other's release bars.
-     - ``signoff run signoff/ccal_tile.toml --release`` on release run 05's databases with the derivative's pending rows present: SIGNOFF PASS (``runs/ccal48_release_unchanged.rst``); the top's run of the same kind and one clean ``make release BLOCK=ccal48`` not yet run
+     - ``signoff run signoff/ccal_tile.toml --release`` on release run 05's databases with the derivative's pending rows present: SIGNOFF PASS, and ``signoff/ccal_top.toml --release`` with all nine rows: SIGNOFF PASS (``runs/ccal48_release_unchanged.rst``); one clean ``make release BLOCK=ccal48`` not yet run
    * - E1
      - The second pass's 1.6 um M7 supply straps of the tile break the deck's maximum M7 width of 640 nm: 24 markers of M7.W.2 in the tile's sign-off run, 213 in the top's.
      - serious

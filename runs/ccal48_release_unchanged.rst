@@ -109,6 +109,16 @@ limits files beside the release's:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS ccal_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+``signoff run signoff/ccal_top.toml --release`` ran the same way at the end of the derivative's second pass, with
+``signoff/pending`` of commit e02c373 (all nine derivative rows, the project checks' among them):
+
+::
+
+   signoff 1.6d: ccal_top (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ccal_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
 The derivative's rows are keyed by its own level names and do not reach the release's levels.
 
 After the second pass

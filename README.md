@@ -106,7 +106,7 @@ The pass brought SLVT clock buffers (the first pass's latest register sat at 599
 The RTL is frozen (specification, "48-column derivative", "RTL freeze"), with the outline written in the flow; the outline is not yet in the derivative's limits files.
 After the pass the flow draws the tile's M7 straps within the deck's 640 nm maximum width (three straps of 0.544 um where there was one of 1.6 um) and times the tile's raw inputs' setup 125 ps later, against the capture strip's clock (commit 4eb3133). A third tile pass on that flow (tile run 03) cleared the M7 width markers and the slew miss in its sign-off run, which leaves the tile open on its port-register skew (64.2 ps against 50 ps) and its record; the top has not been built on that tile yet, so the neighbour timing of the raw inputs is not judged again.
 Open besides: the flat check's two top port paths, the tile ECO's routed repair, and the derivative's first recorded and release runs.
-The 40-column release's tile bars pass with the derivative's pending rows present (`runs/ccal48_release_unchanged.rst`); the top's were not run.
+The 40-column release's bars pass with the derivative's pending rows present: `signoff run signoff/ccal_tile.toml --release` and `signoff/ccal_top.toml --release` on release run 05's databases both give SIGNOFF PASS (`runs/ccal48_release_unchanged.rst`).
 
 ## Using it
 
