@@ -51,3 +51,10 @@ modes = ["func"]
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 5
+
+# Requirement 6: the tile outline fixed at the derivative's RTL freeze, 161.514 x 81.540 um
+# (core 159.354 x 79.380 um at 58% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+min = 13169
+max = 13171

@@ -94,3 +94,10 @@ max = 0
 [[goal]]
 figure = "bench_row_drain_cycles"
 max = 64
+
+# Requirement 6: the block outline fixed at the derivative's RTL freeze, 1,322.730 x 99.090 um,
+# eight tiles at a 165.888 um pitch over the top strip.
+[[goal]]
+figure = "die_area_um2"
+min = 131068
+max = 131071
