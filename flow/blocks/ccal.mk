@@ -26,3 +26,9 @@ TILE_M7_STRAP := 0.544 0.128 10.8
 
 # Routed repair in the tile's ECO when Vt swaps leave misses (1), or the misses go on to sign-off (0)
 TILE_ECO_ROUTE := 1
+
+# Register sinks of the tile's clock tree: registers a leaf buffer and the largest cluster diameter (um)
+TILE_CTS_SINK_CLUSTER := 20 30
+
+# Hold slack below which the tile's ECO walks a path back to a cell it can make one Vt slower (ps)
+TILE_ECO_HOLD_FLOOR := 0

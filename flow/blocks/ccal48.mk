@@ -40,3 +40,15 @@ TILE_WIDE_TREES := 250 100 24 6
 # and stopped on pins left without an access point (DRT-1231) in three attempts. Misses after the Vt
 # swaps go to sign-off and the pending list until the route is mended.
 TILE_ECO_ROUTE := 0
+
+# Register sinks of the tile's clock tree: registers a leaf buffer and the largest cluster diameter (um).
+# With the release's 30 um the tree of the ungated registers had 23 leaf buffers, few enough that it stopped
+# after one level of branching, so each of its two branch buffers drove 11 and 15 leaf buffers over half the
+# tile on one unbuffered net of about 250 um. The far leaves of that net sat up to 65 ps after the mean of the
+# port registers on the third pass (limit 50). At 15 um the same registers form 41 clusters and the tree
+# branches twice: 23.4 ps at global route where the 30 um tree read 66.5 ps.
+TILE_CTS_SINK_CLUSTER := 20 15
+
+# Hold slack below which the tile's ECO walks a path back to a cell it can make one Vt slower (ps): the 5 ps
+# that the sign-off run is to keep at FF, so that a clean rebuild keeps it as the release does
+TILE_ECO_HOLD_FLOOR := 5

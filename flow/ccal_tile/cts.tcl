@@ -15,13 +15,16 @@ estimate_parasitics -placement
 # The 320 clock gates are sinks of the root tree, which counts the latency of the flops behind each gate,
 # so gated and free flops are balanced by the same tree.
 # The buffers' threshold voltage is the design's (CLOCK_TREE_VT).
+# Register sinks are clustered by the design's size and diameter (TILE_CTS_SINK_CLUSTER): the diameter
+# sets how many leaf buffers the ungated registers' tree has, and so how deep it branches.
 set vt $::env(CLOCK_TREE_VT)
+lassign $::env(TILE_CTS_SINK_CLUSTER) cluster_size cluster_diameter
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
   -balance_levels \
   -repair_clock_nets
 

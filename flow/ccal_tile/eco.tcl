@@ -73,14 +73,16 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$swaps} break
 }
 
-# A data pin still under zero whose driver is already RVT (a hold buffer on a shift path, as on the
-# derivative's second pass: -0.4 ps at a subtract register's scan input behind an RVT HB4) gets the next
-# cell back on its path one Vt slower, up to the startpoint register, under the same setup floor.
-# Only pins below zero take this step, so a tile that the loop above leaves clean keeps its result.
+# A data pin still under the design's floor (TILE_ECO_HOLD_FLOOR) whose driver is already RVT (a hold
+# buffer on a shift path, as on the derivative's second pass: -0.4 ps at a subtract register's scan input
+# behind an RVT HB4) gets the next cell back on its path one Vt slower, up to the startpoint register,
+# under the same setup floor. Only pins below the floor take this step, so a tile that the loop above
+# leaves clean keeps its result.
 set walked 0
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+set hold_floor $::env(TILE_ECO_HOLD_FLOOR)
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
   set cells {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_floor] {
     set chain {}
     foreach ref [get_property $path points] {
       set pin [get_property $ref pin]
