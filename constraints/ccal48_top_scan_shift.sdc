@@ -43,10 +43,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Port budgets, counted from the mean clock arrival at the block's registers
+# Port budgets, counted from the mean clock arrival at the top's own registers, the block's port registers
+# (specification, "48-column derivative", "Port budget reference"). The tiles are macros here, so their
+# registers are not counted. The flat block holds every register, so its checks set port_reference_pins to
+# the registers that the top's sign-off run chose at the same mode and corner, and count from those.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+if {[info exists ::port_reference_pins]} {
+  set core_outside [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+  set ring_outside [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference_pins ring_clk]]]
+} else {
+  set core_outside [at_mean_arrival clk]
+  set ring_outside [at_mean_arrival ring_clk]
+}
 
 # Raw codes and swap control on the north edge
 set_input_delay {*}$core_outside -max 350 [get_ports {raw_code[*] raw_valid[*]}]

@@ -25,7 +25,8 @@ CHECK_TOP_RUN ?= $(CHECK_SIGNOFF)/$(TOP_NAME)
 # with CHECK_SIGNOFF=$(CHECK_FAULT_INPUTS). Make them after the sign-off runs of both levels.
 CHECK_FAULT_INPUTS := $(CHECK_DIR)/fault_inputs
 CHECK_FAULT_FILES := $(foreach level,$(TILE_NAME) $(TOP_NAME),$(addprefix $(CHECK_FAULT_INPUTS)/$(level)/,layout/final.v \
-	parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef ir/VDD.voltage.csv ir/VSS.voltage.csv))
+	parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef ir/VDD.voltage.csv ir/VSS.voltage.csv)) \
+	$(foreach mode,func scan_shift,$(foreach corner,SS TT FF,$(CHECK_FAULT_INPUTS)/$(TOP_NAME)/timing/$(mode)/$(corner)/effective.sdc))
 
 check-fault-inputs: $(CHECK_FAULT_FILES)
 
@@ -99,8 +100,10 @@ check-ir-sum:
 # Flat block in sta, one session for each corner and mode
 FLAT_CORNERS ?= SS TT FF
 FLAT_MODES ?= func scan_shift
+# The top's constraints as its sign-off run applied them name the reference registers of the port budgets.
 FLAT_RUN = TILE_NETLIST=$(CHECK_TILE_RUN)/layout/final.v TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v \
 	TILE_SPEF=$(CHECK_TILE_RUN)/parasitics/$$corner.spef TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/$$corner.spef \
+	TOP_REFERENCE_SDC=$(CHECK_TOP_RUN)/timing/$$mode/$$corner/effective.sdc \
 	CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME) THREADS=$(CHECK_THREADS)
 
 check-clock-tree:

@@ -124,6 +124,42 @@ foreach tile $tiles {
 }
 puts "flat $top_name at $corner in $mode: [llength [get_cells -hierarchical *]] instances, parasitics from [file tail $::env(TOP_SPEF)] and [file tail $tile_spef] x 8"
 
+# Reference registers of the port budgets
+#
+# The budgets count from the mean clock arrival at the top's own registers, as the top's sign-off run
+# reads them with the tiles as macros. Counted here over every register of the flat block, the tiles'
+# among them, they would count from another register. The registers that the top's sign-off run chose
+# in this mode and at this corner are read from the constraints as it applied them, and the top's SDC
+# counts from them when port_reference_pins is set.
+set reference_sdc [input TOP_REFERENCE_SDC]
+set stream [open $reference_sdc]
+set references {}
+while {[gets $stream line] >= 0} {
+  if {![string match *-reference_pin* $line]} continue
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    close $stream
+    fail "$reference_sdc: a port delay with a reference pin that does not parse: $line"
+  }
+  dict set references $clock $pin 1
+}
+close $stream
+set ::port_reference_pins {}
+foreach clock {clk ring_clk} {
+  if {![dict exists $references $clock]} {
+    fail "$reference_sdc names no reference register for $clock"
+  }
+  set pins [dict keys [dict get $references $clock]]
+  if {[llength $pins] != 1} {
+    fail "$reference_sdc names [llength $pins] reference registers for $clock: $pins"
+  }
+  # The top's netlist is flat, so every slash but the pin's own belongs to the instance's name.
+  set pin [lindex $pins 0]
+  set split [string last / $pin]
+  set name [string map {/ \\/} [string range $pin 0 [expr {$split - 1}]]][string range $pin $split end]
+  dict set ::port_reference_pins $clock $name
+  puts "port budgets on $clock count from [lindex $pins 0], as in the top's sign-off run"
+}
+
 # Constraints of the mode, with the clocks propagated through the trees
 set ::clock_tree_built 1
 read_sdc constraints/${top_name}_$mode.sdc
