@@ -253,10 +253,10 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
    * - E4
      - The tile's port registers spread 51.1 ps (SS) to 53.9 ps (FF) from their mean against 50 ps, the latest being ``u_command.update_column[2]``. Its clock path was not read; on the shift hold paths of the same run the tree for the ungated registers shows a 52 ps branch wire after ``clkbuf_1_0__f_clk_regs`` at FF.
      - minor
-     - Not mended yet.
-     - the tile's ``clocks`` group in ``signoff run`` (pending)
+     - The late registers hang on the far leaves of one branch net of that tree, which drives 15 leaf buffers over about 250 um, because the tree builder stopped branching at 23 leaf clusters. The derivative clusters registers within 15 um (``TILE_CTS_SINK_CLUSTER``), which gives 41 clusters and a second level of branching.
+     - ``scripts/port_register_clocks.tcl`` on tile run 03 and on the tree variants at global route: 66.5 ps with the 30 um clusters, 23.4 ps with 15 um (``runs/ccal48_port_skew.rst``); the routed tile of tile run 04 (``runs/ccal48_tile_04.rst``)
    * - E5
      - In the flat block two top port paths miss: setup at SS -2.4 ps at ``pix_data[38]`` and hold at FF -10.6 ps at ``pix_ready`` into ``u_merge/ready_sampled``. The flat check counts their budgets from the flat block's reference register, the top's flow from the top's own registers, which leave the tiles out.
      - serious
-     - Not mended yet.
-     - ``make check-flat-timing BLOCK=ccal48`` (pending)
+     - One reference for the block's budgets, the mean arrival at the top's own registers (specification, "48-column derivative", "Port budget reference"); the flat checks read the top's sign-off reference registers and count from them.
+     - ``make check-flat-timing BLOCK=ccal48`` on the second pass's sign-off results with the new reference: setup at SS +4.3 ps, hold at FF +2.0 ps in both modes (``runs/ccal48_flat_reference.rst``)

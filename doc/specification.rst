@@ -219,6 +219,21 @@ With LVT the first pass's latest register sat at 599.8 ps after the block pin at
 With SLVT the tile's registers sit 221 to 250 ps after its pin at the tree stage, and the top's trunk reaches the tile pins at 279.4 to 281.6 ps at the tree stage, about 530 ps to the latest register.
 A faster clock buffer leaks more: the second pass's final tile has 1,650 SLVT clock buffers (1,257 of them ``BUFx16f`` behind the 384 clock gates), 3% of its 54,086 cells, counted in its final netlist.
 
+Port budget reference
+~~~~~~~~~~~~~~~~~~~~~
+
+Requirement 4 balances the capture strip and the output interface block to 600 ps of insertion and holds every flop of the block within 600 ps and a skew of 100 ps.
+The block's budgets (requirement 3) are the time that the neighbours and the wires between take, so they count from the clock edge as it reaches the registers at the block's ports.
+The pixel, ready and ring ports end at the top's own registers in the south strip, and the raw-code and swap ports cross the top into the tiles' pins, whose registers the top sees through the tiles' timing models.
+Every budget of the block therefore counts from the mean clock arrival at the top's own registers: the register nearest that mean at each corner, which ``at_mean_arrival`` picks when the tiles are macros, as in the top's flow and its sign-off run.
+The neighbours' clock at 600 ps is judged beside it (``make check-neighbour-top`` and the hand-off check), and the skew limit keeps the tiles' registers within 100 ps of the top's.
+
+The flat checks (flat timing, clock tree, the flat part of the hand-off check) hold every register of the block, the tiles' among them, and the register nearest the mean over all of them is a tile register, clocked a little before the top's reference (6.7 ps at SS and 12.6 ps at FF on the second pass, by the slack that changed).
+They read the reference registers from the top's sign-off constraints of the same mode and corner and count from those, so all three count from one register.
+The hand-off SDC writes the same budgets as delays against the ideal clock edge, with the arrival at that register added, since it is generated on the top's netlist with the tiles' timing models.
+On the second pass's sign-off results, the flat setup at SS went from -2.4 to +4.3 ps (``pix_data[38]``) and the flat hold at FF from -10.6 to +2.0 ps (``pix_ready``) with this reference (``runs/ccal48_flat_reference.rst``).
+The released 40-column block's constraints keep the flat mean in its flat checks, as released.
+
 Wide broadcasts
 ~~~~~~~~~~~~~~~
 
