@@ -429,9 +429,15 @@ if {$hold_slack < $hold_margin || $electrical || $setup_slack < 0 || $short_outp
     detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
   }
+  # A round whose routing stays dirty is discarded: its input goes on as its output, and sign-off judges
+  # the misses that the round was to mend. On the derivative's third top, the second round's hold buffers
+  # beside the pixel pins at the south edge left 61 violations after every net had been routed again.
   if {$violations} {
     write_db $build_dir/${output_stage}_failed.odb
-    utl::error FLW 97 "$violations routing violations after the ECO, see $report_dir/${output_stage}_drc.rpt"
+    utl::warn FLW 97 "$violations routing violations after the ECO, see $report_dir/${output_stage}_drc.rpt; the round is discarded and $input_stage goes on as $output_stage"
+    file copy -force $build_dir/$input_stage.odb $build_dir/$output_stage.odb
+    file copy -force $build_dir/$input_stage.spef $build_dir/$output_stage.spef
+    exit 0
   }
 }
 
