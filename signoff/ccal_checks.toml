@@ -9,21 +9,21 @@ name = "flat_timing_enable_free"
 build = "RUN_DIR=build/checks/fault_inputs/ccal_top python3 tests/faults/flat_timing_enable_free.py"
 command = "make check-flat-timing FLAT_CORNERS=SS FLAT_MODES=func CHECK_SIGNOFF=build/checks/fault_inputs"
 says = "FAIL SE not held at 0 in func"
-needs = ["build/checks/fault_inputs/ccal_tile/layout/final.v", "build/checks/fault_inputs/ccal_top/layout/final.v", "build/checks/fault_inputs/ccal_tile/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/parasitics/*.spef"]
+needs = ["build/checks/fault_inputs/ccal_tile/layout/final.v", "build/checks/fault_inputs/ccal_top/layout/final.v", "build/checks/fault_inputs/ccal_tile/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/timing/*/*/effective.sdc"]
 
 [[fault]]
 name = "flat_timing_loaded_pixel"
 build = "RUN_DIR=build/checks/fault_inputs/ccal_tile python3 tests/faults/flat_timing_loaded_pixel.py"
 command = "make check-flat-timing FLAT_CORNERS=SS FLAT_MODES=scan_shift CHECK_SIGNOFF=build/checks/fault_inputs"
 says = "FAIL setup at SS in scan_shift"
-needs = ["build/checks/fault_inputs/ccal_tile/layout/final.v", "build/checks/fault_inputs/ccal_top/layout/final.v", "build/checks/fault_inputs/ccal_tile/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/parasitics/*.spef"]
+needs = ["build/checks/fault_inputs/ccal_tile/layout/final.v", "build/checks/fault_inputs/ccal_top/layout/final.v", "build/checks/fault_inputs/ccal_tile/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/timing/*/*/effective.sdc"]
 
 [[fault]]
 name = "flat_timing_renamed_net"
 build = "RUN_DIR=build/checks/fault_inputs/ccal_top python3 tests/faults/flat_timing_renamed_net.py"
 command = "make check-flat-timing FLAT_CORNERS=SS FLAT_MODES=func CHECK_SIGNOFF=build/checks/fault_inputs"
 says = "nets or pins that the netlist lacks"
-needs = ["build/checks/fault_inputs/ccal_tile/layout/final.v", "build/checks/fault_inputs/ccal_top/layout/final.v", "build/checks/fault_inputs/ccal_tile/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/parasitics/*.spef"]
+needs = ["build/checks/fault_inputs/ccal_tile/layout/final.v", "build/checks/fault_inputs/ccal_top/layout/final.v", "build/checks/fault_inputs/ccal_tile/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/timing/*/*/effective.sdc"]
 
 [[fault]]
 name = "scan_shift_enable_tied"
@@ -52,7 +52,7 @@ name = "clock_tree_loaded_leaf"
 build = "RUN_DIR=build/checks/fault_inputs/ccal_tile python3 tests/faults/clock_tree_loaded_leaf.py"
 command = "make check-clock-tree FLAT_CORNERS=SS FLAT_MODES=func CHECK_SIGNOFF=build/checks/fault_inputs"
 says = "FAIL clk at SS in func"
-needs = ["build/checks/fault_inputs/ccal_tile/layout/final.v", "build/checks/fault_inputs/ccal_top/layout/final.v", "build/checks/fault_inputs/ccal_tile/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/parasitics/*.spef"]
+needs = ["build/checks/fault_inputs/ccal_tile/layout/final.v", "build/checks/fault_inputs/ccal_top/layout/final.v", "build/checks/fault_inputs/ccal_tile/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/parasitics/*.spef", "build/checks/fault_inputs/ccal_top/timing/*/*/effective.sdc"]
 
 [[fault]]
 name = "ir_sum_tile_drop"

@@ -324,8 +324,14 @@ for {set round 1} {$round <= 5} {incr round} {
   dict for {gate value} $gate_arrivals {
     lappend moves [list gate $gate [expr {$target - $value}]]
   }
-  foreach tile $tiles value $pin_arrivals {
-    lappend moves [list tile $tile [expr {$target - $tile_insertion - $value}]]
+  # The tile pins all take the stages that their mean shortfall calls for, so that they keep the balance
+  # of the trunk among themselves. Counted pin by pin, a shortfall near the 21 ps threshold gave some
+  # pins a stage and others none: on the derivative's fourth tile, whose insertion fell to 209 ps, the
+  # pins went from within 2 ps to 280.9 to 311.0 ps, and hold repair at the tree stage ran out of buffers
+  # on the raw inputs of the late tiles. Where every pin's own count is the same, this count equals it.
+  set tile_short [expr {$target - $tile_insertion - [mean $pin_arrivals]}]
+  foreach tile $tiles {
+    lappend moves [list tile $tile $tile_short]
   }
   set inserted 0
   foreach move $moves {
