@@ -13,9 +13,15 @@ set tiles [tiles]
 set strip_top [[[lindex $tiles 0] getBBox] yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y [expr {($strip_top / 2 / $row_height) * $row_height}]
-# The trunk's threshold voltage is the design's (CLOCK_TREE_VT)
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_$::env(CLOCK_TREE_VT)]
-set delay_cell BUFx4_ASAP7_75t_L
+# Every buffer of the top's clock, trunk, sector drivers, leaf trees and delay stages, takes the design's
+# threshold voltage (CLOCK_TREE_VT). With an SLVT trunk and LVT sector trees and delay stages, the
+# derivative's top registers, balanced to the tile pins at SS, sped up more than the trunk and the tiles'
+# SLVT trees at FF: on the fourth tile's top the reference register sat at 292 ps at FF and the tiles'
+# registers about 60 ps after it, so the raw inputs missed hold at the tile pins before repair and hold
+# repair at the tree stage ran out of buffers (RSZ-0060).
+set clock_vt $::env(CLOCK_TREE_VT)
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_$clock_vt]
+set delay_cell BUFx4_ASAP7_75t_$clock_vt
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -145,7 +151,7 @@ set leaf_nets {}
 set group_drivers [dict create]
 dict for {key iterms} $groups {
   lassign $key sector kind
-  set driver [$db findMaster [expr {$kind eq "gated" ? "BUFx16f_ASAP7_75t_L" : $delay_cell}]]
+  set driver [$db findMaster [expr {$kind eq "gated" ? "BUFx16f_ASAP7_75t_$clock_vt" : $delay_cell}]]
   set x [expr {round([mean [lmap iterm $iterms { lindex [center [[$iterm getInst] getBBox]] 0 }]])}]
   set driver_net [add_buffer clock_${kind}_$sector $driver $x $trunk_y [lindex $sector_nets $sector]]
   foreach iterm $iterms { $iterm connect $driver_net }
@@ -202,7 +208,7 @@ configure_cts_characterization -max_slew 50
 estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets [join $leaf_nets] \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt] \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 \
@@ -275,7 +281,7 @@ foreach root $leaf_nets {
       set x [expr {round([mean [lmap sink $run { lindex $sink 1 }]])}]
       set y [expr {round([mean [lmap sink $run { lindex [center [[[lindex $sink 0] getInst] getBBox]] 1 }]])}]
       incr leaf_buffers
-      insert_buffer -load_pins [lmap sink $run { pin_name [lindex $sink 0] }] -buffer_cell BUFx6f_ASAP7_75t_L \
+      insert_buffer -load_pins [lmap sink $run { pin_name [lindex $sink 0] }] -buffer_cell BUFx6f_ASAP7_75t_$clock_vt \
         -location [list [um $x] [um $y]] -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_${leaf_buffers}_clk
     }
   }
@@ -365,8 +371,7 @@ for {set round 1} {$round <= 5} {incr round} {
 # What is left is under a delay stage. The driver of each free group takes the size that brings its
 # registers closest to the target, judged on at most 50 of them. The drivers of the clock gates
 # keep their size, for the slew at the gates.
-set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} { string cat $size _ASAP7_75t_$clock_vt }]
 estimate_parasitics -placement
 dict for {key net} $group_drivers {
   if {[lindex $key 1] ne "free"} continue
