@@ -209,7 +209,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - At 48 columns the block draws about 11% more current a bump, and with the release's grid the top's drop at the self-test power would exceed its 1.7% share.
      - serious
      - Read on the derivative's trial floorplan with the release's grid, the drop is even along the strip (VDD 11.6 to 11.9 mV at every tile) rather than at the east end. In the static analysis each tile's current enters its M7 supply straps at one place, and nearly all of the top's figure lies in those 0.544 um straps: with their resistance set to zero the release's VSS figure falls from 11.25 to 1.29 mV. Wider M8 or M9 straps gained 0.1 to 0.3 mV; 1.6 um M7 straps in the tile took the derivative's trial from 1.70% to 1.31% on VDD. The first full pass kept the release's straps; the second took 1.6 um straps, which broke the deck's 640 nm maximum M7 width (row E1), so the flow now draws three straps of the release's 0.544 um width where the release has one.
-     - second pass, 1.6 um straps (``runs/ccal48_top_03.rst``): sign-off IR of the tile 0.567% and of the top 1.424% over the self-test window; ``make check-ir-sum BLOCK=ccal48`` worst sum 13.81 mV on VDD against 16.8 mV. Not yet run with the narrower straps of the same metal
+     - second pass, 1.6 um straps (``runs/ccal48_top_03.rst``): sign-off IR of the tile 0.567% and of the top 1.424% over the self-test window; ``make check-ir-sum BLOCK=ccal48`` worst sum 13.81 mV on VDD against 16.8 mV. With the narrower straps (tile run 03, top run 04): tile 0.551%, top 1.224%, worst sum 11.88 mV on VDD (``runs/ccal48_top_04.rst``); tile run 04 0.578%
    * - D3
      - ``COLUMNS`` was a localparam of the released tile package, and D1 and D2 change the top's RTL and scripts shared with the release.
      - serious
@@ -219,7 +219,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - With repeaters at most 155 um apart the branches from the middle to the quarter points need two repeaters instead of one, about 40 ps more insertion at SS.
      - minor
      - Planned at about 560 ps at SS against 600 ps.
-     - the top's final report in the first pass, latest register 599.8 ps at SS (``runs/ccal48_top_01.rst``); with SLVT clock buffers, ``make check-clock-tree BLOCK=ccal48`` of the second pass: ``clk`` insertion 509.4 ps, skew 81.0 ps at SS (``runs/ccal48_top_03.rst``)
+     - the top's final report in the first pass, latest register 599.8 ps at SS (``runs/ccal48_top_01.rst``); with SLVT clock buffers, ``make check-clock-tree BLOCK=ccal48`` of the second pass: ``clk`` insertion 509.4 ps, skew 81.0 ps at SS (``runs/ccal48_top_03.rst``); top run 04 on tile run 03: 537.2 ps and 100.7 ps at SS, the latest register one of that tile's late port registers (row E4, ``runs/ccal48_top_04.rst``)
    * - D5
      - 43,800 x 48 / 40 = 52,560 cells would leave 2.7% under a ceiling of 54,000.
      - minor
@@ -229,7 +229,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - In release run 05 the flat hold at FF of ``raw_code[1680]`` into tile 3 is +1.7 ps: the raw inputs' budget counts from the mean ``clk`` arrival, and tile 3's pin is the latest of the eight (26 ps after tile 6's at SS). A longer trunk can spread the pins further.
      - serious
      - The first routed ECO round of the derivative's top balances the tile pins by Vt swaps of the buffers that serve one tile alone, to within 6 ps at SS, and the tile's flow repairs hold on the raw inputs against a minimum input delay of -20 ps.
-     - tile pins within 4.7 ps at SS and 7.2 ps at FF in the first pass's final report (``runs/ccal48_top_01.rst``); second pass (``runs/ccal48_top_03.rst``): tile pins within 6.2 ps (SS), 9.0 ps (TT) and 11.7 ps (FF) in ``make check-clock-tree BLOCK=ccal48``, and the flat raw-input hold at FF +17.9 ps in ``make check-flat-timing BLOCK=ccal48`` (func and scan_shift)
+     - tile pins within 4.7 ps at SS and 7.2 ps at FF in the first pass's final report (``runs/ccal48_top_01.rst``); second pass (``runs/ccal48_top_03.rst``): tile pins within 6.2 ps (SS), 9.0 ps (TT) and 11.7 ps (FF) in ``make check-clock-tree BLOCK=ccal48``, and the flat raw-input hold at FF +17.9 ps in ``make check-flat-timing BLOCK=ccal48`` (func and scan_shift); top run 04: tile pins within 5.7 ps at SS (``runs/ccal48_top_04.rst``)
    * - D7
      - A clean release run of the 40-column block took 4 h 36 min, so one run of both designs would pass a session's eight hours.
      - serious
@@ -239,24 +239,34 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - The second pass's 1.6 um M7 supply straps of the tile break the deck's maximum M7 width of 640 nm: 24 markers of M7.W.2 in the tile's sign-off run, 213 in the top's.
      - serious
      - Three straps of the release's 0.544 um width at a 3.6 um pitch where the release has one at 10.8 um (``TILE_M7_STRAP``), 44 straps a rail where there were 15, the same metal.
-     - the tile's floorplan stage with the new straps (44 M7 shapes of 0.544 um a rail); the tile's and the top's ``drc`` in the next sign-off runs (not yet run)
+     - the tile's floorplan stage with the new straps (44 M7 shapes of 0.544 um a rail); the tile's ``drc`` in tile runs 03 and 04 and the top's in top run 04: no M7.W.2 marker (``runs/ccal48_tile_03.rst``, ``runs/ccal48_top_04.rst``)
    * - E2
      - The top's neighbour timing at SS misses by 77.3 ps at tile 0's ``raw_valid``: the tile's raw budget counts from the block's mean ``clk`` arrival (475.2 ps at SS) while the capture strip launches at 600 ps, and the tile's flow put a 112 ps hold buffer on ``raw_valid`` ahead of the capture clock gates.
      - serious
      - The tile's flow times the raw inputs' setup 125 ps later than the budget (``TILE_RAW_SETUP_MARGIN``), in the flow alone.
-     - ``make check-neighbour-top BLOCK=ccal48`` and ``make check-handoff BLOCK=ccal48`` of the next pass (not yet run)
+     - top run 04 on tile run 03: ``make check-neighbour-top BLOCK=ccal48`` inputs' setup at SS +39.9 ps at tile 0's ``raw_valid``, and ``make check-handoff BLOCK=ccal48`` passes (``runs/ccal48_top_04.rst``)
    * - E3
      - The tile ECO's routed repair stops on pins without an access point (DRT-1231) in three attempts on both passes; the router, restarted on the routed tile, begins from about 4,200 spacing markers over the whole tile.
      - serious
      - The derivative's ECO repairs by Vt swaps alone (``TILE_ECO_ROUTE``) and walks a hold path back to a cell that is not yet RVT; the one slew miss it cannot mend (325.8 ps against 320 ps) is pending. Not mended: the routed repair itself.
-     - tile run 02 (``runs/ccal48_tile_02.rst``): hold from -0.4 to +0.8 ps by the walk-back step
+     - tile run 02 (``runs/ccal48_tile_02.rst``): hold from -0.4 to +0.8 ps by the walk-back step; tile run 04, with the walk for paths under 5 ps: +7.0 ps at FF in sign-off (``runs/ccal48_tile_04.rst``). One more attempt at a routed change on tile run 04's final database (one net's wires removed, then ``detailed_route``): the router's first iteration went from 0 to 1,467 violations over 80% of the tile in 17.5 minutes and was stopped, the same restart behaviour as before
    * - E4
      - The tile's port registers spread 51.1 ps (SS) to 53.9 ps (FF) from their mean against 50 ps, the latest being ``u_command.update_column[2]``. Its clock path was not read; on the shift hold paths of the same run the tree for the ungated registers shows a 52 ps branch wire after ``clkbuf_1_0__f_clk_regs`` at FF.
      - minor
      - The late registers hang on the far leaves of one branch net of that tree, which drives 15 leaf buffers over about 250 um, because the tree builder stopped branching at 23 leaf clusters. The derivative clusters registers within 15 um (``TILE_CTS_SINK_CLUSTER``), which gives 41 clusters and a second level of branching.
-     - ``scripts/port_register_clocks.tcl`` on tile run 03 and on the tree variants at global route: 66.5 ps with the 30 um clusters, 23.4 ps with 15 um (``runs/ccal48_port_skew.rst``); the routed tile of tile run 04 (``runs/ccal48_tile_04.rst``)
+     - ``scripts/port_register_clocks.tcl`` on tile run 03 and on the tree variants at global route: 66.5 ps with the 30 um clusters, 23.4 ps with 15 um (``runs/ccal48_port_skew.rst``); sign-off of tile run 04: 25.2, 26.0 and 27.0 ps at SS, TT and FF (``runs/ccal48_tile_04.rst``)
    * - E5
      - In the flat block two top port paths miss: setup at SS -2.4 ps at ``pix_data[38]`` and hold at FF -10.6 ps at ``pix_ready`` into ``u_merge/ready_sampled``. The flat check counts their budgets from the flat block's reference register, the top's flow from the top's own registers, which leave the tiles out.
      - serious
      - One reference for the block's budgets, the mean arrival at the top's own registers (specification, "48-column derivative", "Port budget reference"); the flat checks read the top's sign-off reference registers and count from them.
-     - ``make check-flat-timing BLOCK=ccal48`` on the second pass's sign-off results with the new reference: setup at SS +4.3 ps, hold at FF +2.0 ps in both modes (``runs/ccal48_flat_reference.rst``)
+     - ``make check-flat-timing BLOCK=ccal48`` on the second pass's sign-off results with the new reference: setup at SS +4.3 ps, hold at FF +2.0 ps in both modes (``runs/ccal48_flat_reference.rst``); on top run 04: setup +24.7 ps, hold +10.0 ps (func) and +5.4 ps (scan_shift) (``runs/ccal48_top_04.rst``)
+   * - E6
+     - With the fourth tile (tile run 04), whose range of insertion no longer holds the late port registers, the top's tree aimed the tile pins 30 ps later, and hold repair at the tree stage stopped on RSZ-0060 with 4,677 endpoints. Per-pin delay stages had spread the pins from 280.9 to 311.0 ps, and with an SLVT trunk but LVT sector trees and delay stages the top's registers, balanced at SS, sat about 60 ps before the tiles' at FF, so every tile's raw inputs missed hold at its pins.
+     - serious
+     - The tile pins take the delay stages of their mean shortfall, and every buffer of the top's clock takes the design's Vt (``CLOCK_TREE_VT``); the release is LVT throughout, so its commands are unchanged.
+     - the clean rebuild's top from its tree stage on (``runs/ccal48_top_05.rst``): tile pins 278.6 to 281.0 ps, hold repair at the tree stage 44 buffers
+   * - E7
+     - In top run 04 the second routed ECO round's hold buffers beside the pixel pins at the south edge left 61 routing violations after every net had been routed again, and the build stopped.
+     - serious
+     - A round whose routing stays dirty is discarded with a warning, and its input goes on, so that sign-off judges what it was to mend.
+     - top run 04, with the round discarded by hand: sign-off's slack and electrical pass (``runs/ccal48_top_04.rst``)

@@ -219,6 +219,14 @@ With LVT the first pass's latest register sat at 599.8 ps after the block pin at
 With SLVT the tile's registers sit 221 to 250 ps after its pin at the tree stage, and the top's trunk reaches the tile pins at 279.4 to 281.6 ps at the tree stage, about 530 ps to the latest register.
 A faster clock buffer leaks more: the second pass's final tile has 1,650 SLVT clock buffers (1,257 of them ``BUFx16f`` behind the 384 clock gates), 3% of its 54,086 cells, counted in its final netlist.
 
+The top's own clock takes the same Vt in every buffer: trunk, sector drivers, leaf trees and the delay stages that balance them to the tile pins.
+With an SLVT trunk and LVT sector trees, the top's registers, balanced to the tiles at SS, ran about 60 ps ahead of the tiles' registers at FF on the fourth tile's top, and every tile's raw inputs missed hold at its pins before repair.
+The tile pins take the delay stages of their mean shortfall together, so that they keep the trunk's balance among themselves (278.6 to 281.0 ps at the tree stage of the fourth tile's top).
+
+The tile's register sinks are clustered within 15 um (the release: 30 um).
+At 30 um the tree for the ungated registers had 23 leaf clusters and stopped after one level of branching, so each of its two branch buffers drove about 250 um of unbuffered wire to 11 and 15 leaf buffers, and the far leaves' registers, among them the command registers at the tile's inputs, sat up to 65 ps after the mean of the port registers (limit 50 ps, ``runs/ccal48_port_skew.rst``).
+At 15 um it has 41 clusters and branches twice, and the port registers lie within 27 ps of their mean at every corner (tile run 04).
+
 Port budget reference
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -128,3 +128,25 @@ Commit 4eb3133 gives the M7 straps a pitch setting and adds a raw-input setup ma
 release's settings (``0.544 0.128 10.8``), ``pdn.tcl`` run on release run 05's ``2_4_taps.odb`` gives its ``2_floorplan.odb`` byte
 for byte. The margin's branch is skipped at the release's value of 0 in ``timing_setup.tcl`` and ``clocked_setup.tcl``; the stages
 that source them were not rebuilt for this record.
+
+After the derivative's closure changes (commit 9c45ccd)
+-------------------------------------------------------
+
+The shared scripts changed again: the tile's tree takes its register clusters from ``TILE_CTS_SINK_CLUSTER`` (the release: 20
+registers, 30 um), the tile ECO walks hold paths under ``TILE_ECO_HOLD_FLOOR`` (the release: 0), the top's tree takes every clock
+buffer's Vt from ``CLOCK_TREE_VT`` (the release: LVT, as its cells were) and gives the tile pins the delay stages of their mean
+shortfall, and the top's ECO discards a round whose routing stays dirty. Each changed stage was run again at commit 9c45ccd on
+release run 05's input database, with the release's settings and thread counts, in a separate checkout:
+
+================ ================================================================================================
+Stage            Output against release run 05
+================ ================================================================================================
+tile 4_2_tree    equal, byte for byte
+tile 6_1_eco     equal, byte for byte (routed slack 12.8 ps setup, 7.9 ps hold, 2 hold drivers one Vt slower)
+top 4_2_tree     equal, byte for byte (33, 2 and 0 delay buffers in the three rounds; tile pins 299.1 to 300.6 ps)
+================ ================================================================================================
+
+The top's ECO rounds were not run again: their new branch runs only when a round's routing stays dirty, which release run 05's
+rounds did not. The flat checks now read the top's sign-off constraints for the reference registers, which the release's SDCs do
+not use; ``make check-flat-timing BLOCK=ccal`` was not run again. The release bars (``--release`` of both levels) were not run again
+after these changes.

@@ -86,27 +86,36 @@ The 40-column design still builds to release run 05's databases (`runs/ccal48_re
 | Item | Limit | Derivative | Source |
 |---|---|---|---|
 | Cells a tile, first synthesis | 104,000 | 50,298 (7,341 flops, 384 clock gates) | `runs/ccal48_tile_01.rst` |
-| Tile outline at 58% | 2:1 | core 159.354 x 79.380 um (58.0%), tile 161.514 x 81.540 um | `flow/ccal_tile/floorplan.tcl` |
-| Die | | 1,322.730 x 99.090 um (131,069 um2), pitch 165.888 um, channel 4.374 um | `make check-outline BLOCK=ccal48`, second pass |
-| Tile latency, row drain, block latency | <= 5, = 48, reported | 4, 48, 6 cycles | `signoff run` benches, second pass |
-| Coverage, mutants | >= 90%; >= 85%, >= 70% | pass at both levels | `signoff run` of both levels, second pass |
-| Tile sign-off | SIGNOFF PASS | third pass: open on clocks (port skew 64.2 ps at SS, limit 50) and record; every other group passes. Second pass: also drc (M7.W.2, 24) and electrical (1 pin 325.8 ps, limit 320) | tile run 03 (`runs/ccal48_tile_03.rst`); tile run 02 |
-| Top sign-off | SIGNOFF PASS | FAIL: drc (M7.W.2 in the tiles, 213), levels (the tile's run), record | top run 03 |
-| Timing, sign-off | met | tile +25.2 ps setup, +0.8 ps hold; top +15.4 ps, +2.0 ps | tile run 02, top run 03 |
-| Static IR over the self-test window | tile 0.7%, top 1.7%, sum 16.8 mV | tile 0.567%, top 1.424%, worst sum 13.81 mV (VDD) | sign-off runs and `make check-ir-sum`, second pass |
-| `clk` insertion and skew | <= 600 ps, <= 100 ps | 509.4 ps, 81.0 ps at SS | `make check-clock-tree BLOCK=ccal48`, second pass |
-| Tile clock pins | within about 10 ps | 6.2 ps SS, 9.0 ps TT, 11.7 ps FF | as above |
-| Flat timing | met | setup SS -2.4 ps (`pix_data[38]`), hold FF -10.6 ps (`pix_ready`); across tile boundaries setup +32.8 ps, raw hold at FF +17.9 ps | `make check-flat-timing BLOCK=ccal48`, second pass |
-| Neighbours' clock at 600 ps | met | inputs setup SS -77.3 ps at tile 0's `raw_valid`; FF met | `make check-neighbour-top BLOCK=ccal48`, second pass |
-| Other project checks | pass | xprop, power window, SLVT (block 19.1%), instances (467,233), outline, scan shift, hand-off pass; faults 11 of 14 (the flat-timing faults need a clean flat design); hand-off check fails on `raw_valid` as above | second pass |
+| Tile outline at 58% | 2:1 | core 159.354 x 79.380 um (58.0%), tile 161.514 x 81.540 um (13,170 um2, in the limits) | `flow/ccal_tile/floorplan.tcl`; tile run 04 sign-off |
+| Die | | 1,322.730 x 99.090 um (131,069 um2, in the limits), pitch 165.888 um, channel 4.374 um | `make check-outline BLOCK=ccal48`, top run 04 |
+| Tile latency, row drain, block latency | <= 5, = 48, reported | 4, 48, 6 cycles | `signoff run` benches, tile run 04, top run 04 |
+| Coverage, mutants | >= 90%; >= 85%, >= 70% | pass at both levels | `signoff run`, tile run 04, top run 04 |
+| Tile sign-off | SIGNOFF PASS | FAIL: routing (1 corner-spacing marker on M3), record open; every other group passes, port-register skew 25.2 ps SS, 26.0 TT, 27.0 FF (limit 50; run 03: 64.2 ps) | tile run 04 (`runs/ccal48_tile_04.rst`) |
+| Tile timing, sign-off | met, aim +10 ps setup and +5 ps hold | setup +18.5 ps (SS), hold +7.0 ps (FF) | tile run 04 |
+| Top sign-off | SIGNOFF PASS | on tile run 03: FAIL only on the pending row of the M7 width, which has no marker left (row removed); open: levels (the tile's run), record | top run 04 (`runs/ccal48_top_04.rst`) |
+| Top timing, sign-off | met | setup +16.8 ps (SS), hold +8.9 ps (FF) | top run 04 |
+| Static IR over the self-test window | tile 0.7%, top 1.7%, sum 16.8 mV | tile 0.551% (run 03), 0.578% (run 04); top 1.224%; worst sum 11.88 mV (VDD, tile 7) | sign-off runs; `make check-ir-sum`, top run 04 |
+| Self-test power | reported | 482.0 mW the block, 59.55 mW a tile (run 04) | top run 04, tile run 04 |
+| `clk` insertion and skew | <= 600 ps, <= 100 ps | 537.2 ps and 100.7 ps at SS (106.3 TT, 113.9 FF): FAIL, the latest register one of tile run 03's late port registers | `make check-clock-tree BLOCK=ccal48`, top run 04 |
+| Tile clock pins | within about 10 ps | within 5.7 ps at SS | as above |
+| Flat timing | met | setup +24.7 ps (SS), hold +10.0 ps func, +5.4 ps scan_shift (FF), counted from the top's reference registers | `make check-flat-timing BLOCK=ccal48`, top run 04 |
+| Neighbours' clock at 600 ps | met | inputs' setup at SS +39.9 ps (tile 0's `raw_valid`; second pass -77.3 ps), outputs' hold at FF +14.8 ps | `make check-neighbour-top BLOCK=ccal48`, top run 04 |
+| Hand-off check | pass | pass (models at SS, TT, FF, flat at SS and FF, 12 SDC files) | `make check-handoff BLOCK=ccal48`, top run 04 |
+| Other project checks | pass | xprop, power window, SLVT (block 19.0%), instances (471,107, 2.04 times the plan), outline, scan shift, IR sum pass; faults and hand-off fail (below) | top run 04 |
 
-Nothing of the derivative is signed off.
-Its second full pass (tile run 02, `runs/ccal48_tile_02.rst`, commit bfbc80d; top run 03 and both sign-off runs, `runs/ccal48_top_03.rst`) took both levels through routing, GDS, `signoff run` in every mode and every project check; each miss stands in `signoff/pending` with its figure.
-The pass brought SLVT clock buffers (the first pass's latest register sat at 599.8 ps), balanced trees for the tile's wide broadcasts (the `ctl_mode` path went from -4.3 to +46.3 ps at global route), and a tile ECO by Vt swaps alone, since its routed repair stopped on pins without an access point (DRT-1231) on both passes.
-The RTL is frozen (specification, "48-column derivative", "RTL freeze"), with the outline written in the flow; the outline is not yet in the derivative's limits files.
-After the pass the flow draws the tile's M7 straps within the deck's 640 nm maximum width (three straps of 0.544 um where there was one of 1.6 um) and times the tile's raw inputs' setup 125 ps later, against the capture strip's clock (commit 4eb3133). A third tile pass on that flow (tile run 03) cleared the M7 width markers and the slew miss in its sign-off run, which leaves the tile open on its port-register skew (64.2 ps against 50 ps) and its record; the top has not been built on that tile yet, so the neighbour timing of the raw inputs is not judged again.
-Open besides: the flat check's two top port paths, the tile ECO's routed repair, and the derivative's first recorded and release runs.
-The 40-column release's bars pass with the derivative's pending rows present: `signoff run signoff/ccal_tile.toml --release` and `signoff/ccal_top.toml --release` on release run 05's databases both give SIGNOFF PASS (`runs/ccal48_release_unchanged.rst`).
+Nothing of the derivative is signed off. The figures above come from commit 44a13c8 and earlier: tile run 04 (the tile of a clean rebuild of commit fd48198) and top run 04 (the top built on tile run 03, with its second ECO round discarded by hand); each run's record names its commit.
+
+Closed in the last work: the outline in the derivative's limits; the tile's port-register skew (register clusters of at most 15 um, so that the tree for the ungated registers branches twice; `runs/ccal48_port_skew.rst`); the raw inputs' setup against the capture strip's clock (the tile's 125 ps margin, judged on top run 04); the M7 width markers at both levels; one reference register for the port budgets in the flat checks (the top's sign-off reference; `runs/ccal48_flat_reference.rst`), with which flat timing passes; tile hold +7.0 ps and setup +18.5 ps at sign-off.
+
+Open, each in `signoff/pending` with its figure:
+- The tile's one corner-spacing marker on M3 (tile run 04), which the detailed route's own check does not report.
+- The block's `clk` skew on top run 04 (100.7 ps at SS), whose cause, the tile's late port registers, tile run 04 mends; the top on tile run 04 has not been judged yet.
+- The fault entries of the flat checks (their copies lacked the top's sign-off constraints; mended in commit 44a13c8, not yet run) and the hand-off, which waits for the clock-tree check.
+- The tile ECO's routed repair (DRT-1231 and a restarted router that begins from thousands of markers); the derivative repairs by Vt swaps alone.
+- The derivative's first recorded run and its release run.
+
+A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060); the fixes (commits 44a13c8 and 9c45ccd: tile pins balanced together, every top clock buffer SLVT) took that stage to 44 hold buffers, and the top's later stages were still running when this state was written (`runs/ccal48_top_05.rst`).
+The 40-column release's bars pass with the derivative's pending rows present (`runs/ccal48_release_unchanged.rst`, before this work); the shared flow changes since keep the release's commands by their per-design settings, which has not been shown by a rebuild.
 
 ## Using it
 
