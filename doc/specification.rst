@@ -259,3 +259,4 @@ From here on a change to the derivative's RTL needs a reason from a report, a re
 The second full pass (tile run 02, top run 03) called for no RTL change.
 Its misses lie in the flow: the tile's M7 supply straps over the deck's maximum width, the raw inputs' setup against the capture strip's clock, which the tile's flow counted from the block's mean arrival, the tile's port-register skew 1 to 4 ps over 50 ps, one slew miss that the tile's routed repair did not reach, and two top port paths of the flat check.
 The ``ctl_mode`` path into the capture registers, open after the first pass, met at +46.3 ps at global route once the flow built balanced trees for the wide broadcasts, so its RTL stays as it is.
+The third and fourth passes (tile runs 03 and 04, top runs 04 and 05) called for no RTL change either: their misses, the port-register skew, the raw inputs against the capture strip, the flat checks' reference, the top's clock Vt and the tile-pin balance, were all mended in the flow.

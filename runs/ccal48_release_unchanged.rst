@@ -148,5 +148,11 @@ top 4_2_tree     equal, byte for byte (33, 2 and 0 delay buffers in the three ro
 
 The top's ECO rounds were not run again: their new branch runs only when a round's routing stays dirty, which release run 05's
 rounds did not. The flat checks now read the top's sign-off constraints for the reference registers, which the release's SDCs do
-not use; ``make check-flat-timing BLOCK=ccal`` was not run again. The release bars (``--release`` of both levels) were not run again
-after these changes.
+not use; ``make check-flat-timing BLOCK=ccal`` was not run again.
+
+``signoff run signoff/ccal_tile.toml --release`` at commit ae6e068 (a separate checkout whose build folder is release run 05's, so
+its ``lock`` group reads N/A) with the derivative's pending rows present::
+
+   SIGNOFF PASS ccal_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The top's ``--release`` run was not repeated after these changes.

@@ -1,0 +1,55 @@
+Derivative top run 05: the clean rebuild's top on tile run 04 (in progress)
+===========================================================================
+
+``make BLOCK=ccal48 signoff`` in a fresh clone of commit fd48198 with an empty build folder and nothing beside it began at 23:34
+(UTC, 28 December). It built the tile (tile run 04, ``runs/ccal48_tile_04.rst``) and ran its sign-off beside the top's first
+stages, and stopped at the top's tree stage::
+
+   [INFO FLW-0080] tile insertion at SS: 172.8 to 245.3 ps, aiming at 209.0 ps
+   [INFO FLW-0082] balanced: target 510.4 ps, tile pins 280.9 to 311.0 ps, groups 490.3 to 511.5 ps, 49 delay buffers
+   [INFO RSZ-0046] Found 4154 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3986 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Make's whole run took 1 h 57 min to that point (7,004 s).
+
+Causes and fixes
+----------------
+
+1. The tile's range of insertion no longer holds the late port registers (its top end fell from 279.0 to 245.3 ps), so the trunk
+   aimed the tile pins about 21 ps later than on tile run 03. The balance counted the delay stages pin by pin, and a shortfall near
+   its 21 ps threshold gave some pins a 30 ps stage and others none. Commit 44a13c8 gives every tile pin the stages of their mean
+   shortfall; where each pin's own count is equal, as on release run 05, the count is the same. Run again from the tree stage:
+   tile pins 309.3 to 311.7 ps, but hold repair stopped on RSZ-0060 again, at 4,677 endpoints.
+2. A session at the tree stage (``report_checks`` at FF on ``4_2_tree.odb``) showed the raw inputs at every tile short of hold at
+   the tile pins, -7.5 ps at ``raw_code[2011]`` into tile 3 before the 15 ps margin, with the reference register at 292.4 ps at
+   FF and the tile pin at 218.7 ps: the top's registers, behind LVT sector trees and LVT delay stages, ran about 60 ps ahead of the
+   tiles' registers at FF, behind the SLVT trunk and the tiles' SLVT trees, although both were balanced at SS. Commit 9c45ccd gives
+   every buffer of the top's clock the design's Vt (``CLOCK_TREE_VT``); the release's commands are unchanged, and its tree stage
+   rebuilds byte for byte (``runs/ccal48_release_unchanged.rst``).
+3. Aiming the tile pins at the mean arrival at the tile's registers instead of the middle of its range was tried and dropped: the
+   tile's slow view, written without the clock port's driver, gives a mean of 209.05 ps, the middle of its range.
+
+The top was then run again from its tree stage in the same clone, at commit 9c45ccd, with the tile of the clean run.
+
+Stages
+------
+
+=================== ============ ============ ======= ===============================================================
+Stage               Setup (SS)   Hold (FF)    Ended   Note
+=================== ============ ============ ======= ===============================================================
+tree                target 488.9 ps           01:48   tile pins 278.6 to 281.0 ps, groups 473.5 to 484.6 ps, 51 delay stages
+tree repair         +17.1 ps     -31.8 ps     01:49   44 hold buffers; the rest are the outputs facing the neighbours, left to the ECO
+global route        +23.6 ps     -26.9 ps     01:56   no overflow; neighbours' hold at FF 419.3 ps
+detailed route                                02:17   19 minutes on 12 threads
+first ECO round     +10.4 ps     -29.1 ps     02:35   before it; tile pins 262.1 to 276.6 ps, 271.7 to 276.6 ps after 7 Vt swaps;
+                                                      258 output buffers toward the neighbours; 1,299 cells changed, 4,494 nets
+                                                      routed again, clean
+after it            +10.2 ps     +9.7 ps              0 slew and capacitance violations
+=================== ============ ============ ======= ===============================================================
+
+With every clock buffer SLVT the top's registers sit at 489 ps at SS instead of 511 ps, 111 ps before the neighbours' 600 ps, and
+the pixel outputs need more delay for their hold against the output interface block at FF: the first round added 258 output buffers
+where top run 04's added 118.
+
+The second ECO round, the final stages, the top's sign-off and the project checks were still running when this record was written.

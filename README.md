@@ -114,8 +114,9 @@ Open, each in `signoff/pending` with its figure:
 - The tile ECO's routed repair (DRT-1231 and a restarted router that begins from thousands of markers); the derivative repairs by Vt swaps alone.
 - The derivative's first recorded run and its release run.
 
-A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060); the fixes (commits 44a13c8 and 9c45ccd: tile pins balanced together, every top clock buffer SLVT) took that stage to 44 hold buffers, and the top's later stages were still running when this state was written (`runs/ccal48_top_05.rst`).
-The 40-column release's bars pass with the derivative's pending rows present (`runs/ccal48_release_unchanged.rst`, before this work); the shared flow changes since keep the release's commands by their per-design settings, which has not been shown by a rebuild.
+A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round, sign-off and project checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
+
+The 40-column release stays as released. Each shared stage that changed since (the tile's tree and ECO, the top's tree) was run again on release run 05's inputs with the release's settings and gives its database byte for byte, and `signoff run signoff/ccal_tile.toml --release` at commit ae6e068 on release run 05's databases gives SIGNOFF PASS with the derivative's rows present; the top's `--release` run was not repeated after these changes (`runs/ccal48_release_unchanged.rst`).
 
 ## Using it
 
