@@ -62,7 +62,8 @@ foreach port [get_ports {raw_code[*] raw_valid[*]}] {
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal] || ![regexp {^BUF} $master]} {
+    # A hold buffer (HB) that the repair put at the port is a load of the same kind and keeps its Vt.
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} $master]} {
       utl::error FLW 123 "[get_full_name $port] reaches $master [$inst getName], not a port buffer"
     }
     if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} continue
