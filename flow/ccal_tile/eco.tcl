@@ -216,6 +216,15 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$electrical} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
 
+  # The clock nets keep the tree builder's non-default rule (double spacing). With it, a router restarted
+  # on the routed tile found thousands of markers over the whole tile (about 4,200 on the derivative's
+  # second pass; 1,467 by 80% of the first iteration on tile run 04's final database), and with the rule
+  # taken off the same restart found 1. The finished clock wires stay where they are; new wires keep the
+  # default spacing to them.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+  }
+
   # The router can stop on a pin that the old wires of an untouched net leave without access (DRT-1231).
   # That net loses its wires too and the route starts again, up to three times.
   # Cells beside the changed ones have lost their wires above, so this is the rare case.
