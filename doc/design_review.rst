@@ -249,7 +249,7 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
      - The tile ECO's routed repair stops on pins without an access point (DRT-1231) in three attempts on both passes; the router, restarted on the routed tile, begins from about 4,200 spacing markers over the whole tile.
      - serious
      - The derivative's ECO repairs by Vt swaps alone (``TILE_ECO_ROUTE``) and walks a hold path back to a cell that is not yet RVT; the one slew miss it cannot mend (325.8 ps against 320 ps) is pending. Not mended: the routed repair itself.
-     - tile run 02 (``runs/ccal48_tile_02.rst``): hold from -0.4 to +0.8 ps by the walk-back step; tile run 04, with the walk for paths under 5 ps: +7.0 ps at FF in sign-off (``runs/ccal48_tile_04.rst``). One more attempt at a routed change on tile run 04's final database (one net's wires removed, then ``detailed_route``): the router's first iteration went from 0 to 1,467 violations over 80% of the tile in 17.5 minutes and was stopped, the same restart behaviour as before
+     - tile run 02 (``runs/ccal48_tile_02.rst``): hold from -0.4 to +0.8 ps by the walk-back step; tile run 04, with the walk for paths under 5 ps: +7.0 ps at FF in sign-off (``runs/ccal48_tile_04.rst``). One more attempt at a routed change on tile run 04's final database (one net's wires removed, then ``detailed_route``): the router's first iteration went from 0 to 1,467 violations over 80% of the tile in 17.5 minutes and was stopped, the same restart behaviour as before; with the clock nets' non-default rule taken off (776 nets) the same restart began from 1 violation and ended with 0 after two iterations (33 minutes on 3 threads), so the ECO's routed repair now takes the rule off first (commit b440d69), not yet run as a stage
    * - E4
      - The tile's port registers spread 51.1 ps (SS) to 53.9 ps (FF) from their mean against 50 ps, the latest being ``u_command.update_column[2]``. Its clock path was not read; on the shift hold paths of the same run the tree for the ungated registers shows a 52 ps branch wire after ``clkbuf_1_0__f_clk_regs`` at FF.
      - minor

@@ -46,10 +46,32 @@ first ECO round     +10.4 ps     -29.1 ps     02:35   before it; tile pins 262.1
                                                       258 output buffers toward the neighbours; 1,299 cells changed, 4,494 nets
                                                       routed again, clean
 after it            +10.2 ps     +9.7 ps              0 slew and capacitance violations
+second ECO round                                02:52   10 cells changed, 15 nets routed again, clean
+Vt stage                                        03:02   stopped on FLW-0123 (below), then run again at commit 0191d98: 16
+                                                        drivers to SLVT; 3,288 raw port buffers to RVT; setup +15.1 ps,
+                                                        hold +10.4 ps, 2 data pins over 320 ps of slew at SS
 =================== ============ ============ ======= ===============================================================
+
+The Vt stage first stopped on its own guard::
+
+   [ERROR FLW-0123] raw_code[4607] reaches HB4xp67_ASAP7_75t_R hold12890, not a port buffer
+
+since the hold repair had put a hold buffer straight on that raw port. Commit 0191d98 takes a hold buffer at a raw port as the
+port's load, which keeps its Vt; the release's raw ports reach port buffers alone.
 
 With every clock buffer SLVT the top's registers sit at 489 ps at SS instead of 511 ps, 111 ps before the neighbours' 600 ps, and
 the pixel outputs need more delay for their hold against the output interface block at FF: the first round added 258 output buffers
 where top run 04's added 118.
 
-The second ECO round, the final stages, the top's sign-off and the project checks were still running when this record was written.
+Project checks on the final databases
+-------------------------------------
+
+- ``check-neighbour-top``: PASS. At SS the inputs' setup is +10.2 ps at tile 2's ``raw_valid`` and the outputs' +129.9 ps; at FF
+  the outputs' hold is +15.1 ps at ``pix_data[19]`` and the inputs' +137.9 ps.
+- ``check-xprop``, ``check-power-window``, ``check-outline``: PASS.
+- ``check-slvt``: PASS, tile 20.0%, top 4.4% (top run 04: 1.2%, before its whole clock became SLVT), block 19.3%.
+- ``check-instances``: PASS, 470,438 placed instances, 2.04 times the plan's 231,000.
+
+The top's sign-off and the checks of the sign-off results were still running when this record was written.
+
+.. image:: ccal48_top_05_final.png

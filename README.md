@@ -111,7 +111,7 @@ Open, each in `signoff/pending` with its figure:
 - The tile's one corner-spacing marker on M3 (tile run 04), which the detailed route's own check does not report.
 - The block's `clk` skew on top run 04 (100.7 ps at SS), whose cause, the tile's late port registers, tile run 04 mends; the top on tile run 04 has not been judged yet.
 - The fault entries of the flat checks (their copies lacked the top's sign-off constraints; mended in commit 44a13c8, not yet run) and the hand-off, which waits for the clock-tree check.
-- The tile ECO's routed repair (DRT-1231 and a restarted router that begins from thousands of markers); the derivative repairs by Vt swaps alone.
+- The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute, as a scripted stage, is the way to the tile's one routing marker.
 - The derivative's first recorded run and its release run.
 
 A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round, sign-off and project checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
