@@ -72,6 +72,30 @@ Project checks on the final databases
 - ``check-slvt``: PASS, tile 20.0%, top 4.4% (top run 04: 1.2%, before its whole clock became SLVT), block 19.3%.
 - ``check-instances``: PASS, 470,438 placed instances, 2.04 times the plan's 231,000.
 
-The top's sign-off and the checks of the sign-off results were still running when this record was written.
+Sign-off run and clock tree
+---------------------------
+
+``signoff run signoff/ccal48_top.toml`` (from ``make``), every group but ``mutants``, ``levels`` and ``record`` read when this record
+was written: all pass, slack, electrical and clocks among them, except::
+
+   FAIL  drc          3 of 4 items passed, 1562 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (1162.76, 70.53) in ccal48_top; stock blocks have none
+
+That place lies in tile 7 at (1.54, 56.49) um of the tile, the corner spacing that tile run 04's routing check reports at its
+west edge. On tile run 04's final database, the wires of ``_02953_`` removed and the router restarted with the clock nets'
+non-default rule off ended with 0 violations, and the tile's routing check on that database then had nothing under its pending
+row; the reroute is not yet a stage of the flow.
+
+``make check-clock-tree BLOCK=ccal48 FLAT_MODES=func`` on this run's sign-off results (``CHECK_DIR=build/checks48_early``)::
+
+   PASS clk at SS in func: 61208 registers, insertion 503.3 ps, skew 71.3 ps (earliest 432.0 ps), limits 600.0 and 100.0 ps
+   tile clk pins at SS in func: 254.5 to 259.2 ps, spread 4.8 ps
+   PASS clk at FF in func: 61208 registers, insertion 370.5 ps, skew 70.2 ps (earliest 300.3 ps), limits 600.0 and 100.0 ps
+   tile clk pins at FF in func: 186.4 to 193.7 ps, spread 7.3 ps
+   PASS clk at TT in func: 61208 registers, insertion 415.0 ps, skew 69.0 ps (earliest 345.9 ps), limits 600.0 and 100.0 ps
+   tile clk pins at TT in func: 210.2 to 215.4 ps, spread 5.2 ps
+
+Top run 04 read 100.7 ps at SS. The ``mutants`` group, the scan_shift mode of the clock-tree check, the IR sum, flat timing, scan
+shift, faults and the hand-off were still running or not started when this record was written, and their results are not in it.
 
 .. image:: ccal48_top_05_final.png

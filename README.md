@@ -114,7 +114,7 @@ Open, each in `signoff/pending` with its figure:
 - The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute, as a scripted stage, is the way to the tile's one routing marker.
 - The derivative's first recorded run and its release run.
 
-A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round, sign-off and project checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
+A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round was clean too. Its sign-off run fails only on drc, one M3 corner-spacing marker inside tile 7 that is the tile's own routing marker (a reroute with the clock nets' rule off removes it in the tile, not yet a stage), with mutants, levels and record not yet read; on that run `clk` insertion and skew are 503.3 ps and 71.3 ps at SS (69.0 TT, 70.2 FF, func), neighbour timing passes (+10.2 ps setup on `raw_valid`, +15.1 ps output hold at FF), and xprop, power window, SLVT (19.3%), outline and instances pass; the other checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
 
 The 40-column release stays as released. Each shared stage that changed since (the tile's tree and ECO, the top's tree) was run again on release run 05's inputs with the release's settings and gives its database byte for byte, and `signoff run signoff/ccal_tile.toml --release` at commit ae6e068 on release run 05's databases gives SIGNOFF PASS with the derivative's rows present; the top's `--release` run was not repeated after these changes (`runs/ccal48_release_unchanged.rst`).
 
