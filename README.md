@@ -96,20 +96,20 @@ The 40-column design still builds to release run 05's databases (`runs/ccal48_re
 | Top timing, sign-off | met | setup +16.8 ps (SS), hold +8.9 ps (FF) | top run 04 |
 | Static IR over the self-test window | tile 0.7%, top 1.7%, sum 16.8 mV | tile 0.551% (run 03), 0.578% (run 04); top 1.224%; worst sum 11.88 mV (VDD, tile 7) | sign-off runs; `make check-ir-sum`, top run 04 |
 | Self-test power | reported | 482.0 mW the block, 59.55 mW a tile (run 04) | top run 04, tile run 04 |
-| `clk` insertion and skew | <= 600 ps, <= 100 ps | 537.2 ps and 100.7 ps at SS (106.3 TT, 113.9 FF): FAIL, the latest register one of tile run 03's late port registers | `make check-clock-tree BLOCK=ccal48`, top run 04 |
-| Tile clock pins | within about 10 ps | within 5.7 ps at SS | as above |
+| `clk` insertion and skew | <= 600 ps, <= 100 ps | 503.3 ps and 71.3 ps at SS, 69.0 ps TT, 70.2 ps FF (func; scan_shift not yet run); top run 04: 100.7 ps at SS, set by tile run 03's late port registers | `make check-clock-tree BLOCK=ccal48`, top run 05 |
+| Tile clock pins | within about 10 ps | within 4.8 ps SS, 5.2 ps TT, 7.3 ps FF | as above |
 | Flat timing | met | setup +24.7 ps (SS), hold +10.0 ps func, +5.4 ps scan_shift (FF), counted from the top's reference registers | `make check-flat-timing BLOCK=ccal48`, top run 04 |
 | Neighbours' clock at 600 ps | met | inputs' setup at SS +39.9 ps (tile 0's `raw_valid`; second pass -77.3 ps), outputs' hold at FF +14.8 ps | `make check-neighbour-top BLOCK=ccal48`, top run 04 |
 | Hand-off check | pass | pass (models at SS, TT, FF, flat at SS and FF, 12 SDC files) | `make check-handoff BLOCK=ccal48`, top run 04 |
 | Other project checks | pass | xprop, power window, SLVT (block 19.0%), instances (471,107, 2.04 times the plan), outline, scan shift, IR sum pass; faults and hand-off fail (below) | top run 04 |
 
-Nothing of the derivative is signed off. The figures above come from commit 44a13c8 and earlier: tile run 04 (the tile of a clean rebuild of commit fd48198) and top run 04 (the top built on tile run 03, with its second ECO round discarded by hand); each run's record names its commit.
+Nothing of the derivative is signed off. The figures above come from tile run 04 (the tile of a clean rebuild of commit fd48198), top run 04 (the top built on tile run 03, with its second ECO round discarded by hand) and top run 05 (the clean rebuild's top, run again from its tree stage at commit 9c45ccd and from its Vt stage at commit 0191d98); each run's record names its commits.
 
 Closed in the last work: the outline in the derivative's limits; the tile's port-register skew (register clusters of at most 15 um, so that the tree for the ungated registers branches twice; `runs/ccal48_port_skew.rst`); the raw inputs' setup against the capture strip's clock (the tile's 125 ps margin, judged on top run 04); the M7 width markers at both levels; one reference register for the port budgets in the flat checks (the top's sign-off reference; `runs/ccal48_flat_reference.rst`), with which flat timing passes; tile hold +7.0 ps and setup +18.5 ps at sign-off.
 
 Open, each in `signoff/pending` with its figure:
 - The tile's one corner-spacing marker on M3 (tile run 04), which the detailed route's own check does not report.
-- The block's `clk` skew on top run 04 (100.7 ps at SS), whose cause, the tile's late port registers, tile run 04 mends; the top on tile run 04 has not been judged yet.
+- The block's `clk` skew: top run 04 read 100.7 ps at SS; top run 05, on tile run 04, reads 71.3 ps in func, but the full check (scan_shift too) has not run on it. The same run's one drc marker in the top is the tile's routing marker above.
 - The fault entries of the flat checks (their copies lacked the top's sign-off constraints; mended in commit 44a13c8, not yet run) and the hand-off, which waits for the clock-tree check.
 - The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute, as a scripted stage, is the way to the tile's one routing marker.
 - The derivative's first recorded run and its release run.
