@@ -221,8 +221,9 @@ module ccal_sequencer
         guard_value = 3'(BUSY_GUARD);
       end
 
-      // SUB and UPDATE follow a block that has ended, so the bus is free. Only CLEAR can meet a block
-      // that an abandoned calibration left running in the tiles.
+      // SUB and UPDATE follow a block that has ended, so the bus is free. Only CLEAR can meet busy
+      // tiles: a block that an abandoned calibration left ends in each tile once its mode pins show
+      // correction, and CLEAR waits until the status shows that.
       SUB: begin
         state_next = BLOCK;
         block_next = BLOCK_SUB;

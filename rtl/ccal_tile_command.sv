@@ -1,7 +1,8 @@
 // Command decode of the tile. A command is registered at the pins and taken only outside reset and
 // busy. Its weight part is registered once more as an enable for each group of 8 columns, so each
 // group register drives at most 32 clock-gate enables. The module also counts the rows of an
-// accumulation block and keeps the flag that records whether the weights are complemented.
+// accumulation block, which ends with its 32nd row or when the tile leaves calibration mode, and keeps
+// the flag that records whether the weights are complemented.
 module ccal_tile_command
   import ccal_tile_pkg::*;
 (
@@ -55,7 +56,9 @@ module ccal_tile_command
   logic                     write_now;
   logic                     toggle_now;
 
+  logic                     calibrate;
   logic                     block_active;
+  logic                     block_end;
   logic [ACC_ROW_BITS-1:0]  block_count;
   logic                     block_row;
   logic                     block_last;
@@ -66,6 +69,7 @@ module ccal_tile_command
     select <= ctl_select;
     wdata <= ctl_wdata;
     toggle <= ctl_toggle;
+    calibrate <= ctl_calibrate;
   end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column_hot
@@ -99,12 +103,16 @@ module ccal_tile_command
   assign block_last = block_row & (block_count == ACC_ROW_BITS'(ACC_ROWS - 1));
   assign accumulate_row = block_row;
 
+  // A block that a calibration left behind ends as soon as the mode pins show correction or self-test,
+  // so no command waits on rows that may never come
+  assign block_end = block_last | ~calibrate;
+
   always_ff @(posedge clk) begin
     if (reset)
       block_active <= 1'b0;
     else if (add_now | subtract_now)
       block_active <= 1'b1;
-    else if (block_last)
+    else if (block_end)
       block_active <= 1'b0;
   end
 
@@ -120,7 +128,7 @@ module ccal_tile_command
   assign accumulate_subtract = subtract_now;
 
   // An update keeps the tile busy for the one cycle that its sum spends in the compress register
-  assign busy_next = ~reset & (add_now | subtract_now | update_active | (block_active & ~block_last));
+  assign busy_next = ~reset & (add_now | subtract_now | update_active | (block_active & ~block_end));
 
   always_ff @(posedge clk) begin
     busy <= busy_next;
