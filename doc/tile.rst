@@ -145,9 +145,11 @@ Accumulation blocks
 The accumulator is a 19-bit two's complement number.
 A row captured at edge m during a block adds (or subtracts) ``raw - 2048`` at edge m + 1.
 The block ends with its 32nd row, so ``status_busy`` falls after edge m32 + 1, where m32 is the edge that captured that row.
+It also ends when ``ctl_mode`` shows correction or self-test at an edge e, which is how the top ends a block that an abandoned calibration left.
+``status_busy`` then falls after edge e + 1, and a row captured at edge e still counts.
 A refused row, a row in a reset cycle and a self-test pattern row do not count.
 The rows need not be consecutive.
-A block can also run in correction mode, and its rows are then emitted as usual.
+An ``acc_add`` or ``acc_sub`` sampled together with correction or self-test mode still starts a block, which the rule above ends at the next edge that samples that mode.
 
 With m = 1.5 and o = 3 LSB, the add block takes 32 conversions of 4.5 (codes alternating 2052 and 2053), the subtract block 32 of 1.5 (codes alternating 2049 and 2050), and the accumulator ends at 96.
 

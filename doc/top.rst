@@ -347,8 +347,8 @@ When the count reaches 256 times ``TIMEOUT``, the calibration is abandoned.
 A ring reset also abandons a calibration, from its start request until its last ``SETTLE`` wait has ended.
 An abandoned calibration sets the swap word to 0 at once, returns to correction through the mode change above and sets ``cal_abort`` instead of ``cal_done``.
 The weights keep the values they had, so bits that finished carry new weights and the others keep theirs.
-A tile can still be in an accumulation block then, and it ends that block with the next rows it captures in correction.
-A calibration started before that block has ended holds its ``acc_clear`` until the block ends, because a tile ignores commands while it is busy.
+A tile can still be in an accumulation block then, and it ends that block once its mode pins show correction.
+The next weight fetch or write and the next start therefore never wait for rows.
 
 Self-test
 ---------
