@@ -106,7 +106,7 @@ We derive the outside part from the wire between the tile pin and the top regist
 The wire figure comes from a chain of buffers placed in OpenROAD with the platform's parasitic estimate at SS.
 A repeated wire with ``BUFx12f_ASAP7_75t_L`` every 100 um costs 45 ps per 100 um on M6 and 60 ps on M4, so we plan 55 ps per 100 um.
 A register costs about 110 ps from clock to output at SS into 18 fF, and about 25 ps of setup.
-The band's port buffer (``BUFx4_ASAP7_75t_R``) takes 45 ps at SS into the 4 fF of a block pin.
+For the band's port buffer the tile's budgets use ``BUFx4_ASAP7_75t_R``, which takes 45 ps at SS into the 4 fF of a block pin.
 
 ============================================== ============================ ============================= ====== ==========
 Ports                                          Other end                    Outside estimate              Budget Tile keeps
@@ -126,8 +126,10 @@ The real hold across the boundary is closed at the top, which times through the 
 These budgets hold only if the top builds what they assume:
 
 - ``reset`` and every ``ctl_*`` input come from a register under the tile, within about 50 um of the pin;
-- the pixel, status and read-data wires reach a register within 600 um;
-- the band has one buffer of ``BUFx4`` strength or more for each north-edge port.
+- the pixel, status and read-data wires reach a register within 600 um.
+
+The top's floorplan stage puts a ``BUFx2_ASAP7_75t_L`` at every north-edge port, and its Vt stage gives those of ``raw_code`` and ``raw_valid`` their RVT twin, ``BUFx2_ASAP7_75t_R``.
+The top's sign-off, the flat timing check and the neighbour timing check time these buffers as built, so the top need not build the stronger cell that the tile's budgets use.
 
 Outputs are loaded with 10 fF on the south edge (the first repeater and up to 50 um of wire) and 4 fF on ``swap_ctl`` (the specification's figure).
 

@@ -37,13 +37,15 @@ Reset                   Effect
                         output is idle (``ring_out_frame`` low). The registers return to their defaults, and the core
                         clears ``DROPS``, ``ALIGN_ERRORS``, the signature and the fetched weight. A running
                         calibration is abandoned with the weights as they stand (``cal_abort`` set), and a running
-                        self-test finishes its current pair of drains and stops. Weights are not reset.
+                        self-test finishes its current pair of drains and stops. A self-test whose start is still
+                        waiting runs one pair. Weights are not reset. A pending weight access ends, and a write
+                        not yet sent to the tiles is not performed. The host repeats it.
 both                    As for ``rst_n`` and ``ring_rst_n`` together.
 ======================= ===================================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
 ``pix_valid`` is low and every tile refuses rows (without counting them) while ``rst_n`` or its synchronized copy is asserted.
-``swap_ctl`` comes from the tiles and is zero from the fourth rising ``clk`` edge after ``rst_n`` falls.
+``swap_ctl`` comes from the tiles and is zero from the fourth rising ``clk`` edge after ``rst_n`` falls, and before that it can still show a word sent before the reset.
 ``ring_out_frame`` is low while ``ring_rst_n`` or its synchronized copy is asserted, and ring input is ignored.
 A packet that was cut by a reset is lost; the host repeats it.
 
@@ -232,9 +234,9 @@ mode change against a row in the tiles          on a start request every tile st
 row while the serializer is still draining      dropped in every tile and counted in ``DROPS``
 (correction)
 row during a self-test                          refused by every tile (the pattern replaces it) and counted in ``DROPS``
-``raw_valid`` differing between tiles           the merge suppresses the row, flushes every serializer and counts ``ALIGN_ERRORS``,
-                                                also when every tile refused the row; a correct row that was already held
-                                                in every tile still leaves whole before the flush
+``raw_valid`` differing between tiles           in correction and while a start waits, the merge suppresses the row, flushes every
+                                                serializer and counts ``ALIGN_ERRORS``, also when every tile refused the row; a correct
+                                                row that was already held in every tile still leaves whole before the flush
 ring write against a reset of either domain     see the reset table; a write that lost its handshake is not performed
 ``SETTLE``, ``TEST_PAIRS`` or ``TIMEOUT``       the new value is used from the next start; a running calibration or self-test
 written during a run                            keeps the values that it started with

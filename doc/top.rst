@@ -62,7 +62,7 @@ So both ends of every handshake are held while either reset is asserted.
 The tiles take their ``reset`` through the command bus, and it reaches the tile pins 2 ``clk`` cycles after the core reset.
 ``pix_valid`` is the valid flag of the output stage entry on show, gated by the core reset, so it falls as soon as ``rst_n`` falls.
 ``ring_out_frame`` is gated by the ring reset in the same way.
-``swap_ctl`` comes from the tiles, so it is zero from the fourth rising ``clk`` edge after ``rst_n`` falls.
+What ``swap_ctl`` shows after ``rst_n`` falls is given on the Interface page (Clocks and resets).
 
 After ``rst_n`` rises, the core reset releases at the second rising ``clk`` edge, or the third when ``rst_n`` rises close to an edge.
 The tiles capture rows sampled from the third edge after that release.
@@ -93,9 +93,10 @@ Reset                       Effect at the top
                             ``WIN_ADDR`` keep their values. While the core reset in ring is asserted, writes
                             to ``CONTROL`` and ``WIN_DATA`` are refused with the error flag.
 ``ring_rst_n`` alone        The ring node, the register file and both crossings are reset. The core also clears
-                            ``DROPS``, ``ALIGN_ERRORS``, the signature and the fetched weight. A calibration
-                            that has not finished its steps is abandoned and ends with ``cal_abort``. A self-test
-                            finishes its current pair of drains and ends with ``test_done``. Weights are not reset.
+                            ``DROPS``, ``ALIGN_ERRORS``, the signature and the fetched weight, and it ends a
+                            pending weight access. A calibration that has not finished its steps is abandoned
+                            and ends with ``cal_abort``. A self-test finishes its current pair of drains and ends
+                            with ``test_done``. Weights are not reset.
 both                        As ``rst_n``, with the settings at their reset values.
 =========================== ================================================================================
 
@@ -242,12 +243,14 @@ Alignment errors
 ~~~~~~~~~~~~~~~~
 
 The bond-landing strip presents a row to all eight tiles in the same cycle, and the merge checks that every tile took it in that cycle.
-While the sequencer is in correction or waits for a mode change, two checks run in every cycle:
+Two checks run in every cycle in correction and while a start waits:
 
 - the pixel flags at the merge inputs disagree (see Beats), or
 - the status register shows skew, that is, the tiles reported a captured or a refused row in different cycles.
 
 Either one starts a recovery, unless one is already running.
+The checks stop in the cycle in which the command register first shows mode 1 or 2.
+After the return they run again from the cycle in which it shows correction with ``ctl_accept`` high.
 
 The pixel check alone misses a skew while the stream is stalled.
 Take a row that seven tiles sample at edge n and tile 2 at edge n + 1 while ``pix_ready`` is low.
@@ -261,14 +264,14 @@ To know what it is owed, the merge counts the beats that are still to come of th
 A row counts as loaded when the status register shows ``status_row`` from every tile and, in the next cycle, no drop.
 This is the cycle in which the row's first beat can reach the merge at the earliest.
 The count is then set to 40, less one if that first beat arrives in the same cycle, and it falls by one with every beat taken.
-Rows that the status register reports while a recovery runs are not counted.
+Rows that the status register reports while a recovery runs or while the checks do not run are not counted.
 
 A recovery runs in these steps.
 
 1. ``ALIGN_ERRORS`` counts one, saturating at 0xFFFF, and ``ctl_accept`` is low from the next command register cycle.
 2. If skew started the recovery and the count is not 0 at the end of that cycle, the merge goes on taking beats until the count reaches 0.
    A disagreement of the pixel flags ends this wait at once.
-3. The command register then carries ``ctl_flush`` for one cycle, and every tile pixel that reaches the merge in a later cycle is discarded.
+3. The command register then carries ``ctl_flush`` for one cycle, and every tile pixel that reaches the merge from that cycle on is discarded.
 4. The recovery ends in the first cycle, at least 4 cycles after ``ctl_accept`` fell, in which pixels are discarded and the status register shows every tile empty.
    ``ctl_accept`` rises again in the next command register cycle.
 
@@ -303,10 +306,12 @@ The sequencer leaves correction only at a row boundary, with the tiles and the m
 1. The start request is taken and ``busy`` rises.
    ``ctl_accept`` is low from the next command register cycle, so every tile refuses new rows, and each refused row counts in ``DROPS``.
 2. The tiles drain as far as ``pix_ready`` lets the merge take their beats.
-3. The sequencer waits for the first cycle, at least 4 cycles after ``ctl_accept`` fell in the command register, in which the status register shows every tile empty, the FIFO and the output stage are empty after the take of the last edge, no alignment recovery runs and the weight window is idle.
+3. The sequencer waits for the first cycle, at least 4 cycles after ``ctl_accept`` fell in the command register, in which the status register shows every tile empty, the FIFO and the output stage are empty after the take of the last edge, no alignment recovery runs, the cycle in which one ends included, and the weight window is idle.
    The command register shows the new mode from the next cycle.
 
 The 4 cycles cover the command stage, the tile's pin register and the status register, so a row sampled in the last cycle of ``ctl_accept`` has already cleared ``status_empty`` when the status is first trusted.
+Both this wait and the end of a recovery count the 4 cycles from the command register cycle after the start request, or after the cycle in which the recovery started, which is where ``ctl_accept`` falls.
+The count starts there even when ``ctl_accept`` was already low, as for a start during a recovery or a recovery while a start waits.
 A tile reports empty one cycle after its last pixel has left, and the status register adds one more, so no pixel can still be on its way when the status register shows every tile empty.
 Correction resumes the same way, and ``ctl_accept`` rises in the same command register cycle as the mode returns to 0.
 ``busy`` falls in that cycle, and the sticky flag of the operation is set at the same time.
@@ -329,7 +334,7 @@ Step  For j = 0 to 3
 
 After bit 11 the swap word returns to 0, the sequencer waits ``SETTLE`` rows once more so that the first corrected rows are settled, and it then returns to correction and sets ``cal_done``.
 
-A row counts towards ``SETTLE`` when its ``status_row`` reaches the status register at least 5 cycles after the swap word changed in the command register.
+A row counts towards ``SETTLE`` when ``status_row`` from any tile reaches the status register at least 5 cycles after the swap word changed in the command register.
 These are exactly the rows sampled after ``swap_ctl`` changed at the pins.
 More rows can pass before the following command reaches the tiles, and they are not accumulated either.
 With ``SETTLE`` = 0 the step only waits those 5 cycles.
@@ -341,7 +346,7 @@ The weight window uses the same rule, and the sequencer's command wins when both
 Time-out and abort
 ~~~~~~~~~~~~~~~~~~
 
-From the first swap word to the end of the last ``SETTLE`` wait, the sequencer counts ``clk`` cycles since the last row in the status register.
+From the first swap word to the end of the last ``SETTLE`` wait, the sequencer counts ``clk`` cycles since the last ``status_row`` from any tile in the status register.
 When the count reaches 256 times ``TIMEOUT``, the calibration is abandoned.
 ``TIMEOUT`` = 0 disables the count.
 A ring reset also abandons a calibration, from its start request until its last ``SETTLE`` wait has ended.
@@ -405,7 +410,7 @@ The sequencer waits for that drain as in a mode change.
 
 N is ``TEST_PAIRS`` as it stood at the start request, with 0 meaning no limit.
 A ``test_stop`` and a ring reset are both acted on at the end of the pair during which the core receives them, so N is then the number of the pair in progress.
-A stop that arrives while the start is still waiting gives N = 1.
+A stop or a ring reset that arrives while the start is still waiting gives N = 1.
 The self-test has no time-out, because it waits for no row and its own counter ends it.
 ``test_done`` is set when the top is back in correction.
 
@@ -433,6 +438,7 @@ and with S the signature the update is
 that is, S times x modulo p(x), plus E.
 The beats of the trailing rows after ``ctl_mode`` returns to 0 are included.
 ``SIG0`` to ``SIG6`` show the signature until the next self-test or reset.
+A ring reset during a self-test holds the signature at 0 while the ring reset in core is asserted, and the remaining beats of the run then update it.
 
 We sort the bits because of the pattern pixels.
 With nominal weights, as after a reset, 0x555 gives the pixel 5460 (0x1554) and 0xAAA gives 10920 (0x2AA8), which is the same pixel shifted by one bit, and the beats of a drain alternate between the two in every lane.
@@ -615,7 +621,7 @@ The Interface page leaves some cases open, and the top settles them as follows.
 - A mode change waits for the output stage as well as the FIFO, so ``pix_valid`` is low for the whole of a self-test.
 - ``DROPS`` counts one for each cycle in which any tile reports a drop. Rows that arrive misaligned between tiles can therefore count twice.
 - A row that arrives at the block pins during a self-test is refused by the tiles and counted in ``DROPS``.
-- ``raw_valid`` differing between tiles is checked for refused rows as well as captured ones. When it suppresses a row, a correct row that every tile has already loaded still leaves whole, and the serializers are flushed after its last beat.
+- In correction and while a start waits, ``raw_valid`` differing between tiles is checked for refused rows as well as captured ones. When it suppresses a row, a correct row that every tile has already loaded still leaves whole, and the serializers are flushed after its last beat.
 
 48-column derivative
 --------------------
