@@ -603,7 +603,7 @@ rest             about 340 sequencer and command register, ring node, register f
 
 The command stages hold the same values under every tile, so ``ccal_broadcast`` marks its register ``keep`` to stop synthesis from merging them.
 A synthesis of the top alone, with the tiles as black boxes and the ASAP7 LVT cells at SS, gave about 5,300 cells, of which 2,390 are flops and 13 are clock gates, before the output stage replaced the output register and added 116 flops.
-The flow adds the 4,680 north-edge port buffers, so the top comes to about 10,000 cells against the 15,000 planned.
+The flow adds the 3,912 north-edge port buffers, so the top comes to about 9,200 cells against the 15,000 planned.
 
 Readings of the interface
 -------------------------
