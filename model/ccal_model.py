@@ -344,7 +344,13 @@ class TileModel:
             elif inputs.raw_valid:
                 self.capture_refused = True
 
-        busy = bool(self.block_rows) or (self.capture is not None and self.capture.last) or self.update is not None
+        # A block also ends at an edge that samples correction or self-test, after counting that edge's row
+        mode_end = bool(self.block_rows) and inputs.mode not in (MODE_CALIBRATE, 3)
+        if mode_end:
+            self.block_rows = 0
+
+        busy = (bool(self.block_rows) or mode_end or (self.capture is not None and self.capture.last)
+                or self.update is not None)
         out.status_busy = int(busy)
         out.swap_ctl = 0 if ends_reset else inputs.swap
 

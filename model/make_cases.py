@@ -238,7 +238,7 @@ def tile_calibrate():
     scenario.row_at([0x100] * COLUMNS)
     scenario.idle(COLUMNS + 4)
 
-    # a block in correction mode emits its rows as usual
+    # an acc_add in correction starts a block that ends at the next edge, and every row is emitted as usual
     scenario.command(model.OP_ACC_CLEAR)
     scenario.command(model.OP_ACC_ADD)
     for _ in range(model.ACC_ROWS):
@@ -420,7 +420,8 @@ def tile_weights():
         scenario.read_weight(column, 0)
     scenario.idle(2)
 
-    # commands while busy are ignored
+    # Commands while busy are ignored. The block runs in calibration, because correction would end it at once.
+    scenario.set(mode=model.MODE_CALIBRATE)
     scenario.command(model.OP_ACC_ADD)
     scenario.idle(1)
     scenario.write_weight(9, 3, 0x4321)
@@ -431,8 +432,11 @@ def tile_weights():
         scenario.row_at(scenario.random_codes())
         scenario.idle(COLUMNS - 1)
     scenario.idle(4)
+    assert scenario.model.weights[9][3] != 0x4321
     scenario.read_weight(9, 3)
     scenario.idle(3)
+    scenario.set(mode=model.MODE_CORRECT)
+    scenario.idle(2)
 
     # an update outside calibration is ignored
     scenario.command(model.OP_WEIGHT_UPDATE, bit=0)
