@@ -43,6 +43,7 @@
       "+test=weights",
       "+test=workload",
       "+test=reset",
+      "+test=block_end",
       "+test=random"
     ]
   },

@@ -14,7 +14,7 @@ Benches
 ================================ ===================================================================================
 Level                            Runs (``+test=``)
 ================================ ===================================================================================
-``ccal_tile``, ``ccal48_tile``   correction, calibrate, extremes, drops, weights, workload, reset, random
+``ccal_tile``, ``ccal48_tile``   correction, calibrate, extremes, drops, weights, workload, reset, block_end, random
 ``ccal_top``, ``ccal48_top``     correction, calibrate, workload, ring, alignment, alignment_under_stall, refusals,
                                  selftest_exits, mode_change, resets, backpressure, readback
 ================================ ===================================================================================
@@ -22,6 +22,9 @@ Level                            Runs (``+test=``)
 Every case runs at both widths.
 Sizes follow ``COLUMNS`` (drain lengths, row spacing, the ``ID`` register, block columns of the window), and the FIFO depth is read from the top package.
 The tile's ``calibrate`` run measures all four MSBs of every column and reads each new weight back exactly, and its ``workload`` run prints the self-test window.
+Its ``block_end`` run leaves accumulation blocks for correction and for self-test before their 32nd row, at their first edge and with their 32nd row, and starts blocks with ``acc_add`` or ``acc_sub`` sampled in correction or self-test.
+After each block a ``weight_update`` and a read of every column show the accumulators, so a row captured at the edge of a change to correction must have counted and any later row must not.
+A weight write sampled with that change must be ignored, and a read or write at the next edge must be taken.
 The top's ``resets`` run applies each reset alone and both together in mid-traffic, each after an odd and an even number of ring writes, with a ring access at the first edge that may take a frame and rows at the first edge that may capture one.
 
 The top's analog die model returns, for each block column and swap word, codes whose 32 consecutive conversions add up to the model's sum, with a per-column wobble added or taken away by a fixed sign pattern.
@@ -108,7 +111,7 @@ The other runs apply the 1.0 ns clock throughout.
 Run time
 ~~~~~~~~
 
-The tile's eight runs take about 1 s together at either width.
+The tile's nine runs take about 1 s together at either width.
 The top's twelve take about 102 s of processor time at 40 columns and 127 s at 48 (release 1.1: about 150 s), against the sign-off command's aim of 40 s, so the top's gate-level and mutant runs are slow.
 The ``readback`` run is 58 to 73 s of that, and ``resets`` 11 to 12 s.
 With a single pass of fetches at 10 ns the top took 71 s and 99 s, of which the ``readback`` run was 27 and 38 s.
@@ -153,8 +156,8 @@ The mutant check runs on all four levels, with the module names written out in t
 =================== ================ ================ ============================================
 Level               All mutants      Control          Survivors
 =================== ================ ================ ============================================
-``ccal_tile``       29 of 30 (96.7%) 19 of 20 (95%)   the tile's known ones below
-``ccal48_tile``     29 of 30 (96.7%) 19 of 20 (95%)   the tile's known ones below
+``ccal_tile``       30 of 30 (100%)  19 of 20 (95%)   the capture clock gate enable below
+``ccal48_tile``     30 of 30 (100%)  19 of 20 (95%)   the capture clock gate enable below
 ``ccal_top``        27 of 30 (90%)   19 of 20 (95%)   mutants 2, 13, 20 and 96 below
 ``ccal48_top``      27 of 30 (90%)   19 of 20 (95%)   mutants 2, 13, 21 and 96 below
 =================== ================ ================ ============================================

@@ -559,6 +559,112 @@ def tile_reset():
     return scenario
 
 
+def tile_block_end():
+    scenario = TileScenario("block_end", 19)
+    scenario.reset()
+    pick = scenario.random
+    calibrate = model.MODE_CALIBRATE
+
+    def far_codes():
+        # Every difference is at least 64, so one row more or less moves round(acc / 4) in every column.
+        return [pick.choice((pick.randrange(0x200, 0x7C0), pick.randrange(0x840, 0xE00))) for _ in range(COLUMNS)]
+
+    def busy_after(out, expected):
+        assert out.status_busy == expected, f"block_end: busy {out.status_busy} after line {len(scenario.lines) - 1}"
+
+    def start(op, mode=calibrate, rows=0):
+        scenario.set(mode=mode)
+        scenario.idle(2)
+        scenario.command(model.OP_ACC_CLEAR)
+        scenario.command(op)
+        for index in range(rows):
+            scenario.row_at(far_codes())
+            scenario.idle(index % 3)
+
+    def update_and_read(bit):
+        """The accumulators seen through an update of W(8+bit), read back from every column."""
+        scenario.set(mode=calibrate, accept=1)
+        scenario.idle(3)
+        scenario.command(model.OP_WEIGHT_UPDATE, bit=bit)
+        scenario.idle(2)
+        for column in range(COLUMNS):
+            scenario.read_weight(column, bit)
+        scenario.idle(2)
+
+    # Left for correction at edge e. The row of edge e counts and the row of e + 1 does not, a write at e is
+    # ignored, and a read at e + 1 and a write at e + 2 are taken.
+    start(model.OP_ACC_ADD, rows=9)
+    scenario.set(mode=model.MODE_CORRECT)
+    busy_after(scenario.row_at(far_codes(), op=model.OP_WEIGHT_WRITE, select=1, column=5, bit=2, wdata=0x0BAD,
+                               note="correction at e, row counts, write ignored"), 1)
+    busy_after(scenario.row_at(far_codes(), op=model.OP_WEIGHT_READ, select=1, column=6, bit=1,
+                               note="e + 1, busy falls, row not counted, read taken"), 0)
+    scenario.write_weight(5, 2, 0x4567)
+    scenario.idle(COLUMNS + 4)
+    assert scenario.model.weights[5][2] == 0x4567
+    update_and_read(3)
+    scenario.read_weight(5, 2)
+
+    # Left for self-test at edge e. The last calibration row counts, and calibration rows after the self-test
+    # do not. A write at e + 1 is taken.
+    start(model.OP_ACC_SUB, rows=6)
+    scenario.row_at(far_codes(), note="last calibration edge, row counts")
+    scenario.set(mode=model.MODE_SELFTEST)
+    busy_after(scenario.row_at(far_codes(), note="self-test at e, row refused"), 1)
+    busy_after(scenario.write_weight(11, 0, 0x1357), 0)
+    scenario.idle(6)
+    scenario.set(mode=calibrate)
+    for _ in range(3):
+        scenario.row_at(far_codes(), note="after the block, not counted")
+        scenario.idle(1)
+    update_and_read(2)
+    scenario.read_weight(11, 0)
+
+    # An acc_add sampled with correction ends at the next edge, which still counts its row
+    start(model.OP_ACC_ADD, mode=model.MODE_CORRECT)
+    busy_after(scenario.row_at(far_codes(), note="first edge of the block, row counts"), 1)
+    busy_after(scenario.row_at(far_codes(), op=model.OP_WEIGHT_READ, select=1, column=2, bit=3,
+                               note="not counted, read taken"), 0)
+    scenario.idle(2 * COLUMNS + 4)
+    update_and_read(1)
+
+    # An acc_sub sampled with self-test counts nothing
+    start(model.OP_ACC_SUB, mode=model.MODE_SELFTEST)
+    busy_after(scenario.row_at(far_codes(), note="first edge of the block, row refused"), 1)
+    busy_after(scenario.cycle(), 0)
+    scenario.idle(6)
+    scenario.set(mode=calibrate)
+    scenario.row_at(far_codes(), note="after the block, not counted")
+    update_and_read(2)
+
+    # An acc_add sampled with correction and followed by calibration runs its 32 rows, mode 3 included
+    start(model.OP_ACC_ADD, mode=model.MODE_CORRECT)
+    scenario.set(mode=calibrate)
+    for index in range(model.ACC_ROWS):
+        if index == 12:
+            scenario.set(mode=3)
+        busy_after(scenario.row_at(far_codes()), 1)
+    busy_after(scenario.row_at(far_codes(), note="after the 32nd row, not counted"), 0)
+    update_and_read(3)
+
+    # A block left at its first edge, and one left with its 32nd row
+    start(model.OP_ACC_ADD)
+    scenario.set(mode=model.MODE_CORRECT)
+    busy_after(scenario.row_at(far_codes(), note="first edge of the block, correction, row counts"), 1)
+    busy_after(scenario.row_at(far_codes()), 0)
+    scenario.idle(2 * COLUMNS + 4)
+    update_and_read(0)
+    start(model.OP_ACC_SUB, rows=model.ACC_ROWS - 1)
+    scenario.set(mode=model.MODE_CORRECT)
+    busy_after(scenario.row_at(far_codes(), note="32nd row, with correction"), 1)
+    busy_after(scenario.row_at(far_codes()), 0)
+    scenario.idle(2 * COLUMNS + 4)
+    update_and_read(1)
+    scenario.set(mode=model.MODE_CORRECT)
+    scenario.idle(4)
+    return scenario
+
+
 def tile_random():
     scenario = TileScenario("random", 18)
     scenario.reset()
@@ -592,7 +698,7 @@ def tile_random():
 
 
 TILE_TESTS = [tile_correction, tile_calibrate, tile_extremes, tile_drops, tile_weights, tile_workload, tile_reset,
-              tile_random]
+              tile_block_end, tile_random]
 
 
 def pixel_vectors():
