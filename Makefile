@@ -9,7 +9,7 @@ export FLOW_HOME NUM_CORES
 BLOCK ?= ccal
 include flow/blocks/$(BLOCK).mk
 export TILE_NAME TOP_NAME TILE_RAW_HOLD_MARGIN TILE_RAW_SETUP_MARGIN TOP_TRUNK_BALANCE_PS TILE_M7_STRAP CLOCK_TREE_VT TILE_WIDE_TREES TILE_ECO_ROUTE \
-	TILE_CTS_SINK_CLUSTER TILE_ECO_HOLD_FLOOR
+	TILE_CTS_SINK_CLUSTER TILE_ECO_HOLD_FLOOR TILE_DRC_REPAIR
 
 .DEFAULT_GOAL := ci-flow
 
@@ -122,8 +122,14 @@ $(TILE_BUILD)/6_1_eco.spef: $(TILE_BUILD)/6_1_eco.odb flow/ccal_tile/extract.tcl
 $(TILE_BUILD)/6_2_vt.odb: $(TILE_BUILD)/6_1_eco.odb $(TILE_BUILD)/6_1_eco.spef flow/ccal_tile/eco_vt.tcl $(TILE_CLOCKED)
 	export SPEF=$(TILE_BUILD)/6_1_eco.spef && $(TILE_STAGE) flow/ccal_tile/eco_vt.tcl
 
+# Markers of a fresh router check, routed again where the design's settings ask for it
+$(TILE_BUILD)/6_3_repair.odb: $(TILE_BUILD)/6_2_vt.odb flow/ccal_tile/drc_repair.tcl
+	$(call TILE_ROUTE_STAGE,$(TILE_ROUTE_THREADS)) flow/ccal_tile/drc_repair.tcl
+
+TILE_FINAL_INPUT = $(TILE_BUILD)/$(if $(filter 1,$(TILE_DRC_REPAIR)),6_3_repair.odb,6_2_vt.odb)
+
 # The database and DEF are written ahead of extraction, which drops the router's patches.
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/6_2_vt.odb flow/ccal_tile/final.tcl $(TILE_CLOCKED)
+$(TILE_BUILD)/6_final.odb: $(TILE_FINAL_INPUT) flow/ccal_tile/final.tcl $(TILE_CLOCKED)
 	$(call TILE_ROUTE_STAGE,$(TILE_FINAL_THREADS)) flow/ccal_tile/final.tcl
 
 $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/6_final.odb

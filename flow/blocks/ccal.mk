@@ -32,3 +32,6 @@ TILE_CTS_SINK_CLUSTER := 20 30
 
 # Hold slack below which the tile's ECO walks a path back to a cell it can make one Vt slower (ps)
 TILE_ECO_HOLD_FLOOR := 0
+
+# Routing of the nets at markers that a fresh router check finds after the ECO (1), or none (0)
+TILE_DRC_REPAIR := 0

@@ -52,3 +52,8 @@ TILE_CTS_SINK_CLUSTER := 20 15
 # Hold slack below which the tile's ECO walks a path back to a cell it can make one Vt slower (ps): the 5 ps
 # that the sign-off run is to keep at FF, so that a clean rebuild keeps it as the release does
 TILE_ECO_HOLD_FLOOR := 5
+
+# Routing of the nets at markers that a fresh router check finds after the ECO: on. On the fourth pass
+# sign-off's routing check found one M3 corner spacing at a scan-enable pin that the route's last
+# iteration had not reported, and routing its nets again with the clock nets' rule off cleared it.
+TILE_DRC_REPAIR := 1
