@@ -155,14 +155,13 @@ Broadcast nets are held to 64 loads in the flow, because on the first routed til
 Decap and filler fill every gap of every row before detailed routing, so that the router keeps its wires clear of the decaps' M1 shapes.
 The taps stay where the floorplan put them.
 The ECO stage (``flow/ccal_tile/eco.tcl``) reads the extracted parasitics of the routed database and passes it on unchanged when setup, hold, slew and capacitance are all met.
-Otherwise it repairs, takes out the fillers within 2 um of each new or resized cell, legalizes those cells with every other cell locked, closes the gaps with plain fillers and strips the wires of every net that the repair touched.
-The router is not run over the whole tile for those nets.
-Started on a routed database, its first pass takes as long as a full pass (25 minutes on 6 threads) even with nothing to route, and it finds about 1,500 spacing markers on M1 and M2 at the clock nets with the tree's double-spacing rule, which the first route had left clean, so three more passes over the whole tile follow and the clock nets are routed again (104 minutes for 16 nets in run 05).
-Instead ``eco_route.py`` routes the changed nets in a session of its own, in which every other net around them is a special net with its wires, vias and patches as fixed shapes, and ``eco_splice.py`` copies the new wires into the repaired database.
-A net whose first-metal wiring lies beside a new cell is routed again as well, because the router checks no fixed shape against another, and for the same reason the gaps get plain fillers and no decaps.
-A held net that a violation names is routed too, on the next of three attempts.
+Otherwise it first swaps Vt, which changes no wire, and routes only when that is not enough and the design's settings allow it (the derivative's do not).
+That repair takes out the fillers, repairs on global-route estimates, legalizes, puts the fillers back and strips the wires of every net that it touched and of the signal nets on the cells beside each changed cell.
+The clock nets' double-spacing rule comes off before the router is restarted on the tile, since with it the restart finds thousands of spacing markers at the finished clock wires.
 Its slew repair works on global-route estimates of the rerouted nets, and on the first routed tile three far ends came out at up to 327 ps once extracted, over the kit's 320 ps.
 So the next stage (``eco_vt.tcl``) extracts the routes again and gives every net within 10% of the limit a driver of the same footprint in SLVT, which changes no wire.
+In the derivative a further stage (``drc_repair.tcl``) runs the router's checker afresh, because sign-off's routing check once found a corner spacing on M3 that the route's last iteration had not reported.
+The signal nets of every marker lose their wires and are routed again with the clock nets' rule off, and the stage stops if the router leaves a violation.
 The final stage writes the database and the DEF before extraction, which drops the router's patches, and the GDS is streamed by KLayout with the platform's layer map, the cells kept as instances.
 
 Stages
@@ -189,10 +188,10 @@ Database                         Script                        Step
 ``5_1_grt.odb``                  ``global_route.tcl``          global route and repair on its parasitics
 ``5_2_fill.odb``                 ``fill.tcl``                  decap and filler in every gap
 ``5_3_route.odb``                ``detail_route.tcl``          detailed route
-``6_1_eco.odb``                  ``eco.tcl``,                  timing and electrical ECO on the extracted routes, with
-                                 ``eco_route.py``,             the changed nets routed alone
-                                 ``eco_splice.py``
+``6_1_eco.odb``                  ``eco.tcl``                   timing and electrical ECO on the extracted routes
 ``6_2_vt.odb``                   ``eco_vt.tcl``                SLVT drivers for nets within 10% of the slew limit
+``6_3_repair.odb``               ``drc_repair.tcl``            derivative only: nets at the markers of a fresh router
+                                                               check routed again
 ``6_final.odb``                  ``final.tcl``                 final database, DEF, netlist and parasitics, and the
                                                                closing figures
 ``6_final.gds``                  KLayout ``def2stream.py``     GDS with the kit's cells as instances
