@@ -111,6 +111,8 @@ Run time
 The tile's eight runs take about 1 s together at either width.
 The top's twelve take about 102 s of processor time at 40 columns and 127 s at 48 (release 1.1: about 150 s), against the sign-off command's aim of 40 s, so the top's gate-level and mutant runs are slow.
 The ``readback`` run is 58 to 73 s of that, and ``resets`` 11 to 12 s.
+The ``abandoned_block`` cases add about 12 s to ``selftest_exits`` at 40 columns and 14 s at 48, measured alone.
+With them, the sign-off command's bench took 137 s and 195 s of run time, on a machine shared with layout runs.
 With a single pass of fetches at 10 ns the top took 71 s and 99 s, of which the ``readback`` run was 27 and 38 s.
 A bench that fetches every weight twice cannot come much closer to that, because each fetch keeps the core busy for about 20 ``clk`` cycles whatever the clock period.
 
@@ -118,7 +120,7 @@ Abandoned calibrations
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ``selftest_exits`` run also ends calibrations early, by each reset and by the time-out, and checks what the block does next.
-Its cases print their names in the log and run only within it.
+Its cases print their names in the log and run only within it, except the five of ``abandoned_block``, which can also be run alone under that name.
 
 ======================================= ======================================================================================
 Case                                    Checks
@@ -129,12 +131,21 @@ Case                                    Checks
 ``calibration_timeout``                 With ``TIMEOUT`` at 1 and no rows, the calibration ends with ``cal_abort`` and the swap
                                         word returns to 0.
 ``calibration_behind_abandoned_block``  The time-out abandons a calibration 10 rows into the add block of W8. Five rows in
-                                        correction then leave whole, and the tiles count them into that block. A new start
-                                        waits for a draining row, which leaves whole, and a row sent during the wait is
-                                        refused and counted in ``DROPS``. The new calibration must hold its ``acc_clear``
-                                        until the tiles have finished the old block, so the positive half of capacitor 8
-                                        takes 48 rows (16 to end the old block and 32 of its own) and every later swap word
-                                        36. It ends with ``cal_done``, and the weights match the model.
+                                        correction then leave whole. A new start waits for a draining row, which leaves
+                                        whole, and a row sent during the wait is refused and counted in ``DROPS``. The tiles
+                                        ended the old block on their return to correction, so every swap word of the new
+                                        calibration, the first included, takes 36 rows (4 settle rows and a block of 32). It
+                                        ends with ``cal_done``, and the weights match the model.
+``abandoned_block``                     Five cases, each behind a calibration that the time-out (``TIMEOUT`` 1, ``SETTLE`` 0)
+                                        abandons 2 to 13 rows into the add block of W8, with no row after it. The swap word
+                                        must hold for 256 cycles after the last row and then return to 0, and ``STATUS`` must
+                                        show ``cal_abort`` alone. A fetch, and in the next case a weight write, must show
+                                        ``pending`` low 15 ``ring_clk`` cycles after its byte 4, and the weight must read back.
+                                        A calibration and a self-test started behind a fetch, with rows every 2 cycles, must
+                                        end with ``cal_done`` and ``test_done``, the fetch must complete, and the weights and the
+                                        signature must match the model. The last case cuts the add block 4 to 13 rows in with a
+                                        ring reset of 40 ns, rows coming every 64 cycles, and then expects a fetch and a new
+                                        calibration to complete in the same way.
 ``calibration_cut_by_core_reset``       ``rst_n`` in mid-calibration. ``swap_ctl`` is 0 from the fourth ``clk`` edge, ``STATUS``
                                         reads 0 and the weights are back at nominal.
 ``calibration_cut_by_ring_reset``       A ring reset in mid-calibration ends it with ``cal_abort`` and the swap word at 0.
@@ -142,8 +153,11 @@ Case                                    Checks
 
 In ``calibration_behind_abandoned_block`` a row comes every 16 cycles, so no row passes between the end of a block and the next command, and every count is exact.
 ``SETTLE`` stays at 4 because the die model makes the first four rows after a swap change transitional.
-Those four rows of the new calibration fall into the old block, which still has 12 rows to go when the sequencer reaches its ``acc_clear``.
 The case adds about 3 s to the run.
+
+The ``abandoned_block`` cases take their row counts, columns and bits from the seed.
+The calibrations in them run with ``SETTLE`` at 4, so that their weights can be compared with the model.
+A tile that kept an abandoned block running would fail every case, because the fetch, the write or the start would then wait for rows that never come.
 
 Mutants
 -------
@@ -228,4 +242,5 @@ Line and branch coverage, measured by ``signoff run --only coverage``, is 100% a
 In release 1.1 the top reached 100% of its 628 lines and 100% of its 306 branches.
 At 40 and 48 columns the top reaches 100% of its lines and branches (628 and 308 points at 40 columns, 636 and 310 at 48), measured with the bench before the two-pass read-back, which only adds to it.
 One point is left out there, the default item of the sequencer's state case, which the sign-off configuration excludes because the state register never holds one of the four unused codes.
-The sequencer's wait for a busy command bus before an ``acc_clear`` is reached only by ``calibration_behind_abandoned_block``.
+Since the tiles end an abandoned block on their return to correction, no test reaches the sequencer's wait for a busy command bus before an ``acc_clear`` any more.
+With the ``abandoned_block`` cases the top at 40 columns covers 629 of 629 lines and 307 of 308 branches, the missing one being that wait (``ccal_sequencer.sv``, line 210).

@@ -1326,6 +1326,7 @@ module ccal_top_tb;
     end_test();
 
     test_calibration_behind_abandoned_block();
+    test_abandoned_block();
 
     // rst_n alone ends a calibration: the swap word is 0 from the fourth clk edge, the weights return to
     // nominal and the sticky flags read 0
@@ -1485,25 +1486,24 @@ module ccal_top_tb;
     end_test();
   endtask
 
-  // A calibration abandoned in the add block of W8 leaves that block running in the tiles. They finish it
-  // with the next rows they capture, in correction and then in the next calibration, which must hold its
-  // acc_clear until the block ends. Rows come every 16 cycles, so none can pass between the end of a block
-  // and the next command, and every row count below is exact.
+  // A calibration abandoned in the add block of W8 leaves that block in the tiles, which end it as soon as
+  // their mode pins show correction. The rows that follow in correction only leave as pixels, and the next
+  // calibration measures every bit with its own settle rows and blocks. Rows come every 16 cycles, so none
+  // can pass between the end of a block and the next command, and every row count below is exact.
   localparam int BLOCK_ROWS = 32;
   localparam int SLOW_ROW_PERIOD = 16;
   localparam int ABANDONED_BLOCK_ROWS = 10;
   localparam int CORRECTION_ROWS = 5;
 
   task automatic wait_swap_word(input logic [7:0] word, input int limit_cycles);
-    for (int count = 0; count < limit_cycles && swap_ctl[7:0] !== word; count++) @(negedge clk);
-    if (swap_ctl[7:0] !== word) fail($sformatf("the swap word did not reach %h within %0d cycles", word, limit_cycles));
+    for (int count = 0; count < limit_cycles && swap_ctl !== {TILES{word}}; count++) @(negedge clk);
+    if (swap_ctl !== {TILES{word}}) fail($sformatf("the swap word did not reach %h in every tile within %0d cycles", word, limit_cycles));
   endtask
 
   task automatic test_calibration_behind_abandoned_block();
     logic [15:0] status;
     logic [7:0] steps [$];
     int counts [$];
-    int rows_left;
     longint arrival;
 
     begin_test("calibration_behind_abandoned_block");
@@ -1526,7 +1526,7 @@ module ccal_top_tb;
       fail($sformatf("a calibration timed out in a block ended with STATUS %h", status));
     if (swap_ctl !== '0) fail("the swap word is not 0 after the time-out");
 
-    // Rows in correction leave whole, and the tiles also take them into the block
+    // Rows in correction leave whole
     write_ok(TIMEOUT, 16'h1000);
     write_ok(CONTROL, CLEAR);
     clear_scoreboard();
@@ -1568,10 +1568,8 @@ module ccal_top_tb;
     if (calibration_weights_due) fail("the swap word never left the negative half of capacitor 11");
     if (swap_words != steps) fail($sformatf("the swap word went through %p, expected %p", swap_words, steps));
 
-    // The first swap word also carries the rest of the abandoned block, its settle rows included
-    rows_left = BLOCK_ROWS - ABANDONED_BLOCK_ROWS - CORRECTION_ROWS - 1;
-    counts.push_back(rows_left + BLOCK_ROWS);
-    repeat (7) counts.push_back(DIE_SETTLE_ROWS + BLOCK_ROWS);
+    // Nothing of the abandoned block is left, so the first swap word takes its settle rows and one block
+    repeat (8) counts.push_back(DIE_SETTLE_ROWS + BLOCK_ROWS);
     $display("rows under each swap word: %p", swap_row_counts);
     if (swap_row_counts != counts) fail($sformatf("rows under each swap word were %p, expected %p", swap_row_counts, counts));
 
@@ -1581,6 +1579,201 @@ module ccal_top_tb;
     check_all_weights_by_pixels();
     for (int bit_index = 0; bit_index < 4; bit_index++)
       check_weight(6 * COLUMNS + 29, bit_index, "weight calibrated behind an abandoned block");
+    end_test();
+  endtask
+
+  // Blocks left by an abandoned calibration. Each case abandons a calibration early in the add block of
+  // W8, so that every tile is in a block that has had fewer than 32 rows, and no row comes afterwards.
+  // The block ends when the tiles return to correction, so the next weight access and the next start
+  // must not wait for rows.
+  localparam int TIMEOUT_CYCLES = 256;
+  localparam int SECOND_READ_CYCLES = 15;
+
+  task automatic abandon_in_block();
+    logic [15:0] status;
+    longint last_edge;
+    int rows;
+    int gap;
+
+    rows = 2 + $urandom % 12;
+    write_ok(TIMEOUT, 16'd1);
+    write_ok(SETTLE, 16'd0);
+    write_ok(CONTROL, CAL_START | CLEAR);
+    wait_swap_word(8'h01, 2000);
+    send_row();
+    repeat (rows - 1) send_row_at(last_row_edge + 3);
+    last_edge = last_row_edge;
+
+    // The count starts once the status register shows the last row, and the swap word then needs 2 cycles to the pins
+    while (swap_ctl !== '0 && cycle < last_edge + TIMEOUT_CYCLES + 16) @(negedge clk);
+    gap = int'(cycle - last_edge);
+    if (verbose) $display("%0d rows, the swap word left 0x01 %0d cycles after the last one", rows, gap);
+    if (swap_ctl !== '0) fail($sformatf("the swap word is %h %0d cycles after the last row with TIMEOUT 1", swap_ctl, gap));
+    else if (gap < TIMEOUT_CYCLES) fail($sformatf("the time-out fired %0d cycles after the last row", gap));
+    wait_status(BUSY, 16'h0000, 2000, status);
+    if ((status & (BUSY | CAL_DONE | CAL_ABORT | TEST_DONE | REFUSED)) != CAL_ABORT)
+      fail($sformatf("a calibration timed out after %0d rows ended with STATUS %h", rows, status));
+    clear_scoreboard();
+  endtask
+
+  // A window access in correction completes within 12 ring_clk cycles of its byte 4. Of two reads straight
+  // behind it, the first samples pending 7 cycles after byte 4 and may find it high, the second 15 cycles after.
+  task automatic expect_window_done(input string what);
+    logic [15:0] first;
+    logic [15:0] second;
+    read_ok(WIN_STATUS, first);
+    read_ok(WIN_STATUS, second);
+    if (second[0])
+      fail($sformatf("%s: WIN_STATUS.pending is still high %0d ring_clk cycles after byte 4 (%h, then %h)", what,
+                     SECOND_READ_CYCLES, first, second));
+  endtask
+
+  task automatic test_abandoned_block();
+    logic [15:0] status;
+    logic [15:0] value;
+    logic [7:0] steps [$];
+    bit error;
+    int column;
+    int bit_index;
+    int rows;
+    int rows_mark;
+    logic [111:0] signature;
+
+    steps = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'h00};
+
+    begin_test("fetch_after_abandoned_block");
+    column = $urandom % BLOCK_COLUMNS;
+    bit_index = $urandom % 4;
+    write_weight(column, bit_index, 16'($urandom));
+    abandon_in_block();
+    write_ok(WIN_ADDR, window_address(column, bit_index));
+    expect_window_done("fetch behind an abandoned block");
+    read_ok(WIN_DATA, value);
+    if (value !== weights[column][bit_index])
+      fail($sformatf("W%0d of block column %0d reads %h behind an abandoned block, expected %h", 8 + bit_index, column,
+                     value, weights[column][bit_index]));
+    end_test();
+
+    begin_test("weight_write_after_abandoned_block");
+    column = $urandom % BLOCK_COLUMNS;
+    bit_index = $urandom % 4;
+    write_ok(WIN_ADDR, window_address(column, bit_index));
+    wait_window();
+    abandon_in_block();
+    value = 16'($urandom);
+    ring_write(WIN_DATA, value, error);
+    if (error) fail("a weight write behind an abandoned block returned the error flag");
+    expect_window_done("weight write behind an abandoned block");
+    weights[column][bit_index] = value;
+    check_weight(column, bit_index, "weight written behind an abandoned block");
+    read_status(status);
+    if (status & (BUSY | REFUSED)) fail($sformatf("STATUS %h after window accesses behind an abandoned block", status));
+    check_all_weights_by_pixels();
+    end_test();
+
+    // SETTLE goes back to the die's settle rows, so that the new weights can be compared with the model
+    begin_test("calibration_after_abandoned_block");
+    column = $urandom % BLOCK_COLUMNS;
+    bit_index = $urandom % 4;
+    abandon_in_block();
+    write_ok(TIMEOUT, 16'h1000);
+    write_ok(SETTLE, 16'(DIE_SETTLE_ROWS));
+    write_ok(WIN_ADDR, window_address(column, bit_index));
+    calibration_weights_due = 1;
+    swap_words.delete();
+    swap_trace = 1;
+    write_ok(CONTROL, CAL_START | CLEAR);
+    row_period = 2;
+    row_count_down = 1;
+    traffic = 1;
+    expect_window_done("fetch ahead of a calibration behind an abandoned block");
+    read_ok(WIN_DATA, value);
+    if (value !== weights[column][bit_index])
+      fail($sformatf("W%0d of block column %0d reads %h, expected %h", 8 + bit_index, column, value, weights[column][bit_index]));
+    wait_status(BUSY, 16'h0000, 20000, status);
+    traffic = 0;
+    swap_trace = 0;
+    row_period = 64;
+    if ((status & (CAL_DONE | CAL_ABORT | TEST_DONE | REFUSED)) != CAL_DONE)
+      fail($sformatf("a calibration behind an abandoned block ended with STATUS %h", status));
+    if (calibration_weights_due) fail("the swap word never left the negative half of capacitor 11");
+    if (swap_words != steps) fail($sformatf("the swap word went through %p, expected %p", swap_words, steps));
+    wait_stream_idle(20);
+    clear_scoreboard();
+    check_all_weights_by_pixels();
+    check_weight(column, bit_index, "weight calibrated behind an abandoned block");
+    end_test();
+
+    // The weights are now the model's calibrated ones, and TEST_PAIRS at 16 gives the model's signature
+    begin_test("selftest_after_abandoned_block");
+    column = $urandom % BLOCK_COLUMNS;
+    bit_index = $urandom % 4;
+    abandon_in_block();
+    write_ok(TIMEOUT, 16'h1000);
+    write_ok(TEST_PAIRS, 16'd16);
+    write_ok(WIN_ADDR, window_address(column, bit_index));
+    write_ok(CONTROL, TEST_START | CLEAR);
+    row_period = 2;
+    row_count_down = 1;
+    traffic = 1;
+    expect_window_done("fetch ahead of a self-test behind an abandoned block");
+    read_ok(WIN_DATA, value);
+    if (value !== weights[column][bit_index])
+      fail($sformatf("W%0d of block column %0d reads %h, expected %h", 8 + bit_index, column, value, weights[column][bit_index]));
+    wait_status(BUSY, 16'h0000, 20000, status);
+    traffic = 0;
+    row_period = 64;
+    if ((status & (CAL_DONE | CAL_ABORT | TEST_DONE | REFUSED)) != TEST_DONE)
+      fail($sformatf("a self-test behind an abandoned block ended with STATUS %h", status));
+    read_signature(signature);
+    if (signature !== signatures[0]) fail($sformatf("signature %h, the model gives %h", signature, signatures[0]));
+    wait_stream_idle(20);
+    clear_scoreboard();
+    check_all_weights_by_pixels();
+    end_test();
+
+    // A ring reset of the specification's minimum length, 4 to 13 rows into the add block of W8, with rows
+    // every 64 cycles throughout
+    begin_test("calibration_after_ring_reset_in_block");
+    column = $urandom % BLOCK_COLUMNS;
+    bit_index = $urandom % 4;
+    write_ok(CONTROL, CLEAR);
+    write_ok(TIMEOUT, 16'h1000);
+    write_ok(SETTLE, 16'd0);
+    row_period = 64;
+    row_count_down = 1;
+    traffic = 1;
+    write_ok(CONTROL, CAL_START);
+    wait_swap_word(8'h01, 3000);
+    rows = 4 + $urandom % 10;
+    rows_mark = rows_presented;
+    while (rows_presented - rows_mark < rows) @(negedge clk);
+    wait_cycles($urandom % 64);
+    if (swap_ctl !== {TILES{8'h01}}) fail($sformatf("the swap word is %h %0d rows into the add block of W8", swap_ctl, rows));
+    ring_reset();
+    repeat (3) @(negedge ring_clk);
+    if (swap_ctl !== '0) fail("the swap word is not 0 after a ring reset abandoned the calibration");
+    calibration_weights_due = 1;
+    swap_words.delete();
+    swap_trace = 1;
+    write_ok(WIN_ADDR, window_address(column, bit_index));
+    write_ok(CONTROL, CAL_START);
+    expect_window_done("fetch behind a block cut by a ring reset");
+    read_ok(WIN_DATA, value);
+    if (value !== weights[column][bit_index])
+      fail($sformatf("W%0d of block column %0d reads %h, expected %h", 8 + bit_index, column, value, weights[column][bit_index]));
+    wait_status(BUSY, 16'h0000, 40000, status);
+    traffic = 0;
+    swap_trace = 0;
+    if ((status & (CAL_DONE | CAL_ABORT | TEST_DONE | REFUSED)) != (CAL_DONE | CAL_ABORT))
+      fail($sformatf("a ring reset in a block and a new calibration left STATUS %h", status));
+    if (calibration_weights_due) fail("the swap word never left the negative half of capacitor 11");
+    if (swap_words != steps) fail($sformatf("the swap word went through %p, expected %p", swap_words, steps));
+    wait_stream_idle(20);
+    clear_scoreboard();
+    check_all_weights_by_pixels();
+    check_weight(column, bit_index, "weight calibrated behind a block cut by a ring reset");
+    write_ok(CONTROL, CLEAR);
     end_test();
   endtask
 
@@ -2115,6 +2308,7 @@ module ccal_top_tb;
       "alignment_under_stall": test_alignment_under_stall();
       "refusals": test_refusals();
       "selftest_exits": test_selftest_exits();
+      "abandoned_block": test_abandoned_block();
       "mode_change": test_mode_change();
       "resets": test_resets();
       "backpressure": test_backpressure();
