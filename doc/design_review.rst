@@ -153,8 +153,8 @@ The tests named here are runs of the tile bench (``ccal_tile_tb``) and the top b
    * - F9
      - Four branches of the sequencer were not covered and had no exclusion.
      - minor
-     - The waits for a free command bus in ``SUB`` and ``UPDATE`` were always true and were removed. The state case's default is excluded with its reason. The wait in ``CLEAR`` is reachable after an abandoned calibration and got a test.
-     - top bench ``+test=selftest_exits`` (``calibration_behind_abandoned_block``); coverage 100% of lines and branches
+     - The waits for a free command bus in ``SUB`` and ``UPDATE`` were always true and were removed. The state case's default is excluded with its reason. The wait in ``CLEAR`` was reachable after an abandoned calibration while the tiles kept its block running. Since the tiles end that block on their return to correction, the start's and the settle's guards outlast the busy status, so that wait was always true as well and was removed.
+     - top bench ``+test=selftest_exits`` (``calibration_behind_abandoned_block`` and the ``abandoned_block`` cases); coverage 100% of lines and branches
    * - F10
      - The tile's ECO spent 104 minutes in detailed routing for 16 nets, because the router restarted on the routed tile finds 1,524 spacing markers on the clock nets' double-spacing rule and rips up the clock nets over three passes.
      - minor

@@ -245,5 +245,4 @@ Line and branch coverage, measured by ``signoff run --only coverage``, is 100% a
 In release 1.1 the top reached 100% of its 628 lines and 100% of its 306 branches.
 At 40 and 48 columns the top reaches 100% of its lines and branches (628 and 308 points at 40 columns, 636 and 310 at 48), measured with the bench before the two-pass read-back, which only adds to it.
 One point is left out there, the default item of the sequencer's state case, which the sign-off configuration excludes because the state register never holds one of the four unused codes.
-Since the tiles end an abandoned block on their return to correction, no test reaches the sequencer's wait for a busy command bus before an ``acc_clear`` any more.
-With the ``abandoned_block`` cases the top at 40 columns covers 629 of 629 lines and 307 of 308 branches, the missing one being that wait (``ccal_sequencer.sv``, line 210).
+With the ``abandoned_block`` cases and the sequencer's ``CLEAR`` wait removed, the top at 40 columns covers 628 of 628 lines and 306 of 306 branches.

@@ -206,11 +206,12 @@ module ccal_sequencer
         end
       end
 
+      // CLEAR, SUB and UPDATE follow a block that has ended or a settle wait, so the bus is free. A block
+      // that an abandoned calibration left ends once the tiles see correction, and the start's guard and
+      // the settle guard both outlast the status round trip.
       CLEAR: begin
-        if (command_free) begin
-          state_next = ADD;
-          issue = OP_ACC_CLEAR;
-        end
+        state_next = ADD;
+        issue = OP_ACC_CLEAR;
       end
 
       ADD: begin
@@ -221,9 +222,6 @@ module ccal_sequencer
         guard_value = 3'(BUSY_GUARD);
       end
 
-      // SUB and UPDATE follow a block that has ended, so the bus is free. Only CLEAR can meet busy
-      // tiles: a block that an abandoned calibration left ends in each tile once its mode pins show
-      // correction, and CLEAR waits until the status shows that.
       SUB: begin
         state_next = BLOCK;
         block_next = BLOCK_SUB;
