@@ -7,6 +7,11 @@ The signed-off design is release 1.1 at 40 columns a tile; the 48-column derivat
 
 ![Routed block, release runs 04 and 05](runs/release_04_top_final.png)
 
+Release 1.1 has a fault that the RTL now mends: a calibration abandoned (by its time-out or a ring reset) inside an accumulation block left that block running in the tiles, which ignore every command while busy, so the next weight fetch or write waited for rows and a new `cal_start` or `test_start` waited for the fetch, until a reset.
+Each tile now ends its block when its mode pins show correction or self-test (commit f8fdcdf), and the sequencer's wait in `CLEAR`, which could then no longer be false, is gone (commit 3d77875).
+The top bench's `abandoned_block` cases fail on release 1.1's RTL and pass now, at 40 and 48 columns, and the tile bench's `block_end` run checks the new rule.
+The RTL of both levels changed, so both designs are rebuilt from a clean checkout; section "Release" says what that rebuild has signed off.
+
 ## Release
 
 Release 1.0 is release run 02 (`runs/release_02.rst`, commit cbe68f9): `make release` in a fresh clone with an empty build folder, started at 6304316 and brought to cbe68f9 eleven minutes in, before any stage that reads a file changed by cbe68f9 (the top's ECO and the hand-off check) had started.
