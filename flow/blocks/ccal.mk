@@ -6,8 +6,12 @@ BLOCK_DEFINES :=
 # Hold margin on the raw inputs in the tile's flow alone (ps)
 TILE_RAW_HOLD_MARGIN := 0
 
-# Setup margin on the raw inputs in the tile's flow alone (ps)
-TILE_RAW_SETUP_MARGIN := 0
+# Setup margin on the raw inputs in the tile's flow alone (ps): the neighbours' clock at 600 ps at SS less
+# the block's mean clk arrival, about 500 ps (tile pin 265.8 ps at the top's global route in release run 06,
+# and 233.7 ps more to the mean port register of its tile). Without it, run 06's tile kept +315.8 ps on its
+# own budget for raw_valid, but its path to the capture clock gates took 393 ps, and the top read -45.0 ps
+# for raw_valid at global route against the neighbours' clock (release run 05, by chance: +29.0 ps).
+TILE_RAW_SETUP_MARGIN := 100
 
 # Coverage runs in CI from the RTL freeze on
 CI_COVERAGE := 1
