@@ -33,3 +33,6 @@ ccal48_top,02,348e6ba,final,29.5,0,-6.9,0,0,,derivative first pass on views of t
 ccal48_tile,02,bfbc80d,final,25.2,0,0.8,0,0,8155,derivative second pass: SLVT clock buffers; three wide broadcast trees rebuilt; GRT +46.3; ECO by Vt alone (routed repair off after DRT-1231); 1 slew miss 325.8/320 ps on a weight read-back net; GDS and views
 ccal48_top,03,bfbc80d,final,16.1,0,2.0,0,0,,derivative second pass on tile run 02's views: SLVT trunk; tile pins within 6.2 ps SS / 11.7 ps FF; clk insertion 509.4 ps skew 81.0 ps (check-clock-tree); sign-off FAIL on drc (tile M7 width) levels record; IR 1.424%; neighbour raw_valid -77.3 ps; flat -2.4 setup / -10.6 hold on top ports
 ccal48_tile,03,4eb3133,final,31.2,0,5.4,0,0,8213,derivative third tile pass: 44 M7 straps of 0.544 um a rail; raw inputs' setup 125 ps later in the flow; sign-off: M7 width and slew cleared, port skew 64.2 ps open, record open; top not built on it
+ccal_tile,13,3d77875,signoff,43.8,0,2.6,0,0,6814,release run 06 (abandoned-block mend): sign-off FAIL on clocks only: 82.1 ps clock-pin slew at TT on u_command.update_code[6] (limit 60); route 2 h 24 min beside the derivative's; tree fix judged at global route 41.1 ps
+ccal_top,18,3d77875,route,-45.0,-342,5.1,0,,,release run 06 on tile run 13: global route -45.0 ps at SS on raw_valid[7] into tile 7 against the neighbours' clock (tile's raw_valid path 393 ps); detailed route reached; no ECO or sign-off when the work stopped
+ccal48_tile,05,7cb928e,route,,,,,,,derivative rebuild with the abandoned-block mend: detailed route killed by the out-of-memory killer in its second iteration (20744 violations after the first) beside release run 06

@@ -10,7 +10,7 @@ The signed-off design is release 1.1 at 40 columns a tile; the 48-column derivat
 Release 1.1 has a fault that the RTL now mends: a calibration abandoned (by its time-out or a ring reset) inside an accumulation block left that block running in the tiles, which ignore every command while busy, so the next weight fetch or write waited for rows and a new `cal_start` or `test_start` waited for the fetch, until a reset.
 Each tile now ends its block when its mode pins show correction or self-test (commit f8fdcdf), and the sequencer's wait in `CLEAR`, which could then no longer be false, is gone (commit 3d77875).
 The top bench's `abandoned_block` cases fail on release 1.1's RTL and pass now, at 40 and 48 columns, and the tile bench's `block_end` run checks the new rule.
-The RTL of both levels changed, so both designs are rebuilt from a clean checkout; section "Release" says what that rebuild has signed off.
+The RTL of both levels changed, so both designs must be rebuilt from a clean checkout and signed off again. The first such rebuild, release run 06, is not signed off (section "Release"), so release 1.1 stays the last signed-off layout, and it has the fault.
 
 ## Release
 
@@ -31,7 +31,13 @@ Release 1.1 is release run 05 (`runs/release_05.rst`, commit 154284c): `make rel
 - `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 17): setup +18.3 ps, hold +10.0 ps, 367.94 mW over the self-test window, static drop 1.250% on VDD and 1.607% on VSS against 1.7%.
 - The recorded runs before them passed too (26 and 29 passed), and wrote `runs/signoff.csv`. Every project check, `make handoff` and `make check-handoff` passed: `signoff: 17 passed, 0 failed`. Flat hold at FF is +1.7 ps on `raw_code[1680]` into tile 3, a thin margin (see "Open items").
 
-Two candidates came before it.
+Release run 06 (`runs/release_06.rst`, RTL of commit 3d77875) is the first rebuild with the abandoned-block mend, and it is not a release.
+Its tile (run 13) signed off in every group but clocks: one register's clock pin read 82.1 ps of slew at TT against 60, because the tree builder had put it on a branch net that spans most of the tile. Setup was +43.8 ps and hold +2.6 ps, the benches, mutants (30 of 30, 19 of 20) and coverage (100/100%) passed, and the drop was 0.602% at 46.00 mW.
+Its top (run 18) read -45.0 ps at global route on `raw_valid` into the tiles against the neighbours' clock, a path inside the tile that the tile's own budget did not see, and it had routed when the work stopped; its ECO, sign-off and the project's checks did not run.
+Both causes are mended in the flow and neither mend has been through a routed run: the tree stage moves such registers to a leaf buffer (0f88029; the same placed tile reads 41.1 ps at global route), and the tile's flow times the raw inputs' setup 100 ps later (7192166), as the derivative's does.
+The next clean `make release` is what can sign off release 1.2.
+
+Two candidates came before release 1.1.
 Release run 03 (`runs/release_03.rst`, 85b1ef4 brought to bf8dc4d) missed the top's setup by 49.5 ps through a hold buffer that the top ECO's own hold repair put on the output multiplexer's select net; 1d72913 corrected that repair.
 Release run 04 (`runs/release_04.rst`, 3af7cd9) signed off both levels with the release bars, but the project's flat timing check missed hold at FF by 0.3 ps on `raw_code[1680]` into tile 3: the raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight and its capture registers sit behind their columns' clock gates, so neither level's flow saw the miss.
 The top's Vt stage now gives the 3,848 raw input port buffers their RVT twins, of the same footprint, which changes no wire and adds about 2 ps to every raw path at FF (fb94c05); release run 05 repeats run 04 up to that stage.
@@ -44,7 +50,7 @@ The figures below are from release run 05, release 1.1 (tile run 12 and top run 
 `runs/` holds a record of each run and `runs/runs.csv` the table of runs.
 
 The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um, and the flow writes both outlines as fixed numbers.
-Since freeze the top's RTL changed four times, each with the report or review item that asked for it (listed in the specification). The last two take `pix_ready` into one register with a two-entry output stage behind the merge (neighbour report of run 11), and remove two sequencer conditions that were always true (review of the first full pass).
+Since freeze the RTL changed five times, each with the report, review item or failing test that asked for it (listed in the specification). The last one, after release 1.1, ends a tile's accumulation block when the tile leaves calibration mode and removes the sequencer's wait in `CLEAR`, which that makes always true (the top bench's `abandoned_block` cases, then the coverage report); the figures below are release 1.1's and do not include it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -74,6 +80,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 ## Open items
 
+- Release 1.1 hangs its weight window, and with a start request the whole block, after a calibration abandoned inside an accumulation block (above). The RTL is mended, and release run 06 of it is not signed off: the tile's clock-pin slew (82.1 ps against 60 at TT, on the pending list) and the top's `raw_valid` setup against the neighbours' clock (-45.0 ps at global route) are mended in the flow, not yet shown on a routed tile. A clean `make release` of commit 7b928d5 or later is the next step; this machine took 4 h 36 min for release run 05 with nothing beside it.
 - Flat hold into the tiles at FF has a thin margin: +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
 - Rebuild time (not a target of the specification, and not on the pending list): release run 05, with nothing beside it, took 4 hours 36 minutes (build 2:47, judging 1:50) against the aim of about four hours, with every stage slower than in release run 04 at the same thread counts (the tile's detailed route took 30% more CPU time for the same routes), which took 3 hours 24 minutes (build 2:01, judging 1:24); release runs 02 and 03, with probes beside them, took 5 hours 0 minutes. Three attempts before: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). In run 05 the tile's detailed route took 60 minutes, the top's two ECO rounds 41 and its sign-off 41.
 - The hand-off's models read hold better than the flat block: inputs by 31 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 26 ps at FF and 64 ps at SS (release run 05). OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models. On the ring outputs the models read hold 8.5 ps worse than the flat block at SS (6.5 ps at FF); why was not traced.
@@ -116,10 +123,12 @@ Open, each in `signoff/pending` with its figure:
 - The tile's one corner-spacing marker on M3 (tile run 04), which the detailed route's own check does not report.
 - The block's `clk` skew: top run 04 read 100.7 ps at SS; top run 05, on tile run 04, reads 71.3 ps in func, but the full check (scan_shift too) has not run on it. The same run's one drc marker in the top is the tile's routing marker above.
 - The fault entries of the flat checks (their copies lacked the top's sign-off constraints; mended in commit 44a13c8, not yet run) and the hand-off, which waits for the clock-tree check.
-- The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute, as a scripted stage, is the way to the tile's one routing marker.
+- The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute is now the marker repair stage (below), which has not run on a derivative tile yet.
 - The derivative's first recorded run and its release run.
 
 A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round was clean too. Its sign-off run fails only on drc, one M3 corner-spacing marker inside tile 7 that is the tile's own routing marker (a reroute with the clock nets' rule off removes it in the tile, not yet a stage), with mutants, levels and record not yet read; on that run `clk` insertion and skew are 503.3 ps and 71.3 ps at SS (69.0 TT, 70.2 FF, func), neighbour timing passes (+10.2 ps setup on `raw_valid`, +15.1 ps output hold at FF), and xprop, power window, SLVT (19.3%), outline and instances pass; the other checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
+
+The derivative takes the abandoned-block mend with the release (one RTL). Its clean rebuild with the mend (tile run 05, beside release run 06) was ended by the out-of-memory killer in the tile's detailed route, so none of the derivative's figures above comes from the mended RTL. Since then the tile flow has two more stages that the derivative's next rebuild runs: the tree stage moves registers off branch nets (seven on the derivative's placed tile, whose four worst clock pins at global route were four of them), and a stage after the Vt swaps checks the route afresh and routes the nets of any marker again that a check of 2 um around it confirms (7b928d5), which answers the tile's one corner-spacing marker of run 04; on release run 06's clean tile the bare check reports 607 markers at the edges of its own work tiles, which is why each is checked again. Neither has run on a derivative tile. The pending row of that marker is keyed to its rule (`rules/Corner_Spacing/M3`) and is to go once a run shows the marker gone.
 
 The 40-column release stays as released. Each shared stage that changed since (the tile's tree and ECO, the top's tree) was run again on release run 05's inputs with the release's settings and gives its database byte for byte, and `signoff run signoff/ccal_tile.toml --release` at commit ae6e068 on release run 05's databases gives SIGNOFF PASS with the derivative's rows present; the top's `--release` run was not repeated after these changes (`runs/ccal48_release_unchanged.rst`).
 
