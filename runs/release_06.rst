@@ -28,7 +28,7 @@ tile detailed route                 04:21         2 h 24 min on 14 threads, 25 h
 tile ECO, Vt stage, final, views    04:27         no route in the ECO
 tile sign-off, recorded             04:47         FAIL on clocks (below)
 top synthesis to global route       about 05:00   beside the tile's sign-off
-top detailed route                  06:15         0 violations after eight iterations, 12 threads
+top detailed route                  06:18         0 violations, 1 h 12 min on 12 threads
 =================================== ============= ==================================================================
 
 The tile's route ran 2.4 times as long as in release run 05: its second iteration ended with 2,380 violations after 37 minutes, when the derivative's route took as much CPU as this one (the derivative's nice value did not hold back a process in another session's scheduling group until 02:41).
@@ -107,7 +107,15 @@ Fix (7192166): the tile's flow times the raw inputs' setup 100 ps later, as the 
 It takes effect in the next rebuild of the tile.
 
 The top's detailed route ended with 0 violations.
-Its ECO rounds had not ended when the work stopped, and the top's sign-off, the project's checks, the release runs and the hand-off did not run.
+The ECO's first round read the routed top as follows, and it had not ended when the work stopped; the top's sign-off, the project's checks, the release runs and the hand-off did not run.
+
+::
+
+   [INFO FLW-0095] routed, with scan_en free: setup -79.9 ps, hold -8.6 ps, 10 slew and capacitance violations
+
+   5_3_eco_before.rpt:  worst slack max 2.97   worst slack min -1.27
+
+Release run 05's first round read +37.0 ps and -48.6 ps on the same line and ended at +17.6 ps and +8.4 ps.
 
 Derivative (tile run 05)
 ------------------------
