@@ -161,7 +161,7 @@ The clock nets' double-spacing rule comes off before the router is restarted on 
 Its slew repair works on global-route estimates of the rerouted nets, and on the first routed tile three far ends came out at up to 327 ps once extracted, over the kit's 320 ps.
 So the next stage (``eco_vt.tcl``) extracts the routes again and gives every net within 10% of the limit a driver of the same footprint in SLVT, which changes no wire.
 In the derivative a further stage (``drc_repair.tcl``) runs the router's checker afresh, because sign-off's routing check once found a corner spacing on M3 that the route's last iteration had not reported.
-A check of the whole tile also reports markers at the edges of its own work tiles (607 on release run 06's tile, whose sign-off routing check found none), and a check of an 18 um window finds most of them again, so the markers are grouped by position to 1 um and each counts only if a check of 2 um around its group finds it too.
+A check of the whole tile also reports markers at the edges of its own work tiles (607 on release run 06's tile, whose sign-off routing check found none), and a check of an 18 um window finds most of them again, so the markers are grouped by position to 1 um and each counts only if a check of 2 um around its group finds it too (none of the 607 on that tile, about 20 minutes).
 The signal nets of every such marker lose their wires and are routed again with the clock nets' rule off, and the stage stops if the router leaves a violation.
 The final stage writes the database and the DEF before extraction, which drops the router's patches, and the GDS is streamed by KLayout with the platform's layer map, the cells kept as instances.
 

@@ -131,7 +131,7 @@ A bare ``drt::check_drc`` of this run's tile (the Vt stage's database, which sig
 A check of an 18 um window found 577 of them again, and boxes offset by 1 and 2 um over a 30 um strip gave the same 65, while windows of about 6 um around two of them found neither.
 The stage (7b928d5) therefore checks each group of markers again in a window of 2 um around it and routes again only the nets of the markers found there.
 On the ORFS gcd example routed here, with one ``NAND2`` moved by 0.162 um after routing, that keeps 5 of 10 markers, the shorts and minimum areas at the moved cell, and routes their 3 nets again.
-Its run on this tile had not ended when the work stopped.
+On this run's tile the stage found none of the 607 markers again in its window (177 windows), routed nothing and wrote the database as it read it, in 22 minutes on 4 threads beside the top's ECO, which agrees with the tile's sign-off routing check.
 
 Not run
 -------
