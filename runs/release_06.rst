@@ -132,6 +132,7 @@ A check of an 18 um window found 577 of them again, and boxes offset by 1 and 2 
 The stage (7b928d5) therefore checks each group of markers again in a window of 2 um around it and routes again only the nets of the markers found there.
 On the ORFS gcd example routed here, with one ``NAND2`` moved by 0.162 um after routing, that keeps 5 of 10 markers, the shorts and minimum areas at the moved cell, and routes their 3 nets again.
 On this run's tile the stage found none of the 607 markers again in its window (177 windows), routed nothing and wrote the database as it read it, in 22 minutes on 4 threads beside the top's ECO, which agrees with the tile's sign-off routing check.
+That run peaked at 42.8 GB, most of it the check of the whole tile (a 30 um strip alone took 9.1 GB), so the stage now checks in strips of 24 um that overlap by 2 um: on the same tile the same 607 markers, none found again, 21 minutes on 4 threads and 10.7 GB at most.
 
 Not run
 -------

@@ -30,10 +30,20 @@ proc overlaps {a b} {
   expr {$type eq $other_type && $layer eq $other_layer && $u0 <= $x1 && $x0 <= $u1 && $v0 <= $y1 && $y0 <= $v1}
 }
 
+# Check in strips
+# A check of the whole tile at once took 42.8 GB on release run 06's tile, a 30 um strip 9.1 GB. The strips
+# overlap by 2 um, and a marker that two strips report counts once.
 set dbu [$block getDefUnits]
+set die [$block getDieArea]
 set check_file $::env(REPORT_DIR)/drc_check.rpt
-drt::check_drc -output_file $check_file
-set markers [read_markers $check_file]
+set markers {}
+for {set x [expr {[$die xMin] - 2 * $dbu}]} {$x < [$die xMax]} {incr x [expr {22 * $dbu}]} {
+  drt::check_drc -box [list $x [expr {[$die yMin] - 2 * $dbu}] [expr {$x + 24 * $dbu}] [expr {[$die yMax] + 2 * $dbu}]] \
+    -output_file $check_file
+  foreach marker [read_markers $check_file] {
+    if {$marker ni $markers} { lappend markers $marker }
+  }
+}
 
 # A check of the whole tile also reports markers at the edges of its own work tiles that are not there,
 # and a window of 18 um finds the same ones. Markers are therefore grouped by position to 1 um, each group
