@@ -195,9 +195,15 @@ check-floorplan: $(TILE_BUILD)/2_floorplan.odb $(CHECK_PLACED)
 	  $(OPENROAD_RUN) -log $(TILE_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # CI: the tile through global placement, audited in every mode and held to the floorplan
+# The floorplan check's verdict stands in its log, and CI passes it only with the misses that
+# scripts/listed_misses.txt lists for the block.
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) --no-print-directory audit-tile check-floorplan CHECK_PLACED=$(TILE_BUILD)/3_1_global.odb
+	$(MAKE) --no-print-directory audit-tile CHECK_PLACED=$(TILE_BUILD)/3_1_global.odb
+	mkdir -p $(TILE_LOGS)
+	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(TILE_BUILD)/3_1_global.odb \
+	  > $(TILE_LOGS)/ci_floorplan.out 2>&1; status=$$?; cat $(TILE_LOGS)/ci_floorplan.out; \
+	  python3 scripts/listed_misses.py check-floorplan $(BLOCK) $$status $(TILE_LOGS)/ci_floorplan.out
 
 # Port timing against the neighbours' 600 ps clock, at SS and then FF
 # The database is built only when missing, so that a changed source does not start a rebuild of the

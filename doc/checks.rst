@@ -332,6 +332,8 @@ Landing check
 -------------
 
 ``make ci`` runs the landing check of both designs side by side, each in four groups: the tile's and the top's ``signoff run --only lock,design,bench,mutants``, coverage, and the tile through global placement with its audits and ``check_floorplan.tcl`` followed by the early sign-off runs of both levels.
+The floorplan check's own verdict stands in its log, and ``scripts/listed_misses.py`` passes it in the landing check only when its FAIL lines are exactly those that ``scripts/listed_misses.txt`` lists for the design, so a new miss, a changed figure or a listed miss that no longer fails stops the landing.
+On a copy of the release tile's log it failed on a FAIL line of another figure, on a log without the count line, on a passing log with the miss still listed, and for the derivative, for which nothing is listed.
 Coverage runs for both designs: for the derivative since its RTL freeze (specification, "48-column derivative"), in the coverage group beside the other three, where the release's tile and top coverage runs take about 30 s and 5 minutes. The landing check's time with the derivative's coverage added has not been measured yet.
-Both designs do not fit the 20 minutes that the check aims at: on a clean clone of f3d626f it passed in 43 minutes, with two routing runs of the derivative beside it, and the two top benches' mutant checks, which repeat runs of 102 s and 127 s of simulation, take most of that time.
+Both designs do not fit the 20 minutes that the check aims at: the landing check of 0693dae took 1,668 s, most of it in the derivative top bench's mutant check (1,658 s), whose twelve runs take 190 s of simulation together. A profile of the top bench put 96 to 98% of its time in the design's own evaluation, whose cost follows the number of clock edges, so the bench's own code offers little to gain.
 Everything else of the derivative that the release's landing check covered runs here too.

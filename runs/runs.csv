@@ -36,3 +36,5 @@ ccal48_tile,03,4eb3133,final,31.2,0,5.4,0,0,8213,derivative third tile pass: 44 
 ccal_tile,13,3d77875,signoff,43.8,0,2.6,0,0,6814,release run 06 (abandoned-block mend): sign-off FAIL on clocks only: 82.1 ps clock-pin slew at TT on u_command.update_code[6] (limit 60); route 2 h 24 min beside the derivative's; tree fix judged at global route 41.1 ps
 ccal_top,18,3d77875,route,-45.0,-342,5.1,0,,,release run 06 on tile run 13: global route -45.0 ps at SS on raw_valid[7] into tile 7 against the neighbours' clock (tile's raw_valid path 393 ps); detailed route reached; no ECO or sign-off when the work stopped
 ccal48_tile,05,7cb928e,route,,,,,,,derivative rebuild with the abandoned-block mend: detailed route killed by the out-of-memory killer in its second iteration (20744 violations after the first) beside release run 06
+ccal_tile,14,0693dae,signoff,44.1,0,3.1,0,0,6815,release run 07: every sign-off group passes but clocks, which fails only on the pending slew row that covers nothing (row removed in d2e895e); clock pin slew 41.6 ps; route 2 h 35 min and 30 h of CPU; 59.7% at start
+ccal_top,19,0693dae,grt,26.1,0,10.1,0,,,release run 07 on tile run 14: global route +26.1 ps setup and +10.1 ps hold at SS (raw_valid no longer limits); detailed route done at the landing, ECO running

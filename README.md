@@ -10,7 +10,7 @@ The signed-off design is release 1.1 at 40 columns a tile; the 48-column derivat
 Release 1.1 has a fault that the RTL now mends: a calibration abandoned (by its time-out or a ring reset) inside an accumulation block left that block running in the tiles, which ignore every command while busy, so the next weight fetch or write waited for rows and a new `cal_start` or `test_start` waited for the fetch, until a reset.
 Each tile now ends its block when its mode pins show correction or self-test (commit f8fdcdf), and the sequencer's wait in `CLEAR`, which could then no longer be false, is gone (commit 3d77875).
 The top bench's `abandoned_block` cases fail on release 1.1's RTL and pass now, at 40 and 48 columns, and the tile bench's `block_end` run checks the new rule.
-The RTL of both levels changed, so both designs must be rebuilt from a clean checkout and signed off again. The first such rebuild, release run 06, is not signed off (section "Release"), so release 1.1 stays the last signed-off layout, and it has the fault.
+The RTL of both levels changed, so both designs must be rebuilt from a clean checkout and signed off again. Release runs 06 and 07 are such rebuilds, and neither is signed off yet (section "Release"), so release 1.1 stays the last signed-off layout, and it has the fault.
 
 ## Release
 
@@ -35,7 +35,9 @@ Release run 06 (`runs/release_06.rst`, RTL of commit 3d77875) is the first rebui
 Its tile (run 13) signed off in every group but clocks: one register's clock pin read 82.1 ps of slew at TT against 60, because the tree builder had put it on a branch net that spans most of the tile. Setup was +43.8 ps and hold +2.6 ps, the benches, mutants (30 of 30, 19 of 20) and coverage (100/100%) passed, and the drop was 0.602% at 46.00 mW.
 Its top (run 18) read -45.0 ps at global route on `raw_valid` into the tiles against the neighbours' clock, a path inside the tile that the tile's own budget did not see, and it had routed when the work stopped; its ECO, sign-off and the project's checks did not run.
 Both causes are mended in the flow and neither mend has been through a routed run: the tree stage moves such registers to a leaf buffer (0f88029; the same placed tile reads 41.1 ps at global route), and the tile's flow times the raw inputs' setup 100 ps later (7192166), as the derivative's does.
-The next clean `make release` is what can sign off release 1.2.
+Release run 07 (`runs/release_07.rst`, commit 0693dae) is the clean rebuild with both mends, and it was still running at this landing (the top's ECO).
+Its tile (run 14) passes every sign-off group but clocks, which fails only because the pending slew row covers nothing (`nothing fails under the pending row ccal_tile:clocks:slew/*/TT: remove the row`); d2e895e removes the row. Clock-pin slew is 41.6 ps, setup +44.1 ps, hold +3.1 ps at FF, 46.07 mW, drop 0.596% and 0.583%.
+Its top (run 19) read +26.1 ps setup and +10.1 ps hold at global route, and routed; its ECO, sign-off and the project's checks had not ended.
 
 Two candidates came before release 1.1.
 Release run 03 (`runs/release_03.rst`, 85b1ef4 brought to bf8dc4d) missed the top's setup by 49.5 ps through a hold buffer that the top ECO's own hold repair put on the output multiplexer's select net; 1d72913 corrected that repair.
@@ -80,6 +82,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 ## Open items
 
+- The release tile's starting utilization is 59.7% against the specification's 58% (the project's check allows one point) since the abandoned-block mend: synthesis of the mended RTL gives 3.2% more cell area, because ABC's speed script maps every path against the best delay that its mapper finds, and that came out shorter (797.0 against 885.6 ps). The outline is fixed at freeze and held by the limits, so the miss is listed in `scripts/listed_misses.txt`, which the landing check reads, and `make check-outline` fails on it. The mapper's margin option (`&nf -R`) brought the tile to 58.5% at 24% and 58.9% at 16% in scratch runs through global placement (`runs/release_07.rst`); it needs a full rebuild of both designs and is not in the tree. The tile's detailed route took 30 h of CPU time in release run 07 against 12 h in release run 05.
 - Release 1.1 hangs its weight window, and with a start request the whole block, after a calibration abandoned inside an accumulation block (above). The RTL is mended, and release run 06 of it is not signed off: the tile's clock-pin slew (82.1 ps against 60 at TT, on the pending list) and the top's `raw_valid` setup against the neighbours' clock (-45.0 ps at global route) are mended in the flow, not yet shown on a routed tile. A clean `make release` of commit 7b928d5 or later is the next step; this machine took 4 h 36 min for release run 05 with nothing beside it.
 - Flat hold into the tiles at FF has a thin margin: +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
 - Rebuild time (not a target of the specification, and not on the pending list): release run 05, with nothing beside it, took 4 hours 36 minutes (build 2:47, judging 1:50) against the aim of about four hours, with every stage slower than in release run 04 at the same thread counts (the tile's detailed route took 30% more CPU time for the same routes), which took 3 hours 24 minutes (build 2:01, judging 1:24); release runs 02 and 03, with probes beside them, took 5 hours 0 minutes. Three attempts before: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). In run 05 the tile's detailed route took 60 minutes, the top's two ECO rounds 41 and its sign-off 41.
