@@ -5,7 +5,7 @@ Release run 07: tile run 14 and top run 19, the abandoned-block mend with its fl
 A clean ``make signoff BLOCK=ccal48`` ran beside it in a second clone, in a scheduling group of nice 19 and first in line for the out-of-memory killer; its detailed route was stopped (``SIGSTOP``) from 10:11 to 11:05, while the release's tile route used every core.
 The clone was brought to d2e895e at 12:40, which removes the tile's clock-slew row from ``signoff/pending`` and changes no file that a stage reads; the release's later steps read the new list.
 
-This record is written while the top is in its detailed route. The tile is done.
+This record was written while the top was in its detailed route, and brought up to date at 15:15, with the top in its first ECO round. The work stopped there, so the top's sign-off, the project's checks and the release runs of this run were not reached.
 
 What changed since release run 06
 ---------------------------------
@@ -77,7 +77,14 @@ Global route, from ``build/ccal_top/reports/5_1_grt_summary.rpt``::
     worst slack min 10.12
 
 The setup path is ``g_tile[7].u_tile`` to ``u_signature/signature[33]``; ``raw_valid``, which read -45.0 ps here in release run 06, no longer limits, with the tile's raw inputs timed 100 ps later in its flow.
-The detailed route began at about 12:20.
+The detailed route began at about 12:20 and ended before 13:45.
+The ECO's first reading on the routed top, from ``build/ccal_top/logs/5_3_eco.log``::
+
+    [INFO FLW-0095] routed, with scan_en free: setup -40.9 ps, hold -9.9 ps, 1 slew and capacitance violations
+    [INFO FLW-0096] 1018 cells changed, 3182 nets routed again
+    [INFO FLW-0099] 1274 violations, so their 730 nets are routed again
+
+Release run 06's first reading was -79.9 ps and -8.6 ps. The first round's second route was still running at 15:15.
 
 Starting utilization
 --------------------
@@ -102,3 +109,12 @@ derivative tile     16%                     56.5% (fails)        +144.7 ps
 =================== ======================= ==================== =================================
 
 The margin changes the netlist of every column and so needs a full rebuild, which this run is not; it is not in the tree yet.
+
+Derivative beside it
+--------------------
+
+The clean ``make signoff BLOCK=ccal48`` of 0693dae beside this run routed its tile (detailed route from about 10:00, stopped from 10:11 to 11:05, ended about 14:50) and reached the marker repair stage, the first time on a derivative tile (``build/ccal48_tile/logs/6_3_repair.log``)::
+
+    [INFO FLW-0132] fresh check: 662 markers, 0 of them found again in their own window, on 0 routed signal nets
+
+So the stage routed nothing. Whether sign-off's routing check finds a marker on this tile, which decides the pending row ``ccal48_tile:routing:rules/Corner_Spacing/M3``, was not reached before the work stopped.
