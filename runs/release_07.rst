@@ -117,4 +117,10 @@ The clean ``make signoff BLOCK=ccal48`` of 0693dae beside this run routed its ti
 
     [INFO FLW-0132] fresh check: 662 markers, 0 of them found again in their own window, on 0 routed signal nets
 
-So the stage routed nothing. Whether sign-off's routing check finds a marker on this tile, which decides the pending row ``ccal48_tile:routing:rules/Corner_Spacing/M3``, was not reached before the work stopped.
+So the stage routed nothing.
+The routing group of sign-off on this tile, run alone at 15:17 (``signoff run signoff/ccal48_tile.toml --only routing --out build/signoff/ccal48_tile_routing``), found no marker under the pending row and nothing else::
+
+    FAIL  routing      6 of 7 items passed, 493 s
+            fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row ccal48_tile:routing:rules/Corner_Spacing/M3: remove the row
+
+The row is removed. The rest of this tile's sign-off was not reached.

@@ -38,7 +38,7 @@ Both causes are mended in the flow and neither mend has been through a routed ru
 Release run 07 (`runs/release_07.rst`, commit 0693dae) is the clean rebuild with both mends, and it was still running at this landing (the top's ECO).
 Its tile (run 14) passes every sign-off group but clocks, which fails only because the pending slew row covers nothing (`nothing fails under the pending row ccal_tile:clocks:slew/*/TT: remove the row`); d2e895e removes the row. Clock-pin slew is 41.6 ps, setup +44.1 ps, hold +3.1 ps at FF, 46.07 mW, drop 0.596% and 0.583%.
 Its top (run 19) read +26.1 ps setup and +10.1 ps hold at global route, and routed; the ECO's first reading was -40.9 ps setup and -9.9 ps hold (run 18: -79.9 and -8.6), and its ECO, sign-off and the project's checks had not ended when the work stopped.
-The derivative's clean rebuild beside it routed its tile, and the marker repair stage found none of the fresh check's 662 markers again; its sign-off was not reached.
+The derivative's clean rebuild beside it routed its tile, the marker repair stage found none of the fresh check's 662 markers again, and sign-off's routing group on that tile found no marker, so its corner-spacing pending row is gone; the rest of its sign-off was not reached.
 
 Two candidates came before release 1.1.
 Release run 03 (`runs/release_03.rst`, 85b1ef4 brought to bf8dc4d) missed the top's setup by 49.5 ps through a hold buffer that the top ECO's own hold repair put on the output multiplexer's select net; 1d72913 corrected that repair.
