@@ -132,7 +132,7 @@ Open, each in `signoff/pending` with its figure:
 
 A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round was clean too. Its sign-off run fails only on drc, one M3 corner-spacing marker inside tile 7 that is the tile's own routing marker (a reroute with the clock nets' rule off removes it in the tile, not yet a stage), with mutants, levels and record not yet read; on that run `clk` insertion and skew are 503.3 ps and 71.3 ps at SS (69.0 TT, 70.2 FF, func), neighbour timing passes (+10.2 ps setup on `raw_valid`, +15.1 ps output hold at FF), and xprop, power window, SLVT (19.3%), outline and instances pass; the other checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
 
-The derivative takes the abandoned-block mend with the release (one RTL). Its clean rebuild with the mend (tile run 05, beside release run 06) was ended by the out-of-memory killer in the tile's detailed route, so none of the derivative's figures above comes from the mended RTL. Since then the tile flow has two more stages that the derivative's next rebuild runs: the tree stage moves registers off branch nets (seven on the derivative's placed tile, whose four worst clock pins at global route were four of them), and a stage after the Vt swaps checks the route afresh and routes the nets of any marker again that a check of 2 um around it confirms (7b928d5), which answers the tile's one corner-spacing marker of run 04; on release run 06's clean tile the bare check reports 607 markers at the edges of its own work tiles, which is why each is checked again. Neither has run on a derivative tile. The pending row of that marker is keyed to its rule (`rules/Corner_Spacing/M3`) and is to go once a run shows the marker gone.
+The derivative takes the abandoned-block mend with the release (one RTL). Its clean rebuild of 0693dae beside release run 07 (tile run 06, `runs/release_07.rst`) routed its tile with the tree stage's move of registers off branch nets and the marker repair stage (7b928d5), which found none of the fresh check's 662 markers again in their 2 um windows and routed nothing. Sign-off's routing group on that tile found no marker, so the tile's corner-spacing row is gone from the pending list; the top's row for the same marker stays until a top is built on such a tile. The tile's full sign-off and the derivative's top were not reached, so none of the derivative's figures above comes from the mended RTL.
 
 The 40-column release stays as released. Each shared stage that changed since (the tile's tree and ECO, the top's tree) was run again on release run 05's inputs with the release's settings and gives its database byte for byte, and `signoff run signoff/ccal_tile.toml --release` at commit ae6e068 on release run 05's databases gives SIGNOFF PASS with the derivative's rows present; the top's `--release` run was not repeated after these changes (`runs/ccal48_release_unchanged.rst`).
 
