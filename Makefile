@@ -9,7 +9,7 @@ export FLOW_HOME NUM_CORES
 BLOCK ?= ccal
 include flow/blocks/$(BLOCK).mk
 export TILE_NAME TOP_NAME TILE_RAW_HOLD_MARGIN TILE_RAW_SETUP_MARGIN TOP_TRUNK_BALANCE_PS TILE_M7_STRAP CLOCK_TREE_VT TILE_WIDE_TREES TILE_ECO_ROUTE \
-	TILE_CTS_SINK_CLUSTER TILE_ECO_HOLD_FLOOR TILE_DRC_REPAIR
+	TILE_CTS_SINK_CLUSTER TILE_ECO_HOLD_FLOOR TILE_DRC_REPAIR TILE_ABC_RELAX
 
 .DEFAULT_GOAL := ci-flow
 
@@ -34,7 +34,7 @@ TILE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth-tile: $(TILE_BUILD)/1_synth.v
 
 # ORFS does not track its design configuration, so a change here synthesizes from scratch.
-$(TILE_SYNTH)/1_synth.odb: $(TILE_RTL_FILES) flow/ccal_tile/config.mk constraints/$(TILE_NAME)_func.sdc
+$(TILE_SYNTH)/1_synth.odb: $(TILE_RTL_FILES) flow/ccal_tile/config.mk flow/ccal_tile/synth.tcl constraints/$(TILE_NAME)_func.sdc
 	$(TILE_ORFS_MAKE) clean_synth
 	$(TILE_ORFS_MAKE) synth
 

@@ -39,3 +39,9 @@ TILE_ECO_HOLD_FLOOR := 0
 
 # Routing of the nets at markers that a fresh router check finds after the ECO (1), or none (0)
 TILE_DRC_REPAIR := 0
+
+# Margin of the ABC mapper's delay target over the best delay that the mapper finds, in percent
+# (flow/ccal_tile/synth.tcl). With no margin every column is mapped for the shortest delay, which
+# gave 5,737.5 um2 of cells and 59.7% of the core at the start of placement, over the outline's
+# 58% +- 1. A margin of 24% gave 58.5% and +154 ps of setup slack at global placement.
+TILE_ABC_RELAX := 24

@@ -57,3 +57,8 @@ TILE_ECO_HOLD_FLOOR := 5
 # sign-off's routing check found one M3 corner spacing at a scan-enable pin that the route's last
 # iteration had not reported, and routing its nets again with the clock nets' rule off cleared it.
 TILE_DRC_REPAIR := 1
+
+# Margin of the ABC mapper's delay target over the best delay that the mapper finds, in percent
+# (flow/ccal_tile/synth.tcl). None: the derivative's tile starts placement at 57.9% of its core
+# with the shortest delay target, within its outline's 58% +- 1.
+TILE_ABC_RELAX := 0

@@ -20,3 +20,6 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ORFS's synthesis script, with the mapper's delay margin of the block (TILE_ABC_RELAX)
+export SYNTH_SCRIPT = flow/ccal_tile/synth.tcl

@@ -83,7 +83,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 ## Open items
 
-- The release tile's starting utilization is 59.7% against the specification's 58% (the project's check allows one point) since the abandoned-block mend: synthesis of the mended RTL gives 3.2% more cell area, because ABC's speed script maps every path against the best delay that its mapper finds, and that came out shorter (797.0 against 885.6 ps). The outline is fixed at freeze and held by the limits, so the miss is listed in `scripts/listed_misses.txt`, which the landing check reads, and `make check-outline` fails on it. The mapper's margin option (`&nf -R`) brought the tile to 58.5% at 24% and 58.9% at 16% in scratch runs through global placement (`runs/release_07.rst`); it needs a full rebuild of both designs and is not in the tree. The tile's detailed route took 30 h of CPU time in release run 07 against 12 h in release run 05.
+- The release tile's starting utilization read 59.7% against the specification's 58% (the project's check allows one point) after the abandoned-block mend: ABC's speed script maps every path against the best delay that its mapper finds, and for the mended RTL that came out shorter (797.0 against 885.6 ps), for 3.2% more cell area. The tile's synthesis now gives the mapper a margin of 24% over that best delay (`TILE_ABC_RELAX`, `flow/ccal_tile/synth.tcl`), which gave 58.5% at global placement in a scratch run (`runs/release_07.rst`); the derivative keeps no margin (57.9%). The release run that rebuilds the tile with it is recorded under the runs below once it ends.
 - Release 1.1 hangs its weight window, and with a start request the whole block, after a calibration abandoned inside an accumulation block (above). The RTL is mended, and release run 06 of it is not signed off: the tile's clock-pin slew (82.1 ps against 60 at TT, on the pending list) and the top's `raw_valid` setup against the neighbours' clock (-45.0 ps at global route) are mended in the flow, not yet shown on a routed tile. A clean `make release` of commit 7b928d5 or later is the next step; this machine took 4 h 36 min for release run 05 with nothing beside it.
 - Flat hold into the tiles at FF has a thin margin: +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
 - Rebuild time (not a target of the specification, and not on the pending list): release run 05, with nothing beside it, took 4 hours 36 minutes (build 2:47, judging 1:50) against the aim of about four hours, with every stage slower than in release run 04 at the same thread counts (the tile's detailed route took 30% more CPU time for the same routes), which took 3 hours 24 minutes (build 2:01, judging 1:24); release runs 02 and 03, with probes beside them, took 5 hours 0 minutes. Three attempts before: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). In run 05 the tile's detailed route took 60 minutes, the top's two ECO rounds 41 and its sign-off 41.
