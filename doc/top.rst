@@ -62,7 +62,6 @@ So both ends of every handshake are held while either reset is asserted.
 The tiles take their ``reset`` through the command bus, and it reaches the tile pins 2 ``clk`` cycles after the core reset.
 ``pix_valid`` is the valid flag of the output stage entry on show, gated by the core reset, so it falls as soon as ``rst_n`` falls.
 ``ring_out_frame`` is gated by the ring reset in the same way.
-What ``swap_ctl`` shows after ``rst_n`` falls is given on the Interface page (Clocks and resets).
 
 After ``rst_n`` rises, the core reset releases at the second rising ``clk`` edge, or the third when ``rst_n`` rises close to an edge.
 The tiles capture rows sampled from the third edge after that release.
@@ -94,9 +93,9 @@ Reset                       Effect at the top
                             to ``CONTROL`` and ``WIN_DATA`` are refused with the error flag.
 ``ring_rst_n`` alone        The ring node, the register file and both crossings are reset. The core also clears
                             ``DROPS``, ``ALIGN_ERRORS``, the signature and the fetched weight, and it ends a
-                            pending weight access. A calibration that has not finished its steps is abandoned
-                            and ends with ``cal_abort``. A self-test finishes its current pair of drains and ends
-                            with ``test_done``. Weights are not reset.
+                            pending weight access, so a write not yet sent to the tiles is lost. A calibration
+                            that has not finished its steps is abandoned and ends with ``cal_abort``. A self-test
+                            finishes its current pair of drains and ends with ``test_done``. Weights are not reset.
 both                        As ``rst_n``, with the settings at their reset values.
 =========================== ================================================================================
 
@@ -306,7 +305,7 @@ The sequencer leaves correction only at a row boundary, with the tiles and the m
 1. The start request is taken and ``busy`` rises.
    ``ctl_accept`` is low from the next command register cycle, so every tile refuses new rows, and each refused row counts in ``DROPS``.
 2. The tiles drain as far as ``pix_ready`` lets the merge take their beats.
-3. The sequencer waits for the first cycle, at least 4 cycles after ``ctl_accept`` fell in the command register, in which the status register shows every tile empty, the FIFO and the output stage are empty after the take of the last edge, no alignment recovery runs, the cycle in which one ends included, and the weight window is idle.
+3. The sequencer waits for the first cycle, at least 4 cycles after ``ctl_accept`` fell in the command register, in which the status register shows every tile empty, the FIFO and the output stage are empty after the take of the last edge, no alignment recovery runs or ends, and the weight window is idle.
    The command register shows the new mode from the next cycle.
 
 The 4 cycles cover the command stage, the tile's pin register and the status register, so a row sampled in the last cycle of ``ctl_accept`` has already cleared ``status_empty`` when the status is first trusted.
