@@ -332,7 +332,7 @@ The one BUFx24 net of 78 pins that the setup repair had built for the FIFO's pus
 Hold is repaired within 10 ps, which covers flat timing's reading of hold into a tile pin, up to 6 ps worse than the tile's view, and the hold repair keeps 30 ps of setup, since buffers that left 0 ps on the estimates took ``pix_data`` to -50.5 ps once routed (run 10).
 Where violations stay after their own nets are routed again, every net loses its wires and is routed again on its guides.
 The Vt stage (``eco_vt.tcl``) then gives the drivers of data nets within 10% of 320 ps, and of clock nets near 60 ps at TT, the SLVT cell of the same footprint, which changes no wire.
-It also gives the port buffer of every ``raw_code`` and ``raw_valid`` input, an LVT ``BUFx2`` after synthesis, its RVT twin, since flat timing reads hold into the capture registers of the latest-clocked tile (tile 3) close to zero: -0.3 ps in release run 04, +1.7 ps with the swap (release run 05), while the tile's views show the top about 30 ps more.
+It also gives the port buffer of every ``raw_code`` and ``raw_valid`` input, an LVT ``BUFx2`` from the floorplan stage, its RVT twin, since flat timing reads hold into the capture registers of the latest-clocked tile (tile 3) close to zero: -0.3 ps in release run 04, +1.7 ps with the swap (release run 05), while the tile's views show the top about 30 ps more.
 Plain fillers of every Vt go in last, since decaps placed beside routed wires can break their spacing.
 
 The GDS is written from the final DEF by ``stream.py`` in KLayout, with the platform's technology file and its layer map.
