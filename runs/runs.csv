@@ -38,4 +38,6 @@ ccal_top,18,3d77875,route,-45.0,-342,5.1,0,,,release run 06 on tile run 13: glob
 ccal48_tile,05,7cb928e,route,,,,,,,derivative rebuild with the abandoned-block mend: detailed route killed by the out-of-memory killer in its second iteration (20744 violations after the first) beside release run 06
 ccal_tile,14,0693dae,signoff,44.1,0,3.1,0,0,6815,release run 07: every sign-off group passes but clocks, which fails only on the pending slew row that covers nothing (row removed in d2e895e); clock pin slew 41.6 ps; route 2 h 35 min and 30 h of CPU; 59.7% at start
 ccal_top,19,0693dae,grt,26.1,0,10.1,0,,,release run 07 on tile run 14: global route +26.1 ps setup and +10.1 ps hold at SS (raw_valid no longer limits); detailed route done at the landing, ECO running
-ccal48_tile,06,0693dae,route,,,,,0,,derivative clean rebuild beside release run 07: detailed route ended; marker repair stage: 662 fresh markers, 0 found again in their windows, nothing routed; sign-off routing group alone: 6 of 7 items pass, the seventh only the corner-spacing pending row that covers nothing (row removed); full sign-off not reached
+ccal48_tile,06,0693dae,signoff,23.5,0,6.2,0,0,8115,derivative clean rebuild (release runs 07 and 08): marker repair stage routed nothing; sign-off under make signoff at nice 19 timed out in five timing groups, which pass when run again at nice 5; recorded run: 26 passed, failed only on the pending record row that covers nothing (row removed); clock pin slew 30.2 ps; port skew 25.6 ps; 58.95 mW; drop 0.543%
+ccal_tile,15,9aebb68,signoff,14.9,0,4.9,0,0,6712,release run 08: SIGNOFF PASS (26 passed); ABC margin 24% and 58.5% at start; 41682 synth cells; routed -33.3 ps before the ECO and +14.9 ps after; clock pin slew 41.8 ps; port skew 31.9 ps; 45.69 mW; drop 0.609%; route 2 h 03 min and 23 h of CPU
+ccal_top,20,9aebb68,grt,59.8,0,7.1,0,,,release run 08 on tile run 15: global route +59.8 ps setup and +7.1 ps hold at SS; detailed route from 19:36

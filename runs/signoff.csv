@@ -1,19 +1,34 @@
 name,figure,value
+ccal48_tile,bench_selftest_end_ns,3802.5
+ccal48_tile,bench_selftest_start_ns,61.5
+ccal48_tile,bench_tile_latency_cycles,4
+ccal48_tile,cell_area_um2,8115.14
+ccal48_tile,core_area_um2,12649.5
+ccal48_tile,die_area_um2,13169.9
+ccal48_tile,excepted_endpoints,0
+ccal48_tile,exceptions,2
+ccal48_tile,hold_slack_ns,0.006238
+ccal48_tile,period_ns,1
+ccal48_tile,power_mw,58.9499
+ccal48_tile,setup_slack_ns,0.023459
+ccal48_tile,synth_cells,50374
+ccal48_tile,timed_endpoints,30240
+ccal48_tile,wire_length_um,415698
 ccal_tile,bench_selftest_end_ns,3170.5
 ccal_tile,bench_selftest_start_ns,53.5
 ccal_tile,bench_tile_latency_cycles,4
-ccal_tile,cell_area_um2,6644.09
+ccal_tile,cell_area_um2,6711.63
 ccal_tile,core_area_um2,10358.9
 ccal_tile,die_area_um2,10830.2
 ccal_tile,excepted_endpoints,0
 ccal_tile,exceptions,2
-ccal_tile,hold_slack_ns,0.007945
+ccal_tile,hold_slack_ns,0.004921
 ccal_tile,period_ns,1
-ccal_tile,power_mw,45.3286
-ccal_tile,setup_slack_ns,0.012761
-ccal_tile,synth_cells,40859
-ccal_tile,timed_endpoints,25288
-ccal_tile,wire_length_um,320569
+ccal_tile,power_mw,45.6851
+ccal_tile,setup_slack_ns,0.014876
+ccal_tile,synth_cells,41682
+ccal_tile,timed_endpoints,25292
+ccal_tile,wire_length_um,325937
 ccal_top,bench_block_latency_cycles,5
 ccal_top,bench_row_drain_cycles,40
 ccal_top,bench_selftest_end_ns,4883.7
