@@ -62,7 +62,8 @@ Global route, from ``build/ccal_top/reports/5_1_grt_summary.rpt``::
     worst slack min 7.11
 
 Release run 07's top read +26.1 ps and +10.1 ps there.
-The detailed route began at about 19:35.
+The detailed route ran from 19:34 to 20:28 on 12 threads (its iterations 49.5 minutes, 3 h 05 min of CPU time), beside the derivative's top route, and ended with no violation (4,790 after the first iteration, 606 after the second).
+The ECO began at 20:28 and had written no reading to its log when the work stopped at the landing, so the top's ECO, sign-off, the project's checks and the release runs of this run were not reached.
 
 Derivative beside it
 --------------------
@@ -79,4 +80,11 @@ The five groups, run again alone at nice 5 (``--only routing,clocks,sdc,constrai
 Every other group passes, and the row is removed.
 Setup is +23.5 ps (SS), hold +6.2 ps (FF), clock pin slew 30.2 ps, port register skew 25.6 ps, 58.95 mW over the self-test window, static drop 0.543% on VDD and 0.511% on VSS, mutants 30 of 30 and 19 of 20, coverage 100/100%, 50,374 cells at synthesis and 8,115.1 um2 final.
 Layout: ``runs/ccal48_tile_06.png``.
-Its top read +30.8 ps setup and -9.3 ps hold at global route, which the top's ECO repairs, and was waiting for the cores of the release's top route.
+Its top (run 06) read +30.8 ps setup and -9.3 ps hold at global route, and its detailed route (18:17 to 19:47, at nice 19) ended with no violation.
+The first ECO round's reading on the routed top, from ``build/ccal48_top/logs/5_3_eco.log``::
+
+    [INFO FLW-0125] tile clock pins at SS: 255.0 to 273.8 ps before, 268.4 to 273.8 ps after 9 Vt swaps
+    [INFO FLW-0095] routed, with scan_en free: setup 2.6 ps, hold -23.4 ps, 0 slew and capacitance violations
+    [INFO FLW-0096] 1012 cells changed, 1465 nets routed again
+
+Its route ended with no violation, and the second round was running when the work stopped.

@@ -19,7 +19,7 @@ It rebuilt both levels to GDS, ECOs included, in 3 hours 21 minutes, and its jud
 
 - `signoff run signoff/ccal_tile.toml --release`: **SIGNOFF PASS** ccal_tile, 27 passed (tile run 09).
 - `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 14).
-- The recorded runs before them passed too (26 and 29 passed), and wrote `runs/signoff.csv` (release 1.1's top record stands there beside the tiles' records of release run 08). Every project check, `make handoff` and `make check-handoff` passed: `signoff: 16 passed, 0 failed`.
+- The recorded runs before them passed too (26 and 29 passed), and wrote `runs/signoff.csv` (it now holds release 1.1's top record, release run 08's tile record and the derivative tile's record). Every project check, `make handoff` and `make check-handoff` passed: `signoff: 16 passed, 0 failed`.
 
 Release 1.0's power, and so its IR verdict, is averaged over each level's whole workload run.
 Measured over the self-test alone on its databases (`runs/window_02.rst`), the tile draws 45.29 mW against 41.53, and its static drop is 0.714% on VDD and 0.703% on VSS against its share of 0.7%, so release 1.0 does not meet requirement 8 at the self-test power.
@@ -39,9 +39,9 @@ Release run 07 (`runs/release_07.rst`, commit 0693dae) is the clean rebuild with
 Its tile (run 14) passes every sign-off group but clocks, which fails only because the pending slew row covers nothing (`nothing fails under the pending row ccal_tile:clocks:slew/*/TT: remove the row`); d2e895e removes the row. Clock-pin slew is 41.6 ps, setup +44.1 ps, hold +3.1 ps at FF, 46.07 mW, drop 0.596% and 0.583%.
 Its top (run 19) read +26.1 ps setup and +10.1 ps hold at global route, and routed; the ECO's first reading was -40.9 ps setup and -9.9 ps hold (run 18: -79.9 and -8.6), and its ECO, sign-off and the project's checks had not ended when the work stopped.
 The derivative's clean rebuild beside it routed its tile, the marker repair stage found none of the fresh check's 662 markers again, and sign-off's routing group on that tile found no marker, so its corner-spacing pending row is gone; the rest of its sign-off was not reached.
-Release run 08 (`runs/release_08.rst`, commit 9aebb68) is the clean rebuild with the mapper's margin (below), and it was still running at this landing (the top's detailed route).
+Release run 08 (`runs/release_08.rst`, commit 9aebb68) is the clean rebuild with a margin for ABC's mapper, which maps every path against the best delay that it finds plus 24% (`TILE_ABC_RELAX`, `flow/ccal_tile/synth.tcl`; the derivative keeps none) and takes the tile's starting utilization from 59.7% back to 58.5%, and it was still running at this landing (the top's ECO).
 Its tile (run 15) starts placement at 58.5% of its core and signs off: `SIGNOFF PASS ccal_tile: 26 passed`, setup +14.9 ps (SS), hold +4.9 ps (FF), clock-pin slew 41.8 ps, port-register skew 31.9 ps, 45.69 mW, drop 0.609% and 0.533%, mutants 30 of 30 and 19 of 20, coverage 100/100%; `runs/signoff.csv` holds its record.
-Its top (run 20) read +59.8 ps setup and +7.1 ps hold at global route.
+Its top (run 20) read +59.8 ps setup and +7.1 ps hold at global route and routed with no violation; its ECO, sign-off and the project's checks had not ended when the work stopped. The derivative's top (run 06) on its signed-off tile routed clean, and its ECO's first reading was +2.6 ps setup and -23.4 ps hold.
 The derivative's tile (run 06, whose netlist the present commit synthesizes byte for byte) passes every sign-off group in a recorded run, and its record row is gone from the pending list (`runs/release_08.rst`).
 
 Two candidates came before release 1.1.
