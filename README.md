@@ -10,7 +10,7 @@ The signed-off design is release 1.1 at 40 columns a tile; the 48-column derivat
 Release 1.1 has a fault that the RTL now mends: a calibration abandoned (by its time-out or a ring reset) inside an accumulation block left that block running in the tiles, which ignore every command while busy, so the next weight fetch or write waited for rows and a new `cal_start` or `test_start` waited for the fetch, until a reset.
 Each tile now ends its block when its mode pins show correction or self-test (commit f8fdcdf), and the sequencer's wait in `CLEAR`, which could then no longer be false, is gone (commit 3d77875).
 The top bench's `abandoned_block` cases fail on release 1.1's RTL and pass now, at 40 and 48 columns, and the tile bench's `block_end` run checks the new rule.
-The RTL of both levels changed, so both designs must be rebuilt from a clean checkout and signed off again. Release runs 06 to 08 are such rebuilds. Release run 08's tile (run 15) and the derivative's tile (run 06) sign off, no top is signed off yet (section "Release"), so release 1.1 stays the last signed-off layout, and it has the fault.
+The RTL of both levels changed, so both designs must be rebuilt from a clean checkout and signed off again. Release runs 06 to 08 are such rebuilds. Release run 08's tile (run 15) signs off, the derivative's tile (run 06) passes every sign-off group (its recorded run failed only on a pending row that covered nothing, since removed), and no top is signed off yet (section "Release"), so release 1.1 stays the last signed-off layout, and it has the fault.
 
 ## Release
 
@@ -41,7 +41,7 @@ Its top (run 19) read +26.1 ps setup and +10.1 ps hold at global route, and rout
 The derivative's clean rebuild beside it routed its tile, the marker repair stage found none of the fresh check's 662 markers again, and sign-off's routing group on that tile found no marker, so its corner-spacing pending row is gone; the rest of its sign-off was not reached.
 Release run 08 (`runs/release_08.rst`, commit 9aebb68) is the clean rebuild with a margin for ABC's mapper, which maps every path against the best delay that it finds plus 24% (`TILE_ABC_RELAX`, `flow/ccal_tile/synth.tcl`; the derivative keeps none) and takes the tile's starting utilization from 59.7% back to 58.5%, and it was still running at this landing (the top's ECO).
 Its tile (run 15) starts placement at 58.5% of its core and signs off: `SIGNOFF PASS ccal_tile: 26 passed`, setup +14.9 ps (SS), hold +4.9 ps (FF), clock-pin slew 41.8 ps, port-register skew 31.9 ps, 45.69 mW, drop 0.609% and 0.533%, mutants 30 of 30 and 19 of 20, coverage 100/100%; `runs/signoff.csv` holds its record.
-Its top (run 20) read +59.8 ps setup and +7.1 ps hold at global route and routed with no violation; its ECO, sign-off and the project's checks had not ended when the work stopped. The derivative's top (run 06) on its signed-off tile routed clean, and its ECO's first reading was +2.6 ps setup and -23.4 ps hold.
+Its top (run 20) read +59.8 ps setup and +7.1 ps hold at global route and routed with no violation; its ECO, sign-off and the project's checks had not ended when the work stopped. The derivative's top (run 06) on tile run 06 routed clean, and its ECO's first reading was +2.6 ps setup and -23.4 ps hold.
 The derivative's tile (run 06, whose netlist the present commit synthesizes byte for byte) passes every sign-off group in a recorded run, and its record row is gone from the pending list (`runs/release_08.rst`).
 
 Two candidates came before release 1.1.
@@ -89,7 +89,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 - Rebuild time of the tile since the abandoned-block mend: the tile's detailed route took 2 h 35 min (30 h of CPU) in release run 07 and 2 h 03 min (23 h) in run 08, against 60 minutes (12 h) in release run 05, with iterations of about the same violation counts in runs 07 and 08. Run 08 starts at 58.5% like release 1.1's 58.0%, so the utilization is not the cause; what is was not traced. Load beside the runs (the derivative and simulations at lower priority) accounts for part of it.
 - The landing check took 1,822 s on its last run against the aim of about 20 minutes. Its longest step is the derivative top's mutant group; bench changes measured on the side (a slower ring clock during window accesses in the read-back run, bounds on the bench's open waits) cut its processor time by 2 to 8% and are not in the tree.
-- Release 1.1 hangs its weight window, and with a start request the whole block, after a calibration abandoned inside an accumulation block (above). The RTL is mended, and both tiles built from it sign off (release run 08's tile run 15 and the derivative's tile run 06); neither top is signed off on them yet.
+- Release 1.1 hangs its weight window, and with a start request the whole block, after a calibration abandoned inside an accumulation block (above). The RTL is mended, release run 08's tile (run 15) signs off and the derivative's tile (run 06) passes every group; neither top is signed off on them yet.
 - Flat hold into the tiles at FF has a thin margin: +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
 - Rebuild time (not a target of the specification, and not on the pending list): release run 05, with nothing beside it, took 4 hours 36 minutes (build 2:47, judging 1:50) against the aim of about four hours, with every stage slower than in release run 04 at the same thread counts (the tile's detailed route took 30% more CPU time for the same routes), which took 3 hours 24 minutes (build 2:01, judging 1:24); release runs 02 and 03, with probes beside them, took 5 hours 0 minutes. Three attempts before: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). In run 05 the tile's detailed route took 60 minutes, the top's two ECO rounds 41 and its sign-off 41.
 - The hand-off's models read hold better than the flat block: inputs by 31 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 26 ps at FF and 64 ps at SS (release run 05). OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models. On the ring outputs the models read hold 8.5 ps worse than the flat block at SS (6.5 ps at FF); why was not traced.
