@@ -63,7 +63,12 @@ Global route, from ``build/ccal_top/reports/5_1_grt_summary.rpt``::
 
 Release run 07's top read +26.1 ps and +10.1 ps there.
 The detailed route ran from 19:34 to 20:28 on 12 threads (its iterations 49.5 minutes, 3 h 05 min of CPU time), beside the derivative's top route, and ended with no violation (4,790 after the first iteration, 606 after the second).
-The ECO began at 20:28 and had written no reading to its log when the work stopped at the landing, so the top's ECO, sign-off, the project's checks and the release runs of this run were not reached.
+The ECO began at 20:28. Its first reading, from ``build/ccal_top/logs/5_3_eco.log``::
+
+    [INFO FLW-0095] routed, with scan_en free: setup 6.6 ps, hold -2.0 ps, 5 slew and capacitance violations
+
+Release run 07's was -40.9 ps and -9.9 ps.
+The first round's route stood at 79 violations after its third iteration at 21:20, and the work stopped there, so the top's ECO, sign-off, the project's checks and the release runs of this run were not reached.
 
 Derivative beside it
 --------------------
@@ -87,4 +92,9 @@ The first ECO round's reading on the routed top, from ``build/ccal48_top/logs/5_
     [INFO FLW-0095] routed, with scan_en free: setup 2.6 ps, hold -23.4 ps, 0 slew and capacitance violations
     [INFO FLW-0096] 1012 cells changed, 1465 nets routed again
 
-Its route ended with no violation, and the second round was running when the work stopped.
+Its route ended with no violation. The second round's reading, from ``build/ccal48_top/logs/5_3_eco2.log``::
+
+    [INFO FLW-0095] routed, with scan_en free: setup 7.0 ps, hold -0.2 ps, 0 slew and capacitance violations
+    [INFO FLW-0096] 127 cells changed, 194 nets routed again
+
+Its route also ended with no violation, and the top's later stages and sign-off were not reached when the work stopped.

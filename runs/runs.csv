@@ -40,5 +40,5 @@ ccal_tile,14,0693dae,signoff,44.1,0,3.1,0,0,6815,release run 07: every sign-off 
 ccal_top,19,0693dae,grt,26.1,0,10.1,0,,,release run 07 on tile run 14: global route +26.1 ps setup and +10.1 ps hold at SS (raw_valid no longer limits); detailed route done at the landing, ECO running
 ccal48_tile,06,0693dae,signoff,23.5,0,6.2,0,0,8115,derivative clean rebuild (release runs 07 and 08): marker repair stage routed nothing; sign-off under make signoff at nice 19 timed out in five timing groups, which pass when run again at nice 5; recorded run: 26 passed, failed only on the pending record row that covers nothing (row removed); clock pin slew 30.2 ps; port skew 25.6 ps; 58.95 mW; drop 0.543%
 ccal_tile,15,9aebb68,signoff,14.9,0,4.9,0,0,6712,release run 08: SIGNOFF PASS (26 passed); ABC margin 24% and 58.5% at start; 41682 synth cells; routed -33.3 ps before the ECO and +14.9 ps after; clock pin slew 41.8 ps; port skew 31.9 ps; 45.69 mW; drop 0.609%; route 2 h 03 min and 23 h of CPU
-ccal_top,20,9aebb68,route,59.8,0,7.1,0,,,release run 08 on tile run 15: global route +59.8 ps setup and +7.1 ps hold at SS; detailed route 19:34 to 20:28 with no violation; ECO running at the landing
-ccal48_top,06,9090921,route,2.6,0,-23.4,0,,,derivative top on tile run 06 beside release run 08: global route +30.8 ps and -9.3 ps hold; routed clean; first ECO reading +2.6 ps setup and -23.4 ps hold; first round routed clean; second round running at the landing
+ccal_top,20,9aebb68,eco,6.6,0,-2.0,0,,,release run 08 on tile run 15: global route +59.8 ps setup and +7.1 ps hold at SS; detailed route 19:34 to 20:28 with no violation; first ECO reading +6.6 ps setup and -2.0 ps hold (run 19: -40.9 and -9.9); ECO round 1 routing at the landing
+ccal48_top,06,9090921,eco,7.0,0,-0.2,0,,,derivative top on tile run 06 beside release run 08: global route +30.8 ps and -9.3 ps hold; routed clean; first ECO reading +2.6 ps setup and -23.4 ps hold; second round reading +7.0 ps and -0.2 ps; both rounds routed clean; later stages not reached

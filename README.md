@@ -41,7 +41,7 @@ Its top (run 19) read +26.1 ps setup and +10.1 ps hold at global route, and rout
 The derivative's clean rebuild beside it routed its tile, the marker repair stage found none of the fresh check's 662 markers again, and sign-off's routing group on that tile found no marker, so its corner-spacing pending row is gone; the rest of its sign-off was not reached.
 Release run 08 (`runs/release_08.rst`, commit 9aebb68) is the clean rebuild with a margin for ABC's mapper, which maps every path against the best delay that it finds plus 24% (`TILE_ABC_RELAX`, `flow/ccal_tile/synth.tcl`; the derivative keeps none) and takes the tile's starting utilization from 59.7% back to 58.5%, and it was still running at this landing (the top's ECO).
 Its tile (run 15) starts placement at 58.5% of its core and signs off: `SIGNOFF PASS ccal_tile: 26 passed`, setup +14.9 ps (SS), hold +4.9 ps (FF), clock-pin slew 41.8 ps, port-register skew 31.9 ps, 45.69 mW, drop 0.609% and 0.533%, mutants 30 of 30 and 19 of 20, coverage 100/100%; `runs/signoff.csv` holds its record.
-Its top (run 20) read +59.8 ps setup and +7.1 ps hold at global route and routed with no violation; its ECO, sign-off and the project's checks had not ended when the work stopped. The derivative's top (run 06) on tile run 06 routed clean, and its ECO's first reading was +2.6 ps setup and -23.4 ps hold.
+Its top (run 20) read +59.8 ps setup and +7.1 ps hold at global route and routed with no violation; the ECO's first reading was +6.6 ps setup and -2.0 ps hold (run 19: -40.9 and -9.9), and its ECO, sign-off and the project's checks had not ended when the work stopped. The derivative's top (run 06) on tile run 06 routed clean, and its ECO read +2.6 ps setup and -23.4 ps hold before the first round and +7.0 ps and -0.2 ps before the second, both rounds routing clean.
 The derivative's tile (run 06, whose netlist the present commit synthesizes byte for byte) passes every sign-off group in a recorded run, and its record row is gone from the pending list (`runs/release_08.rst`).
 
 Two candidates came before release 1.1.
