@@ -244,7 +244,8 @@ check-neighbour-top:
 # and a release run of each level (the command's release bars, nothing open in signoff/pending). The
 # command compares a release run's figures with that record and refuses to write the record in the
 # same run, so each release run follows its level's recorded run, in a folder of its own: the tile's
-# beside the top's sign-off, the top's beside the checks of the sign-off results.
+# beside the top's sign-off, the top's beside the hand-off and its check. Beside the checks of the sign-off
+# results, with four flat sessions of 5 GB or more, it ran out of memory.
 RELEASE ?=
 RELEASE_TILE_STEP = $(if $(RELEASE),release-tile)
 RELEASE_TOP_STEP = $(if $(RELEASE),release-top)
@@ -289,9 +290,9 @@ signoff:
 	$(MAKE) --no-print-directory gds-top final-top
 	{ taskset -c $(TOP_SIGNOFF_CPUS) $(call signoff_step,signoff-top); } & \
 	for step in $(DATABASE_CHECKS) $(RELEASE_TILE_STEP); do taskset -c $(CHECK_CPUS) $(call signoff_step,$$step); done; wait
-	for step in $(RESULT_CHECKS) $(RELEASE_TOP_STEP); do { $(call signoff_step,$$step); } & done; wait
-	$(call signoff_step,handoff)
-	$(call signoff_step,check-handoff)
+	for step in $(RESULT_CHECKS); do { $(call signoff_step,$$step); } & done; wait
+	for step in $(RELEASE_TOP_STEP); do { $(call signoff_step,$$step); } & done; \
+	$(call signoff_step,handoff); $(call signoff_step,check-handoff); wait
 	@passed=0; failed=0; \
 	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff check-handoff $(RELEASE_TILE_STEP) $(RELEASE_TOP_STEP); do \
 	  echo "== $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \

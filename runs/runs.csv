@@ -42,3 +42,5 @@ ccal48_tile,06,0693dae,signoff,23.5,0,6.2,0,0,8115,derivative clean rebuild (rel
 ccal_tile,15,9aebb68,signoff,14.9,0,4.9,0,0,6712,release run 08: SIGNOFF PASS (26 passed); ABC margin 24% and 58.5% at start; 41682 synth cells; routed -33.3 ps before the ECO and +14.9 ps after; clock pin slew 41.8 ps; port skew 31.9 ps; 45.69 mW; drop 0.609%; route 2 h 03 min and 23 h of CPU
 ccal_top,20,9aebb68,eco,6.6,0,-2.0,0,,,release run 08 on tile run 15: global route +59.8 ps setup and +7.1 ps hold at SS; detailed route 19:34 to 20:28 with no violation; first ECO reading +6.6 ps setup and -2.0 ps hold (run 19: -40.9 and -9.9); ECO round 1 routing at the landing
 ccal48_top,06,9090921,eco,7.0,0,-0.2,0,,,derivative top on tile run 06 beside release run 08: global route +30.8 ps and -9.3 ps hold; routed clean; first ECO reading +2.6 ps setup and -23.4 ps hold; second round reading +7.0 ps and -0.2 ps; both rounds routed clean; later stages not reached
+ccal_tile,16,567d1e5,signoff,14.9,0,4.9,0,0,6712,release run 09: SIGNOFF PASS (26 recorded; 27 with the release bars); repeats tile run 15 stage for stage; detailed route 49 min and 10 h of CPU with nothing beside it
+ccal_top,21,567d1e5,signoff,3.4,0,9.7,0,0,2558,release run 09 on tile run 16: SIGNOFF PASS (29 recorded; release run killed for memory beside the result checks and 30 passed when run again alone); 371.03 mW; drop 1.26% VDD and 1.62% VSS; flat hold +4.0 ps at FF; release 1.2

@@ -3,16 +3,22 @@
 The column calibration block corrects the raw 12-bit codes of a stacked image sensor's column SAR ADCs and calibrates their four mismatched MSB capacitors.
 Each raw code is corrected by adding the per-column measured weights that its four MSBs select to its binary bits, and calibration measures each MSB capacitor against the sub-DAC and builds its weight from the bits below it.
 The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a row along the north edge and a top level (`ccal_top`) in a strip along the south edge, built in ASAP7 for 1.0 GHz with OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
-The signed-off design is release 1.1 at 40 columns a tile; the 48-column derivative (`ccal48_tile`, `ccal48_top`), which serves all 384 columns of a block, is built from the same RTL and flow and is not signed off yet (section "48-column derivative").
+The signed-off design is release 1.2 at 40 columns a tile; the 48-column derivative (`ccal48_tile`, `ccal48_top`), which serves all 384 columns of a block, is built from the same RTL and flow and is not signed off yet (section "48-column derivative").
 
-![Routed block, release runs 04 and 05](runs/release_04_top_final.png)
+![Routed block, release run 09](runs/release_09_top_final.png)
 
-Release 1.1 has a fault that the RTL now mends: a calibration abandoned (by its time-out or a ring reset) inside an accumulation block left that block running in the tiles, which ignore every command while busy, so the next weight fetch or write waited for rows and a new `cal_start` or `test_start` waited for the fetch, until a reset.
+Release 1.2 mends a fault of release 1.1: a calibration abandoned (by its time-out or a ring reset) inside an accumulation block left that block running in the tiles, which ignore every command while busy, so the next weight fetch or write waited for rows and a new `cal_start` or `test_start` waited for the fetch, until a reset.
 Each tile now ends its block when its mode pins show correction or self-test (commit f8fdcdf), and the sequencer's wait in `CLEAR`, which could then no longer be false, is gone (commit 3d77875).
 The top bench's `abandoned_block` cases fail on release 1.1's RTL and pass now, at 40 and 48 columns, and the tile bench's `block_end` run checks the new rule.
-The RTL of both levels changed, so both designs must be rebuilt from a clean checkout and signed off again. Release runs 06 to 08 are such rebuilds. Release run 08's tile (run 15) signs off, the derivative's tile (run 06) passes every sign-off group (its recorded run failed only on a pending row that covered nothing, since removed), and no top is signed off yet (section "Release"), so release 1.1 stays the last signed-off layout, and it has the fault.
+The derivative takes the same mend, and its rebuild and sign-off on it are not finished.
 
 ## Release
+
+Release 1.2 is release run 09 (`runs/release_09.rst`, commit 567d1e5): `make release` in a fresh clone with an empty build folder, 3 hours 50 minutes on 15 cores, with the derivative's flow paused or at nice 19 beside it.
+
+- `signoff run signoff/ccal_tile.toml --release`: **SIGNOFF PASS** ccal_tile, 27 passed (tile run 16): setup +14.9 ps, hold +4.9 ps.
+- `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 21): setup +3.4 ps, hold +9.7 ps, 371.03 mW over the self-test window, static drop 1.26% on VDD and 1.62% on VSS against 1.7%.
+- The recorded runs before them passed too (26 and 29 passed) and wrote `runs/signoff.csv`. Every project check, `make handoff` and `make check-handoff` passed. The run itself counted `signoff: 16 passed, 1 failed`, because the kernel ended the top's release run for lack of memory beside the checks of the sign-off results; that run, repeated alone on the same databases, is the SIGNOFF PASS above, and the Makefile now starts it after those checks.
 
 Release 1.0 is release run 02 (`runs/release_02.rst`, commit cbe68f9): `make release` in a fresh clone with an empty build folder, started at 6304316 and brought to cbe68f9 eleven minutes in, before any stage that reads a file changed by cbe68f9 (the top's ECO and the hand-off check) had started.
 It rebuilt both levels to GDS, ECOs included, in 3 hours 21 minutes, and its judging took 1 hour 39 minutes, 5 hours 0 minutes in all, on 15 cores.
@@ -31,18 +37,8 @@ Release 1.1 is release run 05 (`runs/release_05.rst`, commit 154284c): `make rel
 - `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 17): setup +18.3 ps, hold +10.0 ps, 367.94 mW over the self-test window, static drop 1.250% on VDD and 1.607% on VSS against 1.7%.
 - The recorded runs before them passed too (26 and 29 passed), and wrote `runs/signoff.csv`. Every project check, `make handoff` and `make check-handoff` passed: `signoff: 17 passed, 0 failed`. Flat hold at FF is +1.7 ps on `raw_code[1680]` into tile 3, a thin margin (see "Open items").
 
-Release run 06 (`runs/release_06.rst`, RTL of commit 3d77875) is the first rebuild with the abandoned-block mend, and it is not a release.
-Its tile (run 13) signed off in every group but clocks: one register's clock pin read 82.1 ps of slew at TT against 60, because the tree builder had put it on a branch net that spans most of the tile. Setup was +43.8 ps and hold +2.6 ps, the benches, mutants (30 of 30, 19 of 20) and coverage (100/100%) passed, and the drop was 0.602% at 46.00 mW.
-Its top (run 18) read -45.0 ps at global route on `raw_valid` into the tiles against the neighbours' clock, a path inside the tile that the tile's own budget did not see, and it had routed when the work stopped; its ECO, sign-off and the project's checks did not run.
-Both causes are mended in the flow and neither mend has been through a routed run: the tree stage moves such registers to a leaf buffer (0f88029; the same placed tile reads 41.1 ps at global route), and the tile's flow times the raw inputs' setup 100 ps later (7192166), as the derivative's does.
-Release run 07 (`runs/release_07.rst`, commit 0693dae) is the clean rebuild with both mends, and it was still running at this landing (the top's ECO).
-Its tile (run 14) passes every sign-off group but clocks, which fails only because the pending slew row covers nothing (`nothing fails under the pending row ccal_tile:clocks:slew/*/TT: remove the row`); d2e895e removes the row. Clock-pin slew is 41.6 ps, setup +44.1 ps, hold +3.1 ps at FF, 46.07 mW, drop 0.596% and 0.583%.
-Its top (run 19) read +26.1 ps setup and +10.1 ps hold at global route, and routed; the ECO's first reading was -40.9 ps setup and -9.9 ps hold (run 18: -79.9 and -8.6), and its ECO, sign-off and the project's checks had not ended when the work stopped.
-The derivative's clean rebuild beside it routed its tile, the marker repair stage found none of the fresh check's 662 markers again, and sign-off's routing group on that tile found no marker, so its corner-spacing pending row is gone; the rest of its sign-off was not reached.
-Release run 08 (`runs/release_08.rst`, commit 9aebb68) is the clean rebuild with a margin for ABC's mapper, which maps every path against the best delay that it finds plus 24% (`TILE_ABC_RELAX`, `flow/ccal_tile/synth.tcl`; the derivative keeps none) and takes the tile's starting utilization from 59.7% back to 58.5%, and it was still running at this landing (the top's ECO).
-Its tile (run 15) starts placement at 58.5% of its core and signs off: `SIGNOFF PASS ccal_tile: 26 passed`, setup +14.9 ps (SS), hold +4.9 ps (FF), clock-pin slew 41.8 ps, port-register skew 31.9 ps, 45.69 mW, drop 0.609% and 0.533%, mutants 30 of 30 and 19 of 20, coverage 100/100%; `runs/signoff.csv` holds its record.
-Its top (run 20) read +59.8 ps setup and +7.1 ps hold at global route and routed with no violation; the ECO's first reading was +6.6 ps setup and -2.0 ps hold (run 19: -40.9 and -9.9), and its ECO, sign-off and the project's checks had not ended when the work stopped. The derivative's top (run 06) on tile run 06 routed clean, and its ECO read +2.6 ps setup and -23.4 ps hold before the first round and +7.0 ps and -0.2 ps before the second, both rounds routing clean.
-The derivative's tile (run 06, whose netlist the present commit synthesizes byte for byte) passes every sign-off group in a recorded run, and its record row is gone from the pending list (`runs/release_08.rst`).
+Release runs 06 to 08 (`runs/release_06.rst` to `runs/release_08.rst`) were the rebuilds with the abandoned-block mend that came before release 1.2.
+Run 06's tile missed the clock pin slew limit on one register and its top missed `raw_valid` into the tiles at global route, run 07's tile started 1.7 points above its utilization target, and run 08 was stopped in its top's ECO. Release run 09 repeats run 08 with the same files.
 
 Two candidates came before release 1.1.
 Release run 03 (`runs/release_03.rst`, 85b1ef4 brought to bf8dc4d) missed the top's setup by 49.5 ps through a hold buffer that the top ECO's own hold repair put on the output multiplexer's select net; 1d72913 corrected that repair.
@@ -53,56 +49,55 @@ Between release 1.0 and release 1.1 the design changed as follows: power and IR 
 
 ## Status
 
-The figures below are from release run 05, release 1.1 (tile run 12 and top run 17, commit 154284c), unless a row says otherwise.
+The figures below are from release run 09, release 1.2 (tile run 16 and top run 21, commit 567d1e5), unless a row says otherwise.
 `runs/` holds a record of each run and `runs/runs.csv` the table of runs.
 
 The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um, and the flow writes both outlines as fixed numbers.
-Since freeze the RTL changed five times, each with the report, review item or failing test that asked for it (listed in the specification). The last one, after release 1.1, ends a tile's accumulation block when the tile leaves calibration mode and removes the sequencer's wait in `CLEAR`, which that makes always true (the top bench's `abandoned_block` cases, then the coverage report); the figures below are release 1.1's and do not include it.
+Since freeze the RTL changed five times, each with the report, review item or failing test that asked for it (listed in the specification). The last one, after release 1.1, ends a tile's accumulation block when the tile leaves calibration mode and removes the sequencer's wait in `CLEAR`, which that makes always true (the top bench's `abandoned_block` cases, then the coverage report).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +12.8 ps (SS), hold +7.9 ps (FF) | release run 05, sign-off |
-| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +18.3 ps (SS), hold +10.0 ps (FF) | release run 05, sign-off |
-| Core clock, flat block | as above | setup +11.3 ps (SS); hold +1.7 ps (FF, `raw_code[1680]` into tile 3; release run 04 -0.3 ps), in func and scan_shift | release run 05; `make check-flat-timing` |
-| Slew, capacitance | kit's limits (320 ps) | met at both levels | release run 05, sign-off |
-| Clock pin slew | 60 ps at TT | tile 37.7 ps, top 38.6 ps | release run 05, sign-off |
-| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,293 flops of `clk`: insertion 518.3 ps and skew 85.0 ps at SS, 404.8 and 63.2 ps at TT, 347.1 and 58.5 ps at FF, the same in scan_shift | release run 05; `make check-clock-tree` |
-| Neighbours' clock at 600 ps | ports met against it | on the tile's views: SS inputs +29.0 ps, outputs +108.7 ps setup; FF outputs +14.6 ps hold; flat at FF: `pix_data` +9.7 ps, `swap_ctl` +13.7 ps hold | release run 05; `make check-neighbour-top`, `make check-handoff` |
-| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | over the self-test window: tile 0.576% VDD, 0.504% VSS; top 1.250% VDD, 1.607% VSS; sum at the worst tile 12.78 mV VDD (tile 0), 14.77 mV VSS (tile 7), limit 16.8 mV | release run 05, sign-off; `make check-ir-sum` |
-| Self-test power | (reported) | over the self-test window: 45.33 mW a tile, 5.31 mW the top's own cells, 367.94 mW the block; 657 mA at 1.25 times, 27.4 mA a bump | release run 05, sign-off power check; `build/handoff/power.txt` |
-| DRC, LVS | no error beyond a stock block's | both levels pass | release run 05, sign-off |
+| Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +14.9 ps (SS), hold +4.9 ps (FF) | release run 09, sign-off |
+| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +3.4 ps (SS), hold +9.7 ps (FF) | release run 09, sign-off |
+| Core clock, flat block | as above | setup +14.9 ps (SS); hold +4.0 ps (FF, `raw_valid[4]` into tile 4), in func and scan_shift | release run 09; `make check-flat-timing` |
+| Slew, capacitance | kit's limits (320 ps) | met at both levels | release run 09, sign-off |
+| Clock pin slew | 60 ps at TT | tile 41.8 ps, top 40.5 ps | release run 09, sign-off |
+| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,301 flops of `clk`: insertion 525.1 ps and skew 72.0 ps at SS, 417.7 and 65.5 ps at TT, 357.9 and 63.7 ps at FF, the same in scan_shift | release run 09; `make check-clock-tree` |
+| Neighbours' clock at 600 ps | ports met against it | on the tile's views: SS inputs +57.6 ps, outputs +108.9 ps setup; FF outputs +15.0 ps hold; flat at FF: `pix_data` +9.9 ps, `swap_ctl` +12.5 ps hold | release run 09; `make check-neighbour-top`, `make check-handoff` |
+| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | over the self-test window: tile 0.609% VDD, 0.533% VSS; top 1.26% VDD, 1.62% VSS; sum at the worst tile 13.08 mV VDD (tile 0), 15.07 mV VSS (tile 7), limit 16.8 mV | release run 09, sign-off; `make check-ir-sum` |
+| Self-test power | (reported) | over the self-test window: 45.69 mW a tile, 5.55 mW the top's own cells, 371.03 mW the block; 662.6 mA at 1.25 times, 27.6 mA a bump | release run 09, sign-off power check; `build/handoff/power.txt` |
+| DRC, LVS | no error beyond a stock block's | both levels pass | release run 09, sign-off |
 | Tile latency, input pins to first pixel | <= 5 cycles | 4 | tile bench |
 | Row drain | <= 64 cycles, = columns | 40 | top bench |
 | Block latency, `raw_valid` to first beat | (reported) | 5 cycles | top bench |
 | Columns per tile | 40 to 56 | 40 | `rtl/ccal_tile_pkg.sv` |
-| SLVT share | <= 35% of cells | tile 12.8%, top 3.4%, block 12.3% | release run 05; `make check-slvt` |
-| Tile utilization at start, outline | 58%, about 2:1 | 58.0%, core 144.234 x 71.820 um (2.01) | `make check-outline` |
+| SLVT share | <= 35% of cells | tile 11.5%, top 6.4%, block 11.2% | release run 09; `make check-slvt` |
+| Tile utilization at start, outline | 58%, about 2:1 | 58.5%, core 144.234 x 71.820 um (2.01) | `make check-outline` |
 | Channels between tiles | <= 10 um | 4.518 um | `make check-outline` |
-| Placed instances | 231,000 (estimate) | 381,076 (1.65 times; taps, buffers and clock cells counted, fill not) | release run 05; `make check-instances` |
-| Coverage, lines and branches | >= 90% | tile 100/100%, top 100/100% | release run 05, sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | tile 96.7/95%, top 90/95% | release run 05, sign-off |
+| Placed instances | 231,000 (estimate) | 389,014 (1.68 times; taps, buffers and clock cells counted, fill not) | release run 09; `make check-instances` |
+| Coverage, lines and branches | >= 90% | tile 100/100%, top 100/100% | release run 09, sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | tile 100/95%, top 90/100% | release run 09, sign-off |
 
 The cell counts of the plan were estimates: at 48 columns a tile synthesized to 48,465 cells, so `COLUMNS` was set to 40, the lowest accepted value, and the planned sizes were corrected in the specification.
 At 40 columns a block serves 320 of the 384 columns that the requirements give it, so eight blocks serve 2,560 of the sensor's 3,072; the integration notes (`doc/integration.rst`) say what chip integration must do about it.
 
 ## Open items
 
-- Rebuild time of the tile since the abandoned-block mend: the tile's detailed route took 2 h 35 min (30 h of CPU) in release run 07 and 2 h 03 min (23 h) in run 08, against 60 minutes (12 h) in release run 05, with iterations of about the same violation counts in runs 07 and 08. Run 08 starts at 58.5% like release 1.1's 58.0%, so the utilization is not the cause; what is was not traced. Load beside the runs (the derivative and simulations at lower priority) accounts for part of it.
-- The landing check took 1,822 s on its last run against the aim of about 20 minutes. Its longest step is the derivative top's mutant group; bench changes measured on the side (a slower ring clock during window accesses in the read-back run, bounds on the bench's open waits) cut its processor time by 2 to 8% and are not in the tree.
-- Release 1.1 hangs its weight window, and with a start request the whole block, after a calibration abandoned inside an accumulation block (above). The RTL is mended, release run 08's tile (run 15) signs off and the derivative's tile (run 06) passes every group; neither top is signed off on them yet.
-- Flat hold into the tiles at FF has a thin margin: +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
-- Rebuild time (not a target of the specification, and not on the pending list): release run 05, with nothing beside it, took 4 hours 36 minutes (build 2:47, judging 1:50) against the aim of about four hours, with every stage slower than in release run 04 at the same thread counts (the tile's detailed route took 30% more CPU time for the same routes), which took 3 hours 24 minutes (build 2:01, judging 1:24); release runs 02 and 03, with probes beside them, took 5 hours 0 minutes. Three attempts before: routing only the tile ECO's changed nets (tile run 07, left corner-spacing violations against the held wires, reverted); the tile's sign-off beside the top's flow with every stage's threads pinned (release run 01, 5:41); a tile ECO by Vt swaps, which needs no route (release run 02, the tile's ECO from 58 minutes to 1.5). In run 05 the tile's detailed route took 60 minutes, the top's two ECO rounds 41 and its sign-off 41.
+- The landing check took 1,702 to 1,822 s on its last runs against the aim of about 20 minutes. Its longest step is the derivative top's mutant group; bench changes measured on the side (a slower ring clock during window accesses in the read-back run, bounds on the bench's open waits) cut its processor time by 2 to 8% and are not in the tree.
+- The derivative is not yet signed off on the abandoned-block mend (section "48-column derivative").
+- The top's setup margin is +3.4 ps at SS in release 1.2 (release 1.1: +18.3 ps), on the path from `u_merge` to `pix_data`; it meets the limit, with little room for a change that touches the top.
+- Flat hold into the tiles at FF has a thin margin: +4.0 ps on `raw_valid[4]` into tile 4 in release run 09, and +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
+- Rebuild time (not a target of the specification, and not on the pending list): release run 09 took 3 hours 50 minutes, with the tile's detailed route at 49 minutes and 10 hours of CPU time. The routes of 2 to 2.5 hours in release runs 07 and 08 came from the derivative's flow beside them, whose scheduling group did not lower its priority on this machine (`runs/release_09.rst`).
 - The hand-off's models read hold better than the flat block: inputs by 31 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 26 ps at FF and 64 ps at SS (release run 05). OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models. On the ring outputs the models read hold 8.5 ps worse than the flat block at SS (6.5 ps at FF); why was not traced.
 - At the self-test power, release 1.0's tile drops 0.714% against its share of 0.7% (above). Release runs 03 to 05, with the wider M5 straps, drop 0.576%.
 - The hand-off SDC of the top counts its port budgets from a register that its own session picks, where sign-off picks another `clk` register although the top's parasitics are the same (equal `*D_NET` sections at SS); the midpoint of the hand-off's register lies within 0.8 ps of sign-off's mean `clk` arrival at every corner in release run 05 (0.75 ps at SS). What makes the picks differ was not traced.
-- The sign-off command reports a clock skew for the top as a figure that it does not judge: 116.3 ps in release runs 04 and 05 (131 ps in runs 02 and 03). It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 116.3 ps over its 300 registers at SS. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
+- The sign-off command reports a clock skew for the top as a figure that it does not judge: 104.3 ps in release run 09, 116.3 ps in release runs 04 and 05 (131 ps in runs 02 and 03). It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 104.3 ps over its 300 registers at SS in release run 09. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
 
 ## 48-column derivative
 
 The derivative is the block at the planned 48 columns a tile, so that eight blocks serve all 3,072 sensor columns.
 `make ... BLOCK=ccal48` builds it with the release's RTL and flow: the build defines `CCAL48`, which names the cells `ccal48_tile` and `ccal48_top` and sets `COLUMNS` to 48, and `flow/blocks/ccal48.mk` holds its settings.
 It registers the tiles' outputs at the centre of the strip (block latency 6 cycles, skid FIFO 9 entries), balances the tile clock pins by Vt in the top's first routed ECO round, and repairs the raw inputs' hold in the tile's flow against a minimum input delay of -20 ps (specification, "48-column derivative").
-The 40-column design still builds to release run 05's databases (`runs/ccal48_release_unchanged.rst`).
 
 | Item | Limit | Derivative | Source |
 |---|---|---|---|
@@ -139,7 +134,7 @@ A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 m
 
 The derivative takes the abandoned-block mend with the release (one RTL). Its clean rebuild of 0693dae beside release run 07 (tile run 06, `runs/release_07.rst`) routed its tile with the tree stage's move of registers off branch nets and the marker repair stage (7b928d5), which found none of the fresh check's 662 markers again in their 2 um windows and routed nothing. Sign-off's routing group on that tile found no marker, so the tile's corner-spacing row is gone from the pending list; the top's row for the same marker stays until a top is built on such a tile. The tile's full sign-off and the derivative's top were not reached, so none of the derivative's figures above comes from the mended RTL.
 
-The 40-column release stays as released. Each shared stage that changed since (the tile's tree and ECO, the top's tree) was run again on release run 05's inputs with the release's settings and gives its database byte for byte, and `signoff run signoff/ccal_tile.toml --release` at commit ae6e068 on release run 05's databases gives SIGNOFF PASS with the derivative's rows present; the top's `--release` run was not repeated after these changes (`runs/ccal48_release_unchanged.rst`).
+The derivative's shared stages were shown not to change the 40-column databases of release 1.1 (`runs/ccal48_release_unchanged.rst`), and release 1.2 is built with them.
 
 ## Using it
 
