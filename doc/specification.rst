@@ -116,7 +116,30 @@ The tile is 1.98 to 1, against the specification's 2 to 1.
 Sign-off
 --------
 
+Release 1.2 is release run 09 (``runs/release_09.rst``, 567d1e5): ``make release`` in a fresh clone with an empty build folder.
+The sign-off command passed both levels with its release bars (``ccal_tile`` 27 checks, ``ccal_top`` 30 checks), and every project check, the hand-off and the hand-off check passed.
+The top's release run was ended by the kernel for lack of memory beside the checks of the sign-off results, and it passed when run again alone on the same databases.
+
+=================================== ===================================================================
+Figure                              Release run 09
+=================================== ===================================================================
+setup at SS, hold at FF             tile +14.9 / +4.9 ps, top +3.4 / +9.7 ps, flat +14.9 / +4.0 ps
+clock, flat, every ``clk`` flop     525.1 ps insertion and 72.0 ps skew at SS
+neighbours' clock, flat at FF       ``pix_data`` hold +9.9 ps, ``swap_ctl`` hold +12.5 ps
+static IR                           tile 0.609% VDD, 0.533% VSS; top 1.26% VDD, 1.62% VSS; sum at the
+                                    worst tile 15.07 mV on VSS, limit 16.8 mV, all at 1.0 times the
+                                    self-test power
+self-test power, over its window    45.69 mW a tile, 5.55 mW the top's own cells, 371.03 mW the block
+cells                               41,682 a tile, 10,249 in the top at synthesis, 389,014 placed
+                                    instances
+clean rebuild with its judging      3 hours 50 minutes
+=================================== ===================================================================
+
+Release 1.1
+~~~~~~~~~~~
+
 Release 1.1 is release run 05 (``runs/release_05.rst``, 154284c): ``make release`` in a fresh clone with an empty build folder.
+Its RTL has the abandoned-block fault that release 1.2 mends (a tile's accumulation block outlived an abandoned calibration and held off the weight window and the next start).
 The sign-off command passed both levels with its release bars (``ccal_tile`` 27 checks, ``ccal_top`` 30 checks), and every project check, the hand-off and the hand-off check passed (``signoff: 17 passed, 0 failed``).
 
 =================================== ===================================================================

@@ -179,6 +179,12 @@ Level               All mutants      Control          Survivors
 The top's figures are from the bench with the two-pass read-back, the tiles' from ``--only lock,design,bench,mutants,coverage`` on the same commit's tile bench.
 Before the second pass, mutant 0 of ``ccal_top`` survived: bit 6 of W8 of one column stuck at 1 on the weight read path, a bit that the calibrated weight happened to hold at 1.
 
+Release 1.2
+~~~~~~~~~~~
+
+In the sign-off runs of release run 09 the tile caught 30 of 30 mutants and 19 of 20 control mutants (survivor: control 98, the capture enable of column 0 stuck at 1), and the top caught 27 of 30 and 20 of 20 (survivors 2, 13 and 20).
+Both levels covered 100% of their lines and branches, the top with the one point of the sequencer's state case left out.
+
 Release 1.1
 ~~~~~~~~~~~
 
