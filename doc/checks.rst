@@ -268,7 +268,7 @@ Fault                            Check                Damage
 Status
 ------
 
-The figures below are from release run 05 (tile run 12 and top run 17, ``runs/release_05.rst``), with ``make check-...`` on its final databases and sign-off results.
+The figures below are from release run 09 (tile run 16 and top run 21, ``runs/release_09.rst``), with ``make check-...`` on its final databases and sign-off results.
 
 ====================== =================================================================================================
 Target                 Result
@@ -276,31 +276,32 @@ Target                 Result
 check-xprop            pass: the tile's 8 control outputs known at 300 samples, the top's 3 at 400 samples after reset
 check-power-window     pass: tile 53.5 to 3,170.5 ns, top 3,763.7 to 4,883.7 ns (1,120 ns with every pipeline full,
                        ending 65.8 ns before the last pair)
-check-slvt             pass: tile 12.8%, top 3.4%, block 12.3% of cells in SLVT (limit 35%)
-check-instances        381,076 placed instances in the block, 1.65 times the plan of 231,000 (fill not counted)
-check-outline          pass: tile 58.0% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um
-check-ir-sum           pass: worst tile 14.77 mV on VSS (the top's 11.25 mV at tile 7's pins and the tile's own 3.52 mV)
-                       and 12.78 mV on VDD (tile 0: 8.75 and 4.03 mV), against 16.8 mV
-check-clock-tree       pass in both modes: all 51,293 flops of the flat block, insertion 518.3 ps and skew 85.0 ps at
-                       SS, 404.8 and 63.2 ps at TT, 347.1 and 58.5 ps at FF (limits 600 and 100 ps). The 64 lock-up
-                       latches are left out. ``ring_clk``: 116.3 ps of skew at SS over 300 registers, no limit.
-check-flat-timing      pass: setup +11.3 ps at SS and hold +1.7 ps at FF in func and scan_shift (``raw_code[1680]`` into
-                       tile 3), setup +812.4 ps in scan_shift. The ``SE`` of all 51,589 scan flops is at 0 in func, so
-                       their ``SI`` pins are excepted. Release run 04 failed here with hold -0.3 ps on the same path.
-check-neighbour-timing the top passes (``make check-neighbour-top``): at SS inputs setup +29.0 ps, outputs setup +108.7
-                       ps; at FF outputs hold +14.6 ps (``pix_data[101]``). The tile's own check is not part of the
+check-slvt             pass: tile 11.5%, top 6.4%, block 11.2% of cells in SLVT (limit 35%)
+check-instances        389,014 placed instances in the block, 1.68 times the plan of 231,000 (fill not counted)
+check-outline          pass: tile 58.5% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um
+check-ir-sum           pass: worst tile 15.07 mV on VSS (the top's 11.34 mV at tile 7's pins and the tile's own 3.73 mV)
+                       and 13.08 mV on VDD (tile 0: 8.82 and 4.26 mV), against 16.8 mV
+check-clock-tree       pass in both modes: all 51,301 flops of the flat block, insertion 525.1 ps and skew 72.0 ps at
+                       SS, 417.7 and 65.5 ps at TT, 357.9 and 63.7 ps at FF (limits 600 and 100 ps). The 64 lock-up
+                       latches are left out. ``ring_clk``: 104.3 ps of skew at SS over 300 registers, no limit.
+check-flat-timing      pass: setup +14.9 ps at SS in func and hold +4.0 ps at FF in func and scan_shift (``raw_valid[4]``
+                       into tile 4), setup +780.6 ps in scan_shift. The ``SE`` of all 51,597 scan flops is at 0 in
+                       func, so their ``SI`` pins are excepted. Release run 04 failed here with hold -0.3 ps on
+                       ``raw_code[1680]`` into tile 3.
+check-neighbour-timing the top passes (``make check-neighbour-top``): at SS inputs setup +57.6 ps, outputs setup +108.9
+                       ps; at FF outputs hold +15.0 ps (``pix_data[53]``). The tile's own check is not part of the
                        release run.
-check-scan-shift       pass: the tile's 8 chains of 767 flops, and on the top's final netlist its 16 block chains of
-                       3,205 or 3,206 flops through four tiles and 4 lock-up latches each, and the ring chain of 298
+check-scan-shift       pass: the tile's 8 chains of 767 or 768 flops, and on the top's final netlist its 16 block chains
+                       of 3,205 to 3,210 flops through four tiles and 4 lock-up latches each, and the ring chain of 298
                        flops.
 check-faults           14 of 14 faults caught
 ====================== =================================================================================================
 
-The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and run 08 saw each of them caught.
+The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and top run 21 saw each of them caught.
 So is the fault of ``check-handoff-sdc``, which makes the one file that it damages from the tile's final netlist and SPEF in the copy and checks only that file, so that it needs no hand-off and takes about 3 minutes with its clean run.
 The faults of ``check-flat-timing``, ``check-clock-tree``, ``check-scan-shift`` and ``check-ir-sum`` damage copies of both levels' sign-off results, so they cannot be planted during the top's own sign-off run, which writes those results.
 They are entries of ``signoff/ccal_checks.toml``, which includes the top's configuration and adds them, and ``make check-faults`` runs its faults check once both sign-off runs have ended.
-All twelve entries were caught in one run of the faults check on the results of tile run 05 and top run 11, and all fourteen entries of the fault table above in release run 05.
+All twelve entries were caught in one run of the faults check on the results of tile run 05 and top run 11, and all fourteen entries of the fault table above in release run 09.
 The flat timing faults run one corner (SS) and one mode, the ones that they damage, to save time.
 
 These entries read staged copies of the sign-off results, because the command's copy of the project leaves out its own output folders (``build/signoff/ccal_tile`` and ``build/signoff/ccal_top`` among them).

@@ -5,7 +5,7 @@ The block (``ccal_top``) is delivered as a hard macro of 1,202.796 x 91.530 um.
 Eight tiles of 40 columns each stand in a row along its north edge, and the top logic runs in a strip along its south edge, so one block corrects the raw codes of 320 columns and streams them out eight pixels to a beat.
 The chip is planned with eight of these blocks on one clock and one register ring.
 
-The figures on this page come from release run 05 (tile run 12 and top run 17, commit 154284c, ``runs/release_05.rst``), the clean rebuild of release 1.1, and from the hand-off that it wrote, unless a line names another run.
+The figures on this page come from release run 09 (tile run 16 and top run 21, commit 567d1e5, ``runs/release_09.rst``), the clean rebuild of release 1.2, and from the hand-off that it wrote, unless a line names another run.
 
 Column count
 ------------
@@ -63,7 +63,7 @@ Ports                                            Pins  Edge   Layer Place (um, f
 ``VDD``, ``VSS``                                 2     top    M9    north-south straps of 2.0 um, one of each net every 6 um
 ================================================ ===== ====== ===== ==============================================================
 
-Source: the abstract of the hand-off, top run 11. The abstract of release run 01 has the same pin shapes as that of top run 12, and the pin stage has not changed since top run 11.
+Source: the abstract of the hand-off of release run 09.
 
 Clocks
 ------
@@ -71,30 +71,30 @@ Clocks
 ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other.
 Each enters at its pin, and the block builds its own tree from there.
 The capture strip and the output interface block are balanced to the specification's 600 ps of insertion at SS, and the block's registers must reach the same figure or less.
-The table gives the flat clock arrival at every register of the eight tiles and the top (51,293 flops, the 64 lock-up latches left out).
+The table gives the flat clock arrival at every register of the eight tiles and the top (51,301 flops, the 64 lock-up latches left out).
 
 ====== ============= ============== ========= ======================== ===============
 Corner Earliest (ps) Insertion (ps) Skew (ps) Top registers' mean (ps) Neighbours (ps)
 ====== ============= ============== ========= ======================== ===============
-SS     433.3         518.3          85.0      474.4                    600.0
-TT     341.6         404.8          63.2      373.3                    472.1
-FF     288.6         347.1          58.5      316.1                    399.8
+SS     453.0         525.1          72.0      488.9                    600.0
+TT     352.2         417.7          65.5      385.0                    472.6
+FF     294.2         357.9          63.7      326.6                    400.8
 ====== ============= ============== ========= ======================== ===============
 
-Source: ``make check-clock-tree`` on release run 05, the same in both modes, and the top registers' mean (``clock_arrival_clk_func_CORNER_ns``) from its top sign-off run.
+Source: ``make check-clock-tree`` on release run 09, the same in both modes, and the top registers' mean (``clock_arrival_clk_func_CORNER_ns``) from its top sign-off run.
 The limits are 600 ps of insertion and 100 ps of skew at every corner.
 The neighbours' latency at TT and FF is 600 ps scaled by the ratio of the top registers' mean to the SS mean, on the assumption that the neighbours' trees scale like the block's own.
 
-``ring_clk`` reaches its 300 registers at 326.1 to 442.4 ps at SS (212.0 to 286.2 ps at FF), and has no insertion limit. Its skew, 116.3 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
+``ring_clk`` reaches its 300 registers at 343.4 to 447.8 ps at SS (223.5 to 295.2 ps at FF), and has no insertion limit. Its skew, 104.3 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
 
 The port budgets of the sign-off constraints count from the block's own mean arrival, so they do not see the neighbours' later clock.
 The pixel outputs are the ones that this affects.
 The hold of ``pix_data`` and ``pix_valid`` assumes that the output interface block samples them no later than the neighbours' latency of the table, that its own hold time is inside the minimum budget of 0 ps, and that the wire across the die adds no delay.
-On those terms the pixel outputs meet hold at FF by 14.6 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``pix_data[101]``, ``make check-neighbour-top``, on the tile's views) and by 9.7 ps with the pin undriven (the flat session of ``make check-handoff``, ``pix_data[101]`` from ``u_merge/stage_data[0][101]``).
+On those terms the pixel outputs meet hold at FF by 15.0 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``pix_data[53]``, ``make check-neighbour-top``, on the tile's views) and by 9.9 ps with the pin undriven (the flat session of ``make check-handoff``, ``pix_data[53]`` from ``u_merge/stage_data[0][53]``).
 On release run 01 ``pix_data[88]`` missed it by 0.9 ps there.
-``swap_ctl`` meets hold at FF by 15.5 ps in the model and 13.7 ps in the same flat session, from ``swap_ctl[6]`` of tile 2 to ``swap_ctl[22]``.
+``swap_ctl`` meets hold at FF by 15.1 ps in the model and 12.5 ps in the same flat session, from ``swap_ctl[1]`` of tile 7 to ``swap_ctl[57]``.
 The block's ECO holds ``swap_ctl`` to 30 ps and the pixel outputs to 15 ps on the tile's views, since flat timing read them 17 and 5 ps worse than those views on top run 12.
-Where an output's setup leaves no room for a buffer ahead of its port buffer, the ECO delays the short branch of its hold path alone (34 of the 124 buffers of the first ECO round on release run 05, none in the second).
+Where an output's setup leaves no room for a buffer ahead of its port buffer, the ECO delays the short branch of its hold path alone (none of the 122 buffers of the first ECO round on release run 09, and none in the second).
 The chip should keep its own margin on these figures, since the wire across the die and the output interface block's hold time are not in them.
 
 Resets
@@ -112,7 +112,7 @@ The host drives ``ring_in_data`` and ``ring_in_frame`` of the first block, each 
 Blocks are addressed by position.
 A request carries a hop count equal to the position of the target block in the chain (0 for the first), and each block decrements a nonzero hop count as it passes the packet on.
 Each block adds one ``ring_clk`` cycle, and identical blocks need no strap.
-The ring ports have 4 ns budgets in and out at 10 ns, and a hop from one block straight into the next meets setup by 8.56 ns and hold by 0.68 ns at SS in the parent check below.
+The ring ports have 4 ns budgets in and out at 10 ns, and a hop from one block straight into the next meets setup by 8.51 ns and hold by 0.66 ns at SS in the parent check below.
 
 Scan
 ----
@@ -125,12 +125,12 @@ In functional mode both are held low.
 ======= ============ ======================================================================= ====================
 Chains  Clock        Path                                                                    Length
 ======= ============ ======================================================================= ====================
-0 to 7  ``clk``      ``scan_in[i]``, chain i of tiles 0 to 3, top flops, ``scan_out[i]``     3,205 or 3,206 flops
-8 to 15 ``clk``      ``scan_in[i]``, top flops, chain i - 8 of tiles 4 to 7, ``scan_out[i]`` 3,205 or 3,206 flops
+0 to 7  ``clk``      ``scan_in[i]``, chain i of tiles 0 to 3, top flops, ``scan_out[i]``     3,205 to 3,210 flops
+8 to 15 ``clk``      ``scan_in[i]``, top flops, chain i - 8 of tiles 4 to 7, ``scan_out[i]`` 3,205 to 3,210 flops
 16      ``ring_clk`` ``scan_in[16]``, the ring flops, ``scan_out[16]``                       298 flops
 ======= ============ ======================================================================= ====================
 
-Source: ``make check-scan-shift`` on release run 05.
+Source: ``make check-scan-shift`` on release run 09.
 Chains 0 to 15 pass 4 lock-up latches each, one at every tile boundary, which add no shift cycle.
 The scan ports have 100 ps budgets in and out.
 
@@ -149,11 +149,11 @@ A tile's window runs from the first self-test beat to the first edge of the run'
 =============================== ========= ==============================================================
 Figure                          Value     Source
 =============================== ========= ==============================================================
-tile                            45.33 mW  tile run 12, 53.5 to 3,170.5 ns of the tile bench's workload
-top's own cells                 5.31 mW   top run 17, 3,763.7 to 4,883.7 ns of the top bench's workload
-block, 8 tiles and the top      367.94 mW release run 05
-1.25 times the block            459.92 mW
-current at 0.7 V, 1.25 times    657 mA    27.4 mA a bump, 24 bumps a rail
+tile                            45.69 mW  tile run 16, 53.5 to 3,170.5 ns of the tile bench's workload
+top's own cells                 5.55 mW   top run 21, 3,763.7 to 4,883.7 ns of the top bench's workload
+block, 8 tiles and the top      371.03 mW release run 09
+1.25 times the block            463.79 mW
+current at 0.7 V, 1.25 times    663 mA    27.6 mA a bump, 24 bumps a rail
 =============================== ========= ==============================================================
 
 Release 1.0 averaged each level over its whole workload run instead, which gave 41.53 mW a tile and 336.82 mW for the block.
@@ -164,13 +164,12 @@ The drops of the two levels add up, and the limits give the tile 0.7% and the to
 ==== ===================== ============================ ============== =============== =============
 Rail Tile, from its pins   Top, bumps to the worst tile Sum, 1.0 times Sum, 1.25 times Left of 21 mV
 ==== ===================== ============================ ============== =============== =============
-VDD  4.03 mV (0.58%)       8.75 mV (tile 0, 1.25%)      12.78 mV       15.98 mV        5.0 mV
-VSS  3.52 mV (0.50%)       11.25 mV (tile 7, 1.61%)     14.77 mV       18.46 mV        2.5 mV
+VDD  4.26 mV (0.61%)       8.82 mV (tile 0, 1.26%)      13.08 mV       16.35 mV        4.7 mV
+VSS  3.73 mV (0.53%)       11.34 mV (tile 7, 1.62%)     15.07 mV       18.84 mV        2.2 mV
 ==== ===================== ============================ ============== =============== =============
 
-Source: sign-off runs of release run 05 (tile run 12 and top run 17), summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
-Release runs 03 and 04, whose tops differ from run 17 only in the ECO's buffers in the logic strip and in the raw input port buffers' threshold voltage, gave the same drops, power and bump current.
-The drop scales with the power, so 2.5 mV on VSS and 5.0 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
+Source: sign-off runs of release run 09 (tile run 16 and top run 21), summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
+The drop scales with the power, so 2.2 mV on VSS and 4.7 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
 The IR maps of the hand-off show where the drop lies in each level.
 
 Timing views
@@ -183,9 +182,9 @@ The writer builds every arc from one analysis, so a model carries no early paths
 Each output has a single clock-to-output table, and it comes from the late paths: on release run 02 the FF table of ``pix_data[88]`` gave 577.9 ps at 10 fF, where the flat block reached that port at 595.4 ps on its slowest path and at 432.4 ps on its fastest.
 A hold check on the model therefore sees the slowest path, 146 ps later than the one that sets the port's hold.
 The inputs' hold constraints do come from early data paths, but without the constraints' 0.95 / 1.05 derates and without the 10 ps hold uncertainty, and on release run 02 the tile's own FF view, which the top's model is built on, gave ``raw_code[242]`` 66.6 ps at the tile pin where the flat block gave 83.9 ps.
-So on release run 05 the models read hold better than the flat block on every port group but the ring outputs, by 31 to 34 ps on the inputs at FF and 51 to 67 ps at SS, by 26 ps (FF) and 64 ps (SS) on the pixel outputs and by 2 to 9 ps on ``swap_ctl``, and a margin that covers the worst port of a group need not cover every port.
-On the ring outputs the models read hold worse than the flat block, by 8.5 ps at SS and 6.5 ps at FF (release run 02 read them 27.7 ps better at SS); why the model's ``ring_out_data[0]`` arrives 574.2 ps after the clock at SS in the parent while its Liberty table starts at 633.5 ps was not traced.
-The handed-over parasitics give the same delays as the sign-off runs (on release run 05 the ``*D_NET`` sections of both levels' SPEF equal those that sign-off extracts at SS), so the gap comes from the modelling alone.
+So on release run 09 the models read hold better than the flat block on every port group but the ring outputs, by 32 to 35 ps on the inputs at FF and 53 to 68 ps at SS, by 33 ps (FF) and 64 ps (SS) on the pixel outputs and by 3 to 10 ps on ``swap_ctl``, and a margin that covers the worst port of a group need not cover every port.
+On the ring outputs the models read hold worse than the flat block, by 9.9 ps at SS and 7.5 ps at FF (release run 02 read them 27.7 ps better at SS); why the model's ``ring_out_data[0]`` arrives 629.7 ps after the clock at SS in the parent while its Liberty table starts at 694.2 ps was not traced.
+The handed-over parasitics give the same delays as the sign-off runs (on release run 09 the ``*D_NET`` sections of both levels' SPEF equal those that sign-off extracts at SS), so the gap comes from the modelling alone.
 
 The chip should time hold against the block flat, on the handed-over netlists and SPEF (``ccal_top.v``, ``ccal_tile.v``, ``ccal_top.spef`` and the tile's SPEF read once for each instance), as the flat session of ``make check-handoff`` does.
 A parent that times hold from the models must keep at least the margins below, and still confirm the pixel outputs and ``swap_ctl`` flat, since their flat hold at FF is small.
@@ -195,25 +194,25 @@ Port group                  Hold margin   Hold margin
                             at SS (ps)    at FF (ps)
 =========================== ============= =============
 ``raw_code``, ``raw_valid`` 62            34
-``pix_ready``               67            34
-``pix_data``, ``pix_valid`` 64            27
-``swap_ctl``                10            2
-ring inputs                 52            31
+``pix_ready``               68            35
+``pix_data``, ``pix_valid`` 65            33
+``swap_ctl``                11            3
+ring inputs                 53            32
 ring outputs                0             0
 =========================== ============= =============
 
-Source: the gaps between model and flat block in the table below, release run 05, rounded up; the ring outputs need none, since there the models read worse.
-For setup the models read up to 24 ps better on the 1 GHz ports (``swap_ctl`` at SS, ``pix_data`` at FF), and a parent should keep 30 ps at SS and FF.
+Source: the gaps between model and flat block in the table below, release run 09, rounded up; the ring outputs need none, since there the models read worse.
+For setup the models read up to 23 ps better on the 1 GHz ports (``swap_ctl`` at SS), and a parent should keep 30 ps at SS and FF.
 
 The clocks must be propagated.
-With an ideal clock the timer takes the model's clock tree path off the arcs and times the block's registers at the ideal edge, which turned the 1 GHz ports into misses of up to 490 ps.
+With an ideal clock the timer takes the model's clock tree path off the arcs and times the block's registers at the ideal edge, which turned the 1 GHz ports into misses of up to 490 ps on top run 11.
 
 The clock tree path that each model gives on ``clk`` is not the block's insertion, and it is not meant for balancing.
 The writer picks the registers with the earliest and latest clock arrival, counting the tiles' own trees from their views, and writes the network latency up to each one's clock pin, without the derates.
 Where that register lies in a tile, the figure stops at the tile's ``clk`` pin and leaves out the tile's internal latency.
 On release run 02, whose registers were traced, the minimum at SS was 406.3 ps (rise, a top flop in ``g_tile[1].u_broadcast``), and the maximum 500.1 ps on rise (``u_status_sync``, a top flop) but 270.8 ps on fall (tile 5's ``clk`` pin, whose view adds 258.0 ps inside).
 So the minimum exceeds the maximum wherever the latest register is a tile's, as it did at FF (270.9 against 184.2 ps on rise).
-The models of release run 05 give ``clk`` at SS a minimum of 414.0 ps on rise and 246.1 ps on fall and a maximum of 514.9 ps on rise and 546.8 ps on fall, at TT 328.4 / 204.6 and 403.6 / 240.5 ps, and at FF 278.4 / 296.2 and 195.0 / 214.9 ps.
+The models of release run 09 give ``clk`` at SS a minimum of 238.0 ps on rise and 252.7 ps on fall and a maximum of 271.0 ps on rise and 288.9 ps on fall, at TT 338.3 / 210.2 and 224.8 / 244.5 ps, and at FF 284.1 / 302.0 and 199.1 / 219.4 ps.
 The registers behind them were not traced on this run; the figures near 200 to 250 ps fit a tile's ``clk`` pin, as on release run 02, which is a reading of the pattern, not a trace.
 The figures of 417.7 and 261.2 ps that earlier versions of these notes quoted came from a model of top run 11, whose database no longer exists, and were not traced.
 Balance the chip's tree to the flat figures in "Clocks".
@@ -221,32 +220,32 @@ Balance the chip's tree to the flat figures in "Clocks".
 ``make check-handoff`` reads the abstract and the models of the hand-off into a parent of two blocks side by side (``tests/cases/handoff_parent.v``), one clock to both and the ring running from the west block into the east one.
 It checks that the abstract and each model name the same pins, and times every port group against the specification's budgets from ``tests/cases/handoff_budgets.sdc``, with the neighbours at the latencies of the table in "Clocks" and the ring neighbours at the block's own mean ``ring_clk`` arrival.
 It fails on a port that misses its budget and on a model or abstract that does not read.
-It was seen to fail on bad inputs: with the raw-code budget raised to 600 ps in a copy of the budgets (``raw_code`` setup -66.4 ps at SS), with the SS model cut short (a Liberty syntax error), and with ``scan_en`` taken out of a copy of the abstract.
+It was seen to fail on bad inputs: with the raw-code budget raised to 600 ps in a copy of the budgets (``raw_code`` setup -66.4 ps at SS on top run 11), with the SS model cut short (a Liberty syntax error), and with ``scan_en`` taken out of a copy of the abstract.
 At SS and FF it then times the same ports on the flat routed block, with every tile and the top from the sign-off netlists and parasitics and the clock ports undriven, and prints both.
 
 ============================ ===== ========== ========= ========== ========== ========= ==========
 Ports                        Check SS model   SS flat   Difference FF model   FF flat   Difference
 ============================ ===== ========== ========= ========== ========== ========= ==========
-``raw_code``                 setup 173.8      167.0     6.8        382.6      374.5     8.1
-``raw_code``                 hold  291.6      229.9     61.7       151.3      118.4     32.9
-``raw_valid``                setup 22.2       17.7      4.5        274.8      266.3     8.5
-``raw_valid``                hold  285.7      225.2     60.5       157.8      124.0     33.8
-``swap_ctl``                 setup 360.5      336.7     23.8       486.7      472.2     14.5
-``swap_ctl``                 hold  68.6       59.2      9.4        15.5       13.7      1.8
-``pix_ready``                setup 99.2       102.4     -3.2       267.3      264.6     2.7
-``pix_ready``                hold  317.8      251.0     66.8       166.2      132.2     34.0
-``pix_data``, ``pix_valid``  setup 143.2      122.3     20.9       291.5      267.3     24.2
-``pix_data``, ``pix_valid``  hold  128.2      64.2      64.0       36.0       9.7       26.3
-ring inputs                  setup 5,045.7    5,010.0   35.7       5,422.9    5,397.9   25.0
-ring inputs                  hold  399.5      348.2     51.3       256.6      225.9     30.7
-ring outputs                 setup 5,520.5    5,480.4   40.1       5,736.4    5,713.1   23.3
-ring outputs                 hold  175.0      183.5     -8.5       90.2       96.7      -6.5
+``raw_code``                 setup 170.4      161.2     9.2        381.9      371.6     10.3
+``raw_code``                 hold  283.6      222.2     61.4       145.1      112.7     32.4
+``raw_valid``                setup 50.5       45.1      5.4        304.8      295.4     9.4
+``raw_valid``                hold  267.8      206.9     60.9       145.2      111.2     34.0
+``swap_ctl``                 setup 370.3      347.4     22.9       476.2      461.7     14.5
+``swap_ctl``                 hold  71.0       60.8      10.2       15.1       12.5      2.6
+``pix_ready``                setup 121.7      123.9     -2.2       285.0      281.4     3.6
+``pix_ready``                hold  293.8      226.3     67.5       147.3      112.6     34.7
+``pix_data``, ``pix_valid``  setup 141.2      123.1     18.1       291.0      275.2     15.8
+``pix_data``, ``pix_valid``  hold  123.3      59.2      64.1       42.8       9.9       32.9
+ring inputs                  setup 5,048.4    5,011.3   37.1       5,424.3    5,398.4   25.9
+ring inputs                  hold  413.9      361.3     52.6       272.5      240.9     31.6
+ring outputs                 setup 5,413.5    5,367.9   45.6       5,685.0    5,658.7   26.3
+ring outputs                 hold  185.8      195.7     -9.9       94.3       101.8     -7.5
 ============================ ===== ========== ========= ========== ========== ========= ==========
 
-Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 05.
+Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 09.
 
-The models read better than the flat block everywhere except at ``pix_ready`` setup at SS (by 3.2 ps) and the ring outputs' hold (by 8.5 ps at SS and 6.5 ps at FF).
-On the 1 GHz ports setup is up to 24 ps better, input hold 31 to 67 ps better, and the pixel outputs' hold 64 ps better at SS and 26 ps at FF (release run 02: 67 and 33 ps; release run 01: 83 and 44 ps), for the reasons given above.
+The models read better than the flat block everywhere except at ``pix_ready`` setup at SS (by 2.2 ps) and the ring outputs' hold (by 9.9 ps at SS and 7.5 ps at FF).
+On the 1 GHz ports setup is up to 23 ps better, input hold 32 to 68 ps better, and the pixel outputs' hold 64 ps better at SS and 33 ps at FF (release run 02: 67 and 33 ps; release run 01: 83 and 44 ps), for the reasons given above.
 
 The parent check passes every port group at SS, TT and FF on the models, and the flat block passes every group at SS and FF; the check judges both.
 On top run 11 the models had failed at SS (``raw_valid`` and ``pix_ready`` setup) and FF (``pix_data`` hold), and on top run 12 at FF (``swap_ctl`` hold, -3.2 ps in the model and -6.3 ps flat).
@@ -261,29 +260,29 @@ It builds a level only when its final results are missing, and it runs the flat 
 ===================================== ============= ========================================================================
 File                                  Size          Contents
 ===================================== ============= ========================================================================
-``ccal_top.gds``                      132.9 MB      the block, with the tile's own layout under every tile instance
+``ccal_top.gds``                      135.4 MB      the block, with the tile's own layout under every tile instance
 ``ccal_top.lef``                      0.66 MB       the abstract described in "Placement"
 ``ccal_top_slow.lib``,                2.4 MB each   timing models at SS (0.63 V, 100 C), TT and FF
 ``ccal_top_typ.lib``,
 ``ccal_top_fast.lib``
 ``ccal_top.v``, ``ccal_tile.v``       24.1, 6.0 MB  netlists of both levels, the top's with its fill and tap cells
-``ccal_top.spef``, ``ccal_tile.spef`` 38.8, 79.1 MB parasitics of both levels, the tile's to be read once for each instance
+``ccal_top.spef``, ``ccal_tile.spef`` 39.5, 83.0 MB parasitics of both levels, the tile's to be read once for each instance
 ``ccal_top_MODE_CORNER.sdc``,         3 to 6 kB     constraints of each level in ``func`` and ``scan_shift`` at SS, TT
 ``ccal_tile_MODE_CORNER.sdc``         each          and FF, in plain SDC (12 files, see "Constraints" below)
 ``power.txt``                         1 kB          the self-test power of "Supply", with the runs that it comes from
-``ir/ccal_top_vdd.png``,              35 to 53 kB   static drop of each rail at each level, blue for none to red for the
+``ir/ccal_top_vdd.png``,              35 to 51 kB   static drop of each rail at each level, blue for none to red for the
 ``ir/ccal_top_vss.png``,                            level's worst
 ``ir/ccal_tile_vdd.png``,
 ``ir/ccal_tile_vss.png``
-``clock_tree/CORNER_MODE.log``        1 kB each     flat insertion and skew at SS, TT and FF in both modes, with the spread
+``clock_tree/CORNER_MODE.log``        2 kB each     flat insertion and skew at SS, TT and FF in both modes, with the spread
                                                     of each tile and the top
 ``SHA256SUMS``                        3 kB          checksums of the files above
 ===================================== ============= ========================================================================
 
 The GDS is copied from the top's stream once a KLayout check has found the tile's layout, layer by layer, in the tile's cell under all eight instances.
-On release run 05 it is the same file, by its SHA-256, as the one that the top's sign-off runs judged (``build/ccal_top/6_final.gds``).
-On the current results the target takes about 3 minutes, of which 2 go to the three models, and the 12 constraint files add 2 to 5 minutes, three sessions at a time.
-The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` takes about 20.
+On release run 09 it is the same file, by its SHA-256, as the one that the top's sign-off runs judged (``build/ccal_top/6_final.gds``).
+On release run 09 the target took about 2 minutes, of which 1.3 went to the three models, and the 12 constraint files added 1.5 minutes, three sessions at a time.
+The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` took about 10.
 
 Constraints
 ~~~~~~~~~~~
@@ -296,27 +295,27 @@ The first line of each file names the script, the project file and the corner.
 
 Every port budget is written as a plain delay against the ideal clock edge.
 OpenSTA takes the reference register's late arrival for ``-max`` and its early arrival for ``-min``, for inputs and outputs alike, so an input delay is the budget plus that arrival and an output delay is the budget less it.
-For example, the tile's reference register sees ``clk`` at 251.768 ps late and 211.224 ps early at SS, so the raw codes' 350 ps becomes ``-max 601.768`` and ``-min 211.224``, and the swap controls' 450 ps becomes ``-max 198.232`` and ``-min -211.224``.
+For example, the tile's reference register sees ``clk`` at 268.839 ps late and 226.279 ps early at SS, so the raw codes' 350 ps becomes ``-max 618.839`` and ``-min 226.279``, and the swap controls' 450 ps becomes ``-max 181.161`` and ``-min -226.279``.
 The delays are right only with the block's own trees propagated and only at their own corner, which is why each file sets ``set_propagated_clock [all_clocks]`` and why there is one file for each level, mode and corner.
 The clock ports are driven by ``BUFx4_ASAP7_75t_R`` as in sign-off, while the Liberty models leave them undriven.
 
 ============= ====== ============ ======================================================= ========= ==========
 Level         Corner Clock        Reference register                                      Late (ps) Early (ps)
 ============= ====== ============ ======================================================= ========= ==========
-``ccal_tile`` SS     ``clk``      ``g_column[4].u_column.g_weight[2].weight[4]$_DFF_P_``  251.768   211.224
-``ccal_tile`` TT     ``clk``      ``g_column[24].u_column.accumulator[4]$_SDFF_PP0_``     185.176   156.228
-``ccal_tile`` FF     ``clk``      ``g_column[29].u_column.g_weight[3].weight[0]$_DFF_P_`` 148.627   126.042
-``ccal_top``  SS     ``clk``      ``u_merge/u_fifo/g_entry[6].entry[81]$_DFFE_PP_``       509.193   438.167
-``ccal_top``  TT     ``clk``      ``u_merge/u_fifo/g_entry[3].entry[6]$_DFFE_PP_``        399.986   345.443
-``ccal_top``  FF     ``clk``      ``u_merge/u_fifo/g_entry[4].entry[95]$_DFFE_PP_``       338.400   292.900
-``ccal_top``  SS     ``ring_clk`` ``u_ring_node/ring_out_data[7]$_DFF_P_``                394.755   345.686
-``ccal_top``  TT     ``ring_clk`` ``u_ring_node/ring_out_data[7]$_DFF_P_``                310.704   272.833
-``ccal_top``  FF     ``ring_clk`` ``u_ring_node/ring_out_data[7]$_DFF_P_``                262.155   230.744
+``ccal_tile`` SS     ``clk``      ``g_column[15].u_column.g_weight[3].weight[2]$_DFF_P_`` 268.839   226.279
+``ccal_tile`` TT     ``clk``      ``g_column[22].u_column.accumulator[12]$_SDFF_PP0_``    197.163   167.005
+``ccal_tile`` FF     ``clk``      ``g_column[19].u_column.g_weight[2].weight[4]$_DFF_P_`` 158.015   134.379
+``ccal_top``  SS     ``clk``      ``u_merge/stage_data[1][17]$_DFFE_PP_``                 525.179   450.986
+``ccal_top``  TT     ``clk``      ``u_merge/stage_data[1][11]$_DFFE_PP_``                 412.980   355.916
+``ccal_top``  FF     ``clk``      ``u_merge/stage_data[0][12]$_DFFE_PP_``                 349.718   302.554
+``ccal_top``  SS     ``ring_clk`` ``u_ring_node/ring_out_data[2]$_DFF_P_``                403.256   354.577
+``ccal_top``  TT     ``ring_clk`` ``u_ring_node/ring_out_data[2]$_DFF_P_``                314.615   277.434
+``ccal_top``  FF     ``ring_clk`` ``u_ring_node/ring_out_data[2]$_DFF_P_``                263.600   232.716
 ============= ====== ============ ======================================================= ========= ==========
 
-Source: the hand-off of release run 05, the same registers in both modes.
+Source: the hand-off of release run 09, the same registers in both modes.
 The tile's registers are those that sign-off picked.
-Sign-off picked other ``clk`` registers (``u_merge/u_fifo/g_entry[6].entry[6]$_DFFE_PP_`` at SS, ``g_entry[2].entry[97]`` at TT, ``u_sequencer/timer[0]$_SDFFE_PP0P_`` at FF), but the midpoint of the hand-off's ``clk`` register lies within 0.8 ps of the mean ``clk`` arrival that sign-off reports at every corner (473.7 against 474.4 ps at SS, 372.7 against 373.3 at TT, 315.7 against 316.1 at FF), and both pick the same ``ring_clk`` register.
-The top's SS parasitics that sign-off extracts have the same ``*D_NET`` sections as the handed-over SPEF on release run 05, so the different pick does not come from the parasitics; what makes it differ was not traced.
+Sign-off picked other ``clk`` registers (``u_merge/u_fifo/g_entry[5].entry[103]$_DFFE_PP_`` at SS, ``u_signature/signature[58]$_SDFFE_PP0P_`` at TT, ``u_signature/signature[61]$_SDFFE_PP0P_`` at FF), but the midpoint of the hand-off's ``clk`` register lies within 0.8 ps of the mean ``clk`` arrival that sign-off reports at every corner (488.1 against 488.9 ps at SS, 384.4 against 385.0 at TT, 326.1 against 326.6 at FF), and both pick the same ``ring_clk`` register.
+The top's SS parasitics that sign-off extracts have the same ``*D_NET`` sections as the handed-over SPEF on release run 09, so the different pick does not come from the parasitics; what makes it differ was not traced.
 ``make check-handoff`` reads every file into a bare sta session and holds its slack at every port to that of our own constraints (Project checks, section "Hand-off check").
 
