@@ -108,10 +108,10 @@ It registers the tiles' outputs at the centre of the strip (block latency 6 cycl
 | Coverage, mutants | >= 90%; >= 85%, >= 70% | pass at both levels | `signoff run`, tile run 04, top run 04 |
 | Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS ccal48_tile: 27 passed` with the release bars; port-register skew 25.6 ps (limit 50) | tile run 07, the clean rebuild of 567d1e5 beside release run 09, which repeats tile run 06 |
 | Tile timing, sign-off | met, aim +10 ps setup and +5 ps hold | setup +23.5 ps (SS), hold +6.2 ps (FF) | tile runs 06 and 07 |
-| Top sign-off | SIGNOFF PASS | on tile run 03: FAIL only on the pending row of the M7 width, which has no marker left (row removed); open: levels (the tile's run), record | top run 04 (`runs/ccal48_top_04.rst`) |
-| Top timing, sign-off | met | setup +16.8 ps (SS), hold +8.9 ps (FF) | top run 04 |
-| Static IR over the self-test window | tile 0.7%, top 1.7%, sum 16.8 mV | tile 0.551% (run 03), 0.578% (run 04); top 1.224%; worst sum 11.88 mV (VDD, tile 7) | sign-off runs; `make check-ir-sum`, top run 04 |
-| Self-test power | reported | 482.0 mW the block, 59.55 mW a tile (run 04) | top run 04, tile run 04 |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS ccal48_top: 29 passed` in the recorded run; its release run not yet run | top run 07 on tile run 07 (`runs/ccal48_07.rst`) |
+| Top timing, sign-off | met | setup +1.6 ps (SS), hold +4.2 ps (FF) | top run 07 |
+| Static IR over the self-test window | tile 0.7%, top 1.7%, sum 16.8 mV | tile 0.54% VDD, 0.51% VSS (run 07); top 1.21% VDD, 1.05% VSS (run 07); worst sum 11.88 mV (VDD, tile 7, top run 04) | sign-off runs; `make check-ir-sum`, top run 04 |
+| Self-test power | reported | 478.22 mW the block, 58.95 mW a tile | top run 07, tile run 07 |
 | `clk` insertion and skew | <= 600 ps, <= 100 ps | 503.3 ps and 71.3 ps at SS, 69.0 ps TT, 70.2 ps FF (func; scan_shift not yet run); top run 04: 100.7 ps at SS, set by tile run 03's late port registers | `make check-clock-tree BLOCK=ccal48`, top run 05 |
 | Tile clock pins | within about 10 ps | within 4.8 ps SS, 5.2 ps TT, 7.3 ps FF | as above |
 | Flat timing | met | setup +24.7 ps (SS), hold +10.0 ps func, +5.4 ps scan_shift (FF), counted from the top's reference registers | `make check-flat-timing BLOCK=ccal48`, top run 04 |
@@ -119,21 +119,20 @@ It registers the tiles' outputs at the centre of the strip (block latency 6 cycl
 | Hand-off check | pass | pass (models at SS, TT, FF, flat at SS and FF, 12 SDC files) | `make check-handoff BLOCK=ccal48`, top run 04 |
 | Other project checks | pass | xprop, power window, SLVT (block 19.0%), instances (471,107, 2.04 times the plan), outline, scan shift, IR sum pass; faults and hand-off fail (below) | top run 04 |
 
-Nothing of the derivative is signed off. The figures above come from tile run 04 (the tile of a clean rebuild of commit fd48198), top run 04 (the top built on tile run 03, with its second ECO round discarded by hand) and top run 05 (the clean rebuild's top, run again from its tree stage at commit 9c45ccd and from its Vt stage at commit 0191d98); each run's record names its commits.
+Both derivative levels now pass the sign-off command on the abandoned-block mend (tile run 07 with the release bars, top run 07 in its recorded run), and the derivative is signed off once its project checks, hand-off and the top's release run pass on them too. Rows that name no run 07 come from tile run 04 (the tile of a clean rebuild of commit fd48198), top run 04 (the top built on tile run 03, with its second ECO round discarded by hand) and top run 05 (the clean rebuild's top, run again from its tree stage at commit 9c45ccd and from its Vt stage at commit 0191d98); each run's record names its commits.
 
 Closed in the last work: the outline in the derivative's limits; the tile's port-register skew (register clusters of at most 15 um, so that the tree for the ungated registers branches twice; `runs/ccal48_port_skew.rst`); the raw inputs' setup against the capture strip's clock (the tile's 125 ps margin, judged on top run 04); the M7 width markers at both levels; one reference register for the port budgets in the flat checks (the top's sign-off reference; `runs/ccal48_flat_reference.rst`), with which flat timing passes; tile hold +7.0 ps and setup +18.5 ps at sign-off.
 
 Open, each in `signoff/pending` with its figure:
-- The tile's one corner-spacing marker on M3 (tile run 04), which the detailed route's own check does not report.
-- The block's `clk` skew: top run 04 read 100.7 ps at SS; top run 05, on tile run 04, reads 71.3 ps in func, but the full check (scan_shift too) has not run on it. The same run's one drc marker in the top is the tile's routing marker above.
+- The block's `clk` skew: top run 04 read 100.7 ps at SS; top run 05, on tile run 04, reads 71.3 ps in func, but the full check (scan_shift too) has not run on it.
 - The fault entries of the flat checks (their copies lacked the top's sign-off constraints; mended in commit 44a13c8, not yet run) and the hand-off, which waits for the clock-tree check.
 - The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute is now the marker repair stage (below), which has not run on a derivative tile yet.
-- The derivative's first recorded run and its release run.
+- The top's release run (its recorded run, top run 07, passes).
 
 A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round was clean too. Its sign-off run fails only on drc, one M3 corner-spacing marker inside tile 7 that is the tile's own routing marker (a reroute with the clock nets' rule off removes it in the tile, not yet a stage), with mutants, levels and record not yet read; on that run `clk` insertion and skew are 503.3 ps and 71.3 ps at SS (69.0 TT, 70.2 FF, func), neighbour timing passes (+10.2 ps setup on `raw_valid`, +15.1 ps output hold at FF), and xprop, power window, SLVT (19.3%), outline and instances pass; the other checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
 
 The derivative takes the abandoned-block mend with the release (one RTL). Its clean rebuild of 0693dae beside release run 07 (tile run 06, `runs/release_07.rst`) routed its tile with the tree stage's move of registers off branch nets and the marker repair stage (7b928d5), which found none of the fresh check's 662 markers again in their 2 um windows and routed nothing. Sign-off's routing group on that tile found no marker, so the tile's corner-spacing row is gone from the pending list; the top's row for the same marker stays until a top is built on such a tile. The tile's full sign-off and the derivative's top were not reached, so none of the derivative's figures above comes from the mended RTL.
-A clean `make signoff BLOCK=ccal48` of 567d1e5 ran beside release run 09 at nice 19. Its tile (run 07) repeats tile run 06 (setup +23.5 ps, hold +6.2 ps, 58.95 mW, drop 0.543% and 0.511%) and gives `SIGNOFF PASS ccal48_tile: 27 passed` with the release bars, its figures equal to the record of run 06. Its top (run 07) was in its ECO at this landing, with the same first reading as top run 06 (+2.6 ps setup, -23.4 ps hold).
+A clean `make signoff BLOCK=ccal48` of 567d1e5 ran beside release run 09 at nice 19. Its tile (run 07) repeats tile run 06 (setup +23.5 ps, hold +6.2 ps, 58.95 mW, drop 0.543% and 0.511%) and gives `SIGNOFF PASS ccal48_tile: 27 passed` with the release bars, its figures equal to the record of run 06. Its top (run 07) routed clean, repeated top run 06's ECO, and gives `SIGNOFF PASS ccal48_top: 29 passed` in a recorded run, with setup +1.6 ps and hold +4.2 ps, so the pending rows of the top's levels, record and M3 marker are gone (`runs/ccal48_07.rst`). The project's checks of its sign-off results, its hand-off and the top's release run had not ended at this landing.
 
 The derivative's shared stages were shown not to change the 40-column databases of release 1.1 (`runs/ccal48_release_unchanged.rst`), and release 1.2 is built with them.
 
