@@ -52,4 +52,12 @@ block power, self-test       482.0 mW                 478.22 mW
 
 The top's setup margin is thin, and the Vt stage's RVT port buffers cost 6.3 ps of it in the flow's reading.
 
-Not reached when this record was written: the checks of the sign-off results, the hand-off and its check, and the top's release run.
+Project checks and hand-off
+---------------------------
+
+Every project check passes: flat setup +1.6 ps at SS and hold +4.2 ps at FF, ``clk`` over 61,216 registers at SS with 491.7 ps of insertion and 66.7 ps of skew, IR sum, scan shift, faults, neighbours, SLVT, instances, outline, four-state reset and power window.
+``make handoff`` passes, and ``make check-handoff`` fails on one port of the flat block at SS::
+
+    FAIL raw_valid              setup     -4.0 ps  raw_valid[6] -> g_tile[6].u_tile/g_column[1].u_column.u_capture_gate.u_icg/ENA
+
+The pending list now holds that one row, and the top's release run was not run.

@@ -132,7 +132,7 @@ Open, each in `signoff/pending` with its figure:
 A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round was clean too. Its sign-off run fails only on drc, one M3 corner-spacing marker inside tile 7 that is the tile's own routing marker (a reroute with the clock nets' rule off removes it in the tile, not yet a stage), with mutants, levels and record not yet read; on that run `clk` insertion and skew are 503.3 ps and 71.3 ps at SS (69.0 TT, 70.2 FF, func), neighbour timing passes (+10.2 ps setup on `raw_valid`, +15.1 ps output hold at FF), and xprop, power window, SLVT (19.3%), outline and instances pass; the other checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
 
 The derivative takes the abandoned-block mend with the release (one RTL). Its clean rebuild of 0693dae beside release run 07 (tile run 06, `runs/release_07.rst`) routed its tile with the tree stage's move of registers off branch nets and the marker repair stage (7b928d5), which found none of the fresh check's 662 markers again in their 2 um windows and routed nothing. Sign-off's routing group on that tile found no marker, so the tile's corner-spacing row is gone from the pending list; the top's row for the same marker stays until a top is built on such a tile. The tile's full sign-off and the derivative's top were not reached, so none of the derivative's figures above comes from the mended RTL.
-A clean `make signoff BLOCK=ccal48` of 567d1e5 ran beside release run 09 at nice 19. Its tile (run 07) repeats tile run 06 (setup +23.5 ps, hold +6.2 ps, 58.95 mW, drop 0.543% and 0.511%) and gives `SIGNOFF PASS ccal48_tile: 27 passed` with the release bars, its figures equal to the record of run 06. Its top (run 07) routed clean, repeated top run 06's ECO, and gives `SIGNOFF PASS ccal48_top: 29 passed` in a recorded run, with setup +1.6 ps and hold +4.2 ps, so the pending rows of the top's levels, record and M3 marker are gone (`runs/ccal48_07.rst`). The project's checks of its sign-off results, its hand-off and the top's release run had not ended at this landing.
+A clean `make signoff BLOCK=ccal48` of 567d1e5 ran beside release run 09 at nice 19. Its tile (run 07) repeats tile run 06 (setup +23.5 ps, hold +6.2 ps, 58.95 mW, drop 0.543% and 0.511%) and gives `SIGNOFF PASS ccal48_tile: 27 passed` with the release bars, its figures equal to the record of run 06. Its top (run 07) routed clean, repeated top run 06's ECO, and gives `SIGNOFF PASS ccal48_top: 29 passed` in a recorded run, with setup +1.6 ps and hold +4.2 ps, so the pending rows of the top's levels, record and M3 marker are gone (`runs/ccal48_07.rst`). Every project check and the hand-off pass on it, and the hand-off check fails on one port: the flat block misses the `raw_valid` setup budget at SS by 4.0 ps (`raw_valid[6]` into a capture clock gate of tile 6), which stays in `signoff/pending`, so the derivative is not signed off and its top's release run was not run.
 
 The derivative's shared stages were shown not to change the 40-column databases of release 1.1 (`runs/ccal48_release_unchanged.rst`), and release 1.2 is built with them.
 
