@@ -124,8 +124,7 @@ Both derivative levels now pass the sign-off command on the abandoned-block mend
 Closed in the last work: the outline in the derivative's limits; the tile's port-register skew (register clusters of at most 15 um, so that the tree for the ungated registers branches twice; `runs/ccal48_port_skew.rst`); the raw inputs' setup against the capture strip's clock (the tile's 125 ps margin, judged on top run 04); the M7 width markers at both levels; one reference register for the port budgets in the flat checks (the top's sign-off reference; `runs/ccal48_flat_reference.rst`), with which flat timing passes; tile hold +7.0 ps and setup +18.5 ps at sign-off.
 
 Open, each in `signoff/pending` with its figure:
-- The block's `clk` skew: top run 04 read 100.7 ps at SS; top run 05, on tile run 04, reads 71.3 ps in func, but the full check (scan_shift too) has not run on it.
-- The fault entries of the flat checks (their copies lacked the top's sign-off constraints; mended in commit 44a13c8, not yet run) and the hand-off, which waits for the clock-tree check.
+- The hand-off check's `raw_valid` setup on the flat block at SS: -4.0 ps on `raw_valid[6]` into tile 6 (top run 07). The `clk` skew (66.7 ps at SS), the faults of the flat checks and the hand-off itself pass on top run 07.
 - The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute is now the marker repair stage (below), which has not run on a derivative tile yet.
 - The top's release run (its recorded run, top run 07, passes).
 
