@@ -145,7 +145,7 @@ Accumulation blocks
 The accumulator is a 19-bit two's complement number.
 A row captured at edge m during a block adds (or subtracts) ``raw - 2048`` at edge m + 1.
 The block ends with its 32nd row, so ``status_busy`` falls after edge m32 + 1, where m32 is the edge that captured that row.
-It also ends when ``ctl_mode`` shows correction or self-test at an edge e, which is how the top ends a block that an abandoned calibration left.
+It also ends when ``ctl_mode`` shows correction or self-test at an edge e, which is how the top ends a block that an abandoned calibration left; the top shows correction then even while a weight access waits for that block.
 ``status_busy`` then falls after edge e + 1, and a row captured at edge e still counts.
 A refused row, a row in a reset cycle and a self-test pattern row do not count.
 The rows need not be consecutive.

@@ -306,6 +306,7 @@ The sequencer leaves correction only at a row boundary, with the tiles and the m
    ``ctl_accept`` is low from the next command register cycle, so every tile refuses new rows, and each refused row counts in ``DROPS``.
 2. The tiles drain as far as ``pix_ready`` lets the merge take their beats.
 3. The sequencer waits for the first cycle, at least 4 cycles after ``ctl_accept`` fell in the command register, in which the status register shows every tile empty, the FIFO and the output stage are empty after the take of the last edge, no alignment recovery runs or ends, and the weight window is idle.
+   In the return of an abandoned calibration, a weight access that still waits for the command bus while a tile is busy does not count against the window: it goes out after the return, once the tiles have ended their block.
    The command register shows the new mode from the next cycle.
 
 The 4 cycles cover the command stage, the tile's pin register and the status register, so a row sampled in the last cycle of ``ctl_accept`` has already cleared ``status_empty`` when the status is first trusted.
@@ -352,7 +353,8 @@ A ring reset also abandons a calibration, from its start request until its last 
 An abandoned calibration sets the swap word to 0 at once, returns to correction through the mode change above and sets ``cal_abort`` instead of ``cal_done``.
 The weights keep the values they had, so bits that finished carry new weights and the others keep theirs.
 A tile can still be in an accumulation block then, and it ends that block once its mode pins show correction.
-The next weight fetch or write and the next start therefore never wait for rows.
+A fetch that waits for that block does not hold up the return (step 3 of the mode change): it goes out in correction once the block has ended.
+That fetch, the next weight fetch or write and the next start therefore never wait for rows.
 
 Self-test
 ---------
@@ -538,7 +540,7 @@ Bit  Name            Value
 
 ``CONTROL.clear`` clears the four sticky flags at the edge of byte 4.
 ``WIN_STATUS.pending`` is high from an accepted ``WIN_ADDR`` or ``WIN_DATA`` write until the copy shows that the core has finished it.
-A fetch in correction completes within 12 ``ring_clk`` cycles of its byte 4, and a fetch during calibration waits for the end of the block in progress.
+A fetch in correction completes within 12 ``ring_clk`` cycles of its byte 4, and a fetch during calibration waits for the end of the block in progress, or, if the calibration is abandoned first, for the return to correction, where the tiles end that block.
 ``WIN_DATA`` reads the fetched weight from the same copy, so it is valid once ``pending`` is low.
 A fetch clears it when the read goes out on the command bus, and the weight appears when the read chain delivers it.
 

@@ -123,7 +123,7 @@ Abandoned calibrations
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ``selftest_exits`` run also ends calibrations early, by each reset and by the time-out, and checks what the block does next.
-Its cases print their names in the log and run only within it, except the five of ``abandoned_block``, which can also be run alone under that name.
+Its cases print their names in the log and run only within it, except the five of ``abandoned_block`` and the twelve of ``fetch_at_timeout``, which can also be run alone under those names.
 
 ======================================= ======================================================================================
 Case                                    Checks
@@ -149,6 +149,13 @@ Case                                    Checks
                                         signature must match the model. The last case cuts the add block 4 to 13 rows in with a
                                         ring reset of 40 ns, rows coming every 64 cycles, and then expects a fetch and a new
                                         calibration to complete in the same way.
+``fetch_at_timeout``                    Twelve cases, each a calibration that the time-out (``TIMEOUT`` 1, ``SETTLE`` 0)
+                                        abandons 6 rows into the add block of W8, with a fetch that reaches the core while
+                                        the tiles wait in that block. In two cases the fetch is sent within 40 cycles of the
+                                        last row and waits for the block; in ten it is timed from rows that start at each
+                                        phase of ``ring_clk``, so that it reaches the core at ten consecutive edges around the
+                                        time-out. The calibration must end with ``cal_abort`` alone and ``busy`` low, the fetch
+                                        must complete and read the weight, and the weights must match by pixels at the end.
 ``calibration_cut_by_core_reset``       ``rst_n`` in mid-calibration. ``swap_ctl`` is 0 from the fourth ``clk`` edge, ``STATUS``
                                         reads 0 and the weights are back at nominal.
 ``calibration_cut_by_ring_reset``       A ring reset in mid-calibration ends it with ``cal_abort`` and the swap word at 0.

@@ -102,6 +102,8 @@ module ccal_sequencer
   logic        command_free;
   logic        quiet;
   logic        leave;
+  logic        return_quiet;
+  logic        return_leave;
 
   logic [7:0]  settle_run;
   logic [7:0]  settle_left;
@@ -139,8 +141,16 @@ module ccal_sequencer
   assign command_free = guard_done & ~busy_seen;
   assign quiet = guard_done & tiles_empty & merge_empty & ~recovering & window_idle;
 
+  // The return of an abandoned calibration does not wait for a weight access that waits for the bus while
+  // a tile is busy: a block that the calibration left ends only once the tiles see correction, and the
+  // access goes out after the return. With a tile busy the window gets no grant, so it cannot get one in
+  // the cycle of the return either.
+  assign return_quiet = guard_done & tiles_empty & merge_empty & ~recovering
+                      & (window_idle | (aborted & window_want & busy_seen));
+
   // The end of an operation is reported only while the status crossing runs
   assign leave = quiet & ~ring_reset;
+  assign return_leave = return_quiet & ~ring_reset;
 
   assign running = (state == SETTLE) | (state == CLEAR) | (state == ADD) | (state == SUB) | (state == UPDATE) | (state == BLOCK);
   assign timed_out = (timeout_run != '0) & (timer == '0);
@@ -267,7 +277,7 @@ module ccal_sequencer
       end
 
       CAL_RETURN: begin
-        if (leave) begin
+        if (return_leave) begin
           state_next = IDLE;
           report_cal_done = ~aborted;
           report_cal_abort = aborted;

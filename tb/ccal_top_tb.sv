@@ -1327,6 +1327,7 @@ module ccal_top_tb;
 
     test_calibration_behind_abandoned_block();
     test_abandoned_block();
+    test_fetch_waiting_at_timeout();
 
     // rst_n alone ends a calibration: the swap word is 0 from the fourth clk edge, the weights return to
     // nominal and the sticky flags read 0
@@ -1774,6 +1775,86 @@ module ccal_top_tb;
     check_all_weights_by_pixels();
     check_weight(column, bit_index, "weight calibrated behind a block cut by a ring reset");
     write_ok(CONTROL, CLEAR);
+    end_test();
+  endtask
+
+  // A fetch that waits for a block when the time-out abandons the calibration. A fetch sent within 40
+  // cycles of the last row reaches the core long before the time-out and waits for the block; a fetch
+  // timed in ring_clk cycles from rows that start at each of the ten phases of ring_clk reaches the core
+  // at ten consecutive edges around the time-out, before it, while the calibration returns or after.
+  // Each time the calibration must return with cal_abort and busy low, and the fetch must then complete
+  // with the weight as it stands.
+  localparam int ABANDON_ROWS = 6;
+
+  // The time-out counts from the status register's view of the last row, a few edges after the edge
+  // that captured it
+  localparam int TIMEOUT_EDGES = TIMEOUT_CYCLES + 4;
+
+  task automatic abandon_with_fetch(input int column, input int bit_index, input bit timed, input int fetch_cycles,
+                                    input int phase, input string what);
+    logic [15:0] status;
+    logic [15:0] data;
+    longint last_edge;
+    longint arrival;
+    bit fetch_done;
+
+    write_ok(TIMEOUT, 16'd1);
+    write_ok(SETTLE, 16'd0);
+    write_ok(CONTROL, CAL_START | CLEAR);
+    wait_swap_word(8'h01, 2000);
+
+    // Rows one every cycle from a known phase of ring_clk
+    @(negedge ring_clk);
+    wait_cycles(phase);
+    send_row();
+    repeat (ABANDON_ROWS - 1) send_row_at(last_row_edge + 1);
+    last_edge = last_row_edge;
+
+    fetch_done = 0;
+    arrival = -1;
+    fork
+      begin
+        if (timed) begin
+          @(negedge ring_clk);
+          while (cycle + REQUEST_EDGES < last_edge + TIMEOUT_EDGES - 2) @(negedge ring_clk);
+        end else begin
+          wait_cycles(fetch_cycles);
+          @(negedge ring_clk);
+        end
+        arrival = cycle + REQUEST_EDGES;
+        write_ok(WIN_ADDR, window_address(column, bit_index));
+        fetch_done = 1;
+      end
+    join_none
+    while (swap_ctl !== '0 && cycle < last_edge + TIMEOUT_CYCLES + 16) @(negedge clk);
+    if (swap_ctl !== '0) fail($sformatf("%s: the swap word is %h %0d cycles after the last row with TIMEOUT 1", what, swap_ctl,
+                                        cycle - last_edge));
+    wait (fetch_done);
+    if (verbose) $display("%s: the fetch reaches the core about %0d edges after the last row", what, arrival - last_edge);
+
+    // The return and the fetch take a few tens of cycles
+    wait_status(BUSY, 16'h0000, 3000, status);
+    if ((status & (BUSY | CAL_DONE | CAL_ABORT | TEST_DONE | REFUSED)) != CAL_ABORT)
+      fail($sformatf("%s: the calibration ended with STATUS %h", what, status));
+    wait_window(4);
+    read_ok(WIN_DATA, data);
+    if (data !== weights[column][bit_index])
+      fail($sformatf("%s: W%0d of block column %0d reads %h, expected %h", what, 8 + bit_index, column, data,
+                     weights[column][bit_index]));
+    write_ok(CONTROL, CLEAR);
+    clear_scoreboard();
+  endtask
+
+  task automatic test_fetch_waiting_at_timeout();
+    begin_test("fetch_waiting_at_timeout");
+    for (int round = 0; round < 2; round++)
+      abandon_with_fetch($urandom % BLOCK_COLUMNS, $urandom % 4, 0, $urandom % 31, $urandom % 10, "fetch sent in the block");
+    end_test();
+
+    begin_test("fetch_arriving_at_timeout");
+    for (int phase = 0; phase < 10; phase++)
+      abandon_with_fetch($urandom % BLOCK_COLUMNS, $urandom % 4, 1, 0, phase, $sformatf("fetch at phase %0d", phase));
+    check_all_weights_by_pixels();
     end_test();
   endtask
 
@@ -2309,6 +2390,7 @@ module ccal_top_tb;
       "refusals": test_refusals();
       "selftest_exits": test_selftest_exits();
       "abandoned_block": test_abandoned_block();
+      "fetch_at_timeout": test_fetch_waiting_at_timeout();
       "mode_change": test_mode_change();
       "resets": test_resets();
       "backpressure": test_backpressure();
