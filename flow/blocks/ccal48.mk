@@ -9,10 +9,13 @@ BLOCK_DEFINES := CCAL48 CCAL_COLUMNS=48 CCAL_TILE=ccal48_tile CCAL_TOP=ccal48_to
 TILE_RAW_HOLD_MARGIN := 20
 
 # Setup margin on the raw inputs in the tile's flow alone (ps): the neighbours' clock at 600 ps at SS less the
-# block's mean clk arrival, 475.2 ps in the second pass's neighbour timing. On that pass the tile's raw_valid
+# block's mean clk arrival. The margin of 125 ps took that arrival at 475.2 ps, from the second pass's
+# neighbour timing; top run 07 (on tile run 07) put it at 455.3 ps, and its hand-off check read -4.0 ps on
+# the flat block at SS for raw_valid[6] into a tile-6 capture clock gate enable (model +7.4 ps), with
+# 20 ps from the port to the tile pin. 600 - 455.3 gives 145 ps. On the second pass the tile's raw_valid
 # path, with a 112 ps hold buffer from the hold repair ahead of the capture clock gates, kept 84.2 ps against
-# the 350 ps budget, and the top's neighbour timing read -77.3 ps at tile 0's raw_valid (the release: +29.0 ps).
-TILE_RAW_SETUP_MARGIN := 125
+# the 350 ps budget; the flat block's raw_valid hold was +299.4 ps in top run 07.
+TILE_RAW_SETUP_MARGIN := 145
 
 # Coverage runs in CI from the derivative's RTL freeze on (specification, "48-column derivative", RTL freeze)
 CI_COVERAGE := 1
