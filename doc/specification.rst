@@ -70,11 +70,12 @@ RTL freeze and outline
 The RTL is frozen at the commit that introduced this section.
 From here on an RTL change needs a reason from a report, a review item or a failing test, named in its commit message, and the line and branch coverage of both levels is part of ``make ci``.
 
-Four changes to the top have been made since, and then one to both levels.
+Four changes to the top have been made since, then one to both levels, and then a sixth to the top.
 The first two, in the merge, the FIFO and the signature, change no register's value in any cycle.
 The third adds a register for ``pix_ready`` and replaces the merge's output register with a two-entry output stage, and the block latency stays 5 cycles.
 The fourth removes two sequencer conditions that are always true and changes no register's value either.
 The fifth ends a tile's accumulation block when the tile leaves calibration mode, which mends a hang of the weight window and the next start after an abandoned calibration, and it removes the sequencer's last wait for a free bus in ``CLEAR``, which that makes always true.
+The sixth lets the return of an abandoned calibration leave without waiting for a weight access that waits for the bus while a tile is busy, so that the tiles see correction and end the block that the access waits for.
 
 ====================================================== ============================================================
 Change                                                 Reason
@@ -92,6 +93,10 @@ A tile's accumulation block ends when the tile's mode  The top bench's ``abandon
 pins show correction or self-test, and ``CLEAR`` no    or a ring reset inside a block, a weight fetch waited for
 longer waits for a free command bus                    rows and a new start for the fetch; then the coverage run,
                                                        ``CLEAR``'s wait uncovered (307 of 308 branches)
+The return of an abandoned calibration does not wait   The top bench's ``fetch_at_timeout`` cases: a fetch that
+for a weight access that waits for the bus while a     waited for the block when the time-out fired kept the
+tile is busy                                           return, the block and the fetch waiting on each other,
+                                                       ``busy`` high and every later row refused
 ====================================================== ============================================================
 
 The outline follows from the placed design at the specification's 58% starting utilization.
@@ -288,4 +293,4 @@ The second full pass (tile run 02, top run 03) called for no RTL change.
 Its misses lie in the flow: the tile's M7 supply straps over the deck's maximum width, the raw inputs' setup against the capture strip's clock, which the tile's flow counted from the block's mean arrival, the tile's port-register skew 1 to 4 ps over 50 ps, one slew miss that the tile's routed repair did not reach, and two top port paths of the flat check.
 The ``ctl_mode`` path into the capture registers, open after the first pass, met at +46.3 ps at global route once the flow built balanced trees for the wide broadcasts, so its RTL stays as it is.
 The third and fourth passes (tile runs 03 and 04, top runs 04 and 05) called for no RTL change either: their misses, the port-register skew, the raw inputs against the capture strip, the flat checks' reference, the top's clock Vt and the tile-pin balance, were all mended in the flow.
-The derivative takes the release's fifth change after freeze (the end of an abandoned calibration's block, under "RTL freeze and outline"), since both designs share the RTL.
+The derivative takes the release's fifth and sixth changes after freeze (the end of an abandoned calibration's block, and the return that does not wait for a weight access behind that block, under "RTL freeze and outline"), since both designs share the RTL.

@@ -12,6 +12,12 @@ Each tile now ends its block when its mode pins show correction or self-test (co
 The top bench's `abandoned_block` cases fail on release 1.1's RTL and pass now, at 40 and 48 columns, and the tile bench's `block_end` run checks the new rule.
 The derivative takes the same mend, and its rebuild and sign-off on it are not finished.
 
+**The top's RTL has changed since release 1.2, and no layout of the change exists yet.**
+Release 1.2 still hangs in one case: a weight fetch that reached the core while the tiles waited in an accumulation block, and was still waiting when the time-out abandoned the calibration, kept the return to correction waiting for the window, the window for the block and the block for the return's mode pins, with `busy` high and every later row refused, until a reset.
+Commit 536c233 lets the return of an abandoned calibration leave without waiting for a weight access that waits for the bus while a tile is busy (`rtl/ccal_sequencer.sv`); the tiles then see correction, end the block, and the fetch goes out.
+The top bench's `fetch_at_timeout` cases fail on release 1.2's RTL at 40 columns and pass with the change at 40 and 48 columns; the tiles' RTL is unchanged.
+So the released top layout (top run 21) and the derivative's top (top run 07) are of the RTL before the change: both tops need a new run on their tiles (tile run 16, and for the derivative a new tile run, below), sign-off and a release run, and until then the figures below are those of the previous RTL.
+
 ## Release
 
 Release 1.2 is release run 09 (`runs/release_09.rst`, commit 567d1e5): `make release` in a fresh clone with an empty build folder, 3 hours 50 minutes on 15 cores, with the derivative's flow paused or at nice 19 beside it.
@@ -53,7 +59,7 @@ The figures below are from release run 09, release 1.2 (tile run 16 and top run 
 `runs/` holds a record of each run and `runs/runs.csv` the table of runs.
 
 The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um, and the flow writes both outlines as fixed numbers.
-Since freeze the RTL changed five times, each with the report, review item or failing test that asked for it (listed in the specification). The last one, after release 1.1, ends a tile's accumulation block when the tile leaves calibration mode and removes the sequencer's wait in `CLEAR`, which that makes always true (the top bench's `abandoned_block` cases, then the coverage report).
+Since freeze the RTL changed six times, each with the report, review item or failing test that asked for it (listed in the specification). The fifth, after release 1.1, ends a tile's accumulation block when the tile leaves calibration mode and removes the sequencer's wait in `CLEAR`, which that makes always true (the top bench's `abandoned_block` cases, then the coverage report). The sixth, after release 1.2 and not yet in a layout, lets the return of an abandoned calibration leave without waiting for a weight access behind that block (the top bench's `fetch_at_timeout` cases).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -83,6 +89,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 ## Open items
 
+- The top's RTL change after release 1.2 (commit 536c233, above) has no layout: the top needs a new run on tile run 16, its sign-off, the project checks, the hand-off and a release run. Release 1.2's layout hangs in the `fetch_at_timeout` case.
 - The landing check took 1,702 to 1,822 s on its last runs against the aim of about 20 minutes. Its longest step is the derivative top's mutant group; bench changes measured on the side (a slower ring clock during window accesses in the read-back run, bounds on the bench's open waits) cut its processor time by 2 to 8% and are not in the tree.
 - The derivative is not yet signed off on the abandoned-block mend (section "48-column derivative").
 - The top's setup margin is +3.4 ps at SS in release 1.2 (release 1.1: +18.3 ps), on the path from `u_merge` to `pix_data`; it meets the limit, with little room for a change that touches the top.
@@ -124,9 +131,10 @@ Both derivative levels now pass the sign-off command on the abandoned-block mend
 Closed in the last work: the outline in the derivative's limits; the tile's port-register skew (register clusters of at most 15 um, so that the tree for the ungated registers branches twice; `runs/ccal48_port_skew.rst`); the raw inputs' setup against the capture strip's clock (the tile's 125 ps margin, judged on top run 04); the M7 width markers at both levels; one reference register for the port budgets in the flat checks (the top's sign-off reference; `runs/ccal48_flat_reference.rst`), with which flat timing passes; tile hold +7.0 ps and setup +18.5 ps at sign-off.
 
 Open, each in `signoff/pending` with its figure:
-- The hand-off check's `raw_valid` setup on the flat block at SS: -4.0 ps on `raw_valid[6]` into tile 6 (top run 07). The `clk` skew (66.7 ps at SS), the faults of the flat checks and the hand-off itself pass on top run 07.
+- The hand-off check's `raw_valid` setup on the flat block at SS: -4.0 ps on `raw_valid[6]` into tile 6 (top run 07). The `clk` skew (66.7 ps at SS), the faults of the flat checks and the hand-off itself pass on top run 07. The top's part of that path is 20 ps, one SLVT port buffer from the port to the tile pin (a timing session on top run 07's final database at SS), so the miss lies in the tile's margin: the tile's raw-input setup margin of 125 ps took the block's mean `clk` arrival at 475.2 ps, and top run 07 puts it at 455.3 ps. The margin is now 145 ps (commit b1a52f2), which needs a new derivative tile run and has none yet.
 - The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute is now the marker repair stage (below), which has not run on a derivative tile yet.
 - The top's release run (its recorded run, top run 07, passes).
+- The top's RTL change after release 1.2 (commit 536c233): the derivative's tile (with the new margin) and top need new runs on it.
 
 A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round was clean too. Its sign-off run fails only on drc, one M3 corner-spacing marker inside tile 7 that is the tile's own routing marker (a reroute with the clock nets' rule off removes it in the tile, not yet a stage), with mutants, levels and record not yet read; on that run `clk` insertion and skew are 503.3 ps and 71.3 ps at SS (69.0 TT, 70.2 FF, func), neighbour timing passes (+10.2 ps setup on `raw_valid`, +15.1 ps output hold at FF), and xprop, power window, SLVT (19.3%), outline and instances pass; the other checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
 
