@@ -89,8 +89,8 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 ## Open items
 
-- The top's RTL change after release 1.2 (commit 536c233, above) has no layout: the top needs a new run on tile run 16, its sign-off, the project checks, the hand-off and a release run. Release 1.2's layout hangs in the `fetch_at_timeout` case.
-- The landing check took 1,702 to 1,822 s on its last runs against the aim of about 20 minutes. Its longest step is the derivative top's mutant group; bench changes measured on the side (a slower ring clock during window accesses in the read-back run, bounds on the bench's open waits) cut its processor time by 2 to 8% and are not in the tree.
+- The top's RTL change after release 1.2 (commit 536c233, above) has no signed-off layout: the top needs a new run on tile run 16, its sign-off, the project checks, the hand-off and a release run. Release 1.2's layout hangs in the `fetch_at_timeout` case. Top run 22 (`runs/ccal_top_22.rst`, commit b1a52f2 on tile run 16) reached global route with 0 overflow, setup +36.5 ps and hold +8.7 ps (run 21: +59.8 and +7.1), and routed with 0 violations; its ECO rounds, sign-off and checks were not reached.
+- The landing check took 1,702 to 1,822 s on its last runs, and 1,416 s on a clone of b1a52f2 (`.ci/run`, passed), against the aim of about 20 minutes. Its longest step is the derivative top's mutant group; bench changes measured on the side (a slower ring clock during window accesses in the read-back run, bounds on the bench's open waits) cut its processor time by 2 to 8% and are not in the tree.
 - The derivative is not yet signed off on the abandoned-block mend (section "48-column derivative").
 - The top's setup margin is +3.4 ps at SS in release 1.2 (release 1.1: +18.3 ps), on the path from `u_merge` to `pix_data`; it meets the limit, with little room for a change that touches the top.
 - Flat hold into the tiles at FF has a thin margin: +4.0 ps on `raw_valid[4]` into tile 4 in release run 09, and +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
