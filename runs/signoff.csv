@@ -57,17 +57,17 @@ ccal_top,bench_selftest_start_ns,3763.7
 ccal_top,bench_stream_first_beat_cycles,5
 ccal_top,bench_stream_row_drain_cycles,40
 ccal_top,bench_tile_columns,40
-ccal_top,cell_area_um2,2557.92
+ccal_top,cell_area_um2,2558.4
 ccal_top,core_area_um2,109118
 ccal_top,die_area_um2,110092
 ccal_top,excepted_endpoints,996
 ccal_top,exceptions,17
-ccal_top,hold_slack_ns,0.009672
+ccal_top,hold_slack_ns,0.010063
 ccal_top,max_delays_ns,1
 ccal_top,period_ns,1
-ccal_top,power_mw,371.031
+ccal_top,power_mw,370.945
 ccal_top,row_drain_excess_cycles,0
-ccal_top,setup_slack_ns,0.003374
-ccal_top,synth_cells,10249
+ccal_top,setup_slack_ns,0.005806
+ccal_top,synth_cells,10228
 ccal_top,timed_endpoints,19099
-ccal_top,wire_length_um,231098
+ccal_top,wire_length_um,226131

@@ -89,7 +89,7 @@ At 40 columns a block serves 320 of the 384 columns that the requirements give i
 
 ## Open items
 
-- The top's RTL change after release 1.2 (commit 536c233, above) has no signed-off layout: the top needs a new run on tile run 16, its sign-off, the project checks, the hand-off and a release run. Release 1.2's layout hangs in the `fetch_at_timeout` case. Top run 22 (`runs/ccal_top_22.rst`, commit b1a52f2 on tile run 16) reached global route with 0 overflow, setup +36.5 ps and hold +8.7 ps (run 21: +59.8 and +7.1), and routed with 0 violations; its ECO rounds, sign-off and checks were not reached.
+- The top's RTL change after release 1.2 (commit 536c233, above) has no release run yet. Top run 22 (`runs/ccal_top_22.rst`, the top of 536c233 on tile run 16) gives `SIGNOFF PASS ccal_top: 29 passed` in its recorded run, with setup +5.8 ps and hold +10.1 ps, and the project checks that it reached pass; its release run, the faults check and the hand-off check are still to run on it. Release 1.2's layout hangs in the `fetch_at_timeout` case.
 - The landing check took 1,702 to 1,822 s on its last runs, and 1,416 s on a clone of b1a52f2 (`.ci/run`, passed), against the aim of about 20 minutes. Its longest step is the derivative top's mutant group; bench changes measured on the side (a slower ring clock during window accesses in the read-back run, bounds on the bench's open waits) cut its processor time by 2 to 8% and are not in the tree.
 - The derivative is not yet signed off on the abandoned-block mend (section "48-column derivative").
 - The top's setup margin is +3.4 ps at SS in release 1.2 (release 1.1: +18.3 ps), on the path from `u_merge` to `pix_data`; it meets the limit, with little room for a change that touches the top.
