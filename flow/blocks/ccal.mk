@@ -37,6 +37,10 @@ TILE_CTS_SINK_CLUSTER := 20 30
 # Hold slack below which the tile's ECO walks a path back to a cell it can make one Vt slower (ps)
 TILE_ECO_HOLD_FLOOR := 0
 
+# Setup slack target of the Vt stage's setup step (ps), or off: off, since the release's tile routes with
+# its setup met and repairs the rest in the ECO's routed repair
+TILE_ECO_SETUP_VT := off
+
 # Routing of the nets at markers that a fresh router check finds after the ECO (1), or none (0)
 TILE_DRC_REPAIR := 0
 

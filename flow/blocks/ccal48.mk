@@ -56,6 +56,11 @@ TILE_CTS_SINK_CLUSTER := 20 15
 # that the sign-off run is to keep at FF, so that a clean rebuild keeps it as the release does
 TILE_ECO_HOLD_FLOOR := 5
 
+# Setup slack target of the Vt stage's setup step (ps): the tile's aim of +10 ps. Tile run 08, with the
+# 145 ps raw-input margin, routed 15.9 ps short on one path into the weight read register (two endpoints),
+# which the ECO's Vt steps, made for slew and hold, left, and the routed repair is off.
+TILE_ECO_SETUP_VT := 10
+
 # Routing of the nets at markers that a fresh router check finds after the ECO: on. On the fourth pass
 # sign-off's routing check found one M3 corner spacing at a scan-enable pin that the route's last
 # iteration had not reported, and routing its nets again with the clock nets' rule off cleared it.
