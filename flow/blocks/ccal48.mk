@@ -57,8 +57,8 @@ TILE_CTS_SINK_CLUSTER := 20 15
 TILE_ECO_HOLD_FLOOR := 5
 
 # Setup slack target of the Vt stage's setup step (ps): the tile's aim of +10 ps. Tile run 08, with the
-# 145 ps raw-input margin, routed 15.9 ps short on one path into the weight read register (two endpoints),
-# which the ECO's Vt steps, made for slew and hold, left, and the routed repair is off.
+# 145 ps raw-input margin, routed 15.9 ps short into the weight read register and 6.9 ps into a serializer
+# register, which the ECO's Vt steps, made for slew and hold, left, and the routed repair is off.
 TILE_ECO_SETUP_VT := 10
 
 # Routing of the nets at markers that a fresh router check finds after the ECO: on. On the fourth pass
