@@ -268,7 +268,7 @@ Fault                            Check                Damage
 Status
 ------
 
-The figures below are from release run 09 (tile run 16 and top run 21, ``runs/release_09.rst``), with ``make check-...`` on its final databases and sign-off results.
+The figures below are from release 1.3 (tile run 16 and top run 22, commit 7817c34), with ``make check-...`` on its final databases and sign-off results.
 
 ====================== =================================================================================================
 Target                 Result
@@ -276,32 +276,35 @@ Target                 Result
 check-xprop            pass: the tile's 8 control outputs known at 300 samples, the top's 3 at 400 samples after reset
 check-power-window     pass: tile 53.5 to 3,170.5 ns, top 3,763.7 to 4,883.7 ns (1,120 ns with every pipeline full,
                        ending 65.8 ns before the last pair)
-check-slvt             pass: tile 11.5%, top 6.4%, block 11.2% of cells in SLVT (limit 35%)
-check-instances        389,014 placed instances in the block, 1.68 times the plan of 231,000 (fill not counted)
+check-slvt             pass: tile 11.5%, top 5.2%, block 11.2% of cells in SLVT (limit 35%)
+check-instances        389,100 placed instances in the block, 1.68 times the plan of 231,000 (fill not counted)
 check-outline          pass: tile 58.5% at the start, core 144.234 x 71.820 um (2.01), channels 4.518 um
 check-ir-sum           pass: worst tile 15.07 mV on VSS (the top's 11.34 mV at tile 7's pins and the tile's own 3.73 mV)
                        and 13.08 mV on VDD (tile 0: 8.82 and 4.26 mV), against 16.8 mV
-check-clock-tree       pass in both modes: all 51,301 flops of the flat block, insertion 525.1 ps and skew 72.0 ps at
-                       SS, 417.7 and 65.5 ps at TT, 357.9 and 63.7 ps at FF (limits 600 and 100 ps). The 64 lock-up
-                       latches are left out. ``ring_clk``: 104.3 ps of skew at SS over 300 registers, no limit.
-check-flat-timing      pass: setup +14.9 ps at SS in func and hold +4.0 ps at FF in func and scan_shift (``raw_valid[4]``
-                       into tile 4), setup +780.6 ps in scan_shift. The ``SE`` of all 51,597 scan flops is at 0 in
-                       func, so their ``SI`` pins are excepted. Release run 04 failed here with hold -0.3 ps on
-                       ``raw_code[1680]`` into tile 3.
-check-neighbour-timing the top passes (``make check-neighbour-top``): at SS inputs setup +57.6 ps, outputs setup +108.9
-                       ps; at FF outputs hold +15.0 ps (``pix_data[53]``). The tile's own check is not part of the
+check-clock-tree       pass in both modes: all 51,301 flops of the flat block, insertion 512.5 ps and skew 64.1 ps at
+                       SS, 405.9 and 57.4 ps at TT, 346.3 and 55.4 ps at FF (limits 600 and 100 ps). The 64 lock-up
+                       latches are left out. ``ring_clk``: 119.5 ps of skew at SS over 300 registers, no limit.
+check-flat-timing      pass: setup +5.2 ps at SS in func (``pix_data[86]``), hold +10.1 ps at FF in func and +5.3 ps
+                       in scan_shift, +10.5 ps across the tile boundary (``raw_valid[5]`` into tile 5), setup +803.6
+                       ps in scan_shift. The ``SE`` of all 51,597 scan flops is at 0 in func, so their ``SI`` pins
+                       are excepted. Release run 04 failed here with hold -0.3 ps on ``raw_code[1680]`` into tile 3.
+check-neighbour-timing the top passes (``make check-neighbour-top``): at SS inputs setup +53.5 ps, outputs setup +92.9
+                       ps; at FF outputs hold +15.7 ps (``pix_data[17]``). The tile's own check is not part of the
                        release run.
 check-scan-shift       pass: the tile's 8 chains of 767 or 768 flops, and on the top's final netlist its 16 block chains
                        of 3,205 to 3,210 flops through four tiles and 4 lock-up latches each, and the ring chain of 298
                        flops.
-check-faults           14 of 14 faults caught
+check-faults           fail: 12 of 14 faults caught. ``power_window_late_end`` failed because Verilator did not finish
+                       within 900 s (the top's own sign-off run caught it), and ``clock_tree_loaded_leaf`` because
+                       its SS run in func gave no result. Release run 09 caught all 14.
 ====================== =================================================================================================
 
-The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and top run 21 saw each of them caught.
+The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and top run 22 saw each of them caught.
 So is the fault of ``check-handoff-sdc``, which makes the one file that it damages from the tile's final netlist and SPEF in the copy and checks only that file, so that it needs no hand-off and takes about 3 minutes with its clean run.
 The faults of ``check-flat-timing``, ``check-clock-tree``, ``check-scan-shift`` and ``check-ir-sum`` damage copies of both levels' sign-off results, so they cannot be planted during the top's own sign-off run, which writes those results.
 They are entries of ``signoff/ccal_checks.toml``, which includes the top's configuration and adds them, and ``make check-faults`` runs its faults check once both sign-off runs have ended.
 All twelve entries were caught in one run of the faults check on the results of tile run 05 and top run 11, and all fourteen entries of the fault table above in release run 09.
+In release 1.3 the faults check caught twelve of the fourteen, as the status table shows.
 The flat timing faults run one corner (SS) and one mode, the ones that they damage, to save time.
 
 These entries read staged copies of the sign-off results, because the command's copy of the project leaves out its own output folders (``build/signoff/ccal_tile`` and ``build/signoff/ccal_top`` among them).
@@ -314,17 +317,18 @@ Fault                            Command                                    Seen
 ================================ ========================================== =========================================================
 ``flat_timing_enable_free``      ``make check-flat-timing FLAT_MODES=func`` ``SE`` item fails at SS and FF on the one flop moved
                                                                             (``g_tile[0].u_broadcast/ctl_accept``, ``SE`` unknown)
-``flat_timing_loaded_pixel``     ``make check-flat-timing                   setup at SS in scan_shift fails by 6332.6 ps on tile 0's
+``flat_timing_loaded_pixel``     ``make check-flat-timing                   setup at SS in scan_shift fails by 6373.3 ps on tile 7's
                                  FLAT_MODES=scan_shift``                    ``pixel[0]``, while hold at FF passes
-``flat_timing_renamed_net``      ``make check-flat-timing FLAT_MODES=func`` SS and FF fail on reading, since the top's SPEF names 2 nets
-                                                                            or pins that the netlist lacks
-``scan_shift_enable_tied``       ``make check-scan-shift``                  chain 4 of the tile's 8 shifts wrongly
+``flat_timing_renamed_net``      ``make check-flat-timing FLAT_MODES=func`` SS and FF fail on reading, since the top's SPEF names 1 net
+                                                                            or pin that the netlist lacks
+``scan_shift_enable_tied``       ``make check-scan-shift``                  chain 3 of the tile's 8 shifts wrongly
 ``scan_shift_latch_loose``       ``make check-scan-shift``                  the trace of the top's chain 9 ends at ``tile_scan_in[41]``
-                                                                            after 898 flops
+                                                                            after 905 flops
 ``scan_shift_latch_clock_high``  ``make check-scan-shift``                  the trace passes and chain 9 alone shifts out unknowns
-``clock_tree_loaded_leaf``       ``make check-clock-tree FLAT_CORNERS=SS    ``clk`` fails at SS in func with insertion 1442.2 ps and
-                                 FLAT_MODES=func``                          skew 1005.5 ps
-``ir_sum_tile_drop``             ``make check-ir-sum``                      tile 3 sums to 24.59 mV on VDD
+``clock_tree_loaded_leaf``       ``make check-clock-tree FLAT_CORNERS=SS    not seen in release 1.3, where the SS run in func gave no
+                                 FLAT_MODES=func``                          result. On release run 09 ``clk`` failed at SS in func
+                                                                            with insertion 1442.2 ps and skew 1005.5 ps
+``ir_sum_tile_drop``             ``make check-ir-sum``                      tile 3 sums to 24.26 mV on VDD
 ================================ ========================================== =========================================================
 
 Given the routed top without ``SPEF``, ``check-neighbour-timing`` stops at SS and at FF with ``[ERROR FLW-0067] build/ccal_top/6_final.odb is routed and is timed only on its extracted parasitics, but no SPEF was given``.

@@ -5,7 +5,7 @@ The block (``ccal_top``) is delivered as a hard macro of 1,202.796 x 91.530 um.
 Eight tiles of 40 columns each stand in a row along its north edge, and the top logic runs in a strip along its south edge, so one block corrects the raw codes of 320 columns and streams them out eight pixels to a beat.
 The chip is planned with eight of these blocks on one clock and one register ring.
 
-The figures on this page come from release run 09 (tile run 16 and top run 21, commit 567d1e5, ``runs/release_09.rst``), the clean rebuild of release 1.2, and from the hand-off that it wrote, unless a line names another run.
+The figures on this page come from release 1.3 (tile run 16 and top run 22, commit 7817c34) and from the hand-off that it wrote, unless a line names another run.
 
 Column count
 ------------
@@ -63,7 +63,7 @@ Ports                                            Pins  Edge   Layer Place (um, f
 ``VDD``, ``VSS``                                 2     top    M9    north-south straps of 2.0 um, one of each net every 6 um
 ================================================ ===== ====== ===== ==============================================================
 
-Source: the abstract of the hand-off of release run 09.
+Source: the abstract of the hand-off of release 1.3.
 
 Clocks
 ------
@@ -76,25 +76,27 @@ The table gives the flat clock arrival at every register of the eight tiles and 
 ====== ============= ============== ========= ======================== ===============
 Corner Earliest (ps) Insertion (ps) Skew (ps) Top registers' mean (ps) Neighbours (ps)
 ====== ============= ============== ========= ======================== ===============
-SS     453.0         525.1          72.0      488.9                    600.0
-TT     352.2         417.7          65.5      385.0                    472.6
-FF     294.2         357.9          63.7      326.6                    400.8
+SS     448.4         512.5          64.1      477.6                    600.0
+TT     348.6         405.9          57.4      374.2                    470.1
+FF     290.8         346.3          55.4      315.8                    396.7
 ====== ============= ============== ========= ======================== ===============
 
-Source: ``make check-clock-tree`` on release run 09, the same in both modes, and the top registers' mean (``clock_arrival_clk_func_CORNER_ns``) from its top sign-off run.
+Source: ``make check-clock-tree`` on release 1.3, the same in both modes, and the top registers' mean (``clock_arrival_clk_func_CORNER_ns``) from the sign-off run of top run 22.
 The limits are 600 ps of insertion and 100 ps of skew at every corner.
 The neighbours' latency at TT and FF is 600 ps scaled by the ratio of the top registers' mean to the SS mean, on the assumption that the neighbours' trees scale like the block's own.
 
-``ring_clk`` reaches its 300 registers at 343.4 to 447.8 ps at SS (223.5 to 295.2 ps at FF), and has no insertion limit. Its skew, 104.3 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
+``ring_clk`` reaches its 300 registers at 335.4 to 454.9 ps at SS (218.7 to 295.0 ps at FF), and has no insertion limit. Its skew, 119.5 ps at SS, is the clock skew that the sign-off command reports for the top without judging it.
 
 The port budgets of the sign-off constraints count from the block's own mean arrival, so they do not see the neighbours' later clock.
 The pixel outputs are the ones that this affects.
 The hold of ``pix_data`` and ``pix_valid`` assumes that the output interface block samples them no later than the neighbours' latency of the table, that its own hold time is inside the minimum budget of 0 ps, and that the wire across the die adds no delay.
-On those terms the pixel outputs meet hold at FF by 15.0 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``pix_data[53]``, ``make check-neighbour-top``, on the tile's views) and by 9.9 ps with the pin undriven (the flat session of ``make check-handoff``, ``pix_data[53]`` from ``u_merge/stage_data[0][53]``).
+On those terms the pixel outputs meet hold at FF by 15.7 ps with the clock pin driven by ``BUFx4_ASAP7_75t_R`` (``pix_data[17]``, ``make check-neighbour-top``, on the tile's views) and by 10.8 ps with the pin undriven (the flat session of ``make check-handoff``, ``pix_data[17]`` from ``u_merge/stage_data[1][17]``).
 On release run 01 ``pix_data[88]`` missed it by 0.9 ps there.
-``swap_ctl`` meets hold at FF by 15.1 ps in the model and 12.5 ps in the same flat session, from ``swap_ctl[1]`` of tile 7 to ``swap_ctl[57]``.
+``swap_ctl`` meets hold at FF by 15.4 ps in the model and 12.4 ps in the same flat session, from ``swap_ctl[0]`` of tile 2 to ``swap_ctl[16]``.
 The block's ECO holds ``swap_ctl`` to 30 ps and the pixel outputs to 15 ps on the tile's views, since flat timing read them 17 and 5 ps worse than those views on top run 12.
-Where an output's setup leaves no room for a buffer ahead of its port buffer, the ECO delays the short branch of its hold path alone (none of the 122 buffers of the first ECO round on release run 09, and none in the second).
+Where an output's setup leaves no room for a buffer ahead of its port buffer, the ECO delays the short branch of its hold path alone.
+The second ECO round of top run 22 added no buffer to the outputs facing the neighbours, so none on a short branch.
+The first round's figure (none of its 122 buffers on a short branch) is from release run 09 (release 1.2's top, top run 21) and was not re-read for top run 22.
 The chip should keep its own margin on these figures, since the wire across the die and the output interface block's hold time are not in them.
 
 Resets
@@ -112,7 +114,7 @@ The host drives ``ring_in_data`` and ``ring_in_frame`` of the first block, each 
 Blocks are addressed by position.
 A request carries a hop count equal to the position of the target block in the chain (0 for the first), and each block decrements a nonzero hop count as it passes the packet on.
 Each block adds one ``ring_clk`` cycle, and identical blocks need no strap.
-The ring ports have 4 ns budgets in and out at 10 ns, and a hop from one block straight into the next meets setup by 8.51 ns and hold by 0.66 ns at SS in the parent check below.
+The ring ports have 4 ns budgets in and out at 10 ns, and a hop from one block straight into the next meets setup by 8.46 ns and hold by 0.64 ns at SS in the parent check below.
 
 Scan
 ----
@@ -130,7 +132,7 @@ Chains  Clock        Path                                                       
 16      ``ring_clk`` ``scan_in[16]``, the ring flops, ``scan_out[16]``                       298 flops
 ======= ============ ======================================================================= ====================
 
-Source: ``make check-scan-shift`` on release run 09.
+Source: ``make check-scan-shift`` on release 1.3.
 Chains 0 to 15 pass 4 lock-up latches each, one at every tile boundary, which add no shift cycle.
 The scan ports have 100 ps budgets in and out.
 
@@ -150,10 +152,10 @@ A tile's window runs from the first self-test beat to the first edge of the run'
 Figure                          Value     Source
 =============================== ========= ==============================================================
 tile                            45.69 mW  tile run 16, 53.5 to 3,170.5 ns of the tile bench's workload
-top's own cells                 5.55 mW   top run 21, 3,763.7 to 4,883.7 ns of the top bench's workload
-block, 8 tiles and the top      371.03 mW release run 09
-1.25 times the block            463.79 mW
-current at 0.7 V, 1.25 times    663 mA    27.6 mA a bump, 24 bumps a rail
+top's own cells                 5.46 mW   top run 22, 3,763.7 to 4,883.7 ns of the top bench's workload
+block, 8 tiles and the top      370.95 mW release 1.3
+1.25 times the block            463.68 mW
+current at 0.7 V, 1.25 times    662 mA    27.6 mA a bump, 24 bumps a rail
 =============================== ========= ==============================================================
 
 Release 1.0 averaged each level over its whole workload run instead, which gave 41.53 mW a tile and 336.82 mW for the block.
@@ -168,7 +170,7 @@ VDD  4.26 mV (0.61%)       8.82 mV (tile 0, 1.26%)      13.08 mV       16.35 mV 
 VSS  3.73 mV (0.53%)       11.34 mV (tile 7, 1.62%)     15.07 mV       18.84 mV        2.2 mV
 ==== ===================== ============================ ============== =============== =============
 
-Source: sign-off runs of release run 09 (tile run 16 and top run 21), summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
+Source: sign-off runs of release 1.3 (tile run 16 and top run 22), summed by ``make check-ir-sum`` (limit 16.8 mV at 1.0 times).
 The drop scales with the power, so 2.2 mV on VSS and 4.7 mV on VDD remain at 1.25 times the self-test power for any drop that the chip counts against the same 3%, such as that of the package and the bumps.
 The IR maps of the hand-off show where the drop lies in each level.
 
@@ -182,9 +184,9 @@ The writer builds every arc from one analysis, so a model carries no early paths
 Each output has a single clock-to-output table, and it comes from the late paths: on release run 02 the FF table of ``pix_data[88]`` gave 577.9 ps at 10 fF, where the flat block reached that port at 595.4 ps on its slowest path and at 432.4 ps on its fastest.
 A hold check on the model therefore sees the slowest path, 146 ps later than the one that sets the port's hold.
 The inputs' hold constraints do come from early data paths, but without the constraints' 0.95 / 1.05 derates and without the 10 ps hold uncertainty, and on release run 02 the tile's own FF view, which the top's model is built on, gave ``raw_code[242]`` 66.6 ps at the tile pin where the flat block gave 83.9 ps.
-So on release run 09 the models read hold better than the flat block on every port group but the ring outputs, by 32 to 35 ps on the inputs at FF and 53 to 68 ps at SS, by 33 ps (FF) and 64 ps (SS) on the pixel outputs and by 3 to 10 ps on ``swap_ctl``, and a margin that covers the worst port of a group need not cover every port.
-On the ring outputs the models read hold worse than the flat block, by 9.9 ps at SS and 7.5 ps at FF (release run 02 read them 27.7 ps better at SS); why the model's ``ring_out_data[0]`` arrives 629.7 ps after the clock at SS in the parent while its Liberty table starts at 694.2 ps was not traced.
-The handed-over parasitics give the same delays as the sign-off runs (on release run 09 the ``*D_NET`` sections of both levels' SPEF equal those that sign-off extracts at SS), so the gap comes from the modelling alone.
+So on top run 22 the models read hold better than the flat block on every port group but the ring outputs, by 31 to 34 ps on the inputs at FF and 52 to 67 ps at SS, by 35 ps (FF) and 72 ps (SS) on the pixel outputs and by 3 to 11 ps on ``swap_ctl``, and a margin that covers the worst port of a group need not cover every port.
+On the ring outputs the models read hold worse than the flat block, by 11.6 ps at SS and 8.2 ps at FF (release run 02 read them 27.7 ps better at SS); why the model's ``ring_out_data[0]`` arrives 585.4 ps after the clock at SS in the parent while its Liberty table starts at 645.9 ps was not traced.
+The handed-over parasitics give the same delays as the sign-off runs (on release 1.3 the ``*D_NET`` sections of both levels' SPEF equal those that sign-off extracts at SS), so the gap comes from the modelling alone.
 
 The chip should time hold against the block flat, on the handed-over netlists and SPEF (``ccal_top.v``, ``ccal_tile.v``, ``ccal_top.spef`` and the tile's SPEF read once for each instance), as the flat session of ``make check-handoff`` does.
 A parent that times hold from the models must keep at least the margins below, and still confirm the pixel outputs and ``swap_ctl`` flat, since their flat hold at FF is small.
@@ -193,16 +195,16 @@ A parent that times hold from the models must keep at least the margins below, a
 Port group                  Hold margin   Hold margin
                             at SS (ps)    at FF (ps)
 =========================== ============= =============
-``raw_code``, ``raw_valid`` 62            34
-``pix_ready``               68            35
-``pix_data``, ``pix_valid`` 65            33
-``swap_ctl``                11            3
-ring inputs                 53            32
+``raw_code``, ``raw_valid`` 61            33
+``pix_ready``               67            34
+``pix_data``, ``pix_valid`` 73            36
+``swap_ctl``                12            3
+ring inputs                 53            33
 ring outputs                0             0
 =========================== ============= =============
 
-Source: the gaps between model and flat block in the table below, release run 09, rounded up; the ring outputs need none, since there the models read worse.
-For setup the models read up to 23 ps better on the 1 GHz ports (``swap_ctl`` at SS), and a parent should keep 30 ps at SS and FF.
+Source: the gaps between model and flat block in the table below, top run 22, rounded up; the ring outputs need none, since there the models read worse.
+For setup the models read up to 36.1 ps better on the 1 GHz ports (``pix_data`` and ``pix_valid`` at SS, 16.5 ps at FF), so a parent should keep 37 ps at SS and 17 ps at FF.
 
 The clocks must be propagated.
 With an ideal clock the timer takes the model's clock tree path off the arcs and times the block's registers at the ideal edge, which turned the 1 GHz ports into misses of up to 490 ps on top run 11.
@@ -212,8 +214,8 @@ The writer picks the registers with the earliest and latest clock arrival, count
 Where that register lies in a tile, the figure stops at the tile's ``clk`` pin and leaves out the tile's internal latency.
 On release run 02, whose registers were traced, the minimum at SS was 406.3 ps (rise, a top flop in ``g_tile[1].u_broadcast``), and the maximum 500.1 ps on rise (``u_status_sync``, a top flop) but 270.8 ps on fall (tile 5's ``clk`` pin, whose view adds 258.0 ps inside).
 So the minimum exceeds the maximum wherever the latest register is a tile's, as it did at FF (270.9 against 184.2 ps on rise).
-The models of release run 09 give ``clk`` at SS a minimum of 238.0 ps on rise and 252.7 ps on fall and a maximum of 271.0 ps on rise and 288.9 ps on fall, at TT 338.3 / 210.2 and 224.8 / 244.5 ps, and at FF 284.1 / 302.0 and 199.1 / 219.4 ps.
-The registers behind them were not traced on this run; the figures near 200 to 250 ps fit a tile's ``clk`` pin, as on release run 02, which is a reading of the pattern, not a trace.
+The models of top run 22 give ``clk`` at SS a minimum of 234.7 ps on rise and 249.1 ps on fall and a maximum of 507.4 ps on rise and 275.5 ps on fall, at TT 335.1 / 207.0 and 213.1 / 231.2 ps, and at FF 281.0 / 298.3 and 187.4 / 205.6 ps.
+The registers behind them were not traced on this run; the figures near 200 to 250 ps fit a tile's ``clk`` pin and the maximum of 507.4 ps on rise at SS fits a top flop, as on release run 02, which is a reading of the pattern, not a trace.
 The figures of 417.7 and 261.2 ps that earlier versions of these notes quoted came from a model of top run 11, whose database no longer exists, and were not traced.
 Balance the chip's tree to the flat figures in "Clocks".
 
@@ -226,26 +228,26 @@ At SS and FF it then times the same ports on the flat routed block, with every t
 ============================ ===== ========== ========= ========== ========== ========= ==========
 Ports                        Check SS model   SS flat   Difference FF model   FF flat   Difference
 ============================ ===== ========== ========= ========== ========== ========= ==========
-``raw_code``                 setup 170.4      161.2     9.2        381.9      371.6     10.3
-``raw_code``                 hold  283.6      222.2     61.4       145.1      112.7     32.4
-``raw_valid``                setup 50.5       45.1      5.4        304.8      295.4     9.4
-``raw_valid``                hold  267.8      206.9     60.9       145.2      111.2     34.0
-``swap_ctl``                 setup 370.3      347.4     22.9       476.2      461.7     14.5
-``swap_ctl``                 hold  71.0       60.8      10.2       15.1       12.5      2.6
-``pix_ready``                setup 121.7      123.9     -2.2       285.0      281.4     3.6
-``pix_ready``                hold  293.8      226.3     67.5       147.3      112.6     34.7
-``pix_data``, ``pix_valid``  setup 141.2      123.1     18.1       291.0      275.2     15.8
-``pix_data``, ``pix_valid``  hold  123.3      59.2      64.1       42.8       9.9       32.9
-ring inputs                  setup 5,048.4    5,011.3   37.1       5,424.3    5,398.4   25.9
-ring inputs                  hold  413.9      361.3     52.6       272.5      240.9     31.6
-ring outputs                 setup 5,413.5    5,367.9   45.6       5,685.0    5,658.7   26.3
-ring outputs                 hold  185.8      195.7     -9.9       94.3       101.8     -7.5
+``raw_code``                 setup 166.9      158.1     8.8        383.0      373.1     9.9
+``raw_code``                 hold  295.8      235.6     60.2       152.6      121.2     31.4
+``raw_valid``                setup 46.9       41.6      5.3        305.7      296.8     8.9
+``raw_valid``                hold  280.1      220.3     59.8       152.8      119.8     33.0
+``swap_ctl``                 setup 380.0      357.4     22.6       483.8      470.2     13.6
+``swap_ctl``                 hold  61.6       50.5      11.1       15.4       12.4      3.0
+``pix_ready``                setup 110.0      113.0     -3.0       277.2      274.2     3.0
+``pix_ready``                hold  306.9      240.4     66.5       156.6      122.7     33.9
+``pix_data``, ``pix_valid``  setup 142.4      106.3     36.1       303.8      287.3     16.5
+``pix_data``, ``pix_valid``  hold  142.0      69.8      72.2       46.0       10.8      35.2
+ring inputs                  setup 5,050.2    5,013.9   36.3       5,410.0    5,381.2   28.8
+ring inputs                  hold  415.1      362.9     52.2       262.7      230.4     32.3
+ring outputs                 setup 5,365.1    5,317.0   48.1       5,657.8    5,630.1   27.7
+ring outputs                 hold  174.1      185.7     -11.6      87.7       95.9      -8.2
 ============================ ===== ========== ========= ========== ========== ========= ==========
 
-Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release run 09.
+Worst slack in ps of each group, both blocks of the parent against the flat block. Source: ``make check-handoff`` on the hand-off of release 1.3.
 
-The models read better than the flat block everywhere except at ``pix_ready`` setup at SS (by 2.2 ps) and the ring outputs' hold (by 9.9 ps at SS and 7.5 ps at FF).
-On the 1 GHz ports setup is up to 23 ps better, input hold 32 to 68 ps better, and the pixel outputs' hold 64 ps better at SS and 33 ps at FF (release run 02: 67 and 33 ps; release run 01: 83 and 44 ps), for the reasons given above.
+The models read better than the flat block everywhere except at ``pix_ready`` setup at SS (by 3.0 ps) and the ring outputs' hold (by 11.6 ps at SS and 8.2 ps at FF).
+On the 1 GHz ports setup is up to 36 ps better, input hold 31 to 67 ps better, and the pixel outputs' hold 72 ps better at SS and 35 ps at FF (release run 02: 67 and 33 ps; release run 01: 83 and 44 ps), for the reasons given above.
 
 The parent check passes every port group at SS, TT and FF on the models, and the flat block passes every group at SS and FF; the check judges both.
 On top run 11 the models had failed at SS (``raw_valid`` and ``pix_ready`` setup) and FF (``pix_data`` hold), and on top run 12 at FF (``swap_ctl`` hold, -3.2 ps in the model and -6.3 ps flat).
@@ -260,13 +262,13 @@ It builds a level only when its final results are missing, and it runs the flat 
 ===================================== ============= ========================================================================
 File                                  Size          Contents
 ===================================== ============= ========================================================================
-``ccal_top.gds``                      135.4 MB      the block, with the tile's own layout under every tile instance
+``ccal_top.gds``                      134.9 MB      the block, with the tile's own layout under every tile instance
 ``ccal_top.lef``                      0.66 MB       the abstract described in "Placement"
 ``ccal_top_slow.lib``,                2.4 MB each   timing models at SS (0.63 V, 100 C), TT and FF
 ``ccal_top_typ.lib``,
 ``ccal_top_fast.lib``
 ``ccal_top.v``, ``ccal_tile.v``       24.1, 6.0 MB  netlists of both levels, the top's with its fill and tap cells
-``ccal_top.spef``, ``ccal_tile.spef`` 39.5, 83.0 MB parasitics of both levels, the tile's to be read once for each instance
+``ccal_top.spef``, ``ccal_tile.spef`` 38.4, 83.0 MB parasitics of both levels, the tile's to be read once for each instance
 ``ccal_top_MODE_CORNER.sdc``,         3 to 6 kB     constraints of each level in ``func`` and ``scan_shift`` at SS, TT
 ``ccal_tile_MODE_CORNER.sdc``         each          and FF, in plain SDC (12 files, see "Constraints" below)
 ``power.txt``                         1 kB          the self-test power of "Supply", with the runs that it comes from
@@ -280,9 +282,10 @@ File                                  Size          Contents
 ===================================== ============= ========================================================================
 
 The GDS is copied from the top's stream once a KLayout check has found the tile's layout, layer by layer, in the tile's cell under all eight instances.
-On release run 09 it is the same file, by its SHA-256, as the one that the top's sign-off runs judged (``build/ccal_top/6_final.gds``).
+On release 1.3 it is the same file, by its SHA-256, as the one that the top's sign-off runs judged (``build/ccal_top/6_final.gds``).
 On release run 09 the target took about 2 minutes, of which 1.3 went to the three models, and the 12 constraint files added 1.5 minutes, three sessions at a time.
 The clock-tree check, when it has to run, adds about 20 minutes, and ``make check-handoff`` took about 10.
+These times are from release run 09 (release 1.2's top, top run 21) and were not re-read for top run 22.
 
 Constraints
 ~~~~~~~~~~~
@@ -305,17 +308,17 @@ Level         Corner Clock        Reference register                            
 ``ccal_tile`` SS     ``clk``      ``g_column[15].u_column.g_weight[3].weight[2]$_DFF_P_`` 268.839   226.279
 ``ccal_tile`` TT     ``clk``      ``g_column[22].u_column.accumulator[12]$_SDFF_PP0_``    197.163   167.005
 ``ccal_tile`` FF     ``clk``      ``g_column[19].u_column.g_weight[2].weight[4]$_DFF_P_`` 158.015   134.379
-``ccal_top``  SS     ``clk``      ``u_merge/stage_data[1][17]$_DFFE_PP_``                 525.179   450.986
-``ccal_top``  TT     ``clk``      ``u_merge/stage_data[1][11]$_DFFE_PP_``                 412.980   355.916
-``ccal_top``  FF     ``clk``      ``u_merge/stage_data[0][12]$_DFFE_PP_``                 349.718   302.554
-``ccal_top``  SS     ``ring_clk`` ``u_ring_node/ring_out_data[2]$_DFF_P_``                403.256   354.577
-``ccal_top``  TT     ``ring_clk`` ``u_ring_node/ring_out_data[2]$_DFF_P_``                314.615   277.434
-``ccal_top``  FF     ``ring_clk`` ``u_ring_node/ring_out_data[2]$_DFF_P_``                263.600   232.716
+``ccal_top``  SS     ``clk``      ``u_merge/u_fifo/g_entry[6].entry[35]$_DFFE_PP_``       511.827   441.840
+``ccal_top``  TT     ``clk``      ``u_merge/u_fifo/g_entry[4].entry[110]$_DFFE_PP_``      400.533   346.631
+``ccal_top``  FF     ``clk``      ``u_sequencer/drops[14]$_SDFFE_PP0P_``                  336.409   294.135
+``ccal_top``  SS     ``ring_clk`` ``u_ring_node/ring_out_data[3]$_DFF_P_``                429.960   378.677
+``ccal_top``  TT     ``ring_clk`` ``u_ring_node/ring_out_data[3]$_DFF_P_``                340.426   300.618
+``ccal_top``  FF     ``ring_clk`` ``u_ring_node/ring_out_data[3]$_DFF_P_``                289.028   255.699
 ============= ====== ============ ======================================================= ========= ==========
 
-Source: the hand-off of release run 09, the same registers in both modes.
-The tile's registers are those that sign-off picked.
-Sign-off picked other ``clk`` registers (``u_merge/u_fifo/g_entry[5].entry[103]$_DFFE_PP_`` at SS, ``u_signature/signature[58]$_SDFFE_PP0P_`` at TT, ``u_signature/signature[61]$_SDFFE_PP0P_`` at FF), but the midpoint of the hand-off's ``clk`` register lies within 0.8 ps of the mean ``clk`` arrival that sign-off reports at every corner (488.1 against 488.9 ps at SS, 384.4 against 385.0 at TT, 326.1 against 326.6 at FF), and both pick the same ``ring_clk`` register.
-The top's SS parasitics that sign-off extracts have the same ``*D_NET`` sections as the handed-over SPEF on release run 09, so the different pick does not come from the parasitics; what makes it differ was not traced.
+Source: the hand-off of release 1.3, the same registers in both modes.
+The tile's registers (tile run 16) are those that sign-off picked.
+On top run 22 sign-off picked other ``clk`` registers (``u_merge/u_fifo/g_entry[5].entry[83]$_DFFE_PP_`` at SS, ``u_sequencer/timer[3]$_SDFFE_PP0P_`` at TT, ``u_merge/u_fifo/g_entry[4].entry[99]$_DFFE_PP_`` at FF), but the midpoint of the hand-off's ``clk`` register lies within 0.8 ps of the mean ``clk`` arrival that sign-off reports at every corner (476.8 against 477.6 ps at SS, 373.6 against 374.2 at TT, 315.3 against 315.8 at FF), and both pick the same ``ring_clk`` register.
+The top's SS parasitics that sign-off extracts have the same ``*D_NET`` sections as the handed-over SPEF on top run 22, so the different pick does not come from the parasitics; what makes it differ was not traced.
 ``make check-handoff`` reads every file into a bare sta session and holds its slack at every port to that of our own constraints (Project checks, section "Hand-off check").
 

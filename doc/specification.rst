@@ -121,7 +121,29 @@ The tile is 1.98 to 1, against the specification's 2 to 1.
 Sign-off
 --------
 
+Release 1.3 is tile run 16 and top run 22 (``runs/release_10.rst``, 7817c34): the tile of release run 09, whose RTL and flow are unchanged, and a top rebuilt from synthesis in that run's clone on the sequencer change 536c233.
+It is not a clean rebuild.
+The sign-off command passed the top with its release bars (``ccal_top`` 30 checks) and in its recorded run (29 checks), and the tile again with its release bars (``ccal_tile`` 27 checks); the hand-off, the hand-off check and every project check but the faults check passed, and the faults check is being run again after a first run that the loaded machine failed (``runs/release_10.rst``).
+
+=================================== ===================================================================
+Figure                              Release 1.3
+=================================== ===================================================================
+setup at SS, hold at FF             tile +14.9 / +4.9 ps, top +5.8 / +10.1 ps, flat +5.2 / +5.3 ps
+clock, flat, every ``clk`` flop     512.5 ps insertion and 64.1 ps skew at SS
+neighbours' clock, flat at FF       ``pix_data`` hold +10.8 ps, ``swap_ctl`` hold +12.4 ps
+static IR                           tile 0.609% VDD, 0.533% VSS; top 1.260% VDD, 1.619% VSS; sum at
+                                    the worst tile 15.07 mV on VSS, limit 16.8 mV, all at 1.0 times
+                                    the self-test power
+self-test power, over its window    45.69 mW a tile, 5.46 mW the top's own cells, 370.95 mW the block
+cells                               41,682 a tile, 10,228 in the top at synthesis, 389,100 placed
+                                    instances
+=================================== ===================================================================
+
+Release 1.2
+~~~~~~~~~~~
+
 Release 1.2 is release run 09 (``runs/release_09.rst``, 567d1e5): ``make release`` in a fresh clone with an empty build folder.
+Its RTL has the hang that release 1.3 mends (a weight fetch that waited for an accumulation block when the time-out abandoned the calibration held off the return to correction).
 The sign-off command passed both levels with its release bars (``ccal_tile`` 27 checks, ``ccal_top`` 30 checks), and every project check, the hand-off and the hand-off check passed.
 The top's release run was ended by the kernel for lack of memory beside the checks of the sign-off results, and it passed when run again alone on the same databases.
 

@@ -186,6 +186,11 @@ Level               All mutants      Control          Survivors
 The top's figures are from the bench with the two-pass read-back, the tiles' from ``--only lock,design,bench,mutants,coverage`` on the same commit's tile bench.
 Before the second pass, mutant 0 of ``ccal_top`` survived: bit 6 of W8 of one column stuck at 1 on the weight read path, a bit that the calibrated weight happened to hold at 1.
 
+Release 1.3
+~~~~~~~~~~~
+
+In the sign-off runs of top run 22 (the recorded run and the release run) the top caught 27 of 30 mutants and 20 of 20 control mutants, with the same survivors 2, 13 and 20 as release 1.2, and covered 100% of its 628 lines and 306 branches, with the same point of the sequencer's state case left out. The tile is release 1.2's.
+
 Release 1.2
 ~~~~~~~~~~~
 

@@ -50,3 +50,8 @@ In the same clone, after the sign-off run:
 The first pass of ``check-clock-tree`` and ``check-flat-timing`` ran side by side with the other checks of the sign-off results and the derivative's tile route, and the kernel ended two of their sta sessions for lack of memory; both were run again alone, and the figures above are from those runs.
 The first pass of ``check-faults`` failed in its clean run: the power-window check's Verilator build did not finish within its 900 s on the loaded machine.
 ``make handoff`` first stopped on the missing clock-tree result and passed when run again after it.
+
+Release run
+-----------
+
+``make release-top`` (19:45 to 20:59, after a first attempt that the kernel ended for lack of memory): ``SIGNOFF PASS ccal_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt``. With tile run 16 this is release 1.3 (``runs/release_10.rst``).

@@ -3,24 +3,29 @@
 The column calibration block corrects the raw 12-bit codes of a stacked image sensor's column SAR ADCs and calibrates their four mismatched MSB capacitors.
 Each raw code is corrected by adding the per-column measured weights that its four MSBs select to its binary bits, and calibration measures each MSB capacitor against the sub-DAC and builds its weight from the bits below it.
 The block is eight identical hardened tiles (`ccal_tile`, 40 columns each) in a row along the north edge and a top level (`ccal_top`) in a strip along the south edge, built in ASAP7 for 1.0 GHz with OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
-The signed-off design is release 1.2 at 40 columns a tile; the 48-column derivative (`ccal48_tile`, `ccal48_top`), which serves all 384 columns of a block, is built from the same RTL and flow and is not signed off yet (section "48-column derivative").
+The signed-off design is release 1.3 at 40 columns a tile; the 48-column derivative (`ccal48_tile`, `ccal48_top`), which serves all 384 columns of a block, is built from the same RTL and flow and is not signed off yet (section "48-column derivative").
 
-![Routed block, release run 09](runs/release_09_top_final.png)
+![Routed block, top run 22 of release 1.3](runs/ccal_top_22_final.png)
 
-Release 1.2 mends a fault of release 1.1: a calibration abandoned (by its time-out or a ring reset) inside an accumulation block left that block running in the tiles, which ignore every command while busy, so the next weight fetch or write waited for rows and a new `cal_start` or `test_start` waited for the fetch, until a reset.
-Each tile now ends its block when its mode pins show correction or self-test (commit f8fdcdf), and the sequencer's wait in `CLEAR`, which could then no longer be false, is gone (commit 3d77875).
-The top bench's `abandoned_block` cases fail on release 1.1's RTL and pass now, at 40 and 48 columns, and the tile bench's `block_end` run checks the new rule.
-The derivative takes the same mend, and its rebuild and sign-off on it are not finished.
+Release 1.3 mends the last known hang of release 1.2: a weight fetch that reached the core while the tiles waited in an accumulation block, and was still waiting when the time-out abandoned the calibration, kept the return to correction waiting for the window, the window for the block and the block for the return's mode pins, with `busy` high and every later row refused, until a reset.
+The return of an abandoned calibration now leaves without waiting for a weight access that waits for the bus while a tile is busy (commit 536c233, `rtl/ccal_sequencer.sv`); the tiles then see correction, end the block, and the fetch goes out.
+The top bench's `fetch_at_timeout` cases fail on release 1.2's RTL at 40 columns and pass with the change at 40 and 48 columns.
+The tiles' RTL is unchanged, so release 1.3 keeps release 1.2's tile (tile run 16) and has a new top (top run 22).
 
-**The top's RTL has changed since release 1.2, and no layout of the change exists yet.**
-Release 1.2 still hangs in one case: a weight fetch that reached the core while the tiles waited in an accumulation block, and was still waiting when the time-out abandoned the calibration, kept the return to correction waiting for the window, the window for the block and the block for the return's mode pins, with `busy` high and every later row refused, until a reset.
-Commit 536c233 lets the return of an abandoned calibration leave without waiting for a weight access that waits for the bus while a tile is busy (`rtl/ccal_sequencer.sv`); the tiles then see correction, end the block, and the fetch goes out.
-The top bench's `fetch_at_timeout` cases fail on release 1.2's RTL at 40 columns and pass with the change at 40 and 48 columns; the tiles' RTL is unchanged.
-So the released top layout (top run 21) and the derivative's top (top run 07) are of the RTL before the change: both tops need a new run on their tiles (tile run 16, and for the derivative a new tile run, below), sign-off and a release run, and until then the figures below are those of the previous RTL.
+Release 1.2 mended the fault of release 1.1 that the same cases touch: a calibration abandoned (by its time-out or a ring reset) inside an accumulation block left that block running in the tiles, which ignore every command while busy, so the next weight fetch or write waited for rows and a new `cal_start` or `test_start` waited for the fetch, until a reset.
+Each tile ends its block when its mode pins show correction or self-test (commit f8fdcdf), and the sequencer's wait in `CLEAR`, which could then no longer be false, is gone (commit 3d77875); the top bench's `abandoned_block` cases fail on release 1.1's RTL and pass on both later releases, at 40 and 48 columns.
+The derivative takes both mends (one RTL); its rebuild and sign-off on them are not finished.
 
 ## Release
 
-Release 1.2 is release run 09 (`runs/release_09.rst`, commit 567d1e5): `make release` in a fresh clone with an empty build folder, 3 hours 50 minutes on 15 cores, with the derivative's flow paused or at nice 19 beside it.
+Release 1.3 is tile run 16 and top run 22 (`runs/release_10.rst`, commit 7817c34), judged in the clone of release run 09.
+The tiles' RTL and flow are unchanged since release run 09 (`make -n tile` found nothing to do there), so tile run 16's databases were kept, and the top was rebuilt there from synthesis to GDS with `make gds-top final-top`, then signed off, checked and handed off. It is not a clean `make release`: one from an empty build folder at its commit has not been run.
+
+- `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 22): setup +5.8 ps, hold +10.1 ps, 370.95 mW over the self-test window, static drop 1.260% on VDD and 1.619% on VSS against 1.7%.
+- `signoff run signoff/ccal_tile.toml --release`: **SIGNOFF PASS** ccal_tile, 27 passed (tile run 16, run again at 7817c34 on release run 09's databases): setup +14.9 ps, hold +4.9 ps.
+- The top's recorded run before it passed (29 passed) and wrote `runs/signoff.csv`. `make handoff`, `make check-handoff` and every project check passed, apart from the faults check, whose first run missed two of its 14 faults because the machine was loaded (a Verilator build past its 900 s limit, and an sta session ended by the kernel for lack of memory); it is being run again, and until it passes release 1.3's project checks are not complete.
+
+Release 1.2 is release run 09 (`runs/release_09.rst`, commit 567d1e5), of the RTL before commit 536c233: `make release` in a fresh clone with an empty build folder, 3 hours 50 minutes on 15 cores, with the derivative's flow paused or at nice 19 beside it.
 
 - `signoff run signoff/ccal_tile.toml --release`: **SIGNOFF PASS** ccal_tile, 27 passed (tile run 16): setup +14.9 ps, hold +4.9 ps.
 - `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 21): setup +3.4 ps, hold +9.7 ps, 371.03 mW over the self-test window, static drop 1.26% on VDD and 1.62% on VSS against 1.7%.
@@ -55,50 +60,50 @@ Between release 1.0 and release 1.1 the design changed as follows: power and IR 
 
 ## Status
 
-The figures below are from release run 09, release 1.2 (tile run 16 and top run 21, commit 567d1e5), unless a row says otherwise.
+The figures below are from release 1.3: tile run 16 (release run 09, commit 567d1e5) and top run 22 with its project checks and hand-off (`runs/release_10.rst`, commit 7817c34), unless a row says otherwise.
 `runs/` holds a record of each run and `runs/runs.csv` the table of runs.
 
 The RTL is frozen (see "RTL freeze and outline" in `doc/specification.rst`): the die is 1,202.796 x 91.530 um (110,092 um2), a tile 146.394 x 73.980 um at a pitch of 150.912 um, and the flow writes both outlines as fixed numbers.
-Since freeze the RTL changed six times, each with the report, review item or failing test that asked for it (listed in the specification). The fifth, after release 1.1, ends a tile's accumulation block when the tile leaves calibration mode and removes the sequencer's wait in `CLEAR`, which that makes always true (the top bench's `abandoned_block` cases, then the coverage report). The sixth, after release 1.2 and not yet in a layout, lets the return of an abandoned calibration leave without waiting for a weight access behind that block (the top bench's `fetch_at_timeout` cases).
+Since freeze the RTL changed six times, each with the report, review item or failing test that asked for it (listed in the specification). The fifth, after release 1.1, ends a tile's accumulation block when the tile leaves calibration mode and removes the sequencer's wait in `CLEAR`, which that makes always true (the top bench's `abandoned_block` cases, then the coverage report). The sixth, after release 1.2 and in release 1.3, lets the return of an abandoned calibration leave without waiting for a weight access behind that block (the top bench's `fetch_at_timeout` cases).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, tile, routed | 1.0 ns at SS, setup and hold met | setup +14.9 ps (SS), hold +4.9 ps (FF) | release run 09, sign-off |
-| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +3.4 ps (SS), hold +9.7 ps (FF) | release run 09, sign-off |
-| Core clock, flat block | as above | setup +14.9 ps (SS); hold +4.0 ps (FF, `raw_valid[4]` into tile 4), in func and scan_shift | release run 09; `make check-flat-timing` |
+| Core clock, top, routed | 1.0 ns at SS, setup and hold met | setup +5.8 ps (SS), hold +10.1 ps (FF) | top run 22, sign-off |
+| Core clock, flat block | as above | setup +5.2 ps (SS, func); hold +10.1 ps (FF, func) and +5.3 ps (FF, scan_shift, inside tile 1); across the tile boundary hold +10.5 ps (`raw_valid[5]` into tile 5) | top run 22; `make check-flat-timing` |
 | Slew, capacitance | kit's limits (320 ps) | met at both levels | release run 09, sign-off |
-| Clock pin slew | 60 ps at TT | tile 41.8 ps, top 40.5 ps | release run 09, sign-off |
-| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,301 flops of `clk`: insertion 525.1 ps and skew 72.0 ps at SS, 417.7 and 65.5 ps at TT, 357.9 and 63.7 ps at FF, the same in scan_shift | release run 09; `make check-clock-tree` |
-| Neighbours' clock at 600 ps | ports met against it | on the tile's views: SS inputs +57.6 ps, outputs +108.9 ps setup; FF outputs +15.0 ps hold; flat at FF: `pix_data` +9.9 ps, `swap_ctl` +12.5 ps hold | release run 09; `make check-neighbour-top`, `make check-handoff` |
-| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | over the self-test window: tile 0.609% VDD, 0.533% VSS; top 1.26% VDD, 1.62% VSS; sum at the worst tile 13.08 mV VDD (tile 0), 15.07 mV VSS (tile 7), limit 16.8 mV | release run 09, sign-off; `make check-ir-sum` |
-| Self-test power | (reported) | over the self-test window: 45.69 mW a tile, 5.55 mW the top's own cells, 371.03 mW the block; 662.6 mA at 1.25 times, 27.6 mA a bump | release run 09, sign-off power check; `build/handoff/power.txt` |
-| DRC, LVS | no error beyond a stock block's | both levels pass | release run 09, sign-off |
+| Clock pin slew | 60 ps at TT | tile 41.8 ps, top 37.4 ps | tile run 16 and top run 22, sign-off |
+| Insertion delay, skew | <= 600 ps, <= 100 ps, every flop | flat, all 51,301 flops of `clk`: insertion 512.5 ps and skew 64.1 ps at SS, 405.9 and 57.4 ps at TT, 346.3 and 55.4 ps at FF, the same in scan_shift | top run 22; `make check-clock-tree` |
+| Neighbours' clock at 600 ps | ports met against it | on the tile's views: SS inputs +53.5 ps, outputs +92.9 ps setup; FF outputs +15.7 ps hold; flat at FF: `pix_data` +10.8 ps, `swap_ctl` +12.4 ps hold | top run 22; `make check-neighbour-top`, `make check-handoff` |
+| Static IR drop, each rail | 3% at 1.25x self-test power (tile 0.7%, top 1.7% at 1.0x) | over the self-test window: tile 0.609% VDD, 0.533% VSS; top 1.260% VDD, 1.619% VSS; sum at the worst tile 13.08 mV VDD (tile 0), 15.07 mV VSS (tile 7), limit 16.8 mV | tile run 16 and top run 22, sign-off; `make check-ir-sum` |
+| Self-test power | (reported) | over the self-test window: 45.69 mW a tile, 5.46 mW the top's own cells, 370.95 mW the block; 662.4 mA at 1.25 times, 27.6 mA a bump | tile run 16 and top run 22, sign-off power check; `build/handoff/power.txt` |
+| DRC, LVS | no error beyond a stock block's | both levels pass | tile run 16 and top run 22, sign-off |
 | Tile latency, input pins to first pixel | <= 5 cycles | 4 | tile bench |
 | Row drain | <= 64 cycles, = columns | 40 | top bench |
 | Block latency, `raw_valid` to first beat | (reported) | 5 cycles | top bench |
 | Columns per tile | 40 to 56 | 40 | `rtl/ccal_tile_pkg.sv` |
-| SLVT share | <= 35% of cells | tile 11.5%, top 6.4%, block 11.2% | release run 09; `make check-slvt` |
+| SLVT share | <= 35% of cells | tile 11.5%, top 5.2%, block 11.2% | top run 22; `make check-slvt` |
 | Tile utilization at start, outline | 58%, about 2:1 | 58.5%, core 144.234 x 71.820 um (2.01) | `make check-outline` |
 | Channels between tiles | <= 10 um | 4.518 um | `make check-outline` |
-| Placed instances | 231,000 (estimate) | 389,014 (1.68 times; taps, buffers and clock cells counted, fill not) | release run 09; `make check-instances` |
-| Coverage, lines and branches | >= 90% | tile 100/100%, top 100/100% | release run 09, sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | tile 100/95%, top 90/100% | release run 09, sign-off |
+| Placed instances | 231,000 (estimate) | 389,100 (1.68 times; taps, buffers and clock cells counted, fill not) | top run 22; `make check-instances` |
+| Coverage, lines and branches | >= 90% | tile 100/100%, top 100/100% | tile run 16 and top run 22, sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | tile 100/95%, top 90/100% | tile run 16 and top run 22, sign-off |
 
 The cell counts of the plan were estimates: at 48 columns a tile synthesized to 48,465 cells, so `COLUMNS` was set to 40, the lowest accepted value, and the planned sizes were corrected in the specification.
 At 40 columns a block serves 320 of the 384 columns that the requirements give it, so eight blocks serve 2,560 of the sensor's 3,072; the integration notes (`doc/integration.rst`) say what chip integration must do about it.
 
 ## Open items
 
-- The top's RTL change after release 1.2 (commit 536c233, above) has no release run yet. Top run 22 (`runs/ccal_top_22.rst`, the top of 536c233 on tile run 16) gives `SIGNOFF PASS ccal_top: 29 passed` in its recorded run, with setup +5.8 ps and hold +10.1 ps, and the project checks that it reached pass; its release run, the faults check and the hand-off check are still to run on it. Release 1.2's layout hangs in the `fetch_at_timeout` case.
+- Release 1.3 is not a clean rebuild: its tile is release run 09's, and its top was built in that run's clone (section "Release"). A `make release` of its commit from an empty build folder is still to be run.
 - The landing check took 1,702 to 1,822 s on its last runs, and 1,416 s on a clone of b1a52f2 (`.ci/run`, passed), against the aim of about 20 minutes. Its longest step is the derivative top's mutant group; bench changes measured on the side (a slower ring clock during window accesses in the read-back run, bounds on the bench's open waits) cut its processor time by 2 to 8% and are not in the tree.
-- The derivative is not yet signed off on the abandoned-block mend (section "48-column derivative").
-- The top's setup margin is +3.4 ps at SS in release 1.2 (release 1.1: +18.3 ps), on the path from `u_merge` to `pix_data`; it meets the limit, with little room for a change that touches the top.
-- Flat hold into the tiles at FF has a thin margin: +4.0 ps on `raw_valid[4]` into tile 4 in release run 09, and +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
+- The derivative is not yet signed off on the abandoned-block mend or the sequencer change of release 1.3 (section "48-column derivative").
+- The top's setup margin is +5.8 ps at SS in release 1.3 (release 1.2: +3.4 ps, release 1.1: +18.3 ps), on the path from `u_merge` to `pix_data`; it meets the limit, with little room for a change that touches the top. In top run 22 the first ECO round took the flow's reading from +30.3 to +2.7 ps, with the buffers that it puts on the outputs facing the neighbours.
+- Flat hold into the tiles at FF has a thin margin: +10.5 ps on `raw_valid[5]` into tile 5 in top run 22, +4.0 ps on `raw_valid[4]` into tile 4 in release run 09, and +1.7 ps on `raw_code[1680]` into tile 3 in release run 05 (release run 04: -0.3 ps, before the top's raw input port buffers became RVT). A flat sta session on run 04's netlists with those buffers read as RVT put 16 raw endpoints under 5 ps; run 05 was not counted that way. The raw inputs' hold budget counts from the block's mean clock arrival, while tile 3's `clk` pin is the latest of the eight. Not tried: a hold margin on the raw inputs in the tile's own flow, which the tile would need at about 30 ps over its own figure, and balancing the top's clock trunk, whose branch to tile 3 arrives about 26 ps after the one to tile 6 at SS.
 - Rebuild time (not a target of the specification, and not on the pending list): release run 09 took 3 hours 50 minutes, with the tile's detailed route at 49 minutes and 10 hours of CPU time. The routes of 2 to 2.5 hours in release runs 07 and 08 came from the derivative's flow beside them, whose scheduling group did not lower its priority on this machine (`runs/release_09.rst`).
 - The hand-off's models read hold better than the flat block: inputs by 31 to 34 ps at FF and 51 to 67 ps at SS, the pixel outputs by 26 ps at FF and 64 ps at SS (release run 05). OpenSTA's model writer builds every arc from one analysis, so each output has one clock-to-output table, from the late paths, and the inputs' hold constraints leave out the derates. The integration notes give the cause read from the files, ask the chip to time hold flat on the handed-over netlists and SPEF, and give margins for a parent that times from the models. On the ring outputs the models read hold 8.5 ps worse than the flat block at SS (6.5 ps at FF); why was not traced.
 - At the self-test power, release 1.0's tile drops 0.714% against its share of 0.7% (above). Release runs 03 to 05, with the wider M5 straps, drop 0.576%.
 - The hand-off SDC of the top counts its port budgets from a register that its own session picks, where sign-off picks another `clk` register although the top's parasitics are the same (equal `*D_NET` sections at SS); the midpoint of the hand-off's register lies within 0.8 ps of sign-off's mean `clk` arrival at every corner in release run 05 (0.75 ps at SS). What makes the picks differ was not traced.
-- The sign-off command reports a clock skew for the top as a figure that it does not judge: 104.3 ps in release run 09, 116.3 ps in release runs 04 and 05 (131 ps in runs 02 and 03). It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 104.3 ps over its 300 registers at SS in release run 09. The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
+- The sign-off command reports a clock skew for the top as a figure that it does not judge: 119.5 ps in top run 22, 104.3 ps in release run 09, 116.3 ps in release runs 04 and 05 (131 ps in runs 02 and 03). It counts only the top's own registers (`signoff help levels`), and it matches the skew of `ring_clk`, which the flat check reports at 119.5 ps over its 300 registers at SS in top run 22 (104.3 ps in release run 09). The specification reads requirement 4 as a limit on `clk`, since the neighbours are balanced to it, and reports `ring_clk` without a limit; a reading of requirement 4 that counts the ring clock's flops as well would fail on this figure.
 
 ## 48-column derivative
 
