@@ -294,9 +294,10 @@ check-neighbour-timing the top passes (``make check-neighbour-top``): at SS inpu
 check-scan-shift       pass: the tile's 8 chains of 767 or 768 flops, and on the top's final netlist its 16 block chains
                        of 3,205 to 3,210 flops through four tiles and 4 lock-up latches each, and the ring chain of 298
                        flops.
-check-faults           fail: 12 of 14 faults caught. ``power_window_late_end`` failed because Verilator did not finish
-                       within 900 s (the top's own sign-off run caught it), and ``clock_tree_loaded_leaf`` because
-                       its SS run in func gave no result. Release run 09 caught all 14.
+check-faults           14 of 14 faults caught, in a second run on the same results. The first, beside the other
+                       checks and another design's flow, caught 12: ``power_window_late_end`` stopped when its
+                       Verilator build did not finish within 900 s, and ``clock_tree_loaded_leaf`` when its SS
+                       session gave no result after the kernel ended an sta session for lack of memory.
 ====================== =================================================================================================
 
 The faults of ``check-xprop-tile``, ``check-slvt``, ``check-instances`` and ``check-outline`` are ``[[fault]]`` entries of the top's sign-off configuration, and top run 22 saw each of them caught.
@@ -304,7 +305,6 @@ So is the fault of ``check-handoff-sdc``, which makes the one file that it damag
 The faults of ``check-flat-timing``, ``check-clock-tree``, ``check-scan-shift`` and ``check-ir-sum`` damage copies of both levels' sign-off results, so they cannot be planted during the top's own sign-off run, which writes those results.
 They are entries of ``signoff/ccal_checks.toml``, which includes the top's configuration and adds them, and ``make check-faults`` runs its faults check once both sign-off runs have ended.
 All twelve entries were caught in one run of the faults check on the results of tile run 05 and top run 11, and all fourteen entries of the fault table above in release run 09.
-In release 1.3 the faults check caught twelve of the fourteen, as the status table shows.
 The flat timing faults run one corner (SS) and one mode, the ones that they damage, to save time.
 
 These entries read staged copies of the sign-off results, because the command's copy of the project leaves out its own output folders (``build/signoff/ccal_tile`` and ``build/signoff/ccal_top`` among them).
@@ -325,9 +325,8 @@ Fault                            Command                                    Seen
 ``scan_shift_latch_loose``       ``make check-scan-shift``                  the trace of the top's chain 9 ends at ``tile_scan_in[41]``
                                                                             after 905 flops
 ``scan_shift_latch_clock_high``  ``make check-scan-shift``                  the trace passes and chain 9 alone shifts out unknowns
-``clock_tree_loaded_leaf``       ``make check-clock-tree FLAT_CORNERS=SS    not seen in release 1.3, where the SS run in func gave no
-                                 FLAT_MODES=func``                          result. On release run 09 ``clk`` failed at SS in func
-                                                                            with insertion 1442.2 ps and skew 1005.5 ps
+``clock_tree_loaded_leaf``       ``make check-clock-tree FLAT_CORNERS=SS    ``clk`` fails at SS in func with insertion 738.4 ps and
+                                 FLAT_MODES=func``                          skew 290.0 ps
 ``ir_sum_tile_drop``             ``make check-ir-sum``                      tile 3 sums to 24.26 mV on VDD
 ================================ ========================================== =========================================================
 

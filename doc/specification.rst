@@ -123,7 +123,7 @@ Sign-off
 
 Release 1.3 is tile run 16 and top run 22 (``runs/release_10.rst``, 7817c34): the tile of release run 09, whose RTL and flow are unchanged, and a top rebuilt from synthesis in that run's clone on the sequencer change 536c233.
 It is not a clean rebuild.
-The sign-off command passed the top with its release bars (``ccal_top`` 30 checks) and in its recorded run (29 checks), and the tile again with its release bars (``ccal_tile`` 27 checks); the hand-off, the hand-off check and every project check but the faults check passed, and the faults check is being run again after a first run that the loaded machine failed (``runs/release_10.rst``).
+The sign-off command passed the top with its release bars (``ccal_top`` 30 checks) and in its recorded run (29 checks), and the tile again with its release bars (``ccal_tile`` 27 checks); the hand-off, the hand-off check and every project check passed, the faults check in a second run after a first that the loaded machine failed (``runs/release_10.rst``).
 
 =================================== ===================================================================
 Figure                              Release 1.3

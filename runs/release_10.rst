@@ -22,7 +22,8 @@ flat timing, clock tree, again      18:54 to 19:38  both pass, run one after the
 ``make check-handoff``              19:38 to 20:06  pass: models at SS, TT and FF, flat block at SS and FF, 12 SDC files
 ``release-top``                     19:45 to 20:59  ``SIGNOFF PASS ccal_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt``
 ``release-tile``                    20:59 to 21:07  ``SIGNOFF PASS ccal_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults``
-``check-faults``                    18:09 to 18:53  fail, 12 of 14 faults caught (below); run again from 21:07
+``check-faults``                    18:09 to 18:53  fail, 12 of 14 faults caught (below)
+``check-faults``, again             21:07 to 21:33  pass, 14 of 14 faults caught
 =================================== =============== ================================================================
 
 The first ``release-top`` (19:08) was ended by the kernel for lack of memory at 19:42, beside the faults check, the hand-off check and the derivative's tile sign-off; it was run again from 19:45 with the kernel's out-of-memory score set to 0, and the result above is that run's.
@@ -38,4 +39,4 @@ Figures
 
 The faults check's first run (``make check-faults``, 18:09 to 18:53, beside the other checks of the sign-off results and the derivative's tile route) caught 12 of its 14 faults.
 Its two misses are failures of the commands, not of the checks' sense: ``power_window_late_end``, whose power-window check stopped when its Verilator build did not finish within its 900 s limit (the top's own sign-off run caught the same fault), and ``clock_tree_loaded_leaf``, whose clock-tree session at SS gave no result, at the time the kernel ended an sta session for lack of memory.
-It is run again from 21:07, with the release runs done.
+Run again from 21:07, once the release runs had ended, it caught all 14 (``clock_tree_loaded_leaf``: ``clk`` at SS with insertion 738.4 ps and skew 290.0 ps; ``power_window_late_end``: the window ends inside the last pair).

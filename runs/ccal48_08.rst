@@ -1,0 +1,36 @@
+Derivative tile run 08 and top run 08: the 145 ps raw-input margin and the sequencer change
+==========================================================================================
+
+Built in the derivative's clone of release run 09's time (tile run 07 and top run 07 databases), brought to 7817c34 with ``git reset --hard``.
+Commit b1a52f2 set the tile's raw-input setup margin to 145 ps (``flow/blocks/ccal48.mk``), which the tile's timing set-up reads from global placement on; ``flow/blocks/ccal48.mk`` is not a prerequisite of the tile's stages, so the two timing set-up files were touched by hand to start the tile from global placement.
+``make signoff BLOCK=ccal48 SIGNOFF_FLAGS=--record`` ran from 16:32 at nice 10, beside release run 10 (``runs/release_10.rst``).
+
+Tile (run 08)
+-------------
+
+=================================== ======= ============================================================================
+Stage                               End     Reading
+=================================== ======= ============================================================================
+global placement to tree            16:44   setup +41.1 ps, hold +10.0 ps after the tree's repair (``4_cts_summary.rpt``)
+global route                        17:01   setup +31.1 ps, hold -0.01 ps
+detailed route                      19:06   0 violations, 416,199 um; 2 h 01 min 32 s on 14 threads, 17 h 40 min of CPU time, peak 21.8 GB, beside the release's checks
+ECO                                 19:07   ``routed slack -15.9 ps setup, 2.3 ps hold`` (routed repair off for the derivative)
+Vt stage, marker repair, final      19:25   the marker repair found none of a fresh check's markers again in their windows
+=================================== ======= ============================================================================
+
+Its sign-off run failed on one item, ``setup/func/SS``: -15.9 ps from ``u_command.bit_hot[3]`` to ``u_weight_read.rdata[8]``, and -6.9 ps into ``u_serializer.pixel[8]`` (2 of 15,068 endpoints).
+The path leaves a weak scan flop's output (SDFHx1, 0.27 ns of slew on its 21 fF), runs through four buffers of a buffer tree in LVT and five gates in RVT and SLVT.
+The tile's ECO makes Vt swaps only for slew and hold, and the derivative's routed repair is off, so the miss went through.
+Commit 3cd965b adds a setup step to the Vt stage (``TILE_ECO_SETUP_VT``, +10 ps for the derivative, off for the release): each path under the target has its cells made SLVT from the endpoint back, and a swap that takes the worst hold below its value or the floor, or leaves a slew violation, is undone.
+The top's flow, which had reached global route on the tile's first views, was stopped, and the tile was run again from its Vt stage at 20:15:
+
+    [INFO FLW-0129] setup by Vt to 10 ps: 23 cells to SLVT, 0 kept for hold or slew; setup 27.4 ps, hold 2.3 ps
+
+The marker repair found 824 markers in a fresh check and none of them again in its own window, so it routed nothing; final, GDS and views were written by 20:36.
+
+``signoff run signoff/ccal48_tile.toml --record``::
+
+    SIGNOFF PASS ccal48_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +27.4 ps at SS (``in_reset`` to a hold clock gate's enable), hold +2.3 ps at FF (a weight register's scan input), clock pin slew 23.6 ps at TT, port register skew 17.6 ps at SS, 58.78 mW over the self-test window, static drop 0.492% on VDD and 0.487% on VSS.
+The hold is under the tile's aim of +5 ps (tile run 07: +6.2 ps): the ECO's hold step keeps a swap only while setup stays over +10 ps, and it ran before the setup step, while setup was -15.9 ps, so it kept all ten of its candidates.

@@ -23,7 +23,9 @@ The tiles' RTL and flow are unchanged since release run 09 (`make -n tile` found
 
 - `signoff run signoff/ccal_top.toml --release`: **SIGNOFF PASS** ccal_top, 30 passed (top run 22): setup +5.8 ps, hold +10.1 ps, 370.95 mW over the self-test window, static drop 1.260% on VDD and 1.619% on VSS against 1.7%.
 - `signoff run signoff/ccal_tile.toml --release`: **SIGNOFF PASS** ccal_tile, 27 passed (tile run 16, run again at 7817c34 on release run 09's databases): setup +14.9 ps, hold +4.9 ps.
-- The top's recorded run before it passed (29 passed) and wrote `runs/signoff.csv`. `make handoff`, `make check-handoff` and every project check passed, apart from the faults check, whose first run missed two of its 14 faults because the machine was loaded (a Verilator build past its 900 s limit, and an sta session ended by the kernel for lack of memory); it is being run again, and until it passes release 1.3's project checks are not complete.
+- The top's recorded run before it passed (29 passed) and wrote `runs/signoff.csv`. Every project check, `make handoff` and `make check-handoff` passed; the faults check caught 14 of 14 in a second run, after a first run on the loaded machine had lost two faults to a Verilator build past its 900 s limit and to an sta session that the kernel ended for lack of memory.
+
+Release 1.3 needed no hand-made ECO or metal patch: its top's ECO rounds and Vt stage are the flow's own stages, which ran unchanged, and no script or patch of an earlier layout was left unused by it.
 
 Release 1.2 is release run 09 (`runs/release_09.rst`, commit 567d1e5), of the RTL before commit 536c233: `make release` in a fresh clone with an empty build folder, 3 hours 50 minutes on 15 cores, with the derivative's flow paused or at nice 19 beside it.
 
