@@ -34,3 +34,12 @@ The marker repair found 824 markers in a fresh check and none of them again in i
 
 Setup +27.4 ps at SS (``in_reset`` to a hold clock gate's enable), hold +2.3 ps at FF (a weight register's scan input), clock pin slew 23.6 ps at TT, port register skew 17.6 ps at SS, 58.78 mW over the self-test window, static drop 0.492% on VDD and 0.487% on VSS.
 The hold is under the tile's aim of +5 ps (tile run 07: +6.2 ps): the ECO's hold step keeps a swap only while setup stays over +10 ps, and it ran before the setup step, while setup was -15.9 ps, so it kept all ten of its candidates.
+
+``signoff run signoff/ccal48_tile.toml --release --out build/signoff/ccal48_tile_release`` (21:15 to 21:30, beside the top's route)::
+
+    SIGNOFF PASS ccal48_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Top (run 08)
+------------
+
+The top was built again on tile run 08's second views from 20:36: synthesis to global route by 20:57, with setup +23.9 ps and hold -21.5 ps (TNS -1,508.8 ps) at global route, all of the hold misses on ``pix_data`` outputs facing the neighbours, which the first ECO round buffers (top run 07: +30.8 and -9.3 ps); the detailed route ended at 21:24.

@@ -2,18 +2,18 @@ name,figure,value
 ccal48_tile,bench_selftest_end_ns,3802.5
 ccal48_tile,bench_selftest_start_ns,61.5
 ccal48_tile,bench_tile_latency_cycles,4
-ccal48_tile,cell_area_um2,8115.14
+ccal48_tile,cell_area_um2,8105.65
 ccal48_tile,core_area_um2,12649.5
 ccal48_tile,die_area_um2,13169.9
 ccal48_tile,excepted_endpoints,0
 ccal48_tile,exceptions,2
-ccal48_tile,hold_slack_ns,0.006238
+ccal48_tile,hold_slack_ns,0.002295
 ccal48_tile,period_ns,1
-ccal48_tile,power_mw,58.9499
-ccal48_tile,setup_slack_ns,0.023459
+ccal48_tile,power_mw,58.7849
+ccal48_tile,setup_slack_ns,0.027448
 ccal48_tile,synth_cells,50374
 ccal48_tile,timed_endpoints,30240
-ccal48_tile,wire_length_um,415698
+ccal48_tile,wire_length_um,416199
 ccal48_top,bench_block_latency_cycles,6
 ccal48_top,bench_row_drain_cycles,48
 ccal48_top,bench_selftest_end_ns,5457.7
