@@ -43,3 +43,14 @@ Top (run 08)
 ------------
 
 The top was built again on tile run 08's second views from 20:36: synthesis to global route by 20:57, with setup +23.9 ps and hold -21.5 ps (TNS -1,508.8 ps) at global route, all of the hold misses on ``pix_data`` outputs facing the neighbours, which the first ECO round buffers (top run 07: +30.8 and -9.3 ps); the detailed route ended at 21:24.
+
+=================================== ======= ============================================================================
+Stage                               End     Reading
+=================================== ======= ============================================================================
+first ECO round                     21:51   tile clock pins at SS 254.2 to 271.6 ps before, 267.9 to 273.5 ps after 9 Vt swaps; before its repairs setup +21.5 ps, hold -38.7 ps, 5 slew and capacitance misses; 1,872 cells changed, 6,163 nets routed again
+second ECO round                    22:12   before: setup +2.7 ps, hold +3.0 ps, 2 slew misses; 41 cells changed, 67 nets routed again
+Vt stage, fill, final, GDS          22:13   setup +2.4 ps, hold +9.6 ps in the flow's reading (``6_final_summary.rpt``); ``runs/ccal48_top_08_final.png``
+=================================== ======= ============================================================================
+
+The top's recorded sign-off run and its release run started at 22:14 and 22:20; neither had ended when this record was written, and the project checks, the hand-off and the hand-off check had not started.
+
