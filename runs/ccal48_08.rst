@@ -52,5 +52,10 @@ second ECO round                    22:12   before: setup +2.7 ps, hold +3.0 ps,
 Vt stage, fill, final, GDS          22:13   setup +2.4 ps, hold +9.6 ps in the flow's reading (``6_final_summary.rpt``); ``runs/ccal48_top_08_final.png``
 =================================== ======= ============================================================================
 
-The top's recorded sign-off run and its release run started at 22:14 and 22:20; neither had ended when this record was written, and the project checks, the hand-off and the hand-off check had not started.
+``make signoff-top BLOCK=ccal48 SIGNOFF_FLAGS=--record`` (22:14 to 23:25)::
+
+    SIGNOFF PASS ccal48_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+Setup +1.7 ps at SS (``u_merge/stage_data[1][75]`` to ``pix_data[75]``; +38.3 ps on internal paths), hold +9.1 ps at FF (``pix_ready`` to ``u_merge/ready_sampled``), 477.26 mW over the self-test window, static drop 1.211% on VDD and 1.045% on VSS (limit 1.7%), mutants 27 of 30 and 20 of 20 control; figures written to ``runs/signoff.csv``.
+The top's release run, started at 22:20 beside it, had passed all its groups but not printed its verdict when this record was written, and the project checks, the hand-off and the hand-off check, which ``make signoff`` runs next, had not ended.
 

@@ -21,20 +21,20 @@ ccal48_top,bench_selftest_start_ns,4113.7
 ccal48_top,bench_stream_first_beat_cycles,6
 ccal48_top,bench_stream_row_drain_cycles,48
 ccal48_top,bench_tile_columns,48
-ccal48_top,cell_area_um2,2804.03
+ccal48_top,cell_area_um2,2855.87
 ccal48_top,core_area_um2,129998
 ccal48_top,die_area_um2,131069
 ccal48_top,excepted_endpoints,996
 ccal48_top,exceptions,17
-ccal48_top,hold_slack_ns,0.004154
+ccal48_top,hold_slack_ns,0.009106
 ccal48_top,max_delays_ns,1
 ccal48_top,period_ns,1
-ccal48_top,power_mw,478.219
+ccal48_top,power_mw,477.259
 ccal48_top,row_drain_excess_cycles,0
-ccal48_top,setup_slack_ns,0.001631
-ccal48_top,synth_cells,10841
+ccal48_top,setup_slack_ns,0.001667
+ccal48_top,synth_cells,10869
 ccal48_top,timed_endpoints,21737
-ccal48_top,wire_length_um,249655
+ccal48_top,wire_length_um,251484
 ccal_tile,bench_selftest_end_ns,3170.5
 ccal_tile,bench_selftest_start_ns,53.5
 ccal_tile,bench_tile_latency_cycles,4
