@@ -57,5 +57,10 @@ Vt stage, fill, final, GDS          22:13   setup +2.4 ps, hold +9.6 ps in the f
     SIGNOFF PASS ccal48_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
 Setup +1.7 ps at SS (``u_merge/stage_data[1][75]`` to ``pix_data[75]``; +38.3 ps on internal paths), hold +9.1 ps at FF (``pix_ready`` to ``u_merge/ready_sampled``), 477.26 mW over the self-test window, static drop 1.211% on VDD and 1.045% on VSS (limit 1.7%), mutants 27 of 30 and 20 of 20 control; figures written to ``runs/signoff.csv``.
-The top's release run, started at 22:20 beside it, had passed all its groups but not printed its verdict when this record was written, and the project checks, the hand-off and the hand-off check, which ``make signoff`` runs next, had not ended.
+``make release-top BLOCK=ccal48`` (22:20 to 23:30, beside it)::
+
+    SIGNOFF PASS ccal48_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The database checks of ``make signoff`` passed beside the sign-off run: xprop, power window, SLVT (tile 17.8%, top 4.7%, block 17.1%), instances (467,506 placed, 2.02 times the plan), outline, neighbour timing (at SS inputs' setup +41.1 ps on tile 2's ``raw_valid``; at FF outputs' hold +12.5 ps on ``pix_data[0]``), and the IR sum.
+The checks of the sign-off results (clock tree, flat timing, scan shift, faults), then ``make handoff`` and ``make check-handoff``, which decides the ``raw_valid`` budget of the pending list, were running when this record was written, and none had ended.
 

@@ -48,4 +48,4 @@ ccal48_tile,07,567d1e5,signoff,23.5,0,6.2,0,0,8115,derivative clean rebuild besi
 ccal48_top,07,567d1e5,signoff,1.6,0,4.2,0,0,2804,derivative top on tile run 07: global route +30.8 and -9.3 ps; routed clean; ECO as top run 06; Vt stage 7.0 to 0.7 ps in the flow's reading; SIGNOFF PASS recorded (29 passed); 478.22 mW; drop 1.21% VDD; project checks and release run not reached at the record
 ccal_top,22,7817c34,signoff,5.8,0,10.1,0,0,2558,top of 536c233 (sequencer return after an abort) on tile run 16; global route +36.5 and +8.7 ps (run 21: +59.8 and +7.1); routed clean; built at b1a52f2 and judged at 7817c34; SIGNOFF PASS recorded (29 passed) and with the release bars (30 passed); 370.95 mW; drop 1.260% VDD and 1.619% VSS; flat hold +10.5 ps across the boundary at FF; release 1.3
 ccal48_tile,08,86c7e42,signoff,27.4,0,2.3,0,0,8106,derivative tile with the 145 ps raw-input margin (b1a52f2) and the Vt stage's setup step (3cd965b); routed -15.9 ps setup, +2.3 ps hold; after the step +27.4 ps with 23 cells to SLVT; SIGNOFF PASS recorded (26) and with the release bars (27); 58.78 mW; drop 0.492% VDD, 0.487% VSS; detailed route 2 h 02 min beside release run 10
-ccal48_top,08,86c7e42,signoff,1.7,0,9.1,0,0,2856,derivative top of 536c233 on tile run 08; global route +23.9 and -21.5 ps (pix_data outputs); routed clean; two ECO rounds; SIGNOFF PASS recorded (29 passed); 477.26 mW; drop 1.211% VDD and 1.045% VSS; project checks, hand-off check and release run not ended at the record
+ccal48_top,08,86c7e42,signoff,1.7,0,9.1,0,0,2856,derivative top of 536c233 on tile run 08; global route +23.9 and -21.5 ps (pix_data outputs); routed clean; two ECO rounds; SIGNOFF PASS recorded (29 passed) and with the release bars (30 passed); 477.26 mW; drop 1.211% VDD and 1.045% VSS; database checks pass; result checks and hand-off check not ended at the record

@@ -122,7 +122,7 @@ It registers the tiles' outputs at the centre of the strip (block latency 6 cycl
 | Coverage, mutants | >= 90%; >= 85%, >= 70% | pass at both levels | `signoff run`, tile run 04, top run 04 |
 | Tile sign-off | SIGNOFF PASS | `SIGNOFF PASS ccal48_tile: 27 passed` with the release bars (26 recorded); port-register skew 17.6 ps (limit 50) | tile run 08 (`runs/ccal48_08.rst`), with the 145 ps raw-input margin |
 | Tile timing, sign-off | met, aim +10 ps setup and +5 ps hold | setup +27.4 ps (SS), hold +2.3 ps (FF), under the hold aim (tile run 07: +23.5 and +6.2 ps) | tile run 08 |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS ccal48_top: 29 passed` in the recorded run; its release run not ended | top run 08 on tile run 08 (`runs/ccal48_08.rst`) |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF PASS ccal48_top: 30 passed` with the release bars, 29 in the recorded run | top run 08 on tile run 08 (`runs/ccal48_08.rst`) |
 | Top timing, sign-off | met | setup +1.7 ps (SS), hold +9.1 ps (FF) | top run 08 |
 | Static IR over the self-test window | tile 0.7%, top 1.7%, sum 16.8 mV | tile 0.49% VDD, 0.49% VSS (run 08); top 1.21% VDD, 1.05% VSS (run 07); worst sum 11.88 mV (VDD, tile 7, top run 04) | sign-off runs; `make check-ir-sum`, top run 04 |
 | Self-test power | reported | 478.22 mW the block (top run 07, on tile run 07), 58.78 mW a tile (tile run 08) | top run 07, tile run 08 |
@@ -133,7 +133,7 @@ It registers the tiles' outputs at the centre of the strip (block latency 6 cycl
 | Hand-off check | pass | pass (models at SS, TT, FF, flat at SS and FF, 12 SDC files) | `make check-handoff BLOCK=ccal48`, top run 04 |
 | Other project checks | pass | xprop, power window, SLVT (block 19.0%), instances (471,107, 2.04 times the plan), outline, scan shift, IR sum pass; faults and hand-off fail (below) | top run 04 |
 
-The derivative's state at the RTL of release 1.3: tile run 08 (commit 86c7e42, with the 145 ps raw-input margin and the Vt stage's setup step of commit 3cd965b) gives `SIGNOFF PASS ccal48_tile: 27 passed` with the release bars, and top run 08 on it gives `SIGNOFF PASS ccal48_top: 29 passed` in its recorded run, with setup +1.7 ps and hold +9.1 ps, 477.26 mW and a drop of 1.211% on VDD (`runs/ccal48_08.rst`); the project checks, the hand-off check (which decides the `raw_valid` row below) and the top's release run have not ended on it. The other top rows of the table are of top run 07 or earlier, on the RTL before 536c233.
+The derivative's state at the RTL of release 1.3: tile run 08 (commit 86c7e42, with the 145 ps raw-input margin and the Vt stage's setup step of commit 3cd965b) gives `SIGNOFF PASS ccal48_tile: 27 passed` with the release bars, and top run 08 on it gives `SIGNOFF PASS ccal48_top: 29 passed` in its recorded run, with setup +1.7 ps and hold +9.1 ps, 477.26 mW and a drop of 1.211% on VDD (`runs/ccal48_08.rst`); its release run gives `SIGNOFF PASS ccal48_top: 30 passed`, and the database checks pass; the checks of the sign-off results, the hand-off and the hand-off check (which decides the `raw_valid` row below) have not ended on it. The other top rows of the table are of top run 07 or earlier, on the RTL before 536c233.
 
 Both derivative levels now pass the sign-off command on the abandoned-block mend (tile run 07 with the release bars, top run 07 in its recorded run), and the derivative is signed off once its project checks, hand-off and the top's release run pass on them too. Rows that name no run 07 come from tile run 04 (the tile of a clean rebuild of commit fd48198), top run 04 (the top built on tile run 03, with its second ECO round discarded by hand) and top run 05 (the clean rebuild's top, run again from its tree stage at commit 9c45ccd and from its Vt stage at commit 0191d98); each run's record names its commits.
 
@@ -142,8 +142,7 @@ Closed in the last work: the outline in the derivative's limits; the tile's port
 Open, each in `signoff/pending` with its figure:
 - The hand-off check's `raw_valid` setup on the flat block at SS: -4.0 ps on `raw_valid[6]` into tile 6 (top run 07). The `clk` skew (66.7 ps at SS), the faults of the flat checks and the hand-off itself pass on top run 07. The top's part of that path is 20 ps, one SLVT port buffer from the port to the tile pin (a timing session on top run 07's final database at SS), so the miss lies in the tile's margin: the tile's raw-input setup margin of 125 ps took the block's mean `clk` arrival at 475.2 ps, and top run 07 puts it at 455.3 ps. The margin is now 145 ps (commit b1a52f2); tile run 08 has it and passes its sign-off, and the hand-off check has not yet run on a top built on it.
 - The tile ECO's routed repair: a restarted router began from thousands of markers, which came from the clock nets' double-spacing rule; with the rule taken off, a restart on tile run 04's final database routed one net again and ended clean (33 minutes on 3 threads), and the ECO now takes the rule off first, but the derivative still repairs by Vt swaps alone until a run of the stage shows it. The same reroute is now the marker repair stage (below), which has not run on a derivative tile yet.
-- The top's release run (on top run 08).
-- The top's RTL change after release 1.2 (commit 536c233): tile run 08 and top run 08 are built on it and pass their sign-off runs; the project checks, the hand-off check and the top's release run on them have not ended.
+- The top's RTL change after release 1.2 (commit 536c233): tile run 08 and top run 08 are built on it and pass their sign-off runs with the release bars; the checks of the sign-off results, the hand-off and its check on them have not ended.
 
 A clean `make signoff BLOCK=ccal48` of commit fd48198 built the tile in 1 h 48 min (synthesis 23:34 to views 01:23, detailed route 69 minutes, peak 21.3 GB) and stopped at the top's tree stage, where hold repair ran out of buffers (RSZ-0060). The fixes (commit 44a13c8, the tile pins balanced together; commit 9c45ccd, every buffer of the top's clock SLVT as its trunk) took that stage to 44 hold buffers, and the top, run again from its tree stage in the same clone, routed and passed its first ECO round clean (setup +10.2 ps, hold +9.7 ps, tile pins within 4.9 ps at SS); its second round was clean too. Its sign-off run fails only on drc, one M3 corner-spacing marker inside tile 7 that is the tile's own routing marker (a reroute with the clock nets' rule off removes it in the tile, not yet a stage), with mutants, levels and record not yet read; on that run `clk` insertion and skew are 503.3 ps and 71.3 ps at SS (69.0 TT, 70.2 FF, func), neighbour timing passes (+10.2 ps setup on `raw_valid`, +15.1 ps output hold at FF), and xprop, power window, SLVT (19.3%), outline and instances pass; the other checks were still running when this state was written (`runs/ccal48_top_05.rst`). One clean rebuild from start to end is still to be run.
 
