@@ -26,6 +26,9 @@ Its ``block_end`` run leaves accumulation blocks for correction and for self-tes
 After each block a ``weight_update`` and a read of every column show the accumulators, so a row captured at the edge of a change to correction must have counted and any later row must not.
 A weight write sampled with that change must be ignored, and a read or write at the next edge must be taken.
 The top's ``resets`` run applies each reset alone and both together in mid-traffic, each after an odd and an even number of ring writes, with a ring access at the first edge that may take a frame and rows at the first edge that may capture one.
+Its case ``frame_running_at_ring_reset_end`` holds ``ring_rst_n`` low for 40 ns under a frame that ends with the release edge, one, two or eight bytes after it, and whose bytes after the release read as a write of ``SETTLE`` with hop 0.
+No byte of that frame may leave and ``SETTLE`` must keep its reset value, and the access that follows at once must be answered whole and take its write.
+A ring node that stops discarding the frame before it ends forwards its last bytes, and one that keeps discarding after it ended loses the first byte of the next frame, so either fails the case.
 
 The top's analog die model returns, for each block column and swap word, codes whose 32 consecutive conversions add up to the model's sum, with a per-column wobble added or taken away by a fixed sign pattern.
 The first rows after a swap change are transitional and wrong, so a calibration that accumulates one of them ends with a wrong weight.
@@ -184,6 +187,10 @@ Level               All mutants      Control          Survivors
 =================== ================ ================ ============================================
 
 The top's figures are from the bench with the two-pass read-back, the tiles' from ``--only lock,design,bench,mutants,coverage`` on the same commit's tile bench.
+
+The one-line fault of ``ccal_ring_node.sv`` that clears the discard flag while ``ring_in_frame`` is high, where the RTL clears it while the flag is low, is caught by the ``resets`` case ``frame_running_at_ring_reset_end``.
+Built with that line changed, and with the sign-off command's Verilator command line for the bench, ``+test=resets`` at 40 columns ends ``BENCH FAIL 11 errors``, all in that case: the frame that ends with the release edge costs the next read its first byte (5 bytes answered), the frames of 6 and 12 bytes send bytes after the release, and the frame of 12 bytes writes 0x5A to ``SETTLE``.
+With the RTL unchanged the case passes at 40 and 48 columns (``signoff run --only bench``, 16 of 16 items at each width).
 Before the second pass, mutant 0 of ``ccal_top`` survived: bit 6 of W8 of one column stuck at 1 on the weight read path, a bit that the calibrated weight happened to hold at 1.
 
 Release 1.3

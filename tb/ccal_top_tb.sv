@@ -2035,6 +2035,39 @@ module ccal_top_tb;
     expect_register(SETTLE, 16'h0004, "SETTLE after a write in ring reset");
     end_test();
 
+    // A frame that is already running when the ring reset ends is neither forwarded nor acted on, and the
+    // next frame is taken whole. ring_rst_n rises at the falling edge that drives byte 2 (40 ns after it
+    // fell), so the reset releases at the rising edge that samples byte 3, and a frame could first start
+    // with byte 4. The running frame ends with byte 3, 4, 5 or 11. From byte 4 on its bytes read as a write
+    // of 0x5A to SETTLE with hop 0, and bytes 0 to 3 are 0.
+    begin_test("frame_running_at_ring_reset_end");
+    for (int after = 0; after < 4; after++) begin
+      logic [7:0] bytes [12];
+      int length;
+      length = after == 3 ? 12 : 4 + after;
+      foreach (bytes[index]) bytes[index] = 8'h00;
+      bytes[5] = 8'h01;
+      bytes[6] = SETTLE;
+      bytes[8] = 8'h5A;
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      @(negedge ring_clk);
+      for (int index = 0; index < length + 3; index++) begin
+        @(negedge ring_clk);
+        if (ring_out_frame !== 1'b0)
+          fail($sformatf("a frame of %0d bytes running when the ring reset ended left a byte before byte %0d was driven",
+                         length, index));
+        if (index == 2) ring_rst_n = 1'b1;
+        ring_in_frame = index < length;
+        ring_in_data = index < length ? bytes[index] : 8'h00;
+      end
+      expect_register(SETTLE, 16'h0004, $sformatf("SETTLE after a frame of %0d bytes running when the ring reset ended", length));
+      write_ok(SETTLE, 16'(8'h30 + after));
+      expect_register(SETTLE, 16'(8'h30 + after), $sformatf("SETTLE written after a frame of %0d bytes running when the ring reset ended", length));
+    end
+    write_ok(SETTLE, 16'h0004);
+    end_test();
+
     // A reset while a start crosses to the core: before the core takes the word (1 and 3 ns after the edge
     // of byte 4), and in each of the next three ring cycles, while the acknowledgement returns. The reply may
     // be cut; afterwards the block must be idle and take the next start once.
